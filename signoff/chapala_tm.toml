@@ -1,0 +1,79 @@
+include = "signoff/chapala_tm.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/synth/chapala_tm.v"
+def = "build/flow/final/chapala_tm.def"
+gds = "build/flow/final/chapala_tm.gds"
+
+# SRAM macros of the kit
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# Modes
+[[mode]]
+name = "xgs"
+sdc = ["constraints/xgs.sdc"]
+
+[[mode]]
+name = "gpon"
+sdc = ["constraints/gpon.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Asynchronous inputs
+[[crossing]]
+scheme = "synchroniser"
+from = ["pon_mode_xgs"]
+reason = "the rate select from the MAC is synchronized into the core before it closes the notch ports and reaches the mux"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "sw_rst_n", "reg_rst_n"]
+modes = ["xgs", "gpon"]
+reason = "each port reset is asserted asynchronously and released through the reset synchronizer of its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "sw_rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "with test_mode high each internal reset comes straight from its port through the bypass mux, so shift never resets the chains"
+
+# PON clock mux
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clock_mux.u_xgs_enable", "u_clock_mux.u_gpon_enable"]
+gated_by = ["u_mode_sync.sync_last"]
+reason = "each side of the mux requests its clock only once the other side's enable has fallen, through two flip-flops on its own clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mode_sync.sync_last"]
+gated_by = ["u_clock_mux.u_xgs_enable", "u_clock_mux.u_gpon_enable"]
+reason = "the core's copy of the rate select enters both request synchronizers of the mux, each gated by the other side's enable"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in and stitched into 16 chains after the first global placement"
+
+[power]
+workload = "test=workload"
+mode = "xgs"
