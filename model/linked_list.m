@@ -1,0 +1,469 @@
+-- Linked-list pipeline
+
+const
+  NUM_BANKS: 2;
+  BANK_ENTRIES: 2;
+  NUM_DESCS: 4;
+  NUM_QUEUES: 2;
+  NIL: 4;
+
+type
+  bank_t: 0..NUM_BANKS-1;
+  entry_t: 0..BANK_ENTRIES-1;
+  desc_t: 0..NUM_DESCS-1;
+  ptr_t: 0..NIL;
+  queue_t: 0..NUM_QUEUES-1;
+  input_t: 0..NUM_QUEUES;
+  list_t: 0..1;
+  count_t: 0..NUM_DESCS;
+  free_count_t: 0..BANK_ENTRIES;
+  position_t: 0..NUM_DESCS-1;
+
+  -- one interleaved list of a queue, as the owner holds it
+  list_rec_t: record
+    prefetched: boolean;
+    head: desc_t;
+    next_head: ptr_t;
+    tail: desc_t;
+    refilling: boolean;
+    refill_desc: desc_t;
+    refill_next: ptr_t;
+  end;
+
+  queue_rec_t: record
+    count: count_t;
+    lists: array [list_t] of list_rec_t;
+  end;
+
+  truth_rec_t: record
+    count: count_t;
+    list: array [position_t] of desc_t;
+  end;
+
+var
+  -- bank memories: descriptor payload is its own index, so a read can be checked
+  desc_mem: array [bank_t] of array [entry_t] of desc_t;
+  next_mem: array [bank_t] of array [entry_t] of ptr_t;
+
+  -- free lists
+  free_head: array [bank_t] of ptr_t;
+  free_count: array [bank_t] of free_count_t;
+  pop_pending: array [bank_t] of boolean;
+  pop_data: array [bank_t] of ptr_t;
+  round_robin: bank_t;
+
+  -- enqueue pipeline: request stage, then link stage
+  request_valid: boolean;
+  request_queue: queue_t;
+  link_valid: boolean;
+  link_queue: queue_t;
+  link_desc: desc_t;
+
+  queues: array [queue_t] of queue_rec_t;
+  truth: array [queue_t] of truth_rec_t;
+
+  -- port use in the current cycle
+  next_port: array [bank_t] of boolean;
+  desc_port: array [bank_t] of boolean;
+
+function BankOf(d: desc_t): bank_t;
+begin
+  return d / BANK_ENTRIES;
+end;
+
+function EntryOf(d: desc_t): entry_t;
+begin
+  return d % BANK_ENTRIES;
+end;
+
+function ReadNext(d: desc_t): ptr_t;
+begin
+  if isundefined(next_mem[BankOf(d)][EntryOf(d)]) then
+    return NIL;
+  end;
+  return next_mem[BankOf(d)][EntryOf(d)];
+end;
+
+procedure TakeNextPort(b: bank_t);
+begin
+  assert !next_port[b] "two accesses to one next-pointer memory in a cycle";
+  next_port[b] := true;
+end;
+
+procedure TakeDescPort(b: bank_t);
+begin
+  assert !desc_port[b] "two accesses to one descriptor memory in a cycle";
+  desc_port[b] := true;
+end;
+
+procedure ClearList(var l: list_rec_t);
+begin
+  undefine l;
+  l.prefetched := false;
+  l.next_head := NIL;
+  l.refilling := false;
+end;
+
+function ListEmpty(l: list_rec_t): boolean;
+begin
+  return !l.prefetched & !l.refilling & l.next_head = NIL;
+end;
+
+procedure TruthAppend(q: queue_t; d: desc_t);
+begin
+  truth[q].list[truth[q].count] := d;
+  truth[q].count := truth[q].count + 1;
+end;
+
+procedure TruthPop(q: queue_t);
+begin
+  for i: position_t do
+    if i + 1 < truth[q].count then
+      truth[q].list[i] := truth[q].list[i + 1];
+    end;
+  end;
+  undefine truth[q].list[truth[q].count - 1];
+  truth[q].count := truth[q].count - 1;
+end;
+
+startstate
+begin
+  undefine desc_mem;
+  for b: bank_t do
+    for e: entry_t do
+      if e + 1 < BANK_ENTRIES then
+        next_mem[b][e] := b * BANK_ENTRIES + e + 1;
+      else
+        next_mem[b][e] := NIL;
+      end;
+    end;
+    free_head[b] := b * BANK_ENTRIES;
+    free_count[b] := BANK_ENTRIES;
+    pop_pending[b] := false;
+    undefine pop_data[b];
+    next_port[b] := false;
+    desc_port[b] := false;
+  end;
+  round_robin := 0;
+  request_valid := false;
+  undefine request_queue;
+  link_valid := false;
+  undefine link_queue;
+  undefine link_desc;
+  for q: queue_t do
+    queues[q].count := 0;
+    for l: list_t do
+      ClearList(queues[q].lists[l]);
+    end;
+    undefine truth[q];
+    truth[q].count := 0;
+  end;
+end;
+
+-- One rule is one clock cycle. enqueue = NUM_QUEUES and send = NUM_QUEUES
+-- mean no new request and no scheduler commit in that cycle.
+ruleset enqueue: input_t; send: input_t do
+  rule "cycle"
+    send = NUM_QUEUES
+    | (queues[send].lists[0].prefetched
+       & !pop_pending[BankOf(queues[send].lists[0].head)])
+  ==>
+  var
+    pushed: array [bank_t] of boolean;
+    sent: desc_t;
+    sent_bank: bank_t;
+    count_after: count_t;
+    target: list_t;
+    tail: desc_t;
+    link_done: boolean;
+    popped: boolean;
+    pop_bank: bank_t;
+    new_desc: desc_t;
+    swap: list_rec_t;
+    refill_started: boolean;
+    b: bank_t;
+    registered_count: array [bank_t] of free_count_t;
+    registering: array [bank_t] of boolean;
+  begin
+    for i: bank_t do
+      next_port[i] := false;
+      desc_port[i] := false;
+      pushed[i] := false;
+    end;
+
+    -- note banks whose new free head registers at the end of this cycle
+    for i: bank_t do
+      registered_count[i] := free_count[i];
+      registering[i] := pop_pending[i];
+    end;
+
+    -- complete refills issued last cycle
+    for q: queue_t do
+      for l: list_t do
+        alias r: queues[q].lists[l] do
+          if r.refilling then
+            assert !isundefined(r.refill_desc) "refill read a descriptor that was never written";
+            r.prefetched := true;
+            r.head := r.refill_desc;
+            if r.head = r.tail then
+              r.next_head := NIL;
+            else
+              r.next_head := r.refill_next;
+            end;
+            r.refilling := false;
+            undefine r.refill_desc;
+            undefine r.refill_next;
+          end;
+        end;
+      end;
+    end;
+
+    -- commit: send list 0's head and free it at once
+    if send != NUM_QUEUES then
+      alias qr: queues[send] do
+        sent := qr.lists[0].head;
+        assert truth[send].count > 0 & truth[send].list[0] = sent "sent out of order";
+        TruthPop(send);
+        sent_bank := BankOf(sent);
+        assert !pop_pending[sent_bank] "push to a bank whose free head is not registered";
+        TakeNextPort(sent_bank);
+        next_mem[sent_bank][EntryOf(sent)] := free_head[sent_bank];
+        undefine desc_mem[sent_bank][EntryOf(sent)];
+        free_head[sent_bank] := sent;
+        free_count[sent_bank] := free_count[sent_bank] + 1;
+        pushed[sent_bank] := true;
+
+        -- swap lists so that list 0 holds the oldest
+        swap := qr.lists[0];
+        qr.lists[0] := qr.lists[1];
+        qr.lists[1] := swap;
+        qr.lists[1].prefetched := false;
+        undefine qr.lists[1].head;
+        if qr.lists[1].next_head = NIL then
+          ClearList(qr.lists[1]);
+        end;
+        qr.count := qr.count - 1;
+      end;
+    end;
+
+    -- link stage: link or start an empty list from the count after the commit
+    link_done := false;
+    if link_valid then
+      alias qr: queues[link_queue] do
+        count_after := qr.count;
+        target := count_after % 2;
+        if count_after >= 2 then
+          tail := qr.lists[target].tail;
+          if !next_port[BankOf(tail)] & !desc_port[BankOf(link_desc)] then
+            TakeNextPort(BankOf(tail));
+            next_mem[BankOf(tail)][EntryOf(tail)] := link_desc;
+            TakeDescPort(BankOf(link_desc));
+            desc_mem[BankOf(link_desc)][EntryOf(link_desc)] := link_desc;
+            alias r: qr.lists[target] do
+              -- The tail's next pointer may already have been read by a
+              -- prefetch or a refill in flight, so the new descriptor also
+              -- goes straight into the list's next-head register.
+              if r.next_head = NIL then
+                r.next_head := link_desc;
+              end;
+              r.tail := link_desc;
+            end;
+            link_done := true;
+          end;
+        else
+          if !desc_port[BankOf(link_desc)] then
+            assert ListEmpty(qr.lists[target]) "empty-list start on a list that is not empty";
+            TakeDescPort(BankOf(link_desc));
+            desc_mem[BankOf(link_desc)][EntryOf(link_desc)] := link_desc;
+            alias r: qr.lists[target] do
+              r.prefetched := true;
+              r.head := link_desc;
+              r.next_head := NIL;
+              r.tail := link_desc;
+            end;
+            link_done := true;
+          end;
+        end;
+        if link_done then
+          qr.count := count_after + 1;
+          TruthAppend(link_queue, link_desc);
+          link_valid := false;
+          undefine link_queue;
+          undefine link_desc;
+        end;
+      end;
+    end;
+
+    -- refill one list a cycle: next pointer and descriptor of the next head
+    refill_started := false;
+    for q: queue_t do
+      for l: list_t do
+        alias r: queues[q].lists[l] do
+          if !refill_started & !r.prefetched & !r.refilling & r.next_head != NIL then
+            b := BankOf(r.next_head);
+            if !next_port[b] & !desc_port[b] then
+              TakeNextPort(b);
+              TakeDescPort(b);
+              r.refilling := true;
+              r.refill_desc := desc_mem[b][EntryOf(r.next_head)];
+              r.refill_next := ReadNext(r.next_head);
+              r.head := r.next_head;
+              refill_started := true;
+            end;
+          end;
+        end;
+      end;
+    end;
+
+    -- pop for the request stage when the link stage is free
+    popped := false;
+    if request_valid & !link_valid then
+      if forall i: bank_t do registered_count[i] = 0 end then
+        request_valid := false;
+        undefine request_queue;
+      else
+        for k: bank_t do
+          b := (round_robin + k) % NUM_BANKS;
+          if !popped & registered_count[b] > 0 & !registering[b] & !pushed[b] & !next_port[b] then
+            popped := true;
+            pop_bank := b;
+          end;
+        end;
+        if popped then
+          assert !pop_pending[pop_bank] "pop of a bank whose free head is not registered";
+          new_desc := free_head[pop_bank];
+          TakeNextPort(pop_bank);
+          pop_data[pop_bank] := ReadNext(new_desc);
+          pop_pending[pop_bank] := true;
+          free_count[pop_bank] := free_count[pop_bank] - 1;
+          round_robin := (pop_bank + 1) % NUM_BANKS;
+          link_valid := true;
+          link_queue := request_queue;
+          link_desc := new_desc;
+          request_valid := false;
+          undefine request_queue;
+        end;
+      end;
+    end;
+
+    -- register free heads read by last cycle's pops
+    for i: bank_t do
+      if registering[i] then
+        free_head[i] := pop_data[i];
+        undefine pop_data[i];
+        pop_pending[i] := false;
+      end;
+    end;
+
+    -- accept a new request
+    if enqueue != NUM_QUEUES & !request_valid then
+      request_valid := true;
+      request_queue := enqueue;
+    end;
+
+    for i: bank_t do
+      next_port[i] := false;
+      desc_port[i] := false;
+    end;
+  end;
+end;
+
+-- free lists and queues
+
+function FreeListHolds(d: desc_t): boolean;
+var p: ptr_t;
+    b: bank_t;
+begin
+  b := BankOf(d);
+  p := pop_pending[b] ? pop_data[b] : free_head[b];
+  for i: 0..BANK_ENTRIES-1 do
+    if i < free_count[b] then
+      if p = NIL then return false; end;
+      if p = d then return true; end;
+      p := ReadNext(p);
+    end;
+  end;
+  return false;
+end;
+
+function FreeListLength(b: bank_t): 0..BANK_ENTRIES + 1;
+var p: ptr_t;
+    n: 0..BANK_ENTRIES + 1;
+begin
+  p := pop_pending[b] ? pop_data[b] : free_head[b];
+  n := 0;
+  for i: 0..BANK_ENTRIES do
+    if p != NIL & n <= BANK_ENTRIES then
+      if BankOf(p) != b then return BANK_ENTRIES + 1; end;
+      n := n + 1;
+      p := ReadNext(p);
+    end;
+  end;
+  return n;
+end;
+
+function Queued(d: desc_t): 0..NUM_DESCS * NUM_QUEUES;
+var n: 0..NUM_DESCS * NUM_QUEUES;
+begin
+  n := 0;
+  for q: queue_t do
+    for i: position_t do
+      if i < truth[q].count then
+        if truth[q].list[i] = d then n := n + 1; end;
+      end;
+    end;
+  end;
+  return n;
+end;
+
+-- Walk list l of queue q and compare it with every second entry of the queue.
+function ListMatches(q: queue_t; l: list_t): boolean;
+var position: 0..NUM_DESCS + 1;
+    p: ptr_t;
+    done: boolean;
+begin
+  position := l;
+  alias r: queues[q].lists[l] do
+    if r.prefetched then
+      if position >= truth[q].count then return false; end;
+      if r.head != truth[q].list[position] then return false; end;
+      position := position + 2;
+    end;
+    p := r.next_head;
+    done := false;
+    for i: 0..NUM_DESCS do
+      if !done & p != NIL then
+        if position >= truth[q].count then return false; end;
+        if p != truth[q].list[position] then return false; end;
+        position := position + 2;
+        if p = r.tail then
+          done := true;
+        else
+          p := ReadNext(p);
+        end;
+      end;
+    end;
+  end;
+  return position >= truth[q].count;
+end;
+
+invariant "free count matches free list"
+  forall b: bank_t do FreeListLength(b) = free_count[b] end;
+
+invariant "every descriptor free, in flight or queued once"
+  forall d: desc_t do
+    (FreeListHolds(d) ? 1 : 0)
+    + ((link_valid & link_desc = d) ? 1 : 0)
+    + Queued(d)
+    = 1
+  end;
+
+invariant "count matches queue"
+  forall q: queue_t do queues[q].count = truth[q].count end;
+
+invariant "lists hold the queue in order"
+  forall q: queue_t do ListMatches(q, 0) & ListMatches(q, 1) end;
+
+liveness "queues drain"
+  !request_valid & !link_valid
+  & forall q: queue_t do queues[q].count = 0 end;
