@@ -243,9 +243,9 @@ The chosen queue's head is sent whole if its frame fits in the grant left. Other
 
 Deficits and the partly sent state of each head packet carry over from one allocation of a T-CONT to the next.
 
-Start latency. From the core clock edge at which alloc_start is high, the allocation's first command is offered on cmd_data within 9 core cycles, provided that the allocation was accepted at least 64 cycles before, no other allocation is active, and cmd_ready has been high.
+Start latency. From the core clock edge at which alloc_start is high, the allocation's first command is offered on cmd_data within 9 core cycles, provided that the allocation was accepted at least 64 cycles before, no other allocation is active, no more than 8 allocations are accepted and not started, and cmd_ready has been high.
 
-Throughput. Within an allocation the block makes one decision per core cycle while it has eligible queues and cmd_ready is high.
+Throughput. Within an allocation the block makes at most one decision per core cycle. It makes one in every cycle while it has an eligible queue whose head is loaded and cmd_ready is high, except that a decision waits a cycle when the head's bank port is taken by a free-list update. The smallest XGS frame is 16 bytes, so one decision in two cycles already fills the XGS-PON line.
 
 DBRu
 ----
