@@ -1,0 +1,157 @@
+Queue engine
+============
+
+The queue engine holds every queued descriptor and turns allocations into decisions. It consists of five units: ``tm_enqueue`` tests and links new descriptors, ``tm_linked_list`` keeps the four descriptor banks and their free lists, ``tm_queue_table`` keeps the queue table and decides every change of owner, ``tm_slot_array`` holds ``NUM_SLOTS`` loaded allocations, and ``tm_scheduler`` runs the active allocation on one of its two working sets. All five run on the core clock. Every SRAM output is registered in a capture flip-flop with no logic in front of it, and a second register follows wherever the data then travels to another region.
+
+Queue state
+-----------
+
+A queue is two interleaved linked lists. Its table word holds both heads and tails, the count, the threshold and the class. List 0 always holds the oldest descriptor, so list 0 has ceil(count/2) entries and list 1 has floor(count/2). An enqueue goes to list (count mod 2), with the count taken after the commit of the same cycle. For a count of 2 or more it is linked behind that list's tail, otherwise it starts the list and its descriptor goes straight into the owner's prefetch. A whole-packet dequeue takes the head of list 0, frees it at once and swaps the lists.
+
+An owner keeps two prefetched descriptors per queue, the heads of both lists, each with its next pointer once known. A head's next pointer comes from the refill read when the head was not the list's tail at the time of the read. Otherwise it comes from the owner's own link decision, which also covers a link that arrives while the head's refill is in flight. The working sets keep the lists by physical position with a bit that names list 0, so a swap moves no data and a refill response always lands in the list that issued it. Slots, the table and the return bus use the logical order.
+
+The queue record that moves between slots and working sets is 233 bits wide:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:0
+     - table word: head0, head1, tail0, tail1 (10 bits each), count 50:40, threshold 61:51, class 63:62
+   * - 81:64
+     - deficit
+   * - 95:82
+     - bytes already sent of the list 0 head
+   * - 112:96
+     - quantum in use, the larger of the configured quantum and 16,392
+   * - 113, 161:114, 162, 172:163
+     - list 0 head: prefetched, descriptor, next known, next index
+   * - 173, 221:174, 222, 232:223
+     - list 1 head: same fields
+
+Enqueue
+-------
+
+``tm_enqueue`` is a three-stage pipeline. The test stage reads the count and threshold from the current owner (probe) and drops the descriptor when the count is at or above the threshold. The allocation stage pops a descriptor and writes it to its bank, and the update stage asks the queue table to apply the enqueue at the owner. A probe is answered in 3 cycles, a pop in 1 and an update in 1, and the stages overlap, so one descriptor passes every 2 to 4 cycles.
+
+A probe can miss an enqueue of the same queue that is still in the later stages. To avoid this, a descriptor whose queue matches the youngest descriptor in flight takes that descriptor's count plus one instead of probing, and a descriptor whose queue matches an older one in flight waits. The count seen by the test is therefore exact for enqueues and can only be high because of dequeues. A drop for an empty free list is decided at the pop from the registered free counts of the four banks.
+
+Owner table
+-----------
+
+``tm_queue_table`` keeps one entry per T-CONT with the state (table, loading, held, copying, releasing), the owner (slot number or working set) and one successor slot. It takes at most one decision a cycle, in this order: release of a working set, copy of a slot into the standby set, load or successor claim, QUEUE_CONFIG access, enqueue update, probe. An enqueue, a probe and a QUEUE_CONFIG access to a T-CONT that is loading, copying or releasing wait. Forwarded updates land in the owner's registers at the end of the cycle after the decision, and each change of owner is timed so that its first read of the old owner comes after that.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Decision in cycle t
+     - Owner for decisions from
+   * - load from the table
+     - 8 table reads in t+1 to t+8, words at the slot in t+4 to t+11
+     - t+12 (the slot)
+   * - successor claim
+     - T-CONT held and no successor yet
+     - unchanged
+   * - copy to the standby set
+     - beats read from the slot in t+1 and t+2
+     - t+3 (the set)
+   * - release with successor
+     - 8 records on the return bus in t+2 to t+9
+     - t+10 (the successor slot)
+   * - release without successor
+     - 8 table and deficit writes in t+2 to t+9
+     - t+10 (the table)
+
+An allocation for a T-CONT that is loading, copying, releasing or already has a successor waits, and the slot array claims allocations in arrival order, so a younger allocation never overtakes an older one of the same T-CONT. A QUEUE_CONFIG write is applied to the owner (table word, slot or set) before its done pulse, so a later write-back carries it. A QUEUE_CONFIG read returns the owner's values. Addresses from 0x2400 to 0x2FFF read 0.
+
+Linked list
+-----------
+
+Each bank has one descriptor SRAM and one next-pointer SRAM with one access a cycle. The ports are shared in this fixed priority:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Next-pointer SRAM
+     - Descriptor SRAM
+   * - link write
+     - descriptor write
+   * - free push (from the free queue)
+     - refill read
+   * - pop read
+     -
+   * - refill read (needs both SRAMs)
+     -
+
+The unit relies on these ordering rules:
+
+#. A link write and a descriptor write are served in the cycle they arrive, one cycle after their decision. A free push of a descriptor can therefore never overtake the link write to the same word, and no link is ever written to a freed descriptor because the owner decides from the count after the commit.
+#. Refill requests arrive one cycle after their decision and wait behind any write of the same cycle, so a refill reads a next pointer only after the link that set it, and a descriptor only after its write.
+#. A pop reads the next pointer in cycle n, and the capture register holds it in n+1. The new free head is registered at the end of n+2, and the bank is neither popped nor pushed in n+1 and n+2. A pop takes the next bank in round-robin order that has a registered free count above zero and a free port. Only registered counts that are all zero drop the descriptor.
+#. Frees wait in an 8-entry queue, in order. ``free_hold`` rises when 5 or more are waiting, and the scheduler stops committing until it falls.
+
+Refill requests from the working sets wait in a 16-entry queue, and the scheduler keeps at most 15 of them outstanding. Requests from the slot array wait in a 2-entry queue and are served when the working-set queue has none ready. A refill read returns its descriptor and next pointer 3 cycles after it is served, with the tag of its list.
+
+Slot array
+----------
+
+A slot holds one allocation and the 8 queue records of its T-CONT, 1,888 flip-flops, behind its own clock gate. The gate's test enable is tied low, so scan insertion must either drive it or leave these flip-flops out of the chains.
+
+The load engine takes slots in arrival order. It asks the queue table for the T-CONT, and the answer is either a load or a successor claim. A load streams the 8 table words while the slot array reads the 8 deficits and quanta from its own SRAMs. It then prefetches the head of every non-empty list, one refill request a cycle. The slot is ready when every non-empty list has its head. Enqueues that reach the slot during the prefetch are applied as in any owner.
+
+The copy engine fills the standby working set from the oldest slot once that slot is ready, in two beats of four queue records. The slot is freed with the second beat. A successor slot becomes ready when the last record of its hand-over has arrived. QUANTUM accesses use the quantum SRAM when the load engine does not, and a new quantum takes effect at the T-CONT's next load.
+
+Scheduler
+---------
+
+The scheduler picks from registered per-queue flags. In every cycle it computes, for each queue of the active set: backlogged, eligible (head prefetched and its frame covered by the deficit, or a head to be dropped in GPON mode), waiting (backlogged with no head), the frame, payload and pad of the head, and the same values for the cases that a commit of this cycle can lead to (the second head after a dequeue, the head after a 4,095-byte GPON fragment, the second head after a round). The queue committed in a cycle takes its next flags from these cases, so it can be picked again in the next cycle. A queue that is committed twice in a row has its precomputed cases out of date, and it counts as waiting for one cycle.
+
+The pick cycle takes the highest class with a backlogged queue and picks by deficit round robin from that class's pointer. Beside the pick, every queue's frame is compared with the grant left, and its remainders (grant, deficit and offset after a whole packet, a capped fragment or a grant-filling fragment) are computed. The pick then only selects. If the class has no eligible queue and none is waiting, every backlogged queue of the class adds its quantum. Transmitted packets and bytes are added to the set one cycle after the commit.
+
+The allocation ends when no queue is backlogged or the grant left is below the smallest fragment frame. Decisions wait in one output register and are offered while ``builder_ready`` is high. The end goes out with the last decision if that decision is still waiting, or in the next cycle. An end that comes later than that, which happens only when pick drops follow the last decision, is sent with ``allocation_end_empty`` high, so the builder closes the allocation with an empty command.
+
+At the end, the set waits for its refills, asks the queue table for a release, streams its 8 records on the return bus, sends its transmitted counts to the statistics unit and becomes free.
+
+Start latency
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle after the alloc_start edge
+     - Step
+   * - 1
+     - ``start_strobe`` from the port register, standby set made active, flags computed from it
+   * - 2
+     - pick and commit
+   * - 3
+     - ``decision_valid``
+   * - 4, 5
+     - builder stages
+   * - 6
+     - ``cmd_valid`` at the port
+
+A standby set that is still being copied adds 2 cycles, which gives 8 of the 9 allowed. ``count_alloc_error`` is raised for a strobe that finds no allocation waiting. Because only the allocation FIFO's valid is visible to the scheduler, a strobe is refused only while that FIFO is empty.
+
+Measured figures
+----------------
+
+The figures come from the engine's own testbench (the five units with stand-ins for the periphery) with the functional SRAM models.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - load with 2 prefetches, no other traffic
+     - 22 cycles
+   * - load with 16 prefetches under enqueue traffic
+     - 36 to 52 cycles
+   * - start latency to ``decision_valid``
+     - 3 cycles, so 6 to ``cmd_valid``
+   * - single queue of 4-byte packets
+     - 300 decisions in 1,046 cycles, 0.29 per cycle
+
+A single queue is limited by the refill turnaround. From a commit in cycle t, the refill request is registered at t, queued at the linked list at t+1, read at t+2, captured at t+3, registered for the return at t+4 and in the working set at t+5. Its flags are registered at t+6 and the head can be picked at t+7. The two lists give two decisions per 7 cycles. Several backlogged queues, or a single queue with larger packets, keep one decision a cycle.
