@@ -1,0 +1,24 @@
+# Chapala-TM build
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+include tools/tools.mk
+include mk/stage.mk
+include mk/synth.mk
+include model/model.mk
+-include flow/flow.mk
+-include tests/tests.mk
+-include mk/signoff.mk
+
+.PHONY: help
+help:
+	@echo "make model      protocol models (Murphi, outside CI)"
+	@echo "make synth      synthesis of chapala_tm into build/synth"
+	@echo "make eq         equivalence of the last netlist with the RTL"
+	@echo "make bench      top-level testbench runs on the RTL"
+	@echo "make checks     own checks: four-state reset, clock phases, scan shift, floorplan"
+	@echo "make place      floorplan, grid, scan and placement into build/flow"
+	@echo "make route      clock tree and routing"
+	@echo "make signoff    every level from a clean checkout to GDS, then the sign-off command"
+	@echo "make ci         what CI runs"
