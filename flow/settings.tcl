@@ -1,0 +1,105 @@
+# Layout settings by stage
+
+# Inputs and outputs
+proc setting_from_env {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
+    return $default
+}
+set design_top chapala_tm
+set netlist_file [setting_from_env FLOW_NETLIST build/synth/chapala_tm.v]
+set sdc_file [setting_from_env FLOW_SDC constraints/xgs.sdc]
+set flow_dir [setting_from_env FLOW_DIR build/flow]
+set report_dir $flow_dir/reports
+file mkdir $report_dir
+set_thread_count 4
+
+# Kit
+set kit_dir $::env(PDK_ROOT)/ihp-sg13g2
+set cell_dir $kit_dir/libs.ref/sg13g2_stdcell
+set sram_dir $kit_dir/libs.ref/sg13g2_sram
+set tech_lef $cell_dir/lef/sg13g2_tech.lef
+set cell_lef $cell_dir/lef/sg13g2_stdcell.lef
+set sram_masters {
+    RM_IHPSG13_2P_256x32_c2_bm_bist
+    RM_IHPSG13_1P_256x64_c2_bm_bist
+    RM_IHPSG13_1P_256x32_c2_bm_bist
+    RM_IHPSG13_1P_256x48_c2_bm_bist
+    RM_IHPSG13_1P_256x16_c2_bm_bist
+}
+set corner_libs(slow) [list $cell_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+set corner_libs(fast) [list $cell_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+foreach master $sram_masters {
+    lappend corner_libs(slow) $sram_dir/lib/${master}_slow_1p08V_125C.lib
+    lappend corner_libs(fast) $sram_dir/lib/${master}_fast_1p32V_m55C.lib
+}
+set site_name CoreSite
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# Read one corner, or both with their names
+proc load_libraries {corners} {
+    if {[llength $corners] > 1} {
+        define_corners {*}$corners
+        foreach corner $corners {
+            foreach lib $::corner_libs($corner) { read_liberty -corner $corner $lib }
+        }
+    } else {
+        foreach lib $::corner_libs([lindex $corners 0]) { read_liberty $lib }
+    }
+}
+
+# Wire values of the kit, from its platform correlation
+proc set_wire_values {} {
+    set_layer_rc -layer Metal1 -resistance 8.54576E-03 -capacitance 1e-10
+    set_layer_rc -layer Metal2 -resistance 2.53519E-03 -capacitance 1.69121E-04
+    set_layer_rc -layer Metal3 -resistance 1.54329E-03 -capacitance 1.82832E-04
+    set_layer_rc -layer Metal4 -resistance 6.31424E-04 -capacitance 1.66454E-04
+    set_layer_rc -layer Metal5 -resistance 6.84051E-04 -capacitance 8.57431E-05
+    foreach via {Via1 Via2 Via3 Via4} { set_layer_rc -via $via -resistance 2.0E-3 }
+    set_layer_rc -via TopVia1 -resistance 0.4E-3
+    set_wire_rc -signal -resistance 2.07259E-03 -capacitance 1.73072E-04
+    set_wire_rc -clock -resistance 2.48603E-03 -capacitance 1.44812E-04
+}
+
+# Floorplan
+set start_utilization 0.62
+set core_inset 30.0
+set notch_share 0.5
+set macro_halo_pin 10.0
+set macro_halo_other 40.0
+set pair_channel 120.0
+set shelf_gap 40.0
+set row_gap 40.0
+set pin_layer_horizontal_edge Metal2
+set pin_layer_vertical_edge Metal3
+set signal_layers Metal1-Metal5
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+
+# Scan
+set scan_chain_count 16
+set scan_cell sg13g2_sdfrbp_1
+set scan_output_gate sg13g2_and2_1
+set scan_excluded_patterns {*sync_first* *sync_last* u_clock_mux.*}
+set clock_roots {core u_core_test_mux.u_out sw u_sw_test_mux.u_out reg u_reg_test_mux.u_out}
+
+# Placement
+set place_density 0.80
+set place_timing_option -timing_driven
+set place_pad_left 1
+set place_pad_right 1
+
+# Clock tree
+set clock_mux_cells {u_clock_mux.* u_core_test_mux.*}
+set trunk_buffer sg13g2_buf_16
+set trunk_buffer_spacing 300.0
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_cluster_size 8
+set clock_cluster_diameter 60
+set clock_buffer_distance 150
+set clock_tool_options [setting_from_env FLOW_CTS_OPTIONS ""]
+set clock_insertion_limit 3.0
+set clock_skew_limit 0.6
+set macro_clock_early_limit 0.3
+
+# Global route
+set route_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}

@@ -1,0 +1,26 @@
+# Layout picture
+
+set def_file [expr {[info exists ::env(IMAGE_DEF)] ? $::env(IMAGE_DEF) : "build/flow/2_place.def"}]
+set png_file [expr {[info exists ::env(IMAGE_PNG)] ? $::env(IMAGE_PNG) : "build/flow/reports/placed.png"}]
+set width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 800}]
+
+# Read the kit views and the placed design
+set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+read_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+foreach lef [glob $kit_dir/sg13g2_sram/lef/RM_IHPSG13_*_256x*_c2_bm_bist.lef] { read_lef $lef }
+puts "image: reading $def_file"
+read_def $def_file
+
+# Hide the grid and wires, so that cells, macros, halos and pins stay readable at small size
+set hidden {}
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2} {
+    lappend hidden -display_option [list Layers/$layer false]
+}
+file mkdir [file dirname $png_file]
+save_image -width $width {*}$hidden $png_file
+if {![file exists $png_file]} {
+    puts "image: failed to write $png_file"
+    exit 1
+}
+puts "image: wrote $png_file"
