@@ -1,7 +1,7 @@
 // Chapala-TM upstream traffic manager
 
 module chapala_tm #(
-    parameter int NUM_SLOTS = 8
+    parameter int NUM_SLOTS = 2
 ) (
     input  logic         clk_xgs,
     input  logic         clk_gpon,
@@ -523,6 +523,7 @@ module chapala_tm #(
     ) u_slot_array (
         .clk                       (clk),
         .rst_n                     (rst_n),
+        .scan_enable               (scan_en),
         .slot_array_init_done      (slot_array_init_done),
         .reg_bus_request           (reg_bus_request),
         .reg_bus_write             (reg_bus_write),

@@ -101,8 +101,8 @@ module tm_registers (
     assign launch = (request_q | pending_q) & idle;
     assign complete = expecting_q & idle;
 
-    // Register the port and launch requests; a register reset must not reach these flip-flops directly,
-    // because an asynchronous clear in the cycle of a launch could hand the core a torn request
+    // Register the port and launch requests. A register reset must not clear these flip-flops directly,
+    // because an asynchronous clear in the cycle of a launch could hand the core a torn request.
     always_ff @(posedge reg_clk or negedge core_rst_reg_n) begin
         if (!core_rst_reg_n) begin
             request_q <= 1'b0;

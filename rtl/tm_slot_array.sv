@@ -5,6 +5,7 @@ module tm_slot_array #(
 ) (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         scan_enable,
     output logic         slot_array_init_done,
 
     // register bus (QUANTUM)
@@ -243,6 +244,7 @@ module tm_slot_array #(
         tm_slot_context u_context (
             .clk               (clk),
             .rst_n             (rst_n),
+            .scan_enable       (scan_enable),
             .allocation_write  (take_allocation && free_slot == 4'(slot)),
             .allocation_in     (alloc_fifo_data),
             .allocation        (allocation[slot]),

@@ -3,6 +3,7 @@
 module tm_slot_context (
     input  logic          clk,
     input  logic          rst_n,
+    input  logic          scan_enable,
 
     // allocation
     input  logic          allocation_write,
@@ -59,11 +60,11 @@ module tm_slot_context (
     assign any_write = allocation_write | word_write | deficit_write | refill_write | enqueue_write | config_write
                        | record_write;
 
-    // The test enable is tied low, so scan insertion must drive it or leave these flops unscanned.
+    // Open the gate during scan shift, so that the chains through this slot keep shifting.
     tm_clock_gate u_clock_gate (
         .clk        (clk),
         .enable     (any_write),
-        .test_enable(1'b0),
+        .test_enable(scan_enable),
         .gated_clk  (gated_clk)
     );
 
