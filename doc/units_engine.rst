@@ -106,13 +106,27 @@ The copy engine fills the standby working set from the oldest slot once that slo
 Scheduler
 ---------
 
-The scheduler picks from registered per-queue flags. In every cycle it computes, for each queue of the active set: backlogged, eligible (head prefetched and its frame covered by the deficit, or a head to be dropped in GPON mode), waiting (backlogged with no head), the frame, payload and pad of the head, and the same values for the cases that a commit of this cycle can lead to (the second head after a dequeue, the head after a 4,095-byte GPON fragment, the second head after a round). The queue committed in a cycle takes its next flags from these cases, so it can be picked again in the next cycle. A queue that is committed twice in a row has its precomputed cases out of date, and it counts as waiting for one cycle.
+The scheduler works in three steps a cycle apart: flags, pick and apply. Only the pick and the grant left form a loop of one cycle. Every other update of the working set is made in the cycle after the pick, from a registered decision.
 
-The pick cycle takes the highest class with a backlogged queue and picks by deficit round robin from that class's pointer. Beside the pick, every queue's frame is compared with the grant left, and its remainders (grant, deficit and offset after a whole packet, a capped fragment or a grant-filling fragment) are computed. The pick then only selects. If the class has no eligible queue and none is waiting, every backlogged queue of the class adds its quantum. Transmitted packets and bytes are added to the set one cycle after the commit.
+.. list-table::
+   :header-rows: 1
 
-The allocation ends when no queue is backlogged or the grant left is below the smallest fragment frame. Decisions wait in one output register and are offered while ``builder_ready`` is high. The end goes out with the last decision if that decision is still waiting, or in the next cycle. An end that comes later than that, which happens only when pick drops follow the last decision, is sent with ``allocation_end_empty`` high, so the builder closes the allocation with an empty command.
+   * - Step
+     - Work in the cycle
+   * - flags
+     - For each queue of the set named by a registered set select: backlogged, eligible (head prefetched and its frame covered by the deficit, or a head to be dropped in GPON mode), waiting (backlogged with no head), the class as one-hot, and the frame, payload and pad of the head. The same values are computed for the cases that a commit can lead to (the second head after a dequeue and the head after a 4,095-byte GPON fragment). All of them are registered.
+   * - pick
+     - From the registered flags: the highest class with a backlogged queue, its eligible mask and a one-hot pick from the class's pointer. Beside the pick every queue's frame is compared with the grant left. The grant left, the pointer and the picked queue's next flags (from the registered cases) are updated, and the decision is registered (queue, set, kind, payload, frame and pad). If the class has no eligible queue and none is waiting, a round is registered instead.
+   * - apply
+     - The decision updates deficit, offset, count, list swap, head and refill request, frees the head, adds the transmitted packets and bytes, reports the occupancy and the pick drop, and writes the decision output. A round adds the quanta.
 
-At the end, the set waits for its refills, asks the queue table for a release, streams its 8 records on the return bus, sends its transmitted counts to the statistics unit and becomes free.
+The set registers of a queue picked in cycle t change at the end of t+1, so the flags computed in t+1 are out of date for it, and the queue keeps its registered flags for that cycle. The cases registered in t are also computed before the commit of t, so a queue picked with cases that are not current (picked or in a round in one of the two cycles before) counts as waiting until its flags are computed again. While the pointer queue of the top class waits this way, no queue is picked and no round is made, so the order is kept. A queue picked in two cycles in a row is therefore next picked 3 cycles later.
+
+The set select is registered one cycle ahead and copied for each queue: the active set during an allocation, otherwise the standby set (or the set whose copy ends in this cycle). Enqueues into the active set take the count after the decision applied in the same cycle.
+
+The allocation ends when no queue is backlogged or the grant left is below the smallest fragment frame. Decisions wait in an output register with one skid entry behind it and are offered while ``builder_ready`` is high. A pick is made only when both entries can take the decision one cycle later. The end goes out with the last decision if that decision is still waiting, or in the next cycle. An end that comes later than that, which happens only when pick drops follow the last decision, is sent with ``allocation_end_empty`` high, so the builder closes the allocation with an empty command.
+
+Refills are counted when the decision is applied, so a pick is allowed with 14 refills outstanding only if no dequeue is being applied, which keeps the limit of 15. At the end, the set waits for its refills, asks the queue table for a release, streams its 8 records on the return bus, sends its transmitted counts to the statistics unit and becomes free.
 
 Start latency
 -------------
@@ -125,15 +139,17 @@ Start latency
    * - 1
      - ``start_strobe`` from the port register, standby set made active, flags computed from it
    * - 2
-     - pick and commit
+     - pick
    * - 3
+     - apply, decision output written
+   * - 4
      - ``decision_valid``
-   * - 4, 5
+   * - 5, 6
      - builder stages
-   * - 6
+   * - 7
      - ``cmd_valid`` at the port
 
-A standby set that is still being copied adds 2 cycles, which gives 8 of the 9 allowed. ``count_alloc_error`` is raised for a strobe that finds no allocation waiting. Because only the allocation FIFO's valid is visible to the scheduler, a strobe is refused only while that FIFO is empty.
+A standby set that is still being copied adds 2 cycles, which gives 9 of the 9 allowed. ``count_alloc_error`` is raised for a strobe that finds no allocation waiting. Because only the allocation FIFO's valid is visible to the scheduler, a strobe is refused only while that FIFO is empty.
 
 Measured figures
 ----------------
@@ -150,8 +166,8 @@ The figures come from the engine's own testbench (the five units with stand-ins 
    * - load with 16 prefetches under enqueue traffic
      - 36 to 52 cycles
    * - start latency to ``decision_valid``
-     - 3 cycles, so 6 to ``cmd_valid``
+     - 4 cycles, so 7 to ``cmd_valid``
    * - single queue of 4-byte packets
-     - 300 decisions in 1,046 cycles, 0.29 per cycle
+     - 300 decisions in 1,196 cycles, 0.25 per cycle
 
-A single queue is limited by the refill turnaround. From a commit in cycle t, the refill request is registered at t, queued at the linked list at t+1, read at t+2, captured at t+3, registered for the return at t+4 and in the working set at t+5. Its flags are registered at t+6 and the head can be picked at t+7. The two lists give two decisions per 7 cycles. Several backlogged queues, or a single queue with larger packets, keep one decision a cycle.
+A single queue is limited by the refill turnaround. From a pick in cycle t, the decision is applied and the refill request registered at t+1, queued at the linked list at t+2, read at t+3, captured at t+4, registered for the return at t+5 and in the working set at t+6. Its flags are registered at t+7 and the head can be picked at t+8. The two lists give two decisions per 8 cycles. Several backlogged queues, or a single queue with larger packets, keep one decision a cycle.

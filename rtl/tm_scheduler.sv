@@ -145,13 +145,15 @@ module tm_scheduler #(
     logic        active_valid_q;
     logic        active_q;
     logic [17:0] grant_left_q;
-    logic [2:0]  pointer_q [4];
+    logic [7:0]  pointer_q [4];
+    logic [7:0]  after_pointer [4];
     logic        decided_q;
     logic [4:0]  pending_q;
     logic [4:0]  refills_q;
     logic        starting;
     logic        start_set;
-    logic        source;
+    logic        flag_set_next;
+    logic        flag_set_q [8];
     logic [HELD_BITS-1:0] held;
     logic        strobe_refused;
 
@@ -159,15 +161,19 @@ module tm_scheduler #(
     logic        backlogged_q [8];
     logic        eligible_q [8];
     logic        waiting_q [8];
-    logic [1:0]  flag_class_q [8];
+    logic [3:0]  class_hot_q [8];
     logic        drop_q [8];
     logic [14:0] frame_q [8];
     logic [13:0] payload_q [8];
     logic [2:0]  pad_q [8];
     logic        last_q [8];
     logic        more_q [8];
-    logic        more_second_q [8];
     logic        stale_q [8];
+    logic        touched_q [8];
+    logic        cases_ok_q [8];
+
+    // registered cases of a commit
+    logic        more_second_q [8];
     logic        second_eligible_q [8];
     logic        second_waiting_q [8];
     logic        second_drop_q [8];
@@ -180,29 +186,14 @@ module tm_scheduler #(
     logic [14:0] cap_frame_q [8];
     logic [13:0] cap_payload_q [8];
     logic        cap_last_q [8];
-    logic        round_second_eligible_q [8];
     logic        grant_small_q;
 
     // per-queue results of a commit, computed beside the pick
     logic        fits [8];
     logic        small_after [8];
     logic [17:0] grant_after [8];
-    logic [17:0] deficit_after [8];
-    logic [17:0] deficit_after_fragment [8];
-    logic [13:0] offset_after_cap [8];
-    logic [13:0] offset_after_fragment [8];
     logic [13:0] fragment_payload;
     logic [14:0] fragment_frame;
-
-    // statistics one cycle after the commit
-    logic        stat_valid_q;
-    logic        stat_packet_q;
-    logic [2:0]  stat_queue_q;
-    logic [13:0] stat_payload_q;
-
-    // refills issued and returned
-    logic        refill_issue;
-    logic [1:0]  refill_return;
 
     // flags computed this cycle
     logic        backlogged [8];
@@ -213,6 +204,9 @@ module tm_scheduler #(
     logic [13:0] payload [8];
     logic [2:0]  pad [8];
     logic        last [8];
+    logic        more [8];
+    logic        more_second [8];
+    logic [1:0]  queue_class [8];
     logic        second_eligible [8];
     logic        second_waiting [8];
     logic        second_drop [8];
@@ -225,33 +219,75 @@ module tm_scheduler #(
     logic [14:0] cap_frame [8];
     logic [13:0] cap_payload [8];
     logic        cap_last [8];
-    logic        round_second_eligible [8];
 
     // pick
     logic [3:0]  class_backlogged;
-    logic [1:0]  top_class;
+    logic [3:0]  top_hot;
+    logic [7:0]  in_top;
     logic [7:0]  eligible_mask;
+    logic [7:0]  upper_mask;
+    logic [7:0]  upper_pick;
+    logic [7:0]  lower_pick;
+    logic [7:0]  pick_hot;
+    logic [7:0]  top_after_pointer;
+    logic [7:0]  top_pointer;
+    logic [7:0]  round_hit;
+    logic [7:0]  commit;
     logic        any_waiting;
     logic        any_backlogged;
     logic        pick_found;
-    logic [2:0]  pick;
+    logic        pointer_stale;
     logic        may_decide;
     logic        end_now;
     logic        do_round;
     logic        do_pick;
-    logic        pick_drop;
-    logic        pick_whole;
-    logic        pick_cap;
+    logic        picked_drop;
+    logic        picked_fits;
+    logic        picked_last;
     logic        pick_fragment;
-    logic        dequeue;
-    logic [13:0] sent_payload;
+    logic [13:0] picked_payload;
+    logic [14:0] picked_frame;
+    logic [2:0]  picked_pad;
+    logic [17:0] picked_grant_after;
+    logic        picked_small_after;
     logic        out_free;
     logic        drop_free;
+    logic        refill_room;
 
-    // output stage
+    // decision applied in the cycle after the pick
+    logic        apply_valid_q;
+    logic        apply_set_q;
+    logic [2:0]  apply_queue_q;
+    logic        apply_drop_q;
+    logic        apply_whole_q;
+    logic        apply_cap_q;
+    logic        apply_fragment_q;
+    logic [13:0] apply_payload_q;
+    logic [14:0] apply_frame_q;
+    logic [2:0]  apply_pad_q;
+    logic        apply_round_q;
+    logic [7:0]  apply_round_hit_q;
+    logic        apply_dequeue;
+    logic        apply_out;
+    logic        refill_issue;
+    logic [1:0]  refill_return;
+
+    // decision output and its skid entry
     logic        out_valid_q;
+    logic        skid_valid_q;
+    logic [17:0] skid_handle_q;
+    logic [13:0] skid_offset_q;
+    logic [13:0] skid_payload_q;
+    logic [2:0]  skid_pad_q;
+    logic [4:0]  skid_tcont_q;
+    logic [7:0]  skid_queue_q;
+    logic [15:0] skid_port_q;
+    logic        skid_last_fragment_q;
     logic        end_q;
     logic        end_empty_q;
+    logic [17:0] apply_handle;
+    logic [15:0] apply_port;
+    logic [13:0] apply_remaining;
 
     // enqueue into a set
     logic        enqueue_here [2];
@@ -281,51 +317,68 @@ module tm_scheduler #(
         return 3'((rounded < 15'd8 ? 15'd8 : rounded) - {1'b0, remaining});
     endfunction
 
-    // choose the set whose flags are computed
+    // choose the set whose flags are computed one cycle ahead
+    // The set is registered, and copied per queue, so that its select is not on the flag path.
     assign start_set = set_state_q[0] == SET_STANDBY ? 1'b0 : 1'b1;
     assign starting = !active_valid_q && !end_q && (start_strobe || pending_q != 5'd0)
                       && (set_state_q[0] == SET_STANDBY || set_state_q[1] == SET_STANDBY);
-    assign source = starting ? start_set : active_q;
+    assign flag_set_next = active_valid_q ? active_q
+                         : starting ? start_set
+                         : (copy_valid && copy_last) ? copy_set : start_set;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int queue = 0; queue < 8; queue++) begin
+                flag_set_q[queue] <= 1'b0;
+            end
+        end else begin
+            for (int queue = 0; queue < 8; queue++) begin
+                flag_set_q[queue] <= flag_set_next;
+            end
+        end
+    end
 
     // compute the flags of every queue from the set registers
     always_comb begin
         for (int queue = 0; queue < 8; queue++) begin
+            logic        set;
             logic        first;
+            logic [10:0] count;
             logic [13:0] remaining;
             logic [13:0] second_remaining;
             logic [13:0] cap_remaining;
             logic [17:0] deficit;
-            logic [18:0] round_deficit;
-            first = first_q[source][queue];
-            remaining = descriptor_q[source][queue][first][31:18] - offset_q[source][queue];
-            second_remaining = descriptor_q[source][queue][!first][31:18];
+            set = flag_set_q[queue];
+            first = first_q[set][queue];
+            count = count_q[set][queue];
+            remaining = descriptor_q[set][queue][first][31:18] - offset_q[set][queue];
+            second_remaining = descriptor_q[set][queue][!first][31:18];
             cap_remaining = remaining - 14'd4095;
-            deficit = deficit_q[source][queue];
-            round_deficit = {1'b0, deficit} + {2'd0, quantum_q[source][queue]};
+            deficit = deficit_q[set][queue];
 
-            backlogged[queue] = count_q[source][queue] != 11'd0;
-            drop_head[queue] = !core_mode_xgs && descriptor_q[source][queue][first][47:32] > 16'd4095;
+            queue_class[queue] = class_q[set][queue];
+            backlogged[queue] = count != 11'd0;
+            more[queue] = count >= 11'd2;
+            more_second[queue] = count >= 11'd3;
+            drop_head[queue] = !core_mode_xgs && descriptor_q[set][queue][first][47:32] > 16'd4095;
             frame[queue] = frame_bytes(remaining, core_mode_xgs);
             payload[queue] = (!core_mode_xgs && remaining > 14'd4095) ? 14'd4095 : remaining;
             pad[queue] = pad_bytes(remaining, core_mode_xgs);
             last[queue] = core_mode_xgs || remaining <= 14'd4095;
-            eligible[queue] = valid_q[source][queue][first] && (drop_head[queue] || {3'd0, frame[queue]} <= deficit);
-            waiting[queue] = backlogged[queue] && !valid_q[source][queue][first];
+            eligible[queue] = valid_q[set][queue][first] && (drop_head[queue] || {3'd0, frame[queue]} <= deficit);
+            waiting[queue] = backlogged[queue] && !valid_q[set][queue][first];
 
-            second_drop[queue] = !core_mode_xgs && descriptor_q[source][queue][!first][47:32] > 16'd4095;
+            second_drop[queue] = !core_mode_xgs && descriptor_q[set][queue][!first][47:32] > 16'd4095;
             second_frame[queue] = frame_bytes(second_remaining, core_mode_xgs);
             second_payload[queue] = (!core_mode_xgs && second_remaining > 14'd4095) ? 14'd4095 : second_remaining;
             second_pad[queue] = pad_bytes(second_remaining, core_mode_xgs);
             second_last[queue] = core_mode_xgs || second_remaining <= 14'd4095;
-            second_waiting[queue] = count_q[source][queue] >= 11'd2 && !valid_q[source][queue][!first];
-            second_eligible[queue] = valid_q[source][queue][!first] && count_q[source][queue] >= 11'd2
+            second_waiting[queue] = more[queue] && !valid_q[set][queue][!first];
+            second_eligible[queue] = valid_q[set][queue][!first] && more[queue]
                 && (second_drop[queue]
                     || {4'd0, frame[queue]} + {4'd0, second_frame[queue]} <= {1'b0, deficit});
-            second_drop_eligible[queue] = valid_q[source][queue][!first] && count_q[source][queue] >= 11'd2
+            second_drop_eligible[queue] = valid_q[set][queue][!first] && more[queue]
                 && (second_drop[queue] || {3'd0, second_frame[queue]} <= deficit);
-            round_second_eligible[queue] = valid_q[source][queue][!first] && count_q[source][queue] >= 11'd2
-                && (second_drop[queue]
-                    || {4'd0, frame[queue]} + {4'd0, second_frame[queue]} <= round_deficit);
 
             cap_frame[queue] = frame_bytes(cap_remaining, 1'b0);
             cap_payload[queue] = cap_remaining > 14'd4095 ? 14'd4095 : cap_remaining;
@@ -334,66 +387,114 @@ module tm_scheduler #(
         end
     end
 
-    // pick by strict priority and deficit round robin
+    // find the queues at and after each class pointer
     always_comb begin
-        class_backlogged = '0;
-        for (int queue = 0; queue < 8; queue++) begin
-            if (backlogged_q[queue]) begin
-                class_backlogged[flag_class_q[queue]] = 1'b1;
-            end
-        end
-        any_backlogged = class_backlogged != 4'd0;
-        top_class = class_backlogged[0] ? 2'd0 : class_backlogged[1] ? 2'd1 : class_backlogged[2] ? 2'd2 : 2'd3;
-
-        eligible_mask = '0;
-        any_waiting = 1'b0;
-        for (int queue = 0; queue < 8; queue++) begin
-            eligible_mask[queue] = eligible_q[queue] && flag_class_q[queue] == top_class;
-            any_waiting = any_waiting || (waiting_q[queue] && flag_class_q[queue] == top_class);
-        end
-
-        pick_found = 1'b0;
-        pick = '0;
-        for (int step = 7; step >= 0; step--) begin
-            if (eligible_mask[3'(pointer_q[top_class] + 3'(step))]) begin
-                pick_found = 1'b1;
-                pick = 3'(pointer_q[top_class] + 3'(step));
+        for (int class_index = 0; class_index < 4; class_index++) begin
+            after_pointer[class_index][0] = pointer_q[class_index][0];
+            for (int queue = 1; queue < 8; queue++) begin
+                after_pointer[class_index][queue] = after_pointer[class_index][queue - 1]
+                                                    || pointer_q[class_index][queue];
             end
         end
     end
 
-    assign out_free = (!out_valid_q || builder_ready) && (!end_q || allocation_end);
-    assign drop_free = !pick_drop_valid && !pick_stat_drop_valid;
-    assign may_decide = active_valid_q && out_free && !free_hold && refills_q <= REFILL_LIMIT;
+    // pick by strict priority and deficit round robin, one-hot
+    always_comb begin
+        class_backlogged = '0;
+        for (int queue = 0; queue < 8; queue++) begin
+            class_backlogged = class_backlogged | (class_hot_q[queue] & {4{backlogged_q[queue]}});
+        end
+        any_backlogged = class_backlogged != 4'd0;
+        top_hot[0] = class_backlogged[0];
+        top_hot[1] = !class_backlogged[0] && class_backlogged[1];
+        top_hot[2] = !class_backlogged[0] && !class_backlogged[1] && class_backlogged[2];
+        top_hot[3] = !class_backlogged[0] && !class_backlogged[1] && !class_backlogged[2];
+
+        top_after_pointer = '0;
+        top_pointer = '0;
+        for (int class_index = 0; class_index < 4; class_index++) begin
+            top_after_pointer = top_after_pointer | (after_pointer[class_index] & {8{top_hot[class_index]}});
+            top_pointer = top_pointer | (pointer_q[class_index] & {8{top_hot[class_index]}});
+        end
+
+        any_waiting = 1'b0;
+        pointer_stale = 1'b0;
+        for (int queue = 0; queue < 8; queue++) begin
+            in_top[queue] = (class_hot_q[queue] & top_hot) != 4'd0;
+            eligible_mask[queue] = eligible_q[queue] && in_top[queue];
+            any_waiting = any_waiting || (waiting_q[queue] && in_top[queue]);
+            pointer_stale = pointer_stale
+                            || (top_pointer[queue] && stale_q[queue] && backlogged_q[queue] && in_top[queue]);
+        end
+        upper_mask = eligible_mask & top_after_pointer;
+        pick_found = eligible_mask != 8'd0;
+
+        for (int queue = 0; queue < 8; queue++) begin
+            upper_pick[queue] = upper_mask[queue] && (upper_mask & ((8'd1 << queue) - 8'd1)) == 8'd0;
+            lower_pick[queue] = eligible_mask[queue] && (eligible_mask & ((8'd1 << queue) - 8'd1)) == 8'd0;
+        end
+        pick_hot = upper_mask != 8'd0 ? upper_pick : lower_pick;
+    end
+
+    // select the picked queue's values
+    always_comb begin
+        picked_drop = 1'b0;
+        picked_fits = 1'b0;
+        picked_last = 1'b0;
+        picked_payload = '0;
+        picked_frame = '0;
+        picked_pad = '0;
+        picked_grant_after = '0;
+        picked_small_after = 1'b0;
+        for (int queue = 0; queue < 8; queue++) begin
+            picked_drop = picked_drop || (pick_hot[queue] && drop_q[queue]);
+            picked_fits = picked_fits || (pick_hot[queue] && fits[queue]);
+            picked_last = picked_last || (pick_hot[queue] && last_q[queue]);
+            picked_payload = picked_payload | (payload_q[queue] & {14{pick_hot[queue]}});
+            picked_frame = picked_frame | (frame_q[queue] & {15{pick_hot[queue]}});
+            picked_pad = picked_pad | (pad_q[queue] & {3{pick_hot[queue]}});
+            picked_grant_after = picked_grant_after | (grant_after[queue] & {18{pick_hot[queue]}});
+            picked_small_after = picked_small_after || (pick_hot[queue] && small_after[queue]);
+        end
+    end
+
+    // decide this cycle
+    // A decision lands in the output one cycle after the pick, so the credit counts the one in flight.
+    assign out_free = 3'(out_valid_q) + 3'(skid_valid_q) + 3'(apply_out) <= 3'd1 + 3'(decision_valid);
+    assign drop_free = !pick_drop_valid && !pick_stat_drop_valid && !(apply_valid_q && apply_drop_q);
+    assign refill_room = refills_q < REFILL_LIMIT || (refills_q == REFILL_LIMIT && !apply_dequeue);
+    assign may_decide = active_valid_q && out_free && !free_hold && refill_room;
     assign end_now = active_valid_q && !end_q && (!any_backlogged || grant_small_q);
-    assign do_pick = may_decide && !end_now && pick_found && (!drop_q[pick] || drop_free);
+    assign do_pick = may_decide && !end_now && pick_found && !pointer_stale && (!picked_drop || drop_free);
     assign do_round = may_decide && !end_now && !pick_found && !any_waiting;
-    assign pick_drop = do_pick && drop_q[pick];
-    assign pick_whole = do_pick && !drop_q[pick] && fits[pick] && last_q[pick];
-    assign pick_cap = do_pick && !drop_q[pick] && fits[pick] && !last_q[pick];
-    assign pick_fragment = do_pick && !drop_q[pick] && !fits[pick];
-    assign dequeue = pick_drop || pick_whole;
-    assign refill_issue = dequeue && count_q[active_q][pick] >= 11'd3;
-    assign refill_return[0] = refill_response_valid && refill_response_set && !refill_response_tag[4];
-    assign refill_return[1] = refill_response_valid && refill_response_set && refill_response_tag[4];
-    assign sent_payload = pick_fragment ? fragment_payload : payload_q[pick];
+    assign pick_fragment = do_pick && !picked_drop && !picked_fits;
+
+    always_comb begin
+        for (int queue = 0; queue < 8; queue++) begin
+            commit[queue] = do_pick && pick_hot[queue];
+            round_hit[queue] = do_round && in_top[queue] && backlogged_q[queue];
+        end
+    end
 
     // register the flags, with the picked queue and a round taken from the precomputed cases
+    // A queue touched last cycle still has its old set registers, so it keeps its flags for one more cycle.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             for (int queue = 0; queue < 8; queue++) begin
                 backlogged_q[queue] <= 1'b0;
                 eligible_q[queue] <= 1'b0;
                 waiting_q[queue] <= 1'b0;
-                flag_class_q[queue] <= '0;
+                class_hot_q[queue] <= 4'd1;
                 drop_q[queue] <= 1'b0;
                 frame_q[queue] <= '0;
                 payload_q[queue] <= '0;
                 pad_q[queue] <= '0;
                 last_q[queue] <= 1'b0;
                 more_q[queue] <= 1'b0;
-                more_second_q[queue] <= 1'b0;
                 stale_q[queue] <= 1'b0;
+                touched_q[queue] <= 1'b0;
+                cases_ok_q[queue] <= 1'b0;
+                more_second_q[queue] <= 1'b0;
                 second_eligible_q[queue] <= 1'b0;
                 second_waiting_q[queue] <= 1'b0;
                 second_drop_q[queue] <= 1'b0;
@@ -406,23 +507,14 @@ module tm_scheduler #(
                 cap_frame_q[queue] <= '0;
                 cap_payload_q[queue] <= '0;
                 cap_last_q[queue] <= 1'b0;
-                round_second_eligible_q[queue] <= 1'b0;
             end
         end else begin
             for (int queue = 0; queue < 8; queue++) begin
-                logic [14:0] next_frame;
-                backlogged_q[queue] <= backlogged[queue];
-                eligible_q[queue] <= eligible[queue];
-                waiting_q[queue] <= waiting[queue];
-                flag_class_q[queue] <= class_q[source][queue];
-                drop_q[queue] <= drop_head[queue];
-                frame_q[queue] <= frame[queue];
-                payload_q[queue] <= payload[queue];
-                pad_q[queue] <= pad[queue];
-                last_q[queue] <= last[queue];
-                more_q[queue] <= count_q[source][queue] >= 11'd2;
-                more_second_q[queue] <= count_q[source][queue] >= 11'd3;
-                stale_q[queue] <= 1'b0;
+                logic dequeue_here;
+                dequeue_here = drop_q[queue] || (fits[queue] && last_q[queue]);
+
+                // keep the cases of every queue
+                more_second_q[queue] <= more_second[queue];
                 second_eligible_q[queue] <= second_eligible[queue];
                 second_waiting_q[queue] <= second_waiting[queue];
                 second_drop_q[queue] <= second_drop[queue];
@@ -435,42 +527,51 @@ module tm_scheduler #(
                 cap_frame_q[queue] <= cap_frame[queue];
                 cap_payload_q[queue] <= cap_payload[queue];
                 cap_last_q[queue] <= cap_last[queue];
-                round_second_eligible_q[queue] <= round_second_eligible[queue];
-                next_frame = frame[queue];
+                touched_q[queue] <= commit[queue] || round_hit[queue];
+                cases_ok_q[queue] <= !touched_q[queue] && !commit[queue] && !round_hit[queue];
 
-                if (do_round && flag_class_q[queue] == top_class && backlogged_q[queue]) begin
-                    eligible_q[queue] <= valid_q[active_q][queue][first_q[active_q][queue]];
-                    second_eligible_q[queue] <= round_second_eligible_q[queue];
-                    stale_q[queue] <= stale_q[queue];
-                end
-
-                // A queue committed last cycle has stale precomputed cases, so it waits one cycle instead.
-                if (do_pick && pick == 3'(queue)) begin
-                    stale_q[queue] <= 1'b1;
-                    if (stale_q[queue]) begin
-                        backlogged_q[queue] <= dequeue ? more_q[queue] : 1'b1;
+                // A queue committed with out-of-date cases counts as waiting until its flags are recomputed.
+                if (commit[queue]) begin
+                    if (!cases_ok_q[queue]) begin
+                        stale_q[queue] <= 1'b1;
+                        backlogged_q[queue] <= dequeue_here ? more_q[queue] : 1'b1;
                         eligible_q[queue] <= 1'b0;
-                        waiting_q[queue] <= dequeue ? more_q[queue] : 1'b1;
-                        more_q[queue] <= dequeue ? more_second_q[queue] : more_q[queue];
-                    end else if (dequeue) begin
+                        waiting_q[queue] <= dequeue_here ? more_q[queue] : 1'b1;
+                        more_q[queue] <= dequeue_here ? more_second_q[queue] : more_q[queue];
+                    end else if (dequeue_here) begin
                         backlogged_q[queue] <= more_q[queue];
-                        eligible_q[queue] <= pick_drop ? second_drop_eligible_q[queue] : second_eligible_q[queue];
+                        eligible_q[queue] <= drop_q[queue] ? second_drop_eligible_q[queue] : second_eligible_q[queue];
                         waiting_q[queue] <= second_waiting_q[queue];
                         drop_q[queue] <= second_drop_q[queue];
-                        next_frame = second_frame_q[queue];
+                        frame_q[queue] <= second_frame_q[queue];
                         payload_q[queue] <= second_payload_q[queue];
                         pad_q[queue] <= second_pad_q[queue];
                         last_q[queue] <= second_last_q[queue];
                         more_q[queue] <= more_second_q[queue];
-                    end else if (pick_cap) begin
+                    end else if (fits[queue]) begin
                         eligible_q[queue] <= cap_eligible_q[queue];
-                        next_frame = cap_frame_q[queue];
+                        frame_q[queue] <= cap_frame_q[queue];
                         payload_q[queue] <= cap_payload_q[queue];
                         pad_q[queue] <= '0;
                         last_q[queue] <= cap_last_q[queue];
+                    end else begin
+                        eligible_q[queue] <= 1'b0;
                     end
+                end else if (round_hit[queue]) begin
+                    eligible_q[queue] <= 1'b1;
+                end else if (!touched_q[queue]) begin
+                    backlogged_q[queue] <= backlogged[queue];
+                    eligible_q[queue] <= eligible[queue];
+                    waiting_q[queue] <= waiting[queue];
+                    class_hot_q[queue] <= 4'd1 << queue_class[queue];
+                    drop_q[queue] <= drop_head[queue];
+                    frame_q[queue] <= frame[queue];
+                    payload_q[queue] <= payload[queue];
+                    pad_q[queue] <= pad[queue];
+                    last_q[queue] <= last[queue];
+                    more_q[queue] <= more[queue];
+                    stale_q[queue] <= 1'b0;
                 end
-                frame_q[queue] <= next_frame;
             end
         end
     end
@@ -486,31 +587,88 @@ module tm_scheduler #(
         end
     end
 
-    // compute every queue's commit results beside the pick
+    // compare every queue's frame with the grant beside the pick
     always_comb begin
         for (int queue = 0; queue < 8; queue++) begin
             fits[queue] = {3'd0, frame_q[queue]} <= grant_left_q;
             grant_after[queue] = grant_left_q - {3'd0, frame_q[queue]};
             small_after[queue] = core_mode_xgs ? grant_after[queue] < 18'd16 : grant_after[queue] < 18'd9;
-            deficit_after[queue] = deficit_q[active_q][queue] - {3'd0, frame_q[queue]};
-            deficit_after_fragment[queue] = deficit_q[active_q][queue] - {3'd0, fragment_frame};
-            offset_after_cap[queue] = offset_q[active_q][queue] + 14'd4095;
-            offset_after_fragment[queue] = offset_q[active_q][queue] + fragment_payload;
         end
     end
 
-    // keep the grant test for the next cycle
+    // keep the grant left and its test for the next cycle
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            grant_left_q <= '0;
             grant_small_q <= 1'b1;
+            for (int class_index = 0; class_index < 4; class_index++) begin
+                pointer_q[class_index] <= 8'd1;
+            end
+            decided_q <= 1'b0;
         end else if (starting) begin
+            grant_left_q <= grant_q[start_set];
             grant_small_q <= core_mode_xgs ? grant_q[start_set] < 18'd16 : grant_q[start_set] < 18'd9;
-        end else if (pick_fragment) begin
-            grant_small_q <= 1'b1;
-        end else if (pick_whole || pick_cap) begin
-            grant_small_q <= small_after[pick];
+            for (int class_index = 0; class_index < 4; class_index++) begin
+                pointer_q[class_index] <= 8'd1;
+            end
+            decided_q <= 1'b0;
+        end else if (do_pick) begin
+            for (int class_index = 0; class_index < 4; class_index++) begin
+                if (top_hot[class_index]) begin
+                    pointer_q[class_index] <= pick_hot;
+                end
+            end
+            decided_q <= decided_q || !picked_drop;
+            if (pick_fragment) begin
+                grant_left_q <= grant_left_q - {3'd0, fragment_frame};
+                grant_small_q <= 1'b1;
+            end else if (!picked_drop) begin
+                grant_left_q <= picked_grant_after;
+                grant_small_q <= picked_small_after;
+            end
         end
     end
+
+    // register the decision for the cycle after the pick
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            apply_valid_q <= 1'b0;
+            apply_set_q <= 1'b0;
+            apply_queue_q <= '0;
+            apply_drop_q <= 1'b0;
+            apply_whole_q <= 1'b0;
+            apply_cap_q <= 1'b0;
+            apply_fragment_q <= 1'b0;
+            apply_payload_q <= '0;
+            apply_frame_q <= '0;
+            apply_pad_q <= '0;
+            apply_round_q <= 1'b0;
+            apply_round_hit_q <= '0;
+        end else begin
+            apply_valid_q <= do_pick;
+            apply_set_q <= active_q;
+            apply_queue_q <= {pick_hot[4] || pick_hot[5] || pick_hot[6] || pick_hot[7],
+                              pick_hot[2] || pick_hot[3] || pick_hot[6] || pick_hot[7],
+                              pick_hot[1] || pick_hot[3] || pick_hot[5] || pick_hot[7]};
+            apply_drop_q <= picked_drop;
+            apply_whole_q <= !picked_drop && picked_fits && picked_last;
+            apply_cap_q <= !picked_drop && picked_fits && !picked_last;
+            apply_fragment_q <= !picked_drop && !picked_fits;
+            apply_payload_q <= picked_fits ? picked_payload : fragment_payload;
+            apply_frame_q <= picked_fits ? picked_frame : fragment_frame;
+            apply_pad_q <= picked_fits && picked_last ? picked_pad : 3'd0;
+            apply_round_q <= do_round;
+            for (int queue = 0; queue < 8; queue++) begin
+                apply_round_hit_q[queue] <= round_hit[queue];
+            end
+        end
+    end
+
+    assign apply_dequeue = apply_valid_q && (apply_drop_q || apply_whole_q);
+    assign apply_out = apply_valid_q && !apply_drop_q;
+    assign refill_issue = apply_dequeue && count_q[apply_set_q][apply_queue_q] >= 11'd3;
+    assign refill_return[0] = refill_response_valid && refill_response_set && !refill_response_tag[4];
+    assign refill_return[1] = refill_response_valid && refill_response_set && refill_response_tag[4];
 
     // count strobes and allocations waiting to start
     // Only the allocation FIFO's valid is visible here, so a strobe is refused only while that FIFO is empty.
@@ -529,7 +687,8 @@ module tm_scheduler #(
         end
     end
 
-    assign allocation_idle = !active_valid_q && pending_q == 5'd0 && !end_q && !out_valid_q && !start_strobe;
+    assign allocation_idle = !active_valid_q && pending_q == 5'd0 && !end_q && !out_valid_q && !skid_valid_q && !apply_valid_q
+                             && !start_strobe;
 
     // decode the copy records
     for (genvar record = 0; record < 4; record++) begin : gen_copy
@@ -542,7 +701,7 @@ module tm_scheduler #(
         enqueue_here[1] = owner_enqueue_valid && owner_enqueue_set && owner_enqueue_id[0];
         enqueue_count = count_q[owner_enqueue_id[0]][owner_enqueue_queue];
         enqueue_first = first_q[owner_enqueue_id[0]][owner_enqueue_queue];
-        if (dequeue && active_q == owner_enqueue_id[0] && pick == owner_enqueue_queue) begin
+        if (apply_dequeue && apply_set_q == owner_enqueue_id[0] && apply_queue_q == owner_enqueue_queue) begin
             enqueue_count = enqueue_count - 11'd1;
             enqueue_first = !enqueue_first;
         end
@@ -582,11 +741,6 @@ module tm_scheduler #(
             end
             active_valid_q <= 1'b0;
             active_q <= 1'b0;
-            grant_left_q <= '0;
-            for (int class_index = 0; class_index < 4; class_index++) begin
-                pointer_q[class_index] <= '0;
-            end
-            decided_q <= 1'b0;
             refills_q <= '0;
             set_link_valid <= 1'b0;
             set_link_tail <= '0;
@@ -644,11 +798,6 @@ module tm_scheduler #(
                 set_state_q[start_set] <= SET_ACTIVE;
                 active_valid_q <= 1'b1;
                 active_q <= start_set;
-                grant_left_q <= grant_q[start_set];
-                for (int class_index = 0; class_index < 4; class_index++) begin
-                    pointer_q[class_index] <= '0;
-                end
-                decided_q <= 1'b0;
                 dbru_request_valid <= dbru_q[start_set];
                 dbru_request_tcont <= tcont_q[start_set];
             end
@@ -660,58 +809,57 @@ module tm_scheduler #(
             end
 
             // add the quanta of a round
-            if (do_round) begin
+            if (apply_round_q) begin
                 for (int queue = 0; queue < 8; queue++) begin
-                    if (flag_class_q[queue] == top_class && backlogged_q[queue]) begin
-                        deficit_q[active_q][queue] <= deficit_q[active_q][queue] + {1'b0, quantum_q[active_q][queue]};
+                    if (apply_round_hit_q[queue]) begin
+                        deficit_q[apply_set_q][queue] <= deficit_q[apply_set_q][queue]
+                                                         + {1'b0, quantum_q[apply_set_q][queue]};
                     end
                 end
             end
 
-            // commit the pick
-            if (do_pick) begin
-                pointer_q[top_class] <= pick;
-                decided_q <= decided_q || !pick_drop;
-                if (pick_fragment) begin
-                    grant_left_q <= grant_left_q - {3'd0, fragment_frame};
-                    deficit_q[active_q][pick] <= deficit_after_fragment[pick];
-                    offset_q[active_q][pick] <= offset_after_fragment[pick];
-                end else if (pick_cap) begin
-                    grant_left_q <= grant_after[pick];
-                    deficit_q[active_q][pick] <= deficit_after[pick];
-                    offset_q[active_q][pick] <= offset_after_cap[pick];
-                end else if (pick_whole) begin
-                    grant_left_q <= grant_after[pick];
-                    deficit_q[active_q][pick] <= deficit_after[pick];
+            // apply the decision of the last cycle
+            if (apply_valid_q) begin
+                logic       set;
+                logic [2:0] queue;
+                logic       old_first;
+                set = apply_set_q;
+                queue = apply_queue_q;
+                old_first = first_q[set][queue];
+                if (!apply_drop_q) begin
+                    deficit_q[set][queue] <= deficit_q[set][queue] - {3'd0, apply_frame_q};
                 end
-                if (dequeue) begin
-                    logic old_first;
-                    old_first = first_q[active_q][pick];
-                    count_q[active_q][pick] <= count_q[active_q][pick] - 11'd1;
-                    first_q[active_q][pick] <= !old_first;
-                    offset_q[active_q][pick] <= '0;
-                    if (count_q[active_q][pick] == 11'd1) begin
-                        deficit_q[active_q][pick] <= '0;
+                if (apply_fragment_q) begin
+                    offset_q[set][queue] <= offset_q[set][queue] + apply_payload_q;
+                end else if (apply_cap_q) begin
+                    offset_q[set][queue] <= offset_q[set][queue] + 14'd4095;
+                end
+                if (apply_dequeue) begin
+                    count_q[set][queue] <= count_q[set][queue] - 11'd1;
+                    first_q[set][queue] <= !old_first;
+                    offset_q[set][queue] <= '0;
+                    if (count_q[set][queue] == 11'd1) begin
+                        deficit_q[set][queue] <= '0;
                     end
                     free_valid <= 1'b1;
-                    free_index <= head_q[active_q][pick][old_first];
-                    valid_q[active_q][pick][old_first] <= 1'b0;
-                    next_valid_q[active_q][pick][old_first] <= 1'b0;
+                    free_index <= head_q[set][queue][old_first];
+                    valid_q[set][queue][old_first] <= 1'b0;
+                    next_valid_q[set][queue][old_first] <= 1'b0;
                     if (refill_issue) begin
-                        head_q[active_q][pick][old_first] <= next_q[active_q][pick][old_first];
-                        refill_next_q[active_q][pick][old_first] <= next_q[active_q][pick][old_first]
-                                                                     != tail_q[active_q][pick][old_first];
+                        head_q[set][queue][old_first] <= next_q[set][queue][old_first];
+                        refill_next_q[set][queue][old_first] <= next_q[set][queue][old_first]
+                                                                 != tail_q[set][queue][old_first];
                         set_refill_valid <= 1'b1;
-                        set_refill_index <= next_q[active_q][pick][old_first];
-                        set_refill_tag <= {active_q, pick, old_first};
+                        set_refill_index <= next_q[set][queue][old_first];
+                        set_refill_tag <= {set, queue, old_first};
                     end
                 end
             end
 
             // add sent packets and bytes
-            if (stat_valid_q) begin
-                packets_q[active_q][stat_queue_q] <= packets_q[active_q][stat_queue_q] + 16'(stat_packet_q);
-                bytes_q[active_q][stat_queue_q] <= bytes_q[active_q][stat_queue_q] + {4'd0, stat_payload_q};
+            if (apply_out) begin
+                packets_q[apply_set_q][apply_queue_q] <= packets_q[apply_set_q][apply_queue_q] + 16'(apply_whole_q);
+                bytes_q[apply_set_q][apply_queue_q] <= bytes_q[apply_set_q][apply_queue_q] + {4'd0, apply_payload_q};
             end
 
             // take refill responses
@@ -726,7 +874,7 @@ module tm_scheduler #(
                 end
             end
             for (int set = 0; set < 2; set++) begin
-                outstanding_q[set] <= outstanding_q[set] + 5'(refill_issue && active_q == 1'(set))
+                outstanding_q[set] <= outstanding_q[set] + 5'(refill_issue && apply_set_q == 1'(set))
                                       - 5'(refill_return[set]);
             end
             refills_q <= refills_q + 5'(refill_issue) - 5'(refill_return != 2'd0);
@@ -889,9 +1037,19 @@ module tm_scheduler #(
         end
     end
 
-    // hold the decision until the builder takes it
+
+    // read the applied queue's head before its update
+    always_comb begin
+        logic first;
+        first = first_q[apply_set_q][apply_queue_q];
+        apply_handle = descriptor_q[apply_set_q][apply_queue_q][first][17:0];
+        apply_port = descriptor_q[apply_set_q][apply_queue_q][first][47:32];
+        apply_remaining = descriptor_q[apply_set_q][apply_queue_q][first][31:18] - offset_q[apply_set_q][apply_queue_q];
+    end
+
+    // hold decisions until the builder takes them, with one skid entry
     assign decision_valid = out_valid_q && builder_ready;
-    assign allocation_end = end_q && (out_valid_q || end_empty_q ? builder_ready : 1'b1);
+    assign allocation_end = end_q && !skid_valid_q && (out_valid_q || end_empty_q ? builder_ready : 1'b1);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -904,53 +1062,74 @@ module tm_scheduler #(
             decision_queue <= '0;
             decision_port <= '0;
             decision_last_fragment <= 1'b0;
+            skid_valid_q <= 1'b0;
+            skid_handle_q <= '0;
+            skid_offset_q <= '0;
+            skid_payload_q <= '0;
+            skid_pad_q <= '0;
+            skid_tcont_q <= '0;
+            skid_queue_q <= '0;
+            skid_port_q <= '0;
+            skid_last_fragment_q <= 1'b0;
             end_q <= 1'b0;
             end_empty_q <= 1'b0;
             allocation_end_tcont <= '0;
         end else begin
-            if (decision_valid) begin
-                out_valid_q <= 1'b0;
-            end
             if (allocation_end) begin
                 end_q <= 1'b0;
             end
-            if (do_pick && !pick_drop) begin
-                logic first;
-                first = first_q[active_q][pick];
-                out_valid_q <= 1'b1;
-                decision_handle <= descriptor_q[active_q][pick][first][17:0];
-                decision_offset <= offset_q[active_q][pick];
-                decision_payload <= sent_payload;
-                decision_pad <= pick_whole ? pad_q[pick] : 3'd0;
-                decision_tcont <= tcont_q[active_q];
-                decision_queue <= {tcont_q[active_q], pick};
-                decision_port <= descriptor_q[active_q][pick][first][47:32];
-                decision_last_fragment <= pick_whole;
+
+            // move the skid entry or the new decision to the output
+            if (!out_valid_q || decision_valid) begin
+                out_valid_q <= skid_valid_q || apply_out;
+                if (skid_valid_q) begin
+                    decision_handle <= skid_handle_q;
+                    decision_offset <= skid_offset_q;
+                    decision_payload <= skid_payload_q;
+                    decision_pad <= skid_pad_q;
+                    decision_tcont <= skid_tcont_q;
+                    decision_queue <= skid_queue_q;
+                    decision_port <= skid_port_q;
+                    decision_last_fragment <= skid_last_fragment_q;
+                end else if (apply_out) begin
+                    decision_handle <= apply_handle;
+                    decision_offset <= offset_q[apply_set_q][apply_queue_q];
+                    decision_payload <= apply_payload_q;
+                    decision_pad <= apply_pad_q;
+                    decision_tcont <= tcont_q[apply_set_q];
+                    decision_queue <= {tcont_q[apply_set_q], apply_queue_q};
+                    decision_port <= apply_port;
+                    decision_last_fragment <= apply_whole_q;
+                end
             end
+
+            // park the new decision behind a waiting one
+            if (skid_valid_q && (!out_valid_q || decision_valid)) begin
+                skid_valid_q <= apply_out;
+            end else if (out_valid_q && !decision_valid && apply_out) begin
+                skid_valid_q <= 1'b1;
+            end
+            if (apply_out && (skid_valid_q || (out_valid_q && !decision_valid))) begin
+                skid_handle_q <= apply_handle;
+                skid_offset_q <= offset_q[apply_set_q][apply_queue_q];
+                skid_payload_q <= apply_payload_q;
+                skid_pad_q <= apply_pad_q;
+                skid_tcont_q <= tcont_q[apply_set_q];
+                skid_queue_q <= {tcont_q[apply_set_q], apply_queue_q};
+                skid_port_q <= apply_port;
+                skid_last_fragment_q <= apply_whole_q;
+            end
+
             // An end that follows a pick drop comes too late to mark the last command, so it is sent as an empty one.
             if (end_now) begin
                 end_q <= 1'b1;
-                end_empty_q <= !out_valid_q || !decided_q;
+                end_empty_q <= !(out_valid_q || skid_valid_q || apply_out) || !decided_q;
                 allocation_end_tcont <= tcont_q[active_q];
             end
         end
     end
 
     assign allocation_end_empty = end_empty_q;
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            stat_valid_q <= 1'b0;
-            stat_packet_q <= 1'b0;
-            stat_queue_q <= '0;
-            stat_payload_q <= '0;
-        end else begin
-            stat_valid_q <= do_pick && !pick_drop;
-            stat_packet_q <= pick_whole;
-            stat_queue_q <= pick;
-            stat_payload_q <= sent_payload;
-        end
-    end
 
     // report pick drops and sent bytes
     always_ff @(posedge clk or negedge rst_n) begin
@@ -969,16 +1148,14 @@ module tm_scheduler #(
             if (pick_stat_drop_ready) begin
                 pick_stat_drop_valid <= 1'b0;
             end
-            occupancy_sub_valid <= do_pick;
-            occupancy_sub_tcont <= tcont_q[active_q];
-            occupancy_sub_bytes <= pick_drop
-                ? descriptor_q[active_q][pick][first_q[active_q][pick]][31:18] - offset_q[active_q][pick]
-                : sent_payload;
-            if (pick_drop) begin
+            occupancy_sub_valid <= apply_valid_q;
+            occupancy_sub_tcont <= tcont_q[apply_set_q];
+            occupancy_sub_bytes <= apply_drop_q ? apply_remaining : apply_payload_q;
+            if (apply_valid_q && apply_drop_q) begin
                 pick_drop_valid <= 1'b1;
-                pick_drop_handle <= descriptor_q[active_q][pick][first_q[active_q][pick]][17:0];
+                pick_drop_handle <= apply_handle;
                 pick_stat_drop_valid <= 1'b1;
-                pick_stat_drop_queue <= {tcont_q[active_q], pick};
+                pick_stat_drop_queue <= {tcont_q[apply_set_q], apply_queue_q};
             end
         end
     end
