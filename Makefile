@@ -10,6 +10,7 @@ include model/model.mk
 -include flow/flow.mk
 -include tests/tests.mk
 -include mk/signoff.mk
+include mk/ci.mk
 
 .PHONY: help
 help:
