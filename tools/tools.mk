@@ -24,6 +24,8 @@ synth_netlist = $(SYNTH_TOOL) $(SYNTH_SCRIPT) top $(1) files "$(2)" includes "$(
 PNR_TOOL := laypnr
 PNR_EXE = $(shell command -v $(PNR_TOOL))
 PNR_VERSION = $(shell $(PNR_TOOL) --version)
+# Tree-builder options of the router's own, beyond OpenROAD's: bound the skew, keep the taps' equal depth, and ignore data slack
+FLOW_CTS_OPTIONS := -max_skew 0.15 -no_insertion_delay -no_timing
 # pnr_script(script, log)
 pnr_script = $(PNR_TOOL) -exit -no_init -no_splash -threads $(TOOL_THREADS) -log $(2) $(1)
 
