@@ -25,7 +25,7 @@ set core_x1 [expr {double([$core xMax]) / $dbu}]
 set core_y1 [expr {double([$core yMax]) / $dbu}]
 set corner_x [expr {$notch_x - $core_inset}]
 set corner_y [expr {$notch_y - $core_inset}]
-lassign [$root_inst getLocation] root_x root_y
+lassign [[$root_inst findITerm Y] getAvgXY] found root_x root_y
 set root_x [expr {double($root_x) / $dbu}]
 set root_y [expr {double($root_y) / $dbu}]
 
@@ -42,97 +42,350 @@ proc region_of {x y} {
     return south_west
 }
 
-# Double width and spacing for the trunk
+# Collect the core sinks, those behind each clock gate with their gate
+set gates {}
+set sinks [dict create north {} south_west {} east {}]
+foreach iterm [$root_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
+        lappend gates $inst
+        set gate_name [$inst getName]
+        set loads {}
+        foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+            if {[$load isInputSignal]} { lappend loads $load }
+        }
+    } else {
+        set gate_name ""
+        set loads [list $iterm]
+    }
+    foreach load $loads {
+        lassign [$load getAvgXY] found x y
+        set x [expr {double($x) / $dbu}]
+        set y [expr {double($y) / $dbu}]
+        dict lappend sinks [region_of $x $y] [list $x $y $load $gate_name]
+    }
+}
+dict for {region members} $sinks { puts "cts: $region region has [llength $members] core sinks" }
+
+# Split a group of sinks in two, along the longer side at the median, or at a macro row that crosses
+# the middle half of the group. No leaf may span a macro row, because the tree builder then reaches
+# the far side around the row's open end and delays the whole leaf by up to 1.5 ns to match.
+proc widest_gap {sorted axis} {
+    set count [llength $sorted]
+    set best_gap 0.0
+    set best_index [expr {$count / 2}]
+    for {set index [expr {$count / 4}]} {$index < 3 * $count / 4} {incr index} {
+        set gap [expr {[lindex $sorted $index $axis] - [lindex $sorted [expr {$index - 1}] $axis]}]
+        if {$gap > $best_gap} {
+            set best_gap $gap
+            set best_index $index
+        }
+    }
+    list $best_gap $best_index
+}
+
+proc split_sinks {sinks levels} {
+    global clock_split_gap
+    if {$levels == 0} { return [list $sinks] }
+    set by_x [lsort -real -index 0 $sinks]
+    set by_y [lsort -real -index 1 $sinks]
+    set width [expr {[lindex $by_x end 0] - [lindex $by_x 0 0]}]
+    set height [expr {[lindex $by_y end 1] - [lindex $by_y 0 1]}]
+    lassign [widest_gap $by_x 0] gap_x index_x
+    lassign [widest_gap $by_y 1] gap_y index_y
+    set half [expr {[llength $sinks] / 2}]
+    if {max($gap_x, $gap_y) > $clock_split_gap} {
+        if {$gap_y >= $gap_x} {
+            set sorted $by_y
+            set half $index_y
+        } else {
+            set sorted $by_x
+            set half $index_x
+        }
+    } elseif {$width >= $height} {
+        set sorted $by_x
+    } else {
+        set sorted $by_y
+    }
+    concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] [expr {$levels - 1}]] \
+        [split_sinks [lrange $sorted $half end] [expr {$levels - 1}]]
+}
+
+# Part a leaf group at every macro row that still crosses it, so that each part gets its own tap
+proc split_at_rows {sinks} {
+    global clock_split_gap
+    foreach axis {0 1} {
+        set sorted [lsort -real -index $axis $sinks]
+        for {set index 1} {$index < [llength $sorted]} {incr index} {
+            if {[lindex $sorted $index $axis] - [lindex $sorted [expr {$index - 1}] $axis] > $clock_split_gap} {
+                return [concat [split_at_rows [lrange $sorted 0 [expr {$index - 1}]]] \
+                    [split_at_rows [lrange $sorted $index end]]]
+            }
+        }
+    }
+    list $sinks
+}
+
+proc centroid {members} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach sink $members {
+        set sum_x [expr {$sum_x + [lindex $sink 0]}]
+        set sum_y [expr {$sum_y + [lindex $sink 1]}]
+    }
+    list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+}
+
+# Place the nodes of each region's tree at the centroids of their groups
+set groups [dict create]
+set nodes [dict create]
+dict for {region members} $sinks {
+    set leaves [split_sinks $members $clock_tap_levels]
+    dict set groups $region [lmap leaf $leaves { split_at_rows $leaf }]
+    dict set nodes $region 0 0 [dict get $centres $region]
+    for {set level 1} {$level < $clock_tap_levels} {incr level} {
+        set width [expr {1 << ($clock_tap_levels - $level)}]
+        for {set index 0} {$index < (1 << $level)} {incr index} {
+            set covered [concat {*}[lrange $leaves [expr {$index * $width}] [expr {($index + 1) * $width - 1}]]]
+            dict set nodes $region $level $index [centroid $covered]
+        }
+    }
+    set index 0
+    foreach parts [dict get $groups $region] {
+        dict set nodes $region $clock_tap_levels $index [lmap part $parts { centroid $part }]
+        incr index
+    }
+}
+
+# Give every edge of one level the same number of stages, so that all paths have the same depth
+proc distance {from to} {
+    expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}
+}
+set longest [dict create]
+dict for {region levels} $nodes {
+    set span [distance [list $root_x $root_y] [dict get $levels 0 0]]
+    if {![dict exists $longest 0] || $span > [dict get $longest 0]} { dict set longest 0 $span }
+    for {set level 1} {$level <= $clock_tap_levels} {incr level} {
+        dict for {index places} [dict get $levels $level] {
+            if {$level < $clock_tap_levels} { set places [list $places] }
+            foreach place $places {
+                set span [distance [dict get $levels [expr {$level - 1}] [expr {$index / 2}]] $place]
+                if {![dict exists $longest $level] || $span > [dict get $longest $level]} { dict set longest $level $span }
+            }
+        }
+    }
+}
+set stages [dict create]
+set depth 0
+dict for {level span} $longest {
+    dict set stages $level [expr {max(1, int(ceil($span / $clock_repeater_spacing)))}]
+    incr depth [dict get $stages $level]
+}
+
+# Every own stage inverts, so each path needs an even count for the sinks to see the true clock.
+# The two root stages count, and the trunk takes one stage more or less to make the rest even.
+if {$depth % 2} {
+    set trunk_stages [dict get $stages 0]
+    if {[dict get $longest 0] / ($trunk_stages - 1) <= 1.15 * $clock_repeater_spacing} {
+        dict set stages 0 [expr {$trunk_stages - 1}]
+        incr depth -1
+    } else {
+        dict set stages 0 [expr {$trunk_stages + 1}]
+        incr depth
+    }
+}
+dict for {level span} $longest {
+    puts [format "cts: level %d, longest edge %.0f um, %d stages" $level $span [dict get $stages $level]]
+}
+
+# Double width and spacing for the trunk and the distribution
 create_ndr -name clock_trunk \
     -width {Metal1 0.32 Metal2 0.40 Metal3 0.40 Metal4 0.40 Metal5 0.40} \
     -spacing {Metal1 0.36 Metal2 0.42 Metal3 0.42 Metal4 0.42 Metal5 0.42}
 
-# Build each branch as a chain of buffers along an L from the corner to its region centre.
-# The branches are equally long, so they need no balancing of their own.
-set buffer_master [[ord::get_db] findMaster $trunk_buffer]
-set trunk_nets [list [$root_net getName]]
-set tap_nets {}
-dict for {region centre} $centres {
-    lassign $centre centre_x centre_y
-    set horizontal [expr {abs($centre_x - $root_x)}]
-    set vertical [expr {abs($centre_y - $root_y)}]
+set repeater_count 0
+set trunk_nets {}
+proc add_repeater {name x y input_net {master_name ""}} {
+    global block clock_repeater repeater_count trunk_nets
+    if {$master_name eq ""} { set master_name $clock_repeater }
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+    $inst setLocation [to_dbu $x] [to_dbu $y]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $input_net
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$inst findITerm Y] connect $net
+    lappend trunk_nets $net
+    incr repeater_count
+    return $net
+}
+
+# Lay an edge as an L, with its stages spread evenly and the last at the far node
+proc add_edge {name from to count input_net vertical_first} {
+    lassign $from x0 y0
+    lassign $to x1 y1
+    set horizontal [expr {abs($x1 - $x0)}]
+    set vertical [expr {abs($y1 - $y0)}]
     set length [expr {$horizontal + $vertical}]
-    set count [expr {max(2, int(ceil($length / $trunk_buffer_spacing)) + 1)}]
-    set input_net $root_net
-    for {set index 0} {$index < $count} {incr index} {
-        set along [expr {$length * $index / ($count - 1)}]
-        if {$region eq "north"} {
-            set first_leg $vertical
+    set net $input_net
+    for {set index 1} {$index <= $count} {incr index} {
+        set along [expr {$length * $index / $count}]
+        if {$vertical_first} {
+            set step_y [expr {min($along, $vertical)}]
+            set step_x [expr {max(0.0, $along - $vertical)}]
         } else {
-            set first_leg $horizontal
+            set step_x [expr {min($along, $horizontal)}]
+            set step_y [expr {max(0.0, $along - $horizontal)}]
         }
-        if {$along <= $first_leg} {
-            if {$region eq "north"} {
-                set x $root_x
-                set y [expr {$root_y + $along}]
-            } else {
-                set x [expr {$root_x + ($centre_x > $root_x ? $along : -$along)}]
-                set y $root_y
-            }
-        } else {
-            set rest [expr {$along - $first_leg}]
-            if {$region eq "north"} {
-                set x [expr {$root_x - $rest}]
-                set y $centre_y
-            } else {
-                set x $centre_x
-                set y [expr {$root_y - $rest}]
-            }
-        }
-        set buffer [odb::dbInst_create $block $buffer_master "clock_trunk_${region}_$index"]
-        $buffer setLocation [to_dbu $x] [to_dbu $y]
-        $buffer setPlacementStatus PLACED
-        [$buffer findITerm A] connect $input_net
-        set output_net [odb::dbNet_create $block "clock_trunk_${region}_$index"]
-        $output_net setSigType CLOCK
-        [$buffer findITerm X] connect $output_net
-        if {$index < $count - 1} { lappend trunk_nets [$output_net getName] }
-        set input_net $output_net
+        set x [expr {$x0 + ($x1 >= $x0 ? $step_x : -$step_x)}]
+        set y [expr {$y0 + ($y1 >= $y0 ? $step_y : -$step_y)}]
+        set net [add_repeater ${name}_$index $x $y $net]
     }
-    dict set tap_nets $region $input_net
-    puts [format "cts: %s branch, %.0f um, %d buffers, tap at (%.0f, %.0f)" $region $length $count $centre_x $centre_y]
+    return $net
 }
 
-# Move each core sink to the tap of its region
-set moved [dict create north 0 south_west 0 east 0]
-set gated_nets {}
-foreach iterm [$root_net getITerms] {
-    if {![$iterm isInputSignal] && [$iterm getIoType] ne "INPUT"} continue
-    set inst [$iterm getInst]
-    if {[string match clock_trunk_* [$inst getName]]} continue
-    lassign [$inst getLocation] x y
-    set region [region_of [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-    $iterm disconnect
-    $iterm connect [dict get $tap_nets $region]
-    dict incr moved $region
-    if {[string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
-        lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
+# Load the test mux with one small inverter only, because a NAND2 output under a large load
+# falls much more slowly than it rises and shortens the low phase
+set net [add_repeater clock_root_1 $root_x $root_y $root_net $clock_root_cell]
+set trunk_root [add_repeater clock_root_2 $root_x $root_y $net]
+
+# Build the three branches and the balanced trees below them
+set tap_nets [dict create]
+set tap_count 0
+dict for {region levels} $nodes {
+    set level_nets [dict create]
+    set vertical_first [expr {$region eq "north"}]
+    dict set level_nets 0 0 [add_edge clock_${region} [list $root_x $root_y] [dict get $levels 0 0] \
+        [dict get $stages 0] $trunk_root $vertical_first]
+    for {set level 1} {$level < $clock_tap_levels} {incr level} {
+        dict for {index place} [dict get $levels $level] {
+            set parent [expr {$index / 2}]
+            dict set level_nets $level $index [add_edge clock_${region}_${level}_${index} \
+                [dict get $levels [expr {$level - 1}] $parent] $place [dict get $stages $level] \
+                [dict get $level_nets [expr {$level - 1}] $parent] [expr {$level % 2 == 0}]]
+        }
+    }
+    set level $clock_tap_levels
+    dict for {index places} [dict get $levels $level] {
+        set parent [expr {$index / 2}]
+        set taps {}
+        foreach place $places {
+            lappend taps [add_edge clock_${region}_${level}_${index}_[llength $taps] \
+                [dict get $levels [expr {$level - 1}] $parent] $place [dict get $stages $level] \
+                [dict get $level_nets [expr {$level - 1}] $parent] [expr {$level % 2 == 0}]]
+        }
+        dict set tap_nets $region $index $taps
+        incr tap_count [llength $taps]
     }
 }
-dict for {region count} $moved { puts "cts: $region tap takes $count sinks" }
+puts "cts: $repeater_count repeaters, $tap_count taps, [expr {$depth + 2}] stages from the test mux to each tap"
 
-foreach net_name $trunk_nets { assign_ndr -ndr clock_trunk -net $net_name }
+# Hang each part on its tap, and its gated registers on copies of their clock gate.
+# The copies of a group take their clock from one inverter beside the taps, on the net that feeds
+# them, so that each gated branch starts level with the taps and stays as small.
+# Each copy takes the original's enable and scan enable.
+set gate_copies {}
+set copies_per_gate [dict create]
+dict for {region leaves} $groups {
+    set index 0
+    foreach parts $leaves {
+        set taps [dict get $tap_nets $region $index]
+        set gated [lmap sink [concat {*}$parts] { expr {[lindex $sink 3] ne "" ? $sink : [continue]} }]
+        if {[llength $gated]} {
+            set feed_net [[[[lindex $taps 0] getFirstOutput] getInst] findITerm A]
+            lassign [centroid $gated] x y
+            set gate_clock [add_repeater clock_${region}_gates_$index $x $y [$feed_net getNet] $clock_gate_driver]
+        }
+        foreach part $parts tap_net $taps {
+            set behind_gate [dict create]
+            foreach sink $part {
+                lassign $sink x y iterm gate_name
+                if {$gate_name eq ""} {
+                    $iterm disconnect
+                    $iterm connect $tap_net
+                } else {
+                    dict lappend behind_gate $gate_name $sink
+                }
+            }
+            dict for {gate_name members} $behind_gate {
+                set original [$block findInst $gate_name]
+                dict incr copies_per_gate $gate_name
+                set copy_name "${gate_name}_[dict get $copies_per_gate $gate_name]"
+                set copy [odb::dbInst_create $block [$original getMaster] $copy_name]
+                lassign [centroid $members] x y
+                $copy setLocation [to_dbu $x] [to_dbu $y]
+                $copy setPlacementStatus PLACED
+                foreach pin {GATE SCE} { [$copy findITerm $pin] connect [[$original findITerm $pin] getNet] }
+                [$copy findITerm CLK] connect $gate_clock
+                set gated_net [odb::dbNet_create $block $copy_name]
+                $gated_net setSigType CLOCK
+                [$copy findITerm GCLK] connect $gated_net
+                foreach sink $members {
+                    set iterm [lindex $sink 2]
+                    $iterm disconnect
+                    $iterm connect $gated_net
+                }
+                lappend gate_copies $gated_net
+            }
+        }
+        incr index
+    }
+}
+
+# Remove the original gates, whose registers have all moved to the copies
+foreach gate $gates {
+    set gated_net [[$gate findITerm GCLK] getNet]
+    puts "cts: [$gate getName] copied to [dict get $copies_per_gate [$gate getName]] taps"
+    odb::dbInst_destroy $gate
+    if {[llength [$gated_net getITerms]] == 0} { odb::dbNet_destroy $gated_net }
+}
+
+foreach net $trunk_nets { assign_ndr -ndr clock_trunk -net [$net getName] }
 detailed_placement
 
-# Grow the leaves from the taps, and build the other clocks' trees
-set clock_nets [lmap net [dict values $tap_nets] { $net getName }]
+# Grow the leaves from the taps and the gate copies, and build the other clocks' trees
+set clock_nets {}
+dict for {region taps} $tap_nets {
+    dict for {index nets} $taps {
+        foreach net $nets { lappend clock_nets [$net getName] }
+    }
+}
+foreach net $gate_copies { lappend clock_nets [$net getName] }
 foreach root {sw reg} {
     lappend clock_nets [[[[$block findInst [dict get $clock_roots $root]] findITerm Y] getNet] getName]
 }
 foreach port {clk_xgs clk_gpon scan_clk} {
     lappend clock_nets [[[$block findBTerm $port] getNet] getName]
 }
-lappend clock_nets {*}$gated_nets
 
 # Options of the tree builder that OpenROAD lacks come from the tool set-up
-clock_tree_synthesis {*}$clock_tool_options -clk_nets $clock_nets -buf_list $clock_buffers -root_buf sg13g2_buf_16 \
+clock_tree_synthesis {*}$clock_tool_options -clk_nets $clock_nets -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
     -distance_between_buffers $clock_buffer_distance
+
+# Move each SRAM clock pin two inverters up its leaf, so that it is clocked a little before its
+# capture registers. The read paths are the tightest in the core, and the input paths have slack.
+foreach {region members} $sinks {
+    foreach sink $members {
+        set iterm [lindex $sink 2]
+        if {![[[$iterm getInst] getMaster] isBlock]} continue
+        set net [$iterm getNet]
+        foreach step {1 2} {
+            set driver [[$net getFirstOutput] getInst]
+            if {![string match sg13g2_inv_* [[$driver getMaster] getName]]} break
+            set net [[$driver findITerm A] getNet]
+        }
+        set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        if {$step == 2 && [string match sg13g2_inv_* [[$driver getMaster] getName]] && [llength [$net getITerms]] <= $clock_fanout_limit} {
+            $iterm disconnect
+            $iterm connect $net
+            puts "cts: $name moved to [$net getName]"
+        } else {
+            puts "cts: $name stays on its leaf"
+        }
+    }
+}
 
 # Legalize the new buffers and report
 set_propagated_clock [all_clocks]

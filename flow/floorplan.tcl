@@ -6,7 +6,7 @@ source flow/scan.tcl
 # Read the kit and the netlist
 read_lef $tech_lef
 read_lef $cell_lef
-foreach master $sram_masters { read_lef $sram_dir/lef/$master.lef }
+foreach master $sram_masters { read_lef [macro_lef $master] }
 load_libraries slow
 read_verilog $netlist_file
 link_design $design_top

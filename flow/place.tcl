@@ -42,6 +42,11 @@ scan_stitch_chains
 estimate_parasitics -placement
 repair_design
 detailed_placement
+
+# Repair setup on the placed netlist, with a margin for the clock tree and routing
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $place_setup_margin -max_passes $place_repair_passes
+detailed_placement
 optimize_mirroring
 check_placement
 

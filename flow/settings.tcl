@@ -17,8 +17,15 @@ set_thread_count 4
 set kit_dir $::env(PDK_ROOT)/ihp-sg13g2
 set cell_dir $kit_dir/libs.ref/sg13g2_stdcell
 set sram_dir $kit_dir/libs.ref/sg13g2_sram
-set tech_lef $cell_dir/lef/sg13g2_tech.lef
-set cell_lef $cell_dir/lef/sg13g2_stdcell.lef
+# Take the flow platform's views, which the sign-off command reads too
+set platform_lef_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
+set tech_lef $platform_lef_dir/sg13g2_tech.lef
+set cell_lef $platform_lef_dir/sg13g2_stdcell.lef
+proc macro_lef {master} {
+    set platform_view $::platform_lef_dir/$master.lef
+    if {[file exists $platform_view]} { return $platform_view }
+    return $::sram_dir/lef/$master.lef
+}
 set sram_masters {
     RM_IHPSG13_2P_256x32_c2_bm_bist
     RM_IHPSG13_1P_256x64_c2_bm_bist
@@ -87,12 +94,20 @@ set place_density 0.80
 set place_timing_option -timing_driven
 set place_pad_left 1
 set place_pad_right 1
+set place_setup_margin 0.05
+set place_repair_passes 10
 
 # Clock tree
 set clock_mux_cells {u_clock_mux.* u_core_test_mux.*}
-set trunk_buffer sg13g2_buf_16
-set trunk_buffer_spacing 300.0
-set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_repeater sg13g2_inv_16
+set clock_root_cell sg13g2_inv_4
+set clock_gate_driver sg13g2_inv_8
+set clock_repeater_spacing 300.0
+set clock_tap_levels 4
+set clock_split_gap 30.0
+set clock_buffers {sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
+set clock_root_buffer sg13g2_inv_4
+set clock_fanout_limit 8
 set clock_cluster_size 8
 set clock_cluster_diameter 60
 set clock_buffer_distance 150
@@ -100,6 +115,7 @@ set clock_tool_options [setting_from_env FLOW_CTS_OPTIONS ""]
 set clock_insertion_limit 3.0
 set clock_skew_limit 0.6
 set macro_clock_early_limit 0.3
+set clock_phase_limit 3.2
 
 # Global route
 set route_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
