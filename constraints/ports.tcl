@@ -34,3 +34,11 @@ set_input_delay {*}$outside -max 9.0 $register_inputs
 set_input_delay {*}$outside -min 0.0 $register_inputs
 set_output_delay {*}$outside -max 9.0 $register_outputs
 set_output_delay {*}$outside -min 0.0 $register_outputs
+
+# Scan inputs in service
+# The scan pins of the flip-flops keep their setup checks while scan_en is held low, so the scan inputs get the core
+# clock's notch budget. Chains of the sw_clk and reg_clk domains are then bounded by the crossing limits.
+set scan_inputs [get_ports {scan_in[*]}]
+set outside [at_mean_arrival $core_clock]
+set_input_delay {*}$outside -max $notch_budget $scan_inputs
+set_input_delay {*}$outside -min 0.0 $scan_inputs

@@ -4,11 +4,15 @@ set def_file [expr {[info exists ::env(IMAGE_DEF)] ? $::env(IMAGE_DEF) : "build/
 set png_file [expr {[info exists ::env(IMAGE_PNG)] ? $::env(IMAGE_PNG) : "build/flow/reports/placed.png"}]
 set width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 800}]
 
-# Read the kit views and the placed design
+# Read the platform views that the layout was made with, then the design
 set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-read_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-foreach lef [glob $kit_dir/sg13g2_sram/lef/RM_IHPSG13_*_256x*_c2_bm_bist.lef] { read_lef $lef }
+set platform_lef_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
+read_lef $platform_lef_dir/sg13g2_tech.lef
+read_lef $platform_lef_dir/sg13g2_stdcell.lef
+foreach lef [glob $kit_dir/sg13g2_sram/lef/RM_IHPSG13_*_256x*_c2_bm_bist.lef] {
+    set platform_view $platform_lef_dir/[file tail $lef]
+    read_lef [expr {[file exists $platform_view] ? $platform_view : $lef}]
+}
 puts "image: reading $def_file"
 read_def $def_file
 
