@@ -40,6 +40,7 @@ EQ_TOOL := eqcheck
 EQ_VERSION = $(shell $(EQ_TOOL) --version)
 EQ_CLOCKS := clk_xgs, clk_gpon, sw_clk, reg_clk, scan_clk
 EQ_SCAN_OUTPUTS := scan_out
+EQ_RESETS := core_rst_n: 0, sw_rst_n: 0, reg_rst_n: 0
 EQ_WALL_SECONDS := 3600
 
 # eq_prepare(top, rtl files, include folders, netlist, stages folder, folder): reference, netlist copy and job in folder/in.
@@ -65,6 +66,7 @@ printf '%s\n' \
     "clock: [$(EQ_CLOCKS)]" \
     "control_rule: off" \
     "constants: {scan_en: 0}" \
+    "reset: {$(EQ_RESETS)}" \
     "threads: $(TOOL_THREADS)" \
     "budget_wall_s: $(EQ_WALL_SECONDS)" \
     "report_json: report.json" \
