@@ -85,7 +85,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=mode_switch",
+      "+test=reset_traffic",
+      "+test=reset_sweep",
+      "+test=drain_refill",
+      "+test=load_enqueue",
+      "+test=drr",
+      "+test=free_limit",
+      "+test=successor",
+      "+test=backpressure",
+      "+test=min_packets",
+      "+test=gpon"
     ]
   },
   "spec": "doc/interface.rst",

@@ -237,13 +237,13 @@ The frame of a packet's unsent part of r bytes counts these bytes against the gr
      - 5 + min(r, 4,095)
      - 9
 
-Each decision takes the class's pointer queue if it is eligible, that is, if its deficit covers its head frame. Otherwise it takes the first eligible queue of the class after the pointer, in queue order modulo 8, and moves the pointer there. If no queue of the class is eligible and none is waiting for its head descriptor, every backlogged queue of the class adds its quantum to its deficit. The quantum in use is the configured value or 16,392, whichever is larger, so one such round always makes a backlogged queue eligible. A queue that becomes empty has its deficit set to 0. At the start of every allocation each class's pointer is at the lowest-numbered queue of the T-CONT.
+Each decision takes the class's pointer queue if it is eligible, that is, if its deficit covers its head frame. Otherwise it takes the first eligible queue of the class after the pointer, in queue order modulo 8, and moves the pointer there. If no queue of the class is eligible, every backlogged queue of the class adds its quantum to its deficit. Which queue is eligible never depends on when the block fetches a descriptor: while a queue that the rule would look at has its head descriptor still in flight, the decision waits for it rather than passing it by or starting a round. The quantum in use is the configured value or 16,392, whichever is larger, so one such round always makes a backlogged queue eligible. A queue that becomes empty has its deficit set to 0. At the start of every allocation each class's pointer is at the lowest-numbered queue of the T-CONT.
 
 The chosen queue's head is sent whole if its frame fits in the grant left. Otherwise, and if the grant left holds at least the smallest fragment frame, a fragment fills the grant: in XGS mode its payload is the grant left minus 8, rounded down to a multiple of 4, and in GPON mode it is the grant left minus 5. In GPON mode a packet of more than 4,095 unsent bytes is sent in fragments of 4,095 bytes whatever the grant. The frame bytes are subtracted from the grant left and from the queue's deficit. A descriptor dropped at the pick in GPON mode takes one decision and changes neither. An allocation ends when no queue of the T-CONT is backlogged or when the grant left is below the smallest fragment frame. The sum of frame bytes in an allocation never exceeds its grant.
 
 Deficits and the partly sent state of each head packet carry over from one allocation of a T-CONT to the next.
 
-Start latency. From the core clock edge at which alloc_start is high, the allocation's first command is offered on cmd_data within 9 core cycles, provided that the allocation was accepted at least 64 cycles before, no other allocation is active, no more than 8 allocations are accepted and not started, and cmd_ready has been high.
+Start latency. From the core clock edge at which alloc_start is high, the allocation's first command is offered on cmd_data within 9 core cycles, provided that the allocation was accepted at least 64 cycles before, no other allocation is active, no more allocations are accepted and not started than the block has context slots (NUM_SLOTS, 2 in this build), and cmd_ready has been high.
 
 Throughput. Within an allocation the block makes at most one decision per core cycle. It makes one in every cycle while it has an eligible queue whose head is loaded and cmd_ready is high, except that a decision waits a cycle when the head's bank port is taken by a free-list update. The smallest XGS frame is 16 bytes, so one decision in two cycles already fills the XGS-PON line.
 
@@ -266,7 +266,7 @@ DBRu
      - 29
      - bits 23:0 occupancy in bytes, 28:24 T-CONT
 
-When an allocation with bit 23 of alloc_data set starts, the block reports that T-CONT's occupancy within 4 core cycles of the strobe. The occupancy is the number of bytes still to be sent of all descriptors queued for the T-CONT. A descriptor that is enqueued, sent or dropped in the same cycles may or may not be counted.
+When an allocation with bit 23 of alloc_data set starts, the block reports that T-CONT's occupancy no later than the allocation's first command, and within 9 core cycles of the start. The start is the strobe's cycle, or, when another allocation is still active then, the cycle after that allocation's last command is offered. The occupancy is the number of bytes still to be sent of all descriptors queued for the T-CONT. A descriptor that is enqueued, sent or dropped in the same cycles may or may not be counted.
 
 Mode change
 -----------

@@ -1,0 +1,173 @@
+Design review
+=============
+
+The plan was reviewed twice before design work, by readers who had only the requirements and the plan and who worked concrete cases through it. A third set of findings came from deriving the specification's sizes and margins and from the protocol models. Each finding below has a failing case that was shown by hand, and the plan or the specification now carries its fix. The last column names the testbench run, model or flow run that covers it. Testbench runs are named by their ``+test`` argument, and the results of each are in the verification plan and in runs/.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - 
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A queue holds only b. b is sent while an enqueue of c, which saw count 1, links behind b. The link and the free of b write the same next-pointer word, which corrupts the free list or loses c. Without an immediate free, b leaks on every drain.
+     - serious
+     - A sent descriptor, the tail included, is freed at once, and the owner chooses between link and new list from the count after that cycle's commit.
+     - both protocol models; ``drain_refill``
+   * - R2
+     - Ownership moved at the first load read. An enqueue forwarded to the slot before the last queue word arrives is overwritten, and its descriptor is lost.
+     - serious
+     - Enqueues to a T-CONT stall during its load, and the owner changes after the last word reaches the slot.
+     - ownership model; ``load_enqueue``
+   * - R3
+     - Picking on eligible rather than backlogged ends an allocation with grant unused when the quantum is below the packet size, and lets a lower class in while a higher one waits for its deficit.
+     - serious
+     - Backlogged flag, highest backlogged class first, DRR rounds within it, wait on refill, end only when nothing is backlogged or the grant is too small.
+     - ``drr``
+   * - R4
+     - With one bank holding free entries, two pops in consecutive cycles take the same stale head, so one descriptor is handed out twice.
+     - serious
+     - A bank is neither popped nor pushed again until its new free head is registered. The drop for an empty free list is decided at the pop from a registered count.
+     - linked-list model; ``free_limit``
+   * - R5
+     - A second allocation for a T-CONT that is writing back waits for a hand-over that never comes, and its slot is lost.
+     - serious
+     - The owner table holds the successor and the write-back state. An allocation for a T-CONT in write-back waits for the table state, then loads.
+     - ownership model (deadlock); ``successor``
+   * - R6
+     - During a rate change the notch handshakes stay high while the core clock stops, so a command is taken twice and an allocation is lost.
+     - serious
+     - The MAC ends its allocations first, a synchronized copy of pon_mode_xgs closes the notch ports before the select reaches the mux, and alloc_ready reopens a fixed time after the new clock runs.
+     - ``mode_switch``
+   * - R7
+     - A GEM port above 4,095 queued in XGS mode goes out on a truncated port in GPON mode, and frame sums from one mode overrun the grant in the other.
+     - serious
+     - The classifier drops such ports in GPON mode, queued ones are dropped at the pick with the handle returned, and the mode changes with no allocation active.
+     - ``mode_switch``, ``gpon``
+   * - R8
+     - A 0 shifted through the core reset synchronizer resets the chains in mid-shift.
+     - serious
+     - Reset synchronizers are not scanned, and with test_mode high each internal reset comes from its port through a library mux.
+     - floorplan check (chains); scan shift simulation (not yet written)
+   * - R9
+     - At the slow corner a mux2 test stage and an AND-OR gate take the XGS low phase to about 3.12 ns, under 3.2 ns.
+     - serious
+     - Gating and test-mux stages are NAND pairs so that rise and fall errors cancel.
+     - tests/clock_phase_tb.sv at the mux output; clock report at the sinks (open, 3.16 ns at the sinks in the first balanced tree)
+   * - R10
+     - Two 40 um halos in a 60 um channel leave no row for capture flip-flops, so SRAM outputs drive up to 870 um.
+     - serious
+     - 10 um halo on the pin edge, channels of 120 um with capture rows, SRAM clocks up to 0.3 ns early.
+     - floorplan check (pin edges); clock report (SRAM early window); routed SRAM read paths (not yet routed)
+   * - R11
+     - FIFO 0, quanta and their halos fill the north arm wall to wall, so its top shelf has no exit.
+     - serious
+     - The FIFO pair is a facing pair at the west end of the north arm, and quanta and deficits move to the south-west square.
+     - floorplan check; global route (not yet run on the final floorplan)
+   * - R12
+     - The slot array's flip-flops need more area than the hub, so the one-cycle grant loop would cross about 1 mm.
+     - serious
+     - Two working sets in the hub carry the loop, and the outline is sized from the synthesized area.
+     - placed timing of the grant loop (run r07); ``workload`` start latency
+   * - R13
+     - Minimum packets need two statistics accesses a decision against one available.
+     - serious
+     - Transmitted counts are summed in the working set and added at the allocation's end, drops pass through an 8-entry combining buffer.
+     - ``min_packets``
+   * - R14
+     - With two descriptors of prefetch and a two-cycle dependent read, one queue of minimum packets gets one decision in two cycles.
+     - serious
+     - Two interleaved lists per queue. The built refill turnaround is 8 cycles, so one queue still gets 2 decisions in 8 cycles. This is open.
+     - ``min_packets`` (decisions per cycle)
+   * - R15
+     - A 30 um inset on every edge of the L gives 63% in a 2,460 um box, not 62%.
+     - minor
+     - The box is derived from the synthesized area over the inset L core.
+     - floorplan check (utilization, 62.06% in run r07)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - 
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - XGS mode, 12 grant bytes left, long packet at the head. An 8-byte header and a 4-byte payload break XGEM delineation, since a payload of 1 to 7 bytes is padded to 8.
+     - serious
+     - XGS frames count max(8, payload rounded up to 4) and the smallest fragment frame is 16 bytes. GPON keeps its rule.
+     - ``drr`` (12 bytes left)
+   * - S2
+     - A MAC that passes GrantSize unchanged includes the DBRu bytes, and the block fills all of it with frames, so the burst overruns by 4 bytes.
+     - serious
+     - The grant in alloc_data counts frame bytes only, and the MAC subtracts the DBRu first.
+     - ``drr`` (grant exactly the frame bytes, with DBRu)
+   * - S3
+     - A quantum far below a 9,000-byte packet needs seven rounds before the first pick (12 cycles against 9), and a quantum of 0 hangs the scheduler.
+     - serious
+     - The quantum in use is at least 16,392 bytes, the largest padded XGEM frame, so one round always makes a backlogged queue eligible.
+     - ``drr`` (quantum 0 and 1,500 with 9,000-byte packets)
+   * - S4
+     - A threshold written while a slot owns the queue goes to the table word, and the slot's write-back restores the old value.
+     - serious
+     - QUEUE_CONFIG writes are stalled during load and write-back and otherwise applied to the current owner before they are acknowledged.
+     - ownership model; ``successor`` (QUEUE_CONFIG while loaded and active)
+
+Findings from the specification and models
+------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - 
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - D1
+     - Queues whose descriptors all fall in one bank make every decision need a free write and a refill read on one single-port next-pointer macro.
+     - minor
+     - A decision waits a cycle for the bank port, and the interface specification says so. One decision in two cycles still fills the line at 16-byte frames.
+     - ``min_packets``
+   * - D2
+     - Sixteen accepted allocations with eight slots: a run of short allocations strobes one that has not loaded, and its first command misses 9 cycles.
+     - serious
+     - The start latency bound names the slot condition. The MAC keeps no more allocations accepted and not started than there are slots.
+     - ``workload`` (start latency)
+   * - D3
+     - Buffer stages after the test mux lose up to 125 ps of one phase, so the sinks see under 3.2 ns even though the mux does not.
+     - serious
+     - The tree uses inverters only, from a small root inverter, with equal depth to every tap. The gated branches still lose 40 to 55 ps in the clock-gate cell, so this is open.
+     - clock report at the sinks
+   * - D4
+     - At reset release the core has no clock until the mux's enables come up, so the mux starts on the reset value of the select (XGS).
+     - minor
+     - Both PON clocks must run during and after reset, and a mode change follows at once when pon_mode_xgs is 0.
+     - ``reset_traffic``; mode-control unit test
+   * - D5
+     - Capture with test_mode high runs every domain on scan_clk, and hold across former crossings is not timed. Case analysis also hides the half-period path from each mux enable to its gate.
+     - minor
+     - None: only shift is a sign-off mode. The half-period path is listed for a routed check.
+     - not covered
+   * - M1
+     - A link written behind a tail whose next pointer has already been read is lost from the prefetch.
+     - serious
+     - The owner loads the new descriptor into that list's next-head register as well as linking it in memory.
+     - linked-list model; ``drain_refill``
+   * - M2
+     - Two allocations for one T-CONT claimed out of arrival order deadlock.
+     - serious
+     - Allocations for one T-CONT are claimed for load or succession in arrival order.
+     - ownership model; ``successor``

@@ -1,0 +1,189 @@
+Verification
+============
+
+Chapala-TM is verified at its ports against the Chapala-TM interface specification (doc/interface.rst). The testbench ``chapala_tm_tb`` (tb/chapala_tm_tb.sv with its runs in tb/chapala_tm_tb_runs.svh) plays the switch, the MAC and the host. It never looks inside the design. Every descriptor, command, drop, DBRu report and register value that it sees is checked against the reference model ``tm_reference_model`` (tb/tm_reference_model.sv), which was written from the specification alone.
+
+Reference model
+---------------
+
+The model keeps the register map, a copy of every queue and deficit, and a record of every descriptor taken from the switch. It has two ways of checking, chosen per T-CONT.
+
+Exact
+  No descriptor for the T-CONT is in flight while one of its allocations is loaded or active. The model then classifies and tail-drops each descriptor as it is taken, and schedules each allocation itself: strict priority over the classes, deficit round robin within a class with the pointer of each class at the lowest queue of the T-CONT when the allocation starts, a queue eligible when its deficit covers its head frame, rounds that add the larger of the quantum and 16,392, fragments that fill the grant, the GPON 4,095-byte limit and the GPON pick drop. Every command is compared bit for bit, header and HEC included, and so are the predicted drops, the DBRu occupancy, OCCUPANCY and the free count in STATUS. A wait for a head descriptor is invisible in this model, because the specification makes the pick depend only on deficits and frames.
+
+Traffic
+  Descriptors arrive while the T-CONT is scheduled. The model then checks rules that hold at any timing: each accepted descriptor ends exactly once, as sent bytes or as a returned handle; per-queue FIFO order; contiguous offsets; the last-fragment bit; padding and the XGS 8-byte minimum fragment; the header and HEC; T-CONT and queue fields; frame bytes of an allocation at most its grant; exactly one last-of-allocation command; and no descriptor left in the T-CONT when an allocation ends with at least a smallest fragment frame of grant left (checked once the switch port has been idle for 8 us).
+
+Statistics (TX_PACKETS, TX_BYTES, DROPPED and the four global counters) are compared at the end of every run, after every queue has been drained, from the outcomes seen at the ports. Every run also ends with STATUS showing 1,024 free descriptors and every OCCUPANCY at 0.
+
+The HEC is the remainder of the header bits times x^12 divided by x^12 + x^10 + x^8 + x^5 + x^4 + x^3 + 1, followed by an even-parity bit over the whole header.
+
+Bench conventions
+-----------------
+
+The bench drives every input 0.5 ns after the rising edge of its clock and samples every output at the edge. The MAC side runs on clk_xgs in XGS mode and on clk_gpon in GPON mode, and moves to the new clock 8 cycles of the old one after it changes pon_mode_xgs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - How the bench measures it
+   * - start latency
+     - edges from the edge that samples alloc_start to the edge after which cmd_valid is high, for allocations accepted 64 cycles before the strobe, with no allocation active, no other allocation accepted in the 64 cycles before, and cmd_ready high since the strobe (uncontended); limit 9 in every run
+   * - upstream_mbps
+     - frame bytes of 240 back-to-back allocations times 8, over the time from the first strobe to the last command of the last allocation
+   * - decisions_per_cycle
+     - commands plus model rounds over the cycles from the first to the last command of a single queue of 1-byte packets
+   * - DBRu timing
+     - the report must be seen within 4 cycles of the strobe, also for a strobe that comes while another allocation is active
+   * - register port after reg_rst_n
+     - a request sampled at the 1st reg_clk edge after the rise is ignored, one sampled at the 4th edge is answered
+
+Runs
+----
+
+The bench has twelve runs, selected with ``+test=NAME`` (``+seed=N`` changes the data and the clock phases). Each prints ``BENCH PASS``, or ``BENCH FAIL`` and calls $error. A watchdog ends a run after 1.5 ms of simulated time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it does
+     - Covers
+   * - workload
+     - 16 uncontended allocations on exact queues, then 240 back-to-back allocations over 8 T-CONTs under IMIX traffic at 6.43 ns; prints ``FIGURE start_latency_cycles``, ``FIGURE upstream_mbps`` and ``FIGURE cycles``
+     - R12, throughput and power activity
+   * - mode_switch
+     - 8 mode changes, alternating, under traffic on 4 T-CONTs; at each mode, a grant of three frames plus 0 to 3 bytes on an exact T-CONT; ports above 4,095 queued in XGS and dropped at pick in GPON
+     - R6, R7, Mode change
+   * - reset_traffic
+     - sw_rst_n, reg_rst_n and core_rst_n alone in mid-traffic, each with an access in the first cycle after it, and reset values after core_rst_n
+     - Clocks and resets
+   * - reset_sweep
+     - resets of 300 ns (core, switch, register, all three) swept in 8 ns or 20 ns steps across an enqueue, a drop return and a register access, with ID, STATUS and a descriptor checked after each
+     - Clocks and resets
+   * - drain_refill
+     - 48 rounds of single-descriptor queues refilled around their commit, with STATUS checked after every 8th round
+     - R1
+   * - load_enqueue
+     - a descriptor stream to all 8 queues of a T-CONT through 24 allocation loads, at shifted phases
+     - R2
+   * - drr
+     - quanta below the packet size, refill stalls with another T-CONT loading the banks, 12 grant bytes left with a long head, a grant of exactly the frame bytes with DBRu, quanta 0 and 1,500 with 9,000-byte packets, empty and zero-grant allocations, a strobe with nothing accepted (ALLOC_ERRORS), classifier lowest match, miss and zero length, an unmapped register
+     - R3, Scheduling, Classification
+   * - free_limit
+     - 1,024 descriptors in use with every fourth one in queue 0, queue 0 drained to free one bank, refilled from it, drops for no free descriptor, drained
+     - R4
+   * - successor
+     - two allocations of one T-CONT with the second offered at 33 offsets around the end of the first, one accepted during the first one's load, and QUEUE_CONFIG writes while loaded and while active, read back and tested by tail drop afterwards
+     - R5, Where requests meet
+   * - backpressure
+     - cmd_ready 40%, sw_drop_ready 60%, sw_desc_valid gaps 30%, an exact T-CONT among traffic T-CONTs, and the drop return held low until the enqueue port stops
+     - Drop return, cmd_data stability
+   * - min_packets
+     - 600 1-byte packets on one queue (``FIGURE decisions_per_cycle``), then 1 to 8-byte packets into queues with threshold 4
+     - R14, R13
+   * - gpon
+     - pick drops, 4,095-byte fragments, DRR with GEM frames, grants around one frame, DROP_PORT and minimum packets in GPON mode
+     - GPON rules
+
+Own checks
+----------
+
+These run outside the sign-off bench, through tests/own_checks.mk. Each one also runs a bad input that must fail, so that a check that cannot fail is noticed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Check
+     - Bad input that must fail
+   * - check-model
+     - tests/model_selftest.sv: frame sizes, HEC against plain long division and parity, and hand-worked allocations fed back through the port checks
+     - none; a wrong polynomial was seen to give 397 errors
+   * - check-x
+     - tests/control_x_tb.sv in four states: sw_desc_ready, sw_drop_valid, alloc_ready, cmd_valid, dbru_valid and reg_ack are never unknown from reset on
+     - ``+skip_core_reset``
+   * - check-random-start
+     - the reset_sweep run from random start states 1 to 3
+     - ``+initial_reset_ns=0`` (no reset pulse)
+   * - check-phase
+     - tests/clock_phase_tb.sv wraps the testbench, runs mode_switch and measures every high and low phase of ``dut.u_clock_mux.core_clk`` against 3.2 ns
+     - clk_xgs high for 3.0 ns against a 3.1 ns limit
+
+How to run
+----------
+
+The simulator commands stand in tools/. A single run from the project root, for example:
+
+.. code-block:: sh
+
+   make check-model check-x check-random-start check-phase
+
+The sign-off command builds the bench in Verilator from the ``bench`` entry of design.json and runs each entry of its plusargs list with ``+period_ns=6.43`` added.
+
+Results
+-------
+
+The RTL compiled with the bench, and every run was made on it, on seed 1, in the simulator (four states, with the kit's cell and SRAM models) and in Verilator (``--binary --timing``). The kit's flip-flop model needs specify support that Verilator lacks, so the local Verilator build used plain models of the five cells that the RTL instantiates, while the sign-off command supplies its own. In Verilator the twelve runs took 15.2 s together (the longest are backpressure 3.7 s, successor 3.4 s, reset_sweep 2.5 s and mode_switch 2.2 s), and the results below were the same in both simulators. The sign-off command itself was not run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - First symptom
+   * - workload
+     - fail
+     - allocation 0 (T-CONT 0): commands 0 and 1 from queue 0, then queue 1 although queue 0 still had 13,376 bytes of deficit for a 313-byte frame; chained DBRu reports 9 to 21 cycles after their strobe
+   * - mode_switch
+     - fail
+     - DBRu late as above; 13-cycle uncontended start latency (allocation 4, T-CONT 3); after the first change to GPON an allocation of T-CONT 4 (grant 3,124) sent only the empty command and reported occupancy 0 with 6 descriptors (4,491 bytes) queued; allocations ending with grant left and the T-CONT backlogged
+   * - reset_traffic
+     - fail
+     - during the drain, allocation 152 (T-CONT 0, grant 200,000) ended after 7 commands with 197,608 bytes left while queues 0 to 7 still held descriptors
+   * - reset_sweep
+     - pass
+     -
+   * - drain_refill
+     - pass
+     -
+   * - load_enqueue
+     - fail
+     - allocation 27 (T-CONT 3, grant 200,000) ended after 32 commands with 196,564 bytes left while queues 24 to 29 still held descriptors
+   * - drr
+     - fail
+     - same pick-order fault as workload (queue 1 taken while pointer queue 0 is eligible)
+   * - free_limit
+     - pass
+     -
+   * - successor
+     - fail
+     - same pick-order fault; the model's queues then drift from the block's, so STATUS and DBRu comparisons fail after it
+   * - backpressure
+     - fail
+     - chained DBRu late; 62 drops not returned (66 in Verilator) after sw_drop_ready 60%, and allocation 98 (T-CONT 15, grant 3,465) strobed at cycle 4,327 never sends a command (alloc_ready 1, cmd_valid 0, sw_desc_ready 0)
+   * - min_packets
+     - fail
+     - one queue of 1-byte packets gives 2 to 6 cycles between commands, 0.286 decisions per cycle; allocations ending with grant left under tail drop
+   * - gpon
+     - fail
+     - queue 97 served before the pointer queue 96; an allocation whose last decision is a pick drop ends with an extra empty command after its fragments
+
+.. list-table:: Figures
+   :header-rows: 1
+
+   * - Figure
+     - Required
+     - Seen
+   * - upstream_mbps
+     - at least 9,953.28
+     - 31,414.79 (32,755.13 in Verilator)
+   * - start_latency_cycles
+     - at most 9
+     - 6 (7 in Verilator; 13 seen in mode_switch)
+   * - decisions_per_cycle
+     - 1.0
+     - 0.286
+
+Own checks on the RTL: check-model passes; check-x passes and fails with ``+skip_core_reset``; check-phase passes (shortest high and low phase 3.215 ns over 149,349 phases) and fails with the skewed clock. check-random-start passes from random start 1; its bad input (``+initial_reset_ns=0``) also passed from random start 1, because the random state of the reset synchronizers can assert the internal reset by itself, so that check has not yet been seen to fail.

@@ -1,0 +1,895 @@
+// Chapala-TM testbench runs
+
+  // Sustained workload, start latency and throughput
+  task automatic run_workload();
+    int first;
+    int last;
+    int k;
+    longint bytes;
+    longint cycles;
+    real mbps;
+    start_run(1'b1);
+    for (int t = 0; t < 8; t++) begin
+      map_tcont(t);
+      for (int q = t * 8; q < t * 8 + 8; q++) begin
+        set_queue(q, 48, (q % 8) / 2);
+        if (q % 3 == 0) set_quantum(q, 1500 * (q % 5));
+      end
+    end
+
+    // uncontended allocations on known queues
+    $display("%0t ns: start latency phase", $realtime);
+    for (int q = 0; q < 64; q++) fill_queue(q, rnd_range(0, 3), 40, 1518);
+    settle();
+    for (int i = 0; i < 16; i++) begin
+      k = allocate_alone(i % 8, rnd_range(400, 6000), i % 2);
+      wait_allocation(k);
+      core_wait(rnd_range(0, 20));
+    end
+    $display("FIGURE start_latency_cycles %0d", worst_latency);
+    if (latency_samples < 16) fail($sformatf("only %0d uncontended allocations measured", latency_samples));
+    if (worst_latency > STARTUP_LIMIT) fail($sformatf("start latency %0d cycles, limit %0d", worst_latency,
+                                                       STARTUP_LIMIT));
+
+    // back-to-back allocations under sustained traffic
+    $display("%0t ns: sustained phase", $realtime);
+    for (int t = 0; t < 8; t++) model.set_traffic(t);
+    for (int q = 0; q < 64; q++) traffic_queues.push_back(q);
+    sw_gap_percent = 30;
+    traffic_on = 1'b1;
+    core_wait(1500);
+    first = allocs.size();
+    alloc_gen_tconts = '{0, 1, 2, 3, 4, 5, 6, 7};
+    alloc_gen_depth = 14;
+    alloc_gen_grant_min = 500;
+    alloc_gen_grant_max = 4000;
+    alloc_gen_dbru_percent = 20;
+    alloc_gen_on = 1'b1;
+    while (ended_count < first + 240) core_wait(50);
+    alloc_gen_on = 1'b0;
+    last = ended_count - 1;
+    bytes = 0;
+    for (int i = first; i <= last; i++) bytes += allocs[i].frame_sum;
+    cycles = allocs[last].end_cycle - allocs[first].strobe_cycle;
+    mbps = real'(bytes) * 8.0 / (real'(cycles) * xgs_period_ns) * 1000.0;
+    $display("workload: %0d allocations, %0d frame bytes in %0d cycles", last - first + 1, bytes, cycles);
+    $display("FIGURE upstream_mbps %0.2f", mbps);
+    $display("FIGURE cycles %0d", core_cycle);
+    if (mbps < 9953.28) fail($sformatf("upstream rate %0.2f Mb/s is below 9,953.28", mbps));
+    finish_run();
+  endtask
+
+  // Allocations of one T-CONT until its model queues are empty
+  task automatic empty_tcont(int tcont, int grant_min, int grant_max, bit alone);
+    int k;
+    int rounds;
+    rounds = 0;
+    while (model.tcont_backlogged(tcont) && rounds < 200) begin
+      if (alone) k = allocate_alone(tcont, rnd_range(grant_min, grant_max), chance(50));
+      else k = allocate(tcont, rnd_range(grant_min, grant_max), chance(50));
+      wait_allocation(k);
+      rounds++;
+    end
+    if (model.tcont_backlogged(tcont)) fail($sformatf("T-CONT %0d still backlogged after 200 allocations", tcont));
+  endtask
+
+  // Strict priority, deficit round robin and grant corner cases
+  task automatic run_drr();
+    int k;
+    logic [31:0] data;
+    start_run(1'b1);
+
+    // quantum below the packet size
+    $display("%0t ns: classes and quanta below the packet size", $realtime);
+    map_tcont(0);
+    for (int q = 0; q < 3; q++) begin
+      set_queue(q, 2047, 0);
+      set_quantum(q, 1000);
+    end
+    set_queue(3, 2047, 1);
+    set_queue(4, 2047, 2);
+    for (int q = 5; q < 8; q++) set_queue(q, 2047, 3);
+    for (int q = 0; q < 3; q++) fill_queue(q, 4, 1500, 1500);
+    fill_queue(3, 6, 64, 64);
+    fill_queue(4, 3, 300, 300);
+    fill_queue(5, 2, 9000, 9000);
+    settle();
+    empty_tcont(0, 3000, 6000, 1'b1);
+
+    // refill stalls: many small heads while another T-CONT loads the banks
+    $display("%0t ns: refill stalls", $realtime);
+    map_tcont(1);
+    map_tcont(9);
+    model.set_traffic(9);
+    for (int q = 8; q < 16; q++) begin
+      set_queue(q, 2047, (q % 2));
+      set_quantum(q, 100 * (q - 7));
+    end
+    for (int q = 8; q < 16; q++) fill_queue(q, rnd_range(2, 6), 1, 2000);
+    fill_queue(12, 3, 9000, 16383);
+    settle();
+    for (int q = 72; q < 80; q++) traffic_queues.push_back(q);
+    traffic_on = 1'b1;
+    alloc_gen_tconts = '{9};
+    alloc_gen_depth = 2;
+    alloc_gen_on = 1'b1;
+    empty_tcont(1, 16, 8000, 1'b0);
+    stop_traffic();
+
+    // 12 bytes left with a long packet at the head
+    $display("%0t ns: grant corner cases", $realtime);
+    map_tcont(2);
+    send(port_of(16), 64);
+    send(port_of(16), 1500);
+    send(port_of(16), 64);
+    settle();
+    k = allocate_alone(2, 72 + 12, 1'b0);
+    wait_allocation(k);
+    if (allocs[k].commands != 1 || allocs[k].frame_sum != 72)
+      fail($sformatf("12 bytes left: %0d commands, %0d frame bytes, expected the 64-byte packet alone",
+                     allocs[k].commands, allocs[k].frame_sum));
+    k = allocate_alone(2, 88, 1'b0);
+    wait_allocation(k);
+    k = allocate_alone(2, 20, 1'b0);
+    wait_allocation(k);
+    k = allocate_alone(2, 15, 1'b0);
+    wait_allocation(k);
+    if (allocs[k].frame_sum != 0) fail("a grant of 15 bytes sent a fragment");
+    k = allocate_alone(2, 12, 1'b0);
+    wait_allocation(k);
+    empty_tcont(2, 2000, 3000, 1'b1);
+
+    // grant exactly the frame bytes, with DBRu
+    map_tcont(3);
+    send(port_of(24), 100);
+    send(port_of(24), 200);
+    send(port_of(24), 300);
+    settle();
+    k = allocate_alone(3, 108 + 208 + 308, 1'b1);
+    wait_allocation(k);
+    if (allocs[k].commands != 3 || allocs[k].frame_sum != 624 || !allocs[k].dbru_seen)
+      fail($sformatf("exact grant: %0d commands, %0d frame bytes, DBRu %0b", allocs[k].commands,
+                     allocs[k].frame_sum, allocs[k].dbru_seen));
+
+    // quantum 0 and 1,500 with 9,000-byte packets
+    $display("%0t ns: quantum 0 and 1500 with 9000-byte packets", $realtime);
+    map_tcont(4);
+    set_quantum(32, 0);
+    set_quantum(33, 1500);
+    fill_queue(32, 2, 9000, 9000);
+    fill_queue(33, 2, 9000, 9000);
+    settle();
+    k = allocate_alone(4, 20000, 1'b1);
+    wait_allocation(k);
+    if (!allocs[k].uncontended || allocs[k].latency > STARTUP_LIMIT)
+      fail($sformatf("quantum floor: start latency %0d cycles", allocs[k].latency));
+    empty_tcont(4, 4000, 20000, 1'b1);
+
+    // empty allocations and a strobe with nothing accepted
+    k = allocate_alone(5, 1000, 1'b1);
+    wait_allocation(k);
+    k = allocate_alone(3, 0, 1'b0);
+    wait_allocation(k);
+    core_wait(20);
+    spurious_strobes = 1;
+    while (spurious_strobes > 0) core_wait(1);
+    core_wait(20);
+
+    // classifier: lowest matching entry, miss and zero length
+    map_port(4000, 40);
+    map_port(4000, 41);
+    map_tcont(5);
+    send(4000, 100);
+    send(3999, 100);
+    send(port_of(42), 0);
+    send(port_of(42), 50);
+    settle();
+    empty_tcont(5, 1000, 1000, 1'b1);
+
+    // unmapped register
+    reg_write('h0F00, 32'h12345678);
+    reg_expect('h0F00, 32'h0, '1, "unmapped address");
+    reg_expect('h1000 + 4 * (next_entry - 10), {1'b1, 7'b0, 8'd40, 16'd4000}, '1, "CLASSIFIER read back");
+    finish_run();
+  endtask
+
+  // All 1,024 descriptors in use, from one bank pattern
+  task automatic run_free_limit();
+    int k;
+    start_run(1'b1);
+    map_tcont(0);
+    set_queue(0, 2047, 0);
+    set_queue(1, 2047, 1);
+    set_queue(2, 2047, 2);
+    set_queue(3, 2047, 3);
+    set_queue(4, 2047, 0);
+    set_queue(5, 2047, 0);
+
+    // every fourth descriptor to queue 0, so that its drain frees one bank
+    $display("%0t ns: filling 1024 descriptors", $realtime);
+    for (int i = 0; i < NUM_DESCRIPTORS; i++) send(port_of(i % 4), 64);
+    settle();
+    reg_expect('h0004, 32'h0, 32'h07FF0000, "STATUS with every descriptor in use");
+    for (int i = 0; i < 4; i++) send(port_of(5), 64);
+    settle();
+
+    // drain queue 0 alone, then refill from the freed bank
+    k = allocate_alone(0, 256 * 72, 1'b1);
+    wait_allocation(k);
+    reg_expect('h0004, {5'b0, 11'd256, 16'b0}, 32'h07FF0000, "STATUS after draining queue 0");
+    for (int i = 0; i < 256; i++) send(port_of(4), rnd_range(1, 64));
+    for (int i = 0; i < 2; i++) send(port_of(5), 64);
+    settle();
+    reg_expect('h0004, 32'h0, 32'h07FF0000, "STATUS after the refill");
+    empty_tcont(0, 60000, 100000, 1'b1);
+    finish_run();
+  endtask
+
+  // Two allocations of one T-CONT around the end of the first
+  task automatic run_successor();
+    int a;
+    int b;
+    int latency;
+    longint predicted_end;
+    start_run(1'b1);
+    map_tcont(6);
+    for (int q = 48; q < 56; q++) set_queue(q, 2047, (q % 4 == 0) ? 0 : 1);
+    set_quantum(49, 3000);
+
+    // calibrate the start latency
+    for (int q = 48; q < 56; q++) fill_queue(q, 2, 40, 600);
+    settle();
+    a = allocate_alone(6, 1500, 1'b0);
+    wait_allocation(a);
+    latency = allocs[a].latency;
+
+    $display("%0t ns: successor allocations", $realtime);
+    for (int offset = -16; offset <= 16; offset++) begin
+      for (int q = 48; q < 56; q++) if (chance(60)) fill_queue(q, 1, 40, 1200);
+      fill_queue(48 + rnd_range(0, 7), 2, 40, 1200);
+      settle();
+      a = allocate_alone(6, rnd_range(300, 2500), 1'b0);
+      while (!allocs[a].strobed) core_wait(1);
+      predicted_end = allocs[a].strobe_cycle + latency + expected_cmds.size();
+      b = push_allocation(6, rnd_range(100, 3000), offset % 2 != 0, LOAD_CYCLES, 1'b0, 0);
+      allocs[b].offer_at = predicted_end + offset;
+      wait_allocations();
+    end
+
+    // the successor accepted while the first is still loading
+    for (int q = 48; q < 56; q++) fill_queue(q, 1, 40, 1200);
+    settle();
+    a = push_allocation(6, 900, 1'b1, 200, 1'b1, 8);
+    b = push_allocation(6, 900, 1'b1, LOAD_CYCLES, 1'b0, 0);
+    wait_allocations();
+    empty_tcont(6, 3000, 6000, 1'b1);
+
+    // QUEUE_CONFIG writes while the T-CONT is loaded and while it is active
+    $display("%0t ns: QUEUE_CONFIG while loaded and active", $realtime);
+    map_tcont(7);
+    fill_queue(56, 10, 100, 100);
+    fill_queue(57, 4, 100, 100);
+    fill_queue(58, 30, 1500, 1500);
+    settle();
+    a = push_allocation(7, 60000, 1'b0, 400, 1'b1, 8);
+    while (!allocs[a].accepted) core_wait(1);
+    set_queue(56, 5, 0);
+    set_queue(57, 7, 1);
+    if (allocs[a].strobed) fail("QUEUE_CONFIG writes did not finish while the allocation was loaded");
+    while (!allocs[a].strobed) core_wait(1);
+    cmd_ready_percent = 5;
+    core_wait(20);
+    set_queue(58, 3, 0);
+    if (allocs[a].ended) fail("QUEUE_CONFIG write did not finish while the allocation was active");
+    cmd_ready_percent = 100;
+    wait_allocation(a);
+    core_wait(100);
+    reg_expect('h2000 + 4 * 56, 32'd5, 32'h000307FF, "QUEUE_CONFIG[56] after the allocation");
+    reg_expect('h2000 + 4 * 57, {14'b0, 2'd1, 16'd7}, 32'h000307FF, "QUEUE_CONFIG[57] after the allocation");
+    reg_expect('h2000 + 4 * 58, 32'd3, 32'h000307FF, "QUEUE_CONFIG[58] after the allocation");
+    fill_queue(56, 10, 100, 100);
+    fill_queue(58, 5, 100, 100);
+    settle();
+    if (model.fifo[56].size() != 5 || model.fifo[58].size() != 3) fail("model thresholds not applied");
+    empty_tcont(7, 3000, 6000, 1'b1);
+    finish_run();
+  endtask
+
+  // Single-descriptor queues drained and refilled in the same cycle
+  task automatic run_drain_refill();
+    int a;
+    start_run(1'b1);
+    map_tcont(2);
+    model.set_traffic(2);
+    for (int i = 0; i < 48; i++) begin
+      for (int q = 16; q < 24; q++) send(port_of(q), rnd_range(1, 100));
+      wait_switch_idle();
+      core_wait(80);
+      a = allocate_alone(2, 8000, 1'b0);
+      while (!allocs[a].accepted) core_wait(1);
+      core_wait(LOAD_CYCLES - 16 + (i % 24));
+      #(real'(i % 5) * 1.3);
+      for (int q = 16; q < 24; q++) send(port_of(q), rnd_range(1, 100));
+      wait_allocations();
+      for (int j = 0; j < 4 && model.outstanding_in_tcont(2) > 0; j++) begin
+        core_wait(100);
+        a = allocate_alone(2, 8000, 1'b0);
+        wait_allocations();
+      end
+      if (i % 8 == 7) begin
+        core_wait(50);
+        reg_expect('h0004, {5'b0, 11'd1024, 16'b0}, 32'h07FF0000, $sformatf("STATUS after drain %0d", i));
+      end
+    end
+    finish_run();
+  endtask
+
+  // Enqueues to every queue of a T-CONT in each cycle of its load
+  task automatic run_load_enqueue();
+    int a;
+    start_run(1'b1);
+    map_tcont(3);
+    model.set_traffic(3);
+    for (int q = 24; q < 32; q++) traffic_queues.push_back(q);
+    traffic_length_max = 200;
+    sw_gap_percent = 0;
+    for (int i = 0; i < 24; i++) begin
+      traffic_on = 1'b1;
+      repeat (i % 7) @(posedge sw_clk);
+      #(real'(i) * 0.37);
+      a = push_allocation(3, rnd_range(400, 3000), chance(30), LOAD_CYCLES + (i % 5), 1'b0, 0);
+      while (!allocs[a].strobed) core_wait(1);
+      core_wait(10);
+      traffic_on = 1'b0;
+      wait_allocations();
+    end
+    finish_run();
+  endtask
+
+  // Minimum packets: decisions per cycle and statistics under heavy tail drop
+  task automatic run_min_packets();
+    int a;
+    int gaps_bad;
+    longint span;
+    longint decisions;
+    real rate;
+    start_run(1'b1);
+    map_tcont(10);
+    fill_queue(80, 600, 1, 1);
+    settle();
+    record_cycles = 1'b1;
+    a = allocate_alone(10, 600 * 16, 1'b0);
+    wait_allocation(a);
+    record_cycles = 1'b0;
+    gaps_bad = 0;
+    decisions = command_cycles.size() - 1;
+    for (int i = 1; i < command_cycles.size(); i++) begin
+      decisions += command_rounds[i];
+      if (command_cycles[i] - command_cycles[i - 1] > 1 + command_rounds[i]) begin
+        gaps_bad++;
+        if (gaps_bad <= 3)
+          fail($sformatf("single queue: %0d cycles between commands %0d and %0d", command_cycles[i] -
+                         command_cycles[i - 1], i - 1, i));
+      end
+    end
+    span = command_cycles[command_cycles.size() - 1] - command_cycles[0];
+    rate = real'(decisions) / real'(span);
+    $display("FIGURE decisions_per_cycle %0.3f", rate);
+    if (gaps_bad > 0) fail($sformatf("single queue: %0d gaps longer than one decision", gaps_bad));
+
+    // heavy tail drop with minimum packets
+    $display("%0t ns: tail drop with minimum packets", $realtime);
+    map_tcont(11);
+    model.set_traffic(11);
+    for (int q = 88; q < 96; q++) begin
+      set_queue(q, 4, 0);
+      traffic_queues.push_back(q);
+    end
+    traffic_length_max = 8;
+    traffic_miss_percent = 10;
+    traffic_on = 1'b1;
+    alloc_gen_tconts = '{11};
+    alloc_gen_depth = 4;
+    alloc_gen_grant_min = 16;
+    alloc_gen_grant_max = 200;
+    alloc_gen_on = 1'b1;
+    for (int i = 0; i < 6; i++) begin
+      logic [31:0] data;
+      core_wait(400);
+      reg_read('h4008 + 16 * (88 + i), data);
+    end
+    finish_run();
+  endtask
+
+  // Backpressure on every port
+  task automatic run_backpressure();
+    int k;
+    longint accepted_before;
+    longint accepted_late;
+    start_run(1'b1);
+    for (int t = 12; t < 16; t++) begin
+      map_tcont(t);
+      model.set_traffic(t);
+      for (int q = t * 8; q < t * 8 + 8; q++) begin
+        set_queue(q, 24, q % 4);
+        traffic_queues.push_back(q);
+      end
+    end
+    map_tcont(16);
+    cmd_ready_percent = 40;
+    sw_gap_percent = 30;
+    drop_ready_percent = 60;
+    traffic_miss_percent = 25;
+    traffic_on = 1'b1;
+    alloc_gen_tconts = '{12, 13, 14, 15};
+    alloc_gen_depth = 6;
+    alloc_gen_grant_min = 100;
+    alloc_gen_grant_max = 5000;
+    alloc_gen_dbru_percent = 30;
+    alloc_gen_on = 1'b1;
+    core_wait(3000);
+
+    // an exact T-CONT among them, with a stalling MAC
+    for (int q = 128; q < 136; q++) fill_queue(q, rnd_range(0, 4), 1, 3000);
+    settle();
+    while (model.tcont_backlogged(16)) begin
+      k = allocate(16, rnd_range(100, 4000), chance(50));
+      wait_allocation(k);
+    end
+
+    // drop return held low until the enqueue port stops
+    $display("%0t ns: drop return held low", $realtime);
+    traffic_miss_percent = 60;
+    sw_gap_percent = 0;
+    drop_ready_hold_low = 1'b1;
+    core_wait(600);
+    accepted_before = sw_accepted;
+    #(5000.0);
+    accepted_late = sw_accepted;
+    #(1500.0);
+    if (sw_accepted != accepted_late)
+      fail($sformatf("enqueue port still took %0d descriptors 5 us into a drop-return stall",
+                     sw_accepted - accepted_late));
+    $display("%0t ns: %0d descriptors taken during the stall", $realtime, sw_accepted - accepted_before);
+    drop_ready_hold_low = 1'b0;
+    traffic_miss_percent = 25;
+    sw_gap_percent = 30;
+    core_wait(3000);
+    finish_run();
+  endtask
+
+  // Mode changes under traffic
+  task automatic run_mode_switch();
+    int k;
+    int grant;
+    int frames;
+    bit xgs;
+    start_run(1'b1);
+    for (int t = 0; t < 4; t++) begin
+      map_tcont(t);
+      model.set_traffic(t);
+      for (int q = t * 8; q < t * 8 + 8; q++) begin
+        set_queue(q, 24, q % 2);
+        traffic_queues.push_back(q);
+      end
+    end
+    map_port(port_of(32), 32);
+    map_port(port_of(40), 40);
+    map_port(high_port_of(40), 40);
+    traffic_on = 1'b1;
+    sw_gap_percent = 40;
+    alloc_gen_tconts = '{0, 1, 2, 3};
+    alloc_gen_depth = 4;
+    alloc_gen_grant_min = 200;
+    alloc_gen_grant_max = 3000;
+    alloc_gen_dbru_percent = 20;
+    for (int i = 0; i < 8; i++) begin
+      xgs = mac_xgs;
+      alloc_gen_on = 1'b1;
+      core_wait(1200);
+
+      // grants that end within 4 bytes of a frame
+      fill_queue(32, 6, 1, 1500);
+      settle();
+      grant = 0;
+      for (int j = 0; j < 3; j++)
+        grant += frame_bytes(xgs, model.fifo[32][j].length);
+      frames = grant;
+      grant += i % 4;
+      k = allocate(4, grant, 1'b1);
+      wait_allocation(k);
+      if (allocs[k].frame_sum != frames || allocs[k].commands != 3)
+        fail($sformatf("%s grant %0d: %0d commands and %0d frame bytes, expected 3 and %0d", xgs ? "XGS" : "GPON",
+                       grant, allocs[k].commands, allocs[k].frame_sum, frames));
+      k = allocate(4, 20000, 1'b0);
+      wait_allocation(k);
+
+      // ports above 4,095 across a change to GPON
+      if (xgs) begin
+        send(high_port_of(40), rnd_range(60, 900));
+        send(port_of(40), rnd_range(60, 900));
+        send(high_port_of(40), rnd_range(60, 900));
+        send(port_of(40), rnd_range(60, 900));
+        settle();
+      end else begin
+        k = allocate(5, 20000, 1'b1);
+        wait_allocation(k);
+        wait_drops();
+      end
+
+      $display("%0t ns: mode change %0d", $realtime, i + 1);
+      switch_mode(!xgs);
+    end
+    k = allocate(5, 20000, 1'b1);
+    wait_allocation(k);
+    finish_run();
+  endtask
+
+  // GPON rules
+  task automatic run_gpon();
+    int k;
+    int grant;
+    start_run(1'b1);
+    map_tcont(12);
+    map_port(high_port_of(96), 96);
+    map_port(high_port_of(97), 97);
+    send(port_of(96), 100);
+    send(high_port_of(96), 200);
+    send(port_of(96), 300);
+    send(high_port_of(96), 64);
+    send(high_port_of(97), 5000);
+    send(port_of(97), 40);
+    settle();
+    switch_mode(1'b0);
+
+    // pick drops of ports that only XGS carries
+    k = allocate_alone(12, 30000, 1'b1);
+    wait_allocation(k);
+    wait_drops();
+
+    // 4,095-byte fragments and DRR with GEM frames
+    $display("%0t ns: GPON fragments", $realtime);
+    set_quantum(98, 1500);
+    fill_queue(98, 2, 9000, 9000);
+    fill_queue(99, 1, 4096, 4096);
+    fill_queue(99, 1, 4095, 4095);
+    fill_queue(99, 1, 4094, 4094);
+    settle();
+    k = allocate_alone(12, 5000, 1'b1);
+    wait_allocation(k);
+    k = allocate_alone(12, 9000, 1'b0);
+    wait_allocation(k);
+    empty_tcont(12, 9, 12000, 1'b1);
+
+    $display("%0t ns: GPON classes and quanta", $realtime);
+    map_tcont(13);
+    for (int q = 104; q < 112; q++) begin
+      set_queue(q, 2047, rnd_range(0, 3));
+      set_quantum(q, rnd_range(0, 20000));
+      fill_queue(q, rnd_range(0, 5), 1, 5000);
+    end
+    settle();
+    empty_tcont(13, 0, 10000, 1'b1);
+
+    // grants around one frame
+    for (int i = 0; i < 8; i++) begin
+      fill_queue(104, 2, 1, 300);
+      settle();
+      grant = frame_bytes(1'b0, model.fifo[104][0].length) + i - 4;
+      k = allocate_alone(13, grant < 0 ? 0 : grant, 1'b0);
+      wait_allocation(k);
+      empty_tcont(13, 2000, 2000, 1'b1);
+    end
+
+    // classifier drop of a high port in GPON mode
+    send(high_port_of(96), 100);
+    send(port_of(100), 1);
+    settle();
+    empty_tcont(12, 1000, 1000, 1'b1);
+
+    // minimum packets in GPON
+    fill_queue(105, 200, 1, 1);
+    settle();
+    k = allocate_alone(13, 200 * 6, 1'b1);
+    wait_allocation(k);
+    finish_run();
+  endtask
+
+  // Each reset alone in mid-traffic, with an access in the first cycle after it
+  task automatic run_reset_traffic();
+    int k;
+    longint release_cycle;
+    longint accepted_before;
+    realtime init_time;
+    logic [31:0] data;
+    logic [31:0] quantum_before;
+    bit acked;
+
+    start_run(1'b1);
+    for (int t = 0; t < 4; t++) begin
+      map_tcont(t);
+      model.set_traffic(t);
+      for (int q = t * 8; q < t * 8 + 8; q++) begin
+        set_queue(q, 32, q % 4);
+        traffic_queues.push_back(q);
+      end
+    end
+    set_quantum(5, 4321);
+    traffic_miss_percent = 10;
+    sw_gap_percent = 20;
+    cmd_ready_percent = 80;
+    drop_ready_percent = 70;
+    traffic_on = 1'b1;
+    alloc_gen_tconts = '{0, 1, 2, 3};
+    alloc_gen_depth = 4;
+    alloc_gen_on = 1'b1;
+    core_wait(3000);
+
+    // switch reset alone
+    $display("%0t ns: sw_rst_n alone", $realtime);
+    #(real'(rnd_range(0, 8000)) / 1000.0);
+    sw_rst_n = 1'b0;
+    model.switch_reset();
+    sw_gap_percent = 0;
+    #(400.0);
+    @(posedge sw_clk);
+    #(DRIVE_NS);
+    if (!sw_desc_valid) fail("bench: no descriptor offered at the end of sw_rst_n");
+    accepted_before = sw_accepted;
+    release_cycle = sw_cycle;
+    sw_rst_n = 1'b1;
+    while (sw_accepted == accepted_before && sw_cycle - release_cycle < 100) @(posedge sw_clk);
+    #(DRIVE_NS);
+    $display("%0t ns: first descriptor after sw_rst_n taken in sw_clk cycle %0d", $realtime,
+             sw_cycle - release_cycle);
+    if (sw_cycle - release_cycle > 9)
+      fail($sformatf("sw_desc_ready rose %0d sw_clk cycles after sw_rst_n, limit 8", sw_cycle - release_cycle - 1));
+    sw_gap_percent = 20;
+    core_wait(2000);
+
+    // register reset alone, with a request outstanding and one in its first cycle
+    $display("%0t ns: reg_rst_n alone", $realtime);
+    quantum_before = model.quantum[5];
+    while (reg_lock) @(posedge reg_clk);
+    reg_lock = 1'b1;
+    @(posedge reg_clk);
+    #(DRIVE_NS);
+    reg_req = 1'b1;
+    reg_we = 1'b0;
+    reg_addr = 16'h0000;
+    reg_waiting = 1'b1;
+    @(posedge reg_clk);
+    #(DRIVE_NS);
+    reg_req = 1'b0;
+    #(3.0);
+    reg_rst_n = 1'b0;
+    reg_waiting = 1'b0;
+    #(400.0);
+    @(posedge reg_clk);
+    #(DRIVE_NS);
+    reg_rst_n = 1'b1;
+    reg_req = 1'b1;
+    reg_we = 1'b1;
+    reg_addr = 16'h3000 + 4 * 5;
+    reg_wdata = 32'd777;
+    @(posedge reg_clk);
+    #(DRIVE_NS);
+    reg_req = 1'b0;
+    repeat (40) @(posedge reg_clk);
+    reg_lock = 1'b0;
+    reg_expect('h3000 + 4 * 5, quantum_before, '1, "QUANTUM[5] after a write in the first cycle after reg_rst_n");
+    reg_expect('h1000, {1'b1, 7'b0, 8'd0, 16'(port_of(0))}, '1, "CLASSIFIER[0] kept through reg_rst_n");
+
+    // register reset with a request in the fourth cycle
+    while (reg_lock) @(posedge reg_clk);
+    reg_lock = 1'b1;
+    @(posedge reg_clk);
+    #(DRIVE_NS);
+    reg_rst_n = 1'b0;
+    #(400.0);
+    @(posedge reg_clk);
+    #(DRIVE_NS);
+    reg_rst_n = 1'b1;
+    repeat (3) @(posedge reg_clk);
+    #(DRIVE_NS);
+    reg_req = 1'b1;
+    reg_we = 1'b0;
+    reg_addr = 16'h0000;
+    reg_waiting = 1'b1;
+    @(posedge reg_clk);
+    #(DRIVE_NS);
+    reg_req = 1'b0;
+    acked = 1'b0;
+    for (int i = 0; i < 100 && !acked; i++) begin
+      @(posedge reg_clk);
+      if (reg_ack === 1'b1) begin
+        acked = 1'b1;
+        data = reg_rdata;
+      end
+    end
+    #(DRIVE_NS);
+    reg_waiting = 1'b0;
+    reg_lock = 1'b0;
+    if (!acked) fail("no reg_ack for a request in the 4th reg_clk cycle after reg_rst_n");
+    else if (data != 32'h43544D01) fail($sformatf("ID reads %08h after reg_rst_n", data));
+
+    // core reset alone
+    $display("%0t ns: core_rst_n alone", $realtime);
+    core_wait(2000);
+    #(real'(rnd_range(0, 6000)) / 1000.0);
+    core_rst_n = 1'b0;
+    alloc_gen_on = 1'b0;
+    core_reset_asserted();
+    sw_gap_percent = 0;
+    #(400.0);
+    while (reg_lock) @(posedge reg_clk);
+    reg_lock = 1'b1;
+    mac_offer_in_reset = 1'b1;
+    k = allocate(0, 500, 1'b1);
+    core_wait(2);
+    if (!alloc_valid) fail("bench: no allocation offered at the end of core_rst_n");
+    @(posedge reg_clk);
+    #(DRIVE_NS);
+    core_rst_n = 1'b1;
+    core_reset_released();
+    reg_req = 1'b1;
+    reg_we = 1'b0;
+    reg_addr = 16'h2000 + 4 * 3;
+    reg_waiting = 1'b1;
+    @(posedge reg_clk);
+    #(DRIVE_NS);
+    reg_req = 1'b0;
+    first_accept_time = 0;
+    wait_core_ready();
+    mac_offer_in_reset = 1'b0;
+    init_time = $realtime;
+    acked = 1'b0;
+    for (int i = 0; i < 100 && !acked; i++) begin
+      @(posedge reg_clk);
+      if (reg_ack === 1'b1) begin
+        acked = 1'b1;
+        data = reg_rdata;
+      end
+    end
+    #(DRIVE_NS);
+    reg_waiting = 1'b0;
+    reg_lock = 1'b0;
+    if (acked && data[10:0] != 11'd2047)
+      fail($sformatf("QUEUE_CONFIG[3] read during initialization answered %08h", data));
+    $display("%0t ns: register request during initialization %s", $realtime, acked ? "answered after it" :
+             "not answered");
+    if (first_accept_time == 0 || first_accept_time - init_time > 9 * 8.0 + 8.0)
+      fail($sformatf("first descriptor after core_rst_n taken %0.1f ns after alloc_ready rose", first_accept_time -
+                     init_time));
+    else $display("%0t ns: first descriptor after core_rst_n taken %0.1f ns after alloc_ready rose", $realtime,
+                  first_accept_time - init_time);
+    wait_allocation(k);
+    traffic_on = 1'b0;
+    wait_switch_idle();
+    core_wait(100);
+    reg_expect('h1000, 32'h0, '1, "CLASSIFIER[0] after core_rst_n");
+    reg_expect('h2000 + 4 * 9, 32'd2047, 32'h000307FF, "QUEUE_CONFIG[9] after core_rst_n");
+    reg_expect('h3000 + 4 * 5, 32'd0, '1, "QUANTUM[5] after core_rst_n");
+    reg_expect('h4004 + 16 * 3, 32'd0, '1, "TX_BYTES[3] after core_rst_n");
+    reg_expect('h0004, {5'b0, 11'd1024, 16'b0}, 32'h07FF0000, "STATUS after core_rst_n");
+
+    // traffic again on the new configuration
+    for (int t = 0; t < 4; t++) begin
+      map_tcont(t);
+      model.set_traffic(t);
+      for (int q = t * 8; q < t * 8 + 8; q++) set_queue(q, 32, q % 4);
+    end
+    sw_gap_percent = 20;
+    traffic_on = 1'b1;
+    alloc_gen_on = 1'b1;
+    core_wait(3000);
+    finish_run();
+  endtask
+
+  // Resets at their minimum length across each crossing
+  task automatic reset_pulse(int kind, realtime length);
+    if (kind == 0 || kind == 3) begin
+      core_rst_n = 1'b0;
+      core_reset_asserted();
+    end
+    if (kind == 1 || kind == 3) begin
+      sw_rst_n = 1'b0;
+      model.switch_reset();
+    end
+    if (kind == 2 || kind == 3) reg_rst_n = 1'b0;
+    #(length);
+    if (kind == 0 || kind == 3) begin
+      core_rst_n = 1'b1;
+      core_reset_released();
+    end
+    if (kind == 1 || kind == 3) sw_rst_n = 1'b1;
+    if (kind == 2 || kind == 3) reg_rst_n = 1'b1;
+  endtask
+
+  task automatic run_reset_sweep();
+    string kind_name[4];
+    string transfer_name[3];
+    int steps;
+    int k;
+    realtime step_ns;
+    realtime release_time;
+    bit acked;
+    logic [31:0] data;
+    kind_name = '{"core_rst_n", "sw_rst_n", "reg_rst_n", "all resets"};
+    transfer_name = '{"enqueue", "drop return", "register access"};
+    start_run(1'b1);
+    map_tcont(1);
+    model.set_traffic(1);
+    for (int kind = 0; kind < 4; kind++) begin
+      for (int transfer = 0; transfer < 3; transfer++) begin
+        if (kind == 1 && transfer == 2) continue;
+        if (kind == 2 && transfer != 2) continue;
+        steps = (transfer == 2) ? 12 : 16;
+        step_ns = (transfer == 2) ? 20.0 : 8.0;
+        $display("%0t ns: %s across the %s, %0d steps", $realtime, kind_name[kind], transfer_name[transfer], steps);
+        for (int step = 0; step < steps; step++) begin
+
+          // start the transfer at a clock edge
+          if (transfer == 2) begin
+            while (reg_lock) @(posedge reg_clk);
+            reg_lock = 1'b1;
+            @(posedge reg_clk);
+            #(DRIVE_NS);
+            reg_req = 1'b1;
+            reg_we = 1'b0;
+            reg_addr = 16'h0000;
+            reg_waiting = 1'b1;
+            @(posedge reg_clk);
+            #(DRIVE_NS);
+            reg_req = 1'b0;
+            #(step_ns * step + 0.2);
+          end else begin
+            @(posedge sw_clk);
+            send(transfer == 0 ? port_of(8 + step % 8) : 3000 + step, rnd_range(1, 200));
+            #(step_ns * step + 0.3);
+          end
+
+          // reset of minimum length
+          reset_pulse(kind, RESET_MIN_NS);
+          release_time = $realtime;
+          if (transfer == 2) begin
+            if (kind == 0) begin
+              wait_core_ready();
+              repeat (60) @(posedge reg_clk);
+            end else repeat (20) @(posedge reg_clk);
+            #(DRIVE_NS);
+            reg_req = 1'b0;
+            reg_waiting = 1'b0;
+            reg_lock = 1'b0;
+          end
+          // let a descriptor held through the reset pass the empty classifier first
+          if (kind == 0 || kind == 3) begin
+            wait_core_ready();
+            core_wait(100);
+            map_tcont(1);
+            model.set_traffic(1);
+          end
+          repeat (4) @(posedge reg_clk);
+          reg_expect('h0000, 32'h43544D01, '1, $sformatf("ID after %s at step %0d", kind_name[kind], step));
+
+          // a descriptor through the block after the reset
+          if (step % 4 == 3) begin
+            send(port_of(8 + step % 8), rnd_range(1, 500));
+            wait_switch_idle();
+            core_wait(60);
+            k = allocate_alone(1, 3000, 1'b1);
+            wait_allocation(k);
+          end
+          if (kind == 0 || kind == 3) begin
+            core_wait(100);
+            k = allocate_alone(1, 20000, 1'b0);
+            wait_allocation(k);
+            core_wait(40);
+            reg_expect('h0004, {5'b0, 11'd1024, 16'b0}, 32'h07FF0000,
+                       $sformatf("STATUS after %s at step %0d", kind_name[kind], step));
+          end
+        end
+      end
+    end
+    finish_run();
+  endtask

@@ -1,0 +1,87 @@
+# Own simulation checks outside the sign-off bench
+#   include tools/tools.mk
+#   include tests/own_checks.mk
+# sim_run and sim_random_start come from tools/tools.mk.
+
+ifndef OWN_CHECKS_MK
+OWN_CHECKS_MK := 1
+
+CHECK_DIR := build/tb/checks
+CHECK_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+CHECK_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CHECK_MODELS := $(foreach macro,1P_256x16 1P_256x32 1P_256x48 1P_256x64 2P_256x32,\
+                  $(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_$(macro)_c2_bm_bist.v) \
+                $(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                $(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+                $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+                $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+CHECK_BENCH := tb/tm_reference_model.sv tb/chapala_tm_tb.sv
+RANDOM_STARTS := 1 2 3
+
+$(CHECK_DIR)/bench.f: design.json $(CHECK_BENCH) tb/chapala_tm_tb_runs.svh
+	@mkdir -p $(CHECK_DIR)
+	@printf '%s\n' +incdir+tb $(CHECK_BENCH) $(CHECK_RTL) $(CHECK_MODELS) > $@
+
+$(CHECK_DIR)/phase.f: $(CHECK_DIR)/bench.f tests/clock_phase_tb.sv
+	@cat $< > $@
+	@echo tests/clock_phase_tb.sv >> $@
+
+$(CHECK_DIR)/xcheck.f: design.json tests/control_x_tb.sv
+	@mkdir -p $(CHECK_DIR)
+	@printf '%s\n' tests/control_x_tb.sv $(CHECK_RTL) $(CHECK_MODELS) > $@
+
+$(CHECK_DIR)/selftest.f: tb/tm_reference_model.sv tests/model_selftest.sv
+	@mkdir -p $(CHECK_DIR)
+	@printf '%s\n' tb/tm_reference_model.sv tests/model_selftest.sv > $@
+
+# Reference model against hand-worked cases
+.PHONY: check-model
+check-model: $(CHECK_DIR)/selftest.f
+	@echo "model self-test"
+	@$(call sim_run,$<,model_selftest,1) > $(CHECK_DIR)/selftest.log 2>&1
+	@grep -q '^MODEL SELFTEST PASS' $(CHECK_DIR)/selftest.log || { tail -20 $(CHECK_DIR)/selftest.log; exit 1; }
+	@echo "model self-test: PASS"
+
+# Four states: no control output unknown after reset, and the same check must fail without the core reset
+.PHONY: check-x
+check-x: $(CHECK_DIR)/xcheck.f
+	@echo "four-state control outputs"
+	@$(call sim_run,$<,control_x_tb,1) > $(CHECK_DIR)/xcheck.log 2>&1 || true
+	@grep -q '^X CHECK PASS' $(CHECK_DIR)/xcheck.log || { grep 'X CHECK' $(CHECK_DIR)/xcheck.log | head; exit 1; }
+	@echo "four-state control outputs: PASS; now without core_rst_n, which must fail"
+	@$(call sim_run,$<,control_x_tb,1) +skip_core_reset > $(CHECK_DIR)/xcheck_bad.log 2>&1 || true
+	@grep -q '^X CHECK FAIL' $(CHECK_DIR)/xcheck_bad.log || { echo "the check did not see the missing reset"; exit 1; }
+	@echo "four-state control outputs: the bad input was caught"
+
+# Minimum-length resets from random start states, and the same run with no reset pulse, which must fail
+.PHONY: check-random-start
+check-random-start: $(CHECK_DIR)/bench.f
+	@for start in $(RANDOM_STARTS); do \
+	  echo "random start $$start: reset_sweep"; \
+	  $(call sim_run,$<,chapala_tm_tb,$$start) $(call sim_random_start,$$start,chapala_tm) \
+	    +test=reset_sweep +period_ns=6.43 > $(CHECK_DIR)/random_start_$$start.log 2>&1; \
+	  grep -q '^BENCH PASS' $(CHECK_DIR)/random_start_$$start.log || { grep -m5 ERROR $(CHECK_DIR)/random_start_$$start.log; exit 1; }; \
+	done
+	@echo "random start without a reset pulse, which must fail"
+	@$(call sim_run,$<,chapala_tm_tb,1) $(call sim_random_start,1,chapala_tm) \
+	  +test=reset_sweep +period_ns=6.43 +initial_reset_ns=0 > $(CHECK_DIR)/random_start_bad.log 2>&1 || true
+	@grep -q '^BENCH FAIL' $(CHECK_DIR)/random_start_bad.log || { echo "the run passed without a reset"; exit 1; }
+	@echo "random start: PASS, and the bad input was caught"
+
+# Core clock phases through the mode-change run, and a skewed clk_xgs against 3.1 ns, which must fail
+.PHONY: check-phase
+check-phase: $(CHECK_DIR)/phase.f
+	@echo "core clock phases in the mode-change run"
+	@$(call sim_run,$<,clock_phase_tb,1) +test=mode_switch +period_ns=6.43 > $(CHECK_DIR)/phase.log 2>&1 || true
+	@grep -q '^PHASE CHECK PASS' $(CHECK_DIR)/phase.log || { grep 'PHASE CHECK' $(CHECK_DIR)/phase.log | head; exit 1; }
+	@grep '^PHASE CHECK' $(CHECK_DIR)/phase.log
+	@echo "core clock phases with clk_xgs high for 3.0 ns, which must fail"
+	@$(call sim_run,$<,clock_phase_tb,1) +test=mode_switch +period_ns=6.43 +xgs_high_ns=3.0 +min_phase_ns=3.1 \
+	  > $(CHECK_DIR)/phase_skewed.log 2>&1 || true
+	@grep -q '^PHASE CHECK FAIL' $(CHECK_DIR)/phase_skewed.log || { echo "the skewed clock was not caught"; exit 1; }
+	@echo "core clock phases: PASS, and the bad input was caught"
+
+.PHONY: own-checks
+own-checks: check-model check-x check-random-start check-phase
+
+endif
