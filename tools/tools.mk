@@ -34,6 +34,8 @@ SIM_TOOL := poppy
 SIM_VERSION = $(shell $(SIM_TOOL) --version)
 # sim_run(file list, top, seed)
 sim_run = $(SIM_TOOL) sim -f $(1) --top $(2) --seed $(3) --threads $(TOOL_THREADS) --build-threads $(TOOL_THREADS)
+# sim_random_start(seed, module): two-state simulation with a random start state in module
+sim_random_start = --two-state=random:$(1) --two-state-module $(2)
 
 # Equivalence
 EQ_TOOL := eqcheck
@@ -41,6 +43,7 @@ EQ_VERSION = $(shell $(EQ_TOOL) --version)
 EQ_CLOCKS := clk_xgs, clk_gpon, sw_clk, reg_clk, scan_clk
 EQ_SCAN_OUTPUTS := scan_out
 EQ_RESETS := core_rst_n: 0, sw_rst_n: 0, reg_rst_n: 0
+EQ_RESET_CYCLES := 4
 EQ_WALL_SECONDS := 3600
 
 # eq_prepare(top, rtl files, include folders, netlist, stages folder, folder): reference, netlist copy and job in folder/in.
@@ -67,6 +70,7 @@ printf '%s\n' \
     "control_rule: off" \
     "constants: {scan_en: 0}" \
     "reset: {$(EQ_RESETS)}" \
+    "reset_cycles: $(EQ_RESET_CYCLES)" \
     "threads: $(TOOL_THREADS)" \
     "budget_wall_s: $(EQ_WALL_SECONDS)" \
     "report_json: report.json" \
