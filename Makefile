@@ -8,7 +8,7 @@ include mk/stage.mk
 include mk/synth.mk
 include model/model.mk
 -include flow/flow.mk
--include tests/tests.mk
+include tests/own_checks.mk
 -include mk/signoff.mk
 include mk/ci.mk
 
