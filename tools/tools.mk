@@ -36,6 +36,8 @@ SIM_VERSION = $(shell $(SIM_TOOL) --version)
 sim_run = $(SIM_TOOL) sim -f $(1) --top $(2) --seed $(3) --threads $(TOOL_THREADS) --build-threads $(TOOL_THREADS)
 # sim_random_start(seed, module): two-state simulation with a random start state in module
 sim_random_start = --two-state=random:$(1) --two-state-module $(2)
+# sim_redraw_start(seed, module): sim_random_start, with the state drawn again where a bench expands `SIM_REDRAW_STATE
+sim_redraw_start = --two-state=random:$(1) --two-state-module $(2) --two-state-untimed +define+SIM_REDRAW_STATE=\$$poppy_redraw
 
 # Equivalence
 EQ_TOOL := eqcheck
