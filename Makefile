@@ -9,6 +9,7 @@ include mk/synth.mk
 include model/model.mk
 -include flow/flow.mk
 include tests/own_checks.mk
+include tests/scan.mk
 -include mk/signoff.mk
 include mk/ci.mk
 
@@ -18,7 +19,7 @@ help:
 	@echo "make synth      synthesis of chapala_tm into build/synth"
 	@echo "make eq         equivalence of the last netlist with the RTL"
 	@echo "make bench      top-level testbench runs on the RTL"
-	@echo "make checks     own checks: four-state reset, clock phases, scan shift, floorplan"
+	@echo "make checks     own checks: model self-test, four-state reset, random start, clock phases, scan shift"
 	@echo "make place      floorplan, grid, scan and placement into build/flow"
 	@echo "make route      clock tree and routing"
 	@echo "make signoff    every level from a clean checkout to GDS, then the sign-off command"

@@ -90,7 +90,7 @@ The bench has twelve runs, selected with ``+test=NAME`` (``+seed=N`` changes the
 Own checks
 ----------
 
-These run outside the sign-off bench, through tests/own_checks.mk. Each one also runs a bad input that must fail, so that a check that cannot fail is noticed.
+These run outside the sign-off bench, through tests/own_checks.mk and tests/scan.mk. Each one also runs a bad input that must fail, so that a check that cannot fail is noticed. ``make checks`` runs all five in turn, prints a verdict for each and ends with a line such as ``5 passed, 0 failed``. It exits non-zero if any check fails or cannot run.
 
 .. list-table::
    :header-rows: 1
@@ -105,11 +105,61 @@ These run outside the sign-off bench, through tests/own_checks.mk. Each one also
      - tests/control_x_tb.sv in four states: sw_desc_ready, sw_drop_valid, alloc_ready, cmd_valid, dbru_valid and reg_ack are never unknown from reset on
      - ``+skip_core_reset``
    * - check-random-start
-     - the reset_sweep run from random start states 1 to 3
-     - ``+initial_reset_ns=0`` (no reset pulse)
+     - the reset_sweep run from random start states 1 to 3, each beginning with a reset of 300 ns on a random state of every register and SRAM word
+     - random start 1 drawn again 1 ps after time 0, with no reset pulse (``+initial_reset_ns=0``)
    * - check-phase
      - tests/clock_phase_tb.sv wraps the testbench, runs mode_switch and measures every high and low phase of ``dut.u_clock_mux.core_clk`` against 3.2 ns
      - clk_xgs high for 3.0 ns against a 3.1 ns limit
+   * - check-scan
+     - tests/scan_shift_tb.sv shifts through all 16 chains of the placed netlist and compares every scan_out with its scan_in, delayed by exactly the chain length
+     - chains 1 and 14 with the scan inputs of their last flip-flops swapped, and chain 5 with its last flip-flop bypassed
+
+Random start
+~~~~~~~~~~~~
+
+The simulator draws the start state of ``chapala_tm`` before time 0, and the bench then holds all three resets low for 300 ns, the specified minimum. Note that the drawn flip-flop state does not survive time 0 even without a reset pulse. From an all-ones start with ``+initial_reset_ns=0``, every register read 0 at 10 ps, most likely because the bench's unknown reset levels reach the two-state ports as 0 for a moment. A run without a reset therefore passed, and so did resets of 1, 5 and 20 ns, which the asynchronous assertion makes complete. The bad input draws the state again 1 ps in (tests/random_start_tb.sv), so that nothing resets it. SRAM contents do differ between seeds at time 0, so the good runs still cover the initialization of every memory.
+
+Scan shift
+~~~~~~~~~~
+
+tests/scan_netlist.tcl reads build/flow/2_place.odb with the router and writes build/dft/placed.v with ``write_verilog``, together with the two faulty copies. The chain lengths are read from the lines ``scan: chain N, DOMAIN, L flip-flops`` of build/flow/place.log, and their sum must equal the number of scan flip-flops in the netlist (19,988 in the last run: one chain of 110 in the sw_clk domain, one of 118 in the reg_clk domain, and eight of 1,411 and six of 1,412 in the core domain).
+
+The testbench holds test_mode, scan_en and the three resets high, leaves every other clock low and toggles scan_clk at 40 ns. Each chain gets its own pseudo-random sequence, 64 bits longer than the longest chain. Every bit at scan_out from the chain length on must equal the bit shifted in that many edges before, and the only delay at which the whole output matches must be the chain length. The cells are the kit's Verilog models, with the flip-flop and latch outputs delayed by 1.5 ns in a copy in build/dft, and the SRAMs are the kit's behavioural models. Without the delay, an earlier placed netlist and one written from its clock-tree database gave the same result, but the delay keeps the SRAM models' 1 ns hold checks quiet.
+
+Results of the own checks
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each check was run once in the simulator, on the RTL and on the placed database of the same session.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Good input
+     - Bad input
+     - Wall time
+   * - check-model
+     - pass
+     -
+     - 2 s
+   * - check-x
+     - pass
+     - caught (``X CHECK FAIL: alloc_ready is x at 106.1 ns``)
+     - 125 s
+   * - check-random-start
+     - pass from starts 1, 2 and 3 (core ready 265 cycles after the release)
+     - caught (3 errors, the first ``cmd_valid or dbru_valid during initialization, cycle 1`` at 0.2 ns)
+     - 36 s
+   * - check-phase
+     - pass (156,525 phases, shortest high and low 3.215 ns)
+     - caught
+     - 19 s
+   * - check-scan
+     - pass, every chain seen at its length with 0 wrong bits
+     - swapped: chains 1 and 14 match at no delay (29 of 66 and 28 of 65 bits wrong); bypassed: chain 5 seen at 117 for 118 (697 of 1,359 bits wrong)
+     - 18 s, and 157 s more when synthesis and placement had to be redone first
+
+The bad input of check-random-start needs the simulator's way to draw a state during a run, which the set-up in tools/ provides as ``sim_redraw_start``. Without it the check fails. In this run it was given on the make command line. The bad run of check-x never ends by itself, because its bench waits for alloc_ready with no limit, so it is stopped after 120 s and its log is then read. The three scan shift simulations take 4 to 6 s each. A call of ``make checks`` took 5 min 55 s in all.
 
 How to run
 ----------

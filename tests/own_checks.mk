@@ -1,7 +1,7 @@
 # Own simulation checks outside the sign-off bench
 #   include tools/tools.mk
 #   include tests/own_checks.mk
-# sim_run and sim_random_start come from tools/tools.mk.
+# sim_run, sim_random_start and sim_redraw_start come from tools/tools.mk.
 
 ifndef OWN_CHECKS_MK
 OWN_CHECKS_MK := 1
@@ -30,6 +30,10 @@ $(CHECK_DIR)/xcheck.f: design.json tests/control_x_tb.sv
 	@mkdir -p $(CHECK_DIR)
 	@printf '%s\n' tests/control_x_tb.sv $(CHECK_RTL) $(CHECK_MODELS) > $@
 
+$(CHECK_DIR)/random_start.f: $(CHECK_DIR)/bench.f tests/random_start_tb.sv
+	@cat $< > $@
+	@echo tests/random_start_tb.sv >> $@
+
 $(CHECK_DIR)/selftest.f: tb/tm_reference_model.sv tests/model_selftest.sv
 	@mkdir -p $(CHECK_DIR)
 	@printf '%s\n' tb/tm_reference_model.sv tests/model_selftest.sv > $@
@@ -42,30 +46,37 @@ check-model: $(CHECK_DIR)/selftest.f
 	@grep -q '^MODEL SELFTEST PASS' $(CHECK_DIR)/selftest.log || { tail -20 $(CHECK_DIR)/selftest.log; exit 1; }
 	@echo "model self-test: PASS"
 
-# Four states: no control output unknown after reset, and the same check must fail without the core reset
+# Four states: no control output unknown after reset, and the same check must fail without the core reset.
+# The bad run is stopped after a wall-clock limit, because its bench waits for alloc_ready with no limit of its own.
+X_CHECK_BAD_SECONDS := 120
+
 .PHONY: check-x
 check-x: $(CHECK_DIR)/xcheck.f
 	@echo "four-state control outputs"
 	@$(call sim_run,$<,control_x_tb,1) > $(CHECK_DIR)/xcheck.log 2>&1 || true
 	@grep -q '^X CHECK PASS' $(CHECK_DIR)/xcheck.log || { grep 'X CHECK' $(CHECK_DIR)/xcheck.log | head; exit 1; }
 	@echo "four-state control outputs: PASS; now without core_rst_n, which must fail"
-	@$(call sim_run,$<,control_x_tb,1) +skip_core_reset > $(CHECK_DIR)/xcheck_bad.log 2>&1 || true
+	@timeout $(X_CHECK_BAD_SECONDS) $(call sim_run,$<,control_x_tb,1) +skip_core_reset > $(CHECK_DIR)/xcheck_bad.log 2>&1 || true
 	@grep -q '^X CHECK FAIL' $(CHECK_DIR)/xcheck_bad.log || { echo "the check did not see the missing reset"; exit 1; }
 	@echo "four-state control outputs: the bad input was caught"
 
-# Minimum-length resets from random start states, and the same run with no reset pulse, which must fail
+# Resets of the specified minimum from random start states, and a state drawn again after time 0
+# with no reset pulse, which must fail
 .PHONY: check-random-start
-check-random-start: $(CHECK_DIR)/bench.f
+check-random-start: $(CHECK_DIR)/bench.f $(CHECK_DIR)/random_start.f
 	@for start in $(RANDOM_STARTS); do \
-	  echo "random start $$start: reset_sweep"; \
+	  echo "random start $$start: first reset of 300 ns, then reset_sweep"; \
 	  $(call sim_run,$<,chapala_tm_tb,$$start) $(call sim_random_start,$$start,chapala_tm) \
-	    +test=reset_sweep +period_ns=6.43 > $(CHECK_DIR)/random_start_$$start.log 2>&1; \
-	  grep -q '^BENCH PASS' $(CHECK_DIR)/random_start_$$start.log || { grep -m5 ERROR $(CHECK_DIR)/random_start_$$start.log; exit 1; }; \
+	    +test=reset_sweep +period_ns=6.43 +initial_reset_ns=300 > $(CHECK_DIR)/random_start_$$start.log 2>&1; \
+	  grep -q '^BENCH PASS' $(CHECK_DIR)/random_start_$$start.log || \
+	    { grep -m5 -E '^(ERROR|BENCH FAIL)' $(CHECK_DIR)/random_start_$$start.log; exit 1; }; \
 	done
-	@echo "random start without a reset pulse, which must fail"
-	@$(call sim_run,$<,chapala_tm_tb,1) $(call sim_random_start,1,chapala_tm) \
+	@echo "random start 1 drawn again at 1 ps, with no reset pulse, which must fail"
+	@$(call sim_run,$(CHECK_DIR)/random_start.f,random_start_tb,1) $(call sim_redraw_start,1,chapala_tm) \
 	  +test=reset_sweep +period_ns=6.43 +initial_reset_ns=0 > $(CHECK_DIR)/random_start_bad.log 2>&1 || true
-	@grep -q '^BENCH FAIL' $(CHECK_DIR)/random_start_bad.log || { echo "the run passed without a reset"; exit 1; }
+	@if grep -q 'no way to draw' $(CHECK_DIR)/random_start_bad.log; then echo "random start: the bad input could not run"; exit 1; fi
+	@grep -m3 '^ERROR' $(CHECK_DIR)/random_start_bad.log || true
+	@grep -q '^BENCH FAIL: [0-9]* errors' $(CHECK_DIR)/random_start_bad.log || { echo "the run passed without a reset"; exit 1; }
 	@echo "random start: PASS, and the bad input was caught"
 
 # Core clock phases through the mode-change run, and a skewed clk_xgs against 3.1 ns, which must fail
