@@ -4,20 +4,31 @@ ifndef CI_MK
 CI_MK := 1
 
 CI_DIR := build/ci
-CI_STEPS := function synth equivalence place floorplan_check early flow_gate
+CI_STEPS := function synth equivalence place floorplan_check early route flow_gate
+CI_FUNCTION_CHECKS ?= lock,design,bench
+FLOW_GATE_REPORTS ?= $(FLOW_DIR)/place.log $(FLOW_DIR)/route.log
 
-# Run every step, record its verdict, and end on one summary line
-.PHONY: ci $(addprefix ci-,$(CI_STEPS))
-ci:
+# Run every step, in parallel where the steps allow, and end on one summary line
+.PHONY: ci ci-clean $(addprefix ci-,$(CI_STEPS))
+ci: ci-clean
+	@$(MAKE) --no-print-directory -j 3 --output-sync=target $(CI_STEPS:%=$(CI_DIR)/%.verdict)
+	@passed=$$(grep -l '^pass' $(CI_DIR)/*.verdict | wc -l); failed=$$(grep -L '^pass' $(CI_DIR)/*.verdict | wc -l); \
+	    for step in $(CI_STEPS); do echo "ci: $$step $$(cat $(CI_DIR)/$$step.verdict 2>/dev/null || echo missing)"; done; \
+	    echo "$$passed passed, $$failed failed"; test $$failed -eq 0 && test $$passed -eq $(words $(CI_STEPS))
+
+ci-clean:
 	@mkdir -p $(CI_DIR) && rm -f $(CI_DIR)/*.verdict
-	@for step in $(CI_STEPS); do \
-	    echo "ci: $$step"; \
-	    if $(MAKE) --no-print-directory ci-$$step; then echo pass > $(CI_DIR)/$$step.verdict; \
-	    else echo fail > $(CI_DIR)/$$step.verdict; echo "ci: $$step FAILED"; fi; \
-	done
-	@passed=$$(grep -l pass $(CI_DIR)/*.verdict | wc -l); failed=$$(grep -l fail $(CI_DIR)/*.verdict | wc -l); \
-	    for file in $(CI_DIR)/*.verdict; do echo "ci: $$(basename $$file .verdict) $$(cat $$file)"; done; \
-	    echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+# Record each step's verdict without stopping the others
+$(CI_DIR)/%.verdict:
+	@echo "ci: $* started"; start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory ci-$*; then verdict=pass; else verdict=fail; fi; \
+	    echo "$$verdict ($$(( $$(date +%s) - start )) s)" > $@; echo "ci: $* $$verdict"
+
+# Steps that need the netlist or the placement wait for the step that makes it
+$(CI_DIR)/equivalence.verdict $(CI_DIR)/place.verdict: $(CI_DIR)/synth.verdict
+$(CI_DIR)/floorplan_check.verdict $(CI_DIR)/early.verdict $(CI_DIR)/route.verdict: $(CI_DIR)/place.verdict
+$(CI_DIR)/flow_gate.verdict: $(CI_DIR)/route.verdict
 
 # Lock, design description and testbench on the RTL
 ci-function:
@@ -27,16 +38,14 @@ ci-synth: synth
 ci-equivalence: eq
 ci-place: place
 ci-floorplan_check: check-floorplan
+ci-route: route
 
 # Constraints and taps on the placed design
 ci-early: place
 	signoff run signoff/chapala_tm.toml --early $(FLOW_DIR)/2_place.def --out build/signoff/ci_early
 
 # Slack and router findings of the flow against the open items
-ci-flow_gate: place
-	python3 scripts/flow_gate.py --pending signoff/pending $(FLOW_GATE_REPORTS)
-
-CI_FUNCTION_CHECKS ?= lock,design,bench
-FLOW_GATE_REPORTS ?= $(FLOW_DIR)/place.log
+ci-flow_gate:
+	python3 scripts/flow_gate.py --pending signoff/pending $(wildcard $(FLOW_GATE_REPORTS))
 
 endif
