@@ -33,7 +33,7 @@ The queue record that moves between slots and working sets is 233 bits wide:
 Enqueue
 -------
 
-``tm_enqueue`` is a three-stage pipeline. The test stage reads the count and threshold from the current owner (probe) and drops the descriptor when the count is at or above the threshold. The allocation stage pops a descriptor and writes it to its bank, and the update stage asks the queue table to apply the enqueue at the owner. A probe is answered in 3 cycles, a pop in 1 and an update in 1, and the stages overlap, so one descriptor passes every 2 to 4 cycles.
+``tm_enqueue`` is a three-stage pipeline. The test stage reads the count and threshold from the current owner (probe) and drops the descriptor when the count is at or above the threshold. The allocation stage pops a descriptor and writes it to its bank, and the update stage asks the queue table to apply the enqueue at the owner. A probe is answered in 3 cycles, a pop in 1 and an update in 1, and the stages overlap. A descriptor that enters the test stage with no earlier descriptor of its queue in the pipeline sends its probe at once, and the answer is tested in the cycle it arrives, while the next descriptor enters in the cycle the test stage empties. Descriptors of changing queues therefore pass every 4 cycles while the owners are usable. An enqueue or probe of a T-CONT whose words are being loaded, copied or written back waits, and so does one of a T-CONT kept in the table while the table's port is busy with such a transfer, and because descriptors are enqueued in order, the whole pipeline waits with it.
 
 A probe can miss an enqueue of the same queue that is still in the later stages. To avoid this, a descriptor whose queue matches the youngest descriptor in flight takes that descriptor's count plus one instead of probing, and a descriptor whose queue matches an older one in flight waits. The count seen by the test is therefore exact for enqueues and can only be high because of dequeues. A drop for an empty free list is decided at the pop from the registered free counts of the four banks.
 
@@ -114,19 +114,19 @@ The scheduler works in three steps a cycle apart: flags, pick and apply. Only th
    * - Step
      - Work in the cycle
    * - flags
-     - For each queue of the set named by a registered set select: backlogged, eligible (head prefetched and its frame covered by the deficit, or a head to be dropped in GPON mode), waiting (backlogged with no head), the class as one-hot, and the frame, payload and pad of the head. The same values are computed for the cases that a commit can lead to (the second head after a dequeue and the head after a 4,095-byte GPON fragment). All of them are registered.
+     - For each queue of the set named by a registered set select: backlogged, eligible (head prefetched and its frame covered by the deficit, also for a head to be dropped in GPON mode), waiting (backlogged with no head), the class as one-hot, and the frame, payload and pad of the head. The same values are computed for the cases that a commit can lead to (the second head after a dequeue and the head after a 4,095-byte GPON fragment). All of them are registered.
    * - pick
-     - From the registered flags: the highest class with a backlogged queue, its eligible mask and a one-hot pick from the class's pointer. Beside the pick every queue's frame is compared with the grant left. The grant left, the pointer and the picked queue's next flags (from the registered cases) are updated, and the decision is registered (queue, set, kind, payload, frame and pad). If the class has no eligible queue and none is waiting, a round is registered instead.
+     - From the registered flags: the highest class with a backlogged queue and a one-hot search from the class's pointer for the first queue that is eligible or waiting. The queue found is picked only if it is eligible. Beside the pick every queue's frame is compared with the grant left. The grant left, the pointer and the picked queue's next flags (from the registered cases) are updated, and the decision is registered (queue, set, kind, payload, frame and pad). If the class has no eligible queue and none is waiting, a round is registered instead.
    * - apply
      - The decision updates deficit, offset, count, list swap, head and refill request, frees the head, adds the transmitted packets and bytes, reports the occupancy and the pick drop, and writes the decision output. A round adds the quanta.
 
-The set registers of a queue picked in cycle t change at the end of t+1, so the flags computed in t+1 are out of date for it, and the queue keeps its registered flags for that cycle. The cases registered in t are also computed before the commit of t, so a queue picked with cases that are not current (picked or in a round in one of the two cycles before) counts as waiting until its flags are computed again. While the pointer queue of the top class waits this way, no queue is picked and no round is made, so the order is kept. A queue picked in two cycles in a row is therefore next picked 3 cycles later.
+The set registers of a queue picked in cycle t change at the end of t+1, so the flags computed in t+1 are out of date for it, and the queue keeps its registered flags for that cycle. The cases registered in t are also computed before the commit of t, so a queue picked with cases that are not current (picked or in a round in one of the two cycles before) counts as waiting until its flags are computed again. While the search reaches a waiting queue before an eligible one, whether the queue waits for its refill or in this way, no queue is picked and no round is made. The order of the decisions therefore never depends on when a head is fetched. A queue picked in two cycles in a row is therefore next picked 3 cycles later.
 
 The set select is registered one cycle ahead and copied for each queue: the active set during an allocation, otherwise the standby set (or the set whose copy ends in this cycle). Enqueues into the active set take the count after the decision applied in the same cycle.
 
-The allocation ends when no queue is backlogged or the grant left is below the smallest fragment frame. Decisions wait in an output register with one skid entry behind it and are offered while ``builder_ready`` is high. A pick is made only when both entries can take the decision one cycle later. The end goes out with the last decision if that decision is still waiting, or in the next cycle. An end that comes later than that, which happens only when pick drops follow the last decision, is sent with ``allocation_end_empty`` high, so the builder closes the allocation with an empty command.
+The allocation ends when no queue is backlogged or the grant left is below the smallest fragment frame. Decisions wait in an output register with one skid entry behind it and are offered while ``builder_ready`` is high. A pick is made only when both entries can take the decision one cycle later. The end goes out with the last decision if that decision is still waiting, and otherwise on its own in a later cycle, for example after pick drops that follow the last decision. The builder then marks the newest command, which it holds until the end or the next decision arrives. ``allocation_end_empty`` is high only for an allocation that issued no decision.
 
-Refills are counted when the decision is applied, so a pick is allowed with 14 refills outstanding only if no dequeue is being applied, which keeps the limit of 15. At the end, the set waits for its refills, asks the queue table for a release, streams its 8 records on the return bus, sends its transmitted counts to the statistics unit and becomes free.
+Refills are counted when the decision is applied, so a pick is allowed with 14 refills outstanding only if no dequeue is being applied, which keeps the limit of 15. At the end, the set waits for its refills, asks the queue table for a release, streams its 8 records on the return bus, sends its transmitted counts to the statistics unit and becomes free. Only one set asks for a release at a time, because the return bus and the release grant serve one set. When both sets finish their refills in the same cycle, set 0 goes first, and a set takes the grant only when the registered request names it.
 
 Start latency
 -------------
@@ -150,6 +150,8 @@ Start latency
      - ``cmd_valid`` at the port
 
 A standby set that is still being copied adds 2 cycles, which gives 9 of the 9 allowed. ``count_alloc_error`` is raised for a strobe that finds no allocation waiting. Because only the allocation FIFO's valid is visible to the scheduler, a strobe is refused only while that FIFO is empty.
+
+The DBRu request does not wait for the working set. An allocation starts at the port when its strobe has come and the previous allocation has ended and sent its end to the builder. In that cycle the scheduler takes the T-CONT and DBRu bit from the allocation FIFO, which keeps a start pointer to the oldest allocation not yet started, and registers the request, so the report reaches the port 3 cycles later. The previous allocation's last occupancy update is already counted then.
 
 Measured figures
 ----------------

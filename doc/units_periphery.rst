@@ -57,9 +57,9 @@ The header builder turns each decision into a 128-bit command in two stages and 
 1. The decision, or the empty command of an allocation that sent nothing, is registered.
 2. The XGEM header (XGS mode) or GEM header (GPON mode) is formed and its HEC computed, and the command is registered.
 
-The port register (cmd_valid, cmd_data) is the head of the FIFO, and three more places stand behind it. A decision presented in cycle n is offered on cmd_data from cycle n + 3 when the FIFO is empty. builder_ready is registered and stays high while the commands in the builder, counted from stage 1 to the port, leave room for one more after the next edge. With cmd_ready high it never falls, so one decision per cycle passes.
+The port register (cmd_valid, cmd_data) is the head of the FIFO, and three more places stand behind it. A decision presented in cycle n is offered on cmd_data from cycle n + 3 when the FIFO is empty and the next decision or the end has arrived by cycle n + 2. builder_ready is registered and stays high while the commands in the builder, counted from stage 1 to the port, leave room for one more after the next edge. With cmd_ready high it never falls, so one decision per cycle passes.
 
-The last command of an allocation gets bit 0 as follows. An allocation_end that comes with a decision marks that decision. An allocation_end that comes alone marks the decision of the previous cycle, which is still in stage 1. An allocation_end with allocation_end_empty set makes the empty command (zero header, handle, offset, payload and queue, bit 0 set, T-CONT from allocation_end_tcont). The scheduler must therefore send the end at most one cycle after the last decision, must not send a decision of another allocation in the cycle of an end, and must send an empty end only while builder_ready is high.
+The last command of an allocation gets bit 0 as follows. An allocation_end that comes with a decision marks that decision. An allocation_end that comes alone marks the newest command in the builder, in stage 1, stage 2, the FIFO or the port. Because only the end can tell that a command is the last one, the newest command is not offered at the port until a later decision or the end has arrived, so the MAC never takes a command whose bit 0 could still change. An allocation_end with allocation_end_empty set makes the empty command (zero header, handle, offset, payload and queue, bit 0 set, T-CONT from allocation_end_tcont). The scheduler must therefore not send a decision of another allocation before the end, and must send an empty end only while builder_ready is high.
 
 The HEC is computed over the header's other bits, most significant first, as the remainder of the message times x^12 divided by x^12 + x^10 + x^8 + x^5 + x^4 + x^3 + 1, and is followed by the even-parity bit of the whole header. Pad bytes are passed through from the decision in both modes. While ports_open is low, cmd_valid is low and the command at the port is held. Reset empties the FIFO and drops builder_ready for one cycle.
 
@@ -83,6 +83,8 @@ tm_alloc_fifo
 -------------
 
 alloc_valid, alloc_data and alloc_start are registered at the port, and a registered copy of alloc_ready tells which allocations were accepted. Accepted allocations wait in a 16-entry flip-flop FIFO for the slot array. The unit counts allocations accepted and not yet ended (each allocation_end releases one). alloc_ready is low while core_ready or ports_open is low, and when the count leaves no room for the allocation that the present alloc_ready may still let in and one more. It can therefore fall one cycle before the 16th allocation is counted. The registered strobe is passed on as ``start_strobe``, in the same cycle as the acceptance of an allocation offered with it, and a cycle before that allocation appears at the FIFO output.
+
+A second read pointer marks the oldest allocation that has not started at the port, and its T-CONT and DBRu bit go to the scheduler (``start_tcont``, ``start_dbru``) for the DBRu request. The scheduler advances the pointer with ``start_taken``. An entry is written again only after 16 later acceptances, and no more than 16 allocations are accepted and not ended, so the entry is still in place after the slot array has taken it.
 
 tm_registers
 ------------

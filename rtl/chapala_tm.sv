@@ -199,6 +199,9 @@ module chapala_tm #(
     logic [23:0]  alloc_fifo_data;
     logic [3:0]   slot_allocations;
     logic         start_strobe;
+    logic         start_taken;
+    logic         start_dbru;
+    logic [4:0]   start_tcont;
     logic         count_alloc_error;
     logic         dbru_request_valid;
     logic [4:0]   dbru_request_tcont;
@@ -207,7 +210,7 @@ module chapala_tm #(
     logic         copy_valid;
     logic         copy_last;
     logic         copy_set;
-    logic [23:0]  copy_allocation;
+    logic [22:0]  copy_allocation;
     logic [931:0] copy_records;
     logic         builder_ready;
     logic         decision_valid;
@@ -515,6 +518,9 @@ module chapala_tm #(
         .alloc_fifo_ready(alloc_fifo_ready),
         .alloc_fifo_data (alloc_fifo_data),
         .start_strobe    (start_strobe),
+        .start_taken     (start_taken),
+        .start_dbru      (start_dbru),
+        .start_tcont     (start_tcont),
         .allocation_end  (allocation_end)
     );
 
@@ -606,6 +612,9 @@ module chapala_tm #(
         .allocation_idle           (allocation_idle),
         .dbru_request_valid        (dbru_request_valid),
         .dbru_request_tcont        (dbru_request_tcont),
+        .start_taken               (start_taken),
+        .start_dbru                (start_dbru),
+        .start_tcont               (start_tcont),
         .builder_ready             (builder_ready),
         .decision_valid            (decision_valid),
         .decision_handle           (decision_handle),

@@ -13,6 +13,9 @@ module tm_alloc_fifo (
     input  logic        alloc_fifo_ready,
     output logic [23:0] alloc_fifo_data,
     output logic        start_strobe,
+    input  logic        start_taken,
+    output logic        start_dbru,
+    output logic [4:0]  start_tcont,
     input  logic        allocation_end
 );
 
@@ -28,6 +31,7 @@ module tm_alloc_fifo (
     logic [23:0] entry_q [DEPTH];
     logic [3:0]  write_pointer_q;
     logic [3:0]  read_pointer_q;
+    logic [3:0]  start_pointer_q;
     logic [4:0]  count_q;
     logic        pop;
 
@@ -72,6 +76,7 @@ module tm_alloc_fifo (
             end
             write_pointer_q <= '0;
             read_pointer_q <= '0;
+            start_pointer_q <= '0;
             count_q <= '0;
         end else begin
             if (accept) begin
@@ -81,11 +86,19 @@ module tm_alloc_fifo (
             if (pop) begin
                 read_pointer_q <= read_pointer_q + 4'd1;
             end
+            if (start_taken) begin
+                start_pointer_q <= start_pointer_q + 4'd1;
+            end
             count_q <= count_q + {4'd0, accept} - {4'd0, pop};
         end
     end
 
     assign alloc_fifo_valid = count_q != 5'd0;
     assign alloc_fifo_data = entry_q[read_pointer_q];
+
+    // An entry stays in place until 16 later acceptances, so the oldest allocation not yet started
+    // can still be read here for its DBRu report after the slot array has taken it.
+    assign start_dbru = entry_q[start_pointer_q][23];
+    assign start_tcont = entry_q[start_pointer_q][4:0];
 
 endmodule

@@ -76,6 +76,12 @@ module tm_enqueue (
 
     logic        cache_hit;
     logic        conflict;
+    logic        probe_answer;
+    logic        test_ready;
+    logic [10:0] test_count;
+    logic [10:0] test_threshold;
+    logic        test_take;
+    logic        early_probe;
     logic        drop_busy;
     logic        allocate_drop;
     logic        test_drop;
@@ -93,17 +99,29 @@ module tm_enqueue (
     assign conflict = (allocate_valid_q && allocate_queue_q == test_queue_q)
                       || (update_valid_q && apply_queue == test_queue_q);
 
+    // A descriptor that enters with no earlier descriptor of its queue ahead of it probes at once.
+    assign early_probe = classified_queue != test_queue_q
+                         && !(allocate_valid_q && allocate_queue_q == classified_queue)
+                         && !(update_valid_q && apply_queue == classified_queue);
+
+    // take the probe answer in the cycle it arrives
+    assign probe_answer = test_probing_q && probe_done;
+    assign test_ready = test_known_q || probe_answer;
+    assign test_count = test_known_q ? test_count_q : probe_count;
+    assign test_threshold = test_known_q ? test_threshold_q : probe_threshold;
+
     assign drop_busy = enqueue_drop_valid || enqueue_stat_drop_valid;
     assign update_free = !update_valid_q || apply_done;
     assign allocate_indexed = allocate_indexed_q || (pop_done && !pop_empty);
     assign allocate_drop = allocate_valid_q && (allocate_empty_q || (pop_done && pop_empty)) && !drop_busy;
     assign allocate_move = allocate_valid_q && allocate_indexed && update_free;
     assign allocate_free = !allocate_valid_q || allocate_move || allocate_drop;
-    assign test_drop = test_valid_q && test_known_q && test_count_q >= test_threshold_q && !drop_busy
+    assign test_drop = test_valid_q && test_ready && test_count >= test_threshold && !drop_busy
                        && !allocate_drop;
-    assign test_pass = test_valid_q && test_known_q && test_count_q < test_threshold_q && allocate_free;
+    assign test_pass = test_valid_q && test_ready && test_count < test_threshold && allocate_free;
 
-    assign classified_ready = !test_valid_q;
+    assign classified_ready = !test_valid_q || test_drop || test_pass;
+    assign test_take = classified_valid && classified_ready;
     assign pop_request = allocate_valid_q && !allocate_indexed_q && !allocate_empty_q;
     assign apply_valid = update_valid_q;
     assign probe_queue = test_queue_q;
@@ -123,13 +141,6 @@ module tm_enqueue (
             cache_count_q <= '0;
             cache_threshold_q <= '0;
         end else begin
-            if (classified_valid && classified_ready) begin
-                test_valid_q <= 1'b1;
-                test_descriptor_q <= classified_descriptor;
-                test_queue_q <= classified_queue;
-                test_known_q <= 1'b0;
-            end
-
             if (test_valid_q && !test_known_q && !test_probing_q) begin
                 if (cache_hit) begin
                     test_known_q <= 1'b1;
@@ -154,8 +165,18 @@ module tm_enqueue (
             end
             if (test_pass) begin
                 cache_queue_q <= test_queue_q;
-                cache_count_q <= test_count_q + 11'd1;
-                cache_threshold_q <= test_threshold_q;
+                cache_count_q <= test_count + 11'd1;
+                cache_threshold_q <= test_threshold;
+            end
+
+            // take the next descriptor
+            if (test_take) begin
+                test_valid_q <= 1'b1;
+                test_descriptor_q <= classified_descriptor;
+                test_queue_q <= classified_queue;
+                test_known_q <= 1'b0;
+                test_probing_q <= early_probe;
+                probe_valid <= early_probe;
             end
         end
     end

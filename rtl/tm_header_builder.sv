@@ -57,7 +57,16 @@ module tm_header_builder (
     logic [7:0]   stage1_queue_q;
     logic [15:0]  stage1_port_q;
     logic         stage1_last_fragment_q;
+    logic         end_alone;
     logic         ends_stage1;
+    logic         ends_stage2;
+    logic         ends_fifo;
+    logic         ends_port;
+    logic [1:0]   fifo_newest;
+    logic [127:0] stage2_out;
+    logic [127:0] fifo_out;
+    logic [127:0] port_next;
+    logic         newer_next;
 
     logic [50:0]  xgs_message;
     logic [26:0]  gpon_message;
@@ -137,8 +146,13 @@ module tm_header_builder (
         end
     end
 
-    // An end that comes one cycle after the last decision marks it in stage 1
-    assign ends_stage1 = allocation_end & ~allocation_end_empty & ~decision_valid;
+    // An end that comes after the last decision marks the newest command, wherever it waits
+    assign end_alone = allocation_end & ~allocation_end_empty & ~decision_valid;
+    assign ends_stage1 = end_alone & stage1_valid_q;
+    assign ends_stage2 = end_alone & ~stage1_valid_q & stage2_valid_q;
+    assign ends_fifo = end_alone & ~stage1_valid_q & ~stage2_valid_q & (fifo_count_q != 2'd0);
+    assign ends_port = end_alone & ~stage1_valid_q & ~stage2_valid_q & (fifo_count_q == 2'd0);
+    assign fifo_newest = (fifo_write_q == 2'd0) ? 2'(FIFO_DEPTH - 1) : fifo_write_q - 2'd1;
 
     // Stage 2: header and HEC
     assign xgs_message = {stage1_payload_q, 2'd0, stage1_port_q, 18'd0, stage1_last_fragment_q};
@@ -174,6 +188,9 @@ module tm_header_builder (
     end
 
     // Command FIFO behind the port register
+    assign stage2_out = {stage2_command_q[127:1], stage2_command_q[0] | ends_stage2};
+    assign fifo_out = {fifo_q[fifo_read_q][127:1],
+                       fifo_q[fifo_read_q][0] | (ends_fifo & fifo_read_q == fifo_newest)};
     assign port_load = (fifo_count_q != 2'd0 | stage2_valid_q) & (~port_full_q | pop);
     assign fifo_pop = port_load & (fifo_count_q != 2'd0);
     assign fifo_push = stage2_valid_q & ~(port_load & (fifo_count_q == 2'd0));
@@ -188,8 +205,11 @@ module tm_header_builder (
             fifo_read_q <= '0;
             fifo_count_q <= '0;
         end else begin
+            if (ends_fifo) begin
+                fifo_q[fifo_newest][0] <= 1'b1;
+            end
             if (fifo_push) begin
-                fifo_q[fifo_write_q] <= stage2_command_q;
+                fifo_q[fifo_write_q] <= stage2_out;
                 fifo_write_q <= (fifo_write_q == 2'(FIFO_DEPTH - 1)) ? 2'd0 : fifo_write_q + 2'd1;
             end
             if (fifo_pop) begin
@@ -200,6 +220,18 @@ module tm_header_builder (
     end
 
     // Port register, held while the ports are closed
+    // The newest command is not offered before the next one or the end arrives, because only then is
+    // it known whether it carries the allocation's last bit.
+    always_comb begin
+        if (port_load) begin
+            port_next = (fifo_count_q != 2'd0) ? fifo_out : stage2_out;
+        end else begin
+            port_next = {cmd_data[127:1], cmd_data[0] | ends_port};
+        end
+    end
+
+    assign newer_next = new_entry | stage1_valid_q | (3'(fifo_count_q) + 3'(fifo_push) != 3'(fifo_pop));
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             port_full_q <= 1'b0;
@@ -207,10 +239,8 @@ module tm_header_builder (
             cmd_data <= '0;
         end else begin
             port_full_q <= port_full_next;
-            cmd_valid <= port_full_next & ports_open;
-            if (port_load) begin
-                cmd_data <= (fifo_count_q != 2'd0) ? fifo_q[fifo_read_q] : stage2_command_q;
-            end
+            cmd_valid <= port_full_next & ports_open & (port_next[0] | newer_next);
+            cmd_data <= port_next;
         end
     end
 

@@ -15,6 +15,9 @@ module tm_scheduler #(
     output logic         allocation_idle,
     output logic         dbru_request_valid,
     output logic [4:0]   dbru_request_tcont,
+    output logic         start_taken,
+    input  logic         start_dbru,
+    input  logic [4:0]   start_tcont,
 
     // decisions to the header builder
     input  logic         builder_ready,
@@ -55,7 +58,7 @@ module tm_scheduler #(
     input  logic         copy_valid,
     input  logic         copy_last,
     input  logic         copy_set,
-    input  logic [23:0]  copy_allocation,
+    input  logic [22:0]  copy_allocation,
     input  logic [931:0] copy_records,
 
     // updates forwarded by the queue table
@@ -121,7 +124,6 @@ module tm_scheduler #(
     set_state_t  set_state_q [2];
     logic [4:0]  tcont_q [2];
     logic [17:0] grant_q [2];
-    logic        dbru_q [2];
     logic [9:0]  head_q [2][8][2];
     logic [9:0]  tail_q [2][8][2];
     logic        valid_q [2][8][2];
@@ -156,6 +158,8 @@ module tm_scheduler #(
     logic        flag_set_q [8];
     logic [HELD_BITS-1:0] held;
     logic        strobe_refused;
+    logic        reported_q;
+    logic        release_next [2];
 
     // registered flags of the active set
     logic        backlogged_q [8];
@@ -168,7 +172,6 @@ module tm_scheduler #(
     logic [2:0]  pad_q [8];
     logic        last_q [8];
     logic        more_q [8];
-    logic        stale_q [8];
     logic        touched_q [8];
     logic        cases_ok_q [8];
 
@@ -225,18 +228,18 @@ module tm_scheduler #(
     logic [3:0]  top_hot;
     logic [7:0]  in_top;
     logic [7:0]  eligible_mask;
+    logic [7:0]  waiting_mask;
+    logic [7:0]  stop_mask;
     logic [7:0]  upper_mask;
     logic [7:0]  upper_pick;
     logic [7:0]  lower_pick;
     logic [7:0]  pick_hot;
     logic [7:0]  top_after_pointer;
-    logic [7:0]  top_pointer;
     logic [7:0]  round_hit;
     logic [7:0]  commit;
     logic        any_waiting;
     logic        any_backlogged;
     logic        pick_found;
-    logic        pointer_stale;
     logic        may_decide;
     logic        end_now;
     logic        do_round;
@@ -365,7 +368,7 @@ module tm_scheduler #(
             payload[queue] = (!core_mode_xgs && remaining > 14'd4095) ? 14'd4095 : remaining;
             pad[queue] = pad_bytes(remaining, core_mode_xgs);
             last[queue] = core_mode_xgs || remaining <= 14'd4095;
-            eligible[queue] = valid_q[set][queue][first] && (drop_head[queue] || {3'd0, frame[queue]} <= deficit);
+            eligible[queue] = valid_q[set][queue][first] && {3'd0, frame[queue]} <= deficit;
             waiting[queue] = backlogged[queue] && !valid_q[set][queue][first];
 
             second_drop[queue] = !core_mode_xgs && descriptor_q[set][queue][!first][47:32] > 16'd4095;
@@ -375,10 +378,9 @@ module tm_scheduler #(
             second_last[queue] = core_mode_xgs || second_remaining <= 14'd4095;
             second_waiting[queue] = more[queue] && !valid_q[set][queue][!first];
             second_eligible[queue] = valid_q[set][queue][!first] && more[queue]
-                && (second_drop[queue]
-                    || {4'd0, frame[queue]} + {4'd0, second_frame[queue]} <= {1'b0, deficit});
+                && {4'd0, frame[queue]} + {4'd0, second_frame[queue]} <= {1'b0, deficit};
             second_drop_eligible[queue] = valid_q[set][queue][!first] && more[queue]
-                && (second_drop[queue] || {3'd0, second_frame[queue]} <= deficit);
+                && {3'd0, second_frame[queue]} <= deficit;
 
             cap_frame[queue] = frame_bytes(cap_remaining, 1'b0);
             cap_payload[queue] = cap_remaining > 14'd4095 ? 14'd4095 : cap_remaining;
@@ -411,29 +413,27 @@ module tm_scheduler #(
         top_hot[3] = !class_backlogged[0] && !class_backlogged[1] && !class_backlogged[2];
 
         top_after_pointer = '0;
-        top_pointer = '0;
         for (int class_index = 0; class_index < 4; class_index++) begin
             top_after_pointer = top_after_pointer | (after_pointer[class_index] & {8{top_hot[class_index]}});
-            top_pointer = top_pointer | (pointer_q[class_index] & {8{top_hot[class_index]}});
         end
 
-        any_waiting = 1'b0;
-        pointer_stale = 1'b0;
         for (int queue = 0; queue < 8; queue++) begin
             in_top[queue] = (class_hot_q[queue] & top_hot) != 4'd0;
             eligible_mask[queue] = eligible_q[queue] && in_top[queue];
-            any_waiting = any_waiting || (waiting_q[queue] && in_top[queue]);
-            pointer_stale = pointer_stale
-                            || (top_pointer[queue] && stale_q[queue] && backlogged_q[queue] && in_top[queue]);
+            waiting_mask[queue] = waiting_q[queue] && in_top[queue];
         end
-        upper_mask = eligible_mask & top_after_pointer;
-        pick_found = eligible_mask != 8'd0;
+        any_waiting = waiting_mask != 8'd0;
 
+        // Search for the first queue from the pointer that is eligible or waiting. When that queue
+        // waits for its head, the decision waits too, so the order never depends on the refill timing.
+        stop_mask = eligible_mask | waiting_mask;
+        upper_mask = stop_mask & top_after_pointer;
         for (int queue = 0; queue < 8; queue++) begin
             upper_pick[queue] = upper_mask[queue] && (upper_mask & ((8'd1 << queue) - 8'd1)) == 8'd0;
-            lower_pick[queue] = eligible_mask[queue] && (eligible_mask & ((8'd1 << queue) - 8'd1)) == 8'd0;
+            lower_pick[queue] = stop_mask[queue] && (stop_mask & ((8'd1 << queue) - 8'd1)) == 8'd0;
         end
         pick_hot = upper_mask != 8'd0 ? upper_pick : lower_pick;
+        pick_found = (pick_hot & eligible_mask) != 8'd0;
     end
 
     // select the picked queue's values
@@ -465,7 +465,7 @@ module tm_scheduler #(
     assign refill_room = refills_q < REFILL_LIMIT || (refills_q == REFILL_LIMIT && !apply_dequeue);
     assign may_decide = active_valid_q && out_free && !free_hold && refill_room;
     assign end_now = active_valid_q && !end_q && (!any_backlogged || grant_small_q);
-    assign do_pick = may_decide && !end_now && pick_found && !pointer_stale && (!picked_drop || drop_free);
+    assign do_pick = may_decide && !end_now && pick_found && (!picked_drop || drop_free);
     assign do_round = may_decide && !end_now && !pick_found && !any_waiting;
     assign pick_fragment = do_pick && !picked_drop && !picked_fits;
 
@@ -491,7 +491,6 @@ module tm_scheduler #(
                 pad_q[queue] <= '0;
                 last_q[queue] <= 1'b0;
                 more_q[queue] <= 1'b0;
-                stale_q[queue] <= 1'b0;
                 touched_q[queue] <= 1'b0;
                 cases_ok_q[queue] <= 1'b0;
                 more_second_q[queue] <= 1'b0;
@@ -533,7 +532,6 @@ module tm_scheduler #(
                 // A queue committed with out-of-date cases counts as waiting until its flags are recomputed.
                 if (commit[queue]) begin
                     if (!cases_ok_q[queue]) begin
-                        stale_q[queue] <= 1'b1;
                         backlogged_q[queue] <= dequeue_here ? more_q[queue] : 1'b1;
                         eligible_q[queue] <= 1'b0;
                         waiting_q[queue] <= dequeue_here ? more_q[queue] : 1'b1;
@@ -570,7 +568,6 @@ module tm_scheduler #(
                     pad_q[queue] <= pad[queue];
                     last_q[queue] <= last[queue];
                     more_q[queue] <= more[queue];
-                    stale_q[queue] <= 1'b0;
                 end
             end
         end
@@ -681,11 +678,18 @@ module tm_scheduler #(
         if (!rst_n) begin
             pending_q <= '0;
             count_alloc_error <= 1'b0;
+            reported_q <= 1'b0;
         end else begin
             count_alloc_error <= strobe_refused;
             pending_q <= pending_q + 5'(start_strobe && !strobe_refused) - 5'(starting);
+            reported_q <= (reported_q || start_taken) && !starting;
         end
     end
+
+    // The allocation starts at the port once the previous one has ended and its strobe has come.
+    // Its DBRu request goes out then, whether or not its working set is ready.
+    assign start_taken = !active_valid_q && !end_q && !reported_q
+                         && ((start_strobe && !strobe_refused) || pending_q != 5'd0);
 
     assign allocation_idle = !active_valid_q && pending_q == 5'd0 && !end_q && !out_valid_q && !skid_valid_q && !apply_valid_q
                              && !start_strobe;
@@ -694,6 +698,15 @@ module tm_scheduler #(
     for (genvar record = 0; record < 4; record++) begin : gen_copy
         assign copy_record[record] = copy_records[record * 233 +: 233];
     end
+
+    // release one ended set at a time, set 0 first when both end together
+    // Both sets can reach the end of their refills in one cycle, and the return bus and the release grant
+    // serve only one of them.
+    assign release_next[0] = set_state_q[0] == SET_ENDING && outstanding_q[0] == 5'd0
+                             && set_state_q[1] != SET_WAITING && set_state_q[1] != SET_RELEASING;
+    assign release_next[1] = set_state_q[1] == SET_ENDING && outstanding_q[1] == 5'd0
+                             && set_state_q[0] != SET_WAITING && set_state_q[0] != SET_RELEASING
+                             && !release_next[0];
 
     // decide an enqueue into a set from the count after this cycle's commit
     always_comb begin
@@ -715,7 +728,6 @@ module tm_scheduler #(
                 set_state_q[set] <= SET_FREE;
                 tcont_q[set] <= '0;
                 grant_q[set] <= '0;
-                dbru_q[set] <= 1'b0;
                 outstanding_q[set] <= '0;
                 step_q[set] <= '0;
                 for (int queue = 0; queue < 8; queue++) begin
@@ -764,7 +776,6 @@ module tm_scheduler #(
                 if (!copy_last) begin
                     tcont_q[copy_set] <= copy_allocation[4:0];
                     grant_q[copy_set] <= copy_allocation[22:5];
-                    dbru_q[copy_set] <= copy_allocation[23];
                 end
                 for (int record = 0; record < 4; record++) begin
                     logic [2:0] queue;
@@ -798,8 +809,12 @@ module tm_scheduler #(
                 set_state_q[start_set] <= SET_ACTIVE;
                 active_valid_q <= 1'b1;
                 active_q <= start_set;
-                dbru_request_valid <= dbru_q[start_set];
-                dbru_request_tcont <= tcont_q[start_set];
+            end
+
+            // ask for the DBRu report at the start, before the standby set may be ready
+            if (start_taken) begin
+                dbru_request_valid <= start_dbru;
+                dbru_request_tcont <= start_tcont;
             end
 
             // end the allocation
@@ -911,13 +926,12 @@ module tm_scheduler #(
             for (int set = 0; set < 2; set++) begin
                 case (set_state_q[set])
                     SET_ENDING: begin
-                        if (outstanding_q[set] == 5'd0 && set_state_q[1 - set] != SET_WAITING
-                            && set_state_q[1 - set] != SET_RELEASING) begin
+                        if (release_next[set]) begin
                             set_state_q[set] <= SET_WAITING;
                         end
                     end
                     SET_WAITING: begin
-                        if (release_grant) begin
+                        if (release_grant && release_request_set == 1'(set)) begin
                             set_state_q[set] <= SET_RELEASING;
                             step_q[set] <= '0;
                         end
@@ -1120,10 +1134,10 @@ module tm_scheduler #(
                 skid_last_fragment_q <= apply_whole_q;
             end
 
-            // An end that follows a pick drop comes too late to mark the last command, so it is sent as an empty one.
+            // mark the end, empty when no command was sent
             if (end_now) begin
                 end_q <= 1'b1;
-                end_empty_q <= !(out_valid_q || skid_valid_q || apply_out) || !decided_q;
+                end_empty_q <= !decided_q;
                 allocation_end_tcont <= tcont_q[active_q];
             end
         end

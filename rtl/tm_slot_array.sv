@@ -76,7 +76,7 @@ module tm_slot_array #(
     output logic         copy_valid,
     output logic         copy_last,
     output logic         copy_set,
-    output logic [23:0]  copy_allocation,
+    output logic [22:0]  copy_allocation,
     output logic [931:0] copy_records,
 
     // hand-over and write-back at the end of an allocation
@@ -475,7 +475,7 @@ module tm_slot_array #(
             copy_last <= copy_beat_q == 2'd2;
             if (copy_grant || copy_beat_q == 2'd2) begin
                 copy_set <= copy_target_q;
-                copy_allocation <= allocation[SLOT_BITS'(copy_slot_q)];
+                copy_allocation <= allocation[SLOT_BITS'(copy_slot_q)][22:0];
                 copy_records <= copy_grant ? records[SLOT_BITS'(copy_slot_q)][931:0] : records[SLOT_BITS'(copy_slot_q)][1863:932];
             end
         end
