@@ -171,3 +171,13 @@ Findings from the specification and models
      - serious
      - Allocations for one T-CONT are claimed for load or succession in arrival order.
      - ownership model; ``successor``
+   * - D6
+     - Horizontal Metal5 straps over the cell rows, parallel to the Metal1 rails, either block the rail-to-TopMetal1 via stacks (the grid generator refuses them within about 8 um of a strap) or, joined to the rails, build rail-long via walls on Metal2 to Metal4 that overflowed global routing by 81,714 tracks.
+     - minor
+     - Metal5 is used for the macro grids across each SRAM's Metal4 supply pins only, and the rails join the vertical TopMetal1 straps directly. The static drop of this grid is still to be measured.
+     - floorplan check (layers); sign-off ir (not yet run)
+   * - D7
+     - With allocations back to back, loads and write-backs take most cycles of the queue table's single memory port, and the in-order enqueue stage waits behind them: about 18 GPON cycles a descriptor were measured in the mode-change run. A bench that expects the ingress FIFO to drain within 8 us of the switch going idle then sees allocations end while descriptors are still in the FIFO.
+     - minor
+     - The interface specification now gives the enqueue rate and the bound for a full FIFO (6,144 core cycles), and the bench waits for that bound. Enqueues are not given priority over loads, because the start latency depends on the loads.
+     - ``workload``, ``mode_switch``, ``backpressure``

@@ -75,6 +75,8 @@ Switch enqueue
 
 A descriptor is accepted in each sw_clk cycle where sw_desc_valid and sw_desc_ready are both high. sw_desc_ready may fall while sw_desc_valid is high, and the switch must hold the descriptor until it is accepted. The ingress FIFO holds 256 descriptors. Bits 63:48 are ignored.
 
+Enqueue rate. The enqueue stage takes one descriptor every 4 core cycles while the queue table's memory port is free. Every load and every write-back of a T-CONT holds that port for 8 cycles, so the rate falls while allocations follow each other closely. The block queues a full ingress FIFO within 6,144 core cycles of the switch going idle (40 us in XGS mode, 79 us in GPON mode). Until a descriptor is queued it counts in no queue and no occupancy, and an allocation that ends meanwhile does not wait for it.
+
 Every accepted descriptor ends exactly once: its bytes are all sent in fragment commands, or its handle is returned on the drop return. The only exception is a reset that clears it.
 
 Classification and drops

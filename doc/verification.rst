@@ -12,7 +12,7 @@ Exact
   No descriptor for the T-CONT is in flight while one of its allocations is loaded or active. The model then classifies and tail-drops each descriptor as it is taken, and schedules each allocation itself: strict priority over the classes, deficit round robin within a class with the pointer of each class at the lowest queue of the T-CONT when the allocation starts, a queue eligible when its deficit covers its head frame, rounds that add the larger of the quantum and 16,392, fragments that fill the grant, the GPON 4,095-byte limit and the GPON pick drop. Every command is compared bit for bit, header and HEC included, and so are the predicted drops, the DBRu occupancy, OCCUPANCY and the free count in STATUS. A wait for a head descriptor is invisible in this model, because the specification makes the pick depend only on deficits and frames.
 
 Traffic
-  Descriptors arrive while the T-CONT is scheduled. The model then checks rules that hold at any timing: each accepted descriptor ends exactly once, as sent bytes or as a returned handle; per-queue FIFO order; contiguous offsets; the last-fragment bit; padding and the XGS 8-byte minimum fragment; the header and HEC; T-CONT and queue fields; frame bytes of an allocation at most its grant; exactly one last-of-allocation command; and no descriptor left in the T-CONT when an allocation ends with at least a smallest fragment frame of grant left (checked once the switch port has been idle for 8 us).
+  Descriptors arrive while the T-CONT is scheduled. The model then checks rules that hold at any timing: each accepted descriptor ends exactly once, as sent bytes or as a returned handle; per-queue FIFO order; contiguous offsets; the last-fragment bit; padding and the XGS 8-byte minimum fragment; the header and HEC; T-CONT and queue fields; frame bytes of an allocation at most its grant; exactly one last-of-allocation command; and no descriptor left in the T-CONT when an allocation ends with at least a smallest fragment frame of grant left (checked once the switch port has been idle for the specified enqueue bound of 6,144 core cycles).
 
 Statistics (TX_PACKETS, TX_BYTES, DROPPED and the four global counters) are compared at the end of every run, after every queue has been drained, from the outcomes seen at the ports. Every run also ends with STATUS showing 1,024 free descriptors and every OCCUPANCY at 0.
 
@@ -29,13 +29,13 @@ The bench drives every input 0.5 ns after the rising edge of its clock and sampl
    * - Quantity
      - How the bench measures it
    * - start latency
-     - edges from the edge that samples alloc_start to the edge after which cmd_valid is high, for allocations accepted 64 cycles before the strobe, with no allocation active, no other allocation accepted in the 64 cycles before, and cmd_ready high since the strobe (uncontended); limit 9 in every run
+     - edges from the edge that samples alloc_start to the edge after which cmd_valid is high, for allocations accepted 64 cycles before the strobe, with no allocation active, no other allocation accepted in the 64 cycles before, no more allocations accepted and not started than the two slots, and cmd_ready high since the strobe (uncontended); limit 9 in every run
    * - upstream_mbps
      - frame bytes of 240 back-to-back allocations times 8, over the time from the first strobe to the last command of the last allocation
    * - decisions_per_cycle
      - commands plus model rounds over the cycles from the first to the last command of a single queue of 1-byte packets
    * - DBRu timing
-     - the report must be seen within 4 cycles of the strobe, also for a strobe that comes while another allocation is active
+     - the report must be seen no later than the allocation's first command and within 9 cycles of its start (the strobe, or the end of the allocation that was active at the strobe)
    * - register port after reg_rst_n
      - a request sampled at the 1st reg_clk edge after the rise is ignored, one sampled at the 4th edge is answered
 

@@ -13,7 +13,7 @@ module chapala_tm_tb;
   localparam int DBRU_LIMIT = 9;
   localparam int LOAD_CYCLES = 64;
   localparam int SLOTS = 2;
-  localparam realtime SETTLE_NS = 8000.0;
+  localparam int ENQUEUE_BOUND_CYCLES = 6144;
   localparam realtime RESET_MIN_NS = 300.0;
 
   // Ports
@@ -314,9 +314,9 @@ module chapala_tm_tb;
     if (allocs[k].exact && expected_cmds.size() > 0)
       fail($sformatf("allocation %0d (T-CONT %0d grant %0d) ended at cycle %0d, model still expects %0d commands, next: %s",
                      k, allocs[k].tcont, allocs[k].grant, core_cycle, expected_cmds.size(), describe(expected_cmds[0])));
-    // An idle switch port for SETTLE_NS bounds the time a descriptor can spend in the ingress FIFO.
+    // An idle switch port for the specified enqueue bound means that every accepted descriptor is queued.
     if (!allocs[k].exact && left >= smallest_frame(allocs[k].xgs) && core_cycle - last_disturb_cycle > 1000 &&
-        $realtime - last_drop_block > SETTLE_NS && $realtime - last_accept_time > SETTLE_NS)
+        $realtime - last_drop_block > settle_ns() && $realtime - last_accept_time > settle_ns())
       if (model.mark_gone(allocs[k].tcont, $realtime, k) > 0)
         $display("%0t ns: allocation %0d (T-CONT %0d) ended with %0d of %0d grant bytes left after %0d commands",
                  $realtime, k, allocs[k].tcont, left, allocs[k].grant, allocs[k].commands);
@@ -867,31 +867,39 @@ module chapala_tm_tb;
     return text;
   endfunction
 
+  // Time in which the specification queues a full ingress FIFO, in the current core clock
+  function automatic realtime settle_ns();
+    return ENQUEUE_BOUND_CYCLES * (mac_xgs ? 6.43 : 12.86);
+  endfunction
+
   // Wait until the block has taken in what the switch sent
   task automatic settle();
     logic [31:0] data;
     int polls;
     bit all_exact;
+    realtime poll_start;
     wait_sent();
     core_wait(40);
     all_exact = 1'b1;
     for (int t = 0; t < NUM_TCONTS; t++) if (!model.exact[t]) all_exact = 1'b0;
     polls = 0;
+    poll_start = $realtime;
     if (all_exact) begin
       do begin
         reg_read('h0004, data);
         polls++;
-      end while (int'(data[26:16]) != NUM_DESCRIPTORS - model.used && polls < 200);
+      end while (int'(data[26:16]) != NUM_DESCRIPTORS - model.used && $realtime - poll_start < settle_ns());
       if (int'(data[26:16]) != NUM_DESCRIPTORS - model.used)
         fail($sformatf("STATUS free descriptors %0d, model %0d", data[26:16], NUM_DESCRIPTORS - model.used));
     end else begin
       for (int t = 0; t < NUM_TCONTS; t++) begin
         if (!model.exact[t] || !model.tcont_backlogged(t)) continue;
         polls = 0;
+        poll_start = $realtime;
         do begin
           reg_read('h5000 + 4 * t, data);
           polls++;
-        end while (int'(data[23:0]) != model.occupancy(t) && polls < 200);
+        end while (int'(data[23:0]) != model.occupancy(t) && $realtime - poll_start < settle_ns());
         if (int'(data[23:0]) != model.occupancy(t))
           fail($sformatf("OCCUPANCY[%0d] %0d, model %0d", t, data[23:0], model.occupancy(t)));
       end
