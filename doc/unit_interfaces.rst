@@ -8,7 +8,7 @@ Core-side register bus
 
 tm_registers drives the bus to every unit, and the addressed unit answers.
 
-- ``reg_bus_request`` (one-cycle pulse), ``reg_bus_write``, ``reg_bus_address[15:0]``, ``reg_bus_write_data[31:0]``.
+- ``reg_bus_request`` (one-cycle pulse), ``reg_bus_write``, ``reg_bus_address[15:2]``, ``reg_bus_write_data[31:0]`` (bits 30:24 always 0).
 - Each unit answers its own address range with ``<unit>_reg_done`` (one-cycle pulse, any later cycle, exactly once per request in its range) and ``<unit>_reg_read_data[31:0]`` (valid with done, 0 otherwise). tm_registers waits for the done of the addressed unit (it decodes the ranges too) and answers unmapped addresses itself. Ranges: tm_registers 0x0000-0x0FFF (ID, STATUS, counters), tm_classifier 0x1000-0x1FFF, tm_queue_table 0x2000-0x2FFF (QUEUE_CONFIG), tm_slot_array 0x3000-0x3FFF (QUANTUM), tm_statistics 0x4000-0x4FFF, tm_occupancy 0x5000-0x5FFF.
 
 Memory initialization after reset

@@ -10,7 +10,7 @@ A queue is two interleaved linked lists. Its table word holds both heads and tai
 
 An owner keeps two prefetched descriptors per queue, the heads of both lists, each with its next pointer once known. A head's next pointer comes from the refill read when the head was not the list's tail at the time of the read. Otherwise it comes from the owner's own link decision, which also covers a link that arrives while the head's refill is in flight. The working sets keep the lists by physical position with a bit that names list 0, so a swap moves no data and a refill response always lands in the list that issued it. Slots, the table and the return bus use the logical order.
 
-The queue record that moves between slots and working sets is 233 bits wide:
+The queue record that moves between slots and working sets is 231 bits wide:
 
 .. list-table::
    :header-rows: 1
@@ -25,9 +25,9 @@ The queue record that moves between slots and working sets is 233 bits wide:
      - bytes already sent of the list 0 head
    * - 112:96
      - quantum in use, the larger of the configured quantum and 16,392
-   * - 113, 161:114, 162, 172:163
-     - list 0 head: prefetched, descriptor, next known, next index
-   * - 173, 221:174, 222, 232:223
+   * - 113, 161:114, 171:162
+     - list 0 head: prefetched, descriptor, next index
+   * - 172, 220:173, 230:221
      - list 1 head: same fields
 
 Enqueue

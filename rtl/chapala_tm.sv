@@ -77,7 +77,7 @@ module chapala_tm #(
     // Register bus
     logic         reg_bus_request;
     logic         reg_bus_write;
-    logic [15:0]  reg_bus_address;
+    logic [15:2]  reg_bus_address;
     logic [31:0]  reg_bus_write_data;
     logic         classifier_reg_done;
     logic [31:0]  classifier_reg_read_data;
@@ -161,7 +161,7 @@ module chapala_tm #(
     logic [10:0]  owner_config_threshold;
     logic [1:0]   owner_config_class;
     logic         owner_read_set;
-    logic [3:0]   owner_read_id;
+    logic [$clog2(NUM_SLOTS)-1:0] owner_read_id;
     logic [2:0]   owner_read_queue;
     logic [10:0]  slot_read_count;
     logic [10:0]  slot_read_threshold;
@@ -190,7 +190,7 @@ module chapala_tm #(
     logic [3:0]   release_slot;
     logic         return_valid;
     logic [2:0]   return_queue;
-    logic [232:0] return_record;
+    logic [230:0] return_record;
 
     // Slots and scheduler
     logic         slot_array_init_done;
@@ -211,7 +211,7 @@ module chapala_tm #(
     logic         copy_last;
     logic         copy_set;
     logic [22:0]  copy_allocation;
-    logic [931:0] copy_records;
+    logic [923:0] copy_records;
     logic         builder_ready;
     logic         decision_valid;
     logic [17:0]  decision_handle;
@@ -437,7 +437,9 @@ module chapala_tm #(
         .refill_response_next      (refill_response_next)
     );
 
-    tm_queue_table u_queue_table (
+    tm_queue_table #(
+        .NUM_SLOTS(NUM_SLOTS)
+    ) u_queue_table (
         .clk                      (clk),
         .rst_n                    (rst_n),
         .queue_table_init_done    (queue_table_init_done),
@@ -539,7 +541,7 @@ module chapala_tm #(
         .slot_array_reg_read_data  (slot_array_reg_read_data),
         .alloc_fifo_valid          (alloc_fifo_valid),
         .alloc_fifo_ready          (alloc_fifo_ready),
-        .alloc_fifo_data           (alloc_fifo_data),
+        .alloc_fifo_data           (alloc_fifo_data[22:0]),
         .slot_allocations          (slot_allocations),
         .load_request_valid        (load_request_valid),
         .load_request_slot         (load_request_slot),

@@ -19,7 +19,7 @@ module tm_classifier (
     output logic        count_drop_port,
     input  logic        reg_bus_request,
     input  logic        reg_bus_write,
-    input  logic [15:0] reg_bus_address,
+    input  logic [15:2] reg_bus_address,
     input  logic [31:0] reg_bus_write_data,
     output logic        classifier_reg_done,
     output logic [31:0] classifier_reg_read_data

@@ -109,7 +109,7 @@ module tm_linked_list (
     logic [47:0] descriptor_read_data [4];
 
     // read pipeline
-    logic [15:0] next_capture_q [4];
+    logic [9:0]  next_capture_q [4];
     logic [47:0] descriptor_capture_q [4];
     logic        refill_read_valid_q;
     logic        refill_read_set_q;
@@ -259,7 +259,7 @@ module tm_linked_list (
                 next_capture_q[bank] <= '0;
                 descriptor_capture_q[bank] <= '0;
             end else begin
-                next_capture_q[bank] <= next_read_data[bank];
+                next_capture_q[bank] <= next_read_data[bank][9:0];
                 descriptor_capture_q[bank] <= descriptor_read_data[bank];
             end
         end
@@ -422,7 +422,7 @@ module tm_linked_list (
             refill_response_set <= refill_stage_set_q;
             refill_response_tag <= refill_stage_tag_q;
             refill_response_descriptor <= descriptor_capture_q[refill_stage_bank_q];
-            refill_response_next <= next_capture_q[refill_stage_bank_q][9:0];
+            refill_response_next <= next_capture_q[refill_stage_bank_q];
         end
     end
 

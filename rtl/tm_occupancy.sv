@@ -16,7 +16,7 @@ module tm_occupancy (
     output logic [28:0] dbru_data,
     input  logic        reg_bus_request,
     input  logic        reg_bus_write,
-    input  logic [15:0] reg_bus_address,
+    input  logic [15:2] reg_bus_address,
     output logic        occupancy_reg_done,
     output logic [31:0] occupancy_reg_read_data
 );

@@ -1,6 +1,8 @@
 // Queue table and owner table
 
-module tm_queue_table (
+module tm_queue_table #(
+    parameter int NUM_SLOTS = 8
+) (
     input  logic         clk,
     input  logic         rst_n,
     output logic         queue_table_init_done,
@@ -8,7 +10,7 @@ module tm_queue_table (
     // register bus (QUEUE_CONFIG)
     input  logic         reg_bus_request,
     input  logic         reg_bus_write,
-    input  logic [15:0]  reg_bus_address,
+    input  logic [15:2]  reg_bus_address,
     input  logic [31:0]  reg_bus_write_data,
     output logic         queue_table_reg_done,
     output logic [31:0]  queue_table_reg_read_data,
@@ -44,7 +46,7 @@ module tm_queue_table (
     output logic [10:0]  owner_config_threshold,
     output logic [1:0]   owner_config_class,
     output logic         owner_read_set,
-    output logic [3:0]   owner_read_id,
+    output logic [$clog2(NUM_SLOTS)-1:0] owner_read_id,
     output logic [2:0]   owner_read_queue,
     input  logic [10:0]  slot_read_count,
     input  logic [10:0]  slot_read_threshold,
@@ -79,7 +81,7 @@ module tm_queue_table (
     output logic [3:0]   release_slot,
     input  logic         return_valid,
     input  logic [2:0]   return_queue,
-    input  logic [232:0] return_record
+    input  logic [230:0] return_record
 );
 
     typedef enum logic [2:0] {
@@ -154,6 +156,8 @@ module tm_queue_table (
 
     // decision of this cycle
     logic         memory_free;
+    logic         enqueue_turn_q;
+    logic         enqueue_first;
     logic         decide_release;
     logic         decide_copy;
     logic         decide_load;
@@ -198,6 +202,10 @@ module tm_queue_table (
     assign probe_ready = probe_valid && !probe_busy_q && read_stage_q == 2'd0
                          && usable(state_q[probe_tcont], memory_free);
 
+    // Give an enqueue the turn ahead of the next load after each load or release, so that back-to-back
+    // allocations cannot starve it. Releases and copies keep their place, because the start latency waits on them.
+    assign enqueue_first = enqueue_turn_q && (apply_ready || probe_ready);
+
     always_comb begin
         decide_release = 1'b0;
         decide_copy = 1'b0;
@@ -215,6 +223,10 @@ module tm_queue_table (
                          && !owner_set_q[copy_request_tcont]
                          && owner_id_q[copy_request_tcont] == copy_request_slot) begin
                 decide_copy = 1'b1;
+            end else if (enqueue_first && apply_ready) begin
+                decide_apply = 1'b1;
+            end else if (enqueue_first) begin
+                decide_probe = 1'b1;
             end else if (load_request_valid && !load_busy_q
                          && ((state_q[load_request_tcont] == OWNER_TABLE && memory_free)
                              || (state_q[load_request_tcont] == OWNER_HELD
@@ -227,6 +239,17 @@ module tm_queue_table (
             end else if (probe_ready) begin
                 decide_probe = 1'b1;
             end
+        end
+    end
+
+    // take turns between allocations and enqueues
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            enqueue_turn_q <= 1'b0;
+        end else if (decide_apply || decide_probe) begin
+            enqueue_turn_q <= 1'b0;
+        end else if (decide_release || decide_load) begin
+            enqueue_turn_q <= 1'b1;
         end
     end
 
@@ -555,11 +578,11 @@ module tm_queue_table (
 
             if (decide_probe) begin
                 owner_read_set <= owner_set_q[probe_tcont];
-                owner_read_id <= owner_id_q[probe_tcont];
+                owner_read_id <= owner_id_q[probe_tcont][$clog2(NUM_SLOTS)-1:0];
                 owner_read_queue <= probe_queue[2:0];
             end else if (decide_config) begin
                 owner_read_set <= owner_set_q[config_tcont];
-                owner_read_id <= owner_id_q[config_tcont];
+                owner_read_id <= owner_id_q[config_tcont][$clog2(NUM_SLOTS)-1:0];
                 owner_read_queue <= config_queue_q[2:0];
             end
         end

@@ -16,7 +16,7 @@ module tm_registers (
     input  logic        core_ready,
     output logic        reg_bus_request,
     output logic        reg_bus_write,
-    output logic [15:0] reg_bus_address,
+    output logic [15:2] reg_bus_address,
     output logic [31:0] reg_bus_write_data,
     input  logic        classifier_reg_done,
     input  logic [31:0] classifier_reg_read_data,
@@ -54,8 +54,8 @@ module tm_registers (
     logic        port_rst_n;
     logic        request_q;
     logic        write_q;
-    logic [15:0] address_q;
-    logic [31:0] write_data_q;
+    logic [15:2] address_q;
+    logic [24:0] write_data_q;
     logic        pending_q;
     logic        port_up_q;
     logic        expecting_q;
@@ -64,8 +64,8 @@ module tm_registers (
     logic        complete;
     logic        request_toggle_q;
     logic        hold_write_q;
-    logic [15:0] hold_address_q;
-    logic [31:0] hold_write_data_q;
+    logic [15:2] hold_address_q;
+    logic [24:0] hold_write_data_q;
     logic        acknowledge_sync;
     logic        acknowledge_toggle_q;
     logic [31:0] read_data_hold_q;
@@ -118,8 +118,8 @@ module tm_registers (
             request_q <= reg_req & port_up_q;
             if (!(request_q | pending_q)) begin
                 write_q <= reg_we;
-                address_q <= reg_addr;
-                write_data_q <= reg_wdata;
+                address_q <= reg_addr[15:2];
+                write_data_q <= {reg_wdata[31], reg_wdata[23:0]};
             end
             pending_q <= (request_q | pending_q) & ~launch & port_up_q;
             if (launch) begin
@@ -162,6 +162,7 @@ module tm_registers (
     logic [31:0] drop_length_q;
     logic [31:0] drop_port_q;
     logic [31:0] alloc_errors_q;
+    logic [24:0] bus_write_data_q;
 
     tm_sync u_request_sync (
         .clk     (clk),
@@ -220,7 +221,7 @@ module tm_registers (
             reg_bus_request <= 1'b0;
             reg_bus_write <= 1'b0;
             reg_bus_address <= '0;
-            reg_bus_write_data <= '0;
+            bus_write_data_q <= '0;
             acknowledge_toggle_q <= 1'b0;
             read_data_hold_q <= '0;
         end else begin
@@ -230,7 +231,7 @@ module tm_registers (
                 target_q <= target_next;
                 reg_bus_write <= hold_write_q;
                 reg_bus_address <= hold_address_q;
-                reg_bus_write_data <= hold_write_data_q;
+                bus_write_data_q <= hold_write_data_q;
             end else if (busy_q & done) begin
                 busy_q <= 1'b0;
                 acknowledge_toggle_q <= request_sync;
@@ -238,6 +239,9 @@ module tm_registers (
             end
         end
     end
+
+    // No register takes bits 30:24 of a write, so the request carries only bit 31 and bits 23:0.
+    assign reg_bus_write_data = {bus_write_data_q[24], 7'd0, bus_write_data_q[23:0]};
 
     // Own registers, answered one cycle after the request
     always_comb begin

@@ -59,7 +59,7 @@ module tm_scheduler #(
     input  logic         copy_last,
     input  logic         copy_set,
     input  logic [22:0]  copy_allocation,
-    input  logic [931:0] copy_records,
+    input  logic [923:0] copy_records,
 
     // updates forwarded by the queue table
     input  logic         owner_enqueue_valid,
@@ -74,7 +74,7 @@ module tm_scheduler #(
     input  logic [2:0]   owner_config_queue,
     input  logic [10:0]  owner_config_threshold,
     input  logic [1:0]   owner_config_class,
-    input  logic [3:0]   owner_read_id,
+    input  logic [$clog2(NUM_SLOTS)-1:0] owner_read_id,
     input  logic [2:0]   owner_read_queue,
     output logic [10:0]  set_read_count,
     output logic [10:0]  set_read_threshold,
@@ -103,7 +103,7 @@ module tm_scheduler #(
     input  logic         release_grant,
     output logic         return_valid,
     output logic [2:0]   return_queue,
-    output logic [232:0] return_record
+    output logic [230:0] return_record
 );
 
     localparam int HELD_BITS = $clog2(NUM_SLOTS + 4);
@@ -128,7 +128,6 @@ module tm_scheduler #(
     logic [9:0]  tail_q [2][8][2];
     logic        valid_q [2][8][2];
     logic [47:0] descriptor_q [2][8][2];
-    logic        next_valid_q [2][8][2];
     logic [9:0]  next_q [2][8][2];
     logic        refill_next_q [2][8][2];
     logic        first_q [2][8];
@@ -299,7 +298,7 @@ module tm_scheduler #(
     logic        enqueue_list;
 
     // copy decode
-    logic [232:0] copy_record [4];
+    logic [230:0] copy_record [4];
 
     // frame bytes of r unsent bytes
     function automatic logic [14:0] frame_bytes(logic [13:0] remaining, logic xgs);
@@ -696,7 +695,7 @@ module tm_scheduler #(
 
     // decode the copy records
     for (genvar record = 0; record < 4; record++) begin : gen_copy
-        assign copy_record[record] = copy_records[record * 233 +: 233];
+        assign copy_record[record] = copy_records[record * 231 +: 231];
     end
 
     // release one ended set at a time, set 0 first when both end together
@@ -745,7 +744,6 @@ module tm_scheduler #(
                         tail_q[set][queue][list] <= '0;
                         valid_q[set][queue][list] <= 1'b0;
                         descriptor_q[set][queue][list] <= '0;
-                        next_valid_q[set][queue][list] <= 1'b0;
                         next_q[set][queue][list] <= '0;
                         refill_next_q[set][queue][list] <= 1'b0;
                     end
@@ -793,12 +791,10 @@ module tm_scheduler #(
                     quantum_q[copy_set][queue] <= copy_record[record][112:96];
                     valid_q[copy_set][queue][0] <= copy_record[record][113];
                     descriptor_q[copy_set][queue][0] <= copy_record[record][161:114];
-                    next_valid_q[copy_set][queue][0] <= copy_record[record][162];
-                    next_q[copy_set][queue][0] <= copy_record[record][172:163];
-                    valid_q[copy_set][queue][1] <= copy_record[record][173];
-                    descriptor_q[copy_set][queue][1] <= copy_record[record][221:174];
-                    next_valid_q[copy_set][queue][1] <= copy_record[record][222];
-                    next_q[copy_set][queue][1] <= copy_record[record][232:223];
+                    next_q[copy_set][queue][0] <= copy_record[record][171:162];
+                    valid_q[copy_set][queue][1] <= copy_record[record][172];
+                    descriptor_q[copy_set][queue][1] <= copy_record[record][220:173];
+                    next_q[copy_set][queue][1] <= copy_record[record][230:221];
                     packets_q[copy_set][queue] <= '0;
                     bytes_q[copy_set][queue] <= '0;
                 end
@@ -859,7 +855,6 @@ module tm_scheduler #(
                     free_valid <= 1'b1;
                     free_index <= head_q[set][queue][old_first];
                     valid_q[set][queue][old_first] <= 1'b0;
-                    next_valid_q[set][queue][old_first] <= 1'b0;
                     if (refill_issue) begin
                         head_q[set][queue][old_first] <= next_q[set][queue][old_first];
                         refill_next_q[set][queue][old_first] <= next_q[set][queue][old_first]
@@ -883,7 +878,6 @@ module tm_scheduler #(
                 descriptor_q[refill_response_tag[4]][refill_response_tag[3:1]][refill_response_tag[0]]
                     <= refill_response_descriptor;
                 if (refill_next_q[refill_response_tag[4]][refill_response_tag[3:1]][refill_response_tag[0]]) begin
-                    next_valid_q[refill_response_tag[4]][refill_response_tag[3:1]][refill_response_tag[0]] <= 1'b1;
                     next_q[refill_response_tag[4]][refill_response_tag[3:1]][refill_response_tag[0]]
                         <= refill_response_next;
                 end
@@ -903,12 +897,10 @@ module tm_scheduler #(
                         head_q[set][owner_enqueue_queue][enqueue_list] <= owner_enqueue_index;
                         valid_q[set][owner_enqueue_queue][enqueue_list] <= 1'b1;
                         descriptor_q[set][owner_enqueue_queue][enqueue_list] <= owner_enqueue_descriptor;
-                        next_valid_q[set][owner_enqueue_queue][enqueue_list] <= 1'b0;
                     end else begin
                         set_link_valid <= 1'b1;
                         set_link_tail <= tail_q[set][owner_enqueue_queue][enqueue_list];
                         if (enqueue_count <= 11'd3) begin
-                            next_valid_q[set][owner_enqueue_queue][enqueue_list] <= 1'b1;
                             next_q[set][owner_enqueue_queue][enqueue_list] <= owner_enqueue_index;
                         end
                     end
@@ -984,9 +976,9 @@ module tm_scheduler #(
                     first = first_q[set][queue];
                     return_valid <= 1'b1;
                     return_queue <= queue;
-                    return_record <= {next_q[set][queue][!first], next_valid_q[set][queue][!first],
+                    return_record <= {next_q[set][queue][!first],
                                       descriptor_q[set][queue][!first], valid_q[set][queue][!first],
-                                      next_q[set][queue][first], next_valid_q[set][queue][first],
+                                      next_q[set][queue][first],
                                       descriptor_q[set][queue][first], valid_q[set][queue][first],
                                       quantum_q[set][queue], offset_q[set][queue], deficit_q[set][queue],
                                       class_q[set][queue], threshold_q[set][queue], count_q[set][queue],

@@ -11,7 +11,7 @@ module tm_slot_array #(
     // register bus (QUANTUM)
     input  logic         reg_bus_request,
     input  logic         reg_bus_write,
-    input  logic [15:0]  reg_bus_address,
+    input  logic [15:2]  reg_bus_address,
     input  logic [31:0]  reg_bus_write_data,
     output logic         slot_array_reg_done,
     output logic [31:0]  slot_array_reg_read_data,
@@ -19,7 +19,7 @@ module tm_slot_array #(
     // accepted allocations
     input  logic         alloc_fifo_valid,
     output logic         alloc_fifo_ready,
-    input  logic [23:0]  alloc_fifo_data,
+    input  logic [22:0]  alloc_fifo_data,
     output logic [3:0]   slot_allocations,
 
     // load from the queue table
@@ -45,7 +45,7 @@ module tm_slot_array #(
     input  logic [2:0]   owner_config_queue,
     input  logic [10:0]  owner_config_threshold,
     input  logic [1:0]   owner_config_class,
-    input  logic [3:0]   owner_read_id,
+    input  logic [$clog2(NUM_SLOTS)-1:0] owner_read_id,
     input  logic [2:0]   owner_read_queue,
     output logic [10:0]  slot_read_count,
     output logic [10:0]  slot_read_threshold,
@@ -77,7 +77,7 @@ module tm_slot_array #(
     output logic         copy_last,
     output logic         copy_set,
     output logic [22:0]  copy_allocation,
-    output logic [931:0] copy_records,
+    output logic [923:0] copy_records,
 
     // hand-over and write-back at the end of an allocation
     input  logic [4:0]   release_request_tcont,
@@ -86,7 +86,7 @@ module tm_slot_array #(
     input  logic [3:0]   release_slot,
     input  logic         return_valid,
     input  logic [2:0]   return_queue,
-    input  logic [232:0] return_record
+    input  logic [230:0] return_record
 );
 
     localparam int SLOT_BITS = $clog2(NUM_SLOTS);
@@ -110,8 +110,8 @@ module tm_slot_array #(
 
     // slots
     slot_state_t     slot_state_q [NUM_SLOTS];
-    logic [23:0]     allocation [NUM_SLOTS];
-    logic [1863:0]   records [NUM_SLOTS];
+    logic [22:0]     allocation [NUM_SLOTS];
+    logic [1847:0]   records [NUM_SLOTS];
     logic            context_link_valid [NUM_SLOTS];
     logic [9:0]      context_link_tail [NUM_SLOTS];
 
@@ -131,7 +131,7 @@ module tm_slot_array #(
     logic [3:0]      deficits_seen_q;
     logic [1:0]      requested_q [8];
     logic [1:0]      refill_next_q [8];
-    logic [1863:0]   load_records;
+    logic [1847:0]   load_records;
     logic [15:0]     prefetch_need;
     logic            prefetch_found;
     logic [3:0]      prefetch_list;
@@ -145,7 +145,7 @@ module tm_slot_array #(
     logic            read_valid_q [2];
     logic [2:0]      read_queue_q [2];
     logic [31:0]     deficit_capture_q;
-    logic [31:0]     quantum_capture_q;
+    logic [16:0]     quantum_capture_q;
     logic            deficit_stage_valid_q;
     logic [2:0]      deficit_stage_queue_q;
     logic [31:0]     deficit_stage_q;
@@ -208,10 +208,10 @@ module tm_slot_array #(
     always_comb begin
         prefetch_need = '0;
         for (int queue = 0; queue < 8; queue++) begin
-            prefetch_need[2 * queue] = load_records[queue * 233 + 40 +: 11] != 11'd0
-                                       && !load_records[queue * 233 + 113] && !requested_q[queue][0];
-            prefetch_need[2 * queue + 1] = load_records[queue * 233 + 40 +: 11] >= 11'd2
-                                           && !load_records[queue * 233 + 173] && !requested_q[queue][1];
+            prefetch_need[2 * queue] = load_records[queue * 231 + 40 +: 11] != 11'd0
+                                       && !load_records[queue * 231 + 113] && !requested_q[queue][0];
+            prefetch_need[2 * queue + 1] = load_records[queue * 231 + 40 +: 11] >= 11'd2
+                                           && !load_records[queue * 231 + 172] && !requested_q[queue][1];
         end
         prefetch_found = 1'b0;
         prefetch_list = '0;
@@ -223,8 +223,8 @@ module tm_slot_array #(
         end
         prefetch_complete = 1'b1;
         for (int queue = 0; queue < 8; queue++) begin
-            if ((load_records[queue * 233 + 40 +: 11] != 11'd0 && !load_records[queue * 233 + 113])
-                || (load_records[queue * 233 + 40 +: 11] >= 11'd2 && !load_records[queue * 233 + 173])) begin
+            if ((load_records[queue * 231 + 40 +: 11] != 11'd0 && !load_records[queue * 231 + 113])
+                || (load_records[queue * 231 + 40 +: 11] >= 11'd2 && !load_records[queue * 231 + 172])) begin
                 prefetch_complete = 1'b0;
             end
         end
@@ -303,9 +303,9 @@ module tm_slot_array #(
             slot_read_threshold <= '0;
             slot_read_class <= '0;
         end else begin
-            slot_read_count <= records[SLOT_BITS'(owner_read_id)][owner_read_queue * 233 + 40 +: 11];
-            slot_read_threshold <= records[SLOT_BITS'(owner_read_id)][owner_read_queue * 233 + 51 +: 11];
-            slot_read_class <= records[SLOT_BITS'(owner_read_id)][owner_read_queue * 233 + 62 +: 2];
+            slot_read_count <= records[owner_read_id][owner_read_queue * 231 + 40 +: 11];
+            slot_read_threshold <= records[owner_read_id][owner_read_queue * 231 + 51 +: 11];
+            slot_read_class <= records[owner_read_id][owner_read_queue * 231 + 62 +: 2];
         end
     end
 
@@ -393,15 +393,15 @@ module tm_slot_array #(
                     if (prefetch_found && (!slot_refill_valid || slot_refill_ready)) begin
                         slot_refill_valid <= 1'b1;
                         slot_refill_index <= prefetch_list[0]
-                            ? load_records[prefetch_list[3:1] * 233 + 10 +: 10]
-                            : load_records[prefetch_list[3:1] * 233 +: 10];
+                            ? load_records[prefetch_list[3:1] * 231 + 10 +: 10]
+                            : load_records[prefetch_list[3:1] * 231 +: 10];
                         slot_refill_tag <= {load_slot_q, prefetch_list};
                         requested_q[prefetch_list[3:1]][prefetch_list[0]] <= 1'b1;
                         refill_next_q[prefetch_list[3:1]][prefetch_list[0]] <= prefetch_list[0]
-                            ? load_records[prefetch_list[3:1] * 233 + 10 +: 10]
-                              != load_records[prefetch_list[3:1] * 233 + 30 +: 10]
-                            : load_records[prefetch_list[3:1] * 233 +: 10]
-                              != load_records[prefetch_list[3:1] * 233 + 20 +: 10];
+                            ? load_records[prefetch_list[3:1] * 231 + 10 +: 10]
+                              != load_records[prefetch_list[3:1] * 231 + 30 +: 10]
+                            : load_records[prefetch_list[3:1] * 231 +: 10]
+                              != load_records[prefetch_list[3:1] * 231 + 20 +: 10];
                     end else if (!prefetch_found && prefetch_complete && !slot_refill_valid) begin
                         slot_state_q[SLOT_BITS'(load_slot_q)] <= SLOT_READY;
                         load_state_q <= LOAD_IDLE;
@@ -475,8 +475,8 @@ module tm_slot_array #(
             copy_last <= copy_beat_q == 2'd2;
             if (copy_grant || copy_beat_q == 2'd2) begin
                 copy_set <= copy_target_q;
-                copy_allocation <= allocation[SLOT_BITS'(copy_slot_q)][22:0];
-                copy_records <= copy_grant ? records[SLOT_BITS'(copy_slot_q)][931:0] : records[SLOT_BITS'(copy_slot_q)][1863:932];
+                copy_allocation <= allocation[SLOT_BITS'(copy_slot_q)];
+                copy_records <= copy_grant ? records[SLOT_BITS'(copy_slot_q)][923:0] : records[SLOT_BITS'(copy_slot_q)][1847:924];
             end
         end
     end
@@ -580,7 +580,7 @@ module tm_slot_array #(
             quantum_stage_q <= '0;
         end else begin
             deficit_capture_q <= deficit_read_data;
-            quantum_capture_q <= quantum_read_data;
+            quantum_capture_q <= quantum_read_data[16:0];
             read_valid_q[0] <= load_read_q;
             read_queue_q[0] <= load_read_queue_q;
             read_valid_q[1] <= read_valid_q[0];
@@ -588,7 +588,7 @@ module tm_slot_array #(
             deficit_stage_valid_q <= read_valid_q[1];
             deficit_stage_queue_q <= read_queue_q[1];
             deficit_stage_q <= deficit_capture_q;
-            quantum_stage_q <= quantum_capture_q[16:0] > QUANTUM_FLOOR ? quantum_capture_q[16:0] : QUANTUM_FLOOR;
+            quantum_stage_q <= quantum_capture_q > QUANTUM_FLOOR ? quantum_capture_q : QUANTUM_FLOOR;
         end
     end
 
@@ -624,7 +624,7 @@ module tm_slot_array #(
             end
             if (register_read_q[1]) begin
                 slot_array_reg_done <= 1'b1;
-                slot_array_reg_read_data <= {15'd0, quantum_capture_q[16:0]};
+                slot_array_reg_read_data <= {15'd0, quantum_capture_q};
             end
         end
     end

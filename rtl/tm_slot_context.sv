@@ -7,8 +7,8 @@ module tm_slot_context (
 
     // allocation
     input  logic          allocation_write,
-    input  logic [23:0]   allocation_in,
-    output logic [23:0]   allocation,
+    input  logic [22:0]   allocation_in,
+    output logic [22:0]   allocation,
 
     // queue word from the table
     input  logic          word_write,
@@ -44,15 +44,15 @@ module tm_slot_context (
     // whole record from a hand-over
     input  logic          record_write,
     input  logic [2:0]    record_queue,
-    input  logic [232:0]  record_in,
+    input  logic [230:0]  record_in,
 
-    output logic [1863:0] records
+    output logic [1847:0] records
 );
 
     logic          gated_clk;
     logic          any_write;
-    logic [232:0]  record_q [8];
-    logic [232:0]  record_next [8];
+    logic [230:0]  record_q [8];
+    logic [230:0]  record_next [8];
     logic [10:0]   enqueue_count;
     logic          enqueue_list;
 
@@ -81,9 +81,7 @@ module tm_slot_context (
             if (word_write && word_queue == 3'(queue)) begin
                 record_next[queue][63:0] = word;
                 record_next[queue][113] = 1'b0;
-                record_next[queue][162] = 1'b0;
-                record_next[queue][173] = 1'b0;
-                record_next[queue][222] = 1'b0;
+                record_next[queue][172] = 1'b0;
             end
 
             if (deficit_write && deficit_queue == 3'(queue)) begin
@@ -93,18 +91,16 @@ module tm_slot_context (
 
             if (refill_write && refill_queue == 3'(queue)) begin
                 if (refill_list) begin
-                    record_next[queue][173] = 1'b1;
-                    record_next[queue][221:174] = refill_descriptor;
+                    record_next[queue][172] = 1'b1;
+                    record_next[queue][220:173] = refill_descriptor;
                     if (refill_next_write) begin
-                        record_next[queue][222] = 1'b1;
-                        record_next[queue][232:223] = refill_next;
+                        record_next[queue][230:221] = refill_next;
                     end
                 end else begin
                     record_next[queue][113] = 1'b1;
                     record_next[queue][161:114] = refill_descriptor;
                     if (refill_next_write) begin
-                        record_next[queue][162] = 1'b1;
-                        record_next[queue][172:163] = refill_next;
+                        record_next[queue][171:162] = refill_next;
                     end
                 end
             end
@@ -116,12 +112,10 @@ module tm_slot_context (
                     record_next[queue][39:30] = enqueue_index;
                     if (enqueue_count < 11'd2) begin
                         record_next[queue][19:10] = enqueue_index;
-                        record_next[queue][173] = 1'b1;
-                        record_next[queue][221:174] = enqueue_descriptor;
-                        record_next[queue][222] = 1'b0;
+                        record_next[queue][172] = 1'b1;
+                        record_next[queue][220:173] = enqueue_descriptor;
                     end else if (enqueue_count == 11'd3) begin
-                        record_next[queue][222] = 1'b1;
-                        record_next[queue][232:223] = enqueue_index;
+                        record_next[queue][230:221] = enqueue_index;
                     end
                 end else begin
                     record_next[queue][29:20] = enqueue_index;
@@ -129,10 +123,8 @@ module tm_slot_context (
                         record_next[queue][9:0] = enqueue_index;
                         record_next[queue][113] = 1'b1;
                         record_next[queue][161:114] = enqueue_descriptor;
-                        record_next[queue][162] = 1'b0;
                     end else if (enqueue_count == 11'd2) begin
-                        record_next[queue][162] = 1'b1;
-                        record_next[queue][172:163] = enqueue_index;
+                        record_next[queue][171:162] = enqueue_index;
                     end
                 end
             end
@@ -165,7 +157,7 @@ module tm_slot_context (
     end
 
     for (genvar queue = 0; queue < 8; queue++) begin : gen_records
-        assign records[queue * 233 +: 233] = record_q[queue];
+        assign records[queue * 231 +: 231] = record_q[queue];
     end
 
 endmodule

@@ -17,7 +17,7 @@ module tm_statistics (
     input  logic [17:0] tx_stat_bytes,
     input  logic        reg_bus_request,
     input  logic        reg_bus_write,
-    input  logic [15:0] reg_bus_address,
+    input  logic [15:2] reg_bus_address,
     output logic        statistics_reg_done,
     output logic [31:0] statistics_reg_read_data
 );
