@@ -909,15 +909,18 @@ module chapala_tm_tb;
   endtask
 
   // Wait for every drop that the model knows of
+  // Drops of descriptors taken after the wait began are left out, since traffic may still run
   task automatic wait_drops();
     int waited;
     int pending;
+    realtime wait_start;
     waited = 0;
+    wait_start = $realtime;
     do begin
       pending = 0;
       foreach (model.records[i])
         if (model.records[i].must_drop && model.records[i].state == STATE_PENDING && !model.records[i].lost &&
-            !model.records[i].maybe_lost) pending++;
+            !model.records[i].maybe_lost && model.records[i].accept_time < wait_start) pending++;
       if (pending > 0) begin
         @(posedge sw_clk);
         waited++;
