@@ -5,6 +5,7 @@ source flow/settings.tcl
 # Read the placement
 load_libraries slow
 read_db $flow_dir/2_place.odb
+apply_tool_hooks
 read_sdc $sdc_file
 set_wire_values
 set_routing_layers -signal $signal_layers

@@ -10,6 +10,7 @@ foreach master $sram_masters { read_lef [macro_lef $master] }
 load_libraries slow
 read_verilog $netlist_file
 link_design $design_top
+apply_tool_hooks
 read_sdc $sdc_file
 set_dont_use $dont_use_cells
 
@@ -192,15 +193,26 @@ source flow/pdn.tcl
 # Place the pins of one edge in order, evenly from one point to another, each just inside the die
 set pin_length 0.72
 set pin_width 0.2
+# Put each pin on a track of its layer, so that it lies on the manufacturing grid and the router enters it
+# straight. Keep the pins on the notch edges a spacing off the notch, which the router takes for an obstruction.
+set notch_pin_clearance 0.28
 proc spread_pins {ports layer x0 y0 x1 y1 inward_x inward_y} {
-    global pin_length pin_width
+    global pin_length pin_width track_pitch_x track_pitch_y notch_pin_clearance
     set count [llength $ports]
     set size [expr {$inward_x != 0 ? [list $pin_length $pin_width] : [list $pin_width $pin_length]}]
+    set depth [expr {$pin_length / 2 + ($inward_x < 0 || $inward_y < 0 ? $notch_pin_clearance : 0.0)}]
     set index 0
     foreach port $ports {
         set share [expr {$count > 1 ? double($index) / ($count - 1) : 0.5}]
-        set x [expr {$x0 + $share * ($x1 - $x0) + $inward_x * $pin_length / 2}]
-        set y [expr {$y0 + $share * ($y1 - $y0) + $inward_y * $pin_length / 2}]
+        set x [expr {$x0 + $share * ($x1 - $x0)}]
+        set y [expr {$y0 + $share * ($y1 - $y0)}]
+        if {$inward_x != 0} {
+            set y [expr {round($y / $track_pitch_y) * $track_pitch_y}]
+        } else {
+            set x [expr {round($x / $track_pitch_x) * $track_pitch_x}]
+        }
+        set x [expr {$x + $inward_x * $depth}]
+        set y [expr {$y + $inward_y * $depth}]
         place_pin -pin_name $port -layer $layer -location [list $x $y] -pin_size $size
         incr index
     }

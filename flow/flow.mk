@@ -9,7 +9,7 @@ FLOW_DIR := build/flow
 FLOW_NETLIST ?= $(or $(SYNTH_NETLIST),build/synth/chapala_tm.v)
 FLOW_SDC ?= constraints/xgs.sdc
 FLOW_CONSTRAINTS := $(FLOW_SDC) constraints/clocks.tcl constraints/ports.tcl constraints/crossings.tcl
-FLOW_SETTINGS := flow/settings.tcl flow/flow.mk
+FLOW_SETTINGS := flow/settings.tcl flow/flow.mk tools/pnr_hooks.tcl
 export FLOW_NETLIST FLOW_SDC FLOW_DIR
 
 # The tool set-up gives PNR, which runs one script and exits, or else pnr_script(script, log).
@@ -52,10 +52,58 @@ $(eval $(call content_stamp,$(FLOW_DIR)/cts.stamp,$(CTS_INPUTS),$(PNR_VERSION) $
 $(FLOW_DIR)/3_cts.odb: $(FLOW_DIR)/cts.stamp
 	$(call flow_stage,cts,flow/cts.tcl,$(FLOW_DIR)/cts.log)
 
-.PHONY: floorplan place cts check-floorplan clock-report layout-image
+# Timing repair after the tree, in every mode at both corners
+MODE_CONSTRAINTS := constraints/xgs.sdc constraints/gpon.sdc constraints/shift.sdc constraints/clocks.tcl \
+                    constraints/ports.tcl constraints/scan_ports.tcl constraints/crossings.tcl
+POST_CTS_INPUTS := $(FLOW_DIR)/3_cts.odb $(MODE_CONSTRAINTS) $(FLOW_SETTINGS) flow/post_cts.tcl
+$(eval $(call content_stamp,$(FLOW_DIR)/post_cts.stamp,$(POST_CTS_INPUTS),$(PNR_VERSION)))
+
+$(FLOW_DIR)/4_post_cts.odb: $(FLOW_DIR)/post_cts.stamp
+	$(call flow_stage,post_cts,flow/post_cts.tcl,$(FLOW_DIR)/post_cts.log)
+
+# Global route, antennas, fill and detailed route
+ROUTE_INPUTS := $(FLOW_DIR)/4_post_cts.odb $(MODE_CONSTRAINTS) $(FLOW_SETTINGS) flow/route.tcl
+$(eval $(call content_stamp,$(FLOW_DIR)/route.stamp,$(ROUTE_INPUTS),$(PNR_VERSION)))
+
+$(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/route.stamp
+	$(call flow_stage,route,flow/route.tcl,$(FLOW_DIR)/route.log)
+
+# Final database, DEF, netlist and SPEF
+FINAL_DIR := $(FLOW_DIR)/final
+FINAL_INPUTS := $(FLOW_DIR)/5_route.odb $(FLOW_SETTINGS) flow/final.tcl
+$(eval $(call content_stamp,$(FLOW_DIR)/final.stamp,$(FINAL_INPUTS),$(PNR_VERSION)))
+
+$(FINAL_DIR)/chapala_tm.def: $(FLOW_DIR)/final.stamp
+	$(call flow_stage,final,flow/final.tcl,$(FLOW_DIR)/final.log)
+
+# GDS of the routed DEF with the kit's cell and SRAM layouts
+GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
+FLOW_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+FLOW_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+FLOW_MACROS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist \
+               RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
+FLOW_MACRO_LEFS := $(foreach macro,$(FLOW_MACROS),$(firstword $(wildcard $(FLOW_PLATFORM)/lef/$(macro).lef) \
+                   $(FLOW_KIT)/sg13g2_sram/lef/$(macro).lef))
+FINAL_LEFS := $(FLOW_PLATFORM)/lef/sg13g2_tech.lef $(FLOW_PLATFORM)/lef/sg13g2_stdcell.lef $(FLOW_MACRO_LEFS)
+FINAL_GDS := $(FLOW_KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+             $(foreach macro,$(FLOW_MACROS),$(FLOW_KIT)/sg13g2_sram/gds/$(macro).gds)
+
+# TopMetal2 (134) and TopVia2 (133) belong to the chip
+$(FINAL_DIR)/chapala_tm.gds: $(FINAL_DIR)/chapala_tm.def flow/merge_gds.py
+	@echo "gds: merging $< with the cell and SRAM layouts, log in $(FLOW_DIR)/gds.log"
+	@$(GDS_PYTHON) flow/merge_gds.py --def $< $(foreach lef,$(FINAL_LEFS),--lef $(lef)) \
+	    $(foreach gds,$(FINAL_GDS),--gds $(gds)) --map $(FLOW_PLATFORM)/sg13g2.map --top chapala_tm \
+	    --forbid 133 --forbid 134 --out $@.new > $(FLOW_DIR)/gds.log 2>&1; status=$$?; grep '^gds:' $(FLOW_DIR)/gds.log; \
+	    if [ $$status -ne 0 ]; then echo "gds: FAIL (exit $$status), see $(FLOW_DIR)/gds.log"; rm -f $@.new; exit 1; fi
+	@mv $@.new $@
+
+.PHONY: floorplan place cts post-cts route final check-floorplan clock-report layout-image
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 place: $(FLOW_DIR)/2_place.odb
 cts: $(FLOW_DIR)/3_cts.odb
+post-cts: $(FLOW_DIR)/4_post_cts.odb
+route: $(FLOW_DIR)/5_route.odb
+final: $(FINAL_DIR)/chapala_tm.def $(FINAL_DIR)/chapala_tm.gds
 
 # Floorplan and scan targets on the placed design
 check-floorplan: $(FLOW_DIR)/2_place.odb

@@ -6,6 +6,7 @@ source flow/scan.tcl
 # Read the floorplan
 load_libraries slow
 read_db $flow_dir/1_floorplan.odb
+apply_tool_hooks
 read_sdc $sdc_file
 set_wire_values
 set_dont_use $dont_use_cells
@@ -38,8 +39,9 @@ global_placement -density $place_density -routability_driven {*}$place_timing_op
     -pad_left $place_pad_left -pad_right $place_pad_right
 scan_stitch_chains
 
-# Buffer the scan enable and other wide nets, then legalize
+# Buffer every port, the scan enable and other wide nets, then legalize
 estimate_parasitics -placement
+buffer_ports
 repair_design
 detailed_placement
 

@@ -13,6 +13,13 @@ set report_dir $flow_dir/reports
 file mkdir $report_dir
 set_thread_count 4
 
+# Options of the router's own, kept with the tool set-up, applied once a design is read
+proc apply_tool_hooks {} {
+    if {[info exists ::env(FLOW_TOOL_HOOKS)] && $::env(FLOW_TOOL_HOOKS) ne ""} {
+        uplevel #0 [list source $::env(FLOW_TOOL_HOOKS)]
+    }
+}
+
 # Kit
 set kit_dir $::env(PDK_ROOT)/ihp-sg13g2
 set cell_dir $kit_dir/libs.ref/sg13g2_stdcell
@@ -119,3 +126,49 @@ set clock_phase_limit 3.2
 
 # Global route
 set route_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# Timing after the tree and after routing, in every mode at both corners
+set timing_modes {xgs gpon shift}
+set timing_corners {slow fast}
+set repair_setup_margin 0.05
+set repair_hold_margin 0.1
+set routed_hold_margin 0.05
+
+# Read every mode's constraints with both corners, after the tree, so that port budgets follow the mean arrival
+proc load_modes {database} {
+    foreach corner $::timing_corners {
+        foreach lib $::corner_libs($corner) { read_liberty $lib }
+    }
+    read_db $database
+    apply_tool_hooks
+    set_wire_values
+    estimate_parasitics -placement
+    set ::clock_tree_built 1
+    foreach mode $::timing_modes {
+        set_mode $mode
+        foreach corner $::timing_corners {
+            define_scene ${mode}_$corner -mode $mode -liberty $::corner_libs($corner)
+        }
+        read_sdc -mode $mode constraints/$mode.sdc
+        set_propagated_clock [all_clocks]
+    }
+}
+
+# Routing
+set route_threads 4
+set antenna_diode sg13g2_antennanp
+set antenna_margin 30
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set extraction_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+
+# Print setup and hold of each mode and corner
+proc report_modes {stage step} {
+    foreach mode $::timing_modes {
+        foreach corner $::timing_corners {
+            set scene ${mode}_$corner
+            puts [format "%s: %s, %-5s %-4s setup %7.3f ns TNS %9.2f ns, hold %7.3f ns TNS %9.2f ns" $stage $step $mode $corner \
+                [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
+                [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
+        }
+    }
+}
