@@ -78,6 +78,42 @@ Each row is one run of the flow or of synthesis on the full-size design. Slack i
      - 
      - 
      - box 2,552 um, start 62.06%, placed 73.40%
+   * - r08
+     - 987798f
+     - balanced core tree on r07's placement
+     - 
+     - 
+     - 
+     - 
+     - 
+     - insertion 2.33 ns, skew 0.50 ns (slow, both modes)
+   * - r09
+     - 4ed933e (scripts), RTL of 11:13
+     - tree, hold then setup repair
+     - -0.40 (xgs), -2.52 (gpon)
+     - -1.18 (xgs)
+     - +0.10 (fast)
+     - 
+     - 
+     - 
+   * - r10
+     - 4ed933e (scripts), RTL of 11:13
+     - detailed route, extracted
+     - -0.144 (xgs), -2.12 (gpon)
+     - -0.33 (xgs)
+     - +0.05 (shift fast)
+     - none (1,662 gcells over the adjusted capacity)
+     - 1,596
+     - 3.481 mm2, 56%
+   * - r11
+     - r10 with pins on tracks (trial)
+     - detailed route
+     - +0.006 (xgs)
+     - 
+     - +0.058 (fast)
+     - none
+     - 0
+     - 
 
 Records
 -------
@@ -85,3 +121,4 @@ Records
 * ``r01_r02_sizing.rst``: cell counts and the choice of NUM_SLOTS
 * ``r03_r07_placed_timing.rst``: the scheduler's pick loop and its restructuring
 * ``r05_trial_tree.rst``: the first clock tree
+* ``r08_r11_tree_and_route.rst``: the balanced tree, repair after it, and the first routing
