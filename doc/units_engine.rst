@@ -89,8 +89,10 @@ The unit relies on these ordering rules:
 
 #. A link write and a descriptor write are served in the cycle they arrive, one cycle after their decision. A free push of a descriptor can therefore never overtake the link write to the same word, and no link is ever written to a freed descriptor because the owner decides from the count after the commit.
 #. Refill requests arrive one cycle after their decision and wait behind any write of the same cycle, so a refill reads a next pointer only after the link that set it, and a descriptor only after its write.
-#. A pop reads the next pointer in cycle n, and the capture register holds it in n+1. The new free head is registered at the end of n+2, and the bank is neither popped nor pushed in n+1 and n+2. A pop takes the next bank in round-robin order that has a registered free count above zero and a free port. Only registered counts that are all zero drop the descriptor.
+#. A pop reads the next pointer in cycle n, and the capture register holds it in n+1. The new free head is registered at the end of n+2, and the bank is neither popped nor pushed in n+1 and n+2. A pop takes the next bank in round-robin order that has a free entry by its registered count and a free port. Only a pop that finds no free entry in any bank by the registered counts drops the descriptor.
 #. Frees wait in an 8-entry queue, in order. ``free_hold`` rises when 5 or more are waiting, and the scheduler stops committing until it falls.
+
+The counters of the unit count the entries in use, so that they reset to 0. Each bank's ``used_count_q`` runs from 0 to 256, and the bank has a free entry while it is below 256. ``used_descriptors_q`` counts all four banks, and ``free_descriptors`` is 1,024 minus it. The unit clears the banks and threads the free lists for 256 cycles after reset, and ``init_done_q`` then rises and drives ``linked_list_init_done``.
 
 Refill requests from the working sets wait in a 16-entry queue, and the scheduler keeps at most 15 of them outstanding. Requests from the slot array wait in a 2-entry queue and are served when the working-set queue has none ready. A refill read returns its descriptor and next pointer 3 cycles after it is served, with the tag of its list.
 
@@ -121,6 +123,8 @@ The scheduler works in three steps a cycle apart: flags, pick and apply. Only th
      - The decision updates deficit, offset, count, list swap, head and refill request, frees the head, adds the transmitted packets and bytes, reports the occupancy and the pick drop, and writes the decision output. A round adds the quanta.
 
 The set registers of a queue picked in cycle t change at the end of t+1, so the flags computed in t+1 are out of date for it, and the queue keeps its registered flags for that cycle. The cases registered in t are also computed before the commit of t, so a queue picked with cases that are not current (picked or in a round in one of the two cycles before) counts as waiting until its flags are computed again. While the search reaches a waiting queue before an eligible one, whether the queue waits for its refill or in this way, no queue is picked and no round is made. The order of the decisions therefore never depends on when a head is fetched. A queue picked in two cycles in a row is therefore next picked 3 cycles later.
+
+Each class pointer holds the last queue picked in its class, one-hot, and is cleared at reset and at the start of every allocation. A cleared pointer lets the search start at queue 0, as a pointer at queue 0 does, so no pointer register resets to 1. A queue's one-hot class is likewise 0 from reset until its flags are first registered one cycle later, and every other flag of the queue is low in that cycle.
 
 The set select is registered one cycle ahead and copied for each queue: the active set during an allocation, otherwise the standby set (or the set whose copy ends in this cycle). Enqueues into the active set take the count after the decision applied in the same cycle.
 

@@ -106,3 +106,24 @@ The unit synchronizes pon_mode_xgs and runs the rate change. While the synchroni
 4. After 28 more cycles ``ports_open`` rises, so alloc_ready rises on the 32nd edge of the new clock.
 
 If the mode returns to the current select before step 2, the ports reopen without a switch. ``mode_change_busy`` (STATUS bit 1) is high from the change of the synchronized mode to step 4. After reset, clock_select_xgs and core_mode_xgs are 1, so a block reset with pon_mode_xgs low first starts on clk_xgs and changes to GPON at once. ``core_ready`` is the registered AND of the init_done signals of the units that own memories.
+
+Every register of the unit resets to 0. The mode is therefore synchronized inverted, and the select, the core mode and the port state are held as their complements:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Holds
+     - Drives
+   * - ``u_mode_sync`` (2 stages)
+     - pon_mode_xgs inverted (1 = GPON)
+     - compared with ``clock_select_gpon_q``
+   * - ``clock_select_gpon_q``
+     - clock select, 1 = clk_gpon
+     - ``clock_select_xgs`` inverted
+   * - ``core_mode_gpon_q``
+     - core mode, 1 = GPON rules
+     - ``core_mode_xgs`` inverted
+   * - ``closed_q``
+     - ports closed from step 1 to step 4
+     - ``ports_open`` low

@@ -64,6 +64,7 @@ module tm_header_builder (
     logic         ends_port;
     logic [1:0]   fifo_newest;
     logic [127:0] stage2_out;
+    logic [127:0] fifo_head;
     logic [127:0] fifo_out;
     logic [127:0] port_next;
     logic         newer_next;
@@ -189,8 +190,9 @@ module tm_header_builder (
 
     // Command FIFO behind the port register
     assign stage2_out = {stage2_command_q[127:1], stage2_command_q[0] | ends_stage2};
-    assign fifo_out = {fifo_q[fifo_read_q][127:1],
-                       fifo_q[fifo_read_q][0] | (ends_fifo & fifo_read_q == fifo_newest)};
+    // Decode the unused read index 3 as 2, so that the read is defined in every state
+    assign fifo_head = fifo_read_q[1] ? fifo_q[2] : fifo_q[{1'b0, fifo_read_q[0]}];
+    assign fifo_out = {fifo_head[127:1], fifo_head[0] | (ends_fifo & fifo_read_q == fifo_newest)};
     assign port_load = (fifo_count_q != 2'd0 | stage2_valid_q) & (~port_full_q | pop);
     assign fifo_pop = port_load & (fifo_count_q != 2'd0);
     assign fifo_push = stage2_valid_q & ~(port_load & (fifo_count_q == 2'd0));

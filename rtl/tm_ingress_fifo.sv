@@ -245,6 +245,7 @@ module tm_ingress_fifo (
     end
 
     assign ingress_valid = buffer_count_q != 2'd0;
-    assign ingress_descriptor = buffer_q[buffer_read_q];
+    // Decode the unused read index 3 as 2, so that the read is defined in every state
+    assign ingress_descriptor = buffer_read_q[1] ? buffer_q[2] : buffer_q[{1'b0, buffer_read_q[0]}];
 
 endmodule

@@ -53,14 +53,16 @@ module tm_linked_list (
     localparam int SLOT_DEPTH = 2;
 
     // initialization
-    logic       init_busy_q;
+    logic       init_done_q;
     logic [7:0] init_entry_q;
 
     // free lists
-    logic [7:0] free_head_q [4];
-    logic [8:0] free_count_q [4];
-    logic [1:0] pop_wait_q [4];
-    logic [1:0] round_robin_q;
+    // The counters hold the entries in use rather than the free ones, so that they reset to zero.
+    logic [7:0]  free_head_q [4];
+    logic [8:0]  used_count_q [4];
+    logic [10:0] used_descriptors_q;
+    logic [1:0]  pop_wait_q [4];
+    logic [1:0]  round_robin_q;
 
     // request queues
     logic [9:0] free_queue_q [FREE_DEPTH];
@@ -153,18 +155,18 @@ module tm_linked_list (
             descriptor_busy[descriptor_write_index[9:8]] = 1'b1;
         end
 
-        free_go = !init_busy_q && free_level_q != 4'd0 && !next_busy[free_bank] && pop_wait_q[free_bank] == 2'd0;
+        free_go = init_done_q && free_level_q != 4'd0 && !next_busy[free_bank] && pop_wait_q[free_bank] == 2'd0;
         if (free_go) begin
             next_busy[free_bank] = 1'b1;
         end
 
-        pop_none = free_count_q[0] == 9'd0 && free_count_q[1] == 9'd0 && free_count_q[2] == 9'd0
-                   && free_count_q[3] == 9'd0;
+        pop_none = used_count_q[0] == 9'd256 && used_count_q[1] == 9'd256 && used_count_q[2] == 9'd256
+                   && used_count_q[3] == 9'd256;
         pop_go = 1'b0;
         pop_bank = round_robin_q;
-        if (pop_request && !pop_done_q && !pop_none && !init_busy_q) begin
+        if (pop_request && !pop_done_q && !pop_none && init_done_q) begin
             for (int step = 3; step >= 0; step--) begin
-                if (free_count_q[2'(round_robin_q + 2'(step))] != 9'd0
+                if (used_count_q[2'(round_robin_q + 2'(step))] != 9'd256
                     && pop_wait_q[2'(round_robin_q + 2'(step))] == 2'd0
                     && !next_busy[2'(round_robin_q + 2'(step))]) begin
                     pop_go = 1'b1;
@@ -195,7 +197,7 @@ module tm_linked_list (
             descriptor_address[bank] = descriptor_write_index[7:0];
             descriptor_write_word[bank] = descriptor_write_data;
 
-            if (init_busy_q) begin
+            if (!init_done_q) begin
                 next_enable[bank] = 1'b1;
                 next_write[bank] = 1'b1;
                 next_address[bank] = init_entry_q;
@@ -221,7 +223,7 @@ module tm_linked_list (
                 next_address[bank] = refill_index[7:0];
             end
 
-            if (!init_busy_q) begin
+            if (init_done_q) begin
                 if (descriptor_write_valid && descriptor_write_index[9:8] == 2'(bank)) begin
                     descriptor_enable[bank] = 1'b1;
                     descriptor_write[bank] = 1'b1;
@@ -268,31 +270,31 @@ module tm_linked_list (
     // clear the banks and thread the free lists
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            init_busy_q <= 1'b1;
+            init_done_q <= 1'b0;
             init_entry_q <= '0;
-        end else if (init_busy_q) begin
+        end else if (!init_done_q) begin
             init_entry_q <= init_entry_q + 8'd1;
             if (init_entry_q == 8'd255) begin
-                init_busy_q <= 1'b0;
+                init_done_q <= 1'b1;
             end
         end
     end
 
-    assign linked_list_init_done = !init_busy_q;
+    assign linked_list_init_done = init_done_q;
 
     // Register a popped bank's new free head from the capture register, two cycles after the read.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             for (int bank = 0; bank < 4; bank++) begin
                 free_head_q[bank] <= '0;
-                free_count_q[bank] <= 9'd256;
+                used_count_q[bank] <= '0;
                 pop_wait_q[bank] <= '0;
             end
             round_robin_q <= '0;
             pop_done_q <= 1'b0;
             pop_empty <= 1'b0;
             pop_index <= '0;
-            free_descriptors <= 11'd1024;
+            used_descriptors_q <= '0;
         end else begin
             for (int bank = 0; bank < 4; bank++) begin
                 if (pop_wait_q[bank] == 2'd1) begin
@@ -310,12 +312,12 @@ module tm_linked_list (
                 round_robin_q <= pop_bank + 2'd1;
             end
             for (int bank = 0; bank < 4; bank++) begin
-                free_count_q[bank] <= free_count_q[bank] + 9'(free_go && free_bank == 2'(bank))
-                                      - 9'(pop_go && pop_bank == 2'(bank));
+                used_count_q[bank] <= used_count_q[bank] + 9'(pop_go && pop_bank == 2'(bank))
+                                      - 9'(free_go && free_bank == 2'(bank));
             end
-            free_descriptors <= free_descriptors + 11'(free_go) - 11'(pop_go);
+            used_descriptors_q <= used_descriptors_q + 11'(pop_go) - 11'(free_go);
 
-            pop_done_q <= pop_go || (pop_request && !pop_done_q && pop_none && !init_busy_q);
+            pop_done_q <= pop_go || (pop_request && !pop_done_q && pop_none && init_done_q);
             pop_empty <= !pop_go;
             if (pop_go) begin
                 pop_index <= {pop_bank, free_head_q[pop_bank]};
@@ -324,6 +326,7 @@ module tm_linked_list (
     end
 
     assign pop_done = pop_done_q;
+    assign free_descriptors = 11'd1024 - used_descriptors_q;
 
     // queue frees
     always_ff @(posedge clk or negedge rst_n) begin
@@ -382,7 +385,7 @@ module tm_linked_list (
                 slot_read_q <= !slot_read_q;
             end
             slot_level_q <= slot_level_q + 2'(slot_refill_valid && slot_refill_ready) - 2'(slot_go);
-            slot_refill_ready <= !init_busy_q
+            slot_refill_ready <= init_done_q
                                  && slot_level_q + 2'(slot_refill_valid && slot_refill_ready) - 2'(slot_go) < 2'd2;
         end
     end

@@ -29,18 +29,21 @@ module tm_mode_control #(
     } state_t;
 
     state_t     state_q;
-    logic       mode_sync;
+    logic       mode_gpon_sync;
     logic [1:0] active_sync;
-    logic       open_q;
+    logic       clock_select_gpon_q;
+    logic       core_mode_gpon_q;
+    logic       closed_q;
     logic       differs;
     logic       new_side_running;
     logic [4:0] settle_count_q;
 
-    tm_sync #(.RESET_VALUE(1'b1)) u_mode_sync (
+    // Keep the mode, the clock select and the core mode as GPON flags, so that every register resets to 0
+    tm_sync u_mode_sync (
         .clk     (clk),
         .rst_n   (rst_n),
-        .async_in(pon_mode_xgs),
-        .sync_out(mode_sync)
+        .async_in(!pon_mode_xgs),
+        .sync_out(mode_gpon_sync)
     );
 
     tm_sync #(.WIDTH(2)) u_active_sync (
@@ -51,17 +54,19 @@ module tm_mode_control #(
     );
 
     // Close the notch ports as soon as the synchronized mode differs
-    assign differs = mode_sync != clock_select_xgs;
-    assign ports_open = open_q & ~differs;
+    assign differs = mode_gpon_sync != clock_select_gpon_q;
+    assign ports_open = ~closed_q & ~differs;
     assign mode_change_busy = (state_q != STATE_OPEN) | differs;
-    assign new_side_running = active_sync == {clock_select_xgs, ~clock_select_xgs};
+    assign new_side_running = active_sync == {~clock_select_gpon_q, clock_select_gpon_q};
+    assign clock_select_xgs = ~clock_select_gpon_q;
+    assign core_mode_xgs = ~core_mode_gpon_q;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state_q <= STATE_OPEN;
-            open_q <= 1'b1;
-            clock_select_xgs <= 1'b1;
-            core_mode_xgs <= 1'b1;
+            closed_q <= 1'b0;
+            clock_select_gpon_q <= 1'b0;
+            core_mode_gpon_q <= 1'b0;
             recompute <= 1'b0;
             settle_count_q <= '0;
         end else begin
@@ -70,24 +75,24 @@ module tm_mode_control #(
                 STATE_OPEN: begin
                     if (differs) begin
                         state_q <= STATE_CLOSING;
-                        open_q <= 1'b0;
+                        closed_q <= 1'b1;
                     end
                 end
                 // Switch only with no allocation active
                 STATE_CLOSING: begin
                     if (!differs) begin
                         state_q <= STATE_OPEN;
-                        open_q <= 1'b1;
+                        closed_q <= 1'b0;
                     end else if (allocation_idle) begin
                         state_q <= STATE_SWITCHING;
-                        clock_select_xgs <= mode_sync;
+                        clock_select_gpon_q <= mode_gpon_sync;
                     end
                 end
                 // The core clock stops here and runs again from the new side
                 STATE_SWITCHING: begin
                     if (new_side_running) begin
                         state_q <= STATE_SETTLING;
-                        core_mode_xgs <= clock_select_xgs;
+                        core_mode_gpon_q <= clock_select_gpon_q;
                         recompute <= 1'b1;
                         settle_count_q <= 5'(SETTLE_CYCLES - 1);
                     end
@@ -95,7 +100,7 @@ module tm_mode_control #(
                 default: begin
                     if (settle_count_q == 5'd0) begin
                         state_q <= STATE_OPEN;
-                        open_q <= 1'b1;
+                        closed_q <= 1'b0;
                     end else begin
                         settle_count_q <= settle_count_q - 5'd1;
                     end

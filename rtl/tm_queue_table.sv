@@ -92,9 +92,10 @@ module tm_queue_table #(
         OWNER_RELEASING
     } owner_state_t;
 
+    // The initialization comes first, so that the reset state is encoded as 0
     typedef enum logic [2:0] {
-        OP_IDLE,
         OP_INIT,
+        OP_IDLE,
         OP_READ,
         OP_MODIFY,
         OP_LOAD,
@@ -156,8 +157,6 @@ module tm_queue_table #(
 
     // decision of this cycle
     logic         memory_free;
-    logic         enqueue_turn_q;
-    logic         enqueue_first;
     logic         decide_release;
     logic         decide_copy;
     logic         decide_load;
@@ -202,10 +201,6 @@ module tm_queue_table #(
     assign probe_ready = probe_valid && !probe_busy_q && read_stage_q == 2'd0
                          && usable(state_q[probe_tcont], memory_free);
 
-    // Give an enqueue the turn ahead of the next load after each load or release, so that back-to-back
-    // allocations cannot starve it. Releases and copies keep their place, because the start latency waits on them.
-    assign enqueue_first = enqueue_turn_q && (apply_ready || probe_ready);
-
     always_comb begin
         decide_release = 1'b0;
         decide_copy = 1'b0;
@@ -223,10 +218,6 @@ module tm_queue_table #(
                          && !owner_set_q[copy_request_tcont]
                          && owner_id_q[copy_request_tcont] == copy_request_slot) begin
                 decide_copy = 1'b1;
-            end else if (enqueue_first && apply_ready) begin
-                decide_apply = 1'b1;
-            end else if (enqueue_first) begin
-                decide_probe = 1'b1;
             end else if (load_request_valid && !load_busy_q
                          && ((state_q[load_request_tcont] == OWNER_TABLE && memory_free)
                              || (state_q[load_request_tcont] == OWNER_HELD
@@ -239,17 +230,6 @@ module tm_queue_table #(
             end else if (probe_ready) begin
                 decide_probe = 1'b1;
             end
-        end
-    end
-
-    // take turns between allocations and enqueues
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            enqueue_turn_q <= 1'b0;
-        end else if (decide_apply || decide_probe) begin
-            enqueue_turn_q <= 1'b0;
-        end else if (decide_release || decide_load) begin
-            enqueue_turn_q <= 1'b1;
         end
     end
 

@@ -389,6 +389,7 @@ module tm_scheduler #(
     end
 
     // find the queues at and after each class pointer
+    // A cleared pointer leaves the upper search empty, so the search starts at queue 0 as from a pointer at queue 0.
     always_comb begin
         for (int class_index = 0; class_index < 4; class_index++) begin
             after_pointer[class_index][0] = pointer_q[class_index][0];
@@ -483,7 +484,8 @@ module tm_scheduler #(
                 backlogged_q[queue] <= 1'b0;
                 eligible_q[queue] <= 1'b0;
                 waiting_q[queue] <= 1'b0;
-                class_hot_q[queue] <= 4'd1;
+                // no class until the flags are first loaded, one cycle after reset
+                class_hot_q[queue] <= '0;
                 drop_q[queue] <= 1'b0;
                 frame_q[queue] <= '0;
                 payload_q[queue] <= '0;
@@ -596,16 +598,16 @@ module tm_scheduler #(
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             grant_left_q <= '0;
-            grant_small_q <= 1'b1;
+            grant_small_q <= 1'b0;
             for (int class_index = 0; class_index < 4; class_index++) begin
-                pointer_q[class_index] <= 8'd1;
+                pointer_q[class_index] <= '0;
             end
             decided_q <= 1'b0;
         end else if (starting) begin
             grant_left_q <= grant_q[start_set];
             grant_small_q <= core_mode_xgs ? grant_q[start_set] < 18'd16 : grant_q[start_set] < 18'd9;
             for (int class_index = 0; class_index < 4; class_index++) begin
-                pointer_q[class_index] <= 8'd1;
+                pointer_q[class_index] <= '0;
             end
             decided_q <= 1'b0;
         end else if (do_pick) begin

@@ -138,7 +138,7 @@ module tm_slot_array #(
     logic            prefetch_complete;
 
     // deficit and quantum memories
-    logic            memory_init_q;
+    logic            memory_init_done_q;
     logic [7:0]      memory_init_address_q;
     logic            load_read_q;
     logic [2:0]      load_read_queue_q;
@@ -484,15 +484,15 @@ module tm_slot_array #(
     // read deficits and quanta of the slot under load
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            memory_init_q <= 1'b1;
+            memory_init_done_q <= 1'b0;
             memory_init_address_q <= '0;
             load_read_q <= 1'b0;
             load_read_queue_q <= '0;
         end else begin
-            if (memory_init_q) begin
+            if (!memory_init_done_q) begin
                 memory_init_address_q <= memory_init_address_q + 8'd1;
                 if (memory_init_address_q == 8'd255) begin
-                    memory_init_q <= 1'b0;
+                    memory_init_done_q <= 1'b1;
                 end
             end
             if (load_response_valid && !load_response_successor) begin
@@ -507,8 +507,8 @@ module tm_slot_array #(
         end
     end
 
-    assign slot_array_init_done = !memory_init_q;
-    assign register_go = register_pending_q && !register_unmapped_q && !memory_init_q && !load_read_q
+    assign slot_array_init_done = memory_init_done_q;
+    assign register_go = register_pending_q && !register_unmapped_q && memory_init_done_q && !load_read_q
                          && register_read_q == 2'd0;
 
     always_comb begin
@@ -520,7 +520,7 @@ module tm_slot_array #(
         quantum_write = 1'b0;
         quantum_address = {allocation[SLOT_BITS'(load_slot_q)][4:0], load_read_queue_q};
         quantum_write_data = {15'd0, register_data_q};
-        if (memory_init_q) begin
+        if (!memory_init_done_q) begin
             deficit_enable = 1'b1;
             deficit_write = 1'b1;
             deficit_address = memory_init_address_q;

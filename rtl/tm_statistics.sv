@@ -33,20 +33,20 @@ module tm_statistics (
     } operation_t;
 
     // Memory initialization
-    logic       init_q;
+    logic       init_done_q;
     logic [7:0] init_address_q;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            init_q <= 1'b1;
+            init_done_q <= 1'b0;
             init_address_q <= '0;
-        end else if (init_q) begin
+        end else if (!init_done_q) begin
             init_address_q <= init_address_q + 8'd1;
-            init_q <= init_address_q != 8'd255;
+            init_done_q <= init_address_q == 8'd255;
         end
     end
 
-    assign statistics_init_done = ~init_q;
+    assign statistics_init_done = init_done_q;
 
     // Drop combining buffer
     logic                    buffer_valid_q [BUFFER_ENTRIES];
@@ -207,7 +207,7 @@ module tm_statistics (
         end
     end
 
-    assign read_slot = ~init_q & ~phase_q;
+    assign read_slot = init_done_q & ~phase_q;
 
     // Skip a queue whose previous update is not yet written
     assign transmit_clear = tx_stat_valid & ~((second_kind_q == OP_TRANSMIT | second_kind_q == OP_DROP)
@@ -303,7 +303,7 @@ module tm_statistics (
         memory_write = 1'b0;
         memory_address = '0;
         memory_write_data = '0;
-        if (init_q) begin
+        if (!init_done_q) begin
             memory_enable = 1'b1;
             memory_write = 1'b1;
             memory_address = init_address_q;

@@ -1,8 +1,7 @@
 // Two-stage synchronizer
 
 module tm_sync #(
-    parameter int WIDTH = 1,
-    parameter logic [WIDTH-1:0] RESET_VALUE = '0
+    parameter int WIDTH = 1
 ) (
     input  logic             clk,
     input  logic             rst_n,
@@ -15,8 +14,8 @@ module tm_sync #(
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            sync_first <= RESET_VALUE;
-            sync_last <= RESET_VALUE;
+            sync_first <= '0;
+            sync_last <= '0;
         end else begin
             sync_first <= async_in;
             sync_last <= sync_first;
