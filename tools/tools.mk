@@ -26,6 +26,9 @@ PNR_EXE = $(shell command -v $(PNR_TOOL))
 PNR_VERSION = $(shell $(PNR_TOOL) --version)
 # Tree-builder options of the router's own, beyond OpenROAD's: bound the skew, keep the taps' equal depth, and ignore data slack
 FLOW_CTS_OPTIONS := -max_skew 0.15 -no_insertion_delay -no_timing
+# Settings of the router's own, sourced by every layout stage
+FLOW_TOOL_HOOKS := tools/pnr_hooks.tcl
+export FLOW_TOOL_HOOKS
 # pnr_script(script, log)
 pnr_script = $(PNR_TOOL) -exit -no_init -no_splash -threads $(TOOL_THREADS) -log $(2) $(1)
 
@@ -44,12 +47,12 @@ EQ_TOOL := eqcheck
 EQ_VERSION = $(shell $(EQ_TOOL) --version)
 EQ_CLOCKS := clk_xgs, clk_gpon, sw_clk, reg_clk, scan_clk
 EQ_SCAN_OUTPUTS := scan_out
-EQ_RESETS := core_rst_n: 0, sw_rst_n: 0, reg_rst_n: 0
-EQ_RESET_CYCLES := 4
 EQ_WALL_SECONDS := 3600
 
 # eq_prepare(top, rtl files, include folders, netlist, stages folder, folder): reference, netlist copy and job in folder/in.
 # The scan outputs leave both designs, because the chains exist only in the netlist.
+# Every RTL register has one flip-flop of its name and polarity in the netlist, so the registers are compared in pairs
+# from the first cycle, and no reset sequence is needed.
 define eq_prepare
 rm -rf $(6)/in && mkdir -p $(6)/in
 $(SYNTH_TOOL) ref --top $(1) --lib $(KIT_SLOW_LIB) $(foreach lib,$(KIT_MACRO_SLOW_LIBS),--lib $(lib)) \
@@ -65,14 +68,14 @@ printf '%s\n' \
     "verilog_design1_top: '$(1)'" \
     "verilog_design2_top: '$(1)'" \
     "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(KIT_SLOW_LIB) $(KIT_MACRO_SLOW_LIBS),'$(lib)'))]" \
-    "mode: replace" \
+    "mode: strict" \
+    "registers: paired" \
+    "polarity: same" \
     "golden_x: free" \
     "coarse_cells: true" \
     "clock: [$(EQ_CLOCKS)]" \
     "control_rule: off" \
     "constants: {scan_en: 0}" \
-    "reset: {$(EQ_RESETS)}" \
-    "reset_cycles: $(EQ_RESET_CYCLES)" \
     "threads: $(TOOL_THREADS)" \
     "budget_wall_s: $(EQ_WALL_SECONDS)" \
     "report_json: report.json" \
