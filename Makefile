@@ -10,7 +10,7 @@ include model/model.mk
 -include flow/flow.mk
 include tests/own_checks.mk
 include tests/scan.mk
--include mk/signoff.mk
+include mk/signoff.mk
 include mk/ci.mk
 
 .PHONY: help

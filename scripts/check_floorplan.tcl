@@ -146,7 +146,8 @@ foreach box [concat [macro_edges RM_IHPSG13_1P_256x48_*] [macro_edges RM_IHPSG13
 }
 proc pin_side {x0 y0 x1 y1} {
     global notch_x notch_y fifo_bottom table_east banks_west
-    set edge 0.01
+    # Accept a pin within half a micron of its edge, since notch pins stand 0.28 um off the notch for the router
+    set edge 0.5
     set corner_reach 30.0
     set on_notch_vertical [expr {abs($x1 - $notch_x) < $edge && $y0 >= $notch_y}]
     set on_notch_horizontal [expr {abs($y1 - $notch_y) < $edge && $x0 >= $notch_x}]
