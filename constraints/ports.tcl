@@ -36,10 +36,10 @@ set_output_delay {*}$outside -max 9.0 $register_outputs
 set_output_delay {*}$outside -min 0.0 $register_outputs
 
 # Scan inputs in service
-# The scan pins of the flip-flops keep their setup checks while scan_en is held low, so the scan inputs get a zero
-# budget on the core clock. They are read only in shift mode, which gives them their 18 ns. Chains of the sw_clk and
+# The scan pins of the flip-flops keep their setup checks while scan_en is held low, so the scan inputs get a nominal
+# 1 ns on the core clock. They are read only in shift mode, which gives them their 18 ns. Chains of the sw_clk and
 # reg_clk domains are then held to the crossing limit, which a notch budget in GPON mode would use up.
 set scan_inputs [get_ports {scan_in[*]}]
 set outside [at_mean_arrival $core_clock]
-set_input_delay {*}$outside -max 0.0 $scan_inputs
+set_input_delay {*}$outside -max 1.0 $scan_inputs
 set_input_delay {*}$outside -min 0.0 $scan_inputs

@@ -36,6 +36,13 @@ sdc = ["constraints/gpon.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# Scan inputs in the service modes: read only while scan_en is high, which case analysis holds low there, so the
+# constraints give them a nominal 1 ns on the core clock and the shift mode gives them 18 ns
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["xgs", "gpon"]
+input_ns = [0.0, 1.0]
+
 # Asynchronous inputs
 [[crossing]]
 scheme = "synchroniser"
@@ -73,6 +80,10 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and stitched into 16 chains after the first global placement"
+
+# Main rules only: the extra rules take over an hour on a die of this size, and a release run leaves them out too
+[decks]
+extra_rules = false
 
 [power]
 workload = "test=workload"
