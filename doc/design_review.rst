@@ -54,22 +54,22 @@ First review
      - A 0 shifted through the core reset synchronizer resets the chains in mid-shift.
      - serious
      - Reset synchronizers are not scanned, and with test_mode high each internal reset comes from its port through a library mux.
-     - floorplan check (chains); scan shift simulation (not yet written)
+     - floorplan check (chains); scan shift simulation through all 16 chains (check-scan)
    * - R9
      - At the slow corner a mux2 test stage and an AND-OR gate take the XGS low phase to about 3.12 ns, under 3.2 ns.
      - serious
      - Gating and test-mux stages are NAND pairs so that rise and fall errors cancel.
-     - tests/clock_phase_tb.sv at the mux output; clock report at the sinks (open, 3.16 ns at the sinks in the first balanced tree)
+     - check-phase at the mux output (3.215 ns); clock report at the sinks (open: 3.158 ns in run r12)
    * - R10
      - Two 40 um halos in a 60 um channel leave no row for capture flip-flops, so SRAM outputs drive up to 870 um.
      - serious
      - 10 um halo on the pin edge, channels of 120 um with capture rows, SRAM clocks up to 0.3 ns early.
-     - floorplan check (pin edges); clock report (SRAM early window); routed SRAM read paths (not yet routed)
+     - floorplan check (pin edges); clock report (SRAM early window); routed timing of run r12 (setup met in every mode)
    * - R11
      - FIFO 0, quanta and their halos fill the north arm wall to wall, so its top shelf has no exit.
      - serious
      - The FIFO pair is a facing pair at the west end of the north arm, and quanta and deficits move to the south-west square.
-     - floorplan check; global route (not yet run on the final floorplan)
+     - floorplan check; global route of run r12 with no overflow
    * - R12
      - The slot array's flip-flops need more area than the hub, so the one-cycle grant loop would cross about 1 mm.
      - serious

@@ -114,6 +114,15 @@ Each row is one run of the flow or of synthesis on the full-size design. Slack i
      - none
      - 0
      - 
+   * - r12
+     - fc49f73
+     - CI run from a clean clone: synthesis to detailed route
+     - +0.009 (xgs), +0.234 (gpon), +1.280 (shift)
+     - 0.00
+     - +0.057 (shift fast)
+     - none (1,963 gcells over the adjusted capacity)
+     - 0
+     - 124,385 cells; box 2,554 um, start 62.13%, placed 73.21%
 
 Records
 -------
@@ -122,3 +131,4 @@ Records
 * ``r03_r07_placed_timing.rst``: the scheduler's pick loop and its restructuring
 * ``r05_trial_tree.rst``: the first clock tree
 * ``r08_r11_tree_and_route.rst``: the balanced tree, repair after it, and the first routing
+* ``r12_clean_route.rst``: the first clean routing from a clean checkout

@@ -4,28 +4,32 @@ Chapala-TM is the upstream traffic manager of a dual-mode GPON and XGS-PON ONU. 
 
 ![Placed chapala_tm: the L outline with the FIFO pair in the north arm, queue table, statistics, deficit and quantum memories in the south-west square, and the four descriptor and next-pointer banks in the east arm](doc/images/chapala_tm_placed.png)
 
-**Status: not signed off.** The full-size design is synthesized, placed on its floorplan and given its clock tree; routing and the first whole sign-off run are under way. The figures below come from the runs recorded in [runs/](runs/README.rst), each at the commit named there.
+**Status: not signed off.** The full-size design goes from a clean checkout through synthesis, equivalence, placement, clock tree, routing and GDS. The first whole sign-off run and its open items are recorded in [runs/](runs/README.rst), and every miss stands in `signoff/pending`. The figures below come from commit fc49f73 (run r12) unless the table names another run.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Cells | about 101,000 | 124,818 (NUM_SLOTS = 2, the nearest value) | synthesis after r07 |
-| Setup at the slow corner, mode xgs, 6.43 ns | slack >= 0 | +0.11 ns placed; 0.00 ns after the tree and repair | r07; post-CTS stage |
-| Setup, mode gpon, 12.86 ns | slack >= 0 | -2.40 ns after the tree (open) | post-CTS stage |
-| Hold, 50 ps uncertainty | slack >= 0 | -0.71 ns before hold repair (open) | post-CTS stage |
-| Core clock insertion through the mux | <= 3.0 ns, both rate modes | 2.33 ns (xgs), 2.35 ns (gpon), slow corner | trial tree |
-| Core clock skew | <= 0.6 ns | 0.50 ns, slow corner | trial tree |
-| Core high and low phase | >= 3.2 ns | 3.215 ns at the mux output (simulation); 3.159 ns at the sinks (open) | check-phase; trial tree |
-| Starting utilization | 62% | 62.06% of the L core | r07 |
-| Upstream throughput | >= 9,953.28 Mb/s | see the bench results in the verification plan | workload run |
-| Start latency | <= 9 core cycles | 8 | workload run |
-| Static IR drop | <= 3% per rail | not measured yet | |
-| Sign-off in three modes at slow and fast corners | SIGNOFF PASS | not run yet | |
+| Cells | about 101,000 | 124,385 at NUM_SLOTS = 2, the value nearest the plan (20% over) | r12 synthesis; sizing in r01, r02 |
+| Setup, slow corner | slack >= 0 in every mode | +0.009 ns (xgs, 6.43 ns), +0.234 ns (gpon), +1.280 ns (shift), routed and extracted by the flow | r12 |
+| Hold, 50 ps uncertainty | slack >= 0 | +0.057 ns worst (shift, fast corner) | r12 |
+| Router violations and antennas | none | 0 and 0 | r12 |
+| Core clock insertion through the mux | <= 3.0 ns, both rate modes | 2.259 ns (xgs), 2.275 ns (gpon), slow corner | r12 tree |
+| Core clock skew | <= 0.6 ns | 0.448 ns, slow corner, both modes | r12 tree |
+| Core high and low phase | >= 3.2 ns | 3.215 ns at the mux output in the mode-change simulation; 3.158 ns at the sinks (open) | check-phase; r12 tree |
+| Starting utilization | 62% | 62.13% of the L core (placed 73.21%) | r12 |
+| Upstream throughput | >= 9,953.28 Mb/s | 59,102 Mb/s in the workload run | r12 bench |
+| Start latency | <= 9 core cycles | 8 | r12 bench |
+| One decision a cycle on one queue | 1.0 | 0.25 (open, design-review finding R14) | r12 bench, min_packets |
+| Mode switch, 4 each way under traffic | no descriptor lost or repeated | passes | r12 bench, mode_switch |
+| Static IR drop | <= 3% per rail | see the sign-off record | whole sign-off run |
+| Sign-off in three modes at slow and fast corners | SIGNOFF PASS | not passed: see the sign-off record | whole sign-off run |
 
 ## What is closed and open
 
-Closed: the specification and interface, the protocol models (`make model`), the floorplan and its check, scan insertion and the scan shift simulation through all 16 chains, placed setup timing in mode xgs, and core insertion and skew of the trial tree. Open items stand in `signoff/pending` with their figures, among them the failing testbench runs, the single-queue decision rate (design-review finding R14), the clock phase at the sinks, GPON setup and hold after the tree, and everything after routing. The design review table is in `doc/design_review.rst`.
+Closed: the specification and interface, the protocol models (`make model`), synthesis with register-paired equivalence to the RTL, the floorplan and its check, scan insertion and the shift simulation through all 16 chains, setup and hold after routing in every mode, a routing with no router violation, and core insertion and skew. Eleven of the twelve testbench runs pass.
+
+Open, each in `signoff/pending` or in the run records: the single-queue decision rate (run min_packets, finding R14), and with it the mutant and coverage checks, which need every run to pass; the core clock phase at the sinks in XGS mode (3.158 ns against 3.2 ns); and the items of the whole sign-off run. This block is one flat level, so there is no hierarchy to time flat. The design review table is in `doc/design_review.rst`.
 
 ## Using the repository
 
