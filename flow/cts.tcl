@@ -214,7 +214,8 @@ proc add_repeater {name x y input_net {master_name ""}} {
     $inst setLocation [to_dbu $x] [to_dbu $y]
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $input_net
-    set net [odb::dbNet_create $block $name]
+    # Name the net apart from its driver, since a netlist reader refuses a net and a cell of one name
+    set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
     [$inst findITerm Y] connect $net
     lappend trunk_nets $net
@@ -319,7 +320,7 @@ dict for {region leaves} $groups {
                 $copy setPlacementStatus PLACED
                 foreach pin {GATE SCE} { [$copy findITerm $pin] connect [[$original findITerm $pin] getNet] }
                 [$copy findITerm CLK] connect $gate_clock
-                set gated_net [odb::dbNet_create $block $copy_name]
+                set gated_net [odb::dbNet_create $block ${copy_name}_net]
                 $gated_net setSigType CLOCK
                 [$copy findITerm GCLK] connect $gated_net
                 foreach sink $members {
