@@ -175,7 +175,7 @@ The sign-off command builds the bench in Verilator from the ``bench`` entry of d
 Results
 -------
 
-The RTL compiled with the bench, and every run was made on it, on seed 1, in the simulator (four states, with the kit's cell and SRAM models) and in Verilator (``--binary --timing``). The kit's flip-flop model needs specify support that Verilator lacks, so the local Verilator build used plain models of the five cells that the RTL instantiates, while the sign-off command supplies its own. In Verilator the twelve runs took 15.2 s together (the longest are backpressure 3.7 s, successor 3.4 s, reset_sweep 2.5 s and mode_switch 2.2 s), and the results below were the same in both simulators. The sign-off command itself was not run.
+The sign-off command's bench check runs the twelve runs in Verilator on the RTL. On commit fc49f73 (run r12 of the run records) eleven pass and one fails, seed 1:
 
 .. list-table::
    :header-rows: 1
@@ -183,42 +183,12 @@ The RTL compiled with the bench, and every run was made on it, on seed 1, in the
    * - Run
      - Result
      - First symptom
-   * - workload
-     - fail
-     - allocation 0 (T-CONT 0): commands 0 and 1 from queue 0, then queue 1 although queue 0 still had 13,376 bytes of deficit for a 313-byte frame; chained DBRu reports 9 to 21 cycles after their strobe
-   * - mode_switch
-     - fail
-     - DBRu late as above; 13-cycle uncontended start latency (allocation 4, T-CONT 3); after the first change to GPON an allocation of T-CONT 4 (grant 3,124) sent only the empty command and reported occupancy 0 with 6 descriptors (4,491 bytes) queued; allocations ending with grant left and the T-CONT backlogged
-   * - reset_traffic
-     - fail
-     - during the drain, allocation 152 (T-CONT 0, grant 200,000) ended after 7 commands with 197,608 bytes left while queues 0 to 7 still held descriptors
-   * - reset_sweep
+   * - workload, mode_switch, reset_traffic, reset_sweep, drain_refill, load_enqueue, drr, free_limit, successor, backpressure, gpon
      - pass
      -
-   * - drain_refill
-     - pass
-     -
-   * - load_enqueue
-     - fail
-     - allocation 27 (T-CONT 3, grant 200,000) ended after 32 commands with 196,564 bytes left while queues 24 to 29 still held descriptors
-   * - drr
-     - fail
-     - same pick-order fault as workload (queue 1 taken while pointer queue 0 is eligible)
-   * - free_limit
-     - pass
-     -
-   * - successor
-     - fail
-     - same pick-order fault; the model's queues then drift from the block's, so STATUS and DBRu comparisons fail after it
-   * - backpressure
-     - fail
-     - chained DBRu late; 62 drops not returned (66 in Verilator) after sw_drop_ready 60%, and allocation 98 (T-CONT 15, grant 3,465) strobed at cycle 4,327 never sends a command (alloc_ready 1, cmd_valid 0, sw_desc_ready 0)
    * - min_packets
-     - fail
-     - one queue of 1-byte packets gives 2 to 6 cycles between commands, 0.286 decisions per cycle; allocations ending with grant left under tail drop
-   * - gpon
-     - fail
-     - queue 97 served before the pointer queue 96; an allocation whose last decision is a pick drop ends with an extra empty command after its fragments
+     - fail, listed as open
+     - one queue of minimum packets gets 0.25 decisions a cycle: ``single queue: 5 cycles between commands 0 and 1`` (design-review finding R14)
 
 .. list-table:: Figures
    :header-rows: 1
@@ -228,12 +198,15 @@ The RTL compiled with the bench, and every run was made on it, on seed 1, in the
      - Seen
    * - upstream_mbps
      - at least 9,953.28
-     - 31,414.79 (32,755.13 in Verilator)
+     - 59,102
    * - start_latency_cycles
      - at most 9
-     - 6 (7 in Verilator; 13 seen in mode_switch)
+     - 8
    * - decisions_per_cycle
      - 1.0
-     - 0.286
+     - 0.25
 
-Own checks on the RTL: check-model passes; check-x passes and fails with ``+skip_core_reset``; check-phase passes (shortest high and low phase 3.215 ns over 149,349 phases) and fails with the skewed clock. check-random-start passes from random start 1; its bad input (``+initial_reset_ns=0``) also passed from random start 1, because the random state of the reset synchronizers can assert the internal reset by itself, so that check has not yet been seen to fail.
+The first runs on the RTL failed nine of the twelve runs. The faults they found, and their fixes, were: the pick passed over the pointer queue while its head was being refilled, where the specification now says that the decision waits; two working sets took one release grant in one cycle and lost a T-CONT's records, which hung the backpressure run; the enqueue stage took 8 cycles a descriptor, so allocations ended while descriptors still sat in the ingress FIFO; an allocation ending on a pick drop got an extra empty command; and DBRu reports waited for the standby working set. Two bench faults were fixed as well: the settle bound of 8 us had no basis in the specification and is now the specified enqueue bound of 6,144 core cycles, and the drop wait counted drops of descriptors that arrived while it waited.
+
+Mutants and coverage have not been judged: both need every run to pass with no mutant on, and min_packets still fails.
+
