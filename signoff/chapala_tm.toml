@@ -65,14 +65,42 @@ reason = "with test_mode high each internal reset comes straight from its port t
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_clock_mux.u_xgs_enable", "u_clock_mux.u_gpon_enable"]
-gated_by = ["u_mode_sync.sync_last"]
-reason = "each side of the mux requests its clock only once the other side's enable has fallen, through two flip-flops on its own clock"
+gated_by = ["u_mode_control.clock_select_gpon_q"]
+reason = "each side of the mux requests its clock only once the other side's enable has fallen, through two flip-flops on its own clock, and the core reads both enables through u_mode_control.u_active_sync"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_mode_sync.sync_last"]
+from = ["u_mode_control.clock_select_gpon_q"]
 gated_by = ["u_clock_mux.u_xgs_enable", "u_clock_mux.u_gpon_enable"]
-reason = "the core's copy of the rate select enters both request synchronizers of the mux, each gated by the other side's enable"
+reason = "the core's rate select enters both request synchronizers of the mux, each gated by the other side's enable"
+
+# Ingress FIFO, sw_clk to core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ingress_fifo.write_gray_q", "u_ingress_fifo.write_up_q", "u_ingress_fifo.release_gray_q", "u_mode_control.core_ready"]
+reason = "Gray-coded pointers and single-bit states, each through a two-stage synchronizer on the reading clock"
+
+# Drop return, core to sw_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_drop_return.write_gray_q", "u_drop_return.release_gray_q", "u_drop_return.read_up_q"]
+reason = "Gray-coded pointers and a single-bit state, each through a two-stage synchronizer on the reading clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_drop_return.entry_q"]
+reason = "FIFO words are read on sw_clk only at entries that the synchronized write pointer shows as written and held"
+
+# Register port, reg_clk and core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.request_toggle_q", "u_registers.acknowledge_toggle_q"]
+reason = "request and acknowledge toggles, each through a two-stage synchronizer on the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.hold_write_q", "u_registers.hold_address_q", "u_registers.hold_write_data_q", "u_registers.read_data_hold_q"]
+reason = "request fields and read data are held stable from before their toggle until the other side's acknowledge"
 
 # Scan
 [[inserted]]
