@@ -23,6 +23,12 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
+# Input bits that no register or field reads
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "sw_desc_data[48]", "sw_desc_data[49]", "sw_desc_data[50]", "sw_desc_data[51]", "sw_desc_data[52]", "sw_desc_data[53]", "sw_desc_data[54]", "sw_desc_data[55]", "sw_desc_data[56]", "sw_desc_data[57]", "sw_desc_data[58]", "sw_desc_data[59]", "sw_desc_data[60]", "sw_desc_data[61]", "sw_desc_data[62]", "sw_desc_data[63]"]
+reason = "the interface specification ignores address bits 1:0 and the reserved descriptor bits 63:48, and no register has a field in write-data bits 30:24"
+
 # Modes
 [[mode]]
 name = "xgs"
