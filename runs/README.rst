@@ -123,6 +123,24 @@ Each row is one run of the flow or of synthesis on the full-size design. Slack i
      - none (1,963 gcells over the adjusted capacity)
      - 0
      - 124,385 cells; box 2,554 um, start 62.13%, placed 73.21%
+   * - r13
+     - 2dc45d5
+     - CI run from a clean clone: synthesis to detailed route
+     - +0.029 (xgs), +0.047 (gpon), +0.821 (shift)
+     - 0.00
+     - +0.060 (shift fast)
+     - none (1,673 gcells over the adjusted capacity)
+     - 0
+     - 124,385 cells; placed 73.21%
+   * - r14
+     - fc49f73 (layout of r12)
+     - whole sign-off run, three modes, slow, typical and fast
+     - -0.125 (xgs slow)
+     - 
+     - +0.099
+     - 
+     - 5 (M1.e)
+     - cell area 2.60 mm2, die 6.52 mm2 (box)
 
 Records
 -------
@@ -132,3 +150,4 @@ Records
 * ``r05_trial_tree.rst``: the first clock tree
 * ``r08_r11_tree_and_route.rst``: the balanced tree, repair after it, and the first routing
 * ``r12_clean_route.rst``: the first clean routing from a clean checkout
+* ``r14_first_signoff.rst``: the first whole sign-off run, with excerpts of its report, and run r13

@@ -4,32 +4,33 @@ Chapala-TM is the upstream traffic manager of a dual-mode GPON and XGS-PON ONU. 
 
 ![Placed chapala_tm: the L outline with the FIFO pair in the north arm, queue table, statistics, deficit and quantum memories in the south-west square, and the four descriptor and next-pointer banks in the east arm](doc/images/chapala_tm_placed.png)
 
-**Status: not signed off.** The full-size design goes from a clean checkout through synthesis, equivalence, placement, clock tree, routing and GDS. The first whole sign-off run and its open items are recorded in [runs/](runs/README.rst), and every miss stands in `signoff/pending`. The figures below come from commit fc49f73 (run r12) unless the table names another run.
+**Status: not signed off.** The full-size design goes from a clean checkout through synthesis, equivalence, placement, clock tree, routing and GDS. The first whole sign-off run and its open items are recorded in [runs/](runs/README.rst), and every miss stands in `signoff/pending`. The figures below come from commit 2dc45d5 (run r13, the CI run from a clean checkout) unless the table names another run; the whole sign-off run r14 was made on the layout of commit fc49f73 (run r12).
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Cells | about 101,000 | 124,385 at NUM_SLOTS = 2, the value nearest the plan (20% over) | r12 synthesis; sizing in r01, r02 |
-| Setup, slow corner | slack >= 0 in every mode | +0.009 ns (xgs, 6.43 ns), +0.234 ns (gpon), +1.280 ns (shift), routed and extracted by the flow | r12 |
-| Hold, 50 ps uncertainty | slack >= 0 | +0.057 ns worst (shift, fast corner) | r12 |
-| Router violations and antennas | none | 0 and 0 | r12 |
-| Core clock insertion through the mux | <= 3.0 ns, both rate modes | 2.259 ns (xgs), 2.275 ns (gpon), slow corner | r12 tree |
+| Cells | about 101,000 | 124,385 at NUM_SLOTS = 2, the value nearest the plan (20% over) | r13 synthesis; sizing in r01, r02 |
+| Setup, slow corner | slack >= 0 in every mode | +0.029 ns (xgs, 6.43 ns), +0.047 ns (gpon), +0.821 ns (shift) by the flow's extraction; -0.125 ns (xgs) by the sign-off command on r12 (open) | r13; r14 |
+| Hold, 50 ps uncertainty | slack >= 0 | +0.060 ns (flow, r13); +0.099 ns (sign-off, r14) | r13; r14 |
+| Router violations and antennas | none | 0 and 0 | r13 |
+| DRC and LVS | none | LVS clean; 5 Metal1 spacing markers (M1.e, open) | r14 |
+| Core clock insertion through the mux | <= 3.0 ns, both rate modes | 2.259 ns (xgs), 2.275 ns (gpon), slow corner; the sign-off clocks check passed | r12 tree; r14 |
 | Core clock skew | <= 0.6 ns | 0.448 ns, slow corner, both modes | r12 tree |
 | Core high and low phase | >= 3.2 ns | 3.215 ns at the mux output in the mode-change simulation; 3.158 ns at the sinks (open) | check-phase; r12 tree |
-| Starting utilization | 62% | 62.13% of the L core (placed 73.21%) | r12 |
-| Upstream throughput | >= 9,953.28 Mb/s | 59,102 Mb/s in the workload run | r12 bench |
-| Start latency | <= 9 core cycles | 8 | r12 bench |
-| One decision a cycle on one queue | 1.0 | 0.25 (open, design-review finding R14) | r12 bench, min_packets |
-| Mode switch, 4 each way under traffic | no descriptor lost or repeated | passes | r12 bench, mode_switch |
-| Static IR drop | <= 3% per rail | see the sign-off record | whole sign-off run |
-| Sign-off in three modes at slow and fast corners | SIGNOFF PASS | not passed: see the sign-off record | whole sign-off run |
+| Starting utilization | 62% | 62.13% of the L core (placed 73.21%) | r13 |
+| Upstream throughput | >= 9,953.28 Mb/s | 59,102 Mb/s in the workload run | r13 bench |
+| Start latency | <= 9 core cycles | 8 | r13 bench |
+| One decision a cycle on one queue | 1.0 | 0.25 (open, design-review finding R14) | r13 bench, min_packets |
+| Mode switch, 4 each way under traffic | no descriptor lost or repeated | passes | r13 bench, mode_switch |
+| Static IR drop | <= 3% per rail | not judged yet (open) | r14 |
+| Sign-off in three modes at slow and fast corners | SIGNOFF PASS | SIGNOFF FAIL: 14 checks passed, misses listed in signoff/pending | r14 |
 
 ## What is closed and open
 
 Closed: the specification and interface, the protocol models (`make model`), synthesis with register-paired equivalence to the RTL, the floorplan and its check, scan insertion and the shift simulation through all 16 chains, setup and hold after routing in every mode, a routing with no router violation, and core insertion and skew. Eleven of the twelve testbench runs pass.
 
-Open, each in `signoff/pending` or in the run records: the single-queue decision rate (run min_packets, finding R14), and with it the mutant and coverage checks, which need every run to pass; the core clock phase at the sinks in XGS mode (3.158 ns against 3.2 ns); and the items of the whole sign-off run. This block is one flat level, so there is no hierarchy to time flat. The design review table is in `doc/design_review.rst`.
+Open, each in `signoff/pending` or in the run records: the single-queue decision rate (run min_packets, finding R14), and with it the mutant and coverage checks, which need every run to pass; the core clock phase at the sinks in XGS mode (3.158 ns against 3.2 ns); the routed setup miss of 0.125 ns that the sign-off command's extraction finds, five Metal1 spacing markers, five scan outputs without a port buffer, and the netlist, power and IR-drop checks, which could not read the r12 netlist and have not been run again since the fix. This block is one flat level, so there is no hierarchy to time flat. The design review table is in `doc/design_review.rst`.
 
 ## Using the repository
 
