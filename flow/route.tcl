@@ -60,7 +60,7 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 
 # Repair timing on extracted wires, and route the changes
-repair_routed_timing -setup_margin 0 -hold_margin $routed_hold_margin \
+repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin \
     -extract_args [list -ext_model_file $extraction_rules]
 
 # Fill the rows with plain fill cells, because decap breaks M1.b

@@ -192,6 +192,7 @@ proc scan_stitch_chains {} {
     set scan_enable [scan_port_net scan_en]
     set test_mode [scan_port_net test_mode]
     set gate_master [[ord::get_db] findMaster $::scan_output_gate]
+    set port_buffer_master [[ord::get_db] findMaster $::scan_output_buffer]
     set index 0
     foreach chain $chains {
         lassign $chain centre domain flops
@@ -211,7 +212,6 @@ proc scan_stitch_chains {} {
         set old_net [$out_bterm getNet]
         if {$old_net ne "NULL"} { $out_bterm disconnect }
         set out_net [odb::dbNet_create $block "scan_out_gated_$index"]
-        $out_bterm connect $out_net
         set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$index"]
         [$gate findITerm A] connect $previous
         [$gate findITerm B] connect $test_mode
@@ -219,6 +219,16 @@ proc scan_stitch_chains {} {
         lassign [[lindex $flops end 0] getLocation] x y
         $gate setLocation $x $y
         $gate setPlacementStatus PLACED
+
+        # Drive the port from a buffer at its pin, since sign-off wants one between logic and every port
+        set port_net [odb::dbNet_create $block "scan_out_port_$index"]
+        $out_bterm connect $port_net
+        set buffer [odb::dbInst_create $block $port_buffer_master "scan_out_buffer_$index"]
+        [$buffer findITerm A] connect $out_net
+        [$buffer findITerm X] connect $port_net
+        set pin_box [$out_bterm getBBox]
+        $buffer setLocation [$pin_box xMin] [expr {[$pin_box yMin] + round(2.0 * [$block getDefUnits])}]
+        $buffer setPlacementStatus PLACED
         set last [[lindex $flops end 0] getName]
         puts "scan: chain $index, $domain, [llength $flops] flip-flops, ends on $last"
         incr index

@@ -93,6 +93,7 @@ set track_pitch_y 0.42
 set scan_chain_count 16
 set scan_cell sg13g2_sdfrbp_1
 set scan_output_gate sg13g2_and2_1
+set scan_output_buffer sg13g2_buf_4
 set scan_excluded_patterns {*sync_first* *sync_last* u_clock_mux.*}
 set clock_roots {core u_core_test_mux.u_out sw u_sw_test_mux.u_out reg u_reg_test_mux.u_out}
 
@@ -130,8 +131,11 @@ set route_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 # Timing after the tree and after routing, in every mode at both corners
 set timing_modes {xgs gpon shift}
 set timing_corners {slow fast}
-set repair_setup_margin 0.05
+set repair_setup_margin 0.2
 set repair_hold_margin 0.1
+# The sign-off extraction reads about 0.13 ns more on the longest routed paths than the flow's (run r14), so
+# routed repair keeps that much setup in hand
+set routed_setup_margin 0.15
 set routed_hold_margin 0.05
 
 # Read every mode's constraints with both corners, after the tree, so that port budgets follow the mean arrival

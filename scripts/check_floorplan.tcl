@@ -301,6 +301,19 @@ for {set index 0} {$index < $scan_chain_count} {incr index} {
         if {[[$iterm getMTerm] getName] ne "SCD"} {
             # The chain ends on the scan output gate, which test_mode must open
             set out_net [[$inst findITerm X] getNet]
+            # Follow the gate's output through its port buffers to the port
+            set hops 0
+            while {$out_net ne "NULL" && [llength [$out_net getBTerms]] == 0 && $hops < 4} {
+                set next_net "NULL"
+                foreach load [$out_net getITerms] {
+                    set load_inst [$load getInst]
+                    if {[$load isInputSignal] && [string match sg13g2_buf_* [[$load_inst getMaster] getName]]} {
+                        set next_net [[$load_inst findITerm X] getNet]
+                    }
+                }
+                set out_net $next_net
+                incr hops
+            }
             set port [expr {$out_net eq "NULL" ? "" : [lindex [lmap b [$out_net getBTerms] { $b getName }] 0]}]
             set enable [[$inst findITerm B] getNet]
             if {$port ne "scan_out\[$index\]" || $enable eq "NULL" ||
