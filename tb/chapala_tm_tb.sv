@@ -740,7 +740,7 @@ module chapala_tm_tb;
       fail($sformatf("%s: register %04h reads %08h, expected %08h (mask %08h)", what, address, data, expected, mask));
   endtask
 
-  // Configuration helpers
+  // Configuration tasks
   int next_entry;
 
   function automatic int port_of(int queue);
@@ -829,7 +829,7 @@ module chapala_tm_tb;
     reg_expect('h0004, {5'b0, 11'd1024, 14'b0, 1'b0, xgs}, 32'h07FF0003, "STATUS after reset");
   endtask
 
-  // Allocation helpers
+  // Allocation tasks
   function automatic int allocate(int tcont, int grant, bit dbru);
     return push_allocation(tcont, grant, dbru, LOAD_CYCLES, 1'b0, 0);
   endfunction
@@ -1086,7 +1086,7 @@ module chapala_tm_tb;
                       port_state()));
   endtask
 
-  // Enqueue helpers for exact runs
+  // Enqueue tasks for exact runs
   task automatic fill_queue(int queue, int count, int length_min, int length_max);
     for (int i = 0; i < count; i++) send(port_of(queue), rnd_range(length_min, length_max));
   endtask
