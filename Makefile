@@ -23,4 +23,5 @@ help:
 	@echo "make place      floorplan, grid, scan and placement into build/flow"
 	@echo "make route      clock tree and routing"
 	@echo "make signoff    every level from a clean checkout to GDS, then the sign-off command"
+	@echo "make handoff    GDS, LEF, Liberty by mode and corner, netlist, SPEF and SDC for integration"
 	@echo "make ci         what CI runs"
