@@ -141,6 +141,15 @@ Each row is one run of the flow or of synthesis on the full-size design. Slack i
      - 
      - 5 (M1.e)
      - cell area 2.60 mm2, die 6.52 mm2 (box)
+   * - r15
+     - 769e93d
+     - CI run from a clean clone, with scan-output buffers and routed setup margin
+     - +0.179 (xgs), +0.288 (gpon), +0.884 (shift)
+     - 0.00
+     - +0.051 (shift fast)
+     - none (1,809 gcells over the adjusted capacity)
+     - 0
+     - 
 
 Records
 -------

@@ -4,25 +4,25 @@ Chapala-TM is the upstream traffic manager of a dual-mode GPON and XGS-PON ONU. 
 
 ![Placed chapala_tm: the L outline with the FIFO pair in the north arm, queue table, statistics, deficit and quantum memories in the south-west square, and the four descriptor and next-pointer banks in the east arm](doc/images/chapala_tm_placed.png)
 
-**Status: not signed off.** The full-size design goes from a clean checkout through synthesis, equivalence, placement, clock tree, routing and GDS. The first whole sign-off run and its open items are recorded in [runs/](runs/README.rst), and every miss stands in `signoff/pending`. The figures below come from commit 2dc45d5 (run r13, the CI run from a clean checkout) unless the table names another run; the whole sign-off run r14 was made on the layout of commit fc49f73 (run r12).
+**Status: not signed off.** The full-size design goes from a clean checkout through synthesis, equivalence, placement, clock tree, routing and GDS. The first whole sign-off run and its open items are recorded in [runs/](runs/README.rst), and every miss stands in `signoff/pending`. The figures below come from commit 769e93d (run r15, the CI run from a clean checkout) unless the table names another run; the whole sign-off run r14 was made on the layout of commit fc49f73 (run r12).
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Cells | about 101,000 | 124,385 at NUM_SLOTS = 2, the value nearest the plan (20% over) | r13 synthesis; sizing in r01, r02 |
-| Setup, slow corner | slack >= 0 in every mode | +0.029 ns (xgs, 6.43 ns), +0.047 ns (gpon), +0.821 ns (shift) by the flow's extraction; -0.125 ns (xgs) by the sign-off command on r12 (open) | r13; r14 |
-| Hold, 50 ps uncertainty | slack >= 0 | +0.060 ns (flow, r13); +0.099 ns (sign-off, r14) | r13; r14 |
-| Router violations and antennas | none | 0 and 0 | r13 |
+| Cells | about 101,000 | 124,385 at NUM_SLOTS = 2, the value nearest the plan (20% over) | r15 synthesis; sizing in r01, r02 |
+| Setup, slow corner | slack >= 0 in every mode | +0.179 ns (xgs, 6.43 ns), +0.288 ns (gpon), +0.884 ns (shift) by the flow's extraction; -0.125 ns (xgs) by the sign-off command on the r12 layout (open until a sign-off run on r15) | r15; r14 |
+| Hold, 50 ps uncertainty | slack >= 0 | +0.051 ns (flow, r15); +0.099 ns (sign-off, r14) | r15; r14 |
+| Router violations and antennas | none | 0 and 0 | r15 |
 | DRC and LVS | none | LVS clean; 5 Metal1 spacing markers (M1.e, open) | r14 |
 | Core clock insertion through the mux | <= 3.0 ns, both rate modes | 2.259 ns (xgs), 2.275 ns (gpon), slow corner; the sign-off clocks check passed | r12 tree; r14 |
 | Core clock skew | <= 0.6 ns | 0.448 ns, slow corner, both modes | r12 tree |
 | Core high and low phase | >= 3.2 ns | 3.215 ns at the mux output in the mode-change simulation; 3.158 ns at the sinks (open) | check-phase; r12 tree |
-| Starting utilization | 62% | 62.13% of the L core (placed 73.21%) | r13 |
-| Upstream throughput | >= 9,953.28 Mb/s | 59,102 Mb/s in the workload run | r13 bench |
-| Start latency | <= 9 core cycles | 8 | r13 bench |
-| One decision a cycle on one queue | 1.0 | 0.25 (open, design-review finding R14) | r13 bench, min_packets |
-| Mode switch, 4 each way under traffic | no descriptor lost or repeated | passes | r13 bench, mode_switch |
+| Starting utilization | 62% | 62.13% of the L core (placed 73.2%) | r13, r15 |
+| Upstream throughput | >= 9,953.28 Mb/s | 59,102 Mb/s in the workload run | r15 bench |
+| Start latency | <= 9 core cycles | 8 | r15 bench |
+| One decision a cycle on one queue | 1.0 | 0.25 (open, design-review finding R14) | r15 bench, min_packets |
+| Mode switch, 4 each way under traffic | no descriptor lost or repeated | passes | r15 bench, mode_switch |
 | Static IR drop | <= 3% per rail | not judged yet (open) | r14 |
 | Sign-off in three modes at slow and fast corners | SIGNOFF PASS | SIGNOFF FAIL: 14 checks passed, misses listed in signoff/pending | r14 |
 
@@ -30,13 +30,13 @@ Chapala-TM is the upstream traffic manager of a dual-mode GPON and XGS-PON ONU. 
 
 Closed: the specification and interface, the protocol models (`make model`), synthesis with register-paired equivalence to the RTL, the floorplan and its check, scan insertion and the shift simulation through all 16 chains, setup and hold after routing in every mode, a routing with no router violation, and core insertion and skew. Eleven of the twelve testbench runs pass.
 
-Open, each in `signoff/pending` or in the run records: the single-queue decision rate (run min_packets, finding R14), and with it the mutant and coverage checks, which need every run to pass; the core clock phase at the sinks in XGS mode (3.158 ns against 3.2 ns); the routed setup miss of 0.125 ns that the sign-off command's extraction finds, five Metal1 spacing markers, five scan outputs without a port buffer, and the netlist, power and IR-drop checks, which could not read the r12 netlist and have not been run again since the fix. This block is one flat level, so there is no hierarchy to time flat. The design review table is in `doc/design_review.rst`.
+Open, each in `signoff/pending` or in the run records: the single-queue decision rate (run min_packets, finding R14), and with it the mutant and coverage checks, which need every run to pass; the core clock phase at the sinks in XGS mode (3.158 ns against 3.2 ns); the routed setup miss of 0.125 ns that the sign-off command's extraction finds, five Metal1 spacing markers, five scan outputs without a port buffer (buffered since r15, not yet re-judged), and the netlist, power and IR-drop checks, which could not read the r12 netlist and have not been run again since the fix. This block is one flat level, so there is no hierarchy to time flat. The design review table is in `doc/design_review.rst`.
 
 ## Using the repository
 
 The test command is `make ci`, which CI calls through `.ci/run`. It runs the lock, design and testbench checks of the sign-off command, synthesis, the equivalence proof of the netlist, placement, the early sign-off check, the floorplan check, routing and the flow gate, and ends with one line `N passed, M failed`.
 
-Other targets: `make model` (protocol models, outside CI), `make checks` (own simulations: model self-test, four-state reset, random start, clock phases, scan shift), `make synth`, `make place`, `make cts`, `make route`, and `make signoff`. Results go to `build/`, which may be a link to a folder under /var/cache. A stage is redone when the content of its inputs changes.
+Other targets: `make model` (protocol models, outside CI), `make checks` (own simulations: model self-test, four-state reset, random start, clock phases, scan shift), `make synth`, `make place`, `make cts`, `make route`, `make final` (GDS merged with the SRAM and cell layouts), `make handoff` (abstract, Liberty for each rate mode and corner, netlist, SPEF and SDC), and `make signoff`. Results go to `build/`, which may be a link to a folder under /var/cache. A stage is redone when the content of its inputs changes.
 
 The project needs the installed sign-off command `signoff`, which judges every check and compares the locked limits in `signoff/chapala_tm.limits.toml`, and the synthesis, place-and-route, simulation and equivalence tools described in [tools/README.rst](tools/README.rst), with the IHP SG13G2 kit under `$PDK_ROOT` and OpenROAD's flow platform under `$FLOW_HOME`.
 
