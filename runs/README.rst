@@ -150,6 +150,15 @@ Each row is one run of the flow or of synthesis on the full-size design. Slack i
      - none (1,809 gcells over the adjusted capacity)
      - 0
      - 
+   * - r16
+     - 769e93d (layout of r15)
+     - sign-off slack and electrical checks
+     - +0.167
+     - 
+     - +0.028
+     - 
+     - 
+     - both checks pass
 
 Records
 -------

@@ -30,4 +30,4 @@ Run r13 is the CI entry run on a fresh clone of commit 2dc45d5, after the naming
 
 Its routing had no violation, and setup by the flow's extraction was +0.029 ns (xgs), +0.047 ns (gpon) and +0.821 ns (shift) at the slow corner, with hold at +0.060 ns or more. The crossings and structure checks of the sign-off command were run on its final netlist: crossings passed all 14 items, and structure failed only on 25 input bits that nothing reads, which the configuration now allows with their reason. The whole sign-off run has not been repeated on r13.
 
-Run r15 (commit 769e93d) followed from the findings of r14. The stitcher now places a buffer at each scan output's pin, and repair keeps 0.2 ns of setup in hand after the tree and 0.15 ns after routing. The CI entry run on a fresh clone passed all eight steps again, and the flow's extraction read +0.179 ns (xgs), +0.288 ns (gpon) and +0.884 ns (shift) of setup at the slow corner and at least +0.051 ns of hold, with no router violation. Repair after the tree reached only +0.017 ns against its 0.2 ns margin, so the gain came after routing. Whether this closes the sign-off slack and port-buffer items has not been seen in a sign-off run yet, so both stay open.
+Run r15 (commit 769e93d) followed from the findings of r14. The stitcher now places a buffer at each scan output's pin, and repair keeps 0.2 ns of setup in hand after the tree and 0.15 ns after routing. The CI entry run on a fresh clone passed all eight steps again, and the flow's extraction read +0.179 ns (xgs), +0.288 ns (gpon) and +0.884 ns (shift) of setup at the slow corner and at least +0.051 ns of hold, with no router violation. Repair after the tree reached only +0.017 ns against its 0.2 ns margin, so the gain came after routing. The sign-off command's slack and electrical checks were then run on the r15 layout (run r16). Both passed, with worst setup slack +0.167 ns and worst hold slack +0.028 ns over every mode and corner, and a buffer at every port, so both open items are closed. The other checks of the whole run have not been repeated on r15.

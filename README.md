@@ -11,8 +11,8 @@ Chapala-TM is the upstream traffic manager of a dual-mode GPON and XGS-PON ONU. 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Cells | about 101,000 | 124,385 at NUM_SLOTS = 2, the value nearest the plan (20% over) | r15 synthesis; sizing in r01, r02 |
-| Setup, slow corner | slack >= 0 in every mode | +0.179 ns (xgs, 6.43 ns), +0.288 ns (gpon), +0.884 ns (shift) by the flow's extraction; -0.125 ns (xgs) by the sign-off command on the r12 layout (open until a sign-off run on r15) | r15; r14 |
-| Hold, 50 ps uncertainty | slack >= 0 | +0.051 ns (flow, r15); +0.099 ns (sign-off, r14) | r15; r14 |
+| Setup, every mode and corner | slack >= 0 | +0.167 ns by the sign-off command's slack check on the r15 layout; +0.179 ns (xgs, 6.43 ns), +0.288 ns (gpon), +0.884 ns (shift) at the slow corner by the flow's extraction | r16; r15 |
+| Hold, 50 ps uncertainty | slack >= 0 | +0.028 ns by the sign-off command on the r15 layout; +0.051 ns by the flow | r16; r15 |
 | Router violations and antennas | none | 0 and 0 | r15 |
 | DRC and LVS | none | LVS clean; 5 Metal1 spacing markers (M1.e, open) | r14 |
 | Core clock insertion through the mux | <= 3.0 ns, both rate modes | 2.259 ns (xgs), 2.275 ns (gpon), slow corner; the sign-off clocks check passed | r12 tree; r14 |
@@ -24,13 +24,13 @@ Chapala-TM is the upstream traffic manager of a dual-mode GPON and XGS-PON ONU. 
 | One decision a cycle on one queue | 1.0 | 0.25 (open, design-review finding R14) | r15 bench, min_packets |
 | Mode switch, 4 each way under traffic | no descriptor lost or repeated | passes | r15 bench, mode_switch |
 | Static IR drop | <= 3% per rail | not judged yet (open) | r14 |
-| Sign-off in three modes at slow and fast corners | SIGNOFF PASS | SIGNOFF FAIL: 14 checks passed, misses listed in signoff/pending | r14 |
+| Sign-off in three modes at slow and fast corners | SIGNOFF PASS | not passed: the whole run on r12 passed 14 checks, and slack and electrical passed on r15; misses listed in signoff/pending | r14; r16 |
 
 ## What is closed and open
 
-Closed: the specification and interface, the protocol models (`make model`), synthesis with register-paired equivalence to the RTL, the floorplan and its check, scan insertion and the shift simulation through all 16 chains, setup and hold after routing in every mode, a routing with no router violation, and core insertion and skew. Eleven of the twelve testbench runs pass.
+Closed: setup and hold slack and the electrical check of the sign-off command on the r15 layout, the specification and interface, the protocol models (`make model`), synthesis with register-paired equivalence to the RTL, the floorplan and its check, scan insertion and the shift simulation through all 16 chains, setup and hold after routing in every mode, a routing with no router violation, and core insertion and skew. Eleven of the twelve testbench runs pass.
 
-Open, each in `signoff/pending` or in the run records: the single-queue decision rate (run min_packets, finding R14), and with it the mutant and coverage checks, which need every run to pass; the core clock phase at the sinks in XGS mode (3.158 ns against 3.2 ns); the routed setup miss of 0.125 ns that the sign-off command's extraction finds, five Metal1 spacing markers, five scan outputs without a port buffer (buffered since r15, not yet re-judged), and the netlist, power and IR-drop checks, which could not read the r12 netlist and have not been run again since the fix. This block is one flat level, so there is no hierarchy to time flat. The design review table is in `doc/design_review.rst`.
+Open, each in `signoff/pending` or in the run records: the single-queue decision rate (run min_packets, finding R14), and with it the mutant and coverage checks, which need every run to pass; the core clock phase at the sinks in XGS mode (3.158 ns against 3.2 ns); five Metal1 spacing markers, and the netlist, power and IR-drop checks, which could not read the r12 netlist and have not been run again since the fix. This block is one flat level, so there is no hierarchy to time flat. The design review table is in `doc/design_review.rst`.
 
 ## Using the repository
 
