@@ -4,7 +4,7 @@ ifndef SIGNOFF_MK
 SIGNOFF_MK := 1
 
 SIGNOFF_DIR := build/signoff/chapala_tm
-SIGNOFF_OWN_CHECKS := check-floorplan clock-report checks
+SIGNOFF_OWN_CHECKS := check-floorplan clock-report clock-report-routed check-top-metal checks
 
 # Build the level to GDS, run the sign-off command, then the own checks; fail if any of them fails
 .PHONY: signoff

@@ -36,7 +36,14 @@ read_db $database
 read_sdc constraints/$mode.sdc
 set_wire_values
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+
+# Take the extracted parasitics of a routed layout where they are given, else estimate from placement
+if {[info exists ::env(CLOCK_SPEF)]} {
+    read_spef $::env(CLOCK_SPEF)
+    puts "clock: $mode $corner parasitics from $::env(CLOCK_SPEF)"
+} else {
+    estimate_parasitics -placement
+}
 
 # Collect every sink of the core tree, from the test mux output through buffers, inverters and clock gates
 set block [ord::get_db_block]
