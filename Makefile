@@ -8,6 +8,7 @@ include mk/stage.mk
 include mk/synth.mk
 include model/model.mk
 -include flow/flow.mk
+include mk/layout_checks.mk
 include tests/own_checks.mk
 include tests/scan.mk
 include mk/signoff.mk

@@ -97,7 +97,7 @@ $(FINAL_DIR)/chapala_tm.gds: $(FINAL_DIR)/chapala_tm.def flow/merge_gds.py
 	    if [ $$status -ne 0 ]; then echo "gds: FAIL (exit $$status), see $(FLOW_DIR)/gds.log"; rm -f $@.new; exit 1; fi
 	@mv $@.new $@
 
-.PHONY: floorplan place cts post-cts route final check-floorplan clock-report clock-report-routed check-top-metal layout-image
+.PHONY: floorplan place cts post-cts route final check-floorplan clock-report layout-image
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 place: $(FLOW_DIR)/2_place.odb
 cts: $(FLOW_DIR)/3_cts.odb
@@ -116,23 +116,6 @@ clock-report: $(FLOW_DIR)/3_cts.odb
 	@CLOCK_DB=$(FLOW_DIR)/3_cts.odb $(call flow_run,scripts/clock_report.tcl,$(FLOW_DIR)/reports/clock_report.log); \
 	    status=$$?; grep '^clock:' $(FLOW_DIR)/reports/clock_report.log || true; \
 	    if [ $$status -ne 0 ]; then echo "clock: report FAIL (exit $$status)"; exit 1; fi
-
-# No shape on TopVia2 or TopMetal2 in the final GDS, after the same check has failed on a sample that has one
-check-top-metal: $(FINAL_DIR)/chapala_tm.gds scripts/check_top_metal.py
-	@mkdir -p $(FLOW_DIR)/reports
-	@$(GDS_PYTHON) scripts/check_top_metal.py --gds $(FLOW_DIR)/reports/top_metal_bad.gds --top sample --write-sample bad
-	@if $(GDS_PYTHON) scripts/check_top_metal.py --gds $(FLOW_DIR)/reports/top_metal_bad.gds --top sample; then \
-	    echo "top metal: the check passed a sample with a TopMetal2 shape"; exit 1; fi
-	@$(GDS_PYTHON) scripts/check_top_metal.py --gds $(FLOW_DIR)/reports/top_metal_clean.gds --top sample --write-sample clean
-	@$(GDS_PYTHON) scripts/check_top_metal.py --gds $(FLOW_DIR)/reports/top_metal_clean.gds --top sample
-	@$(GDS_PYTHON) scripts/check_top_metal.py --gds $< --top chapala_tm
-
-# The same measurements on the routed layout with its extracted parasitics
-clock-report-routed: $(FINAL_DIR)/chapala_tm.def
-	@CLOCK_DB=$(FINAL_DIR)/chapala_tm.odb CLOCK_SPEF=$(FINAL_DIR)/chapala_tm.spef \
-	    $(call flow_run,scripts/clock_report.tcl,$(FLOW_DIR)/reports/clock_report_routed.log); \
-	    status=$$?; grep '^clock:' $(FLOW_DIR)/reports/clock_report_routed.log || true; \
-	    if [ $$status -ne 0 ]; then echo "clock: routed report FAIL (exit $$status)"; exit 1; fi
 
 # Picture of the placed design
 layout-image: $(FLOW_DIR)/2_place.odb

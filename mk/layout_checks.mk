@@ -1,0 +1,26 @@
+# Own checks on the routed layout
+# Kept apart from flow/flow.mk, which every flow stage takes as an input.
+
+ifndef LAYOUT_CHECKS_MK
+LAYOUT_CHECKS_MK := 1
+
+.PHONY: clock-report-routed check-top-metal
+
+# Core clock insertion, skew and phases on the final database with its extracted parasitics
+clock-report-routed: $(FINAL_DIR)/chapala_tm.def
+	@CLOCK_DB=$(FINAL_DIR)/chapala_tm.odb CLOCK_SPEF=$(FINAL_DIR)/chapala_tm.spef \
+	    $(call flow_run,scripts/clock_report.tcl,$(FLOW_DIR)/reports/clock_report_routed.log); \
+	    status=$$?; grep '^clock:' $(FLOW_DIR)/reports/clock_report_routed.log || true; \
+	    if [ $$status -ne 0 ]; then echo "clock: routed report FAIL (exit $$status)"; exit 1; fi
+
+# No shape on TopVia2 or TopMetal2 in the final GDS, after the same check has failed on a sample that has one
+check-top-metal: $(FINAL_DIR)/chapala_tm.gds scripts/check_top_metal.py
+	@mkdir -p $(FLOW_DIR)/reports
+	@$(GDS_PYTHON) scripts/check_top_metal.py --gds $(FLOW_DIR)/reports/top_metal_bad.gds --top sample --write-sample bad
+	@if $(GDS_PYTHON) scripts/check_top_metal.py --gds $(FLOW_DIR)/reports/top_metal_bad.gds --top sample; then \
+	    echo "top metal: the check passed a sample with a TopMetal2 shape"; exit 1; fi
+	@$(GDS_PYTHON) scripts/check_top_metal.py --gds $(FLOW_DIR)/reports/top_metal_clean.gds --top sample --write-sample clean
+	@$(GDS_PYTHON) scripts/check_top_metal.py --gds $(FLOW_DIR)/reports/top_metal_clean.gds --top sample
+	@$(GDS_PYTHON) scripts/check_top_metal.py --gds $< --top chapala_tm
+
+endif
