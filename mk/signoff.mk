@@ -6,16 +6,24 @@ SIGNOFF_MK := 1
 SIGNOFF_DIR := build/signoff/chapala_tm
 SIGNOFF_OWN_CHECKS := check-floorplan clock-report clock-report-routed check-top-metal checks
 
+# Cores for the sign-off command, and --record to write runs/signoff.csv from a whole run
+SIGNOFF_FLAGS ?= -j 8
+
 # Build the level to GDS, run the sign-off command, then the own checks; fail if any of them fails
 .PHONY: signoff
 signoff: final
 	@status=0; \
-	    signoff run signoff/chapala_tm.toml --out $(SIGNOFF_DIR) || status=1; \
+	    signoff run signoff/chapala_tm.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) || status=1; \
 	    for check in $(SIGNOFF_OWN_CHECKS); do \
 	        echo "signoff: own check $$check"; \
 	        $(MAKE) --no-print-directory $$check || { echo "signoff: $$check FAILED"; status=1; }; \
 	    done; \
 	    if [ $$status -ne 0 ]; then echo "signoff: FAIL"; exit 1; fi; \
 	    echo "signoff: sign-off command and own checks passed"
+
+# Testbench runs on the RTL, as sign-off runs them
+.PHONY: bench
+bench:
+	signoff run signoff/chapala_tm.toml --only lock,design,bench --out build/signoff/bench
 
 endif
