@@ -145,6 +145,16 @@ module chapala_tm #(
     logic [7:0]   refill_response_tag;
     logic [47:0]  refill_response_descriptor;
     logic [9:0]   refill_response_next;
+    logic [1:0]   chase_epoch;
+    logic [1:0]   chase_credit;
+    logic [1:0]   chase_credit_last;
+    logic [1:0]   chase_credit_start;
+    logic [19:0]  chase_credit_index;
+    logic         chase_response_valid;
+    logic         chase_response_list;
+    logic [1:0]   chase_response_epoch;
+    logic [47:0]  chase_response_descriptor;
+    logic [9:0]   chase_response_next;
 
     // Queue table and owners
     logic         queue_table_init_done;
@@ -434,7 +444,17 @@ module chapala_tm #(
         .refill_response_set       (refill_response_set),
         .refill_response_tag       (refill_response_tag),
         .refill_response_descriptor(refill_response_descriptor),
-        .refill_response_next      (refill_response_next)
+        .refill_response_next      (refill_response_next),
+        .chase_epoch               (chase_epoch),
+        .chase_credit              (chase_credit),
+        .chase_credit_last         (chase_credit_last),
+        .chase_credit_start        (chase_credit_start),
+        .chase_credit_index        (chase_credit_index),
+        .chase_response_valid      (chase_response_valid),
+        .chase_response_list       (chase_response_list),
+        .chase_response_epoch      (chase_response_epoch),
+        .chase_response_descriptor (chase_response_descriptor),
+        .chase_response_next       (chase_response_next)
     );
 
     tm_queue_table #(
@@ -682,6 +702,16 @@ module chapala_tm #(
         .refill_response_tag       (refill_response_tag),
         .refill_response_descriptor(refill_response_descriptor),
         .refill_response_next      (refill_response_next),
+        .chase_epoch               (chase_epoch),
+        .chase_credit              (chase_credit),
+        .chase_credit_last         (chase_credit_last),
+        .chase_credit_start        (chase_credit_start),
+        .chase_credit_index        (chase_credit_index),
+        .chase_response_valid      (chase_response_valid),
+        .chase_response_list       (chase_response_list),
+        .chase_response_epoch      (chase_response_epoch),
+        .chase_response_descriptor (chase_response_descriptor),
+        .chase_response_next       (chase_response_next),
         .release_request_valid     (release_request_valid),
         .release_request_set       (release_request_set),
         .release_request_tcont     (release_request_tcont),

@@ -45,7 +45,19 @@ module tm_linked_list (
     output logic        refill_response_set,
     output logic [7:0]  refill_response_tag,
     output logic [47:0] refill_response_descriptor,
-    output logic [9:0]  refill_response_next
+    output logic [9:0]  refill_response_next,
+
+    // chase of the queue under service, one credit per entry
+    input  logic [1:0]  chase_epoch,
+    input  logic [1:0]  chase_credit,
+    input  logic [1:0]  chase_credit_last,
+    input  logic [1:0]  chase_credit_start,
+    input  logic [19:0] chase_credit_index,
+    output logic        chase_response_valid,
+    output logic        chase_response_list,
+    output logic [1:0]  chase_response_epoch,
+    output logic [47:0] chase_response_descriptor,
+    output logic [9:0]  chase_response_next
 );
 
     localparam int FREE_DEPTH = 8;
@@ -123,6 +135,33 @@ module tm_linked_list (
     logic [1:0]  refill_stage_bank_q;
     logic        pop_done_q;
 
+    // chase, one state per list
+    logic [1:0]  chase_epoch_q;
+    logic [2:0]  chase_pending_q [2];
+    logic        chase_last_q [2];
+    logic        chase_known_q [2];
+    logic [9:0]  chase_index_q [2];
+    logic [1:0]  chase_wait_q [2];
+    logic        chase_follow_q [2];
+    logic [1:0]  chase_bank_q [2];
+    logic        chase_turn_q;
+    logic        chase_reset;
+    logic [9:0]  chase_address [2];
+    logic        chase_ready [2];
+    logic        chase_follow [2];
+    logic        chase_go;
+    logic        chase_list;
+    logic [9:0]  chase_index;
+    logic [1:0]  chase_bank;
+    logic        chase_read_valid_q;
+    logic        chase_read_list_q;
+    logic [1:0]  chase_read_epoch_q;
+    logic [1:0]  chase_read_bank_q;
+    logic        chase_stage_valid_q;
+    logic        chase_stage_list_q;
+    logic [1:0]  chase_stage_epoch_q;
+    logic [1:0]  chase_stage_bank_q;
+
     // pick the link of this cycle
     always_comb begin
         link_valid = table_link_valid | slot_link_valid | set_link_valid;
@@ -153,6 +192,26 @@ module tm_linked_list (
         end
         if (descriptor_write_valid) begin
             descriptor_busy[descriptor_write_index[9:8]] = 1'b1;
+        end
+
+        // The chase comes after the writes and before frees, pops and refills. It reads only entries whose
+        // link was served before its credit arrived, so it never needs to wait behind a lower port user.
+        chase_go = 1'b0;
+        chase_list = chase_turn_q;
+        for (int step = 1; step >= 0; step--) begin
+            logic list;
+            list = 1'(chase_turn_q + 1'(step));
+            if (chase_ready[list] && init_done_q && !next_busy[chase_address[list][9:8]]
+                && !descriptor_busy[chase_address[list][9:8]]) begin
+                chase_go = 1'b1;
+                chase_list = list;
+            end
+        end
+        chase_index = chase_address[chase_list];
+        chase_bank = chase_index[9:8];
+        if (chase_go) begin
+            next_busy[chase_bank] = 1'b1;
+            descriptor_busy[chase_bank] = 1'b1;
         end
 
         free_go = init_done_q && free_level_q != 4'd0 && !next_busy[free_bank] && pop_wait_q[free_bank] == 2'd0;
@@ -211,6 +270,9 @@ module tm_linked_list (
                 next_write[bank] = 1'b1;
                 next_address[bank] = link_tail[7:0];
                 next_write_data[bank] = {6'd0, link_next};
+            end else if (chase_go && chase_bank == 2'(bank)) begin
+                next_enable[bank] = 1'b1;
+                next_address[bank] = chase_index[7:0];
             end else if (free_go && free_bank == 2'(bank)) begin
                 next_enable[bank] = 1'b1;
                 next_write[bank] = 1'b1;
@@ -227,6 +289,9 @@ module tm_linked_list (
                 if (descriptor_write_valid && descriptor_write_index[9:8] == 2'(bank)) begin
                     descriptor_enable[bank] = 1'b1;
                     descriptor_write[bank] = 1'b1;
+                end else if (chase_go && chase_bank == 2'(bank)) begin
+                    descriptor_enable[bank] = 1'b1;
+                    descriptor_address[bank] = chase_index[7:0];
                 end else if ((set_go || slot_go) && refill_bank == 2'(bank)) begin
                     descriptor_enable[bank] = 1'b1;
                     descriptor_address[bank] = refill_index[7:0];
@@ -387,6 +452,115 @@ module tm_linked_list (
             slot_level_q <= slot_level_q + 2'(slot_refill_valid && slot_refill_ready) - 2'(slot_go);
             slot_refill_ready <= init_done_q
                                  && slot_level_q + 2'(slot_refill_valid && slot_refill_ready) - 2'(slot_go) < 2'd2;
+        end
+    end
+
+    // find each list's next read
+    // Two cycles after a read its next pointer is in the capture register, and the following read takes it
+    // from there. A credit that arrives in the same cycle counts, unless it names a new start.
+    assign chase_reset = chase_epoch != chase_epoch_q;
+
+    always_comb begin
+        for (int list = 0; list < 2; list++) begin
+            logic [3:0] pending;
+            logic       last;
+            pending = {1'b0, chase_pending_q[list]} + 4'(chase_credit[list] && !chase_credit_start[list]);
+            last = chase_credit[list] ? chase_credit_last[list] : chase_last_q[list];
+            chase_address[list] = chase_wait_q[list] == 2'd1 ? next_capture_q[chase_bank_q[list]] : chase_index_q[list];
+            chase_ready[list] = !chase_reset && pending != 4'd0
+                                && ((chase_wait_q[list] == 2'd0 && chase_known_q[list])
+                                    || (chase_wait_q[list] == 2'd1 && chase_follow_q[list]));
+            chase_follow[list] = !(pending == 4'd1 && last);
+        end
+    end
+
+    // track credits, positions and capture waits
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            chase_epoch_q <= '0;
+            chase_turn_q <= 1'b0;
+            for (int list = 0; list < 2; list++) begin
+                chase_pending_q[list] <= '0;
+                chase_last_q[list] <= 1'b0;
+                chase_known_q[list] <= 1'b0;
+                chase_index_q[list] <= '0;
+                chase_wait_q[list] <= '0;
+                chase_follow_q[list] <= 1'b0;
+                chase_bank_q[list] <= '0;
+            end
+        end else begin
+            chase_epoch_q <= chase_epoch;
+            if (chase_go) begin
+                chase_turn_q <= !chase_list;
+            end
+            for (int list = 0; list < 2; list++) begin
+                logic taken;
+                taken = chase_go && chase_list == 1'(list);
+                if (chase_reset) begin
+                    chase_pending_q[list] <= 3'(chase_credit[list]);
+                    chase_last_q[list] <= chase_credit_last[list];
+                    chase_known_q[list] <= chase_credit[list] && chase_credit_start[list];
+                    chase_index_q[list] <= chase_credit_index[list * 10 +: 10];
+                    chase_wait_q[list] <= '0;
+                    chase_follow_q[list] <= 1'b0;
+                end else begin
+                    chase_pending_q[list] <= chase_pending_q[list] + 3'(chase_credit[list]) - 3'(taken);
+                    if (chase_credit[list]) begin
+                        chase_last_q[list] <= chase_credit_last[list];
+                    end
+                    if (taken) begin
+                        chase_wait_q[list] <= 2'd2;
+                        chase_follow_q[list] <= chase_follow[list];
+                        chase_bank_q[list] <= chase_index[9:8];
+                        chase_known_q[list] <= 1'b0;
+                    end else if (chase_wait_q[list] != 2'd0) begin
+                        chase_wait_q[list] <= chase_wait_q[list] - 2'd1;
+                        if (chase_wait_q[list] == 2'd1) begin
+                            chase_known_q[list] <= chase_follow_q[list];
+                            chase_index_q[list] <= next_capture_q[chase_bank_q[list]];
+                        end
+                    end
+                    if (chase_credit[list] && chase_credit_start[list]) begin
+                        chase_known_q[list] <= 1'b1;
+                        chase_index_q[list] <= chase_credit_index[list * 10 +: 10];
+                    end
+                end
+            end
+        end
+    end
+
+    // return chase reads from the capture registers
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            chase_read_valid_q <= 1'b0;
+            chase_read_list_q <= 1'b0;
+            chase_read_epoch_q <= '0;
+            chase_read_bank_q <= '0;
+            chase_stage_valid_q <= 1'b0;
+            chase_stage_list_q <= 1'b0;
+            chase_stage_epoch_q <= '0;
+            chase_stage_bank_q <= '0;
+            chase_response_valid <= 1'b0;
+            chase_response_list <= 1'b0;
+            chase_response_epoch <= '0;
+            chase_response_descriptor <= '0;
+            chase_response_next <= '0;
+        end else begin
+            chase_read_valid_q <= chase_go;
+            chase_read_list_q <= chase_list;
+            chase_read_epoch_q <= chase_epoch;
+            chase_read_bank_q <= chase_bank;
+
+            chase_stage_valid_q <= chase_read_valid_q;
+            chase_stage_list_q <= chase_read_list_q;
+            chase_stage_epoch_q <= chase_read_epoch_q;
+            chase_stage_bank_q <= chase_read_bank_q;
+
+            chase_response_valid <= chase_stage_valid_q;
+            chase_response_list <= chase_stage_list_q;
+            chase_response_epoch <= chase_stage_epoch_q;
+            chase_response_descriptor <= descriptor_capture_q[chase_stage_bank_q];
+            chase_response_next <= next_capture_q[chase_stage_bank_q];
         end
     end
 

@@ -95,6 +95,16 @@ module tm_scheduler #(
     input  logic [7:0]   refill_response_tag,
     input  logic [47:0]  refill_response_descriptor,
     input  logic [9:0]   refill_response_next,
+    output logic [1:0]   chase_epoch,
+    output logic [1:0]   chase_credit,
+    output logic [1:0]   chase_credit_last,
+    output logic [1:0]   chase_credit_start,
+    output logic [19:0]  chase_credit_index,
+    input  logic         chase_response_valid,
+    input  logic         chase_response_list,
+    input  logic [1:0]   chase_response_epoch,
+    input  logic [47:0]  chase_response_descriptor,
+    input  logic [9:0]   chase_response_next,
 
     // end of allocation
     output logic         release_request_valid,
@@ -108,6 +118,7 @@ module tm_scheduler #(
 
     localparam int HELD_BITS = $clog2(NUM_SLOTS + 4);
     localparam logic [4:0] REFILL_LIMIT = 5'd14;
+    localparam int STREAM_DEPTH = 4;
 
     typedef enum logic [2:0] {
         SET_FREE,
@@ -300,6 +311,58 @@ module tm_scheduler #(
     // copy decode
     logic [230:0] copy_record [4];
 
+    // stream of the queue under service: the heads beyond both list heads, by physical list
+    logic        stream_on_q;
+    logic        stream_set_q;
+    logic [2:0]  stream_queue_q;
+    logic [1:0]  stream_epoch_q;
+    logic        stream_filled_q [2][STREAM_DEPTH];
+    logic        stream_read_next_q [2][STREAM_DEPTH];
+    logic [47:0] stream_descriptor_q [2][STREAM_DEPTH];
+    logic [9:0]  stream_next_q [2][STREAM_DEPTH];
+    logic [1:0]  stream_read_q [2];
+    logic [1:0]  stream_write_q [2];
+    logic [1:0]  stream_fill_q [2];
+    logic [2:0]  stream_level_q [2];
+    logic        head_pending_q [2];
+    logic        head_read_next_q [2];
+    logic        chase_known_q [2];
+    logic        back_tail_q [2];
+    logic        flags_set_q;
+
+    // stream control
+    logic        stream_here;
+    logic        stream_pop;
+    logic        front_filled [2];
+    logic        front_read_next [2];
+    logic [47:0] front_descriptor [2];
+    logic [9:0]  front_next [2];
+    logic        chase_take;
+    logic        chase_to_head;
+    logic        link_here [2];
+    logic        credit [2];
+    logic        credit_last [2];
+    logic        credit_start [2];
+    logic [9:0]  credit_index [2];
+    logic [7:0]  guess_hot;
+    logic [2:0]  guess_queue;
+    logic [2:0]  picked_queue;
+    logic        target_valid;
+    logic        target_set;
+    logic [2:0]  target_queue;
+    logic        stream_switch;
+    logic [7:0]  stream_view;
+
+    // the stream queue's state after the decision being applied
+    logic        view_first;
+    logic        view_valid;
+    logic [47:0] view_descriptor;
+    logic        view_second_valid;
+    logic [47:0] view_second_descriptor;
+    logic [13:0] view_offset;
+    logic [10:0] view_count;
+    logic [17:0] view_deficit;
+
     // frame bytes of r unsent bytes
     function automatic logic [14:0] frame_bytes(logic [13:0] remaining, logic xgs);
         logic [14:0] rounded;
@@ -317,6 +380,11 @@ module tm_scheduler #(
             return 3'd0;
         end
         return 3'((rounded < 15'd8 ? 15'd8 : rounded) - {1'b0, remaining});
+    endfunction
+
+    function automatic logic [2:0] queue_number(logic [7:0] hot);
+        return {hot[4] || hot[5] || hot[6] || hot[7], hot[2] || hot[3] || hot[6] || hot[7],
+                hot[1] || hot[3] || hot[5] || hot[7]};
     endfunction
 
     // choose the set whose flags are computed one cycle ahead
@@ -340,12 +408,64 @@ module tm_scheduler #(
         end
     end
 
+    // see the stream queue as it will be after the decision now applied
+    // The next head after a dequeue comes from the front of the stream, so a queue picked in consecutive
+    // cycles never waits for its set registers.
+    always_comb begin
+        logic       set;
+        logic [2:0] queue;
+        logic       pending;
+        logic       dequeue;
+        logic       first;
+        logic [17:0] spent;
+        logic [17:0] added;
+        set = stream_set_q;
+        queue = stream_queue_q;
+        pending = apply_valid_q && stream_here;
+        dequeue = pending && (apply_drop_q || apply_whole_q);
+        first = first_q[set][queue];
+        spent = pending && !apply_drop_q ? {3'd0, apply_frame_q} : 18'd0;
+        added = apply_round_q && apply_set_q == set && apply_round_hit_q[queue] ? {1'b0, quantum_q[set][queue]} : 18'd0;
+
+        view_first = first ^ dequeue;
+        view_valid = valid_q[set][queue][view_first];
+        view_descriptor = descriptor_q[set][queue][view_first];
+        if (dequeue) begin
+            view_second_valid = stream_level_q[first] != 3'd0 && front_filled[first];
+            view_second_descriptor = front_descriptor[first];
+        end else begin
+            view_second_valid = valid_q[set][queue][!first];
+            view_second_descriptor = descriptor_q[set][queue][!first];
+        end
+        view_offset = offset_q[set][queue];
+        if (dequeue) begin
+            view_offset = '0;
+        end else if (pending && apply_fragment_q) begin
+            view_offset = offset_q[set][queue] + apply_payload_q;
+        end else if (pending && apply_cap_q) begin
+            view_offset = offset_q[set][queue] + 14'd4095;
+        end
+        view_count = count_q[set][queue] - 11'(dequeue);
+        view_deficit = deficit_q[set][queue] - spent + added;
+        if (dequeue && count_q[set][queue] == 11'd1) begin
+            view_deficit = '0;
+        end
+    end
+
+    for (genvar queue = 0; queue < 8; queue++) begin : gen_view
+        assign stream_view[queue] = stream_on_q && stream_set_q == flag_set_q[queue] && stream_queue_q == 3'(queue);
+    end
+
     // compute the flags of every queue from the set registers
     always_comb begin
         for (int queue = 0; queue < 8; queue++) begin
             logic        set;
             logic        first;
             logic [10:0] count;
+            logic        head_valid;
+            logic [47:0] head_descriptor;
+            logic        second_valid;
+            logic [47:0] second_descriptor;
             logic [13:0] remaining;
             logic [13:0] second_remaining;
             logic [13:0] cap_remaining;
@@ -353,32 +473,45 @@ module tm_scheduler #(
             set = flag_set_q[queue];
             first = first_q[set][queue];
             count = count_q[set][queue];
-            remaining = descriptor_q[set][queue][first][31:18] - offset_q[set][queue];
-            second_remaining = descriptor_q[set][queue][!first][31:18];
-            cap_remaining = remaining - 14'd4095;
+            head_valid = valid_q[set][queue][first];
+            head_descriptor = descriptor_q[set][queue][first];
+            second_valid = valid_q[set][queue][!first];
+            second_descriptor = descriptor_q[set][queue][!first];
+            remaining = head_descriptor[31:18] - offset_q[set][queue];
             deficit = deficit_q[set][queue];
+            if (stream_view[queue]) begin
+                count = view_count;
+                head_valid = view_valid;
+                head_descriptor = view_descriptor;
+                second_valid = view_second_valid;
+                second_descriptor = view_second_descriptor;
+                remaining = view_descriptor[31:18] - view_offset;
+                deficit = view_deficit;
+            end
+            second_remaining = second_descriptor[31:18];
+            cap_remaining = remaining - 14'd4095;
 
             queue_class[queue] = class_q[set][queue];
             backlogged[queue] = count != 11'd0;
             more[queue] = count >= 11'd2;
             more_second[queue] = count >= 11'd3;
-            drop_head[queue] = !core_mode_xgs && descriptor_q[set][queue][first][47:32] > 16'd4095;
+            drop_head[queue] = !core_mode_xgs && head_descriptor[47:32] > 16'd4095;
             frame[queue] = frame_bytes(remaining, core_mode_xgs);
             payload[queue] = (!core_mode_xgs && remaining > 14'd4095) ? 14'd4095 : remaining;
             pad[queue] = pad_bytes(remaining, core_mode_xgs);
             last[queue] = core_mode_xgs || remaining <= 14'd4095;
-            eligible[queue] = valid_q[set][queue][first] && {3'd0, frame[queue]} <= deficit;
-            waiting[queue] = backlogged[queue] && !valid_q[set][queue][first];
+            eligible[queue] = head_valid && {3'd0, frame[queue]} <= deficit;
+            waiting[queue] = backlogged[queue] && !head_valid;
 
-            second_drop[queue] = !core_mode_xgs && descriptor_q[set][queue][!first][47:32] > 16'd4095;
+            second_drop[queue] = !core_mode_xgs && second_descriptor[47:32] > 16'd4095;
             second_frame[queue] = frame_bytes(second_remaining, core_mode_xgs);
             second_payload[queue] = (!core_mode_xgs && second_remaining > 14'd4095) ? 14'd4095 : second_remaining;
             second_pad[queue] = pad_bytes(second_remaining, core_mode_xgs);
             second_last[queue] = core_mode_xgs || second_remaining <= 14'd4095;
-            second_waiting[queue] = more[queue] && !valid_q[set][queue][!first];
-            second_eligible[queue] = valid_q[set][queue][!first] && more[queue]
+            second_waiting[queue] = more[queue] && !second_valid;
+            second_eligible[queue] = second_valid && more[queue]
                 && {4'd0, frame[queue]} + {4'd0, second_frame[queue]} <= {1'b0, deficit};
-            second_drop_eligible[queue] = valid_q[set][queue][!first] && more[queue]
+            second_drop_eligible[queue] = second_valid && more[queue]
                 && {3'd0, second_frame[queue]} <= deficit;
 
             cap_frame[queue] = frame_bytes(cap_remaining, 1'b0);
@@ -530,8 +663,33 @@ module tm_scheduler #(
                 touched_q[queue] <= commit[queue] || round_hit[queue];
                 cases_ok_q[queue] <= !touched_q[queue] && !commit[queue] && !round_hit[queue];
 
-                // A queue committed with out-of-date cases counts as waiting until its flags are recomputed.
-                if (commit[queue]) begin
+                // The stream queue takes this cycle's cases, which already count the decision being applied.
+                // Any other queue committed with out-of-date cases counts as waiting until its flags are
+                // recomputed.
+                if (commit[queue] && stream_view[queue]) begin
+                    if (dequeue_here) begin
+                        backlogged_q[queue] <= more[queue];
+                        eligible_q[queue] <= drop_q[queue] ? second_drop_eligible[queue] : second_eligible[queue];
+                        waiting_q[queue] <= second_waiting[queue];
+                        drop_q[queue] <= second_drop[queue];
+                        frame_q[queue] <= second_frame[queue];
+                        payload_q[queue] <= second_payload[queue];
+                        pad_q[queue] <= second_pad[queue];
+                        last_q[queue] <= second_last[queue];
+                        more_q[queue] <= more_second[queue];
+                    end else if (fits[queue]) begin
+                        backlogged_q[queue] <= backlogged[queue];
+                        eligible_q[queue] <= cap_eligible[queue];
+                        waiting_q[queue] <= 1'b0;
+                        frame_q[queue] <= cap_frame[queue];
+                        payload_q[queue] <= cap_payload[queue];
+                        pad_q[queue] <= '0;
+                        last_q[queue] <= cap_last[queue];
+                        more_q[queue] <= more[queue];
+                    end else begin
+                        eligible_q[queue] <= 1'b0;
+                    end
+                end else if (commit[queue]) begin
                     if (!cases_ok_q[queue]) begin
                         backlogged_q[queue] <= dequeue_here ? more_q[queue] : 1'b1;
                         eligible_q[queue] <= 1'b0;
@@ -558,7 +716,7 @@ module tm_scheduler #(
                     end
                 end else if (round_hit[queue]) begin
                     eligible_q[queue] <= 1'b1;
-                end else if (!touched_q[queue]) begin
+                end else if (!touched_q[queue] || stream_view[queue]) begin
                     backlogged_q[queue] <= backlogged[queue];
                     eligible_q[queue] <= eligible[queue];
                     waiting_q[queue] <= waiting[queue];
@@ -645,9 +803,7 @@ module tm_scheduler #(
         end else begin
             apply_valid_q <= do_pick;
             apply_set_q <= active_q;
-            apply_queue_q <= {pick_hot[4] || pick_hot[5] || pick_hot[6] || pick_hot[7],
-                              pick_hot[2] || pick_hot[3] || pick_hot[6] || pick_hot[7],
-                              pick_hot[1] || pick_hot[3] || pick_hot[5] || pick_hot[7]};
+            apply_queue_q <= picked_queue;
             apply_drop_q <= picked_drop;
             apply_whole_q <= !picked_drop && picked_fits && picked_last;
             apply_cap_q <= !picked_drop && picked_fits && !picked_last;
@@ -664,7 +820,7 @@ module tm_scheduler #(
 
     assign apply_dequeue = apply_valid_q && (apply_drop_q || apply_whole_q);
     assign apply_out = apply_valid_q && !apply_drop_q;
-    assign refill_issue = apply_dequeue && count_q[apply_set_q][apply_queue_q] >= 11'd3;
+    assign refill_issue = apply_dequeue && count_q[apply_set_q][apply_queue_q] >= 11'd3 && !stream_pop;
     assign refill_return[0] = refill_response_valid && refill_response_set && !refill_response_tag[4];
     assign refill_return[1] = refill_response_valid && refill_response_set && refill_response_tag[4];
 
@@ -704,8 +860,10 @@ module tm_scheduler #(
     // Both sets can reach the end of their refills in one cycle, and the return bus and the release grant
     // serve only one of them.
     assign release_next[0] = set_state_q[0] == SET_ENDING && outstanding_q[0] == 5'd0
+                             && !(stream_on_q && !stream_set_q && (head_pending_q[0] || head_pending_q[1]))
                              && set_state_q[1] != SET_WAITING && set_state_q[1] != SET_RELEASING;
     assign release_next[1] = set_state_q[1] == SET_ENDING && outstanding_q[1] == 5'd0
+                             && !(stream_on_q && stream_set_q && (head_pending_q[0] || head_pending_q[1]))
                              && set_state_q[0] != SET_WAITING && set_state_q[0] != SET_RELEASING
                              && !release_next[0];
 
@@ -857,6 +1015,12 @@ module tm_scheduler #(
                     free_valid <= 1'b1;
                     free_index <= head_q[set][queue][old_first];
                     valid_q[set][queue][old_first] <= 1'b0;
+                    if (stream_pop) begin
+                        head_q[set][queue][old_first] <= next_q[set][queue][old_first];
+                        valid_q[set][queue][old_first] <= front_filled[old_first];
+                        descriptor_q[set][queue][old_first] <= front_descriptor[old_first];
+                        next_q[set][queue][old_first] <= front_next[old_first];
+                    end
                     if (refill_issue) begin
                         head_q[set][queue][old_first] <= next_q[set][queue][old_first];
                         refill_next_q[set][queue][old_first] <= next_q[set][queue][old_first]
@@ -884,6 +1048,16 @@ module tm_scheduler #(
                         <= refill_response_next;
                 end
             end
+            // fill a head that left the stream before its read returned
+            if (chase_take && chase_to_head) begin
+                valid_q[stream_set_q][stream_queue_q][chase_response_list] <= 1'b1;
+                descriptor_q[stream_set_q][stream_queue_q][chase_response_list] <= chase_response_descriptor;
+                if (head_pending_q[chase_response_list] ? head_read_next_q[chase_response_list]
+                                                        : front_read_next[chase_response_list]) begin
+                    next_q[stream_set_q][stream_queue_q][chase_response_list] <= chase_response_next;
+                end
+            end
+
             for (int set = 0; set < 2; set++) begin
                 outstanding_q[set] <= outstanding_q[set] + 5'(refill_issue && apply_set_q == 1'(set))
                                       - 5'(refill_return[set]);
@@ -1164,6 +1338,201 @@ module tm_scheduler #(
                 pick_drop_handle <= apply_handle;
                 pick_stat_drop_valid <= 1'b1;
                 pick_stat_drop_queue <= {tcont_q[apply_set_q], apply_queue_q};
+            end
+        end
+    end
+
+    // find the stream's fronts and the decision on the stream queue
+    assign stream_here = stream_on_q && apply_set_q == stream_set_q && apply_queue_q == stream_queue_q;
+    assign stream_pop = apply_dequeue && stream_here && stream_level_q[first_q[stream_set_q][stream_queue_q]] != 3'd0;
+    assign chase_take = chase_response_valid && chase_response_epoch == stream_epoch_q && stream_on_q;
+    assign chase_to_head = head_pending_q[chase_response_list]
+                           || (stream_pop && first_q[stream_set_q][stream_queue_q] == chase_response_list
+                               && !front_filled[chase_response_list]);
+    assign chase_epoch = stream_epoch_q;
+
+    always_comb begin
+        for (int list = 0; list < 2; list++) begin
+            front_filled[list] = stream_filled_q[list][stream_read_q[list]];
+            front_read_next[list] = stream_read_next_q[list][stream_read_q[list]];
+            front_descriptor[list] = stream_descriptor_q[list][stream_read_q[list]];
+            front_next[list] = stream_next_q[list][stream_read_q[list]];
+        end
+    end
+
+    // choose the queue to stream
+    // During an allocation the stream follows the picked queue. Before it, the stream guesses the first queue
+    // of the standby set's top class, so that a single backlogged queue starts with a full stream.
+    assign picked_queue = queue_number(pick_hot);
+
+    always_comb begin
+        guess_hot = '0;
+        for (int queue = 7; queue >= 0; queue--) begin
+            if (in_top[queue] && backlogged_q[queue]) begin
+                guess_hot = 8'd1 << queue;
+            end
+        end
+        guess_queue = queue_number(guess_hot);
+    end
+
+    always_comb begin
+        target_valid = 1'b0;
+        target_set = start_set;
+        target_queue = guess_queue;
+        if (active_valid_q) begin
+            target_valid = 1'b1;
+            target_set = active_q;
+            if (do_pick) begin
+                target_queue = picked_queue;
+            end else if (stream_on_q && stream_set_q == active_q) begin
+                target_queue = stream_queue_q;
+            end else begin
+                target_valid = flags_set_q == active_q;
+            end
+        end else if (set_state_q[start_set] == SET_STANDBY) begin
+            if (stream_on_q && stream_set_q == start_set) begin
+                target_valid = 1'b1;
+                target_queue = stream_queue_q;
+            end else begin
+                target_valid = flags_set_q == start_set;
+            end
+        end
+    end
+
+    // A head still owed by the chase keeps the stream where it is, because a new stream drops old reads.
+    assign stream_switch = (target_valid != stream_on_q
+                            || (target_valid && (target_set != stream_set_q || target_queue != stream_queue_q)))
+                           && !head_pending_q[0] && !head_pending_q[1]
+                           && !(stream_pop && !front_filled[first_q[stream_set_q][stream_queue_q]]);
+
+    // credit the chase with one entry of a list at a time
+    // An entry is credited only once the list holds it, so its link was written before the read. The last
+    // entry credited is marked when it is the list's tail, and its next pointer then comes from the link.
+    always_comb begin
+        for (int list = 0; list < 2; list++) begin
+            logic [10:0] count;
+            logic [10:0] length;
+            logic [10:0] level;
+            logic        first;
+            logic        busy;
+            count = count_q[stream_set_q][stream_queue_q];
+            first = first_q[stream_set_q][stream_queue_q];
+            length = first == 1'(list) ? (count + 11'd1) >> 1 : count >> 1;
+            level = 11'(stream_level_q[list]);
+            busy = apply_dequeue && stream_here && first == 1'(list);
+            link_here[list] = enqueue_here[stream_set_q] && owner_enqueue_queue == stream_queue_q
+                              && enqueue_count >= 11'd2 && enqueue_list == 1'(list);
+            credit[list] = stream_on_q && !stream_switch && !busy && stream_level_q[list] != 3'(STREAM_DEPTH)
+                           && length > level + 11'd1
+                           && (stream_level_q[list] != 3'd0
+                               || (valid_q[stream_set_q][stream_queue_q][list] && !head_pending_q[list]))
+                           && (chase_known_q[list]
+                               || (stream_fill_q[list] == stream_write_q[list] && !head_pending_q[list]));
+            credit_last[list] = length == level + 11'd2 && !link_here[list];
+            credit_start[list] = !chase_known_q[list];
+            credit_index[list] = stream_level_q[list] == 3'd0 ? next_q[stream_set_q][stream_queue_q][list]
+                                                              : stream_next_q[list][stream_write_q[list] - 2'd1];
+        end
+    end
+
+    // keep the stream
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            stream_on_q <= 1'b0;
+            stream_set_q <= 1'b0;
+            stream_queue_q <= '0;
+            stream_epoch_q <= '0;
+            flags_set_q <= 1'b0;
+            chase_credit <= '0;
+            chase_credit_last <= '0;
+            chase_credit_start <= '0;
+            chase_credit_index <= '0;
+            for (int list = 0; list < 2; list++) begin
+                for (int entry = 0; entry < STREAM_DEPTH; entry++) begin
+                    stream_filled_q[list][entry] <= 1'b0;
+                    stream_read_next_q[list][entry] <= 1'b0;
+                    stream_descriptor_q[list][entry] <= '0;
+                    stream_next_q[list][entry] <= '0;
+                end
+                stream_read_q[list] <= '0;
+                stream_write_q[list] <= '0;
+                stream_fill_q[list] <= '0;
+                stream_level_q[list] <= '0;
+                head_pending_q[list] <= 1'b0;
+                head_read_next_q[list] <= 1'b0;
+                chase_known_q[list] <= 1'b0;
+                back_tail_q[list] <= 1'b0;
+            end
+        end else begin
+            flags_set_q <= flag_set_q[0];
+            for (int list = 0; list < 2; list++) begin
+                logic pop;
+                logic take;
+                pop = stream_pop && first_q[stream_set_q][stream_queue_q] == 1'(list);
+                take = chase_take && chase_response_list == 1'(list);
+                chase_credit[list] <= credit[list];
+
+                // move the front to the list head
+                if (pop) begin
+                    stream_read_q[list] <= stream_read_q[list] + 2'd1;
+                    head_pending_q[list] <= !front_filled[list];
+                    head_read_next_q[list] <= front_read_next[list];
+                end
+
+                // place a chase response, in order
+                if (take) begin
+                    stream_fill_q[list] <= stream_fill_q[list] + 2'd1;
+                    if (chase_to_head) begin
+                        head_pending_q[list] <= 1'b0;
+                    end else begin
+                        stream_filled_q[list][stream_fill_q[list]] <= 1'b1;
+                        stream_descriptor_q[list][stream_fill_q[list]] <= chase_response_descriptor;
+                        if (stream_read_next_q[list][stream_fill_q[list]]) begin
+                            stream_next_q[list][stream_fill_q[list]] <= chase_response_next;
+                        end
+                    end
+                end
+
+                // give a credit
+                if (credit[list]) begin
+                    stream_write_q[list] <= stream_write_q[list] + 2'd1;
+                    stream_filled_q[list][stream_write_q[list]] <= 1'b0;
+                    stream_read_next_q[list][stream_write_q[list]] <= !credit_last[list];
+                    chase_known_q[list] <= !credit_last[list];
+                    back_tail_q[list] <= credit_last[list];
+                    chase_credit_last[list] <= credit_last[list];
+                    chase_credit_start[list] <= credit_start[list];
+                    chase_credit_index[list * 10 +: 10] <= credit_index[list];
+                end
+
+                // take the next pointer of a credited tail from its link
+                if (link_here[list] && back_tail_q[list] && stream_level_q[list] != 3'd0) begin
+                    stream_next_q[list][stream_write_q[list] - 2'd1] <= owner_enqueue_index;
+                    back_tail_q[list] <= 1'b0;
+                end
+
+                // A refill read moves the head past the chase position.
+                if (refill_issue && stream_here && first_q[stream_set_q][stream_queue_q] == 1'(list)) begin
+                    chase_known_q[list] <= 1'b0;
+                end
+
+                stream_level_q[list] <= stream_level_q[list] + 3'(credit[list]) - 3'(pop);
+            end
+
+            // move the stream, dropping its entries and any read still in flight
+            if (stream_switch) begin
+                stream_on_q <= target_valid;
+                stream_set_q <= target_set;
+                stream_queue_q <= target_queue;
+                stream_epoch_q <= stream_epoch_q + 2'd1;
+                for (int list = 0; list < 2; list++) begin
+                    stream_read_q[list] <= '0;
+                    stream_write_q[list] <= '0;
+                    stream_fill_q[list] <= '0;
+                    stream_level_q[list] <= '0;
+                    chase_known_q[list] <= 1'b0;
+                    back_tail_q[list] <= 1'b0;
+                end
             end
         end
     end
