@@ -353,15 +353,41 @@ module tm_scheduler #(
     logic        stream_switch;
     logic [7:0]  stream_view;
 
-    // the stream queue's state after the decision being applied
-    logic        view_first;
-    logic        view_valid;
-    logic [47:0] view_descriptor;
-    logic        view_second_valid;
-    logic [47:0] view_second_descriptor;
-    logic [13:0] view_offset;
-    logic [10:0] view_count;
+    // the stream queue after the decision being applied
+    logic        view_dequeue;
+    logic        view_other;
     logic [17:0] view_deficit;
+    logic        front_valid;
+    logic        front_drop;
+    logic [14:0] front_frame;
+    logic [13:0] front_payload;
+    logic [2:0]  front_pad;
+    logic        front_last;
+    logic        front_drop_eligible;
+    logic        second_valid [8];
+    logic        more_third [8];
+    logic        dequeue_eligible [8];
+    logic        dequeue_second_eligible [8];
+
+    // flags and cases that the stream queue registers
+    logic        use_backlogged [8];
+    logic        use_eligible [8];
+    logic        use_waiting [8];
+    logic        use_drop [8];
+    logic [14:0] use_frame [8];
+    logic [13:0] use_payload [8];
+    logic [2:0]  use_pad [8];
+    logic        use_last [8];
+    logic        use_more [8];
+    logic        use_more_second [8];
+    logic        use_second_eligible [8];
+    logic        use_second_drop_eligible [8];
+    logic        use_second_waiting [8];
+    logic        use_second_drop [8];
+    logic [14:0] use_second_frame [8];
+    logic [13:0] use_second_payload [8];
+    logic [2:0]  use_second_pad [8];
+    logic        use_second_last [8];
 
     // frame bytes of r unsent bytes
     function automatic logic [14:0] frame_bytes(logic [13:0] remaining, logic xgs);
@@ -409,47 +435,38 @@ module tm_scheduler #(
     end
 
     // see the stream queue as it will be after the decision now applied
-    // The next head after a dequeue comes from the front of the stream, so a queue picked in consecutive
-    // cycles never waits for its set registers.
+    // After a dequeue its head is the second head and the one behind comes from the stream's front, so a queue
+    // picked in consecutive cycles never waits for its set registers. A fragment or a 4,095-byte part in flight
+    // stalls the queue for a cycle instead.
     always_comb begin
-        logic       set;
-        logic [2:0] queue;
-        logic       pending;
-        logic       dequeue;
-        logic       first;
+        logic        set;
+        logic [2:0]  queue;
+        logic        pending;
+        logic        first;
         logic [17:0] spent;
         logic [17:0] added;
+        logic [13:0] remaining;
         set = stream_set_q;
         queue = stream_queue_q;
         pending = apply_valid_q && stream_here;
-        dequeue = pending && (apply_drop_q || apply_whole_q);
         first = first_q[set][queue];
+        view_dequeue = pending && (apply_drop_q || apply_whole_q);
+        view_other = pending && !apply_drop_q && !apply_whole_q;
         spent = pending && !apply_drop_q ? {3'd0, apply_frame_q} : 18'd0;
         added = apply_round_q && apply_set_q == set && apply_round_hit_q[queue] ? {1'b0, quantum_q[set][queue]} : 18'd0;
-
-        view_first = first ^ dequeue;
-        view_valid = valid_q[set][queue][view_first];
-        view_descriptor = descriptor_q[set][queue][view_first];
-        if (dequeue) begin
-            view_second_valid = stream_level_q[first] != 3'd0 && front_filled[first];
-            view_second_descriptor = front_descriptor[first];
-        end else begin
-            view_second_valid = valid_q[set][queue][!first];
-            view_second_descriptor = descriptor_q[set][queue][!first];
-        end
-        view_offset = offset_q[set][queue];
-        if (dequeue) begin
-            view_offset = '0;
-        end else if (pending && apply_fragment_q) begin
-            view_offset = offset_q[set][queue] + apply_payload_q;
-        end else if (pending && apply_cap_q) begin
-            view_offset = offset_q[set][queue] + 14'd4095;
-        end
-        view_count = count_q[set][queue] - 11'(dequeue);
         view_deficit = deficit_q[set][queue] - spent + added;
-        if (dequeue && count_q[set][queue] == 11'd1) begin
+        if (view_dequeue && count_q[set][queue] == 11'd1) begin
             view_deficit = '0;
         end
+
+        remaining = front_descriptor[first][31:18];
+        front_valid = stream_level_q[first] != 3'd0 && front_filled[first];
+        front_drop = !core_mode_xgs && front_descriptor[first][47:32] > 16'd4095;
+        front_frame = frame_bytes(remaining, core_mode_xgs);
+        front_payload = (!core_mode_xgs && remaining > 14'd4095) ? 14'd4095 : remaining;
+        front_pad = pad_bytes(remaining, core_mode_xgs);
+        front_last = core_mode_xgs || remaining <= 14'd4095;
+        front_drop_eligible = front_valid && {3'd0, front_frame} <= view_deficit;
     end
 
     for (genvar queue = 0; queue < 8; queue++) begin : gen_view
@@ -462,10 +479,6 @@ module tm_scheduler #(
             logic        set;
             logic        first;
             logic [10:0] count;
-            logic        head_valid;
-            logic [47:0] head_descriptor;
-            logic        second_valid;
-            logic [47:0] second_descriptor;
             logic [13:0] remaining;
             logic [13:0] second_remaining;
             logic [13:0] cap_remaining;
@@ -473,51 +486,94 @@ module tm_scheduler #(
             set = flag_set_q[queue];
             first = first_q[set][queue];
             count = count_q[set][queue];
-            head_valid = valid_q[set][queue][first];
-            head_descriptor = descriptor_q[set][queue][first];
-            second_valid = valid_q[set][queue][!first];
-            second_descriptor = descriptor_q[set][queue][!first];
-            remaining = head_descriptor[31:18] - offset_q[set][queue];
-            deficit = deficit_q[set][queue];
-            if (stream_view[queue]) begin
-                count = view_count;
-                head_valid = view_valid;
-                head_descriptor = view_descriptor;
-                second_valid = view_second_valid;
-                second_descriptor = view_second_descriptor;
-                remaining = view_descriptor[31:18] - view_offset;
-                deficit = view_deficit;
-            end
-            second_remaining = second_descriptor[31:18];
+            remaining = descriptor_q[set][queue][first][31:18] - offset_q[set][queue];
+            second_remaining = descriptor_q[set][queue][!first][31:18];
             cap_remaining = remaining - 14'd4095;
+            deficit = stream_view[queue] ? view_deficit : deficit_q[set][queue];
 
             queue_class[queue] = class_q[set][queue];
             backlogged[queue] = count != 11'd0;
             more[queue] = count >= 11'd2;
             more_second[queue] = count >= 11'd3;
-            drop_head[queue] = !core_mode_xgs && head_descriptor[47:32] > 16'd4095;
+            more_third[queue] = count >= 11'd4;
+            drop_head[queue] = !core_mode_xgs && descriptor_q[set][queue][first][47:32] > 16'd4095;
             frame[queue] = frame_bytes(remaining, core_mode_xgs);
             payload[queue] = (!core_mode_xgs && remaining > 14'd4095) ? 14'd4095 : remaining;
             pad[queue] = pad_bytes(remaining, core_mode_xgs);
             last[queue] = core_mode_xgs || remaining <= 14'd4095;
-            eligible[queue] = head_valid && {3'd0, frame[queue]} <= deficit;
-            waiting[queue] = backlogged[queue] && !head_valid;
+            eligible[queue] = valid_q[set][queue][first] && {3'd0, frame[queue]} <= deficit;
+            waiting[queue] = backlogged[queue] && !valid_q[set][queue][first];
 
-            second_drop[queue] = !core_mode_xgs && second_descriptor[47:32] > 16'd4095;
+            second_valid[queue] = valid_q[set][queue][!first];
+            second_drop[queue] = !core_mode_xgs && descriptor_q[set][queue][!first][47:32] > 16'd4095;
             second_frame[queue] = frame_bytes(second_remaining, core_mode_xgs);
             second_payload[queue] = (!core_mode_xgs && second_remaining > 14'd4095) ? 14'd4095 : second_remaining;
             second_pad[queue] = pad_bytes(second_remaining, core_mode_xgs);
             second_last[queue] = core_mode_xgs || second_remaining <= 14'd4095;
-            second_waiting[queue] = more[queue] && !second_valid;
-            second_eligible[queue] = second_valid && more[queue]
+            second_waiting[queue] = more[queue] && !valid_q[set][queue][!first];
+            second_eligible[queue] = valid_q[set][queue][!first] && more[queue]
                 && {4'd0, frame[queue]} + {4'd0, second_frame[queue]} <= {1'b0, deficit};
-            second_drop_eligible[queue] = second_valid && more[queue]
+            second_drop_eligible[queue] = valid_q[set][queue][!first] && more[queue]
                 && {3'd0, second_frame[queue]} <= deficit;
+
+            // the same with a dequeue of the stream queue in flight
+            dequeue_eligible[queue] = second_valid[queue] && {3'd0, second_frame[queue]} <= deficit;
+            dequeue_second_eligible[queue] = front_valid && more_second[queue]
+                && {4'd0, second_frame[queue]} + {4'd0, front_frame} <= {1'b0, deficit};
 
             cap_frame[queue] = frame_bytes(cap_remaining, 1'b0);
             cap_payload[queue] = cap_remaining > 14'd4095 ? 14'd4095 : cap_remaining;
             cap_last[queue] = cap_remaining <= 14'd4095;
             cap_eligible[queue] = {4'd0, cap_frame[queue]} + 19'd4100 <= {1'b0, deficit};
+        end
+    end
+
+    // choose the stream queue's flags and cases
+    always_comb begin
+        for (int queue = 0; queue < 8; queue++) begin
+            use_backlogged[queue] = backlogged[queue];
+            use_eligible[queue] = eligible[queue];
+            use_waiting[queue] = waiting[queue];
+            use_drop[queue] = drop_head[queue];
+            use_frame[queue] = frame[queue];
+            use_payload[queue] = payload[queue];
+            use_pad[queue] = pad[queue];
+            use_last[queue] = last[queue];
+            use_more[queue] = more[queue];
+            use_more_second[queue] = more_second[queue];
+            use_second_eligible[queue] = second_eligible[queue];
+            use_second_drop_eligible[queue] = second_drop_eligible[queue];
+            use_second_waiting[queue] = second_waiting[queue];
+            use_second_drop[queue] = second_drop[queue];
+            use_second_frame[queue] = second_frame[queue];
+            use_second_payload[queue] = second_payload[queue];
+            use_second_pad[queue] = second_pad[queue];
+            use_second_last[queue] = second_last[queue];
+            if (stream_view[queue] && view_dequeue) begin
+                use_backlogged[queue] = more[queue];
+                use_eligible[queue] = dequeue_eligible[queue];
+                use_waiting[queue] = more[queue] && !second_valid[queue];
+                use_drop[queue] = second_drop[queue];
+                use_frame[queue] = second_frame[queue];
+                use_payload[queue] = second_payload[queue];
+                use_pad[queue] = second_pad[queue];
+                use_last[queue] = second_last[queue];
+                use_more[queue] = more_second[queue];
+                use_more_second[queue] = more_third[queue];
+                use_second_eligible[queue] = dequeue_second_eligible[queue];
+                use_second_drop_eligible[queue] = more_second[queue] && front_drop_eligible;
+                use_second_waiting[queue] = more_second[queue] && !front_valid;
+                use_second_drop[queue] = front_drop;
+                use_second_frame[queue] = front_frame;
+                use_second_payload[queue] = front_payload;
+                use_second_pad[queue] = front_pad;
+                use_second_last[queue] = front_last;
+            end
+            if (stream_view[queue] && view_other) begin
+                use_backlogged[queue] = 1'b1;
+                use_eligible[queue] = 1'b0;
+                use_waiting[queue] = 1'b1;
+            end
         end
     end
 
@@ -663,31 +719,24 @@ module tm_scheduler #(
                 touched_q[queue] <= commit[queue] || round_hit[queue];
                 cases_ok_q[queue] <= !touched_q[queue] && !commit[queue] && !round_hit[queue];
 
-                // The stream queue takes this cycle's cases, which already count the decision being applied.
-                // Any other queue committed with out-of-date cases counts as waiting until its flags are
-                // recomputed.
+                // The stream queue takes this cycle's cases, which already count the decision being applied,
+                // and waits a cycle after a part of a packet. Any other queue committed with out-of-date cases
+                // counts as waiting until its flags are recomputed.
                 if (commit[queue] && stream_view[queue]) begin
                     if (dequeue_here) begin
-                        backlogged_q[queue] <= more[queue];
-                        eligible_q[queue] <= drop_q[queue] ? second_drop_eligible[queue] : second_eligible[queue];
-                        waiting_q[queue] <= second_waiting[queue];
-                        drop_q[queue] <= second_drop[queue];
-                        frame_q[queue] <= second_frame[queue];
-                        payload_q[queue] <= second_payload[queue];
-                        pad_q[queue] <= second_pad[queue];
-                        last_q[queue] <= second_last[queue];
-                        more_q[queue] <= more_second[queue];
-                    end else if (fits[queue]) begin
-                        backlogged_q[queue] <= backlogged[queue];
-                        eligible_q[queue] <= cap_eligible[queue];
-                        waiting_q[queue] <= 1'b0;
-                        frame_q[queue] <= cap_frame[queue];
-                        payload_q[queue] <= cap_payload[queue];
-                        pad_q[queue] <= '0;
-                        last_q[queue] <= cap_last[queue];
-                        more_q[queue] <= more[queue];
+                        backlogged_q[queue] <= use_more[queue];
+                        eligible_q[queue] <= drop_q[queue] ? use_second_drop_eligible[queue]
+                                                           : use_second_eligible[queue];
+                        waiting_q[queue] <= use_second_waiting[queue];
+                        drop_q[queue] <= use_second_drop[queue];
+                        frame_q[queue] <= use_second_frame[queue];
+                        payload_q[queue] <= use_second_payload[queue];
+                        pad_q[queue] <= use_second_pad[queue];
+                        last_q[queue] <= use_second_last[queue];
+                        more_q[queue] <= use_more_second[queue];
                     end else begin
                         eligible_q[queue] <= 1'b0;
+                        waiting_q[queue] <= fits[queue];
                     end
                 end else if (commit[queue]) begin
                     if (!cases_ok_q[queue]) begin
@@ -716,7 +765,18 @@ module tm_scheduler #(
                     end
                 end else if (round_hit[queue]) begin
                     eligible_q[queue] <= 1'b1;
-                end else if (!touched_q[queue] || stream_view[queue]) begin
+                end else if (stream_view[queue]) begin
+                    backlogged_q[queue] <= use_backlogged[queue];
+                    eligible_q[queue] <= use_eligible[queue];
+                    waiting_q[queue] <= use_waiting[queue];
+                    class_hot_q[queue] <= 4'd1 << queue_class[queue];
+                    drop_q[queue] <= use_drop[queue];
+                    frame_q[queue] <= use_frame[queue];
+                    payload_q[queue] <= use_payload[queue];
+                    pad_q[queue] <= use_pad[queue];
+                    last_q[queue] <= use_last[queue];
+                    more_q[queue] <= use_more[queue];
+                end else if (!touched_q[queue]) begin
                     backlogged_q[queue] <= backlogged[queue];
                     eligible_q[queue] <= eligible[queue];
                     waiting_q[queue] <= waiting[queue];
