@@ -4,7 +4,7 @@ Protocol models
 The heads, tails and count of every queue have exactly one owner, and a queue is kept as two interleaved linked lists in single-port banks. Both protocols are model-checked with Rumur before the RTL of ``tm_queue_table``, ``tm_slot_array``, ``tm_enqueue`` and ``tm_linked_list`` is written. Two Murphi models cover them:
 
 * ``model/ownership.m`` checks the queue-ownership messages of the owner table, the slots and the two working sets.
-* ``model/linked_list.m`` checks the linked-list pipeline cycle by cycle, with the bank memories, free lists, pops, pushes, links and refills.
+* ``model/linked_list.m`` checks the linked-list pipeline cycle by cycle, with the bank memories, free lists, pops, pushes, links, refills and the chase of the stream queue.
 
 Both run at the smallest size at which requests collide: 1 T-CONT with 2 queues, 2 slots and 4 descriptors in 2 banks of 2. Idle fields are undefined so that equivalent states merge.
 
@@ -33,9 +33,9 @@ The figures below are from runs on the 15-core project machine with the checker'
      - 8 s
      - no error, liveness proved
    * - linked_list
-     - 11,784
-     - 79,560
-     - 1 s
+     - 148,560
+     - 993,312
+     - 13 s
      - no error, liveness proved
 
 Ownership model
@@ -87,12 +87,16 @@ Linked-list model
 
 One rule is one clock cycle. Its inputs are a new enqueue request for queue 0, queue 1 or none, and a scheduler commit of queue 0, queue 1 or none. The model contains, for each of 2 banks, a descriptor memory and a next-pointer memory of 2 entries with one access a cycle and a one-cycle read latency, a registered free head, a registered free count and the free list threaded through the next pointers. The round-robin bank pointer, the request stage, the link stage and the owner's registers of one T-CONT with 2 queues complete it. Each queue has a count and two list records, each with the prefetched head (index and a valid flag), the next-head index, the tail and a refill in flight. The payload written to a descriptor entry is its own index, and freed entries are undefined, so a refill that reads an entry before its write is caught.
 
+Queue 0 is the stream queue. It has a stream of one entry per physical list, the scheduler's credit registers, and for each list the chase state of the linked list (open credits, the tail mark of the last credit, the position and the capture wait). A chase read returns in the next cycle, and its next pointer can be followed two cycles after the read.
+
 A cycle does the following, in this order of port priority:
 
 #. The commit sends the head of list 0, pushes it onto its bank's free list at once and swaps the two lists, so list 0 holds the oldest descriptor.
 #. The link stage takes the count after that commit, c. The descriptor goes to list (c mod 2). For c of 2 or more it is linked behind that list's tail, otherwise it starts the list in the prefetch. The descriptor memory is written in the same cycle.
-#. One refill reads the next pointer and the descriptor of a list's next head.
+#. The chase makes at most one read, of an entry credited in an earlier cycle, and its response fills the oldest open stream entry in the next cycle. A waiting head takes its entry once it is filled, unless a commit moved another entry in that cycle.
+#. One refill reads the next pointer and the descriptor of a list's next head. Queue 0 refills only a list with no stream entry.
 #. A pop for the request stage takes the next bank in round-robin order that has a registered free count above zero and is free this cycle. The request is dropped when every registered free count is zero.
+#. The scheduler credits each list of queue 0 from the count after this cycle's link, and marks the credit when the entry is the list's tail.
 
 The properties are:
 
@@ -120,11 +124,17 @@ The properties are:
    * - sent in order, refill reads a written descriptor
      - assertion
      - each commit sends the reference head, and every prefetched payload was written
+   * - chase reads a written descriptor, stream entry in order
+     - assertion
+     - every chase read finds a written payload, and each entry moved into a head is that list's next entry
+   * - stream holds the queue in order
+     - invariant
+     - every filled stream entry is the reference entry two places behind the one before it
    * - queues drain
      - liveness
      - from every reachable state both queues and the pipeline can become empty
 
-The model leaves out ownership changes (the owner is fixed and always has its registers), tail drop against thresholds, fragments (a commit sends the whole head) and more than one owner issuing refills. It has 2 of the 4 banks.
+The model leaves out ownership changes (the owner is fixed and always has its registers), tail drop against thresholds, fragments (a commit sends the whole head) and more than one owner issuing refills. It has 2 of the 4 banks. The stream stays on queue 0, so moves of the stream and the epoch that drops old reads are not modelled, and it holds one entry per list instead of 4. With 4 descriptors a list never holds more than one entry behind its head, so a credit given while a head waits for its entry, which would count that entry twice, cannot be reached at this size. The scheduler's flags and the frame arithmetic are outside the model.
 
 Decisions
 ---------
@@ -139,7 +149,8 @@ The architecture does not state the rules below. The models depend on them, and 
 #. An allocation that ends with no successor is written back from its working set. That set cannot be filled as standby before its last write.
 #. When a link is written behind a tail whose next pointer has already been read (the tail is in the prefetch, or a refill of it is in flight), the new descriptor is also loaded into that list's next-head register. Without this bypass the descriptor is lost.
 #. A refill reads the next pointer and the descriptor of the next head in the same cycle, from the two memories of that bank, and registers both in the next cycle. If the fetched entry is the list's tail, the next-head register becomes empty. The next pointer of a prefetched head has therefore always been read before the head is sent and freed.
-#. Port priority in a bank is free write, then link write, then refill read, then pop read on the next-pointer memory, and descriptor write before refill read on the descriptor memory. A link stage that loses waits a cycle and decides again from the new count.
+#. Port priority in a bank is free write, then link write, then chase read, then refill read, then pop read on the next-pointer memory, and descriptor write before chase read and refill read on the descriptor memory. A link stage that loses waits a cycle and decides again from the new count.
+#. The chase reads an entry only after the credit that counts it, and follows its next pointer only if the credit did not mark it as the tail. A credited tail takes its next pointer from the link written behind it, and the next credit of its list names that entry.
 #. A pop reads the next pointer in cycle n, the new free head is registered at the end of cycle n+1, and the bank can be popped or pushed again in cycle n+2.
 #. The scheduler does not commit a head whose bank has its new free head still being registered. It commits one cycle later, because the free must not be delayed.
 #. A pop skips a bank that is pushed in the same cycle, has its free head still being registered or has its next-pointer port taken, and takes the next bank in round-robin order. If every bank with a free entry is blocked, the request waits a cycle. Only registered free counts that are all zero drop it.
@@ -181,6 +192,9 @@ Two counterexamples came from drafts of the models themselves, and each led to a
    * - ``last_descriptor_drain``
      - linked list, link decided from the count before the commit (R1)
      - Queue 0 holds descriptors 0 and 1, and an enqueue of descriptor 3 is in the link stage. In the cycle that sends descriptor 0, the link stage still sees list 0 with tail 0 and writes ``next[0] = 3`` while the free writes ``next[0]`` = free head. Both hit one next-pointer memory in one cycle.
+   * - ``min_packets``
+     - linked list, credits never marked as the tail
+     - Queue 0 holds three descriptors, and list 1 is credited for its tail. The chase reads the tail before anything is linked behind it and keeps its unwritten next pointer, which becomes the list's next head when the tail moves into the head. The list check fails.
    * - ``back_to_back_pop``
      - linked list, pop allowed before the new free head is registered (R4)
      - Three enqueues pop bank 0, bank 1 and, because the commit pushes bank 0 in the fourth cycle, bank 1 again. The second pop of bank 1 takes the stale head, descriptor 2, which is already queued, and the free count no longer matches the free list.

@@ -6,6 +6,9 @@ const
   NUM_DESCS: 4;
   NUM_QUEUES: 2;
   NIL: 4;
+  STREAM_DEPTH: 1;
+  -- queue 0 is the queue under service, with a stream and a chase; queue 1 refills only
+  SQ: 0;
 
 type
   bank_t: 0..NUM_BANKS-1;
@@ -18,6 +21,8 @@ type
   count_t: 0..NUM_DESCS;
   free_count_t: 0..BANK_ENTRIES;
   position_t: 0..NUM_DESCS-1;
+  level_t: 0..STREAM_DEPTH;
+  slot_index_t: 0..STREAM_DEPTH-1;
 
   -- one interleaved list of a queue, as the owner holds it
   list_rec_t: record
@@ -33,6 +38,41 @@ type
   queue_rec_t: record
     count: count_t;
     lists: array [list_t] of list_rec_t;
+  end;
+
+  -- one stream entry beyond a list head, filled by the chase
+  slot_t: record
+    filled: boolean;
+    desc: desc_t;
+    next: ptr_t;
+    read_next: boolean;
+  end;
+
+  -- the scheduler's side of one physical list of the stream queue
+  stream_t: record
+    level: level_t;
+    slots: array [slot_index_t] of slot_t;
+    known: boolean;
+    back_tail: boolean;
+    pending: boolean;
+  end;
+
+  -- the linked list's side: credits, position and the capture wait
+  chase_t: record
+    credits: level_t;
+    last: boolean;
+    known: boolean;
+    index: desc_t;
+    wait: 0..2;
+    follow: boolean;
+    captured: ptr_t;
+  end;
+
+  credit_t: record
+    valid: boolean;
+    last: boolean;
+    start: boolean;
+    index: ptr_t;
   end;
 
   truth_rec_t: record
@@ -61,6 +101,17 @@ var
 
   queues: array [queue_t] of queue_rec_t;
   truth: array [queue_t] of truth_rec_t;
+
+  -- stream of queue SQ by physical list; logical list 0 is physical list first
+  first: list_t;
+  stream: array [list_t] of stream_t;
+  chase: array [list_t] of chase_t;
+  credit_in: array [list_t] of credit_t;
+  response_valid: boolean;
+  response_list: list_t;
+  response_desc: desc_t;
+  response_next: ptr_t;
+  chase_turn: list_t;
 
   -- port use in the current cycle
   next_port: array [bank_t] of boolean;
@@ -102,6 +153,28 @@ begin
   l.prefetched := false;
   l.next_head := NIL;
   l.refilling := false;
+end;
+
+procedure ClearSlot(var s: slot_t);
+begin
+  undefine s;
+  s.filled := false;
+  s.read_next := false;
+  s.next := NIL;
+end;
+
+procedure MoveFront(var st: stream_t; var r: list_rec_t);
+begin
+  assert st.slots[0].desc = r.head "stream entry out of order";
+  r.prefetched := true;
+  r.next_head := st.slots[0].next;
+  for i: slot_index_t do
+    if i + 1 < STREAM_DEPTH then
+      st.slots[i] := st.slots[i + 1];
+    end;
+  end;
+  ClearSlot(st.slots[STREAM_DEPTH - 1]);
+  st.level := st.level - 1;
 end;
 
 function ListEmpty(l: list_rec_t): boolean;
@@ -150,6 +223,29 @@ begin
   link_valid := false;
   undefine link_queue;
   undefine link_desc;
+  first := 0;
+  for p: list_t do
+    stream[p].level := 0;
+    for i: slot_index_t do
+      ClearSlot(stream[p].slots[i]);
+    end;
+    stream[p].known := false;
+    stream[p].back_tail := false;
+    stream[p].pending := false;
+    undefine chase[p];
+    chase[p].credits := 0;
+    chase[p].last := false;
+    chase[p].known := false;
+    chase[p].wait := 0;
+    chase[p].follow := false;
+    undefine credit_in[p];
+    credit_in[p].valid := false;
+  end;
+  response_valid := false;
+  undefine response_list;
+  undefine response_desc;
+  undefine response_next;
+  chase_turn := 0;
   for q: queue_t do
     queues[q].count := 0;
     for l: list_t do
@@ -184,6 +280,21 @@ ruleset enqueue: input_t; send: input_t do
     b: bank_t;
     registered_count: array [bank_t] of free_count_t;
     registering: array [bank_t] of boolean;
+    sent_stream: boolean;
+    moved: boolean;
+    late: boolean;
+    sent_list: list_t;
+    filled_one: boolean;
+    chased: boolean;
+    chased_list: list_t;
+    p: list_t;
+    l: list_t;
+    address: desc_t;
+    credits_now: 0..STREAM_DEPTH + 1;
+    last_now: boolean;
+    length: count_t;
+    last: boolean;
+    index: ptr_t;
   begin
     for i: bank_t do
       next_port[i] := false;
@@ -218,7 +329,33 @@ ruleset enqueue: input_t; send: input_t do
       end;
     end;
 
+    -- land last cycle's chase read in the oldest open stream entry
+    if response_valid then
+      alias st: stream[response_list] do
+        assert !isundefined(response_desc) "chase read a descriptor that was never written";
+        filled_one := false;
+        for i: slot_index_t do
+          if !filled_one & i < st.level & !st.slots[i].filled then
+            st.slots[i].filled := true;
+            st.slots[i].desc := response_desc;
+            if st.slots[i].read_next then
+              st.slots[i].next := response_next;
+            end;
+            filled_one := true;
+          end;
+        end;
+        assert filled_one "chase response with no entry waiting for it";
+      end;
+      response_valid := false;
+      undefine response_list;
+      undefine response_desc;
+      undefine response_next;
+    end;
+
     -- commit: send list 0's head and free it at once
+    sent_stream := send = SQ;
+    sent_list := first;
+    moved := false;
     if send != NUM_QUEUES then
       alias qr: queues[send] do
         sent := qr.lists[0].head;
@@ -237,12 +374,48 @@ ruleset enqueue: input_t; send: input_t do
         swap := qr.lists[0];
         qr.lists[0] := qr.lists[1];
         qr.lists[1] := swap;
-        qr.lists[1].prefetched := false;
-        undefine qr.lists[1].head;
-        if qr.lists[1].next_head = NIL then
-          ClearList(qr.lists[1]);
+        if sent_stream & stream[sent_list].level > 0 then
+          -- the stream's front becomes the head, or the head waits for its read and keeps the entry
+          alias st: stream[sent_list] do
+            alias r: qr.lists[1] do
+              assert r.next_head != NIL "stream entry behind a head with no next pointer";
+              r.head := r.next_head;
+              if st.slots[0].filled then
+                MoveFront(st, r);
+                moved := true;
+              else
+                r.prefetched := false;
+                r.next_head := NIL;
+                st.pending := true;
+              end;
+            end;
+          end;
+        else
+          qr.lists[1].prefetched := false;
+          undefine qr.lists[1].head;
+          if qr.lists[1].next_head = NIL then
+            ClearList(qr.lists[1]);
+          elsif sent_stream then
+            -- a refill moves the head past the chase position
+            stream[sent_list].known := false;
+          end;
+        end;
+        if sent_stream then
+          first := 1 - first;
         end;
         qr.count := qr.count - 1;
+      end;
+    end;
+
+    -- move the front of a waiting head once its read is back, unless a dequeue moved one this cycle
+    if !moved then
+      late := false;
+      for p4: list_t do
+        if !late & stream[p4].pending & stream[p4].slots[0].filled then
+          MoveFront(stream[p4], queues[SQ].lists[(p4 + first) % 2]);
+          stream[p4].pending := false;
+          late := true;
+        end;
       end;
     end;
 
@@ -267,6 +440,15 @@ ruleset enqueue: input_t; send: input_t do
                 r.next_head := link_desc;
               end;
               r.tail := link_desc;
+            end;
+            -- a stream entry credited as the tail takes its next pointer from the link
+            if link_queue = SQ then
+              alias st: stream[(target + first) % 2] do
+                if st.level > 0 & st.back_tail then
+                  st.slots[st.level - 1].next := link_desc;
+                  st.back_tail := false;
+                end;
+              end;
             end;
             link_done := true;
           end;
@@ -294,12 +476,79 @@ ruleset enqueue: input_t; send: input_t do
       end;
     end;
 
+    -- chase: at most one read a cycle, after the link and before refills and pops
+    chased := false;
+    for k: list_t do
+      p := (chase_turn + k) % 2;
+      alias c: chase[p] do
+        credits_now := c.credits + ((credit_in[p].valid & !credit_in[p].start) ? 1 : 0);
+        if !chased & credits_now > 0 & ((c.wait = 0 & c.known) | (c.wait = 1 & c.follow)) then
+          if c.wait = 1 then
+            address := c.captured;
+          else
+            address := c.index;
+          end;
+          b := BankOf(address);
+          if !next_port[b] & !desc_port[b] then
+            TakeNextPort(b);
+            TakeDescPort(b);
+            last_now := credit_in[p].valid ? credit_in[p].last : c.last;
+            response_valid := true;
+            response_list := p;
+            response_desc := desc_mem[b][EntryOf(address)];
+            response_next := ReadNext(address);
+            c.follow := !(credits_now = 1 & last_now);
+            c.captured := ReadNext(address);
+            c.wait := 2;
+            c.known := false;
+            undefine c.index;
+            chased := true;
+            chased_list := p;
+          end;
+        end;
+      end;
+    end;
+    if chased then
+      chase_turn := 1 - chased_list;
+    end;
+
+    -- move the capture waits and take the credits of last cycle
+    for p2: list_t do
+      alias c: chase[p2] do
+        if !(chased & chased_list = p2) then
+          if c.wait = 1 then
+            c.known := c.follow;
+            if c.follow then
+              c.index := c.captured;
+            end;
+            undefine c.captured;
+            c.follow := false;
+            c.wait := 0;
+          elsif c.wait = 2 then
+            c.wait := 1;
+          end;
+        end;
+        c.credits := c.credits + (credit_in[p2].valid ? 1 : 0) - ((chased & chased_list = p2) ? 1 : 0);
+        if credit_in[p2].valid then
+          c.last := credit_in[p2].last;
+          if credit_in[p2].start then
+            assert c.credits = 1 & c.wait = 0 "chase started while reads were open";
+            c.known := true;
+            c.index := credit_in[p2].index;
+          end;
+        end;
+        undefine credit_in[p2];
+        credit_in[p2].valid := false;
+      end;
+    end;
+
     -- refill one list a cycle: next pointer and descriptor of the next head
     refill_started := false;
     for q: queue_t do
       for l: list_t do
         alias r: queues[q].lists[l] do
-          if !refill_started & !r.prefetched & !r.refilling & r.next_head != NIL then
+          if !refill_started & !r.prefetched & !r.refilling & r.next_head != NIL
+             & !(q = SQ & (stream[(l + first) % 2].pending | stream[(l + first) % 2].level > 0)) then
             b := BankOf(r.next_head);
             if !next_port[b] & !desc_port[b] then
               TakeNextPort(b);
@@ -359,6 +608,44 @@ ruleset enqueue: input_t; send: input_t do
     if enqueue != NUM_QUEUES & !request_valid then
       request_valid := true;
       request_queue := enqueue;
+    end;
+
+    -- credit the chase with one entry per list, from the count after this cycle's link
+    for p3: list_t do
+      l := (p3 + first) % 2;
+      alias st: stream[p3] do
+        alias r: queues[SQ].lists[l] do
+          if l = 0 then
+            length := (queues[SQ].count + 1) / 2;
+          else
+            length := queues[SQ].count / 2;
+          end;
+          if !(sent_stream & sent_list = p3) & !st.pending & st.level < STREAM_DEPTH & length > st.level + 1
+             & (st.level != 0 | r.prefetched)
+             & (st.known | forall i: slot_index_t do i >= st.level | st.slots[i].filled end) then
+            last := length = st.level + 2;
+            if st.level = 0 then
+              index := r.next_head;
+            else
+              index := st.slots[st.level - 1].next;
+            end;
+            if !st.known then
+              assert index != NIL "chase started without a next pointer";
+            end;
+            ClearSlot(st.slots[st.level]);
+            st.slots[st.level].read_next := !last;
+            credit_in[p3].valid := true;
+            credit_in[p3].last := last;
+            credit_in[p3].start := !st.known;
+            if !st.known then
+              credit_in[p3].index := index;
+            end;
+            st.level := st.level + 1;
+            st.known := !last;
+            st.back_tail := last;
+          end;
+        end;
+      end;
     end;
 
     for i: bank_t do
@@ -428,6 +715,11 @@ begin
       if position >= truth[q].count then return false; end;
       if r.head != truth[q].list[position] then return false; end;
       position := position + 2;
+    elsif q = SQ & stream[(l + first) % 2].pending then
+      if position >= truth[q].count then return false; end;
+      if r.head != truth[q].list[position] then return false; end;
+      -- the head's next pointer comes with the move
+      return true;
     end;
     p := r.next_head;
     done := false;
@@ -457,6 +749,26 @@ invariant "every descriptor free, in flight or queued once"
     + Queued(d)
     = 1
   end;
+
+-- Every filled stream entry is the queue's entry two places behind the one before it.
+function StreamMatches(l: list_t): boolean;
+var position: 0..NUM_DESCS + 2 * STREAM_DEPTH + 1;
+begin
+  alias st: stream[(l + first) % 2] do
+    position := l + (st.pending ? 0 : 2);
+    for i: slot_index_t do
+      if i < st.level then
+        if position >= truth[SQ].count then return false; end;
+        if st.slots[i].filled & st.slots[i].desc != truth[SQ].list[position] then return false; end;
+        position := position + 2;
+      end;
+    end;
+  end;
+  return true;
+end;
+
+invariant "stream holds the queue in order"
+  StreamMatches(0) & StreamMatches(1);
 
 invariant "count matches queue"
   forall q: queue_t do queues[q].count = truth[q].count end;
