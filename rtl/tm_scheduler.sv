@@ -325,20 +325,21 @@ module tm_scheduler #(
     logic [1:0]  stream_fill_q [2];
     logic [2:0]  stream_level_q [2];
     logic        head_pending_q [2];
-    logic        head_read_next_q [2];
     logic        chase_known_q [2];
     logic        back_tail_q [2];
     logic        flags_set_q;
 
     // stream control
     logic        stream_here;
-    logic        stream_pop;
+    logic        stream_take;
+    logic        move_now;
+    logic        move_valid;
+    logic        move_list;
+    logic        late_move [2];
     logic        front_filled [2];
-    logic        front_read_next [2];
     logic [47:0] front_descriptor [2];
     logic [9:0]  front_next [2];
     logic        chase_take;
-    logic        chase_to_head;
     logic        link_here [2];
     logic        credit [2];
     logic        credit_last [2];
@@ -443,8 +444,7 @@ module tm_scheduler #(
         logic [2:0]  queue;
         logic        pending;
         logic        first;
-        logic [17:0] spent;
-        logic [17:0] added;
+        logic [17:0] change;
         logic [13:0] remaining;
         set = stream_set_q;
         queue = stream_queue_q;
@@ -452,9 +452,14 @@ module tm_scheduler #(
         first = first_q[set][queue];
         view_dequeue = pending && (apply_drop_q || apply_whole_q);
         view_other = pending && !apply_drop_q && !apply_whole_q;
-        spent = pending && !apply_drop_q ? {3'd0, apply_frame_q} : 18'd0;
-        added = apply_round_q && apply_set_q == set && apply_round_hit_q[queue] ? {1'b0, quantum_q[set][queue]} : 18'd0;
-        view_deficit = deficit_q[set][queue] - spent + added;
+        // A decision and a round are never applied together, so one adder takes either.
+        change = '0;
+        if (pending && !apply_drop_q) begin
+            change = -{3'd0, apply_frame_q};
+        end else if (apply_round_q && apply_set_q == set && apply_round_hit_q[queue]) begin
+            change = {1'b0, quantum_q[set][queue]};
+        end
+        view_deficit = deficit_q[set][queue] + change;
         if (view_dequeue && count_q[set][queue] == 11'd1) begin
             view_deficit = '0;
         end
@@ -524,7 +529,8 @@ module tm_scheduler #(
             cap_frame[queue] = frame_bytes(cap_remaining, 1'b0);
             cap_payload[queue] = cap_remaining > 14'd4095 ? 14'd4095 : cap_remaining;
             cap_last[queue] = cap_remaining <= 14'd4095;
-            cap_eligible[queue] = {4'd0, cap_frame[queue]} + 19'd4100 <= {1'b0, deficit};
+            // The stream queue waits after a part of a packet, so its cases need no view of the deficit.
+            cap_eligible[queue] = {4'd0, cap_frame[queue]} + 19'd4100 <= {1'b0, deficit_q[set][queue]};
         end
     end
 
@@ -880,7 +886,7 @@ module tm_scheduler #(
 
     assign apply_dequeue = apply_valid_q && (apply_drop_q || apply_whole_q);
     assign apply_out = apply_valid_q && !apply_drop_q;
-    assign refill_issue = apply_dequeue && count_q[apply_set_q][apply_queue_q] >= 11'd3 && !stream_pop;
+    assign refill_issue = apply_dequeue && count_q[apply_set_q][apply_queue_q] >= 11'd3 && !stream_take;
     assign refill_return[0] = refill_response_valid && refill_response_set && !refill_response_tag[4];
     assign refill_return[1] = refill_response_valid && refill_response_set && refill_response_tag[4];
 
@@ -1075,11 +1081,8 @@ module tm_scheduler #(
                     free_valid <= 1'b1;
                     free_index <= head_q[set][queue][old_first];
                     valid_q[set][queue][old_first] <= 1'b0;
-                    if (stream_pop) begin
+                    if (stream_take) begin
                         head_q[set][queue][old_first] <= next_q[set][queue][old_first];
-                        valid_q[set][queue][old_first] <= front_filled[old_first];
-                        descriptor_q[set][queue][old_first] <= front_descriptor[old_first];
-                        next_q[set][queue][old_first] <= front_next[old_first];
                     end
                     if (refill_issue) begin
                         head_q[set][queue][old_first] <= next_q[set][queue][old_first];
@@ -1108,14 +1111,11 @@ module tm_scheduler #(
                         <= refill_response_next;
                 end
             end
-            // fill a head that left the stream before its read returned
-            if (chase_take && chase_to_head) begin
-                valid_q[stream_set_q][stream_queue_q][chase_response_list] <= 1'b1;
-                descriptor_q[stream_set_q][stream_queue_q][chase_response_list] <= chase_response_descriptor;
-                if (head_pending_q[chase_response_list] ? head_read_next_q[chase_response_list]
-                                                        : front_read_next[chase_response_list]) begin
-                    next_q[stream_set_q][stream_queue_q][chase_response_list] <= chase_response_next;
-                end
+            // move a stream front into its list head
+            if (move_valid) begin
+                valid_q[stream_set_q][stream_queue_q][move_list] <= 1'b1;
+                descriptor_q[stream_set_q][stream_queue_q][move_list] <= front_descriptor[move_list];
+                next_q[stream_set_q][stream_queue_q][move_list] <= front_next[move_list];
             end
 
             for (int set = 0; set < 2; set++) begin
@@ -1404,17 +1404,24 @@ module tm_scheduler #(
 
     // find the stream's fronts and the decision on the stream queue
     assign stream_here = stream_on_q && apply_set_q == stream_set_q && apply_queue_q == stream_queue_q;
-    assign stream_pop = apply_dequeue && stream_here && stream_level_q[first_q[stream_set_q][stream_queue_q]] != 3'd0;
+    assign stream_take = apply_dequeue && stream_here && stream_level_q[first_q[stream_set_q][stream_queue_q]] != 3'd0;
     assign chase_take = chase_response_valid && chase_response_epoch == stream_epoch_q && stream_on_q;
-    assign chase_to_head = head_pending_q[chase_response_list]
-                           || (stream_pop && first_q[stream_set_q][stream_queue_q] == chase_response_list
-                               && !front_filled[chase_response_list]);
     assign chase_epoch = stream_epoch_q;
+
+    // A dequeue moves the front into the head, or leaves the head waiting until the front's read is back.
+    // The head registers have one write port for the stream, so a late move gives way to a dequeue.
+    always_comb begin
+        for (int list = 0; list < 2; list++) begin
+            late_move[list] = head_pending_q[list] && front_filled[list];
+        end
+        move_now = stream_take && front_filled[first_q[stream_set_q][stream_queue_q]];
+        move_valid = move_now || late_move[0] || late_move[1];
+        move_list = move_now ? first_q[stream_set_q][stream_queue_q] : !late_move[0];
+    end
 
     always_comb begin
         for (int list = 0; list < 2; list++) begin
             front_filled[list] = stream_filled_q[list][stream_read_q[list]];
-            front_read_next[list] = stream_read_next_q[list][stream_read_q[list]];
             front_descriptor[list] = stream_descriptor_q[list][stream_read_q[list]];
             front_next[list] = stream_next_q[list][stream_read_q[list]];
         end
@@ -1463,11 +1470,12 @@ module tm_scheduler #(
     assign stream_switch = (target_valid != stream_on_q
                             || (target_valid && (target_set != stream_set_q || target_queue != stream_queue_q)))
                            && !head_pending_q[0] && !head_pending_q[1]
-                           && !(stream_pop && !front_filled[first_q[stream_set_q][stream_queue_q]]);
+                           && !(stream_take && !front_filled[first_q[stream_set_q][stream_queue_q]]);
 
     // credit the chase with one entry of a list at a time
     // An entry is credited only once the list holds it, so its link was written before the read. The last
     // entry credited is marked when it is the list's tail, and its next pointer then comes from the link.
+    // A waiting head still holds its stream entry, so its list is not credited until the move.
     always_comb begin
         for (int list = 0; list < 2; list++) begin
             logic [10:0] count;
@@ -1482,12 +1490,10 @@ module tm_scheduler #(
             busy = apply_dequeue && stream_here && first == 1'(list);
             link_here[list] = enqueue_here[stream_set_q] && owner_enqueue_queue == stream_queue_q
                               && enqueue_count >= 11'd2 && enqueue_list == 1'(list);
-            credit[list] = stream_on_q && !stream_switch && !busy && stream_level_q[list] != 3'(STREAM_DEPTH)
-                           && length > level + 11'd1
-                           && (stream_level_q[list] != 3'd0
-                               || (valid_q[stream_set_q][stream_queue_q][list] && !head_pending_q[list]))
-                           && (chase_known_q[list]
-                               || (stream_fill_q[list] == stream_write_q[list] && !head_pending_q[list]));
+            credit[list] = stream_on_q && !stream_switch && !busy && !head_pending_q[list]
+                           && stream_level_q[list] != 3'(STREAM_DEPTH) && length > level + 11'd1
+                           && (stream_level_q[list] != 3'd0 || valid_q[stream_set_q][stream_queue_q][list])
+                           && (chase_known_q[list] || stream_fill_q[list] == stream_write_q[list]);
             credit_last[list] = length == level + 11'd2 && !link_here[list];
             credit_start[list] = !chase_known_q[list];
             credit_index[list] = stream_level_q[list] == 3'd0 ? next_q[stream_set_q][stream_queue_q][list]
@@ -1519,37 +1525,34 @@ module tm_scheduler #(
                 stream_fill_q[list] <= '0;
                 stream_level_q[list] <= '0;
                 head_pending_q[list] <= 1'b0;
-                head_read_next_q[list] <= 1'b0;
                 chase_known_q[list] <= 1'b0;
                 back_tail_q[list] <= 1'b0;
             end
         end else begin
             flags_set_q <= flag_set_q[0];
             for (int list = 0; list < 2; list++) begin
-                logic pop;
+                logic moved;
                 logic take;
-                pop = stream_pop && first_q[stream_set_q][stream_queue_q] == 1'(list);
+                moved = move_valid && move_list == 1'(list);
                 take = chase_take && chase_response_list == 1'(list);
                 chase_credit[list] <= credit[list];
 
-                // move the front to the list head
-                if (pop) begin
+                // move the front to the list head, or wait for its read
+                if (moved) begin
                     stream_read_q[list] <= stream_read_q[list] + 2'd1;
-                    head_pending_q[list] <= !front_filled[list];
-                    head_read_next_q[list] <= front_read_next[list];
+                    head_pending_q[list] <= 1'b0;
+                end
+                if (stream_take && first_q[stream_set_q][stream_queue_q] == 1'(list) && !front_filled[list]) begin
+                    head_pending_q[list] <= 1'b1;
                 end
 
                 // place a chase response, in order
                 if (take) begin
                     stream_fill_q[list] <= stream_fill_q[list] + 2'd1;
-                    if (chase_to_head) begin
-                        head_pending_q[list] <= 1'b0;
-                    end else begin
-                        stream_filled_q[list][stream_fill_q[list]] <= 1'b1;
-                        stream_descriptor_q[list][stream_fill_q[list]] <= chase_response_descriptor;
-                        if (stream_read_next_q[list][stream_fill_q[list]]) begin
-                            stream_next_q[list][stream_fill_q[list]] <= chase_response_next;
-                        end
+                    stream_filled_q[list][stream_fill_q[list]] <= 1'b1;
+                    stream_descriptor_q[list][stream_fill_q[list]] <= chase_response_descriptor;
+                    if (stream_read_next_q[list][stream_fill_q[list]]) begin
+                        stream_next_q[list][stream_fill_q[list]] <= chase_response_next;
                     end
                 end
 
@@ -1576,7 +1579,7 @@ module tm_scheduler #(
                     chase_known_q[list] <= 1'b0;
                 end
 
-                stream_level_q[list] <= stream_level_q[list] + 3'(credit[list]) - 3'(pop);
+                stream_level_q[list] <= stream_level_q[list] + 3'(credit[list]) - 3'(moved);
             end
 
             // move the stream, dropping its entries and any read still in flight
