@@ -83,7 +83,7 @@ First review
    * - R14
      - With two descriptors of prefetch and a two-cycle dependent read, one queue of minimum packets gets one decision in two cycles.
      - serious
-     - Two interleaved lists per queue. The built refill turnaround is 8 cycles, so one queue still gets 2 decisions in 8 cycles. This is open.
+     - Two interleaved lists per queue. The linked list chases both lists of the queue under service, one entry a cycle, and the scheduler keeps up to 4 heads per list ahead of the list heads and takes that queue's flags from its state after the decision being applied. One queue of 1-byte packets gets one decision every cycle.
      - ``min_packets`` (decisions per cycle)
    * - R15
      - A 30 um inset on every edge of the L gives 63% in a 2,460 um box, not 62%.

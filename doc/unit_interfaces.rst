@@ -51,6 +51,45 @@ Decisions (tm_scheduler -> tm_header_builder)
 
 ``builder_ready`` (registered; while high the scheduler may issue one decision in that cycle and the builder must take it), ``decision_valid``, ``decision_handle[17:0]``, ``decision_offset[13:0]``, ``decision_payload[13:0]``, ``decision_pad[2:0]``, ``decision_tcont[4:0]``, ``decision_queue[7:0]``, ``decision_port[15:0]``, ``decision_last_fragment``; and ``allocation_end`` (one-cycle pulse, at most one cycle after the allocation's last decision, or on its own for an allocation that sent nothing) with ``allocation_end_empty`` (1 if the allocation issued no decision) and ``allocation_end_tcont[4:0]``. The builder marks the allocation's last command (bit 0) or emits the empty command, builds header and HEC in two stages, and keeps a command FIFO in front of the cmd port (registered outputs). Mode for the header format is ``core_mode_xgs``.
 
+Chase (tm_scheduler -> tm_linked_list)
+--------------------------------------
+
+The scheduler credits the linked list's chase of its stream queue, and the linked list returns each entry read. Index 0 of a pair is physical list 0, and list 1 uses bits 19:10 of ``chase_credit_index``. Every signal is registered at its source.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Direction
+     - Meaning
+   * - ``chase_epoch[1:0]``
+     - to linked list
+     - a change clears every credit and position of the chase
+   * - ``chase_credit[1:0]``
+     - to linked list
+     - one-cycle pulse per list, one more entry to read
+   * - ``chase_credit_last[1:0]``
+     - to linked list
+     - the credited entry is the list's tail, so its next pointer is not followed
+   * - ``chase_credit_start[1:0]``
+     - to linked list
+     - the credit names its entry in ``chase_credit_index``, only when no read of the list is open
+   * - ``chase_credit_index[19:0]``
+     - to linked list
+     - descriptor index of a start credit
+   * - ``chase_response_valid``
+     - to scheduler
+     - one entry read, 3 cycles after the read
+   * - ``chase_response_list``
+     - to scheduler
+     - physical list of the entry
+   * - ``chase_response_epoch[1:0]``
+     - to scheduler
+     - epoch at the read, and the scheduler drops a response of another epoch
+   * - ``chase_response_descriptor[47:0]``, ``chase_response_next[9:0]``
+     - to scheduler
+     - the entry's descriptor and next pointer
+
 Allocations (tm_alloc_fifo -> tm_slot_array)
 --------------------------------------------
 

@@ -8,7 +8,7 @@ Queue state
 
 A queue is two interleaved linked lists. Its table word holds both heads and tails, the count, the threshold and the class. List 0 always holds the oldest descriptor, so list 0 has ceil(count/2) entries and list 1 has floor(count/2). An enqueue goes to list (count mod 2), with the count taken after the commit of the same cycle. For a count of 2 or more it is linked behind that list's tail, otherwise it starts the list and its descriptor goes straight into the owner's prefetch. A whole-packet dequeue takes the head of list 0, frees it at once and swaps the lists.
 
-An owner keeps two prefetched descriptors per queue, the heads of both lists, each with its next pointer once known. A head's next pointer comes from the refill read when the head was not the list's tail at the time of the read. Otherwise it comes from the owner's own link decision, which also covers a link that arrives while the head's refill is in flight. The working sets keep the lists by physical position with a bit that names list 0, so a swap moves no data and a refill response always lands in the list that issued it. Slots, the table and the return bus use the logical order.
+An owner keeps two prefetched descriptors per queue, the heads of both lists, each with its next pointer once known. The queue under service in a working set also has a stream of up to four more descriptors per list (see Stream). A head's next pointer comes from the refill read when the head was not the list's tail at the time of the read. Otherwise it comes from the owner's own link decision, which also covers a link that arrives while the head's refill is in flight. The working sets keep the lists by physical position with a bit that names list 0, so a swap moves no data and a refill response always lands in the list that issued it. Slots, the table and the return bus use the logical order.
 
 The queue record that moves between slots and working sets is 231 bits wide:
 
@@ -78,6 +78,8 @@ Each bank has one descriptor SRAM and one next-pointer SRAM with one access a cy
      - Descriptor SRAM
    * - link write
      - descriptor write
+   * - chase read (needs both SRAMs)
+     - chase read
    * - free push (from the free queue)
      - refill read
    * - pop read
@@ -91,10 +93,14 @@ The unit relies on these ordering rules:
 #. Refill requests arrive one cycle after their decision and wait behind any write of the same cycle, so a refill reads a next pointer only after the link that set it, and a descriptor only after its write.
 #. A pop reads the next pointer in cycle n, and the capture register holds it in n+1. The new free head is registered at the end of n+2, and the bank is neither popped nor pushed in n+1 and n+2. A pop takes the next bank in round-robin order that has a free entry by its registered count and a free port. Only a pop that finds no free entry in any bank by the registered counts drops the descriptor.
 #. Frees wait in an 8-entry queue, in order. ``free_hold`` rises when 5 or more are waiting, and the scheduler stops committing until it falls.
+#. The scheduler credits the chase with an entry only when the queue's count already includes it, so the link that points to the entry was written no later than the cycle the credit arrives, and a link write in that cycle takes the bank first. The next pointer read with an entry is used only if the entry was not the list's tail when it was credited.
+#. A chase read goes ahead of frees, pops and refills, and waits only behind link and descriptor writes. A free that loses its bank to the chase waits a cycle, and a pop takes another bank or waits. The stream holds at most four entries per list, so the chase stops once the scheduler stops committing.
 
 The counters of the unit count the entries in use, so that they reset to 0. Each bank's ``used_count_q`` runs from 0 to 256, and the bank has a free entry while it is below 256. ``used_descriptors_q`` counts all four banks, and ``free_descriptors`` is 1,024 minus it. The unit clears the banks and threads the free lists for 256 cycles after reset, and ``init_done_q`` then rises and drives ``linked_list_init_done``.
 
 Refill requests from the working sets wait in a 16-entry queue, and the scheduler keeps at most 15 of them outstanding. Requests from the slot array wait in a 2-entry queue and are served when the working-set queue has none ready. A refill read returns its descriptor and next pointer 3 cycles after it is served, with the tag of its list.
+
+The chase follows the two lists of the scheduler's stream queue, one entry per credit. For each list it keeps the open credits, whether the last of them is the list's tail, and its position. The next pointer of a read is in the capture register two cycles later, and the list's next read takes its address from there, so each list can read every second cycle and the two lists together once a cycle. At most one chase read is made a cycle, and the list that did not read last goes first. A chase read returns its descriptor and next pointer 3 cycles after it is made, on its own response port, so refill reads of other banks go on in the same cycles. After a credit marked as the tail, the list's position is unknown, and the next credit names its entry. A change of ``chase_epoch`` clears every credit and position, and responses carry the epoch of their read so that the scheduler can drop old ones.
 
 Slot array
 ----------
@@ -116,13 +122,15 @@ The scheduler works in three steps a cycle apart: flags, pick and apply. Only th
    * - Step
      - Work in the cycle
    * - flags
-     - For each queue of the set named by a registered set select: backlogged, eligible (head prefetched and its frame covered by the deficit, also for a head to be dropped in GPON mode), waiting (backlogged with no head), the class as one-hot, and the frame, payload and pad of the head. The same values are computed for the cases that a commit can lead to (the second head after a dequeue and the head after a 4,095-byte GPON fragment). All of them are registered.
+     - For each queue of the set named by a registered set select: backlogged, eligible (head prefetched and its frame covered by the deficit, also for a head to be dropped in GPON mode), waiting (backlogged with no head), the class as one-hot, and the frame, payload and pad of the head. The same values are computed for the cases that a commit can lead to (the second head after a dequeue and the head after a 4,095-byte GPON fragment). The stream queue's values count the decision being applied (see below). All of them are registered.
    * - pick
      - From the registered flags: the highest class with a backlogged queue and a one-hot search from the class's pointer for the first queue that is eligible or waiting. The queue found is picked only if it is eligible. Beside the pick every queue's frame is compared with the grant left. The grant left, the pointer and the picked queue's next flags (from the registered cases) are updated, and the decision is registered (queue, set, kind, payload, frame and pad). If the class has no eligible queue and none is waiting, a round is registered instead.
    * - apply
      - The decision updates deficit, offset, count, list swap, head and refill request, frees the head, adds the transmitted packets and bytes, reports the occupancy and the pick drop, and writes the decision output. A round adds the quanta.
 
-The set registers of a queue picked in cycle t change at the end of t+1, so the flags computed in t+1 are out of date for it, and the queue keeps its registered flags for that cycle. The cases registered in t are also computed before the commit of t, so a queue picked with cases that are not current (picked or in a round in one of the two cycles before) counts as waiting until its flags are computed again. While the search reaches a waiting queue before an eligible one, whether the queue waits for its refill or in this way, no queue is picked and no round is made. The order of the decisions therefore never depends on when a head is fetched. A queue picked in two cycles in a row is therefore next picked 3 cycles later.
+The set registers of a queue picked in cycle t change at the end of t+1. For the stream queue the flags computed in t+1 therefore take the decision of t into account. After a dequeue, its head is the second head of its set registers, the head behind that is the front of the stream for the list just dequeued, and its deficit is the set register less the frame being applied, plus the quantum of a round being applied. The cases for a commit in t+1 are computed the same way and selected by the commit, so the stream queue can be picked in every cycle, and its eligibility is known in the pick cycle without a longer loop. After a fragment or a 4,095-byte part the stream queue counts as waiting for two cycles, until its set registers hold the new offset.
+
+Any other queue keeps its registered flags in t+1. The cases registered in t are also computed before the commit of t, so a queue picked with cases that are not current (picked or in a round in one of the two cycles before) counts as waiting until its flags are computed again. While the search reaches a waiting queue before an eligible one, whether the queue waits for its head or in this way, no queue is picked and no round is made. The order of the decisions therefore never depends on when a head is fetched.
 
 Each class pointer holds the last queue picked in its class, one-hot, and is cleared at reset and at the start of every allocation. A cleared pointer lets the search start at queue 0, as a pointer at queue 0 does, so no pointer register resets to 1. A queue's one-hot class is likewise 0 from reset until its flags are first registered one cycle later, and every other flag of the queue is low in that cycle.
 
@@ -130,7 +138,18 @@ The set select is registered one cycle ahead and copied for each queue: the acti
 
 The allocation ends when no queue is backlogged or the grant left is below the smallest fragment frame. Decisions wait in an output register with one skid entry behind it and are offered while ``builder_ready`` is high. A pick is made only when both entries can take the decision one cycle later. The end goes out with the last decision if that decision is still waiting, and otherwise on its own in a later cycle, for example after pick drops that follow the last decision. The builder then marks the newest command, which it holds until the end or the next decision arrives. ``allocation_end_empty`` is high only for an allocation that issued no decision.
 
-Refills are counted when the decision is applied, so a pick is allowed with 14 refills outstanding only if no dequeue is being applied, which keeps the limit of 15. At the end, the set waits for its refills, asks the queue table for a release, streams its 8 records on the return bus, sends its transmitted counts to the statistics unit and becomes free. Only one set asks for a release at a time, because the return bus and the release grant serve one set. When both sets finish their refills in the same cycle, set 0 goes first, and a set takes the grant only when the registered request names it.
+Refills are counted when the decision is applied, so a pick is allowed with 14 refills outstanding only if no dequeue is being applied, which keeps the limit of 15. Chase reads are not refills and do not count. At the end, the set waits for its refills, asks the queue table for a release, streams its 8 records on the return bus, sends its transmitted counts to the statistics unit and becomes free. Only one set asks for a release at a time, because the return bus and the release grant serve one set. When both sets finish their refills in the same cycle, set 0 goes first, and a set takes the grant only when the registered request names it.
+
+Stream
+------
+
+The scheduler keeps one stream, for one queue of one working set. During an allocation it follows the queue last picked. Before an allocation starts, it takes the first backlogged queue of the top class in the standby set, so a queue that is picked first starts with a full stream. The stream holds up to 4 entries per list beyond the list heads, by physical list, each with its descriptor and next pointer, and fills them through the chase of the linked list.
+
+A dequeue of a list head with a stream entry moves the front entry into the head and issues no refill. If the front entry's read is not back, the head waits with no descriptor (the queue counts as waiting) and the entry moves once the read returns. The set registers have one write port for these moves, and a dequeue goes first. A dequeue of a list with no stream entry refills the head through the refill queue.
+
+The stream credits the chase with one entry per list a cycle when the list holds more entries than its head and its stream entries, the stream has room, the list is not dequeued in that cycle and its head is not waiting. A credited entry that is the list's tail takes its next pointer from the link that is later written behind it. The next credit of that list then names its entry, and so does the first credit after a refill or a move of the stream. Such a credit is given only when no read of the list is open.
+
+The stream moves when another queue is picked or the allocation ends. A move drops the entries, raises ``chase_epoch`` and drops the reads still in flight. The stream does not move while a head waits for its read, and an ended set waits for such a head before it is released, so the set's records always carry prefetched heads.
 
 Start latency
 -------------
@@ -160,20 +179,25 @@ The DBRu request does not wait for the working set. An allocation starts at the 
 Measured figures
 ----------------
 
-The figures come from the engine's own testbench (the five units with stand-ins for the periphery) with the functional SRAM models.
+The load figures come from the engine's own testbench (the five units with stand-ins for the periphery) with the functional SRAM models, and were not measured again after the stream was added. The others come from the top-level testbench runs named in the table, on the RTL with the functional SRAM models.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Value
+     - Source
    * - load with 2 prefetches, no other traffic
      - 22 cycles
+     - engine testbench
    * - load with 16 prefetches under enqueue traffic
      - 36 to 52 cycles
-   * - start latency to ``decision_valid``
-     - 4 cycles, so 7 to ``cmd_valid``
-   * - single queue of 4-byte packets
-     - 300 decisions in 1,196 cycles, 0.25 per cycle
+     - engine testbench
+   * - start latency to ``cmd_valid``, worst of 16 uncontended allocations
+     - 7 cycles
+     - run ``workload``
+   * - single queue of 1-byte packets (16-byte frames), 600 packets
+     - one decision every cycle, 1.000 per cycle
+     - run ``min_packets``
 
-A single queue is limited by the refill turnaround. From a pick in cycle t, the decision is applied and the refill request registered at t+1, queued at the linked list at t+2, read at t+3, captured at t+4, registered for the return at t+5 and in the working set at t+6. Its flags are registered at t+7 and the head can be picked at t+8. The two lists give two decisions per 8 cycles. Several backlogged queues, or a single queue with larger packets, keep one decision a cycle.
+A single backlogged queue is served from its stream. Each list is dequeued every second cycle, and its chase reads every second cycle. An entry is credited in the cycle after a dequeue frees its place, and it is in the stream 5 cycles later, 2 cycles before the dequeue that moves it into the head. The 4 entries per list therefore cover the chase latency with a margin of 2 cycles per list for bank cycles lost to link and descriptor writes. The stream is filled while the set waits as standby, so a queue that is picked first starts with a full stream. A queue that becomes the stream queue during an allocation has an empty stream for about 6 cycles, and its first dequeues wait for their refills.

@@ -175,38 +175,39 @@ The sign-off command builds the bench in Verilator from the ``bench`` entry of d
 Results
 -------
 
-The sign-off command's bench check runs the twelve runs in Verilator on the RTL. On commit fc49f73 (run r12 of the run records) eleven pass and one fails, seed 1:
+The sign-off command's bench check runs the twelve runs in Verilator on the RTL. On commit fc49f73 (run r12 of the run records) eleven passed and min_packets failed: one queue of minimum packets got 0.25 decisions a cycle (``single queue: 5 cycles between commands 0 and 1``, design-review finding R14). Since the queue under service has its own stream of heads (commit feb591b), all twelve pass with seed 1, and with seeds 2, 3 and 5 in a separate Verilator build.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
      - Result
-     - First symptom
-   * - workload, mode_switch, reset_traffic, reset_sweep, drain_refill, load_enqueue, drr, free_limit, successor, backpressure, gpon
+   * - workload, mode_switch, reset_traffic, reset_sweep, drain_refill, load_enqueue, drr, free_limit, successor, backpressure, min_packets, gpon
      - pass
-     -
-   * - min_packets
-     - fail, listed as open
-     - one queue of minimum packets gets 0.25 decisions a cycle: ``single queue: 5 cycles between commands 0 and 1`` (design-review finding R14)
 
 .. list-table:: Figures
    :header-rows: 1
 
    * - Figure
      - Required
-     - Seen
+     - Seen on fc49f73
+     - Seen on feb591b
    * - upstream_mbps
      - at least 9,953.28
      - 59,102
+     - 56,777
    * - start_latency_cycles
      - at most 9
      - 8
+     - 7
    * - decisions_per_cycle
      - 1.0
      - 0.25
+     - 1.000
+
+The upstream figure fell because the 240 allocations of the workload found fewer bytes queued: 292,516 frame bytes in 6,410 cycles against 328,772 in 6,921. Each allocation took fewer cycles, but the bytes per cycle fell by 4%. The cause has not been traced further.
 
 The first runs on the RTL failed nine of the twelve runs. The faults they found, and their fixes, were: the pick passed over the pointer queue while its head was being refilled, where the specification now says that the decision waits; two working sets took one release grant in one cycle and lost a T-CONT's records, which hung the backpressure run; the enqueue stage took 8 cycles a descriptor, so allocations ended while descriptors still sat in the ingress FIFO; an allocation ending on a pick drop got an extra empty command; and DBRu reports waited for the standby working set. Two bench faults were fixed as well: the settle bound of 8 us had no basis in the specification and is now the specified enqueue bound of 6,144 core cycles, and the drop wait counted drops of descriptors that arrived while it waited.
 
-Mutants and coverage have not been judged: both need every run to pass with no mutant on, and min_packets still fails.
+Mutants and coverage have not been judged yet. Both need every run to pass with no mutant on, which is now the case.
 

@@ -438,7 +438,7 @@ module tm_scheduler #(
     // see the stream queue as it will be after the decision now applied
     // After a dequeue its head is the second head and the one behind comes from the stream's front, so a queue
     // picked in consecutive cycles never waits for its set registers. A fragment or a 4,095-byte part in flight
-    // stalls the queue for a cycle instead.
+    // makes the queue wait instead, until the set registers hold the new offset.
     always_comb begin
         logic        set;
         logic [2:0]  queue;

@@ -19,18 +19,18 @@ Chapala-TM is the upstream traffic manager of a dual-mode GPON and XGS-PON ONU. 
 | Core clock skew | <= 0.6 ns | 0.448 ns, slow corner, both modes | r12 tree |
 | Core high and low phase | >= 3.2 ns | 3.215 ns at the mux output in the mode-change simulation; 3.158 ns at the sinks (open) | check-phase; r12 tree |
 | Starting utilization | 62% | 62.13% of the L core (placed 73.2%) | r13, r15 |
-| Upstream throughput | >= 9,953.28 Mb/s | 59,102 Mb/s in the workload run | r15 bench |
-| Start latency | <= 9 core cycles | 8 | r15 bench |
-| One decision a cycle on one queue | 1.0 | 0.25 (open, design-review finding R14) | r15 bench, min_packets |
+| Upstream throughput | >= 9,953.28 Mb/s | 56,777 Mb/s in the workload run | bench on the RTL |
+| Start latency | <= 9 core cycles | 7 | bench on the RTL |
+| One decision a cycle on one queue | 1.0 | 1.000 | bench on the RTL, min_packets |
 | Mode switch, 4 each way under traffic | no descriptor lost or repeated | passes | r15 bench, mode_switch |
 | Static IR drop | <= 3% per rail | not judged yet (open) | r14 |
 | Sign-off in three modes at slow and fast corners | SIGNOFF PASS | not passed: the whole run on r12 passed 14 checks, and slack and electrical passed on r15; misses listed in signoff/pending | r14; r16 |
 
 ## What is closed and open
 
-Closed: setup and hold slack and the electrical check of the sign-off command on the r15 layout, the specification and interface, the protocol models (`make model`), synthesis with register-paired equivalence to the RTL, the floorplan and its check, scan insertion and the shift simulation through all 16 chains, setup and hold after routing in every mode, a routing with no router violation, and core insertion and skew. Eleven of the twelve testbench runs pass.
+Closed: setup and hold slack and the electrical check of the sign-off command on the r15 layout, the specification and interface, the protocol models (`make model`), synthesis with register-paired equivalence to the RTL, the floorplan and its check, scan insertion and the shift simulation through all 16 chains, setup and hold after routing in every mode, a routing with no router violation, and core insertion and skew. All twelve testbench runs pass on the RTL.
 
-Open, each in `signoff/pending` or in the run records: the single-queue decision rate (run min_packets, finding R14), and with it the mutant and coverage checks, which need every run to pass; the core clock phase at the sinks in XGS mode (3.158 ns against 3.2 ns); five Metal1 spacing markers, and the netlist, power and IR-drop checks, which could not read the r12 netlist and have not been run again since the fix. This block is one flat level, so there is no hierarchy to time flat. The design review table is in `doc/design_review.rst`.
+Open, each in `signoff/pending` or in the run records: the mutant and coverage checks, which have not been run since every run passes; the core clock phase at the sinks in XGS mode (3.158 ns against 3.2 ns); five Metal1 spacing markers, and the netlist, power and IR-drop checks, which could not read the r12 netlist and have not been run again since the fix. This block is one flat level, so there is no hierarchy to time flat. The design review table is in `doc/design_review.rst`.
 
 ## Using the repository
 
