@@ -205,7 +205,7 @@ The sign-off command's bench check runs the twelve runs in Verilator on the RTL.
      - 0.25
      - 1.000
 
-The upstream figure fell because the 240 allocations of the workload found fewer bytes queued: 292,516 frame bytes in 6,410 cycles against 328,772 in 6,921. Each allocation took fewer cycles, but the bytes per cycle fell by 4%. The cause has not been traced further.
+The upstream figure fell because the 240 allocations of the workload found fewer bytes queued: 292,516 frame bytes in 6,410 cycles against 328,772 in 6,921. The sustained phase lasts until 240 allocations have ended, and they now end sooner, so fewer descriptors arrive from the switch side during it (1,121 against 1,248 accepted over the whole run). The figure is therefore bounded by the bench's own enqueue rate here, not by the decisions.
 
 The first runs on the RTL failed nine of the twelve runs. The faults they found, and their fixes, were: the pick passed over the pointer queue while its head was being refilled, where the specification now says that the decision waits; two working sets took one release grant in one cycle and lost a T-CONT's records, which hung the backpressure run; the enqueue stage took 8 cycles a descriptor, so allocations ended while descriptors still sat in the ingress FIFO; an allocation ending on a pick drop got an extra empty command; and DBRu reports waited for the standby working set. Two bench faults were fixed as well: the settle bound of 8 us had no basis in the specification and is now the specified enqueue bound of 6,144 core cycles, and the drop wait counted drops of descriptors that arrived while it waited.
 
