@@ -311,7 +311,7 @@ module tm_scheduler #(
     // copy decode
     logic [230:0] copy_record [4];
 
-    // stream of the queue under service: the heads beyond both list heads, by physical list
+    // stream of the queue under service, by physical list
     logic        stream_on_q;
     logic        stream_set_q;
     logic [2:0]  stream_queue_q;
@@ -726,8 +726,8 @@ module tm_scheduler #(
                 cases_ok_q[queue] <= !touched_q[queue] && !commit[queue] && !round_hit[queue];
 
                 // The stream queue takes this cycle's cases, which already count the decision being applied,
-                // and waits a cycle after a part of a packet. Any other queue committed with out-of-date cases
-                // counts as waiting until its flags are recomputed.
+                // and waits after a part of a packet. Any other queue committed with out-of-date cases counts as
+                // waiting until its flags are recomputed.
                 if (commit[queue] && stream_view[queue]) begin
                     if (dequeue_here) begin
                         backlogged_q[queue] <= use_more[queue];
@@ -1466,7 +1466,7 @@ module tm_scheduler #(
         end
     end
 
-    // A head still owed by the chase keeps the stream where it is, because a new stream drops old reads.
+    // Keep the stream while a head waits for the chase, because a move drops the reads in flight.
     assign stream_switch = (target_valid != stream_on_q
                             || (target_valid && (target_set != stream_set_q || target_queue != stream_queue_q)))
                            && !head_pending_q[0] && !head_pending_q[1]
@@ -1574,7 +1574,7 @@ module tm_scheduler #(
                     back_tail_q[list] <= 1'b0;
                 end
 
-                // A refill read moves the head past the chase position.
+                // forget the chase position after a refill, which moves the head past it
                 if (refill_issue && stream_here && first_q[stream_set_q][stream_queue_q] == 1'(list)) begin
                     chase_known_q[list] <= 1'b0;
                 end
