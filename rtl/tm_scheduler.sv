@@ -95,6 +95,16 @@ module tm_scheduler #(
     input  logic [7:0]   refill_response_tag,
     input  logic [47:0]  refill_response_descriptor,
     input  logic [9:0]   refill_response_next,
+    output logic [1:0]   chase_epoch,
+    output logic [1:0]   chase_credit,
+    output logic [1:0]   chase_credit_last,
+    output logic [1:0]   chase_credit_start,
+    output logic [19:0]  chase_credit_index,
+    input  logic         chase_response_valid,
+    input  logic         chase_response_list,
+    input  logic [1:0]   chase_response_epoch,
+    input  logic [47:0]  chase_response_descriptor,
+    input  logic [9:0]   chase_response_next,
 
     // end of allocation
     output logic         release_request_valid,
@@ -108,6 +118,7 @@ module tm_scheduler #(
 
     localparam int HELD_BITS = $clog2(NUM_SLOTS + 4);
     localparam logic [4:0] REFILL_LIMIT = 5'd14;
+    localparam int STREAM_DEPTH = 4;
 
     typedef enum logic [2:0] {
         SET_FREE,
@@ -300,6 +311,85 @@ module tm_scheduler #(
     // copy decode
     logic [230:0] copy_record [4];
 
+    // stream of the queue under service, by physical list
+    logic        stream_on_q;
+    logic        stream_set_q;
+    logic [2:0]  stream_queue_q;
+    logic [1:0]  stream_epoch_q;
+    logic        stream_filled_q [2][STREAM_DEPTH];
+    logic        stream_read_next_q [2][STREAM_DEPTH];
+    logic [47:0] stream_descriptor_q [2][STREAM_DEPTH];
+    logic [9:0]  stream_next_q [2][STREAM_DEPTH];
+    logic [1:0]  stream_read_q [2];
+    logic [1:0]  stream_write_q [2];
+    logic [1:0]  stream_fill_q [2];
+    logic [2:0]  stream_level_q [2];
+    logic        head_pending_q [2];
+    logic        chase_known_q [2];
+    logic        back_tail_q [2];
+    logic        flags_set_q;
+
+    // stream control
+    logic        stream_here;
+    logic        stream_take;
+    logic        move_now;
+    logic        move_valid;
+    logic        move_list;
+    logic        late_move [2];
+    logic        front_filled [2];
+    logic [47:0] front_descriptor [2];
+    logic [9:0]  front_next [2];
+    logic        chase_take;
+    logic        link_here [2];
+    logic        credit [2];
+    logic        credit_last [2];
+    logic        credit_start [2];
+    logic [9:0]  credit_index [2];
+    logic [7:0]  guess_hot;
+    logic [2:0]  guess_queue;
+    logic [2:0]  picked_queue;
+    logic        target_valid;
+    logic        target_set;
+    logic [2:0]  target_queue;
+    logic        stream_switch;
+    logic [7:0]  stream_view;
+
+    // the stream queue after the decision being applied
+    logic        view_dequeue;
+    logic        view_other;
+    logic [17:0] view_deficit;
+    logic        front_valid;
+    logic        front_drop;
+    logic [14:0] front_frame;
+    logic [13:0] front_payload;
+    logic [2:0]  front_pad;
+    logic        front_last;
+    logic        front_drop_eligible;
+    logic        second_valid [8];
+    logic        more_third [8];
+    logic        dequeue_eligible [8];
+    logic        dequeue_second_eligible [8];
+
+    // flags and cases that the stream queue registers
+    logic        use_backlogged [8];
+    logic        use_eligible [8];
+    logic        use_waiting [8];
+    logic        use_drop [8];
+    logic [14:0] use_frame [8];
+    logic [13:0] use_payload [8];
+    logic [2:0]  use_pad [8];
+    logic        use_last [8];
+    logic        use_more [8];
+    logic        use_more_second [8];
+    logic        use_second_eligible [8];
+    logic        use_second_drop_eligible [8];
+    logic        use_second_waiting [8];
+    logic        use_second_drop [8];
+    logic [14:0] use_second_frame [8];
+    logic [13:0] use_second_payload [8];
+    logic [2:0]  use_second_pad [8];
+    logic        use_second_last [8];
+
     // frame bytes of r unsent bytes
     function automatic logic [14:0] frame_bytes(logic [13:0] remaining, logic xgs);
         logic [14:0] rounded;
@@ -317,6 +407,11 @@ module tm_scheduler #(
             return 3'd0;
         end
         return 3'((rounded < 15'd8 ? 15'd8 : rounded) - {1'b0, remaining});
+    endfunction
+
+    function automatic logic [2:0] queue_number(logic [7:0] hot);
+        return {hot[4] || hot[5] || hot[6] || hot[7], hot[2] || hot[3] || hot[6] || hot[7],
+                hot[1] || hot[3] || hot[5] || hot[7]};
     endfunction
 
     // choose the set whose flags are computed one cycle ahead
@@ -340,6 +435,49 @@ module tm_scheduler #(
         end
     end
 
+    // see the stream queue as it will be after the decision now applied
+    // After a dequeue its head is the second head and the one behind comes from the stream's front, so a queue
+    // picked in consecutive cycles never waits for its set registers. A fragment or a 4,095-byte part in flight
+    // makes the queue wait instead, until the set registers hold the new offset.
+    always_comb begin
+        logic        set;
+        logic [2:0]  queue;
+        logic        pending;
+        logic        first;
+        logic [17:0] change;
+        logic [13:0] remaining;
+        set = stream_set_q;
+        queue = stream_queue_q;
+        pending = apply_valid_q && stream_here;
+        first = first_q[set][queue];
+        view_dequeue = pending && (apply_drop_q || apply_whole_q);
+        view_other = pending && !apply_drop_q && !apply_whole_q;
+        // A decision and a round are never applied together, so one adder takes either.
+        change = '0;
+        if (pending && !apply_drop_q) begin
+            change = -{3'd0, apply_frame_q};
+        end else if (apply_round_q && apply_set_q == set && apply_round_hit_q[queue]) begin
+            change = {1'b0, quantum_q[set][queue]};
+        end
+        view_deficit = deficit_q[set][queue] + change;
+        if (view_dequeue && count_q[set][queue] == 11'd1) begin
+            view_deficit = '0;
+        end
+
+        remaining = front_descriptor[first][31:18];
+        front_valid = stream_level_q[first] != 3'd0 && front_filled[first];
+        front_drop = !core_mode_xgs && front_descriptor[first][47:32] > 16'd4095;
+        front_frame = frame_bytes(remaining, core_mode_xgs);
+        front_payload = (!core_mode_xgs && remaining > 14'd4095) ? 14'd4095 : remaining;
+        front_pad = pad_bytes(remaining, core_mode_xgs);
+        front_last = core_mode_xgs || remaining <= 14'd4095;
+        front_drop_eligible = front_valid && {3'd0, front_frame} <= view_deficit;
+    end
+
+    for (genvar queue = 0; queue < 8; queue++) begin : gen_view
+        assign stream_view[queue] = stream_on_q && stream_set_q == flag_set_q[queue] && stream_queue_q == 3'(queue);
+    end
+
     // compute the flags of every queue from the set registers
     always_comb begin
         for (int queue = 0; queue < 8; queue++) begin
@@ -356,12 +494,13 @@ module tm_scheduler #(
             remaining = descriptor_q[set][queue][first][31:18] - offset_q[set][queue];
             second_remaining = descriptor_q[set][queue][!first][31:18];
             cap_remaining = remaining - 14'd4095;
-            deficit = deficit_q[set][queue];
+            deficit = stream_view[queue] ? view_deficit : deficit_q[set][queue];
 
             queue_class[queue] = class_q[set][queue];
             backlogged[queue] = count != 11'd0;
             more[queue] = count >= 11'd2;
             more_second[queue] = count >= 11'd3;
+            more_third[queue] = count >= 11'd4;
             drop_head[queue] = !core_mode_xgs && descriptor_q[set][queue][first][47:32] > 16'd4095;
             frame[queue] = frame_bytes(remaining, core_mode_xgs);
             payload[queue] = (!core_mode_xgs && remaining > 14'd4095) ? 14'd4095 : remaining;
@@ -370,6 +509,7 @@ module tm_scheduler #(
             eligible[queue] = valid_q[set][queue][first] && {3'd0, frame[queue]} <= deficit;
             waiting[queue] = backlogged[queue] && !valid_q[set][queue][first];
 
+            second_valid[queue] = valid_q[set][queue][!first];
             second_drop[queue] = !core_mode_xgs && descriptor_q[set][queue][!first][47:32] > 16'd4095;
             second_frame[queue] = frame_bytes(second_remaining, core_mode_xgs);
             second_payload[queue] = (!core_mode_xgs && second_remaining > 14'd4095) ? 14'd4095 : second_remaining;
@@ -381,10 +521,65 @@ module tm_scheduler #(
             second_drop_eligible[queue] = valid_q[set][queue][!first] && more[queue]
                 && {3'd0, second_frame[queue]} <= deficit;
 
+            // the same with a dequeue of the stream queue in flight
+            dequeue_eligible[queue] = second_valid[queue] && {3'd0, second_frame[queue]} <= deficit;
+            dequeue_second_eligible[queue] = front_valid && more_second[queue]
+                && {4'd0, second_frame[queue]} + {4'd0, front_frame} <= {1'b0, deficit};
+
             cap_frame[queue] = frame_bytes(cap_remaining, 1'b0);
             cap_payload[queue] = cap_remaining > 14'd4095 ? 14'd4095 : cap_remaining;
             cap_last[queue] = cap_remaining <= 14'd4095;
-            cap_eligible[queue] = {4'd0, cap_frame[queue]} + 19'd4100 <= {1'b0, deficit};
+            // The stream queue waits after a part of a packet, so its cases need no view of the deficit.
+            cap_eligible[queue] = {4'd0, cap_frame[queue]} + 19'd4100 <= {1'b0, deficit_q[set][queue]};
+        end
+    end
+
+    // choose the stream queue's flags and cases
+    always_comb begin
+        for (int queue = 0; queue < 8; queue++) begin
+            use_backlogged[queue] = backlogged[queue];
+            use_eligible[queue] = eligible[queue];
+            use_waiting[queue] = waiting[queue];
+            use_drop[queue] = drop_head[queue];
+            use_frame[queue] = frame[queue];
+            use_payload[queue] = payload[queue];
+            use_pad[queue] = pad[queue];
+            use_last[queue] = last[queue];
+            use_more[queue] = more[queue];
+            use_more_second[queue] = more_second[queue];
+            use_second_eligible[queue] = second_eligible[queue];
+            use_second_drop_eligible[queue] = second_drop_eligible[queue];
+            use_second_waiting[queue] = second_waiting[queue];
+            use_second_drop[queue] = second_drop[queue];
+            use_second_frame[queue] = second_frame[queue];
+            use_second_payload[queue] = second_payload[queue];
+            use_second_pad[queue] = second_pad[queue];
+            use_second_last[queue] = second_last[queue];
+            if (stream_view[queue] && view_dequeue) begin
+                use_backlogged[queue] = more[queue];
+                use_eligible[queue] = dequeue_eligible[queue];
+                use_waiting[queue] = more[queue] && !second_valid[queue];
+                use_drop[queue] = second_drop[queue];
+                use_frame[queue] = second_frame[queue];
+                use_payload[queue] = second_payload[queue];
+                use_pad[queue] = second_pad[queue];
+                use_last[queue] = second_last[queue];
+                use_more[queue] = more_second[queue];
+                use_more_second[queue] = more_third[queue];
+                use_second_eligible[queue] = dequeue_second_eligible[queue];
+                use_second_drop_eligible[queue] = more_second[queue] && front_drop_eligible;
+                use_second_waiting[queue] = more_second[queue] && !front_valid;
+                use_second_drop[queue] = front_drop;
+                use_second_frame[queue] = front_frame;
+                use_second_payload[queue] = front_payload;
+                use_second_pad[queue] = front_pad;
+                use_second_last[queue] = front_last;
+            end
+            if (stream_view[queue] && view_other) begin
+                use_backlogged[queue] = 1'b1;
+                use_eligible[queue] = 1'b0;
+                use_waiting[queue] = 1'b1;
+            end
         end
     end
 
@@ -530,8 +725,26 @@ module tm_scheduler #(
                 touched_q[queue] <= commit[queue] || round_hit[queue];
                 cases_ok_q[queue] <= !touched_q[queue] && !commit[queue] && !round_hit[queue];
 
-                // A queue committed with out-of-date cases counts as waiting until its flags are recomputed.
-                if (commit[queue]) begin
+                // The stream queue takes this cycle's cases, which already count the decision being applied,
+                // and waits after a part of a packet. Any other queue committed with out-of-date cases counts as
+                // waiting until its flags are recomputed.
+                if (commit[queue] && stream_view[queue]) begin
+                    if (dequeue_here) begin
+                        backlogged_q[queue] <= use_more[queue];
+                        eligible_q[queue] <= drop_q[queue] ? use_second_drop_eligible[queue]
+                                                           : use_second_eligible[queue];
+                        waiting_q[queue] <= use_second_waiting[queue];
+                        drop_q[queue] <= use_second_drop[queue];
+                        frame_q[queue] <= use_second_frame[queue];
+                        payload_q[queue] <= use_second_payload[queue];
+                        pad_q[queue] <= use_second_pad[queue];
+                        last_q[queue] <= use_second_last[queue];
+                        more_q[queue] <= use_more_second[queue];
+                    end else begin
+                        eligible_q[queue] <= 1'b0;
+                        waiting_q[queue] <= fits[queue];
+                    end
+                end else if (commit[queue]) begin
                     if (!cases_ok_q[queue]) begin
                         backlogged_q[queue] <= dequeue_here ? more_q[queue] : 1'b1;
                         eligible_q[queue] <= 1'b0;
@@ -558,6 +771,17 @@ module tm_scheduler #(
                     end
                 end else if (round_hit[queue]) begin
                     eligible_q[queue] <= 1'b1;
+                end else if (stream_view[queue]) begin
+                    backlogged_q[queue] <= use_backlogged[queue];
+                    eligible_q[queue] <= use_eligible[queue];
+                    waiting_q[queue] <= use_waiting[queue];
+                    class_hot_q[queue] <= 4'd1 << queue_class[queue];
+                    drop_q[queue] <= use_drop[queue];
+                    frame_q[queue] <= use_frame[queue];
+                    payload_q[queue] <= use_payload[queue];
+                    pad_q[queue] <= use_pad[queue];
+                    last_q[queue] <= use_last[queue];
+                    more_q[queue] <= use_more[queue];
                 end else if (!touched_q[queue]) begin
                     backlogged_q[queue] <= backlogged[queue];
                     eligible_q[queue] <= eligible[queue];
@@ -645,9 +869,7 @@ module tm_scheduler #(
         end else begin
             apply_valid_q <= do_pick;
             apply_set_q <= active_q;
-            apply_queue_q <= {pick_hot[4] || pick_hot[5] || pick_hot[6] || pick_hot[7],
-                              pick_hot[2] || pick_hot[3] || pick_hot[6] || pick_hot[7],
-                              pick_hot[1] || pick_hot[3] || pick_hot[5] || pick_hot[7]};
+            apply_queue_q <= picked_queue;
             apply_drop_q <= picked_drop;
             apply_whole_q <= !picked_drop && picked_fits && picked_last;
             apply_cap_q <= !picked_drop && picked_fits && !picked_last;
@@ -664,7 +886,7 @@ module tm_scheduler #(
 
     assign apply_dequeue = apply_valid_q && (apply_drop_q || apply_whole_q);
     assign apply_out = apply_valid_q && !apply_drop_q;
-    assign refill_issue = apply_dequeue && count_q[apply_set_q][apply_queue_q] >= 11'd3;
+    assign refill_issue = apply_dequeue && count_q[apply_set_q][apply_queue_q] >= 11'd3 && !stream_take;
     assign refill_return[0] = refill_response_valid && refill_response_set && !refill_response_tag[4];
     assign refill_return[1] = refill_response_valid && refill_response_set && refill_response_tag[4];
 
@@ -704,8 +926,10 @@ module tm_scheduler #(
     // Both sets can reach the end of their refills in one cycle, and the return bus and the release grant
     // serve only one of them.
     assign release_next[0] = set_state_q[0] == SET_ENDING && outstanding_q[0] == 5'd0
+                             && !(stream_on_q && !stream_set_q && (head_pending_q[0] || head_pending_q[1]))
                              && set_state_q[1] != SET_WAITING && set_state_q[1] != SET_RELEASING;
     assign release_next[1] = set_state_q[1] == SET_ENDING && outstanding_q[1] == 5'd0
+                             && !(stream_on_q && stream_set_q && (head_pending_q[0] || head_pending_q[1]))
                              && set_state_q[0] != SET_WAITING && set_state_q[0] != SET_RELEASING
                              && !release_next[0];
 
@@ -857,6 +1081,9 @@ module tm_scheduler #(
                     free_valid <= 1'b1;
                     free_index <= head_q[set][queue][old_first];
                     valid_q[set][queue][old_first] <= 1'b0;
+                    if (stream_take) begin
+                        head_q[set][queue][old_first] <= next_q[set][queue][old_first];
+                    end
                     if (refill_issue) begin
                         head_q[set][queue][old_first] <= next_q[set][queue][old_first];
                         refill_next_q[set][queue][old_first] <= next_q[set][queue][old_first]
@@ -884,6 +1111,13 @@ module tm_scheduler #(
                         <= refill_response_next;
                 end
             end
+            // move a stream front into its list head
+            if (move_valid) begin
+                valid_q[stream_set_q][stream_queue_q][move_list] <= 1'b1;
+                descriptor_q[stream_set_q][stream_queue_q][move_list] <= front_descriptor[move_list];
+                next_q[stream_set_q][stream_queue_q][move_list] <= front_next[move_list];
+            end
+
             for (int set = 0; set < 2; set++) begin
                 outstanding_q[set] <= outstanding_q[set] + 5'(refill_issue && apply_set_q == 1'(set))
                                       - 5'(refill_return[set]);
@@ -1164,6 +1398,204 @@ module tm_scheduler #(
                 pick_drop_handle <= apply_handle;
                 pick_stat_drop_valid <= 1'b1;
                 pick_stat_drop_queue <= {tcont_q[apply_set_q], apply_queue_q};
+            end
+        end
+    end
+
+    // find the stream's fronts and the decision on the stream queue
+    assign stream_here = stream_on_q && apply_set_q == stream_set_q && apply_queue_q == stream_queue_q;
+    assign stream_take = apply_dequeue && stream_here && stream_level_q[first_q[stream_set_q][stream_queue_q]] != 3'd0;
+    assign chase_take = chase_response_valid && chase_response_epoch == stream_epoch_q && stream_on_q;
+    assign chase_epoch = stream_epoch_q;
+
+    // A dequeue moves the front into the head, or leaves the head waiting until the front's read is back.
+    // The head registers have one write port for the stream, so a late move gives way to a dequeue.
+    always_comb begin
+        for (int list = 0; list < 2; list++) begin
+            late_move[list] = head_pending_q[list] && front_filled[list];
+        end
+        move_now = stream_take && front_filled[first_q[stream_set_q][stream_queue_q]];
+        move_valid = move_now || late_move[0] || late_move[1];
+        move_list = move_now ? first_q[stream_set_q][stream_queue_q] : !late_move[0];
+    end
+
+    always_comb begin
+        for (int list = 0; list < 2; list++) begin
+            front_filled[list] = stream_filled_q[list][stream_read_q[list]];
+            front_descriptor[list] = stream_descriptor_q[list][stream_read_q[list]];
+            front_next[list] = stream_next_q[list][stream_read_q[list]];
+        end
+    end
+
+    // choose the queue to stream
+    // During an allocation the stream follows the picked queue. Before it, the stream guesses the first queue
+    // of the standby set's top class, so that a single backlogged queue starts with a full stream.
+    assign picked_queue = queue_number(pick_hot);
+
+    always_comb begin
+        guess_hot = '0;
+        for (int queue = 7; queue >= 0; queue--) begin
+            if (in_top[queue] && backlogged_q[queue]) begin
+                guess_hot = 8'd1 << queue;
+            end
+        end
+        guess_queue = queue_number(guess_hot);
+    end
+
+    always_comb begin
+        target_valid = 1'b0;
+        target_set = start_set;
+        target_queue = guess_queue;
+        if (active_valid_q) begin
+            target_valid = 1'b1;
+            target_set = active_q;
+            if (do_pick) begin
+                target_queue = picked_queue;
+            end else if (stream_on_q && stream_set_q == active_q) begin
+                target_queue = stream_queue_q;
+            end else begin
+                target_valid = flags_set_q == active_q;
+            end
+        end else if (set_state_q[start_set] == SET_STANDBY) begin
+            if (stream_on_q && stream_set_q == start_set) begin
+                target_valid = 1'b1;
+                target_queue = stream_queue_q;
+            end else begin
+                target_valid = flags_set_q == start_set;
+            end
+        end
+    end
+
+    // Keep the stream while a head waits for the chase, because a move drops the reads in flight.
+    assign stream_switch = (target_valid != stream_on_q
+                            || (target_valid && (target_set != stream_set_q || target_queue != stream_queue_q)))
+                           && !head_pending_q[0] && !head_pending_q[1]
+                           && !(stream_take && !front_filled[first_q[stream_set_q][stream_queue_q]]);
+
+    // credit the chase with one entry of a list at a time
+    // An entry is credited only once the list holds it, so its link was written before the read. The last
+    // entry credited is marked when it is the list's tail, and its next pointer then comes from the link.
+    // A waiting head still holds its stream entry, so its list is not credited until the move.
+    always_comb begin
+        for (int list = 0; list < 2; list++) begin
+            logic [10:0] count;
+            logic [10:0] length;
+            logic [10:0] level;
+            logic        first;
+            logic        busy;
+            count = count_q[stream_set_q][stream_queue_q];
+            first = first_q[stream_set_q][stream_queue_q];
+            length = first == 1'(list) ? (count + 11'd1) >> 1 : count >> 1;
+            level = 11'(stream_level_q[list]);
+            busy = apply_dequeue && stream_here && first == 1'(list);
+            link_here[list] = enqueue_here[stream_set_q] && owner_enqueue_queue == stream_queue_q
+                              && enqueue_count >= 11'd2 && enqueue_list == 1'(list);
+            credit[list] = stream_on_q && !stream_switch && !busy && !head_pending_q[list]
+                           && stream_level_q[list] != 3'(STREAM_DEPTH) && length > level + 11'd1
+                           && (stream_level_q[list] != 3'd0 || valid_q[stream_set_q][stream_queue_q][list])
+                           && (chase_known_q[list] || stream_fill_q[list] == stream_write_q[list]);
+            credit_last[list] = length == level + 11'd2 && !link_here[list];
+            credit_start[list] = !chase_known_q[list];
+            credit_index[list] = stream_level_q[list] == 3'd0 ? next_q[stream_set_q][stream_queue_q][list]
+                                                              : stream_next_q[list][stream_write_q[list] - 2'd1];
+        end
+    end
+
+    // keep the stream
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            stream_on_q <= 1'b0;
+            stream_set_q <= 1'b0;
+            stream_queue_q <= '0;
+            stream_epoch_q <= '0;
+            flags_set_q <= 1'b0;
+            chase_credit <= '0;
+            chase_credit_last <= '0;
+            chase_credit_start <= '0;
+            chase_credit_index <= '0;
+            for (int list = 0; list < 2; list++) begin
+                for (int entry = 0; entry < STREAM_DEPTH; entry++) begin
+                    stream_filled_q[list][entry] <= 1'b0;
+                    stream_read_next_q[list][entry] <= 1'b0;
+                    stream_descriptor_q[list][entry] <= '0;
+                    stream_next_q[list][entry] <= '0;
+                end
+                stream_read_q[list] <= '0;
+                stream_write_q[list] <= '0;
+                stream_fill_q[list] <= '0;
+                stream_level_q[list] <= '0;
+                head_pending_q[list] <= 1'b0;
+                chase_known_q[list] <= 1'b0;
+                back_tail_q[list] <= 1'b0;
+            end
+        end else begin
+            flags_set_q <= flag_set_q[0];
+            for (int list = 0; list < 2; list++) begin
+                logic moved;
+                logic take;
+                moved = move_valid && move_list == 1'(list);
+                take = chase_take && chase_response_list == 1'(list);
+                chase_credit[list] <= credit[list];
+
+                // move the front to the list head, or wait for its read
+                if (moved) begin
+                    stream_read_q[list] <= stream_read_q[list] + 2'd1;
+                    head_pending_q[list] <= 1'b0;
+                end
+                if (stream_take && first_q[stream_set_q][stream_queue_q] == 1'(list) && !front_filled[list]) begin
+                    head_pending_q[list] <= 1'b1;
+                end
+
+                // place a chase response, in order
+                if (take) begin
+                    stream_fill_q[list] <= stream_fill_q[list] + 2'd1;
+                    stream_filled_q[list][stream_fill_q[list]] <= 1'b1;
+                    stream_descriptor_q[list][stream_fill_q[list]] <= chase_response_descriptor;
+                    if (stream_read_next_q[list][stream_fill_q[list]]) begin
+                        stream_next_q[list][stream_fill_q[list]] <= chase_response_next;
+                    end
+                end
+
+                // give a credit
+                if (credit[list]) begin
+                    stream_write_q[list] <= stream_write_q[list] + 2'd1;
+                    stream_filled_q[list][stream_write_q[list]] <= 1'b0;
+                    stream_read_next_q[list][stream_write_q[list]] <= !credit_last[list];
+                    chase_known_q[list] <= !credit_last[list];
+                    back_tail_q[list] <= credit_last[list];
+                    chase_credit_last[list] <= credit_last[list];
+                    chase_credit_start[list] <= credit_start[list];
+                    chase_credit_index[list * 10 +: 10] <= credit_index[list];
+                end
+
+                // take the next pointer of a credited tail from its link
+                if (link_here[list] && back_tail_q[list] && stream_level_q[list] != 3'd0) begin
+                    stream_next_q[list][stream_write_q[list] - 2'd1] <= owner_enqueue_index;
+                    back_tail_q[list] <= 1'b0;
+                end
+
+                // forget the chase position after a refill, which moves the head past it
+                if (refill_issue && stream_here && first_q[stream_set_q][stream_queue_q] == 1'(list)) begin
+                    chase_known_q[list] <= 1'b0;
+                end
+
+                stream_level_q[list] <= stream_level_q[list] + 3'(credit[list]) - 3'(moved);
+            end
+
+            // move the stream, dropping its entries and any read still in flight
+            if (stream_switch) begin
+                stream_on_q <= target_valid;
+                stream_set_q <= target_set;
+                stream_queue_q <= target_queue;
+                stream_epoch_q <= stream_epoch_q + 2'd1;
+                for (int list = 0; list < 2; list++) begin
+                    stream_read_q[list] <= '0;
+                    stream_write_q[list] <= '0;
+                    stream_fill_q[list] <= '0;
+                    stream_level_q[list] <= '0;
+                    chase_known_q[list] <= 1'b0;
+                    back_tail_q[list] <= 1'b0;
+                end
             end
         end
     end
