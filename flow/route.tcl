@@ -10,6 +10,31 @@ foreach {layer adjustment} $route_layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# Keep Metal1 wires clear of each SRAM's edge. Its Metal1 fills the whole outline, which needs 0.6 um
+# from a long parallel wire, and the detailed router held such wires at 0.18 um along the pin edge.
+set macro_metal1_clearance 0.6
+set metal1 [[ord::get_db_tech] findLayer Metal1]
+set dbu [[ord::get_db_block] getDefUnits]
+set band [expr {round($macro_metal1_clearance * $dbu)}]
+set banded 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set x0 [$box xMin]
+    set y0 [$box yMin]
+    set x1 [$box xMax]
+    set y1 [$box yMax]
+    foreach {bx0 by0 bx1 by1} [list \
+        [expr {$x0 - $band}] [expr {$y0 - $band}] [expr {$x1 + $band}] $y0 \
+        [expr {$x0 - $band}] $y1 [expr {$x1 + $band}] [expr {$y1 + $band}] \
+        [expr {$x0 - $band}] $y0 $x0 $y1 \
+        $x1 $y0 [expr {$x1 + $band}] $y1] {
+        odb::dbObstruction_create [ord::get_db_block] $metal1 $bx0 $by0 $bx1 $by1
+    }
+    incr banded
+}
+puts "route: Metal1 kept $macro_metal1_clearance um clear around $banded SRAMs"
+
 # Route globally, and stop on overflow rather than hand a crowded die to the detailed router.
 # The router fails on gcell edges that are short of tracks. Edges over the capacity that the layer
 # adjustments leave, but with free tracks, are counted from its report and passed on.
