@@ -5,7 +5,7 @@ CI_MK := 1
 
 CI_DIR := build/ci
 CI_STEPS := function synth equivalence place floorplan_check early route flow_gate
-CI_FUNCTION_CHECKS ?= lock,design,bench
+CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 FLOW_GATE_REPORTS ?= $(FLOW_DIR)/place.log $(FLOW_DIR)/route.log
 
 # Run every step, in parallel where the steps allow, and end on one summary line
@@ -32,7 +32,7 @@ $(CI_DIR)/flow_gate.verdict: $(CI_DIR)/route.verdict
 
 # Lock, design description and testbench on the RTL
 ci-function:
-	signoff run signoff/chapala_tm.toml --only $(CI_FUNCTION_CHECKS) --out build/signoff/ci_function
+	signoff run signoff/chapala_tm.toml -j 6 --only $(CI_FUNCTION_CHECKS) --out build/signoff/ci_function
 
 ci-synth: synth
 ci-equivalence: eq
