@@ -254,11 +254,12 @@ proc driver_root {iterm} {
     return none
 }
 proc scan_loads {net} {
-    # Scan data pins and scan output gates that a net reaches, through buffers
+    # Scan data pins and scan output gates that a net reaches, through buffers and inverters. Timing repair
+    # splits a chain's nets with inverter pairs, so each load carries the count of inverters before it.
     set found {}
-    set pending [list $net]
+    set pending [list [list $net 0]]
     while {[llength $pending]} {
-        set current [lindex $pending 0]
+        lassign [lindex $pending 0] current inverted
         set pending [lrange $pending 1 end]
         foreach iterm [$current getITerms] {
             if {![$iterm isInputSignal]} continue
@@ -266,10 +267,13 @@ proc scan_loads {net} {
             set cell [[$inst getMaster] getName]
             set pin [[$iterm getMTerm] getName]
             if {$pin eq "SCD" || ($cell eq $::scan_output_gate && [string match scan_out_gate_* [$inst getName]])} {
-                lappend found $iterm
+                lappend found [list $iterm $inverted]
             } elseif {[regexp {^sg13g2_(buf|dlygate)} $cell]} {
                 set output [$inst findITerm X]
-                if {[$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+                if {[$output getNet] ne "NULL"} { lappend pending [list [$output getNet] $inverted] }
+            } elseif {[regexp {^sg13g2_inv_} $cell]} {
+                set output [$inst findITerm Y]
+                if {[$output getNet] ne "NULL"} { lappend pending [list [$output getNet] [expr {!$inverted}]] }
             }
         }
     }
@@ -296,8 +300,11 @@ for {set index 0} {$index < $scan_chain_count} {incr index} {
             lappend chain_faults "chain $index has [llength $loads] scan loads after [expr {$last eq "" ? "its input" : $last}]"
             break
         }
-        set iterm [lindex $loads 0]
+        lassign [lindex $loads 0] iterm inverted
         set inst [$iterm getInst]
+        if {$inverted} {
+            lappend chain_faults "chain $index is inverted after [expr {$last eq "" ? "its input" : $last}]"
+        }
         if {[[$iterm getMTerm] getName] ne "SCD"} {
             # The chain ends on the scan output gate, which test_mode must open
             set out_net [[$inst findITerm X] getNet]
@@ -315,8 +322,23 @@ for {set index 0} {$index < $scan_chain_count} {incr index} {
                 incr hops
             }
             set port [expr {$out_net eq "NULL" ? "" : [lindex [lmap b [$out_net getBTerms] { $b getName }] 0]}]
+            # Trace the gate's enable back through the buffers and inverter pairs that repair adds on a wide
+            # input net, and require an even count of inverters
             set enable [[$inst findITerm B] getNet]
-            if {$port ne "scan_out\[$index\]" || $enable eq "NULL" ||
+            set hops 0
+            set enable_inverted 0
+            while {$enable ne "NULL" && [llength [$enable getBTerms]] == 0 && $hops < 16} {
+                set driver [$enable getFirstOutput]
+                set driver_cell [expr {$driver eq "NULL" ? "" : [[[$driver getInst] getMaster] getName]}]
+                if {![regexp {^sg13g2_(buf|inv)_} $driver_cell]} {
+                    set enable "NULL"
+                    break
+                }
+                if {[string match sg13g2_inv_* $driver_cell]} { set enable_inverted [expr {!$enable_inverted}] }
+                set enable [[[$driver getInst] findITerm A] getNet]
+                incr hops
+            }
+            if {$port ne "scan_out\[$index\]" || $enable eq "NULL" || $enable_inverted ||
                 [lsearch [lmap b [$enable getBTerms] { $b getName }] test_mode] < 0} {
                 lappend chain_faults "chain $index ends on [$inst getName] to '$port'"
             }
