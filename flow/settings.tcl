@@ -113,7 +113,7 @@ set clock_gate_driver sg13g2_inv_8
 set clock_gate_load sg13g2_inv_1
 set clock_gate_buffer sg13g2_inv_8
 set clock_repeater_spacing 300.0
-set clock_tap_levels 5
+set clock_tap_levels 4
 set clock_split_gap 30.0
 set clock_buffers {sg13g2_inv_8 sg13g2_inv_16}
 set clock_root_buffer sg13g2_inv_16
