@@ -159,6 +159,15 @@ Each row is one run of the flow or of synthesis on the full-size design. Slack i
      - 
      - 
      - both checks pass
+   * - r17
+     - d39df7d
+     - core tree with even duty cycle, repair and detailed route
+     - +0.157 (xgs), +0.327 (gpon), +1.055 (shift)
+     - 0.00
+     - +0.050 (shift fast)
+     - none (996 gcells over the adjusted capacity)
+     - 0
+     - design area 3.525 mm2, 57%
 
 Records
 -------
@@ -169,3 +178,4 @@ Records
 * ``r08_r11_tree_and_route.rst``: the balanced tree, repair after it, and the first routing
 * ``r12_clean_route.rst``: the first clean routing from a clean checkout
 * ``r14_first_signoff.rst``: the first whole sign-off run, with excerpts of its report, and run r13
+* ``r17_duty_cycle.rst``: the core clock's high and low phases at every sink, the tree that evens them out, and its routing

@@ -15,9 +15,9 @@ Chapala-TM is the upstream traffic manager of a dual-mode GPON and XGS-PON ONU. 
 | Hold, 50 ps uncertainty | slack >= 0 | +0.028 ns by the sign-off command on the r15 layout; +0.051 ns by the flow | r16; r15 |
 | Router violations and antennas | none | 0 and 0 | r15 |
 | DRC and LVS | none | LVS clean; 5 Metal1 spacing markers (M1.e, open) | r14 |
-| Core clock insertion through the mux | <= 3.0 ns, both rate modes | 2.259 ns (xgs), 2.275 ns (gpon), slow corner; the sign-off clocks check passed | r12 tree; r14 |
-| Core clock skew | <= 0.6 ns | 0.448 ns, slow corner, both modes | r12 tree |
-| Core high and low phase | >= 3.2 ns | 3.215 ns at the mux output in the mode-change simulation; 3.158 ns at the sinks (open) | check-phase; r12 tree |
+| Core clock insertion through the mux | <= 3.0 ns, both rate modes | 2.456 ns (xgs), 2.459 ns (gpon), slow corner, routed; the sign-off clocks check passed on r12 | r17; r14 |
+| Core clock skew | <= 0.6 ns | 0.518 ns over all sinks with the SRAM leads, 0.466 ns over registers, slow corner, both modes, routed | r17 |
+| Core high and low phase | >= 3.2 ns | 3.215 ns at the mux output in the mode-change simulation; at the sinks 3.201 ns high and 3.209 ns low (xgs slow, routed) | check-phase; r17 |
 | Starting utilization | 62% | 62.13% of the L core (placed 73.2%) | r13, r15 |
 | Upstream throughput | >= 9,953.28 Mb/s | 59,102 Mb/s in the workload run | r15 bench |
 | Start latency | <= 9 core cycles | 8 | r15 bench |
@@ -30,7 +30,7 @@ Chapala-TM is the upstream traffic manager of a dual-mode GPON and XGS-PON ONU. 
 
 Closed: setup and hold slack and the electrical check of the sign-off command on the r15 layout, the specification and interface, the protocol models (`make model`), synthesis with register-paired equivalence to the RTL, the floorplan and its check, scan insertion and the shift simulation through all 16 chains, setup and hold after routing in every mode, a routing with no router violation, and core insertion and skew. Eleven of the twelve testbench runs pass.
 
-Open, each in `signoff/pending` or in the run records: the single-queue decision rate (run min_packets, finding R14), and with it the mutant and coverage checks, which need every run to pass; the core clock phase at the sinks in XGS mode (3.158 ns against 3.2 ns); five Metal1 spacing markers, and the netlist, power and IR-drop checks, which could not read the r12 netlist and have not been run again since the fix. This block is one flat level, so there is no hierarchy to time flat. The design review table is in `doc/design_review.rst`.
+Open, each in `signoff/pending` or in the run records: the single-queue decision rate (run min_packets, finding R14), and with it the mutant and coverage checks, which need every run to pass; five Metal1 spacing markers, and the netlist, power and IR-drop checks, which could not read the r12 netlist and have not been run again since the fix. This block is one flat level, so there is no hierarchy to time flat. The design review table is in `doc/design_review.rst`.
 
 ## Using the repository
 
