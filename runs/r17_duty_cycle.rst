@@ -194,4 +194,4 @@ Each try built the tree alone in a scratch folder on the same placement and was 
 What is not checked
 -------------------
 
-The sizing pass times one corner and mode (slow, XGS) with placement parasitics. The fast corner and the routed layout are measured after it, not steered, and the routed high phase of the gated registers has 1 ps to spare. Aiming the pass 4 ps above the half period gave 3.213 to 3.225 ns on the tree, but 0.541 ns of skew over all sinks, and was not routed in the worktree. The phases at the mux output and the test mux output are read by the trace only, not by the clock report. The sign-off run has not been made on this layout.
+The sizing pass times one corner and mode (slow, XGS) with placement parasitics. The fast corner and the routed layout are measured after it, not steered, and the routed high phase of the gated registers has 1 ps to spare. A trial that aims the pass 4 ps above the half period, repaired and routed in a scratch folder by the stage scripts, read 3.205 ns high and 3.206 ns low at the slow corner and 3.207 and 3.212 ns at the fast corner, but 0.576 ns of skew over all sinks (setup +0.157 ns and hold +0.227 ns in xgs at the slow corner). It trades skew margin for phase margin and is not in the flow. The phases at the mux output and the test mux output are read by the trace only, not by the clock report. The sign-off run has not been made on this layout.
