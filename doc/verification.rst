@@ -38,6 +38,8 @@ The bench drives every input 0.5 ns after the rising edge of its clock and sampl
      - the report must be seen no later than the allocation's first command and within 9 cycles of its start (the strobe, or the end of the allocation that was active at the strobe)
    * - register port after reg_rst_n
      - a request sampled at the 1st reg_clk edge after the rise is ignored, one sampled at the 4th edge is answered
+   * - alloc_ready after a mode change
+     - the old clock edge that first samples alloc_ready low is taken as the select change. Two more rising edges and a falling edge of the old clock later, the new side is requested, and the third rising edge of the new clock after that is its first core edge. alloc_ready must be sampled high at edge 33 counted from there (it rises on the 32nd). The check is skipped when the request lands within 0.2 ns of a rising edge of the new clock, where a real synchronizer may take one more period
 
 Runs
 ----
@@ -54,7 +56,7 @@ The bench has twelve runs, selected with ``+test=NAME`` (``+seed=N`` changes the
      - 16 uncontended allocations on exact queues, then 240 back-to-back allocations over 8 T-CONTs under IMIX traffic at 6.43 ns; prints ``FIGURE start_latency_cycles``, ``FIGURE upstream_mbps`` and ``FIGURE cycles``
      - R12, throughput and power activity
    * - mode_switch
-     - 8 mode changes, alternating, under traffic on 4 T-CONTs; at each mode, a grant of three frames plus 0 to 3 bytes on an exact T-CONT; ports above 4,095 queued in XGS and dropped at pick in GPON
+     - 8 mode changes, alternating, under traffic on 4 T-CONTs; at each mode, a grant of three frames plus 0 to 3 bytes on an exact T-CONT; ports above 4,095 queued in XGS and dropped at pick in GPON; the edge of the new core clock at which alloc_ready returns
      - R6, R7, Mode change
    * - reset_traffic
      - sw_rst_n, reg_rst_n and core_rst_n alone in mid-traffic, each with an access in the first cycle after it, and reset values after core_rst_n
@@ -69,13 +71,13 @@ The bench has twelve runs, selected with ``+test=NAME`` (``+seed=N`` changes the
      - a descriptor stream to all 8 queues of a T-CONT through 24 allocation loads, at shifted phases
      - R2
    * - drr
-     - quanta below the packet size, refill stalls with another T-CONT loading the banks, 12 grant bytes left with a long head, a grant of exactly the frame bytes with DBRu, quanta 0 and 1,500 with 9,000-byte packets, empty and zero-grant allocations, a strobe with nothing accepted (ALLOC_ERRORS), classifier lowest match, miss and zero length, an unmapped register
+     - quanta below the packet size, refill stalls with another T-CONT loading the banks, 12 grant bytes left with a long head, a grant of exactly the frame bytes with DBRu, quanta 0 and 1,500 with 9,000-byte packets, empty and zero-grant allocations, a strobe with nothing accepted (ALLOC_ERRORS), classifier lowest match, miss and zero length, an unmapped register, class 3 at every queue position alone and behind the other classes, the class 2 pointer after class 0 and 1 picks at higher positions, class 2 ahead of class 3, quanta of 19,996 and 20,000 bytes with frames that use up each deficit exactly (in both context slots), and all 128 classifier entries written valid or invalid and read back
      - R3, Scheduling, Classification
    * - free_limit
      - 1,024 descriptors in use with every fourth one in queue 0, queue 0 drained to free one bank, refilled from it, drops for no free descriptor, drained
      - R4
    * - successor
-     - two allocations of one T-CONT with the second offered at 33 offsets around the end of the first, one accepted during the first one's load, and QUEUE_CONFIG writes while loaded and while active, read back and tested by tail drop afterwards
+     - two allocations of one T-CONT with the second offered at 33 offsets around the end of the first, one accepted during the first one's load, QUEUE_CONFIG writes while loaded and while active, read back and tested by tail drop afterwards, two T-CONTs whose thresholds and classes differ in every bit through interleaved loads, copies and write-backs and then read back, and a successor that takes over while a short allocation of another T-CONT ends
      - R5, Where requests meet
    * - backpressure
      - cmd_ready 40%, sw_drop_ready 60%, sw_desc_valid gaps 30%, an exact T-CONT among traffic T-CONTs, and the drop return held low until the enqueue port stops

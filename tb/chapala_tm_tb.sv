@@ -15,6 +15,8 @@ module chapala_tm_tb;
   localparam int SLOTS = 2;
   localparam int ENQUEUE_BOUND_CYCLES = 6144;
   localparam realtime RESET_MIN_NS = 300.0;
+  localparam int SWITCH_READY_EDGES = 33;
+  localparam realtime EDGE_MARGIN_NS = 0.2;
 
   // Ports
   logic          clk_xgs;
@@ -129,6 +131,8 @@ module chapala_tm_tb;
   endtask
 
   // Clocks
+  realtime last_xgs_rise;
+  realtime last_gpon_rise;
   real xgs_period_ns = 6.43;
   real xgs_high_ns = 3.215;
 
@@ -149,6 +153,7 @@ module chapala_tm_tb;
     #(0.2);
     forever begin
       clk_xgs = 1'b1;
+      last_xgs_rise = $realtime;
       #(xgs_high_ns);
       clk_xgs = 1'b0;
       #(xgs_period_ns - xgs_high_ns);
@@ -160,6 +165,7 @@ module chapala_tm_tb;
     #(1.1 + clock_phase(1));
     forever begin
       clk_gpon = 1'b1;
+      last_gpon_rise = $realtime;
       #(6.43);
       clk_gpon = 1'b0;
       #(6.43);
@@ -1043,9 +1049,45 @@ module chapala_tm_tb;
   endtask
 
   // Mode change as the MAC performs it
+  bit switch_timed;
+  bit switch_near_edge;
+  int switch_edges;
+
+  // Follow the mux's switching sequence to the first edge of the new core clock, and count the edges from it
+  // until alloc_ready is sampled high. The select changes at the old edge that first samples alloc_ready low.
+  task automatic time_clock_switch(bit xgs, output int edges, output bit near);
+    realtime request_time;
+    edges = 0;
+    if (xgs) begin
+      do @(posedge clk_gpon); while (alloc_ready === 1'b1);
+      repeat (2) @(posedge clk_gpon);
+      @(negedge clk_gpon);
+    end else begin
+      do @(posedge clk_xgs); while (alloc_ready === 1'b1);
+      repeat (2) @(posedge clk_xgs);
+      @(negedge clk_xgs);
+    end
+
+    // take the new side's two synchronizer edges and the enable, then count from the first core edge
+    request_time = $realtime;
+    near = (request_time - (xgs ? last_xgs_rise : last_gpon_rise) < EDGE_MARGIN_NS);
+    for (int i = 0; i < 3; i++) begin
+      if (xgs) @(posedge clk_xgs);
+      else @(posedge clk_gpon);
+      if (i == 0 && $realtime - request_time < EDGE_MARGIN_NS) near = 1'b1;
+    end
+    edges = 1;
+    while (alloc_ready !== 1'b1 && edges < 400) begin
+      if (xgs) @(posedge clk_xgs);
+      else @(posedge clk_gpon);
+      edges++;
+    end
+  endtask
+
   task automatic switch_mode(bit xgs);
     int waited;
     bit generating;
+    bit checked;
     logic [31:0] data;
     generating = alloc_gen_on;
     alloc_gen_on = 1'b0;
@@ -1058,18 +1100,29 @@ module chapala_tm_tb;
     switch_on_new = 1'b0;
     switch_old_edges = 0;
     mode_switching = 1'b1;
+    checked = (alloc_ready === 1'b1);
     pon_mode_xgs = xgs;
+    switch_timed = 1'b0;
+    fork
+      begin
+        time_clock_switch(xgs, switch_edges, switch_near_edge);
+        switch_timed = 1'b1;
+      end
+    join_none
     waited = 0;
-    while (mode_switching && waited < 1000) begin
+    while ((mode_switching || !switch_timed) && waited < 1000) begin
       #(10.0);
       waited++;
     end
+    if (checked && switch_timed && !switch_near_edge && switch_edges != SWITCH_READY_EDGES)
+      fail($sformatf("alloc_ready seen at edge %0d of the new %s clock, expected edge %0d", switch_edges,
+                     xgs ? "XGS" : "GPON", SWITCH_READY_EDGES));
     model.mode_xgs = xgs;
     reg_read('h0004, data);
     if (data[0] !== xgs || data[1] !== 1'b0)
       fail($sformatf("STATUS %08h after the change to %s mode", data, xgs ? "XGS" : "GPON"));
-    $display("%0t ns: now in %s mode, alloc_ready back after %0d new clock cycles", $realtime, xgs ? "XGS" : "GPON",
-             switch_ready_cycles);
+    $display("%0t ns: now in %s mode, alloc_ready back after %0d new clock cycles, at edge %0d of the new core clock%s",
+             $realtime, xgs ? "XGS" : "GPON", switch_ready_cycles, switch_edges, switch_near_edge ? " (request near an edge)" : "");
     mac_hold = 1'b0;
     alloc_gen_on = generating;
   endtask

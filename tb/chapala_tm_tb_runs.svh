@@ -190,6 +190,52 @@
     reg_write('h0F00, 32'h12345678);
     reg_expect('h0F00, 32'h0, '1, "unmapped address");
     reg_expect('h1000 + 4 * (next_entry - 10), {1'b1, 7'b0, 8'd40, 16'd4000}, '1, "CLASSIFIER read back");
+
+    // class 3 at every queue position, alone and then behind the other classes
+    $display("%0t ns: class 3 at every position", $realtime);
+    map_tcont(6);
+    for (int q = 48; q < 56; q++) set_queue(q, 2047, 3);
+    for (int q = 48; q < 56; q++) fill_queue(q, 2, 40, 600);
+    settle();
+    empty_tcont(6, 1500, 4000, 1'b1);
+
+    // Class 0 and 1 picks at high positions come first, so the class 2 pointer must still start at the lowest queue.
+    for (int q = 48; q < 56; q++) set_queue(q, 2047, (q + 1) % 4);
+    for (int q = 48; q < 56; q++) fill_queue(q, 3, 40, 600);
+    settle();
+    empty_tcont(6, 20000, 20000, 1'b1);
+    for (int q = 48; q < 56; q++) set_queue(q, 2047, (q % 2) ? 2 : 3);
+    for (int q = 48; q < 56; q++) fill_queue(q, 2, 40, 600);
+    settle();
+    empty_tcont(6, 3000, 9000, 1'b1);
+
+    // Quanta above the floor, with frames that use up every queue's deficit exactly or leave it 4 bytes short of
+    // the next frame, so that a quantum 4 bytes off in any queue changes the order.
+    $display("%0t ns: quanta of 20,000 and 20,004 bytes", $realtime);
+    map_tcont(7);
+    for (int i = 0; i < 4; i++) begin
+      for (int q = 56; q < 64; q++) begin
+        set_quantum(q, (i % 2) ? 20000 : 20004);
+        send(port_of(q), 16383);
+        send(port_of(q), (i % 2) ? 3588 : 3604);
+        send(port_of(q), 8);
+      end
+      settle();
+      // load the second pair behind another allocation, so that it takes the other slot
+      if (i >= 2) void'(allocate(5, 100, 1'b0));
+      k = (i >= 2) ? allocate(7, 200000, 1'b0) : allocate_alone(7, 200000, 1'b0);
+      wait_allocations();
+      if (allocs[k].commands != 24)
+        fail($sformatf("quanta above the floor: %0d commands, expected 24", allocs[k].commands));
+    end
+
+    // every classifier entry written valid or invalid and read back
+    $display("%0t ns: classifier table read back", $realtime);
+    for (int i = next_entry; i < NUM_ENTRIES; i++)
+      reg_write('h1000 + 4 * i, {(i % 4 != 1), 7'b0, 8'(i), 16'(50000 + i)});
+    reg_write('h1000 + 4 * 125, {1'b0, 7'b0, 8'd125, 16'd50125});
+    for (int i = 0; i < NUM_ENTRIES; i++)
+      reg_expect('h1000 + 4 * i, model.register_value('h1000 + 4 * i), '1, $sformatf("CLASSIFIER[%0d]", i));
     finish_run();
   endtask
 
@@ -292,6 +338,28 @@
     settle();
     if (model.fifo[56].size() != 5 || model.fifo[58].size() != 3) fail("model thresholds not applied");
     empty_tcont(7, 3000, 6000, 1'b1);
+
+    // Give T-CONTs 4 and 5 thresholds and classes that differ in every bit, so that a field taken from the
+    // wrong record shows in the read-back after the write-back.
+    $display("%0t ns: thresholds through loads, copies and write-backs", $realtime);
+    map_tcont(4);
+    map_tcont(5);
+    for (int i = 0; i < 8; i++) begin
+      set_queue(32 + i, 1365 ^ i, i % 4);
+      set_queue(40 + i, 2047 ^ (1365 ^ i), 3 - i % 4);
+    end
+    for (int round = 0; round < 6; round++) begin
+      for (int q = 32; q < 48; q++) fill_queue(q, 1, 40, 300);
+      settle();
+      for (int i = 0; i < 4; i++) void'(allocate(4 + (i + round) % 2, rnd_range(300, 2500), chance(30)));
+      wait_allocations();
+      for (int q = 32; q < 48; q++)
+        reg_expect('h2000 + 4 * q, model.register_value('h2000 + 4 * q), 32'h000307FF,
+                   $sformatf("QUEUE_CONFIG[%0d] after write-back round %0d", q, round));
+    end
+    empty_tcont(4, 20000, 20000, 1'b1);
+    empty_tcont(5, 20000, 20000, 1'b1);
+
     finish_run();
   endtask
 
