@@ -77,7 +77,7 @@ The bench has twelve runs, selected with ``+test=NAME`` (``+seed=N`` changes the
      - 1,024 descriptors in use with every fourth one in queue 0, queue 0 drained to free one bank, refilled from it, drops for no free descriptor, drained
      - R4
    * - successor
-     - two allocations of one T-CONT with the second offered at 33 offsets around the end of the first, one accepted during the first one's load, QUEUE_CONFIG writes while loaded and while active, read back and tested by tail drop afterwards, two T-CONTs whose thresholds and classes differ in every bit through interleaved loads, copies and write-backs and then read back, and a successor that takes over while a short allocation of another T-CONT ends
+     - two allocations of one T-CONT with the second offered at 33 offsets around the end of the first, one accepted during the first one's load, QUEUE_CONFIG writes while loaded and while active, read back and tested by tail drop afterwards, and two T-CONTs whose thresholds and classes differ in every bit, through interleaved loads, copies, hand-overs and write-backs at cmd_ready 10%, with the active T-CONT's QUEUE_CONFIG read back during each allocation and all of them after it
      - R5, Where requests meet
    * - backpressure
      - cmd_ready 40%, sw_drop_ready 60%, sw_desc_valid gaps 30%, an exact T-CONT among traffic T-CONTs, and the drop return held low until the enqueue port stops

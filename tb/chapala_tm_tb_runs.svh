@@ -348,15 +348,26 @@
       set_queue(32 + i, 1365 ^ i, i % 4);
       set_queue(40 + i, 2047 ^ (1365 ^ i), 3 - i % 4);
     end
+    cmd_ready_percent = 10;
     for (int round = 0; round < 6; round++) begin
-      for (int q = 32; q < 48; q++) fill_queue(q, 1, 40, 300);
+      for (int q = 32; q < 48; q++) fill_queue(q, 2, 40, 300);
       settle();
-      for (int i = 0; i < 4; i++) void'(allocate(4 + (i + round) % 2, rnd_range(300, 2500), chance(30)));
+      for (int i = 0; i < 3; i++) void'(allocate(4 + (i + round) % 2, 20000, chance(30)));
+
+      // read the active T-CONT's queues while the standby set is filled beside it
+      while (ended_count < allocs.size()) begin
+        int tcont;
+        tcont = allocs[ended_count].tcont;
+        for (int q = tcont * 8; q < tcont * 8 + 8; q++)
+          reg_expect('h2000 + 4 * q, model.register_value('h2000 + 4 * q), 32'h000307FF,
+                     $sformatf("QUEUE_CONFIG[%0d] during an allocation of round %0d", q, round));
+      end
       wait_allocations();
       for (int q = 32; q < 48; q++)
         reg_expect('h2000 + 4 * q, model.register_value('h2000 + 4 * q), 32'h000307FF,
                    $sformatf("QUEUE_CONFIG[%0d] after write-back round %0d", q, round));
     end
+    cmd_ready_percent = 100;
     empty_tcont(4, 20000, 20000, 1'b1);
     empty_tcont(5, 20000, 20000, 1'b1);
 
