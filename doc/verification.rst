@@ -211,5 +211,112 @@ The upstream figure fell because the 240 allocations of the workload found fewer
 
 The first runs on the RTL failed nine of the twelve runs. The faults they found, and their fixes, were: the pick passed over the pointer queue while its head was being refilled, where the specification now says that the decision waits; two working sets took one release grant in one cycle and lost a T-CONT's records, which hung the backpressure run; the enqueue stage took 8 cycles a descriptor, so allocations ended while descriptors still sat in the ingress FIFO; an allocation ending on a pick drop got an extra empty command; and DBRu reports waited for the standby working set. Two bench faults were fixed as well: the settle bound of 8 us had no basis in the specification and is now the specified enqueue bound of 6,144 core cycles, and the drop wait counted drops of descriptors that arrived while it waited.
 
-Mutants and coverage have not been judged yet. Both need every run to pass with no mutant on, which is now the case.
+Mutants
+~~~~~~~
+
+The sign-off command's mutant check draws 30 mutants over all modules, of which 26 must be caught, and 20 more in control logic, of which 14 must be caught. The first draw, on commit 7450e11, caught 23 and 11. Each survivor was traced to what it changes at the ports, and a check was added to an existing run where something changes. Every check below was seen to fail on that draw's mutated netlist with its mutant on, and to pass with no mutant on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Check that catches it
+     - First failure
+   * - 6
+     - bit 2 of the quantum of queue position 2 inverted when slot 0 loads it
+     - drr: quanta of 20,000 and 20,004 bytes on all 8 queues, with frames that use up each deficit exactly or stop 4 bytes short of the next frame, in both slots
+     - ``allocation 84 cycle 10932 command 5``, queue 59 sent where the model sends the 3,604-byte packet of the queue before it
+   * - 8
+     - the GPON enable flip-flop of the clock mux clocked on the rising edge of clk_gpon
+     - mode_switch: alloc_ready returns at edge 33 of the new core clock
+     - ``alloc_ready seen at edge 34 of the new XGS clock, expected edge 33``
+   * - 28
+     - class 3 never in the top class at queue position 2
+     - drr: class 3 at every queue position
+     - ``allocation 79 cycle 9198 command 4``, queue 51 sent out of order
+   * - 97
+     - the class 2 pointer moved by the picks of every class
+     - drr: class 2 after class 0 and 1 picks at higher positions
+     - ``allocation 82 cycle 9867 command 12``, queue 53 sent before queue 49
+   * - 98
+     - the valid bit of classifier entry 64 written by writes to every other entry and not by its own
+     - drr: every classifier entry written valid or invalid and read back
+     - ``CLASSIFIER[64]: register 1100 reads 0036041e, expected 8036041e``
+   * - 103
+     - bit 8 of one working-set threshold taken from every copy into either set
+     - successor: QUEUE_CONFIG of the active T-CONT read during its allocations
+     - ``QUEUE_CONFIG[42] during an allocation of round 0: register 20a8 reads 000103a8, expected 000102a8``
+
+The other survivors change nothing that a port shows, for the reasons below, so no test can catch them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Why no port shows it
+   * - 5
+     - the valid bits of the statistics drop buffer not reset
+     - The core clock stops during core_rst_n, and the entries' queue and count are reset, so a valid bit left over holds queue 0 with a count of 0. It is flushed within 16 cycles of the end of initialization and adds 0. No drop can reach the buffer before then, because the classifier table is empty after the reset.
+   * - 12
+     - the classifier's compare stage valid not reset
+     - The core clock stops during core_rst_n. At the first core edge after it restarts, the reset synchronizer still holds the ingress FIFO and the classifier's outputs in reset, so the stage valid loads 0 before any register can take its result.
+   * - 21
+     - the statistics SRAM clocked on the inverted core clock
+     - A read is taken half a cycle early and its output holds until the next read, since the macro does not drive its output on a write. The capture register therefore still takes the right word, and writes see stable registered inputs.
+   * - 24
+     - the enable of descriptor bank 2 stuck at 1
+     - The extra reads at idle change the macro output only in cycles whose capture nothing forwards. Every real read is captured in the next cycle and passed on from the capture register in the one after.
+   * - 91
+     - an unmapped QUEUE_CONFIG access reads the queue table
+     - The read falls in a cycle in which no operation takes its word from the capture register, because loads, modifications and register reads each take the word of their own read in the cycle after it.
+   * - 92
+     - the successor slot of a release copied in every cycle instead of at the release decision
+     - The two working sets release one at a time, so the requesting T-CONT and its successor slot cannot change between the release decision and the last word written back, which is where the slot is used.
+   * - 95
+     - the threshold of the tail-drop test reloaded from the cache at every cache hit
+     - The cache holds the threshold that the same queue's previous descriptor passed with, and it changes only when a test passes, so the reload writes the value already held. A test that probed cannot see a cache hit, because no descriptor of its queue is ahead of it.
+   * - 104
+     - last_q of queue position 0 cleared when it is committed with out-of-date cases
+     - The queue is then marked waiting, or empty, and takes no decision until its flags are recomputed in the next cycle, which sets last_q again.
+   * - 111
+     - bit 7 of the free-list initialization counter inverted
+     - The counter still visits all 256 entries (128, 1, 130, 3 and so on) and stops after the last, and each entry e is written with the next pointer e + 1 whatever the order, so every free list is threaded as before.
+
+Mutant 106 (the chase-known term of the stream credit) was not traced, because the stream credit has been rewritten on this branch since commit 7450e11 and the expression that it changed no longer appears in that form.
+
+The whole draw was then run again on this branch with the added checks (commit 399488b). The scheduler has changed since 7450e11, so some numbers moved: the threshold mutant is 102 there and the last_q mutant is 103, and the chase-known mutant was replaced by another one in the stream credit, which is caught.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Required
+     - Commit 7450e11
+     - Commit 399488b
+   * - mutants caught, all modules
+     - 26 of 30
+     - 23 of 30
+     - 26 of 30
+   * - mutants caught, control logic
+     - 14 of 20
+     - 11 of 20
+     - 15 of 20
+   * - lines covered
+     - 90%
+     - 99.31%
+     - 99.70% (2,633 of 2,641)
+   * - branches covered
+     - 90%
+     - 98.85%
+     - 99.20% (865 of 872)
+   * - simulation time of the twelve runs
+     - under 40 s
+     - 6.5 s
+     - 6.8 s
+
+The survivors on this branch are 5, 12, 21 and 24 of the first table and 91, 92, 95 and 103 of the second, for the reasons given above, and 108 ('reduce_or' stuck at 0 in the refill tag of a slot load). The first draw proved 108 equivalent, and on this branch its proof did not finish within the time the sign-off command allows. Mutants 28 and 97 failed the gpon run first on this branch, and the drr checks above catch them as well.
+
+The changed runs (drr, successor, mode_switch and gpon) also pass with seeds 2 to 5. On every switch of those runs alloc_ready was sampled high at edge 33 of the new core clock, and no request landed near an edge.
 
