@@ -1048,7 +1048,7 @@ module chapala_tm_tb;
              model.commands_seen, model.drops_seen, allocs.size());
   endtask
 
-  // Mode change as the MAC performs it
+  // Timing of the new core clock
   bit switch_timed;
   bit switch_near_edge;
   int switch_edges;
@@ -1084,6 +1084,7 @@ module chapala_tm_tb;
     end
   endtask
 
+  // Mode change as the MAC performs it
   task automatic switch_mode(bit xgs);
     int waited;
     bit generating;
@@ -1122,7 +1123,8 @@ module chapala_tm_tb;
     if (data[0] !== xgs || data[1] !== 1'b0)
       fail($sformatf("STATUS %08h after the change to %s mode", data, xgs ? "XGS" : "GPON"));
     $display("%0t ns: now in %s mode, alloc_ready back after %0d new clock cycles, at edge %0d of the new core clock%s",
-             $realtime, xgs ? "XGS" : "GPON", switch_ready_cycles, switch_edges, switch_near_edge ? " (request near an edge)" : "");
+             $realtime, xgs ? "XGS" : "GPON", switch_ready_cycles, switch_edges,
+             switch_near_edge ? " (request near an edge)" : "");
     mac_hold = 1'b0;
     alloc_gen_on = generating;
   endtask
