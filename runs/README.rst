@@ -159,6 +159,33 @@ Each row is one run of the flow or of synthesis on the full-size design. Slack i
      - 
      - 
      - both checks pass
+   * - r17
+     - 1ba39d0 (layout of r15)
+     - whole sign-off run with make signoff
+     - +0.167
+     - 0.00
+     - +0.028
+     - 
+     - 3 (M1.e)
+     - 18 checks pass; see its record
+   * - r18
+     - bdd8ac0
+     - single-queue stream RTL, Metal1 band around the SRAMs, detailed route
+     - +0.156 (xgs), +1.491 (gpon), +1.058 (shift)
+     - 0.00
+     - +0.052 (shift fast)
+     - none (2,442 gcells over the adjusted capacity)
+     - 0
+     - 133,311 cells, box 2,600 um, 62.06% at the start
+   * - r19
+     - 54eba45
+     - CI run from a clean clone of the r18 design
+     - as r18
+     - 
+     - 
+     - 
+     - 0
+     - 7 of 8 steps; the floorplan check failed on chains split by inverter pairs (fixed in 06ac5de)
    * - r21
      - d39df7d
      - core tree with even duty cycle, repair and detailed route
@@ -178,4 +205,6 @@ Records
 * ``r08_r11_tree_and_route.rst``: the balanced tree, repair after it, and the first routing
 * ``r12_clean_route.rst``: the first clean routing from a clean checkout
 * ``r14_first_signoff.rst``: the first whole sign-off run, with excerpts of its report, and run r13
+* ``r17_whole_signoff.rst``: the whole sign-off run on the r15 layout and the Metal1 spacing markers
+* ``r18_single_queue_stream.rst``: one decision a cycle on one queue, and the floorplan check's chain tracing
 * ``r21_duty_cycle.rst``: the core clock's high and low phases at every sink, the tree that evens them out, and its routing
