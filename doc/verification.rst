@@ -284,9 +284,9 @@ The other survivors change nothing that a port shows, for the reasons below, so 
      - bit 7 of the free-list initialization counter inverted
      - The counter still visits all 256 entries (128, 1, 130, 3 and so on) and stops after the last, and each entry e is written with the next pointer e + 1 whatever the order, so every free list is threaded as before.
 
-Mutant 106 (the chase-known term of the stream credit) was not traced, because the stream credit has been rewritten on this branch since commit 7450e11 and the expression that it changed no longer appears in that form.
+Mutant 106 (the chase-known term of the stream credit) was not traced, because the stream credit was rewritten after commit 7450e11 and the expression that it changed no longer appears in that form.
 
-The whole draw was then run again on this branch with the added checks (commit 399488b). The scheduler has changed since 7450e11, so some numbers moved: the threshold mutant is 102 there and the last_q mutant is 103, and the chase-known mutant was replaced by another one in the stream credit, which is caught.
+The whole draw was then run again with the added checks, on commit 399488b. The scheduler has changed since 7450e11, so some numbers moved: the threshold mutant is 102 there and the last_q mutant is 103, and the chase-known mutant was replaced by another one in the stream credit, which is caught.
 
 .. list-table::
    :header-rows: 1
@@ -316,7 +316,7 @@ The whole draw was then run again on this branch with the added checks (commit 3
      - 6.5 s
      - 6.8 s
 
-The survivors on this branch are 5, 12, 21 and 24 of the first table and 91, 92, 95 and 103 of the second, for the reasons given above, and 108 ('reduce_or' stuck at 0 in the refill tag of a slot load). The first draw proved 108 equivalent, and on this branch its proof did not finish within the time the sign-off command allows. Mutants 28 and 97 failed the gpon run first on this branch, and the drr checks above catch them as well.
+The survivors on commit 399488b are 5, 12, 21 and 24 of the first table and 91, 92, 95 and 103 of the second, for the reasons given above, and 108 ('reduce_or' stuck at 0 in the refill tag of a slot load). The first draw proved 108 equivalent, and on commit 399488b its proof did not finish within the time the sign-off command allows. Mutants 28 and 97 failed the gpon run first on commit 399488b, and the drr checks above catch them as well.
 
 The changed runs (drr, successor, mode_switch and gpon) also pass with seeds 2 to 5. On every switch of those runs alloc_ready was sampled high at edge 33 of the new core clock, and no request landed near an edge.
 
