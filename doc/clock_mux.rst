@@ -143,45 +143,4 @@ Verification
 Results
 -------
 
-Figures come from the runs recorded in runs/. Run r21 measured the high and low phase at every core sink, on the tree with placement parasitics and on the routed layout with its extracted parasitics. You can repeat the two measurements with ``make clock-report`` and ``make clock-report-routed``.
-
-.. list-table:: Shortest phases at the core sinks, run r21
-   :header-rows: 1
-
-   * - Layout
-     - Mode
-     - Corner
-     - High (ns)
-     - Low (ns)
-   * - tree
-     - xgs
-     - slow
-     - 3.207
-     - 3.209
-   * - tree
-     - xgs
-     - fast
-     - 3.210
-     - 3.211
-   * - routed
-     - xgs
-     - slow
-     - 3.201
-     - 3.209
-   * - routed
-     - xgs
-     - fast
-     - 3.205
-     - 3.214
-   * - routed
-     - gpon
-     - slow
-     - 6.419
-     - 6.420
-   * - routed
-     - gpon
-     - fast
-     - 6.422
-     - 6.426
-
-Every XGS phase meets 3.2 ns. The shortest high phase is on slot registers behind the gate copies, 1 ps above the limit at the slow corner, so you should expect a miss there first if the tree changes. A stage trace of the same tree read 3.221 ns of high phase at the test mux output at the slow corner in XGS mode. The report does not yet cover the mux output, the test mux output or the half-period enable path.
+Figures come from the runs recorded in runs/. No run has measured the mux yet.

@@ -149,7 +149,7 @@ Findings from the specification and models
    * - D3
      - Buffer stages after the test mux lose up to 125 ps of one phase, so the sinks see under 3.2 ns even though the mux does not.
      - serious
-     - The tree uses inverters only, from a small root inverter, with equal depth to every tap. Each gate copy drives one small inverter, and the tree's inverters are sized by the measured phase below them. Run r21 reads at least 3.201 ns at every sink on the routed layout.
+     - The tree uses inverters only, from a small root inverter, with equal depth to every tap. The gated branches still lose 40 to 55 ps in the clock-gate cell, so this is open.
      - clock report at the sinks
    * - D4
      - At reset release the core has no clock until the mux's enables come up, so the mux starts on the reset value of the select (XGS).

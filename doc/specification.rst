@@ -456,7 +456,7 @@ Macros are placed in R0 or MX so that their Metal2 pins, which lie along one lon
 
 Signals route on Metal1 to Metal5. The power grid is Metal1 rails, horizontal Metal5 straps, and vertical TopMetal1 straps that carry the block's VDD and VSS pins, with a Metal5 grid across the Metal4 supply pins of each SRAM joined to the TopMetal1 straps. The TopMetal1 straps are 2.2 um wide. Nothing is drawn on TopMetal2, which belongs to the chip. The static IR drop on each rail is limited to 3% of the supply.
 
-The core clock enters at the inner corner. A trunk of sg13g2_inv_16 with a double-width routing rule runs from the core test mux to the centre of each of the three regions. Each branch is H (about 1,240 um) of Manhattan length, so the three balance by construction. Inside each region the trunk splits four times, into 49 taps in all, and every path from the mux to a tap has the same number of stages. Each tap ends in a pair of inverters that delays the ungated leaves by about as much as a gated branch spends in its clock gate. The tree builder grows the leaves from the taps with sg13g2_inv_8 and sg13g2_inv_16 at a slew aim of 80 ps. Each clock gate is copied to every tap group that has registers behind it. The copies of a group take their clock from one inverter beside the taps, ahead of the delay pair, and each copy drives one sg13g2_inv_1 that drives one sg13g2_inv_8, from which the tree builder grows the gated leaves. A sizing pass then evens out the duty cycle at the sinks (see Duty cycle below). The farthest sinks, at the outer corners of the two arms, lie about 2,430 um from the mux. Each SRAM clock pin is moved up its leaf by two or four inverters, whichever brings its lead over its capture flip-flops nearest 0.15 ns at the slow corner. The check allows 0 to 0.3 ns. The sw_clk and reg_clk trees are local to the north arm and the south edge.
+The core clock enters at the inner corner. A buffered trunk with a double-width routing rule runs from the core test mux to the centre of each of the three regions. Each branch is H (about 1,240 um) of Manhattan length, so the three balance by construction, and the tree builder grows the leaves from those taps. The farthest sinks, at the outer corners of the two arms, lie about 2,430 um from the mux. Each SRAM clock pin is driven from the leaf buffer of its capture flip-flops, or earlier where the read path needs it, by up to 0.3 ns. The sw_clk and reg_clk trees are local to the north arm and the south edge.
 
 Sizes and margins
 -----------------
@@ -628,14 +628,6 @@ The same holds for the tree after the mux. The estimates below are stage chains 
      - +1 to +11
 
 A tree of plain buffers therefore loses much more than the 15 ps margin at the sinks, in either direction, because sg13g2_buf_4 rises about 29 ps slower than it falls and sg13g2_buf_8 and sg13g2_buf_16 fall 3 to 6 ps slower than they rise. The core tree must be built from cells whose rise and fall delays match at their loads (inverters in pairs) and its root must see a small load. The high and low phases of the core clock at the mux output and at the sinks, at both corners and in both rate modes, are measured on the routed layout.
-
-Inverters in pairs cancel only where the two stages of a pair see the same load and input slew. A loaded inverter rises more slowly than it falls, so it shortens the high phase where its input carries the inverted clock and lengthens it where its input carries the true clock. The tree builder's stages differ in fan-out and wire, and which polarity a heavily loaded stage falls on is left to chance. Its leaves therefore moved the high phase by -21 to +28 ps at the slow corner, measured from the tap to each sink. The clock gate sg13g2_slgcp_1 loses about 28 ps of high phase even when it drives a single small inverter, 34 ps under an sg13g2_inv_4 and 61 ps under an sg13g2_inv_16. The tree is built in three steps to keep every sink within the margin:
-
-- Each gate copy drives one sg13g2_inv_1, which drives an sg13g2_inv_8. The small inverter rises late under its load, and the stages after it carry its slow edge on, which gives back most of the 28 ps that the gate takes.
-- The tree builder uses sg13g2_inv_8 and sg13g2_inv_16 only, at a slew aim of 80 ps, so that no stage is heavily loaded. In a trial without the next step, the sinks lay between 3.195 and 3.230 ns at the slow corner.
-- After the tree is built, the flow times the slow corner in XGS mode and resizes the tree builder's inverters among sg13g2_inv_4, sg13g2_inv_8 and sg13g2_inv_16, from the taps down. Where some sink below an inverter has a high phase more than 6 ps short of the half period and none is more than 3 ps over it, or the reverse, the inverter is resized by one step. It is made larger where its input carries the inverted clock and smaller where its input carries the true clock to lengthen the phase, and the other way round to shorten it. About 270 inverters change, and the sinks then lie between 3.207 and 3.221 ns.
-
-The measured phases are given in the note "Core clock mux".
 
 Notch ports
 ~~~~~~~~~~~

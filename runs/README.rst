@@ -188,13 +188,22 @@ Each row is one run of the flow or of synthesis on the full-size design. Slack i
      - 7 of 8 steps; the floorplan check failed on chains split by inverter pairs (fixed in 06ac5de)
    * - r21
      - d39df7d
-     - core tree with even duty cycle, repair and detailed route
+     - core tree with even duty cycle on the r15 RTL, repair and detailed route (trial, not in the flow)
      - +0.157 (xgs), +0.327 (gpon), +1.055 (shift)
      - 0.00
      - +0.050 (shift fast)
      - none (996 gcells over the adjusted capacity)
      - 0
      - design area 3.525 mm2, 57%
+   * - r22
+     - 7731d56
+     - the r21 tree on the single-queue stream RTL, detailed route (trial, withdrawn)
+     - +0.152 (xgs), +1.043 (gpon), +1.028 (shift)
+     - 0.00
+     - +0.053 (shift fast)
+     - none (2,182 gcells over the adjusted capacity)
+     - 0
+     - core skew 0.646 ns, over the 0.6 ns target
 
 Records
 -------
@@ -207,4 +216,4 @@ Records
 * ``r14_first_signoff.rst``: the first whole sign-off run, with excerpts of its report, and run r13
 * ``r17_whole_signoff.rst``: the whole sign-off run on the r15 layout and the Metal1 spacing markers
 * ``r18_single_queue_stream.rst``: one decision a cycle on one queue, and the floorplan check's chain tracing
-* ``r21_duty_cycle.rst``: the core clock's high and low phases at every sink, the tree that evens them out, and its routing
+* ``r21_duty_cycle.rst``: the core clock's high and low phases at every sink, a tree that evens them out on the r15 RTL, and its trial on the r18 RTL (r22), which missed skew and was withdrawn

@@ -195,3 +195,29 @@ What is not checked
 -------------------
 
 The sizing pass times one corner and mode (slow, XGS) with placement parasitics. The fast corner and the routed layout are measured after it, not steered, and the routed high phase of the gated registers has 1 ps to spare. A trial that aims the pass 4 ps above the half period, repaired and routed in a scratch folder by the stage scripts, read 3.205 ns high and 3.206 ns low at the slow corner and 3.207 and 3.212 ns at the fast corner, but 0.576 ns of skew over all sinks (setup +0.157 ns and hold +0.227 ns in xgs at the slow corner). It trades skew margin for phase margin and is not in the flow. The phases at the mux output and the test mux output are read by the trace only, not by the clock report. The sign-off run has not been made on this layout.
+
+Trial on the single-queue stream RTL (r22)
+------------------------------------------
+
+The same tree construction was merged with the r18 design (commit 7731d56) and routed from a clean build folder. Setup after routing was +0.152 ns (xgs, slow) and hold +0.053 ns, with no router violation, but the routed clock report missed two targets at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - xgs, routed
+     - r18 tree
+     - r22 (this tree)
+   * - Shortest high phase at the sinks, slow
+     - 3.161 ns (r17 layout)
+     - 3.206 ns
+   * - Shortest low phase at the sinks, slow
+     - 3.181 ns (r17 layout)
+     - 3.188 ns
+   * - Core insertion, slow
+     - 2.26 ns
+     - 2.585 ns
+   * - Core skew, slow
+     - 0.45 ns
+     - 0.646 ns (target 0.6)
+
+The sizing pass aims each inverter at the phase measured below it on one netlist, and on the larger netlist its two passes (1,790 and then 116 inverters resized) left the low phase 12 ps short, while the two extra tap stages and the larger inverters spread the arrivals beyond the skew target. The change was withdrawn from the flow (commit after 7731d56), so the layout keeps the r18 tree, and the phase at the sinks stays open.
