@@ -204,20 +204,20 @@ The same tree construction was merged with the r18 design (commit 7731d56) and r
 .. list-table::
    :header-rows: 1
 
-   * - xgs, routed
-     - r18 tree
+   * - xgs, routed, slow corner
+     - r18 (flow tree)
      - r22 (this tree)
-   * - Shortest high phase at the sinks, slow
-     - 3.161 ns (r17 layout)
+   * - Shortest high phase at the sinks
+     - 3.194 ns
      - 3.206 ns
-   * - Shortest low phase at the sinks, slow
-     - 3.181 ns (r17 layout)
+   * - Shortest low phase at the sinks
+     - 3.145 ns
      - 3.188 ns
-   * - Core insertion, slow
-     - 2.26 ns
+   * - Core insertion
+     - 2.294 ns
      - 2.585 ns
-   * - Core skew, slow
-     - 0.45 ns
+   * - Core skew
+     - 0.494 ns
      - 0.646 ns (target 0.6)
 
-The sizing pass aims each inverter at the phase measured below it on one netlist, and on the larger netlist its two passes (1,790 and then 116 inverters resized) left the low phase 12 ps short, while the two extra tap stages and the larger inverters spread the arrivals beyond the skew target. The change was withdrawn from the flow (commit after 7731d56), so the layout keeps the r18 tree, and the phase at the sinks stays open.
+The sizing pass ran twice (1,790 and then 116 inverters resized) and left the low phase 12 ps short, and the arrivals spread 0.15 ns wider than with the flow's tree. Why the same construction behaves differently on the larger netlist was not traced. The change was withdrawn from the flow (commit ddec3fe), so the layout keeps the r18 tree, and the phase at the sinks stays open.

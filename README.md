@@ -4,39 +4,52 @@ Chapala-TM is the upstream traffic manager of a dual-mode GPON and XGS-PON ONU. 
 
 ![Placed chapala_tm: the L outline with the FIFO pair in the north arm, queue table, statistics, deficit and quantum memories in the south-west square, and the four descriptor and next-pointer banks in the east arm](doc/images/chapala_tm_placed.png)
 
-**Status: not signed off.** The full-size design goes from a clean checkout through synthesis, equivalence, placement, clock tree, routing and GDS. The first whole sign-off run and its open items are recorded in [runs/](runs/README.rst), and every miss stands in `signoff/pending`. The figures below come from commit 769e93d (run r15, the CI run from a clean checkout) unless the table names another run; the whole sign-off run r14 was made on the layout of commit fc49f73 (run r12).
+**Status: not signed off.** The full-size design goes from a clean checkout through synthesis, equivalence, placement, clock tree, routing and GDS, and every testbench run, the mutant draw and coverage pass. The figures below come from commit bdd8ac0 (run r18, whose flow and RTL the current commit keeps) and from the whole sign-off run r20 on that layout, unless the table names another run. Every miss stands in `signoff/pending` or below, and the runs are recorded in [runs/](runs/README.rst).
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Cells | about 101,000 | 124,385 at NUM_SLOTS = 2, the value nearest the plan (20% over) | r15 synthesis; sizing in r01, r02 |
-| Setup, every mode and corner | slack >= 0 | +0.167 ns by the sign-off command's slack check on the r15 layout; +0.179 ns (xgs, 6.43 ns), +0.288 ns (gpon), +0.884 ns (shift) at the slow corner by the flow's extraction | r16; r15 |
-| Hold, 50 ps uncertainty | slack >= 0 | +0.028 ns by the sign-off command on the r15 layout; +0.051 ns by the flow | r16; r15 |
-| Router violations and antennas | none | 0 and 0 | r15 |
-| DRC and LVS | none | LVS clean; 5 Metal1 spacing markers (M1.e, open) | r14 |
-| Core clock insertion through the mux | <= 3.0 ns, both rate modes | 2.259 ns (xgs), 2.275 ns (gpon), slow corner; the sign-off clocks check passed | r12 tree; r14 |
-| Core clock skew | <= 0.6 ns | 0.448 ns, slow corner, both modes | r12 tree |
-| Core high and low phase | >= 3.2 ns | 3.215 ns at the mux output in the mode-change simulation; 3.158 ns at the sinks (open) | check-phase; r12 tree |
-| Starting utilization | 62% | 62.13% of the L core (placed 73.2%) | r13, r15 |
-| Upstream throughput | >= 9,953.28 Mb/s | 56,777 Mb/s in the workload run | bench on the RTL |
-| Start latency | <= 9 core cycles | 7 | bench on the RTL |
-| One decision a cycle on one queue | 1.0 | 1.000 | bench on the RTL, min_packets |
-| Mode switch, 4 each way under traffic | no descriptor lost or repeated | passes | r15 bench, mode_switch |
-| Static IR drop | <= 3% per rail | not judged yet (open) | r14 |
-| Sign-off in three modes at slow and fast corners | SIGNOFF PASS | not passed: the whole run on r12 passed 14 checks, and slack and electrical passed on r15; misses listed in signoff/pending | r14; r16 |
+| Cells | about 101,000 | 133,311 at NUM_SLOTS = 2, the smallest value the plan accepts (32% over) | r18 synthesis; sizing in r01, r02 |
+| Setup, every mode and corner | slack >= 0 | +0.156 ns (xgs, 6.43 ns), +1.491 ns (gpon), +1.058 ns (shift) at the slow corner by the flow's extraction; the sign-off slack check passed all 66 items | r18; r20 |
+| Hold, 50 ps uncertainty | slack >= 0 | +0.052 ns by the flow; the sign-off slack check passed | r18; r20 |
+| Router violations and antennas | none | 0 and 0 | r18 |
+| DRC and LVS | none | both clean with the kit's main rules; the kit's extra rules were not run | r20 |
+| Core clock insertion through the mux | <= 3.0 ns, both rate modes | 2.294 ns (xgs), 2.314 ns (gpon), slow corner, routed, extracted parasitics | r18, clock-report-routed |
+| Core clock skew | <= 0.6 ns | 0.494 ns, slow corner, both modes, routed | r18, clock-report-routed |
+| Core high and low phase | >= 3.2 ns | 3.215 ns at the mux output in the mode-change simulation; at the sinks 3.194 ns high and 3.145 ns low at the slow corner on the routed layout (open) | check-phase; r18, clock-report-routed |
+| Starting utilization | 62% | 62.06% of the L core | r18 |
+| Static IR drop | <= 3% per rail | 0.07% (0.86 mV) on VDD and 0.06% on VSS, with the supplies over the TopMetal1 pin shapes | r20 |
+| Upstream throughput | >= 9,953.28 Mb/s | 56,777 Mb/s in the workload run | bench at ddec3fe |
+| Start latency | <= 9 core cycles | 7 | bench at ddec3fe |
+| One decision a cycle on one queue | 1.0 | 1.000 | bench at ddec3fe, min_packets |
+| Mode switch, 4 each way under traffic | no descriptor lost or repeated | passes | bench at ddec3fe, mode_switch |
+| Mutants caught | 26 of 30, 14 of 20 in control logic | 26 and 15 | commit 399488b; CI run r23 |
+| Coverage | 90% of lines and branches | 99.70% and 99.20% | commit 399488b |
+| Sign-off in three modes at slow and fast corners | SIGNOFF PASS | not passed; see below | r20 |
 
 ## What is closed and open
 
-Closed: setup and hold slack and the electrical check of the sign-off command on the r15 layout, the specification and interface, the protocol models (`make model`), synthesis with register-paired equivalence to the RTL, the floorplan and its check, scan insertion and the shift simulation through all 16 chains, setup and hold after routing in every mode, a routing with no router violation, and core insertion and skew. All twelve testbench runs pass on the RTL.
+Closed: one decision a cycle on one queue (finding R14), every testbench run, the mutant draw and coverage (now in CI), setup and hold in every mode and corner by the flow and by the sign-off command, the Metal1 spacing markers next to the SRAMs (traced in r17 and cleared by a Metal1 band around each SRAM), DRC and LVS with the kit's main rules, power and static IR drop, equivalence of the final netlist to the synthesized one, the structure, parasitics, crossings, clocks, sdc, constrained and exceptions checks, the specification and interface, the protocol models (`make model`), the floorplan and its check, scan insertion and the shift simulation through all 16 chains, the check that no shape lies on TopMetal2 (seen to fail on a sample with one), and core insertion and skew.
 
-Open, each in `signoff/pending` or in the run records: the mutant and coverage checks, which have not been run since every run passes; the core clock phase at the sinks in XGS mode (3.158 ns against 3.2 ns); five Metal1 spacing markers, and the netlist, power and IR-drop checks, which could not read the r12 netlist and have not been run again since the fix. This block is one flat level, so there is no hierarchy to time flat. The design review table is in `doc/design_review.rst`.
+Open:
+
+- Core clock phase at the sinks in XGS mode: 3.194 ns high and 3.145 ns low at the slow corner on the routed layout, and 3.205 and 3.190 ns at the fast corner, against 3.2 ns (finding R9). A tree that evens the duty cycle met it on the r15 RTL (r21) but, on the current RTL, missed skew (0.646 ns) and the low phase (3.188 ns) in r22, and was withdrawn.
+- The sign-off command's rtl check, which compares the final netlist with the RTL, reported 2,141 of 12,629 registers differing on the r17 layout while it could not pair 15,782 registers of the final netlist; the register-paired proof of the synthesized netlist (`make eq`), the command's equiv check of the final netlist against the synthesized one, and the bench on both netlists pass. Its cause is not traced; the row stays open.
+- Cells: 133,311 against about 101,000, with NUM_SLOTS at the smallest value the plan accepts.
+- `runs/signoff.csv` holds the figures of run r20; a whole run has not yet compared against it.
+
+This block is one flat level, so there is no hierarchy to time flat. The design review table is in `doc/design_review.rst`. The RTL is frozen (see below).
+
+## RTL freeze
+
+The RTL is frozen at commit fee0715, the last change to rtl/ (the single-queue stream, r18), which every later run, the mutant draw and coverage were run on. After it, an RTL change needs a reason from a report, a review or a failing test, named in its commit message and in runs/.
 
 ## Using the repository
 
-The test command is `make ci`, which CI calls through `.ci/run`. It runs the lock, design and testbench checks of the sign-off command, synthesis, the equivalence proof of the netlist, placement, the early sign-off check, the floorplan check, routing and the flow gate, and ends with one line `N passed, M failed`.
+The test command is `make ci`, which CI calls through `.ci/run`. It runs the lock, design, testbench, mutant and coverage checks of the sign-off command, synthesis, the equivalence proof of the netlist, placement, the early sign-off check, the floorplan check, routing and the flow gate, and ends with one line `N passed, M failed`.
 
-Other targets: `make model` (protocol models, outside CI), `make checks` (own simulations: model self-test, four-state reset, random start, clock phases, scan shift), `make synth`, `make place`, `make cts`, `make route`, `make final` (GDS merged with the SRAM and cell layouts), `make handoff` (abstract, Liberty for each rate mode and corner, netlist, SPEF and SDC), and `make signoff`. Results go to `build/`, which may be a link to a folder under /var/cache. A stage is redone when the content of its inputs changes.
+Other targets: `make model` (protocol models, outside CI), `make checks` (own simulations: model self-test, four-state reset, random start, clock phases, scan shift), `make synth`, `make place`, `make cts`, `make route`, `make bench` (testbench runs as sign-off runs them), `make final` (GDS merged with the SRAM and cell layouts), `make clock-report` and `make clock-report-routed` (core insertion, skew and phases on the tree and on the routed layout), `make check-top-metal`, `make handoff` (abstract, Liberty for each rate mode and corner, netlist, SPEF and SDC), and `make signoff`, which builds the level to GDS, runs the sign-off command and then every own check, and fails if any fails (`make signoff SIGNOFF_FLAGS="-j 6 --record"` also writes runs/signoff.csv). Results go to `build/`, which may be a link to a folder under /var/cache. A stage is redone when the content of its inputs changes.
 
 The project needs the installed sign-off command `signoff`, which judges every check and compares the locked limits in `signoff/chapala_tm.limits.toml`, and the synthesis, place-and-route, simulation and equivalence tools described in [tools/README.rst](tools/README.rst), with the IHP SG13G2 kit under `$PDK_ROOT` and OpenROAD's flow platform under `$FLOW_HOME`.
 
