@@ -186,6 +186,15 @@ Each row is one run of the flow or of synthesis on the full-size design. Slack i
      - 
      - 0
      - 7 of 8 steps; the floorplan check failed on chains split by inverter pairs (fixed in 06ac5de)
+   * - r20
+     - f562d74 (layout of r18)
+     - whole sign-off run with make signoff
+     - see record
+     - 0.00
+     - see record
+     - 
+     - 0
+     - DRC and LVS clean; see its record
    * - r21
      - d39df7d
      - core tree with even duty cycle on the r15 RTL, repair and detailed route (trial, not in the flow)
@@ -204,6 +213,15 @@ Each row is one run of the flow or of synthesis on the full-size design. Slack i
      - none (2,182 gcells over the adjusted capacity)
      - 0
      - core skew 0.646 ns, over the 0.6 ns target
+   * - r23
+     - ddec3fe
+     - CI run from a clean clone, mutants and coverage in the function step
+     - as r18
+     - 
+     - 
+     - 
+     - 0
+     - 8 of 8 steps; mutants 26 of 30 and 15 of 20
 
 Records
 -------
@@ -216,4 +234,5 @@ Records
 * ``r14_first_signoff.rst``: the first whole sign-off run, with excerpts of its report, and run r13
 * ``r17_whole_signoff.rst``: the whole sign-off run on the r15 layout and the Metal1 spacing markers
 * ``r18_single_queue_stream.rst``: one decision a cycle on one queue, and the floorplan check's chain tracing
+* ``r20_whole_signoff.rst``: the whole sign-off run on the r18 layout, and the RTL freeze
 * ``r21_duty_cycle.rst``: the core clock's high and low phases at every sink, a tree that evens them out on the r15 RTL, and its trial on the r18 RTL (r22), which missed skew and was withdrawn
