@@ -11,8 +11,8 @@ Chapala-TM is the upstream traffic manager of a dual-mode GPON and XGS-PON ONU. 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Cells | about 101,000 | 133,311 at NUM_SLOTS = 2, the smallest value the plan accepts (32% over) | r18 synthesis; sizing in r01, r02 |
-| Setup, every mode and corner | slack >= 0 | +0.156 ns (xgs, 6.43 ns), +1.491 ns (gpon), +1.058 ns (shift) at the slow corner by the flow's extraction; the sign-off slack check passed all 66 items | r18; r20 |
-| Hold, 50 ps uncertainty | slack >= 0 | +0.052 ns by the flow; the sign-off slack check passed | r18; r20 |
+| Setup, every mode and corner | slack >= 0 | +0.156 ns (xgs, 6.43 ns), +1.491 ns (gpon), +1.058 ns (shift) at the slow corner by the flow's extraction; +0.254 ns worst over every mode and corner by the sign-off command (66 items) | r18; r20 |
+| Hold, 50 ps uncertainty | slack >= 0 | +0.052 ns by the flow; +0.020 ns by the sign-off command (shift, fast) | r18; r20 |
 | Router violations and antennas | none | 0 and 0 | r18 |
 | DRC and LVS | none | both clean with the kit's main rules; the kit's extra rules were not run | r20 |
 | Core clock insertion through the mux | <= 3.0 ns, both rate modes | 2.294 ns (xgs), 2.314 ns (gpon), slow corner, routed, extracted parasitics | r18, clock-report-routed |
@@ -26,7 +26,8 @@ Chapala-TM is the upstream traffic manager of a dual-mode GPON and XGS-PON ONU. 
 | Mode switch, 4 each way under traffic | no descriptor lost or repeated | passes | bench at ddec3fe, mode_switch |
 | Mutants caught | 26 of 30, 14 of 20 in control logic | 26 and 15 | commit 399488b; CI run r23 |
 | Coverage | 90% of lines and branches | 99.70% and 99.20% | commit 399488b |
-| Sign-off in three modes at slow and fast corners | SIGNOFF PASS | not passed; see below | r20 |
+| Power, workload run, xgs | (figure only) | 170.7 mW, 54.4 mW of it in the clock network | r20 |
+| Sign-off in three modes at slow and fast corners | SIGNOFF PASS | not passed: 23 checks pass; rtl and record open, and the rows that no longer fail were removed after the run | r20 |
 
 ## What is closed and open
 
@@ -35,7 +36,7 @@ Closed: one decision a cycle on one queue (finding R14), every testbench run, th
 Open:
 
 - Core clock phase at the sinks in XGS mode: 3.194 ns high and 3.145 ns low at the slow corner on the routed layout, and 3.205 and 3.190 ns at the fast corner, against 3.2 ns (finding R9). A tree that evens the duty cycle met it on the r15 RTL (r21) but, on the current RTL, missed skew (0.646 ns) and the low phase (3.188 ns) in r22, and was withdrawn.
-- The sign-off command's rtl check, which compares the final netlist with the RTL, reported 2,141 of 12,629 registers differing on the r17 layout while it could not pair 15,782 registers of the final netlist; the register-paired proof of the synthesized netlist (`make eq`), the command's equiv check of the final netlist against the synthesized one, and the bench on both netlists pass. Its cause is not traced; the row stays open.
+- The sign-off command's rtl check, which compares the final netlist with the RTL, reported 2,459 of 12,028 paired registers differing on the r18 layout (r20) while 9,504 registers of the RTL and 8,954 of the final netlist found no partner; the register-paired proof of the synthesized netlist (`make eq`), the command's equiv check of the final netlist against the synthesized one, and the bench on both netlists pass. Its cause is not traced; the row stays open.
 - Cells: 133,311 against about 101,000, with NUM_SLOTS at the smallest value the plan accepts.
 - `runs/signoff.csv` holds the figures of run r20; a whole run has not yet compared against it.
 
