@@ -4,7 +4,7 @@ Chapala-TM is the upstream traffic manager of a dual-mode GPON and XGS-PON ONU. 
 
 ![Placed chapala_tm: the L outline with the FIFO pair in the north arm, queue table, statistics, deficit and quantum memories in the south-west square, and the four descriptor and next-pointer banks in the east arm](doc/images/chapala_tm_placed.png)
 
-**Status: not signed off.** The full-size design goes from a clean checkout through synthesis, equivalence, placement, clock tree, routing and GDS, and every testbench run, the mutant draw and coverage pass. The figures below come from commit bdd8ac0 (run r18, whose flow and RTL the current commit keeps) and from the whole sign-off run r20 on that layout, unless the table names another run. Every miss stands in `signoff/pending` or below, and the runs are recorded in [runs/](runs/README.rst).
+**Status: not signed off.** The full-size design goes from a clean checkout through synthesis, equivalence, placement, clock tree, routing and GDS, and every testbench run, the mutant draw and coverage pass. The figures below come from commit bdd8ac0 (run r18, whose flow and RTL the current commit keeps) and from the whole sign-off run r20 on that layout, unless the table names another run. CI (run r23, 8 of 8 steps in 44 minutes) passed on a clean clone of commit ddec3fe; the commits after it change documents, run records and open items only. Every miss stands in `signoff/pending` or below, and the runs are recorded in [runs/](runs/README.rst).
 
 ## Targets and results
 
