@@ -44,14 +44,16 @@ set_dont_use {
 }
 set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO}
 
-# Keep every register of the RTL under its own name and polarity, for the equivalence and sign-off checks
-set_register_policy keep
+# Keep every register of the RTL under its own name and polarity, for the equivalence and sign-off checks.
+# Bits of arrays are counted over the whole array, as the sign-off check's reader names them, and the listed
+# registers take their own name instead of a local copy's.
+set_register_policy -like [dict get $settings register_names] keep
 set_keep_registers
 set_design_rules -same_polarity -no_loops
 
 # Read the RTL
 puts "synth: reading [llength $files] RTL files"
-set read_options [list -top $top]
+set read_options [list -top $top -arrays bits]
 foreach {name value} $parameters {
     lappend read_options -parameter $name=$value
 }

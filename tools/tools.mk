@@ -18,7 +18,7 @@ SYNTH_SCRIPT := tools/synth.tcl
 SYNTH_VERSION = $(shell $(SYNTH_TOOL) --version)
 # synth_netlist(top, rtl files, include folders, sdc, netlist, reports folder, stages folder, parameters as NAME VALUE pairs)
 synth_netlist = $(SYNTH_TOOL) $(SYNTH_SCRIPT) top $(1) files "$(2)" includes "$(3)" sdc $(4) netlist $(5) \
-                reports $(6) stages $(7) parameters "$(8)"
+                reports $(6) stages $(7) parameters "$(8)" register_names $(SYNTH_REGISTER_NAMES)
 
 # Place and route
 PNR_TOOL := laypnr
