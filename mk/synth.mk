@@ -22,7 +22,8 @@ SYNTH_STAGES := $(SYNTH_DIR)/stages
 SYNTH_REPORTS := $(SYNTH_DIR)/reports
 SYNTH_SDC := constraints/xgs.sdc
 SYNTH_CONSTRAINTS := $(SYNTH_SDC) constraints/clocks.tcl constraints/ports.tcl constraints/crossings.tcl
-SYNTH_INPUTS := $(DESIGN_JSON) $(RTL_FILES) $(SYNTH_CONSTRAINTS) $(SYNTH_SCRIPT) tools/tools.mk mk/synth.mk
+SYNTH_REGISTER_NAMES := constraints/register_names.txt
+SYNTH_INPUTS := $(DESIGN_JSON) $(RTL_FILES) $(SYNTH_CONSTRAINTS) $(SYNTH_REGISTER_NAMES) $(SYNTH_SCRIPT) tools/tools.mk mk/synth.mk
 
 $(eval $(call content_stamp,$(SYNTH_DIR)/inputs.stamp,$(SYNTH_INPUTS),$(SYNTH_VERSION) $(SYNTH_PARAMETERS)))
 
@@ -61,5 +62,21 @@ $(EQ_DIR)/pass: $(EQ_DIR)/inputs.stamp
 .PHONY: eq
 eq: $(EQ_DIR)/pass
 	@echo "equivalence: $(EQ_NETLIST) is proved equal to the RTL"
+
+# Register names of the RTL as the sign-off check's reader gives them, and their pairing with a netlist's flip-flops
+RTL_REGISTERS := $(SYNTH_DIR)/rtl_registers.json
+NAMES_NETLIST ?= $(SYNTH_NETLIST)
+$(eval $(call content_stamp,$(SYNTH_DIR)/registers.stamp,$(DESIGN_JSON) $(RTL_FILES),$(shell yosys -V)))
+
+$(RTL_REGISTERS): $(SYNTH_DIR)/registers.stamp
+	@echo "names: reading the RTL's registers"
+	@yosys -q -l $(SYNTH_DIR)/rtl_registers.log -p "$(foreach lib,$(KIT_SLOW_LIB) $(KIT_MACRO_SLOW_LIBS),read_liberty -lib $(lib);) \
+	    read_slang $(addprefix -I ,$(RTL_INCLUDES)) $(RTL_FILES) --top $(DESIGN_TOP); hierarchy -top $(DESIGN_TOP); \
+	    proc; flatten; opt_clean; write_json $@" > /dev/null
+
+.PHONY: check-names
+check-names: $(RTL_REGISTERS) $(NAMES_NETLIST)
+	@echo "names: $(NAMES_NETLIST) against the RTL"
+	@python3 scripts/check_register_names.py --top $(DESIGN_TOP) $(RTL_REGISTERS) $(NAMES_NETLIST)
 
 endif
