@@ -4,7 +4,7 @@ ifndef CI_MK
 CI_MK := 1
 
 CI_DIR := build/ci
-CI_STEPS := function synth equivalence place floorplan_check early route flow_gate
+CI_STEPS := function synth names equivalence place floorplan_check early route flow_gate
 CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 FLOW_GATE_REPORTS ?= $(FLOW_DIR)/place.log $(FLOW_DIR)/route.log
 
@@ -26,7 +26,7 @@ $(CI_DIR)/%.verdict:
 	    echo "$$verdict ($$(( $$(date +%s) - start )) s)" > $@; echo "ci: $* $$verdict"
 
 # Steps that need the netlist or the placement wait for the step that makes it
-$(CI_DIR)/equivalence.verdict $(CI_DIR)/place.verdict: $(CI_DIR)/synth.verdict
+$(CI_DIR)/names.verdict $(CI_DIR)/equivalence.verdict $(CI_DIR)/place.verdict: $(CI_DIR)/synth.verdict
 $(CI_DIR)/floorplan_check.verdict $(CI_DIR)/early.verdict $(CI_DIR)/route.verdict: $(CI_DIR)/place.verdict
 $(CI_DIR)/flow_gate.verdict: $(CI_DIR)/route.verdict
 
@@ -35,6 +35,7 @@ ci-function:
 	signoff run signoff/chapala_tm.toml -j 6 --only $(CI_FUNCTION_CHECKS) --out build/signoff/ci_function
 
 ci-synth: synth
+ci-names: check-names
 ci-equivalence: eq
 ci-place: place
 ci-floorplan_check: check-floorplan
