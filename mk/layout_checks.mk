@@ -4,7 +4,7 @@
 ifndef LAYOUT_CHECKS_MK
 LAYOUT_CHECKS_MK := 1
 
-.PHONY: clock-report-routed check-top-metal
+.PHONY: clock-report-routed check-top-metal layout-image-routed
 
 # Core clock insertion, skew and phases on the final database with its extracted parasitics
 clock-report-routed: $(FINAL_DIR)/chapala_tm.def
@@ -22,5 +22,14 @@ check-top-metal: $(FINAL_DIR)/chapala_tm.gds scripts/check_top_metal.py
 	@$(GDS_PYTHON) scripts/check_top_metal.py --gds $(FLOW_DIR)/reports/top_metal_clean.gds --top sample --write-sample clean
 	@$(GDS_PYTHON) scripts/check_top_metal.py --gds $(FLOW_DIR)/reports/top_metal_clean.gds --top sample
 	@$(GDS_PYTHON) scripts/check_top_metal.py --gds $< --top chapala_tm
+
+# Picture of the routed layout for the README: cells, macros, pins and supply straps
+ROUTED_IMAGE ?= $(FLOW_DIR)/reports/routed.png
+layout-image-routed: $(FINAL_DIR)/chapala_tm.def
+	@mkdir -p $(FLOW_DIR)/reports
+	@IMAGE_DEF=$< IMAGE_PNG=$(ROUTED_IMAGE) IMAGE_ROUTED=1 IMAGE_WIDTH=1000 QT_QPA_PLATFORM=offscreen \
+	    $(IMAGE_TOOL) -exit scripts/layout_image.tcl > $(FLOW_DIR)/reports/layout_image_routed.log 2>&1 || \
+	    { echo "image: FAIL, see $(FLOW_DIR)/reports/layout_image_routed.log"; exit 1; }
+	@grep '^image:' $(FLOW_DIR)/reports/layout_image_routed.log
 
 endif

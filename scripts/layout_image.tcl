@@ -16,10 +16,21 @@ foreach lef [glob $kit_dir/sg13g2_sram/lef/RM_IHPSG13_*_256x*_c2_bm_bist.lef] {
 puts "image: reading $def_file"
 read_def $def_file
 
-# Hide the grid and wires, so that cells, macros, halos and pins stay readable at small size
+# Show what the picture is for. A placement shows cells, macros, halos and pins, without grid or wires.
+# A routed layout shows cells, macros, pins and the supply straps, without signal wires, which would
+# cover everything at this size.
 set hidden {}
-foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2} {
-    lappend hidden -display_option [list Layers/$layer false]
+if {[info exists ::env(IMAGE_ROUTED)] && $::env(IMAGE_ROUTED)} {
+    foreach net_kind {Signal Clock Reset Scan Analog} {
+        lappend hidden -display_option [list Nets/$net_kind false]
+    }
+    foreach layer {Metal1 Metal2 Metal3 Metal4} {
+        lappend hidden -display_option [list Layers/$layer false]
+    }
+} else {
+    foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2} {
+        lappend hidden -display_option [list Layers/$layer false]
+    }
 }
 file mkdir [file dirname $png_file]
 save_image -width $width {*}$hidden $png_file
