@@ -19,6 +19,11 @@ SYNTH_VERSION = $(shell $(SYNTH_TOOL) --version)
 # synth_netlist(top, rtl files, include folders, sdc, netlist, reports folder, stages folder, parameters as NAME VALUE pairs)
 synth_netlist = $(SYNTH_TOOL) $(SYNTH_SCRIPT) top $(1) files "$(2)" includes "$(3)" sdc $(4) netlist $(5) \
                 reports $(6) stages $(7) parameters "$(8)"
+# synth_units(top, rtl files, include folders, sdc, reports folder, parameters as NAME VALUE pairs): units kept as
+# modules, for the size report only
+SYNTH_UNITS_SCRIPT := tools/synth_units.tcl
+synth_units = $(SYNTH_TOOL) $(SYNTH_UNITS_SCRIPT) top $(1) files "$(2)" includes "$(3)" sdc $(4) reports $(5) \
+              parameters "$(6)"
 
 # Place and route
 PNR_TOOL := laypnr
