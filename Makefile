@@ -6,6 +6,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 include mk/stage.mk
 include mk/synth.mk
+include mk/size.mk
 include model/model.mk
 -include flow/flow.mk
 include mk/layout_checks.mk
@@ -18,6 +19,7 @@ include mk/ci.mk
 help:
 	@echo "make model      protocol models (Murphi, outside CI)"
 	@echo "make synth      synthesis of chapala_tm into build/synth"
+	@echo "make size-report cells, flip-flops, macros and area by unit, with the units kept as modules"
 	@echo "make eq         equivalence of the last netlist with the RTL"
 	@echo "make bench      top-level testbench runs on the RTL"
 	@echo "make checks     own checks: model self-test, four-state reset, random start, clock phases, scan shift"
