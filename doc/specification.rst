@@ -3,7 +3,7 @@ Chapala-TM specification
 
 Chapala-TM is the upstream traffic manager of a dual-mode GPON and XGS-PON ONU. The switch hands it descriptors of packets that already sit in buffer memory. The block sorts them into 256 queues, eight for each of 32 T-CONTs, and keeps them in linked lists. When the MAC's bandwidth-map parser sends an allocation for a T-CONT, the block loads that T-CONT's queue state into a context slot, and at the allocation's start strobe it turns the grant into XGEM fragment commands (GEM in GPON mode) for the MAC's transmit DMA, one decision a core cycle. It also reports T-CONT occupancy for DBRu and counts packets, bytes and drops for every queue.
 
-The block is one flat level, ``chapala_tm``, in IHP SG13G2 at 155.52 MHz, with about 101,000 cells and 14 SRAM macros. What you see at the ports and registers is given in the interface specification, and the signals between units in the unit interfaces document. This document gives the structure behind them, the floorplan and clocking, and the derivation of the main sizes and margins. Every name used here is binding for the RTL, the constraints and the sign-off limits.
+The block is one flat level, ``chapala_tm``, in IHP SG13G2 at 155.52 MHz, with about 133,000 cells and 14 SRAM macros. What you see at the ports and registers is given in the interface specification, and the signals between units in the unit interfaces document. This document gives the structure behind them, the floorplan and clocking, and the derivation of the main sizes and margins. Every name used here is binding for the RTL, the constraints and the sign-off limits.
 
 Units
 -----
@@ -67,7 +67,7 @@ Units
      - 
      - ``tm_sram_*`` for each macro type, ``tm_clock_gate`` (sg13g2_slgcp_1), ``tm_sync`` and ``tm_reset_sync``. Only these and the two clock muxes, whose cells the constraints name, instantiate library cells.
 
-``NUM_SLOTS`` is the sizing parameter of ``chapala_tm``. It is planned at 8 and accepted from 2 to 10. A slot holds about 1,900 flip-flops with 2 descriptors of prefetch per queue, so the slot array is the largest unit. The value is fixed after the first synthesis at the one that comes nearest 101,000 cells.
+``NUM_SLOTS`` is the sizing parameter of ``chapala_tm``. It is planned at 8 and accepted from 2 to 10. A slot holds about 1,900 flip-flops with 2 descriptors of prefetch per queue. The plan put the block at about 101,000 cells, but the units outside the slots already take about 110,000, so no accepted value reaches it. ``NUM_SLOTS`` is therefore set to 2, the smallest accepted value, and the block synthesizes to 133,311 cells. The section "Cells by unit" gives the split.
 
 Memories
 --------
@@ -462,6 +462,150 @@ Sizes and margins
 -----------------
 
 Each figure below is derived from the kit's views or from the targets, with the arithmetic shown. Figures marked as estimates rest on a typical wire model or on hand-built stage chains, and are replaced by the measured figure of the routed layout in the run records.
+
+Cells by unit
+~~~~~~~~~~~~~
+
+The flat netlist has 133,311 cells, 20,737 flip-flops and 14 macros in 2,947,334 um2 at ``NUM_SLOTS`` = 2 (run r26). Gates that synthesis makes carry no unit name there, so the split below comes from a second synthesis with the same settings in which every unit of the top is kept as a module. That synthesis cannot optimize logic across unit borders, so its cells sum to 3.05% more and its area to 1.64% more than the flat netlist. Flip-flops and macros agree unit by unit. Of the flat area, standard cells take 2.07 mm2 and the macros 0.874 mm2. You get both reports with ``make size-report``. Area in the table includes the macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 12 18
+
+   * - Unit
+     - Cells
+     - Flip-flops
+     - Macros
+     - Area (um2)
+   * - ``u_scheduler``
+     - 58,280
+     - 6,504
+     - 0
+     - 808,423
+   * - ``u_slot_array``
+     - 28,910
+     - 5,028
+     - 2
+     - 575,401
+   * - ``u_classifier``
+     - 19,832
+     - 3,489
+     - 0
+     - 330,118
+   * - ``u_occupancy``
+     - 6,570
+     - 878
+     - 0
+     - 98,804
+   * - ``u_queue_table``
+     - 5,291
+     - 849
+     - 1
+     - 174,628
+   * - ``u_linked_list``
+     - 4,640
+     - 936
+     - 8
+     - 475,393
+   * - ``u_header_builder``
+     - 3,123
+     - 735
+     - 0
+     - 58,496
+   * - ``u_statistics``
+     - 2,220
+     - 421
+     - 1
+     - 130,628
+   * - ``u_alloc_fifo``
+     - 1,918
+     - 434
+     - 0
+     - 34,346
+   * - ``u_drop_return``
+     - 1,590
+     - 362
+     - 0
+     - 28,548
+   * - ``u_enqueue``
+     - 1,499
+     - 355
+     - 0
+     - 27,376
+   * - ``u_registers``
+     - 1,418
+     - 363
+     - 0
+     - 27,961
+   * - ``u_ingress_fifo``
+     - 1,251
+     - 350
+     - 2
+     - 217,651
+   * - ``u_mode_control``
+     - 64
+     - 17
+     - 0
+     - 1,241
+   * - ``u_clock_mux``
+     - 19
+     - 10
+     - 0
+     - 595
+   * - ``u_core_reset``, ``u_sw_reset``, ``u_reg_reset``
+     - 11
+     - 6
+     - 0
+     - 361
+   * - ``u_core_test_mux``, ``u_sw_test_mux``, ``u_reg_test_mux``
+     - 12
+     - 0
+     - 0
+     - 114
+   * - top level
+     - 731
+     - 0
+     - 0
+     - 5,481
+   * - sum of the units
+     - 137,379
+     - 20,737
+     - 14
+     - 2,995,565
+   * - flat netlist
+     - 133,311
+     - 20,737
+     - 14
+     - 2,947,334
+
+A slot costs 12,075 cells and 1,881 flip-flops, all of them in ``u_slot_array`` (the synthesis with units kept at ``NUM_SLOTS`` = 3 against 2). The flat netlist grows by 15,032 cells between the same two values, because a flat synthesis draws the whole block anew and its count varies by about 2% with the order of its gates. Everything else is the fixed part of the block: 113,229 cells with the units kept, or about 110,000 at the flat netlist's 3% lower count. The scheduler takes half of it, and the scheduler, the classifier and the slot array's engines (about 4,760 cells) together take 73%. For that reason the plan's 101,000 cells cannot be met at any accepted ``NUM_SLOTS``.
+
+Part of this size comes from implementation choices that a later revision can recover without a change of function, in some cases at the cost of a few cycles. The figures are estimates from the bit counts in the RTL, priced at the 6.4 cells per flip-flop that a slot measures for stored records with their write and read selects.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 60 22
+
+   * - Unit
+     - Choice
+     - Cells at stake
+   * - ``u_slot_array``
+     - The slot contexts hold their eight 231-bit records and the allocation in flip-flops. Loads, refills, enqueues and hand-overs each write one record at a time, so the records can be held in SRAM with these writes taken in turn. The copy reads four records a beat, and would need a wider read or more beats.
+     - 12,000 a slot, 24,000 at ``NUM_SLOTS`` = 2
+   * - ``u_scheduler``
+     - The two working sets hold about 2,180 flip-flops each. They repeat the record storage of the slots, since every allocation is held first in a slot and then, after a two-beat copy, in a set.
+     - at least 14,000 a set
+   * - ``u_scheduler``, ``u_linked_list``
+     - The stream of up to 4 entries per list (about 510 flip-flops), the flags of the stream queue after the applied decision, and the chase that fills the stream. A shallower stream or one held in fewer bits per entry can recover part of it.
+     - up to 8,926, the growth of the block when they were added (run r18)
+   * - ``u_classifier``
+     - The queue numbers of the 128 entries (1,024 flip-flops) are read only through the match and by register reads, so they can sit in a 256x16 macro read in a third pipeline stage. The port numbers must stay in flip-flops, because every entry is compared in the same cycle.
+     - about 4,000, for one macro of 28,127 um2
+   * - enabled registers of every unit
+     - 18,248 flip-flops load under an enable. The kit's flip-flop has no enable pin and inferred clock gating is barred for scan, so each enable becomes a hold select in front of its flip-flop. Clock gates placed in the RTL, as the slots already have, can take these selects away.
+     - not estimated
+
+The occupancy counters stay in flip-flops, because they take four reads and two writes a cycle. The per-queue flags and cases of the scheduler are what hold the pick to one cycle, so they are not counted here.
 
 Outline and utilization
 ~~~~~~~~~~~~~~~~~~~~~~~
