@@ -222,6 +222,15 @@ Each row is one run of the flow or of synthesis on the full-size design. Slack i
      - 
      - 0
      - 8 of 8 steps; mutants 26 of 30 and 15 of 20
+   * - r26
+     - 8beeb37
+     - synthesis with the units kept as modules, report only, NUM_SLOTS = 2 and 3
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 137,379 cells summed by unit against 133,311 flat (+3.05%); a slot 12,075 cells
 
 Records
 -------
@@ -238,3 +247,4 @@ Records
 * ``r18_single_queue_stream.rst``: one decision a cycle on one queue, and the floorplan check's chain tracing
 * ``r20_whole_signoff.rst``: the whole sign-off run on the r18 layout, and the RTL freeze
 * ``r21_duty_cycle.rst``: the core clock's high and low phases at every sink, a tree that evens them out on the r15 RTL, and its trial on the r18 RTL (r22), which missed skew and was withdrawn
+* ``r26_size_by_unit.rst``: cells, flip-flops, macros and area by unit, the cost of a slot, and the fixed part of the block
