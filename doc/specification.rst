@@ -400,7 +400,7 @@ The kit has no fast SRAM view at -40 C, so the fast corner uses the nearest one,
 Floorplan
 ---------
 
-The outline is an L. The north-east quarter of the die's bounding box is left out for the PHY's PCS and the MAC's transmit DMA, and the allocation, command and DBRu ports face it on the notch's two inner edges. The core lies 30 um inside every edge of the L, the notch's edges included. The box side S is set from the synthesized area so that cells and macros fill 62% of the L-shaped core (section "Sizes and margins"), and the notch starts at H = S/2 in both x and y. Figures below are for S = 2,480 um (H = 1,240), which 1.8 mm2 of cells gives.
+The outline is an L. The north-east quarter of the die's bounding box is left out for the PHY's PCS and the MAC's transmit DMA, and the allocation, command and DBRu ports face it on the notch's two inner edges. The core lies 30 um inside every edge of the L, the notch's edges included. The box side S was fixed at the RTL freeze at 2,600 um, which gives 62% starting utilization of the L-shaped core (section "Sizes and margins"), and the notch starts at H = S/2 = 1,300 um in both x and y. The floorplan takes S as a setting, so a later netlist cannot move the outline, and the floorplan check fails if the starting utilization drifts more than one point from 62%. The regions and pin spans below were first worked out for S = 2,480 um (H = 1,240); the floorplan script places every region from the edges and the notch corner, so the same rules hold at 2,600 um.
 
 .. list-table::
    :header-rows: 1
@@ -622,7 +622,7 @@ To fill 62% of it, A_core = (A_cells + 0.874 mm2) / 0.62. Solved for S:
 
    S = \frac{120 + \sqrt{3600 + 3 A_\mathrm{core}}}{1.5}
 
-The floorplan script rounds S up to an even micron and snaps the core edges onto the site grid.
+Up to the freeze the floorplan script rounded S up to an even micron. It snaps the core edges onto the site grid.
 
 .. list-table::
    :header-rows: 1
@@ -660,7 +660,7 @@ The floorplan script rounds S up to an even micron and snaps the core edges onto
      - 61.9%
      - 4.946
 
-A box of 2,460 um gives a core of 2,400² - 1,230² = 4,247,100 um2, which 1.8 mm2 of cells fills to 63.0%, 1.9 mm2 to 65.3% and 2.0 mm2 to 67.7%. For that reason the box is never fixed in advance but computed from the synthesized area.
+A box of 2,460 um gives a core of 2,400² - 1,230² = 4,247,100 um2, which 1.8 mm2 of cells fills to 63.0%, 1.9 mm2 to 65.3% and 2.0 mm2 to 67.7%, so the box was sized from the synthesized area until the RTL freeze. There the synthesis of the frozen RTL (2.078 mm2 of cells and 0.874 mm2 of macros) called for S = 2,600 um, and the outline was fixed at that size. The snapped L core is 4,750,761 um2, and the synthesis with every register named as in the RTL fills it to 62.13% (floorplan log of the layout trial after the freeze).
 
 Pins
 ~~~~
