@@ -29,19 +29,10 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set needed_core [expr {($cell_area + $macro_area) / $start_utilization}]
 
-# Size the L from the needed core area.
-# The core box side is S - 2*inset and the notch takes a square of side S*notch_share off it, so the
-# core area is (S - 2i)^2 - (kS)^2, solved here for the box side S.
-set k $notch_share
-set i $core_inset
-set a [expr {1.0 - $k * $k}]
-set b [expr {-4.0 * $i}]
-set c [expr {4.0 * $i * $i - $needed_core}]
-set box [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
-set box [expr {ceil($box / 2.0) * 2.0}]
-set notch [expr {$box * $k}]
+# Take the frozen outline: a square box with a square notch of side box*notch_share at its top right corner
+set box $die_box
+set notch [expr {$box * $notch_share}]
 set inner [expr {$box - $notch}]
 
 # Snap the core edges inward onto the site grid

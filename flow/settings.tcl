@@ -75,7 +75,11 @@ proc set_wire_values {} {
 }
 
 # Floorplan
+# The outline was frozen at the RTL freeze: a 2,600 um box for the L gives 62% starting utilization of its core.
+# A later netlist cannot move it, and the floorplan check fails if the start drifts by more than one point.
+set die_box 2600.0
 set start_utilization 0.62
+set start_utilization_drift 0.01
 set core_inset 30.0
 set notch_share 0.5
 set macro_halo_pin 10.0

@@ -32,8 +32,8 @@ foreach x $xs y $ys {
         set notch_y $y
     }
 }
-verdict outline [expr {[llength $points] == 6 && $notch_x < $die_x1}] \
-    [format "die %.2f x %.2f um, notch from (%.2f, %.2f)" $die_x1 $die_y1 $notch_x $notch_y]
+verdict outline [expr {[llength $points] == 6 && $notch_x < $die_x1 && abs($die_x1 - $die_box) < 0.001 && abs($die_y1 - $die_box) < 0.001}] \
+    [format "die %.2f x %.2f um (frozen box %.2f um), notch from (%.2f, %.2f)" $die_x1 $die_y1 $die_box $notch_x $notch_y]
 set core_x1 [expr {$die_x1 - $core_inset}]
 set core_y1 [expr {$die_y1 - $core_inset}]
 set corner_x [expr {$notch_x - $core_inset}]
@@ -68,8 +68,8 @@ foreach inst [$block getInsts] {
 }
 set start [odb::dbDoubleProperty_find $block flow_start_utilization]
 set start_value [expr {$start eq "NULL" ? 0.0 : [$start getValue]}]
-verdict utilization [expr {abs($start_value - 100.0 * $start_utilization) <= 0.5}] \
-    [format "start %.2f%% of the L core (target %.0f%%), now %.2f%% with %.0f um2 of cells and %.0f um2 of macros" \
+verdict utilization [expr {abs($start_value - 100.0 * $start_utilization) <= 100.0 * $start_utilization_drift}] \
+    [format "start %.2f%% of the L core (target %.0f%% within one point), now %.2f%% with %.0f um2 of cells and %.0f um2 of macros" \
         $start_value [expr {100.0 * $start_utilization}] [expr {100.0 * ($cell_area + $macro_area) / $core_area}] \
         $cell_area $macro_area]
 
