@@ -382,7 +382,10 @@ module tm_linked_list (
             end
             used_descriptors_q <= used_descriptors_q + 11'(pop_go) - 11'(free_go);
 
-            pop_done_q <= pop_go || (pop_request && !pop_done_q && pop_none && init_done_q);
+            // Drop only when no free is waiting or arriving. A sent descriptor reaches its free list a few
+            // cycles after the decision, so an earlier drop would refuse a descriptor already sent.
+            pop_done_q <= pop_go || (pop_request && !pop_done_q && pop_none && init_done_q
+                                     && free_level_q == 4'd0 && !free_valid);
             pop_empty <= !pop_go;
             if (pop_go) begin
                 pop_index <= {pop_bank, free_head_q[pop_bank]};
