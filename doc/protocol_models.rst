@@ -6,7 +6,7 @@ The heads, tails and count of every queue have exactly one owner, and a queue is
 * ``model/ownership.m`` checks the queue-ownership messages of the owner table, the slots and the two working sets.
 * ``model/linked_list.m`` checks the linked-list pipeline cycle by cycle, with the bank memories, free lists, pops, pushes, links, refills and the chase of the stream queue.
 
-Both run at the smallest size at which requests collide: 1 T-CONT with 2 queues, 2 slots and 4 descriptors in 2 banks of 2. Idle fields are undefined so that equivalent states merge.
+The ownership model runs at the smallest size at which requests collide: 1 T-CONT with 2 queues, 2 slots and 4 descriptors. The linked-list model runs with 2 queues and 4 descriptors in 2 banks of 2. Idle fields are undefined so that equivalent states merge.
 
 Running the models
 ------------------
@@ -15,9 +15,9 @@ You need the Debian package ``rumur``. Include ``model/model.mk`` in the top-lev
 
    make model
 
-Each model is generated into ``build/model/``, compiled with ``cc -O2 -mcx16`` and run under a limit of 300 s. Each run prints its state count, run time and ``PASS`` or ``FAIL``, and the full output is kept in ``build/model/NAME.log``. The target fails if a model reports an error or does not finish. The models are not run in CI.
+Each model is generated into ``build/model/`` for 4 checker threads, compiled with ``cc -O2 -mcx16`` and run under a limit of 600 s. Each run prints its state count, run time and ``PASS`` or ``FAIL``, and the full output is kept in ``build/model/NAME.log``. The target fails if a model reports an error or does not finish. The models are not run in CI.
 
-The figures below are from runs on the 15-core project machine with the checker's default thread count.
+The figures below are from runs on the 15-core project machine with 4 checker threads.
 
 .. list-table::
    :header-rows: 1
@@ -30,12 +30,12 @@ The figures below are from runs on the 15-core project machine with the checker'
    * - ownership
      - 413,424
      - 2,250,096
-     - 8 s
+     - 21 s
      - no error, liveness proved
    * - linked_list
-     - 148,560
-     - 993,312
-     - 13 s
+     - 1,179,936
+     - 7,360,416
+     - 226 s
      - no error, liveness proved
 
 Ownership model
@@ -85,17 +85,21 @@ The model leaves out the prefetch and refill of heads (lists are abstract sequen
 Linked-list model
 -----------------
 
-One rule is one clock cycle. Its inputs are a new enqueue request for queue 0, queue 1 or none, and a scheduler commit of queue 0, queue 1 or none. The model contains, for each of 2 banks, a descriptor memory and a next-pointer memory of 2 entries with one access a cycle and a one-cycle read latency, a registered free head, a registered free count and the free list threaded through the next pointers. The round-robin bank pointer, the request stage, the link stage and the owner's registers of one T-CONT with 2 queues complete it. Each queue has a count and two list records, each with the prefetched head (index and a valid flag), the next-head index, the tail and a refill in flight. The payload written to a descriptor entry is its own index, and freed entries are undefined, so a refill that reads an entry before its write is caught.
+One rule is one clock cycle. Its inputs are a new enqueue request for queue 0, queue 1 or none, and a scheduler commit of queue 0, queue 1 or none. The model contains, for each of 2 banks, a descriptor memory and a next-pointer memory of 2 entries with one access a cycle, a registered free head, a registered free count and the free list threaded through the next pointers. The round-robin bank pointer, the request stage, the link stage, the free queue and the owner's registers of one T-CONT with 2 queues complete it. Each queue has a count and two list records, each with the prefetched head (index and a valid flag), the next-head index, the tail and a refill in flight. The payload written to a descriptor entry is its own index, and sent entries are undefined, so a read of an entry before its write or after its send is caught.
 
-Queue 0 is the stream queue. It has a stream of one entry per physical list, the scheduler's credit registers, and for each list the chase state of the linked list (open credits, the tail mark of the last credit, the position and the capture wait). A chase read returns in the next cycle, and its next pointer can be followed two cycles after the read.
+The timing is that of the RTL. A pop in cycle n registers the new free head at the end of n+2 from the value it read, and the bank is neither popped nor pushed in n+1 and n+2. The free of a commit is registered in the commit cycle, enters the free queue in the next cycle and can be pushed in the cycle after that. A refill's or a chase read's data can be used 4 cycles after the read (3 cycles to the response and 1 to register it), and the chase can follow a next pointer two cycles after its read. A commit needs a prefetched head and is not made while 5 or more frees wait.
+
+Queue 0 is the stream queue. It has a stream of two entries per physical list, the scheduler's credit registers, and for each list the chase state of the linked list (open credits, the tail mark of the last credit, the position and the capture wait).
 
 A cycle does the following, in this order of port priority:
 
-#. The commit sends the head of list 0, pushes it onto its bank's free list at once and swaps the two lists, so list 0 holds the oldest descriptor.
-#. The link stage takes the count after that commit, c. The descriptor goes to list (c mod 2). For c of 2 or more it is linked behind that list's tail, otherwise it starts the list in the prefetch. The descriptor memory is written in the same cycle.
-#. The chase makes at most one read, of an entry credited in an earlier cycle, and its response fills the oldest open stream entry in the next cycle. A waiting head takes its entry once it is filled, unless a commit moved another entry in that cycle.
+#. Refills and chase reads whose data has come back complete. A chase response fills the oldest open stream entry of its list.
+#. The commit sends the head of list 0, registers its free and swaps the two lists, so list 0 holds the oldest descriptor. A waiting head takes its stream entry once it is filled, unless a commit moved another entry in that cycle.
+#. The link stage takes the count after that commit, c. The descriptor goes to list (c mod 2). For c of 2 or more it is linked behind that list's tail, otherwise it starts the list in the prefetch. The link write and the descriptor write take their banks first. A link behind a tail whose refill is in flight is also passed to that refill as the next head.
+#. The chase makes at most one read, of an entry whose credit has arrived, a credit arriving in this cycle included, when neither memory of its bank is written.
+#. The oldest free is pushed onto its bank when the bank's next-pointer memory is free and its new free head is registered.
+#. A pop for the request stage takes the next bank in round-robin order that has a registered free count above zero, a registered free head and a free next-pointer memory. The request is dropped when every registered free count is zero and no free is waiting or registered, and otherwise waits.
 #. One refill reads the next pointer and the descriptor of a list's next head. Queue 0 refills only a list with no stream entry.
-#. A pop for the request stage takes the next bank in round-robin order that has a registered free count above zero and is free this cycle. The request is dropped when every registered free count is zero.
 #. The scheduler credits each list of queue 0 from the count after this cycle's link, and marks the credit when the entry is the list's tail.
 
 The properties are:
@@ -117,7 +121,7 @@ The properties are:
      - walking each free list from its head gives its registered free count
    * - every descriptor free, in flight or queued once
      - invariant
-     - no descriptor is lost, leaked or allocated twice
+     - no descriptor is lost, leaked or allocated twice, counting the registered free and the free queue
    * - count matches queue, lists hold the queue in order
      - invariant
      - walking list 0 and list 1 gives every second entry of the reference queue, in order
@@ -134,7 +138,9 @@ The properties are:
      - liveness
      - from every reachable state both queues and the pipeline can become empty
 
-The model leaves out ownership changes (the owner is fixed and always has its registers), tail drop against thresholds, fragments (a commit sends the whole head) and more than one owner issuing refills. It has 2 of the 4 banks. The stream stays on queue 0, so moves of the stream and the epoch that drops old reads are not modelled, and it holds one entry per list instead of 4. With 4 descriptors a list never holds more than one entry behind its head, so a credit given while a head waits for its entry, which would count that entry twice, cannot be reached at this size. The scheduler's flags and the frame arithmetic are outside the model.
+The model leaves out ownership changes (the owner is fixed and always has its registers), tail drop against thresholds, fragments (a commit sends the whole head) and more than one owner issuing refills. It has 2 of the 4 banks and 2 of the 8 free-queue entries. The stream stays on queue 0, so moves of the stream and the epoch that drops old reads are not modelled, and it holds two entries per list instead of 4. With 4 descriptors a list never holds more than one entry behind its head, so the second stream entry and a credit given while a head waits for its entry, which would count that entry twice, cannot be reached at this size. The scheduler's flags and the frame arithmetic are outside the model.
+
+Larger sizes do not finish in 10 minutes. With 6 descriptors in 2 banks of 3, where each list can hold two stream entries, the checker had explored 10.9 million states after 8 minutes with 1.4 million still waiting, and the queue of waiting states was still growing. Limiting queue 1 to 3 descriptors or taking 5 descriptors did not bring it within 10 minutes either.
 
 Decisions
 ---------
@@ -149,11 +155,11 @@ The architecture does not state the rules below. The models depend on them, and 
 #. An allocation that ends with no successor is written back from its working set. That set cannot be filled as standby before its last write.
 #. When a link is written behind a tail whose next pointer has already been read (the tail is in the prefetch, or a refill of it is in flight), the new descriptor is also loaded into that list's next-head register. Without this bypass the descriptor is lost.
 #. A refill reads the next pointer and the descriptor of the next head in the same cycle, from the two memories of that bank, and registers both in the next cycle. If the fetched entry is the list's tail, the next-head register becomes empty. The next pointer of a prefetched head has therefore always been read before the head is sent and freed.
-#. Port priority in a bank is free write, then link write, then chase read, then refill read, then pop read on the next-pointer memory, and descriptor write before chase read and refill read on the descriptor memory. A link stage that loses waits a cycle and decides again from the new count.
+#. Port priority in a bank is link write, then chase read, then free push, then pop read, then refill read on the next-pointer memory, and descriptor write before chase read and refill read on the descriptor memory. Link and descriptor writes are never refused, so the link stage decides once, from the count after that cycle's commit.
 #. The chase reads an entry only after the credit that counts it, and follows its next pointer only if the credit did not mark it as the tail. A credited tail takes its next pointer from the link written behind it, and the next credit of its list names that entry.
-#. A pop reads the next pointer in cycle n, the new free head is registered at the end of cycle n+1, and the bank can be popped or pushed again in cycle n+2.
-#. The scheduler does not commit a head whose bank has its new free head still being registered. It commits one cycle later, because the free must not be delayed.
-#. A pop skips a bank that is pushed in the same cycle, has its free head still being registered or has its next-pointer port taken, and takes the next bank in round-robin order. If every bank with a free entry is blocked, the request waits a cycle. Only registered free counts that are all zero drop it.
+#. A pop reads the next pointer in cycle n, the capture register holds it at the end of n+1, the new free head is registered from there at the end of n+2, and the bank can be popped or pushed again in cycle n+3.
+#. Frees wait in an 8-entry queue, in order, and the oldest is pushed when its bank's next-pointer port is free and its free head is registered. The scheduler stops committing while 5 or more frees wait.
+#. A pop skips a bank that is pushed in the same cycle, has its free head still being registered or has its next-pointer port taken, and takes the next bank in round-robin order. If every bank with a free entry is blocked, the request waits a cycle. Registered free counts that are all zero drop it only when no free is waiting or registered, and otherwise it waits.
 #. An enqueue into an empty list passes the descriptor to the prefetch and also writes it to the descriptor memory in the same cycle, so a later write-back and load find it there.
 #. An owner issues at most one refill a cycle, lowest queue and list first.
 
@@ -197,6 +203,9 @@ Two counterexamples came from drafts of the models themselves, and each led to a
      - Queue 0 holds three descriptors, and list 1 is credited for its tail. The chase reads the tail before anything is linked behind it and keeps its unwritten next pointer, which becomes the list's next head when the tail moves into the head. The list check fails.
    * - ``back_to_back_pop``
      - linked list, pop allowed before the new free head is registered (R4)
-     - Three enqueues pop bank 0, bank 1 and, because the commit pushes bank 0 in the fourth cycle, bank 1 again. The second pop of bank 1 takes the stale head, descriptor 2, which is already queued, and the free count no longer matches the free list.
+     - Enqueues pop one bank in two cycles in a row. The second pop takes the stale head, which is already handed out, and the free count no longer matches the free list.
+   * - ``list_timing``
+     - linked list, push allowed in the second cycle after a pop, as a free head registered at the end of n+1 would allow
+     - Enqueues pop bank 0 in cycle n, and the free of a sent bank-0 descriptor is pushed in n+2. The push makes the sent descriptor the free head, the pop's registration at the end of n+2 overwrites it, and the free count no longer matches the free list.
 
 Each testbench case should drive the sequence above at the top level with the matching timing (for example, for ``enqueue_during_load``, an enqueue to every queue of a T-CONT in each cycle of its load) and end with a check that every descriptor is either queued or free exactly once.

@@ -6,7 +6,10 @@ const
   NUM_DESCS: 4;
   NUM_QUEUES: 2;
   NIL: 4;
-  STREAM_DEPTH: 1;
+  STREAM_DEPTH: 2;
+  -- cycles from a chase or refill read to the cycle its data can be used, and the free queue's hold level
+  READ_LATENCY: 4;
+  FREE_HOLD: 5;
   -- queue 0 is the queue under service, with a stream and a chase; queue 1 refills only
   SQ: 0;
 
@@ -23,6 +26,8 @@ type
   position_t: 0..NUM_DESCS-1;
   level_t: 0..STREAM_DEPTH;
   slot_index_t: 0..STREAM_DEPTH-1;
+  free_level_t: 0..NUM_DESCS;
+  stage_t: 1..READ_LATENCY;
 
   -- one interleaved list of a queue, as the owner holds it
   list_rec_t: record
@@ -31,8 +36,11 @@ type
     next_head: ptr_t;
     tail: desc_t;
     refilling: boolean;
+    refill_wait: 0..READ_LATENCY-1;
+    refill_tail: boolean;
     refill_desc: desc_t;
     refill_next: ptr_t;
+    link_next: ptr_t;
   end;
 
   queue_rec_t: record
@@ -68,6 +76,13 @@ type
     captured: ptr_t;
   end;
 
+  response_t: record
+    valid: boolean;
+    list: list_t;
+    desc: desc_t;
+    next: ptr_t;
+  end;
+
   credit_t: record
     valid: boolean;
     last: boolean;
@@ -88,8 +103,15 @@ var
   -- free lists
   free_head: array [bank_t] of ptr_t;
   free_count: array [bank_t] of free_count_t;
-  pop_pending: array [bank_t] of boolean;
+  pop_wait: array [bank_t] of 0..2;
   pop_data: array [bank_t] of ptr_t;
+
+  -- frees: the scheduler's registered free, then the free queue in order
+  free_in_valid: boolean;
+  free_in: desc_t;
+  free_queue: array [0..NUM_DESCS-1] of desc_t;
+  free_level: free_level_t;
+  free_hold: boolean;
   round_robin: bank_t;
 
   -- enqueue pipeline: request stage, then link stage
@@ -107,10 +129,7 @@ var
   stream: array [list_t] of stream_t;
   chase: array [list_t] of chase_t;
   credit_in: array [list_t] of credit_t;
-  response_valid: boolean;
-  response_list: list_t;
-  response_desc: desc_t;
-  response_next: ptr_t;
+  responses: array [stage_t] of response_t;
   chase_turn: list_t;
 
   -- port use in the current cycle
@@ -153,6 +172,9 @@ begin
   l.prefetched := false;
   l.next_head := NIL;
   l.refilling := false;
+  l.refill_wait := 0;
+  l.refill_tail := false;
+  l.link_next := NIL;
 end;
 
 procedure ClearSlot(var s: slot_t);
@@ -212,12 +234,17 @@ begin
     end;
     free_head[b] := b * BANK_ENTRIES;
     free_count[b] := BANK_ENTRIES;
-    pop_pending[b] := false;
+    pop_wait[b] := 0;
     undefine pop_data[b];
     next_port[b] := false;
     desc_port[b] := false;
   end;
   round_robin := 0;
+  free_in_valid := false;
+  undefine free_in;
+  undefine free_queue;
+  free_level := 0;
+  free_hold := false;
   request_valid := false;
   undefine request_queue;
   link_valid := false;
@@ -241,10 +268,10 @@ begin
     undefine credit_in[p];
     credit_in[p].valid := false;
   end;
-  response_valid := false;
-  undefine response_list;
-  undefine response_desc;
-  undefine response_next;
+  for k: stage_t do
+    undefine responses[k];
+    responses[k].valid := false;
+  end;
   chase_turn := 0;
   for q: queue_t do
     queues[q].count := 0;
@@ -261,25 +288,22 @@ end;
 ruleset enqueue: input_t; send: input_t do
   rule "cycle"
     send = NUM_QUEUES
-    | (queues[send].lists[0].prefetched
-       & !pop_pending[BankOf(queues[send].lists[0].head)])
+    | (queues[send].lists[0].prefetched & !free_hold)
   ==>
   var
-    pushed: array [bank_t] of boolean;
     sent: desc_t;
-    sent_bank: bank_t;
+    freed: boolean;
     count_after: count_t;
     target: list_t;
     tail: desc_t;
-    link_done: boolean;
     popped: boolean;
     pop_bank: bank_t;
     new_desc: desc_t;
     swap: list_rec_t;
     refill_started: boolean;
     b: bank_t;
+    f: desc_t;
     registered_count: array [bank_t] of free_count_t;
-    registering: array [bank_t] of boolean;
     sent_stream: boolean;
     moved: boolean;
     late: boolean;
@@ -299,76 +323,72 @@ ruleset enqueue: input_t; send: input_t do
     for i: bank_t do
       next_port[i] := false;
       desc_port[i] := false;
-      pushed[i] := false;
-    end;
-
-    -- note banks whose new free head registers at the end of this cycle
-    for i: bank_t do
       registered_count[i] := free_count[i];
-      registering[i] := pop_pending[i];
     end;
 
-    -- complete refills issued last cycle
+    -- complete refills whose data has come back
     for q: queue_t do
-      for l: list_t do
-        alias r: queues[q].lists[l] do
+      for l2: list_t do
+        alias r: queues[q].lists[l2] do
           if r.refilling then
-            assert !isundefined(r.refill_desc) "refill read a descriptor that was never written";
-            r.prefetched := true;
-            r.head := r.refill_desc;
-            if r.head = r.tail then
-              r.next_head := NIL;
+            if r.refill_wait > 0 then
+              r.refill_wait := r.refill_wait - 1;
             else
-              r.next_head := r.refill_next;
+              assert !isundefined(r.refill_desc) "refill read a descriptor that was never written";
+              r.prefetched := true;
+              r.head := r.refill_desc;
+              if r.refill_tail then
+                r.next_head := r.link_next;
+              else
+                r.next_head := r.refill_next;
+              end;
+              r.refilling := false;
+              r.refill_tail := false;
+              r.link_next := NIL;
+              undefine r.refill_desc;
+              undefine r.refill_next;
             end;
-            r.refilling := false;
-            undefine r.refill_desc;
-            undefine r.refill_next;
           end;
         end;
       end;
     end;
 
-    -- land last cycle's chase read in the oldest open stream entry
-    if response_valid then
-      alias st: stream[response_list] do
-        assert !isundefined(response_desc) "chase read a descriptor that was never written";
+    -- land the chase read made READ_LATENCY cycles ago in the oldest open stream entry
+    if responses[READ_LATENCY].valid then
+      alias st: stream[responses[READ_LATENCY].list] do
+        assert !isundefined(responses[READ_LATENCY].desc) "chase read a descriptor that was never written";
         filled_one := false;
         for i: slot_index_t do
           if !filled_one & i < st.level & !st.slots[i].filled then
             st.slots[i].filled := true;
-            st.slots[i].desc := response_desc;
+            st.slots[i].desc := responses[READ_LATENCY].desc;
             if st.slots[i].read_next then
-              st.slots[i].next := response_next;
+              st.slots[i].next := responses[READ_LATENCY].next;
             end;
             filled_one := true;
           end;
         end;
         assert filled_one "chase response with no entry waiting for it";
       end;
-      response_valid := false;
-      undefine response_list;
-      undefine response_desc;
-      undefine response_next;
     end;
+    for k2: 1..READ_LATENCY-1 do
+      responses[READ_LATENCY + 1 - k2] := responses[READ_LATENCY - k2];
+    end;
+    undefine responses[1];
+    responses[1].valid := false;
 
-    -- commit: send list 0's head and free it at once
+    -- commit: send list 0's head; its free reaches the free queue in the next cycle
     sent_stream := send = SQ;
     sent_list := first;
     moved := false;
+    freed := false;
     if send != NUM_QUEUES then
       alias qr: queues[send] do
         sent := qr.lists[0].head;
         assert truth[send].count > 0 & truth[send].list[0] = sent "sent out of order";
         TruthPop(send);
-        sent_bank := BankOf(sent);
-        assert !pop_pending[sent_bank] "push to a bank whose free head is not registered";
-        TakeNextPort(sent_bank);
-        next_mem[sent_bank][EntryOf(sent)] := free_head[sent_bank];
-        undefine desc_mem[sent_bank][EntryOf(sent)];
-        free_head[sent_bank] := sent;
-        free_count[sent_bank] := free_count[sent_bank] + 1;
-        pushed[sent_bank] := true;
+        undefine desc_mem[BankOf(sent)][EntryOf(sent)];
+        freed := true;
 
         -- swap lists so that list 0 holds the oldest
         swap := qr.lists[0];
@@ -419,64 +439,59 @@ ruleset enqueue: input_t; send: input_t do
       end;
     end;
 
-    -- link stage: link or start an empty list from the count after the commit
-    link_done := false;
+    -- link stage: link or start an empty list from the count after the commit; writes go first in their banks
     if link_valid then
       alias qr: queues[link_queue] do
         count_after := qr.count;
         target := count_after % 2;
         if count_after >= 2 then
           tail := qr.lists[target].tail;
-          if !next_port[BankOf(tail)] & !desc_port[BankOf(link_desc)] then
-            TakeNextPort(BankOf(tail));
-            next_mem[BankOf(tail)][EntryOf(tail)] := link_desc;
-            TakeDescPort(BankOf(link_desc));
-            desc_mem[BankOf(link_desc)][EntryOf(link_desc)] := link_desc;
-            alias r: qr.lists[target] do
-              -- The tail's next pointer may already have been read by a
-              -- prefetch or a refill in flight, so the new descriptor also
-              -- goes straight into the list's next-head register.
-              if r.next_head = NIL then
-                r.next_head := link_desc;
+          TakeNextPort(BankOf(tail));
+          next_mem[BankOf(tail)][EntryOf(tail)] := link_desc;
+          TakeDescPort(BankOf(link_desc));
+          desc_mem[BankOf(link_desc)][EntryOf(link_desc)] := link_desc;
+          alias r: qr.lists[target] do
+            -- The tail's next pointer may already have been read by a
+            -- prefetch or a refill in flight, so the new descriptor also
+            -- goes straight into the list's next-head register.
+            if r.refilling then
+              if r.refill_tail & r.tail = r.head then
+                r.link_next := link_desc;
               end;
-              r.tail := link_desc;
+            elsif r.next_head = NIL then
+              r.next_head := link_desc;
             end;
-            -- a stream entry credited as the tail takes its next pointer from the link
-            if link_queue = SQ then
-              alias st: stream[(target + first) % 2] do
-                if st.level > 0 & st.back_tail then
-                  st.slots[st.level - 1].next := link_desc;
-                  st.back_tail := false;
-                end;
+            r.tail := link_desc;
+          end;
+          -- a stream entry credited as the tail takes its next pointer from the link
+          if link_queue = SQ then
+            alias st: stream[(target + first) % 2] do
+              if st.level > 0 & st.back_tail then
+                st.slots[st.level - 1].next := link_desc;
+                st.back_tail := false;
               end;
             end;
-            link_done := true;
           end;
         else
-          if !desc_port[BankOf(link_desc)] then
-            assert ListEmpty(qr.lists[target]) "empty-list start on a list that is not empty";
-            TakeDescPort(BankOf(link_desc));
-            desc_mem[BankOf(link_desc)][EntryOf(link_desc)] := link_desc;
-            alias r: qr.lists[target] do
-              r.prefetched := true;
-              r.head := link_desc;
-              r.next_head := NIL;
-              r.tail := link_desc;
-            end;
-            link_done := true;
+          assert ListEmpty(qr.lists[target]) "empty-list start on a list that is not empty";
+          TakeDescPort(BankOf(link_desc));
+          desc_mem[BankOf(link_desc)][EntryOf(link_desc)] := link_desc;
+          alias r: qr.lists[target] do
+            r.prefetched := true;
+            r.head := link_desc;
+            r.next_head := NIL;
+            r.tail := link_desc;
           end;
         end;
-        if link_done then
-          qr.count := count_after + 1;
-          TruthAppend(link_queue, link_desc);
-          link_valid := false;
-          undefine link_queue;
-          undefine link_desc;
-        end;
+        qr.count := count_after + 1;
+        TruthAppend(link_queue, link_desc);
+        link_valid := false;
+        undefine link_queue;
+        undefine link_desc;
       end;
     end;
 
-    -- chase: at most one read a cycle, after the link and before refills and pops
+    -- chase: at most one read a cycle, after the writes and before frees, pops and refills
     chased := false;
     for k: list_t do
       p := (chase_turn + k) % 2;
@@ -493,10 +508,10 @@ ruleset enqueue: input_t; send: input_t do
             TakeNextPort(b);
             TakeDescPort(b);
             last_now := credit_in[p].valid ? credit_in[p].last : c.last;
-            response_valid := true;
-            response_list := p;
-            response_desc := desc_mem[b][EntryOf(address)];
-            response_next := ReadNext(address);
+            responses[1].valid := true;
+            responses[1].list := p;
+            responses[1].desc := desc_mem[b][EntryOf(address)];
+            responses[1].next := ReadNext(address);
             c.follow := !(credits_now = 1 & last_now);
             c.captured := ReadNext(address);
             c.wait := 2;
@@ -542,48 +557,47 @@ ruleset enqueue: input_t; send: input_t do
       end;
     end;
 
-    -- refill one list a cycle: next pointer and descriptor of the next head
-    refill_started := false;
-    for q: queue_t do
-      for l: list_t do
-        alias r: queues[q].lists[l] do
-          if !refill_started & !r.prefetched & !r.refilling & r.next_head != NIL
-             & !(q = SQ & (stream[(l + first) % 2].pending | stream[(l + first) % 2].level > 0)) then
-            b := BankOf(r.next_head);
-            if !next_port[b] & !desc_port[b] then
-              TakeNextPort(b);
-              TakeDescPort(b);
-              r.refilling := true;
-              r.refill_desc := desc_mem[b][EntryOf(r.next_head)];
-              r.refill_next := ReadNext(r.next_head);
-              r.head := r.next_head;
-              refill_started := true;
-            end;
+    -- push the oldest free onto its bank, unless the bank's port is taken or its free head is being registered
+    if free_level > 0 then
+      f := free_queue[0];
+      b := BankOf(f);
+      if !next_port[b] & pop_wait[b] = 0 then
+        assert pop_wait[b] = 0 "push to a bank whose free head is not registered";
+        TakeNextPort(b);
+        next_mem[b][EntryOf(f)] := free_head[b];
+        free_head[b] := f;
+        free_count[b] := free_count[b] + 1;
+        for i: 0..NUM_DESCS-2 do
+          if i + 1 < free_level then
+            free_queue[i] := free_queue[i + 1];
+          else
+            undefine free_queue[i];
           end;
         end;
+        undefine free_queue[NUM_DESCS - 1];
+        free_level := free_level - 1;
       end;
     end;
 
-    -- pop for the request stage when the link stage is free
+    -- pop for the request stage when the link stage is free; drop only when no free is waiting or arriving
     popped := false;
     if request_valid & !link_valid then
-      if forall i: bank_t do registered_count[i] = 0 end then
+      if forall i: bank_t do registered_count[i] = 0 end & free_level = 0 & !free_in_valid then
         request_valid := false;
         undefine request_queue;
       else
         for k: bank_t do
           b := (round_robin + k) % NUM_BANKS;
-          if !popped & registered_count[b] > 0 & !registering[b] & !pushed[b] & !next_port[b] then
+          if !popped & registered_count[b] > 0 & pop_wait[b] = 0 & !next_port[b] then
             popped := true;
             pop_bank := b;
           end;
         end;
         if popped then
-          assert !pop_pending[pop_bank] "pop of a bank whose free head is not registered";
+          assert pop_wait[pop_bank] = 0 "pop of a bank whose free head is not registered";
           new_desc := free_head[pop_bank];
           TakeNextPort(pop_bank);
           pop_data[pop_bank] := ReadNext(new_desc);
-          pop_pending[pop_bank] := true;
           free_count[pop_bank] := free_count[pop_bank] - 1;
           round_robin := (pop_bank + 1) % NUM_BANKS;
           link_valid := true;
@@ -595,14 +609,57 @@ ruleset enqueue: input_t; send: input_t do
       end;
     end;
 
-    -- register free heads read by last cycle's pops
-    for i: bank_t do
-      if registering[i] then
-        free_head[i] := pop_data[i];
-        undefine pop_data[i];
-        pop_pending[i] := false;
+    -- refill one list a cycle: next pointer and descriptor of the next head
+    refill_started := false;
+    for q: queue_t do
+      for l3: list_t do
+        alias r: queues[q].lists[l3] do
+          if !refill_started & !r.prefetched & !r.refilling & r.next_head != NIL
+             & !(q = SQ & (stream[(l3 + first) % 2].pending | stream[(l3 + first) % 2].level > 0)) then
+            b := BankOf(r.next_head);
+            if !next_port[b] & !desc_port[b] then
+              TakeNextPort(b);
+              TakeDescPort(b);
+              r.refilling := true;
+              r.refill_wait := READ_LATENCY - 1;
+              r.refill_tail := r.next_head = r.tail;
+              r.link_next := NIL;
+              r.refill_desc := desc_mem[b][EntryOf(r.next_head)];
+              r.refill_next := ReadNext(r.next_head);
+              r.head := r.next_head;
+              refill_started := true;
+            end;
+          end;
+        end;
       end;
     end;
+
+    -- register the free heads read two cycles ago, and start the wait of this cycle's pop
+    for i: bank_t do
+      if pop_wait[i] = 1 then
+        free_head[i] := pop_data[i];
+        undefine pop_data[i];
+        pop_wait[i] := 0;
+      elsif pop_wait[i] = 2 then
+        pop_wait[i] := 1;
+      end;
+    end;
+    if popped then
+      pop_wait[pop_bank] := 2;
+    end;
+
+    -- queue last cycle's free and register this cycle's
+    if free_in_valid then
+      free_queue[free_level] := free_in;
+      free_level := free_level + 1;
+    end;
+    free_in_valid := freed;
+    if freed then
+      free_in := sent;
+    else
+      undefine free_in;
+    end;
+    free_hold := free_level >= FREE_HOLD;
 
     -- accept a new request
     if enqueue != NUM_QUEUES & !request_valid then
@@ -662,7 +719,7 @@ var p: ptr_t;
     b: bank_t;
 begin
   b := BankOf(d);
-  p := pop_pending[b] ? pop_data[b] : free_head[b];
+  p := pop_wait[b] != 0 ? pop_data[b] : free_head[b];
   for i: 0..BANK_ENTRIES-1 do
     if i < free_count[b] then
       if p = NIL then return false; end;
@@ -677,7 +734,7 @@ function FreeListLength(b: bank_t): 0..BANK_ENTRIES + 1;
 var p: ptr_t;
     n: 0..BANK_ENTRIES + 1;
 begin
-  p := pop_pending[b] ? pop_data[b] : free_head[b];
+  p := pop_wait[b] != 0 ? pop_data[b] : free_head[b];
   n := 0;
   for i: 0..BANK_ENTRIES do
     if p != NIL & n <= BANK_ENTRIES then
@@ -742,10 +799,24 @@ end;
 invariant "free count matches free list"
   forall b: bank_t do FreeListLength(b) = free_count[b] end;
 
+function Freeing(d: desc_t): 0..NUM_DESCS + 1;
+var n: 0..NUM_DESCS + 1;
+begin
+  n := 0;
+  if free_in_valid & free_in = d then n := n + 1; end;
+  for i: 0..NUM_DESCS-1 do
+    if i < free_level then
+      if free_queue[i] = d then n := n + 1; end;
+    end;
+  end;
+  return n;
+end;
+
 invariant "every descriptor free, in flight or queued once"
   forall d: desc_t do
     (FreeListHolds(d) ? 1 : 0)
     + ((link_valid & link_desc = d) ? 1 : 0)
+    + Freeing(d)
     + Queued(d)
     = 1
   end;

@@ -5,7 +5,8 @@ MODEL_MK := 1
 
 MODEL_DIR := build/model
 MODEL_NAMES := ownership linked_list
-MODEL_LIMIT := 300
+MODEL_LIMIT := 600
+MODEL_THREADS := 4
 
 .PHONY: model $(addprefix model-,$(MODEL_NAMES))
 
@@ -13,7 +14,7 @@ model: $(addprefix model-,$(MODEL_NAMES))
 
 $(MODEL_NAMES:%=$(MODEL_DIR)/%.c): $(MODEL_DIR)/%.c: model/%.m
 	@mkdir -p $(MODEL_DIR)
-	rumur $< --output $@
+	rumur $< --threads $(MODEL_THREADS) --output $@
 
 $(MODEL_NAMES:%=$(MODEL_DIR)/%): $(MODEL_DIR)/%: $(MODEL_DIR)/%.c
 	cc -O2 -mcx16 -o $@ $< -lpthread
