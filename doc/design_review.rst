@@ -181,3 +181,54 @@ Findings from the specification and models
      - minor
      - The interface specification now gives the enqueue rate and the bound for a full FIFO (6,144 core cycles), and the bench waits for that bound. Enqueues are not given priority over loads, because the start latency depends on the loads.
      - ``workload``, ``mode_switch``, ``backpressure``
+
+Review of the single-queue stream
+---------------------------------
+
+The stream of the queue under service and the chase of its two lists were added after the first two reviews, so they were reviewed in the same way, from the documents alone. Each case was then checked against the RTL. Where the RTL already handled a case, the documents now state the rule that handles it. The runs named here are the testbench runs that check each case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - 
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - T1
+     - A queue alone in its class (the stream queue, deficit 40, 72-byte frames, quantum 131,071) is found not eligible and gets a round. If the next pick read flags without that round, a second round would follow, and the deficit would reach 262,142, past its 18 bits.
+     - serious
+     - Already handled. A round registers every queue that it adds a quantum to as eligible for the next cycle, the stream queue included, so the class is picked from in the next cycle. No class has rounds in two consecutive cycles, and no deficit exceeds 147,462. The queue-engine document and the specification now state this.
+     - ``drr_single``, ``drr``; assertions on rounds and deficits
+   * - T2
+     - The documents gave two timings for the free lists. Under the specification's (free head registered at the end of n+1, bank free in n+2), a free pushed in n+2 to the bank popped in n is overwritten by the pop's registration, and one descriptor is lost or handed out twice (R4 again).
+     - serious
+     - The RTL has the queue-engine document's timing (free head at the end of n+2, no pop or push in n+1 and n+2, frees through an 8-entry queue, responses after 3 cycles, link and chase ahead of frees, pops and refills). The specification now refers to that document, decisions 9, 11 and 12 are corrected, and the linked-list model follows the RTL. The model fails on a variant that pushes in n+2.
+     - linked-list model; ``list_timing``, ``back_to_back_pop``
+   * - T3
+     - The 9-cycle start bound fails (a) for a first queue below its head frame, which needs a round first, while the standby set is still being copied and (b) for a second allocation of one T-CONT strobed at the first one's end (19 cycles). An allocation two places after a short one is strobed too early in the same way (33 cycles).
+     - serious
+     - Case (a) is within the bound: the picked queue is eligible in the cycle after the round (T1), so a round costs one cycle, 7 cycles with a ready set and 9 while it is copied. For (b) the set can only be ready once the previous allocations have released it, so the interface specification now states the bound's conditions: 16 cycles from the end of an allocation to the strobe of the next one of the same T-CONT, and 32 cycles to the strobe of the allocation two places later. The specification's and the queue-engine document's latency tables now count alike.
+     - ``start_bound``, ``drr_single``, ``workload``
+   * - T4
+     - The chase makes one read a cycle for both lists, so each chase cycle lost to a write after the 2-cycle margin costs a decision, and the next allocation starts with a nearly empty stream. The interface still blamed free-list updates for lost decisions.
+     - minor
+     - The queue-engine document gives the conditions of one decision a cycle, and the interface specification's throughput paragraph now names enqueues to other queues and back-to-back allocations instead of free-list updates.
+     - ``min_packets`` (with enqueues to another queue and back-to-back allocations)
+   * - T5
+     - With every descriptor queued and the stream sending one command a cycle, sent descriptors wait in the free queue (up to 15 cycles were seen), and an enqueue after their commands was dropped for want of a free descriptor.
+     - minor
+     - A pop that finds every bank empty now waits while a free is waiting or arriving, and drops only when none is. The interface specification states when a sent descriptor is free again and lists an enqueue just before such a command as order free.
+     - ``free_early``, ``free_limit``
+   * - T6
+     - Cases the review did not reach: the 2-bit epoch and its wrap-around, a credit in the cycle of an epoch change, a mode change or core reset with chase reads in flight, and a link in the cycle of a credit of the list's tail.
+     - minor
+     - None needed. The specification (section "Stream and chase") gives for each the reason it cannot go wrong.
+     - ``stream_load``, ``mode_switch``, ``reset_traffic``, ``min_packets``
+   * - T7
+     - Chase reads go ahead of slot prefetches, and a stream queue whose descriptors all lie in one bank keeps that bank busy at one decision a cycle, so a load can take longer than the 64 cycles that the interface allows.
+     - minor
+     - Open. The load with a stream running has not been measured.
+     - ``stream_load``
+

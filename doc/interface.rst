@@ -102,6 +102,8 @@ The classifier table has 128 entries. Each maps a GEM port ID to one of 256 queu
    * - picked in GPON mode with a GEM port ID above 4,095 (queued in XGS mode)
      - the queue's DROPPED statistic
 
+A descriptor stays in use from its enqueue until the decision that sends its last byte, and it is free for a new enqueue from 1 core cycle before that decision's command is first offered on cmd_data (earlier while cmd_ready is low). A descriptor is dropped for want of a free descriptor only when every descriptor is in use in this sense.
+
 If several valid entries match, the lowest-numbered one is used. The tail-drop test uses the queue's count when the descriptor reaches the enqueue stage. Dequeues that happen while it is tested can only lower the count, so a descriptor may be dropped that a later test would have taken, never the reverse. Descriptors that are not dropped are queued in the order in which they were accepted from the switch.
 
 Drop return
@@ -245,9 +247,18 @@ The chosen queue's head is sent whole if its frame fits in the grant left. Other
 
 Deficits and the partly sent state of each head packet carry over from one allocation of a T-CONT to the next.
 
-Start latency. From the core clock edge at which alloc_start is high, the allocation's first command is offered on cmd_data within 9 core cycles, provided that the allocation was accepted at least 64 cycles before, no other allocation is active, no more allocations are accepted and not started than the block has context slots (NUM_SLOTS, 2 in this build), and cmd_ready has been high.
+Start latency. From the core clock edge at which alloc_start is high, the allocation's first command is offered on cmd_data within 9 core cycles when there is no contention. There is no contention when all of these hold:
 
-Throughput. Within an allocation the block makes at most one decision per core cycle. It makes one in every cycle while it has an eligible queue whose head is loaded and cmd_ready is high, except that a decision waits a cycle when the head's bank port is taken by a free-list update. The smallest XGS frame is 16 bytes, so one decision in two cycles already fills the XGS-PON line.
+- the allocation was accepted at least 64 cycles before its strobe,
+- no other allocation is active,
+- no more allocations are accepted and not started than the block has context slots (NUM_SLOTS, 2 in this build),
+- the strobe comes at least 16 cycles after the end of the previous allocation if that allocation was for the same T-CONT,
+- the strobe comes at least 32 cycles after the end of the allocation two places before it, and
+- cmd_ready has been high.
+
+The end of an allocation is the cycle in which its last command is offered, or its end alone for an allocation with no command. The two gaps give the block time to hand the queue state of the ended allocation to the next one and to free its working set. A MAC that strobes earlier still gets every allocation served in order, only later. The bound holds whatever the deficits that carry over from earlier allocations, including a first queue whose deficit is below its head frame.
+
+Throughput. Within an allocation the block makes at most one decision per core cycle. It makes one in every cycle while it has an eligible queue whose head is loaded and cmd_ready is high. A queue that is chosen for many decisions in a row keeps this rate if it was the first queue chosen in its allocation and no allocation ended in the 10 cycles before the strobe, so in back-to-back allocations its first decisions can wait for descriptors. Enqueues to other queues of the same T-CONT during such a run can cost about one decision in eight at one enqueue every 4 cycles. A queue that is first chosen in the middle of an allocation waits about 6 cycles for its next descriptors. A DRR round takes one cycle with no decision. The smallest XGS frame is 16 bytes, so one decision in two cycles already fills the XGS-PON line.
 
 DBRu
 ----
@@ -415,6 +426,8 @@ Where requests meet
      - order free: the count includes each drop within 16 core cycles of its decision
    * - An enqueue to a queue in the cycle of a decision on it
      - order free: the new descriptor is or is not eligible for that decision, and is never lost
+   * - An enqueue while every descriptor is in use, within 16 core cycles before a command that frees one is first offered
+     - order free: the descriptor is queued or dropped. An enqueue after that command is queued unless an earlier enqueue took the free descriptor
    * - The last descriptor of a queue sent while another is enqueued to it
      - both are kept: the new descriptor starts the queue again
    * - Two allocations for one T-CONT, the second accepted at any time around the first one's end

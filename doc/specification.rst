@@ -255,9 +255,9 @@ Each queue is two interleaved linked lists, so that two pointer chases are in fl
 
 With these two rules the descriptors of a queue alternate between the lists in order, and list 0 is never empty while list 1 holds a descriptor.
 
-Descriptors are allocated from four free lists, one in each bank, threaded through the next pointers. The allocator takes the next bank in round-robin order that has a free entry. A pop reads the next pointer in cycle n and the new free head is registered at the end of cycle n+1, so the bank is neither popped nor pushed again before cycle n+2. The drop for an empty free list is decided at the pop from a registered free count. A sent descriptor, its queue's tail included, is pushed back onto its bank's free list at once, and the owner chooses between linking and starting an empty list from the count after that cycle's commit, so a link is never written to a freed descriptor.
+Descriptors are allocated from four free lists, one in each bank, threaded through the next pointers. The allocator takes the next bank in round-robin order that has a free entry. Every SRAM output passes a capture register, so a pop that reads the next pointer in cycle n registers the new free head at the end of cycle n+2, and the bank is neither popped nor pushed in n+1 and n+2. A sent descriptor, its queue's tail included, is freed when its decision is applied and waits in an 8-entry free queue until its bank's port is free, and the owner chooses between linking and starting an empty list from the count after that cycle's commit, so a link is never written to a freed descriptor. The drop for an empty free list is decided at the pop from the registered free counts, and only when no free is waiting. The port order, the pop and free timing and the chase are given once, in the document "Queue engine", section "Linked list".
 
-Each decision writes the sent descriptor's next pointer (the free) and reads the next head's next pointer and descriptor (the refill). Consecutive descriptors of a queue usually lie in different banks, because the allocator takes the banks in turn. When they lie in the same bank, the free and the refill meet on one single-port next-pointer macro, and that queue gets at most one decision in two cycles. This still fills the XGS line at minimum frames (section "Line rate" below). A head in a bank whose new free head is still being registered after a pop is committed one cycle later, so that the free is never delayed.
+Each decision frees the sent descriptor and, unless the stream holds the next head, reads the next head's next pointer and descriptor (the refill). Consecutive descriptors of a queue usually lie in different banks, because the allocator takes the banks in turn. A free that meets a refill, a link or a chase read in its bank waits in the free queue, so decisions do not wait for frees until 5 are waiting.
 
 Scheduler
 ---------
@@ -284,23 +284,18 @@ In one cycle the scheduler takes the highest class that has a backlogged queue, 
 
 Decisions pass to ``tm_header_builder``, which builds the header in one stage and the HEC in the next, and registers the command in its FIFO in front of the port.
 
-.. list-table:: Start latency, core cycles after the registered alloc_start
-   :header-rows: 1
+The start latency is counted in core cycles after the alloc_start edge. The port register, the flags, the pick, the apply, the two builder stages and the command register give cmd_valid 6 cycles after that edge, and a first queue that needs a DRR round gives 7. The cycle-by-cycle table is in the document "Queue engine", section "Start latency". The allocation must already be loaded into its slot, and a working set must be free for its copy. The interface specification asks for this with the 64-cycle loading time and with the gaps that it asks the MAC to leave after an allocation of the same T-CONT and after the allocation two places before.
 
-   * - Cycle
-     - Step
-   * - 1
-     - the standby working set becomes active
-   * - 2
-     - first pick and commit
-   * - 3
-     - header
-   * - 4
-     - HEC
-   * - 5
-     - command registered at the port, cmd_valid high
+Stream and chase
+----------------
 
-If the standby set is still being filled when the strobe comes, the rest of the copy adds 2 cycles. The allocation must already be loaded into its slot, which the interface specification asks for by the 64-cycle loading time.
+The scheduler streams one queue, and the linked list chases its two lists (document "Queue engine", section "Stream"). The cases below follow from that design.
+
+- Epoch. ``chase_epoch`` is 2 bits. The stream moves at most once a cycle, and a chase read is answered exactly 3 cycles after it is made, so at most 3 moves fall between a read and its response and an old response never carries the current epoch. The linked list makes no read in the first cycle of a new epoch, because it clears its credits and positions in that cycle.
+- Credit with an epoch change. The scheduler gives no credit in a cycle in which it moves the stream, so the credit that arrives with a new epoch is always empty. The first credit of the new stream names its entry.
+- Mode change or core reset with chase reads in flight. A core reset clears the chase, the stream and the response registers with everything else. A mode change stops the core clock with all state held, and the stream may be chasing the standby set's first queue then. The reads in flight complete when the clock runs again and are taken as usual, because descriptors and next pointers do not depend on the mode. The flags are computed again in the new mode from the same descriptors.
+- Link in the same cycle as a credit of the list's tail. The scheduler does not mark a credit as the tail when a link to that list is decided in the same cycle, so the chase follows the entry's next pointer. The link is written in the next cycle, which is the earliest cycle of the credit's read, and it takes the bank first, so the read finds the new pointer. A link one cycle after a credit marked as the tail gives the stream entry its next pointer directly.
+- Loads while a stream runs. A chase read goes ahead of slot prefetches in its bank, so every prefetch can lose a cycle to the chase. A queue whose descriptors all lie in one bank keeps that bank busy for the chase at one decision a cycle, and a load whose prefetches fall in that bank then waits for the run to end. The 64-cycle loading time is not yet measured with a stream running.
 
 Clocks, modes and resets
 ------------------------
@@ -692,7 +687,7 @@ The insertion therefore lies between about 2.1 and 2.6 ns at the slow corner, un
 DRR quantum floor
 ~~~~~~~~~~~~~~~~~
 
-One DRR round must make every backlogged queue with a valid head eligible, or a round could end with the grant unused and the allocation would have to wait round after round. The largest frame is that of the longest descriptor, 16,383 bytes, padded to 16,384 in XGS mode, plus the 8-byte header: 16,392 bytes. In GPON mode the largest frame is 5 + 4,095 = 4,100 bytes. The quantum in use is therefore the configured QUANTUM or 16,392, whichever is larger. Configured quanta below 16,392 all act as 16,392, so weights between queues of one class take effect from 16,392 to 131,071 bytes. The deficit then never exceeds 131,071 + 16,392 = 147,463, within its 18 bits.
+One DRR round must make every backlogged queue with a valid head eligible, or a round could end with the grant unused and the allocation would have to wait round after round. The largest frame is that of the longest descriptor, 16,383 bytes, padded to 16,384 in XGS mode, plus the 8-byte header: 16,392 bytes. In GPON mode the largest frame is 5 + 4,095 = 4,100 bytes. The quantum in use is therefore the configured QUANTUM or 16,392, whichever is larger. Configured quanta below 16,392 all act as 16,392, so weights between queues of one class take effect from 16,392 to 131,071 bytes. A round is made only for a deficit below the head frame, at most 16,391, and the scheduler registers every queue of the round as eligible in the next cycle, so a class never has two rounds in consecutive cycles. The deficit then never exceeds 16,391 + 131,071 = 147,462, within its 18 bits.
 
 Start latency
 ~~~~~~~~~~~~~
@@ -705,15 +700,23 @@ Start latency
      - Limit
      - Margin
    * - standby set ready at the strobe
-     - 5
+     - 6
      - 9
-     - 4
-   * - standby set still being filled
+     - 3
+   * - standby set ready, first queue needs a DRR round
      - 7
      - 9
      - 2
+   * - standby set still being copied
+     - 8
+     - 9
+     - 1
+   * - standby set still being copied, first queue needs a round
+     - 9
+     - 9
+     - 0
 
-The latency counts core cycles from the clock edge that registers alloc_start, without contention at cmd_ready, with the allocation loaded and no other allocation active. The workload prints it as ``FIGURE start_latency_cycles``.
+The latency counts core cycles from the clock edge that registers alloc_start to the edge after which cmd_valid is high, without contention at cmd_ready, with the allocation loaded and no other allocation active. Deficits carry over between allocations, so a first queue below its head frame is an ordinary case, and it uses the last cycle of margin when the set is still being copied. A set that is not yet free at the strobe misses the limit by far, so the interface specification makes the set's release a condition of the bound: the MAC leaves 16 core cycles between the end of an allocation and the strobe of the next one of the same T-CONT (measured: the successor's latency is 19 - k cycles for a gap of k), and 32 cycles between the end of an allocation and the strobe of the allocation two places later (measured: within the bound from about 24 cycles). The workload prints the latency as ``FIGURE start_latency_cycles``.
 
 Statistics bandwidth
 ~~~~~~~~~~~~~~~~~~~~

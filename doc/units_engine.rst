@@ -91,8 +91,8 @@ The unit relies on these ordering rules:
 
 #. A link write and a descriptor write are served in the cycle they arrive, one cycle after their decision. A free push of a descriptor can therefore never overtake the link write to the same word, and no link is ever written to a freed descriptor because the owner decides from the count after the commit.
 #. Refill requests arrive one cycle after their decision and wait behind any write of the same cycle, so a refill reads a next pointer only after the link that set it, and a descriptor only after its write.
-#. A pop reads the next pointer in cycle n, and the capture register holds it in n+1. The new free head is registered at the end of n+2, and the bank is neither popped nor pushed in n+1 and n+2. A pop takes the next bank in round-robin order that has a free entry by its registered count and a free port. Only a pop that finds no free entry in any bank by the registered counts drops the descriptor.
-#. Frees wait in an 8-entry queue, in order. ``free_hold`` rises when 5 or more are waiting, and the scheduler stops committing until it falls.
+#. A pop reads the next pointer in cycle n, the macro output is captured at the end of n+1, and the new free head is registered from the capture register at the end of n+2. The bank is neither popped nor pushed in n+1 and n+2. A pop takes the next bank in round-robin order that has a free entry by its registered count and a free port. If no bank has a free entry by the registered counts, the pop drops the descriptor only when no free is waiting in the free queue or arriving from the scheduler, and otherwise waits for the next push.
+#. Frees wait in an 8-entry queue, in order. ``free_hold`` rises when 5 or more are waiting, and the scheduler stops committing until it falls. The scheduler sends the free of a decision picked in cycle t in t+2, the free queue can push it in t+3 at the earliest, and a pop can take it in t+4, one cycle before the decision's command is offered at the port. A free waits while its bank has a link write or a chase read in the same cycle or a pop in one of the two cycles before, and while older frees wait.
 #. The scheduler credits the chase with an entry only when the queue's count already includes it, so the link that points to the entry was written no later than the cycle the credit arrives, and a link write in that cycle takes the bank first. The next pointer read with an entry is used only if the entry was not the list's tail when it was credited.
 #. A chase read goes ahead of frees, pops and refills, and waits only behind link and descriptor writes. A free that loses its bank to the chase waits a cycle, and a pop takes another bank or waits. The stream holds at most four entries per list, so the chase stops once the scheduler stops committing.
 
@@ -129,6 +129,8 @@ The scheduler works in three steps a cycle apart: flags, pick and apply. Only th
      - The decision updates deficit, offset, count, list swap, head and refill request, frees the head, adds the transmitted packets and bytes, reports the occupancy and the pick drop, and writes the decision output. A round adds the quanta.
 
 The set registers of a queue picked in cycle t change at the end of t+1. For the stream queue the flags computed in t+1 therefore take the decision of t into account. After a dequeue, its head is the second head of its set registers, the head behind that is the front of the stream for the list just dequeued, and its deficit is the set register less the frame being applied, plus the quantum of a round being applied. The cases for a commit in t+1 are computed the same way and selected by the commit, so the stream queue can be picked in every cycle, and its eligibility is known in the pick cycle without a longer loop. After a fragment or a 4,095-byte part the stream queue counts as waiting for two cycles, until its set registers hold the new offset.
+
+A round sets the eligible flag of every queue that it adds a quantum to, in the cycle after the round, because the quantum in use (at least 16,392 bytes) covers any head frame. This holds for the stream queue too, whose round flag takes precedence over its view of the set registers. The class is therefore picked from in the cycle after a round, a class never has rounds in two consecutive cycles, and no deficit exceeds 147,462 (a deficit of at most 16,391 below the head frame plus a quantum of at most 131,071). A round at the start of an allocation or after a decision adds exactly one cycle.
 
 Any other queue keeps its registered flags in t+1. The cases registered in t are also computed before the commit of t, so a queue picked with cases that are not current (picked or in a round in one of the two cycles before) counts as waiting until its flags are computed again. While the search reaches a waiting queue before an eligible one, whether the queue waits for its head or in this way, no queue is picked and no round is made. The order of the decisions therefore never depends on when a head is fetched.
 
@@ -172,7 +174,27 @@ Start latency
    * - 7
      - ``cmd_valid`` at the port
 
-A standby set that is still being copied adds 2 cycles, which gives 9 of the 9 allowed. ``count_alloc_error`` is raised for a strobe that finds no allocation waiting. Because only the allocation FIFO's valid is visible to the scheduler, a strobe is refused only while that FIFO is empty.
+The interface specification counts the latency in edges, from the edge that samples alloc_start to the edge after which cmd_valid is high, and ``cmd_valid`` in cycle 7 of the table is 6 cycles in that count. A first queue below its head frame needs a round in cycle 2 and is picked in cycle 3, which gives 7. A standby set that is still being copied adds 2 cycles, 8 without a round and 9 with one, so the bound of 9 holds in every case whose set is copied before the strobe or during it. ``count_alloc_error`` is raised for a strobe that finds no allocation waiting. Because only the allocation FIFO's valid is visible to the scheduler, a strobe is refused only while that FIFO is empty.
+
+The set of an ended allocation becomes free for the next copy only after its release, and a successor slot is ready only after the hand-over. Both take longer than the gap between two short allocations:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle after the last pick
+     - Step
+   * - 1
+     - end decided, the set waits for its refills and for a head waiting on a chase read
+   * - 3 to 5
+     - release request and grant
+   * - 6 to 14
+     - 8 records on the return bus, and a successor slot owns the T-CONT after the last
+   * - 15 to 24
+     - 8 statistics updates
+   * - 25
+     - set free, then the standby offer and the two copy beats
+
+The table holds for an end with no refill outstanding, a statistics unit that is ready and no other release under way, and each of these can add cycles. A successor of the same T-CONT is copied once its hand-over ends, and an allocation two places later waits for the ended set. The interface specification therefore asks the MAC to leave 16 cycles after the end of an allocation before the strobe of the next one of the same T-CONT, and 32 cycles after the end of an allocation before the strobe of the allocation two places later. Both gaps are counted from the cycle in which the end is offered on cmd_data.
 
 The DBRu request does not wait for the working set. An allocation starts at the port when its strobe has come and the previous allocation has ended and sent its end to the builder. In that cycle the scheduler takes the T-CONT and DBRu bit from the allocation FIFO, which keeps a start pointer to the oldest allocation not yet started, and registers the request, so the report reaches the port 3 cycles later. The previous allocation's last occupancy update is already counted then.
 
@@ -196,8 +218,24 @@ The load figures come from the engine's own testbench (the five units with stand
    * - start latency to ``cmd_valid``, worst of 16 uncontended allocations
      - 7 cycles
      - run ``workload``
+   * - start latency with a round first, one queue alone in its class
+     - one cycle more than without the round
+     - run ``drr_single``
+   * - start latency of a second allocation of the same T-CONT, strobed k cycles after the first one's end
+     - 19 - k cycles for k up to 10, within the bound from k = 11
+     - run ``start_bound``
+   * - start latency of an allocation two places after a short one, strobed k cycles after the earlier allocation's end
+     - 33 cycles for k of about 12, within the bound from k of about 24
+     - run ``start_bound``
    * - single queue of 1-byte packets (16-byte frames), 600 packets
      - one decision every cycle, 1.000 per cycle
      - run ``min_packets``
 
-A single backlogged queue is served from its stream. Each list is dequeued every second cycle, and its chase reads every second cycle. An entry is credited in the cycle after a dequeue frees its place, and it is in the stream 5 cycles later, 2 cycles before the dequeue that moves it into the head. The 4 entries per list therefore cover the chase latency with a margin of 2 cycles per list for bank cycles lost to link and descriptor writes. The stream is filled while the set waits as standby, so a queue that is picked first starts with a full stream. A queue that becomes the stream queue during an allocation has an empty stream for about 6 cycles, and its first dequeues wait for their refills.
+A single backlogged queue is served from its stream. Each list is dequeued every second cycle, and its chase reads every second cycle. An entry is credited in the cycle after a dequeue frees its place, and it is in the stream 5 cycles later, 2 cycles before the dequeue that moves it into the head. The 4 entries per list therefore cover the chase latency with a margin of 2 cycles per list.
+
+The chase makes at most one read a cycle for both lists, and that is exactly the rate at which one decision a cycle uses entries. The margin is therefore spent by chase cycles lost to link and descriptor writes in the bank that the chase needs, and it is regained only when the head waits for its entry and a decision is lost. One decision a cycle holds while both of these are true:
+
+- the queue was the first picked of the allocation and had waited as standby long enough to fill its stream (about 10 cycles), and
+- no more than 2 chase cycles per list are lost to writes over the run, or the run is short enough that the margin covers them.
+
+Beyond the margin, each lost chase cycle costs about one decision. An enqueue to another queue of the T-CONT writes a descriptor and usually a link, so at one enqueue every 4 cycles a run is estimated at about 7 decisions in 8 cycles once the margin is spent. In back-to-back allocations the next set waits as standby only briefly, so its queue starts with a nearly empty stream. A queue that becomes the stream queue during an allocation has an empty stream for about 6 cycles, and its first dequeues wait for their refills.
