@@ -222,6 +222,15 @@ Each row is one run of the flow or of synthesis on the full-size design. Slack i
      - 
      - 0
      - 8 of 8 steps; mutants 26 of 30 and 15 of 20
+   * - r24
+     - dc142ec
+     - synthesis, equivalence and bench after the review of the stream (T5)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 133,335 cells, 20,737 flip-flops
 
 Records
 -------
@@ -238,3 +247,4 @@ Records
 * ``r18_single_queue_stream.rst``: one decision a cycle on one queue, and the floorplan check's chain tracing
 * ``r20_whole_signoff.rst``: the whole sign-off run on the r18 layout, and the RTL freeze
 * ``r21_duty_cycle.rst``: the core clock's high and low phases at every sink, a tree that evens them out on the r15 RTL, and its trial on the r18 RTL (r22), which missed skew and was withdrawn
+* ``r24_review_fixes.rst``: the cases of the review of the stream checked against the RTL, the wait for queued frees at an empty pop, and the linked-list model with the RTL's timing

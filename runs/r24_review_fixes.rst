@@ -1,0 +1,55 @@
+Review of the single-queue stream (r24)
+=======================================
+
+The review of the stream and chase (design review, section "Review of the single-queue stream") found its cases from the documents alone. Each case was checked against the RTL with directed runs of the top-level testbench that are not kept in the repository, with checkers bound into the scheduler and the linked list. Four of the cases were already handled in the RTL, and the documents now state the rules that handle them. One, T5, needed an RTL change.
+
+Cause
+-----
+
+A decision's free reaches the linked list two cycles after the pick and waits in the 8-entry free queue while its bank has a link write, a chase read or a recent pop, and while older frees wait. In the directed run with every descriptor queued and 40 enqueues around runs of commands, a free waited up to 15 cycles from its arrival to its push, and 7 were waiting at once. A pop that found every bank empty by the registered counts dropped its descriptor although sent descriptors were already on their way back, 40 times in that run.
+
+Fix
+---
+
+The pop drops only when no free is waiting in the free queue or arriving from the scheduler, and otherwise waits for the next push (commit dc142ec). A sent descriptor is then free for an enqueue from one cycle before its command is offered. The change adds 24 cells and no flip-flop, and every register keeps its name.
+
+The other cases were checked as follows:
+
+- T1: a checker of rounds and deficits saw no round of a class in the cycle after a round of that class and a largest deficit of 132,454 in runs with quanta of 16,392 and 131,071 on a queue alone in its class. With the stream queue's round flag removed on purpose, the same checker saw a second round and a deficit of 262,142.
+- T2: the linked-list model now has the RTL's pop and free timing, free queue and read latency. It passes with 4 descriptors in 2 banks and two stream entries per list, and fails on a variant that pushes in the second cycle after a pop.
+- T3: the first queue of an allocation needing a round added one cycle, and a strobe in the first beat of the copy gave 8 cycles without a round. A second allocation of one T-CONT strobed k cycles after the first one's end took 19 - k cycles, and an allocation two places after a short one took up to 33 cycles.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before (d7b07f3)
+     - After (dc142ec)
+   * - ``make bench``
+     - 19 of 19 items, 12 runs pass
+     - 19 of 19 items, 12 runs pass
+   * - Start latency, cycles (workload)
+     - 7
+     - 7
+   * - min_packets, decisions a cycle
+     - 1.000
+     - 1.000
+   * - Synthesized cells
+     - 133,311
+     - 133,335
+   * - Flip-flops
+     - 20,737
+     - 20,737
+   * - Equivalence of the netlist with the RTL
+     - 
+     - proved
+   * - Drops with a free waiting or arriving, directed run
+     - 40
+     - 0
+
+``make model`` passed: ownership 413,424 states in 21 s, linked list 1,179,936 states and 7,360,416 rules in 226 s, both with 4 checker threads and liveness proved. The linked-list model at the size the review asked for, 6 descriptors in 2 banks of 3, did not finish in 10 minutes (10.9 million states after 8 minutes, 1.4 million still waiting and growing). With queue 1 limited to 3 descriptors it had 11.2 million states after 10 minutes, and with 5 descriptors 7.7 million after 8 minutes, neither near its end. At the size that finishes, a list never holds its second stream entry.
+
+The layout was not run again. The load time with a stream running (finding T7) is still unmeasured.
