@@ -30,12 +30,12 @@ The figures below are from runs on the 15-core project machine with 4 checker th
    * - ownership
      - 413,424
      - 2,250,096
-     - 21 s
+     - 22 s
      - no error, liveness proved
    * - linked_list
      - 1,179,936
      - 7,360,416
-     - 226 s
+     - 202 s
      - no error, liveness proved
 
 Ownership model
@@ -113,12 +113,9 @@ The properties are:
    * - one access a cycle
      - assertion
      - no memory of a bank sees two accesses in a cycle
-   * - bank not popped or pushed early
-     - assertion
-     - a bank whose new free head is not registered is neither popped nor pushed
    * - free count matches free list
      - invariant
-     - walking each free list from its head gives its registered free count
+     - walking each free list from its head gives its registered free count, which fails when a bank is popped or pushed before its new free head is registered
    * - every descriptor free, in flight or queued once
      - invariant
      - no descriptor is lost, leaked or allocated twice, counting the registered free and the free queue
@@ -138,7 +135,7 @@ The properties are:
      - liveness
      - from every reachable state both queues and the pipeline can become empty
 
-The model leaves out ownership changes (the owner is fixed and always has its registers), tail drop against thresholds, fragments (a commit sends the whole head) and more than one owner issuing refills. It has 2 of the 4 banks and 2 of the 8 free-queue entries. The stream stays on queue 0, so moves of the stream and the epoch that drops old reads are not modelled, and it holds two entries per list instead of 4. With 4 descriptors a list never holds more than one entry behind its head, so the second stream entry and a credit given while a head waits for its entry, which would count that entry twice, cannot be reached at this size. The scheduler's flags and the frame arithmetic are outside the model.
+The model leaves out ownership changes (the owner is fixed and always has its registers), tail drop against thresholds, fragments (a commit sends the whole head) and more than one owner issuing refills. It has 2 of the 4 banks, and its free queue holds every descriptor, so it never reaches the hold level of 5 at this size. The stream stays on queue 0, so moves of the stream and the epoch that drops old reads are not modelled, and it holds two entries per list instead of 4. With 4 descriptors a list never holds more than one entry behind its head, so the second stream entry and a credit given while a head waits for its entry, which would count that entry twice, cannot be reached at this size. The scheduler's flags and the frame arithmetic are outside the model.
 
 Larger sizes do not finish in 10 minutes. With 6 descriptors in 2 banks of 3, where each list can hold two stream entries, the checker had explored 10.9 million states after 8 minutes with 1.4 million still waiting, and the queue of waiting states was still growing. Limiting queue 1 to 3 descriptors or taking 5 descriptors did not bring it within 10 minutes either.
 

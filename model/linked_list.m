@@ -562,7 +562,6 @@ ruleset enqueue: input_t; send: input_t do
       f := free_queue[0];
       b := BankOf(f);
       if !next_port[b] & pop_wait[b] = 0 then
-        assert pop_wait[b] = 0 "push to a bank whose free head is not registered";
         TakeNextPort(b);
         next_mem[b][EntryOf(f)] := free_head[b];
         free_head[b] := f;
@@ -594,7 +593,6 @@ ruleset enqueue: input_t; send: input_t do
           end;
         end;
         if popped then
-          assert pop_wait[pop_bank] = 0 "pop of a bank whose free head is not registered";
           new_desc := free_head[pop_bank];
           TakeNextPort(pop_bank);
           pop_data[pop_bank] := ReadNext(new_desc);
