@@ -214,7 +214,7 @@ The stream of the queue under service and the chase of its two lists were added 
    * - T4
      - The chase makes one read a cycle for both lists, so each chase cycle lost to a write after the 2-cycle margin costs a decision, and the next allocation starts with a nearly empty stream. The interface still blamed free-list updates for lost decisions.
      - minor
-     - The queue-engine document gives the conditions of one decision a cycle, and the interface specification's throughput paragraph now names enqueues to other queues and back-to-back allocations instead of free-list updates.
+     - The queue-engine document gives the conditions of one decision a cycle. A run with an enqueue to another queue every 4 cycles gave 0.660 decisions a cycle, not the 7 in 8 estimated, and every lost cycle was one of ``free_hold``: the free queue drains no faster than it fills, so each free that waits for its bank stays behind. The interface specification's throughput paragraph now gives this figure and the back-to-back case. Pushing two frees a cycle is left open. The line rate is still met, since one decision in two cycles fills it.
      - ``min_packets`` (with enqueues to another queue and back-to-back allocations)
    * - T5
      - With every descriptor queued and the stream sending one command a cycle, sent descriptors wait in the free queue (up to 15 cycles were seen), and an enqueue after their commands was dropped for want of a free descriptor.

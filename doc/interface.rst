@@ -258,7 +258,7 @@ Start latency. From the core clock edge at which alloc_start is high, the alloca
 
 The end of an allocation is the cycle in which its last command is offered, or its end alone for an allocation with no command. The two gaps give the block time to hand the queue state of the ended allocation to the next one and to free its working set. A MAC that strobes earlier still gets every allocation served in order, only later. The bound holds whatever the deficits that carry over from earlier allocations, including a first queue whose deficit is below its head frame.
 
-Throughput. Within an allocation the block makes at most one decision per core cycle. It makes one in every cycle while it has an eligible queue whose head is loaded and cmd_ready is high. A queue that is chosen for many decisions in a row keeps this rate if it was the first queue chosen in its allocation and no allocation ended in the 10 cycles before the strobe, so in back-to-back allocations its first decisions can wait for descriptors. Enqueues to other queues of the same T-CONT during such a run can cost about one decision in eight at one enqueue every 4 cycles. A queue that is first chosen in the middle of an allocation waits about 6 cycles for its next descriptors. A DRR round takes one cycle with no decision. The smallest XGS frame is 16 bytes, so one decision in two cycles already fills the XGS-PON line.
+Throughput. Within an allocation the block makes at most one decision per core cycle. It makes one in every cycle while it has an eligible queue whose head is loaded and cmd_ready is high. A queue that is chosen for many decisions in a row keeps this rate if it was the first queue chosen in its allocation and no allocation ended in the 10 cycles before the strobe, so in back-to-back allocations its first decisions can wait for descriptors. Enqueues to other queues of the same T-CONT during such a run cost decisions: at one enqueue every 4 cycles, about one decision in three. A queue that is first chosen in the middle of an allocation waits about 6 cycles for its next descriptors. A DRR round takes one cycle with no decision. The smallest XGS frame is 16 bytes, so one decision in two cycles already fills the XGS-PON line.
 
 DBRu
 ----

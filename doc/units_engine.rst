@@ -230,12 +230,19 @@ The load figures come from the engine's own testbench (the five units with stand
    * - single queue of 1-byte packets (16-byte frames), 600 packets
      - one decision every cycle, 1.000 per cycle
      - run ``min_packets``
+   * - the same with an enqueue to another queue of the T-CONT every 4 cycles
+     - 0.660 per cycle, losses all under ``free_hold``
+     - run ``min_packets`` (variant)
+   * - the same in 4 back-to-back allocations of 150 decisions
+     - 0.915 per cycle after the first allocation
+     - run ``min_packets`` (variant)
 
 A single backlogged queue is served from its stream. Each list is dequeued every second cycle, and its chase reads every second cycle. An entry is credited in the cycle after a dequeue frees its place, and it is in the stream 5 cycles later, 2 cycles before the dequeue that moves it into the head. The 4 entries per list therefore cover the chase latency with a margin of 2 cycles per list.
 
-The chase makes at most one read a cycle for both lists, and that is exactly the rate at which one decision a cycle uses entries. The margin is therefore spent by chase cycles lost to link and descriptor writes in the bank that the chase needs, and it is regained only when the head waits for its entry and a decision is lost. One decision a cycle holds while both of these are true:
+The chase makes at most one read a cycle for both lists, and that is exactly the rate at which one decision a cycle uses entries. The margin is therefore spent by chase cycles lost to link and descriptor writes in the bank that the chase needs, and it is regained only when the head waits for its entry and a decision is lost. The free queue behaves the same way. Frees arrive at one a cycle and leave at one a cycle at most, so every cycle in which the oldest free waits for its bank (a pop in one of the two cycles before, a link write or a chase read) leaves one more free waiting, until 5 wait and ``free_hold`` stops the decisions. One decision a cycle therefore holds while all of these are true:
 
-- the queue was the first picked of the allocation and had waited as standby long enough to fill its stream (about 10 cycles), and
-- no more than 2 chase cycles per list are lost to writes over the run, or the run is short enough that the margin covers them.
+- the queue was the first picked of the allocation and had waited as standby long enough to fill its stream (about 10 cycles),
+- no more than 2 chase cycles per list are lost to writes over the run, or the run is short enough that the margin covers them, and
+- no more than 4 free cycles are lost over the run.
 
-Beyond the margin, each lost chase cycle costs about one decision. An enqueue to another queue of the T-CONT writes a descriptor and usually a link, so at one enqueue every 4 cycles a run is estimated at about 7 decisions in 8 cycles once the margin is spent. In back-to-back allocations the next set waits as standby only briefly, so its queue starts with a nearly empty stream. A queue that becomes the stream queue during an allocation has an empty stream for about 6 cycles, and its first dequeues wait for their refills.
+Enqueues to other queues of the T-CONT break the last two, because each pops a bank and writes a descriptor and usually a link. With one such enqueue every 4 cycles, a run of 250 decisions took 379 cycles (0.660 a cycle), and every lost cycle was a cycle of ``free_hold``. In back-to-back allocations the next set waits as standby only briefly, so its queue starts with a nearly empty stream: 150 decisions took 165 cycles, 14 of them lost to heads waiting for the chase at the start. A queue that becomes the stream queue during an allocation has an empty stream for about 6 cycles, and its first dequeues wait for their refills. Pushing two frees a cycle in different banks would let the free queue recover, and has not been done.

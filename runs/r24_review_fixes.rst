@@ -17,6 +17,7 @@ The other cases were checked as follows:
 
 - T1: a checker of rounds and deficits saw no round of a class in the cycle after a round of that class and a largest deficit of 132,454 in runs with quanta of 16,392 and 131,071 on a queue alone in its class. With the stream queue's round flag removed on purpose, the same checker saw a second round and a deficit of 262,142.
 - T2: the linked-list model now has the RTL's pop and free timing, free queue and read latency. It passes with 4 descriptors in 2 banks and two stream entries per list, and fails on a variant that pushes in the second cycle after a pop.
+- T4: one queue of 1-byte packets took 300 decisions in 301 cycles alone, 250 in 379 cycles (0.660) with an enqueue to another queue of the T-CONT every 4 cycles, all 129 lost cycles under ``free_hold``, and 150 in 165 cycles in back-to-back allocations, 14 cycles lost to heads waiting for the chase.
 - T3: the first queue of an allocation needing a round added one cycle, and a strobe in the first beat of the copy gave 8 cycles without a round. A second allocation of one T-CONT strobed k cycles after the first one's end took 19 - k cycles, and an allocation two places after a short one took up to 33 cycles.
 
 Results
