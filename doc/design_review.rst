@@ -229,6 +229,6 @@ The stream of the queue under service and the chase of its two lists were added 
    * - T7
      - Chase reads go ahead of slot prefetches, and a stream queue whose descriptors all lie in one bank keeps that bank busy at one decision a cycle, so a load can take longer than the 64 cycles that the interface allows.
      - minor
-     - Open. The load with a stream running has not been measured.
+     - Partly open. With descriptors spread over the banks, a load of 16 prefetches took 41 to 42 cycles beside a stream at one decision a cycle (34 without). The single-bank case is not measured.
      - ``stream_load``
 

@@ -295,7 +295,7 @@ The scheduler streams one queue, and the linked list chases its two lists (docum
 - Credit with an epoch change. The scheduler gives no credit in a cycle in which it moves the stream, so the credit that arrives with a new epoch is always empty. The first credit of the new stream names its entry.
 - Mode change or core reset with chase reads in flight. A core reset clears the chase, the stream and the response registers with everything else. A mode change stops the core clock with all state held, and the stream may be chasing the standby set's first queue then. The reads in flight complete when the clock runs again and are taken as usual, because descriptors and next pointers do not depend on the mode. The flags are computed again in the new mode from the same descriptors.
 - Link in the same cycle as a credit of the list's tail. The scheduler does not mark a credit as the tail when a link to that list is decided in the same cycle, so the chase follows the entry's next pointer. The link is written in the next cycle, which is the earliest cycle of the credit's read, and it takes the bank first, so the read finds the new pointer. A link one cycle after a credit marked as the tail gives the stream entry its next pointer directly.
-- Loads while a stream runs. A chase read goes ahead of slot prefetches in its bank, so every prefetch can lose a cycle to the chase. A queue whose descriptors all lie in one bank keeps that bank busy for the chase at one decision a cycle, and a load whose prefetches fall in that bank then waits for the run to end. The 64-cycle loading time is not yet measured with a stream running.
+- Loads while a stream runs. A chase read goes ahead of slot prefetches in its bank, so every prefetch can lose a cycle to the chase. With descriptors spread over the banks, a load of 16 prefetches took 41 to 42 cycles while another queue streamed at one decision a cycle, against 34 with no stream, inside the 64-cycle loading time. A queue whose descriptors all lie in one bank keeps that bank busy for the chase at one decision a cycle, and a load whose prefetches fall in that bank then waits for the run to end. That case is not measured.
 
 Clocks, modes and resets
 ------------------------

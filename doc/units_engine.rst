@@ -233,9 +233,12 @@ The load figures come from the engine's own testbench (the five units with stand
    * - the same with an enqueue to another queue of the T-CONT every 4 cycles
      - 0.660 per cycle, losses all under ``free_hold``
      - run ``min_packets`` (variant)
-   * - the same in 4 back-to-back allocations of 150 decisions
+   * - single queue in 4 back-to-back allocations of 150 decisions
      - 0.915 per cycle after the first allocation
      - run ``min_packets`` (variant)
+   * - load with 16 prefetches while another queue streams at one decision a cycle
+     - 41 to 42 cycles (34 with no stream)
+     - run ``stream_load``
 
 A single backlogged queue is served from its stream. Each list is dequeued every second cycle, and its chase reads every second cycle. An entry is credited in the cycle after a dequeue frees its place, and it is in the stream 5 cycles later, 2 cycles before the dequeue that moves it into the head. The 4 entries per list therefore cover the chase latency with a margin of 2 cycles per list.
 

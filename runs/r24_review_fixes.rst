@@ -53,4 +53,4 @@ Results
 
 ``make model`` passed: ownership 413,424 states in 22 s, linked list 1,179,936 states and 7,360,416 rules in 202 s, both with 4 checker threads and liveness proved. The linked-list model at the size the review asked for, 6 descriptors in 2 banks of 3, did not finish in 10 minutes (10.9 million states after 8 minutes, 1.4 million still waiting and growing). With queue 1 limited to 3 descriptors it had 11.2 million states after 10 minutes, and with 5 descriptors 7.7 million after 8 minutes, neither near its end. At the size that finishes, a list never holds its second stream entry.
 
-The layout was not run again. The load time with a stream running (finding T7) is still unmeasured.
+A load of 16 prefetches took 34 cycles with no stream and 41 to 42 cycles while another queue streamed at one decision a cycle. The load beside a stream queue whose descriptors all lie in one bank (finding T7) is not measured, and the layout was not run again.
