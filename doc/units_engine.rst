@@ -201,7 +201,7 @@ The DBRu request does not wait for the working set. An allocation starts at the 
 Measured figures
 ----------------
 
-The load figures come from the engine's own testbench (the five units with stand-ins for the periphery) with the functional SRAM models, and were not measured again after the stream was added. The others come from the top-level testbench runs named in the table, on the RTL with the functional SRAM models.
+The load figures come from the engine's own testbench (the five units with stand-ins for the periphery) with the functional SRAM models, and were not measured again after the stream was added. The others come from the top-level testbench on the RTL with the functional SRAM models. The rows for a round first, early strobes, enqueues during a stream, back-to-back allocations and loads beside a stream were measured with directed runs, and the table names the runs that check them.
 
 .. list-table::
    :header-rows: 1
