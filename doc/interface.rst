@@ -102,7 +102,7 @@ The classifier table has 128 entries. Each maps a GEM port ID to one of 256 queu
    * - picked in GPON mode with a GEM port ID above 4,095 (queued in XGS mode)
      - the queue's DROPPED statistic
 
-A descriptor stays in use from its enqueue until the decision that sends its last byte, and it is free for a new enqueue from 1 core cycle before that decision's command is first offered on cmd_data (earlier while cmd_ready is low). A descriptor is dropped for want of a free descriptor only when every descriptor is in use in this sense.
+A descriptor stays in use from its enqueue until the decision that sends its last byte or drops it at the pick, and it is free for a new enqueue from 1 core cycle before that decision's command is first offered on cmd_data (earlier while cmd_ready is low). A descriptor is dropped for want of a free descriptor only when every descriptor is in use in this sense.
 
 If several valid entries match, the lowest-numbered one is used. The tail-drop test uses the queue's count when the descriptor reaches the enqueue stage. Dequeues that happen while it is tested can only lower the count, so a descriptor may be dropped that a later test would have taken, never the reverse. Descriptors that are not dropped are queued in the order in which they were accepted from the switch.
 
