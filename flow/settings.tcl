@@ -11,7 +11,7 @@ set sdc_file [setting_from_env FLOW_SDC constraints/xgs.sdc]
 set flow_dir [setting_from_env FLOW_DIR build/flow]
 set report_dir $flow_dir/reports
 file mkdir $report_dir
-set_thread_count 4
+set_thread_count 8
 
 # Options of the router's own, kept with the tool set-up, applied once a design is read
 proc apply_tool_hooks {} {
@@ -163,7 +163,7 @@ proc load_modes {database} {
 }
 
 # Routing
-set route_threads 4
+set route_threads 8
 set antenna_diode sg13g2_antennanp
 set antenna_margin 30
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
