@@ -4,7 +4,7 @@
 ifndef LAYOUT_CHECKS_MK
 LAYOUT_CHECKS_MK := 1
 
-.PHONY: clock-report-routed check-top-metal layout-image-routed
+.PHONY: clock-report-routed check-top-metal layout-image-routed check-names-final
 
 # Core clock insertion, skew and phases on the final database with its extracted parasitics
 clock-report-routed: $(FINAL_DIR)/chapala_tm.def
@@ -31,5 +31,9 @@ layout-image-routed: $(FINAL_DIR)/chapala_tm.def
 	    $(IMAGE_TOOL) -exit scripts/layout_image.tcl > $(FLOW_DIR)/reports/layout_image_routed.log 2>&1 || \
 	    { echo "image: FAIL, see $(FLOW_DIR)/reports/layout_image_routed.log"; exit 1; }
 	@grep '^image:' $(FLOW_DIR)/reports/layout_image_routed.log
+
+# Register names of the final netlist against the RTL's, after scan, the tree and every repair
+check-names-final: $(FINAL_DIR)/chapala_tm.def
+	@$(MAKE) --no-print-directory check-names NAMES_NETLIST=$(FINAL_DIR)/chapala_tm.v
 
 endif

@@ -4,7 +4,7 @@ ifndef SIGNOFF_MK
 SIGNOFF_MK := 1
 
 SIGNOFF_DIR := build/signoff/chapala_tm
-SIGNOFF_OWN_CHECKS := check-floorplan clock-report clock-report-routed check-top-metal checks
+SIGNOFF_OWN_CHECKS := check-floorplan clock-report clock-report-routed check-top-metal check-names-final checks layout-image-routed
 
 # Cores for the sign-off command, and --record to write runs/signoff.csv from a whole run
 SIGNOFF_FLAGS ?= -j 8
