@@ -9,6 +9,7 @@ include mk/synth.mk
 include model/model.mk
 -include flow/flow.mk
 include mk/layout_checks.mk
+include mk/handoff.mk
 include tests/own_checks.mk
 include tests/scan.mk
 include mk/signoff.mk
