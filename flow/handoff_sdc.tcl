@@ -144,8 +144,8 @@ foreach entry $recorded {
     }
     if {!$references_noted && "-reference_pin" in $arguments} {
         puts $output ""
-        puts $output "# Port budgets count from the clock arrival at the -reference_pin, the port register of that clock"
-        puts $output "# whose arrival lies nearest the mean over every port register, at the slow and the fast corner"
+        puts $output "# Port budgets count from the clock arrival at the -reference_pin, the register of that clock whose"
+        puts $output "# arrival lies nearest the mean over all its registers, at the slow and the fast corner alike"
         set references_noted 1
     }
     lassign [comments_over $file $line] opening above

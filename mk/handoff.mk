@@ -35,9 +35,15 @@ $(HANDOFF_DIR)/chapala_tm.gds: $(FINAL_DIR)/chapala_tm.gds
 	@echo "handoff: copied $<"
 
 # Netlists, abstract and nominal parasitics
-HANDOFF_VIEW_FILES := $(addprefix $(HANDOFF_DIR)/,chapala_tm.v chapala_tm_pg.v chapala_tm.lef chapala_tm_typ.spef)
+HANDOFF_VIEW_FILES := $(addprefix $(HANDOFF_DIR)/,chapala_tm.v chapala_tm_pg.v chapala_tm_typ.spef) \
+                      $(HANDOFF_WORK)/chapala_tm.raw.lef
 $(HANDOFF_VIEW_FILES) &: $(FINAL_DIR)/chapala_tm.def flow/handoff_views.tcl flow/settings.tcl
 	$(call handoff_session,flow/handoff_views.tcl,$(HANDOFF_WORK)/views.log,)
+
+# Abstract with the L outline, free pin channels and the chip's layers left open
+$(HANDOFF_DIR)/chapala_tm.lef: $(HANDOFF_WORK)/chapala_tm.raw.lef $(HANDOFF_DIR)/chapala_tm.def scripts/abstract_lef.py scripts/check_lef.py
+	@$(HANDOFF_PYTHON) scripts/abstract_lef.py --raw $< --tech $(FLOW_PLATFORM)/lef/sg13g2_tech.lef \
+	    --def $(HANDOFF_DIR)/chapala_tm.def --top-layer TopMetal1 --out $@
 
 # Slow and fast parasitics
 $(HANDOFF_DIR)/chapala_tm_slow.spef: $(HANDOFF_DIR)/chapala_tm_typ.spef scripts/scale_spef.py
@@ -93,7 +99,7 @@ $(HANDOFF_WORK)/lef.checked: $(HANDOFF_DIR)/chapala_tm.lef $(HANDOFF_DIR)/chapal
 	@touch $@
 
 # Manifest of every view
-HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/,chapala_tm.odb chapala_tm.def chapala_tm.gds) $(HANDOFF_VIEW_FILES) \
+HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/,chapala_tm.odb chapala_tm.def chapala_tm.gds chapala_tm.lef) $(HANDOFF_VIEW_FILES) \
                  $(foreach corner,slow fast,$(HANDOFF_DIR)/chapala_tm_$(corner).spef) \
                  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/chapala_tm_$(mode).sdc) \
                  $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF_DIR)/chapala_tm_$(view).lib)

@@ -5,6 +5,8 @@ import argparse
 import re
 import sys
 
+import klayout.db as db
+
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 SUPPLY_LAYER = "TopMetal1"
 CHIP_LAYERS = ["TopVia2", "TopMetal2"]
@@ -86,6 +88,32 @@ def inside(point, outline):
     return crossings % 2 == 1
 
 
+def access_channel(points, outline):
+    """The box from the shape to the nearest outline edge that it faces, and the axis along that edge."""
+    xs = [x for x, _ in points]
+    ys = [y for _, y in points]
+    x0, x1, y0, y1 = min(xs), max(xs), min(ys), max(ys)
+    best = None
+    for (ax, ay), (bx, by) in zip(outline, outline[1:] + outline[:1]):
+        if ax == bx and min(ay, by) <= (y0 + y1) / 2 <= max(ay, by):
+            box, gap, along = ((x0, y0, ax, y1), ax - x1, "y") if ax >= x1 else ((ax, y0, x1, y1), x0 - ax, "y")
+        elif ay == by and min(ax, bx) <= (x0 + x1) / 2 <= max(ax, bx):
+            box, gap, along = ((x0, y0, x1, ay), ay - y1, "x") if ay >= y1 else ((x0, ay, x1, y1), y0 - ay, "x")
+        else:
+            continue
+        if gap >= 0 and (best is None or gap < best[0]):
+            best = (gap, box, along)
+    _, (bx0, by0, bx1, by1), along = best
+    return [(bx0, by0), (bx0, by1), (bx1, by1), (bx1, by0)], along
+
+
+def region_of(shapes):
+    region = db.Region()
+    for points in shapes:
+        region.insert(db.Polygon([db.Point(round(x * 1000), round(y * 1000)) for x, y in points]))
+    return region.merged()
+
+
 def on_edge(points, outline):
     """True where a corner of the shape, moved half a micron outwards, leaves the outline."""
     return any(not inside((x + dx, y + dy), outline) for x, y in points for dx in (-0.5, 0.5) for dy in (-0.5, 0.5))
@@ -149,9 +177,23 @@ def main():
     for layer in CHIP_LAYERS:
         if layer in blocked or layers.get(layer):
             faults.append(f"shapes on {layer}, which belongs to the chip")
-    outside = [layer for layer, points in lef["obstructions"] if not all(inside(point, outline) for point in points)]
+    die = region_of([outline])
+    outside = [layer for layer in blocked if not (region_of([points for name, points in lef["obstructions"]
+                                                             if name == layer]) - die).is_empty()]
     if outside:
-        faults.append(f"{len(outside)} obstructions reach outside the outline, on {', '.join(sorted(set(outside)))}")
+        faults.append(f"obstructions reach outside the outline on {', '.join(outside)}")
+
+    # Pin access: nothing of the block's own between a signal pin and the outline edge it faces
+    closed = []
+    for name, pin in signal.items():
+        for layer, points in pin["shapes"]:
+            channel, _ = access_channel(points, outline)
+            blocking = region_of([shape for other, shape in lef["obstructions"] if other == layer])
+            if not (blocking & region_of([channel])).is_empty():
+                closed.append(name)
+    print(f"lef: {len(signal) - len(set(closed))} of {len(signal)} signal pins reachable from the outline on their layer")
+    if closed:
+        faults.append(f"{len(set(closed))} signal pins are covered by obstructions, such as {closed[0]}")
 
     for fault in faults:
         print(f"lef: FAIL {fault}")
