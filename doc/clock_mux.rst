@@ -95,23 +95,7 @@ With test_mode high, each ``tm_reset_sync`` takes its port reset directly, throu
 Constraints
 -----------
 
-The constraints create clocks on the ports only, so the core tree carries whichever port clock the case analysis leaves through the mux.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Mode
-     - Case analysis
-     - Effect
-   * - xgs
-     - ``u_clock_mux/u_xgs_gate/B`` = 1, ``u_clock_mux/u_gpon_gate/B`` = 0, test_mode = 0
-     - clk_xgs passes to the core tree, clk_gpon stops at its gate
-   * - gpon
-     - ``u_clock_mux/u_xgs_gate/B`` = 0, ``u_clock_mux/u_gpon_gate/B`` = 1, test_mode = 0
-     - clk_gpon passes, clk_xgs stops at its gate
-   * - shift
-     - test_mode = 1, scan_en = 1
-     - ``u_func_gate`` blocks both PON clocks and scan_clk drives every tree
+The constraints create clocks on the ports only, so the core tree carries whichever port clock the case analysis leaves through the mux. The table under Results gives the case analysis that each mode sets on the mux's cells.
 
 In every mode the mux's own flip-flops stay on clk_xgs and clk_gpon and are timed as ordinary registers of those clocks. The paths from ``select_xgs`` and from the other side's enable into the request synchronizers are crossings, bounded by a maximum delay of 6.43 ns with hold removed.
 
@@ -143,4 +127,102 @@ Verification
 Results
 -------
 
-Figures come from the runs recorded in runs/. No run has measured the mux yet.
+Figures marked r18 come from the routed layout of run r18 and will be refreshed from the release layout.
+
+The mode-switch simulation (``make check-phase``) runs the testbench's mode_switch run and measures every high and low phase of ``core_clk`` at the output of ``u_clock_mux``. The cells there are the kit's models without delays, so it checks the switching sequence, and the delays of the routed cells are left to the clock report.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Phases
+     - Shortest high
+     - Shortest low
+     - Limit
+     - Result
+   * - mode_switch, seed 1
+     - 144,286
+     - 3.215 ns
+     - 3.215 ns
+     - 3.2 ns
+     - pass
+   * - the same, clk_xgs high for 3.0 ns of its period
+     - 
+     - 
+     - 
+     - 3.1 ns
+     - fails, as it must
+
+The routed clock report (``make clock-report-routed``) times each rate mode at each corner in a session of its own, on the extracted parasitics of the flow. Insertion is the latest arrival at a sink of the core tree, counted from the PON clock port through the mux, the test mux and the tree, with the 5% late derate. Skew is taken over every register and SRAM clock pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Insertion (r18)
+     - Registers (r18)
+     - Skew (r18)
+     - Shortest high and low phase at the sinks (r18)
+   * - xgs
+     - slow
+     - 2.294 ns
+     - 1.801 to 2.294 ns
+     - 0.494 ns
+     - 3.194 and 3.145 ns, under 3.2 ns
+   * - xgs
+     - fast
+     - 1.054 ns
+     - 0.831 to 1.054 ns
+     - 0.222 ns
+     - 3.205 and 3.190 ns, the low phase under 3.2 ns
+   * - gpon
+     - slow
+     - 2.314 ns
+     - 1.820 to 2.314 ns
+     - 0.494 ns
+     - 6.409 and 6.360 ns
+   * - gpon
+     - fast
+     - 1.061 ns
+     - 0.838 to 1.061 ns
+     - 0.222 ns
+     - 6.420 and 6.404 ns
+
+The limits are 3.0 ns of insertion, 0.6 ns of skew and 3.2 ns for each phase. The two rate modes differ by 20 ps of insertion, which is the other gate and its port wire. The short XGS phases at the sinks are design-review finding R9 and stay open. The phases at the mux and test mux outputs have not been measured on the routed layout.
+
+The two checks that case analysis hides in the rate modes (see Constraints) are timed by the sign-off command as clock-gating checks in shift mode, where the gates carry no case analysis and clk_xgs keeps its period. Gating setup is the half-period path from the enable flip-flop to B, and gating hold shows that B changes after A has fallen. The figures are for the worse gate, ``u_xgs_gate``, from the sign-off slack group run on the r18 layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Gating setup slack (r18)
+     - Gating hold slack (r18)
+   * - slow
+     - 2.500 ns
+     - 0.381 ns
+   * - typical
+     - 2.693 ns
+     - 0.218 ns
+   * - fast
+     - 2.806 ns
+     - 0.130 ns
+
+Each mode's constraints set this case analysis on the mux's cells, and the hand-off constraints carry the same lines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Case analysis
+     - Effect
+   * - xgs
+     - ``u_clock_mux.u_xgs_gate/B`` = 1, ``u_clock_mux.u_gpon_gate/B`` = 0, test_mode = 0, scan_en = 0
+     - clk_xgs passes to the core tree, clk_gpon stops at its gate
+   * - gpon
+     - ``u_clock_mux.u_xgs_gate/B`` = 0, ``u_clock_mux.u_gpon_gate/B`` = 1, test_mode = 0, scan_en = 0
+     - clk_gpon passes, clk_xgs stops at its gate
+   * - shift
+     - test_mode = 1, scan_en = 1, nothing on the gates
+     - ``u_core_test_mux.u_func_gate`` blocks both PON clocks and scan_clk drives every tree

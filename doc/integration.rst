@@ -1,55 +1,128 @@
 Integration notes
 =================
 
-Chapala-TM is delivered as one hard block, ``chapala_tm``, with an L-shaped outline. Its north-east quarter is left free for the PHY's PCS and the MAC's transmit DMA, and the ports that they use face that notch. The switch port is on the west edge, and the register and scan ports are on the south edge. What each port does is specified in the interface specification. These notes give what you need to place, clock, power and test the block in the chip.
+Chapala-TM is delivered as one hard block, ``chapala_tm``, with an L-shaped outline in IHP SG13G2. Its north-east quarter is left free for the PHY's PCS and the MAC's transmit DMA, and the ports that they use face that notch. The switch port is on the west edge, and the register and scan ports are on the south edge. Signals inside the block use Metal1 to Metal5, its supplies come up to vertical TopMetal1 straps, and TopMetal2 over the block belongs to the chip. What each port does is specified in the interface specification. These notes give what you need to place, clock, power and test the block in the chip.
 
-Ports
------
+Figures marked r18 come from the routed layout of run r18 and its hand-off views. Take the release figures from the views of the release layout, whose manifest names the run.
+
+Outline and pins
+----------------
+
+The outline is the bounding box of 2,600 by 2,600 um less its north-east quarter, so the notch is the square from (1,300, 1,300) to (2,600, 2,600) um. The block's cells lie 30 um inside every edge of the L, and the band between holds the block's wires to its pins.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 40 14 13 13
+
+   * - Corner of the outline
+     - x (um)
+     - y (um)
+   * - south-west
+     - 0
+     - 0
+   * - north-west
+     - 0
+     - 2,600
+   * - north end of the notch
+     - 1,300
+     - 2,600
+   * - inner corner of the notch
+     - 1,300
+     - 1,300
+   * - east end of the notch
+     - 2,600
+     - 1,300
+   * - south-east
+     - 2,600
+     - 0
+
+Every signal pin is a shape of 0.20 by 0.72 um on Metal2 or Metal3 at an edge of the outline. The coordinates of each pin are in the LEF abstract and in the PINS section of the routed DEF, both among the hand-off views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 44 10 16
 
    * - Edge
+     - Layer
      - Ports
-     - Clock
      - Pins
-     - Budget in and out
-   * - West
+     - Clock
+   * - West, x = 0, y from 1,320 to 2,113 um
+     - Metal3
      - sw_desc_valid, sw_desc_ready, sw_desc_data[63:0], sw_drop_valid, sw_drop_ready, sw_drop_handle[17:0], sw_clk, sw_rst_n
-     - sw_clk
      - 88
-     - 4.0 ns
-   * - Notch, vertical edge
-     - alloc_valid, alloc_ready, alloc_start, alloc_data[23:0]
+     - sw_clk
+   * - Notch, vertical edge, x = 1,300, y from 1,306 to 1,600 um
+     - Metal3
+     - alloc_valid, alloc_ready, alloc_start, alloc_data[23:0], core_rst_n, pon_mode_xgs
+     - 29
      - core
-     - 27
-     - 40% of the period
-   * - Notch, horizontal edge
-     - cmd_valid, cmd_ready, cmd_data[127:0], dbru_valid, dbru_data[28:0]
+   * - Notch, horizontal edge, y = 1,300, x from 1,306 to 2,550 um
+     - Metal2
+     - clk_xgs, clk_gpon, cmd_valid, cmd_ready, cmd_data[127:0], dbru_valid, dbru_data[28:0]
+     - 162
      - core
-     - 160
-     - 40% of the period
-   * - Notch, inner corner
-     - clk_xgs, clk_gpon (horizontal edge), core_rst_n, pon_mode_xgs (vertical edge)
-     - 
-     - 4
-     - asynchronous inputs
-   * - South
+   * - South, y = 0, x from 874 to 1,412 um
+     - Metal2
      - reg_clk, reg_rst_n, reg_req, reg_we, reg_addr[15:0], reg_wdata[31:0], reg_ack, reg_rdata[31:0]
-     - reg_clk
      - 85
-     - 9.0 ns
-   * - South
+     - reg_clk
+   * - South, y = 0, x from 1,418 to 1,637 um
+     - Metal2
      - scan_clk, test_mode, scan_en, scan_in[15:0], scan_out[15:0]
-     - scan_clk
      - 35
-     - 18.0 ns, shift only
+     - scan_clk
 
-The core clock is clk_xgs in XGS mode and clk_gpon in GPON mode, so the MAC must drive and sample the notch ports on the PON clock of the current mode. In XGS mode 40% of the period is 2.57 ns, and in GPON mode 5.14 ns. Budgets count from the mean clock arrival at the block's port registers, so the block's clock insertion is not part of them. Every port has a flip-flop at the boundary. Inputs are timed as driven by sg13g2_buf_4, and outputs against a load of 20 fF. pon_mode_xgs and the three resets are asynchronous and may change at any time.
+The PON clocks, core_rst_n and pon_mode_xgs sit within 12 um of the inner corner of the notch, next to the clock mux. The pins on the west and south edges touch the outline. The pins on the two notch edges end 0.28 um short of it (at x = 1,299.72 um and y = 1,299.72 um), so your wire to such a pin must run 0.28 um into the outline. The abstract leaves a channel open for that.
 
-Clocks and resets
------------------
+Keep-outs
+---------
+
+The abstract blocks Metal1 to TopMetal1, with every via layer between them, over the whole L, except for one channel from each signal pin to the edge it faces. A channel is as wide as its pin plus 0.21 um on each side. Do not place cells or route chip wires on those layers inside the outline. TopVia2 and TopMetal2 are open over the whole block, and the notch is open on every layer, because the block draws nothing there.
+
+The block draws nothing on TopVia2 or TopMetal2. Any TopMetal2 that you run over it, power included, must keep to the kit's rule TM2.bR: 5 um of space between TopMetal2 lines where one of them is wider than 5 um and they run side by side for more than 50 um. The kit's rule deck lists TM2.bR among its recommended rules, so run those rules on the chip.
+
+Power
+-----
+
+The block's VDD and VSS pins are its vertical TopMetal1 straps, 2.2 um wide. There are 51 of each, and the two nets alternate every 25 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Straps, left edge x (um)
+     - Over the west part (x below 1,300 um)
+     - Over the east arm (x above 1,300 um)
+   * - VDD
+     - 66.64 + 50 k, k = 0 to 50
+     - 25 straps, y from 30.0 to 2,567 um
+     - 26 straps, y from 30.0 to 1,298.4 um
+   * - VSS
+     - 41.64 + 50 k, k = 0 to 50
+     - 26 straps, y from 29.6 to 2,567 um
+     - 25 straps, y from 30.0 to 1,298.4 um
+
+Connect the chip's grid to the straps from horizontal TopMetal2 lines through TopVia2, with a via at every crossing of a line with a strap of its own net. Cross every strap, and over the east arm keep the lines below y = 1,298 um, where those straps end. Space the lines as TM2.bR asks (see Keep-outs).
+
+The block's static IR drop is limited to 3% of each rail, counted from its own TopMetal1 pins. Drops at the chip and block levels add, so the chip's budget for each rail must allow the block's 3% on top of the chip grid's own drop from the pads to those pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Limit
+     - Measured (whole sign-off run r20, r18 layout)
+   * - VDD
+     - 3%
+     - 0.072%
+   * - VSS
+     - 3%
+     - 0.06%
+
+The run fed the block over every TopMetal1 pin shape. A grid that feeds only some of the straps gives more drop than that, which is another reason to cross them all.
+
+Clocks and port budgets
+-----------------------
 
 .. list-table::
    :header-rows: 1
@@ -73,9 +146,140 @@ Clocks and resets
      - 25 MHz
      - only with test_mode high
 
-Both PON clocks must keep running during a reset and during a rate change, because the mux's synchronizers and the core's reset release need edges on each of them. Deliver clk_xgs with a 50% duty cycle. Any duty-cycle error at the port passes straight to the core clock, whose high and low phases must stay at 3.2 ns or more while the half period is 3.215 ns. The note "Core clock mux" describes the mux.
+The core clock is clk_xgs in XGS mode and clk_gpon in GPON mode, so the MAC must drive and sample the notch ports on the PON clock of the current mode. Both PON clocks must keep running during a reset and during a rate change, because the mux's synchronizers and the core's reset release need edges on each of them. Deliver clk_xgs with a 50% duty cycle. Any duty-cycle error at the port passes straight to the core clock, whose high and low phases must stay at 3.2 ns or more while the half period is 3.215 ns. The note Core clock mux describes the mux.
 
-Each reset is active low, asserted asynchronously and released through a synchronizer in every domain that it reaches, so you may release it without regard to any clock. Hold each reset low for at least 300 ns while its clocks run. The resets may be applied alone or together, in any order. What each clears, the state of the ports while it runs and the time to the first transfer afterwards are in the interface specification, section Clocks and resets. Note that core_rst_n is followed by up to 300 core cycles of memory initialization, during which alloc_ready stays low and register requests are not answered.
+Each port budget counts from the clock's arrival at one register of the block, named by ``-reference_pin`` in the hand-off constraints. That register is the one of its clock whose arrival lies nearest the mean over all the clock's registers at the slow and fast corners, so the block's clock insertion is not part of the budget. Every port has a flip-flop at the boundary, and every port register lies within 300 ps of that mean at every corner, which the sign-off clock check confirmed in r20. Inputs are timed as driven by sg13g2_buf_4 and outputs against a load of 20 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input and output budget
+     - In XGS mode
+     - In GPON mode
+   * - alloc_*, cmd_*, dbru_*
+     - core
+     - 40% of the core period
+     - 2.572 ns
+     - 5.144 ns
+   * - sw_desc_*, sw_drop_*
+     - sw_clk
+     - 4.0 ns
+     - 4.0 ns
+     - 4.0 ns
+   * - reg_req, reg_we, reg_addr, reg_wdata, reg_ack, reg_rdata
+     - reg_clk
+     - 9.0 ns
+     - 9.0 ns
+     - 9.0 ns
+   * - scan_in, scan_out, and in shift every data port
+     - scan_clk
+     - 18.0 ns, shift only
+     - 
+     - 
+
+The minimum delay of every budget is 0 ns against the same reference. pon_mode_xgs and the three resets are asynchronous and may change at any time. In service the scan inputs carry a nominal 1 ns against the core clock, since they are read only while scan_en is high.
+
+Clock insertion
+---------------
+
+To use the budgets above, the MAC's notch registers must see the PON clock when the block's registers do, and the switch's registers must see sw_clk when the block's do. Balance the chip's clock tree so that its delay to those registers equals its delay to the block's clock pin plus the block's own insertion below. The mean is midway between the early and late arrival, with the 5% derates of the constraints. The register range runs from the earliest to the latest late arrival over the registers of the core tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mode
+     - Corner
+     - Mean arrival (r18)
+     - Register range (r18)
+     - Skew over all sinks (r18)
+   * - clk_xgs
+     - xgs
+     - slow
+     - 1.940 ns
+     - 1.801 to 2.294 ns
+     - 0.494 ns
+   * - clk_xgs
+     - xgs
+     - fast
+     - 0.922 ns
+     - 0.831 to 1.054 ns
+     - 0.222 ns
+   * - clk_gpon
+     - gpon
+     - slow
+     - 1.963 ns
+     - 1.820 to 2.314 ns
+     - 0.494 ns
+   * - clk_gpon
+     - gpon
+     - fast
+     - 0.931 ns
+     - 0.838 to 1.061 ns
+     - 0.222 ns
+   * - sw_clk
+     - xgs and gpon
+     - slow
+     - 1.248 ns
+     - 
+     - 
+   * - sw_clk
+     - xgs and gpon
+     - fast
+     - 0.528 ns
+     - 
+     - 
+   * - reg_clk
+     - xgs and gpon
+     - slow
+     - 1.577 ns
+     - 
+     - 
+   * - reg_clk
+     - xgs and gpon
+     - fast
+     - 0.669 ns
+     - 
+     - 
+   * - scan_clk
+     - shift
+     - slow
+     - 3.102 ns
+     - 
+     - 
+   * - scan_clk
+     - shift
+     - fast
+     - 1.303 ns
+     - 
+     - 
+
+The mean arrivals come from the sessions that write the hand-off constraints, with the slow corner on maximum RC and the fast corner on minimum RC. The register ranges and skews come from the routed clock report (``make clock-report-routed``) on the extracted parasitics of the flow. The two rate modes differ by about 20 ps, the delay of the other gate and port wire in the mux. XGS needs the tighter balance, because its notch budget is 2.572 ns.
+
+Resets
+------
+
+Each reset is active low, asserted asynchronously and released through a synchronizer in every domain that it reaches, so you may release it without regard to any clock. The resets may be applied alone or together, in any order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Clocks that must run
+   * - core_rst_n
+     - 300 ns
+     - clk_xgs, clk_gpon and sw_clk
+   * - sw_rst_n
+     - 300 ns
+     - sw_clk
+   * - reg_rst_n
+     - 300 ns
+     - reg_clk
+
+What each reset clears, the state of the ports while it runs and the time to the first transfer afterwards are in the interface specification, section Clocks and resets. Note that core_rst_n is followed by up to 300 core cycles of memory initialization, during which alloc_ready stays low and register requests are not answered. Hold all three resets high while you shift scan chains.
 
 Rate change
 -----------
@@ -94,16 +298,37 @@ Allocations
 
 Send each allocation at least 64 core cycles before its alloc_start strobe: 412 ns in XGS mode and 823 ns in GPON mode. In that time the block reads the T-CONT's queue state and the first two descriptors of each queue into a context slot. With that lead and no other allocation active, the first command is offered within 9 core cycles of the strobe.
 
-The block accepts up to 16 allocations that have not ended but holds only ``NUM_SLOTS`` (8) of them in slots. A later allocation is loaded only when a slot has been freed by an earlier one moving on to the scheduler, so with more than eight allocations waiting, a ninth one's 64 cycles start later than its acceptance. If you rely on the start latency for every allocation, keep at most eight allocations accepted and not yet started.
+The block accepts up to 16 allocations that have not ended but holds only ``NUM_SLOTS`` of them in slots, 2 in this build. A later allocation is loaded only when a slot has been freed by an earlier one moving on to the scheduler, so with more allocations waiting than slots, the next one's 64 cycles start later than its acceptance. If you rely on the start latency for every allocation, keep at most ``NUM_SLOTS`` allocations accepted and not yet started.
 
 The grant in alloc_data counts only the bytes available for GEM or XGEM frames. Where the bandwidth map asks for a DBRu, subtract the DBRu bytes from GrantSize before you send the allocation, and set bit 23 so that the block reports the T-CONT's occupancy on the DBRu port. A grant of 0 gives an empty allocation, which still ends with one command.
 
-Fragment commands follow the interface specification, section Fragment commands. Each carries the frame header with its HEC, the buffer handle, offset, payload and pad bytes for the DMA, and the flags for the last fragment of a packet and the last command of an allocation.
+Fragment commands follow the interface specification, section Fragment commands.
 
 Scan
 ----
 
-The block has 16 scan chains with sg13g2_sdfrbp_1 flip-flops, stitched by location, each on one clock domain.
+The block has 16 scan chains of sg13g2_sdfrbp_1 flip-flops, stitched by location. Chain n runs from scan_in[n] to scan_out[n], and each chain holds flip-flops of one clock domain. In shift every clock root takes scan_clk, so every chain shifts on scan_clk.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Domain in service
+     - Flip-flops in each chain (r18)
+   * - 0 to 3, 6, 9 to 11, 13 to 15
+     - core
+     - 1,458
+   * - 7, 8, 12
+     - core
+     - 1,459
+   * - 4
+     - sw_clk
+     - 110
+   * - 5
+     - reg_clk
+     - 118
+
+The chains hold 20,643 flip-flops. The PON clock mux, the synchronizers and the reset synchronizers are on no chain.
 
 .. list-table::
    :header-rows: 1
@@ -127,36 +352,152 @@ The block has 16 scan chains with sg13g2_sdfrbp_1 flip-flops, stitched by locati
      - 0
      - chain outputs, each ANDed with test_mode
 
-Hold the three resets high while you shift. The PON clock mux, the synchronizers and the reset synchronizers are not on any chain. Only shift is constrained and signed off as a mode. Capture with scan_clk is not timed as a mode of its own.
+To stitch the block into the chip's test, drive test_mode, scan_en and scan_clk from the chip's test controller, and connect each scan_in[n] and scan_out[n] to a chip scan channel, or to the chip's compressor if it has one. A load takes as many scan_clk cycles as the longest chain in the channel, 1,459 for the block alone (58.4 us at 25 MHz). You may join the short chains 4 and 5 to each other or to a chip chain, since every chain shifts on scan_clk. Only shift is constrained and signed off as a mode. Capture with scan_clk is not timed as a mode of its own, so set the capture clocking of your patterns from the chip's own timing.
 
-Power
+SRAMs
 -----
 
-The block's VDD and VSS pins are the vertical TopMetal1 straps of its grid. Connect the chip's grid to them from TopMetal2 through TopVia2. The block draws nothing on TopMetal2, so TopMetal2 over the block belongs to the chip, which must itself keep to the kit's TM2.bR rule: 5 um of space between TopMetal2 lines where one of them is wider than 5 um and they run side by side for more than 50 um. This applies to power straps and rings too. The kit's rule deck lists TM2.bR among its recommended rules, so run those when you check the chip. Signals inside the block use Metal1 to Metal5, and its LEF view blocks those layers and TopMetal1 over the whole outline.
+The 14 SRAM macros are the kit's RM_IHPSG13 memories. Their test and delay pins are tied in the RTL, so the chip cannot reach them.
 
-The block's static IR drop is limited to 3% of each rail, measured from its own TopMetal1 pins. Drops at the chip and block levels add, so the chip's budget for a rail must allow the block's 3% on top of the chip grid's own drop from the pads to those pins.
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Tied to
+     - Reason
+   * - A_DLY, and B_DLY on the two-port memories
+     - 1
+     - the value the kit's datasheet asks for
+   * - A_BM, and B_BM on the two-port memories
+     - all ones
+     - every write writes the whole word
+   * - A_BIST_EN, and B_BIST_EN
+     - 0
+     - the memories take their functional inputs
+   * - A_BIST_CLK, A_BIST_MEN, A_BIST_WEN, A_BIST_REN, A_BIST_ADDR, A_BIST_DIN, A_BIST_BM, and their B ports
+     - 0
+     - unused while BIST_EN is 0
+
+The memories are therefore not tested through their BIST ports, so plan their test from the block's functional ports.
+
+Timing exceptions
+-----------------
+
+Each hand-off constraint file carries every exception below with its reason as a comment above it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Modes
+     - Exception
+     - Reason
+   * - xgs
+     - case analysis 1 on u_clock_mux.u_xgs_gate/B and 0 on u_clock_mux.u_gpon_gate/B
+     - the XGS mode runs the core on clk_xgs alone, and the GPON side of the mux is off
+   * - gpon
+     - case analysis 1 on u_clock_mux.u_gpon_gate/B and 0 on u_clock_mux.u_xgs_gate/B
+     - the GPON mode runs the core on clk_gpon alone, and the XGS side of the mux is off
+   * - xgs, gpon
+     - case analysis 0 on test_mode and scan_en
+     - the test muxes pass the functional clocks and resets, and the scan flip-flops take their functional data, in service
+   * - shift
+     - case analysis 1 on test_mode and scan_en
+     - every clock root takes scan_clk, every internal reset comes from its port, and the flip-flops take their scan inputs
+   * - every mode
+     - maximum delay of 6.43 ns without clock latency from pon_mode_xgs, core_rst_n, sw_rst_n and reg_rst_n, and no hold check from them
+     - each ends in a synchronizer or an asynchronous clear, which takes any arrival
+   * - xgs, gpon
+     - maximum delay of 6.43 ns without clock latency, and no hold check, each way between the core clock and sw_clk, the core clock and reg_clk, and clk_xgs and clk_gpon
+     - each crossing ends in a synchronizer, a Gray-coded pointer or data held until acknowledged, and the clocks have no fixed phase
+   * - shift
+     - the same bounds each way between scan_clk and clk_xgs, scan_clk and clk_gpon, and clk_xgs and clk_gpon
+     - the mux's own flip-flops stay on the PON clocks while the chains shift on scan_clk
+   * - xgs, gpon
+     - scan_in[15:0] at a nominal 1 ns against the core clock
+     - the scan pins of the flip-flops keep their setup checks while scan_en is held low, and the ports are read only in shift
 
 Hand-off views
 --------------
 
-``make handoff`` builds the views below from the routed database of a clean checkout.
+``make handoff`` builds the views below into build/handoff from the routed layout that the flow made, together with a manifest that gives each file, its mode and corner, the commit and the run. Give the run's name as ``HANDOFF_RUN``. The views are not kept in the repository.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - Contents
-   * - GDS
-     - the block's layout, with the SRAM macros merged in
+   * - Database, DEF and GDS
+     - the routed layout, and its GDS with the cell and SRAM layouts merged in
    * - LEF
-     - outline, pins and obstructions, for placement and routing at the chip level
-   * - Liberty
-     - one timing model for each corner (slow_1p08V_125C, fast_1p32V_m40C) and rate mode
-   * - Netlist
-     - the final Verilog netlist, with the macros as instances of the kit's cells
+     - the L outline as an OVERLAP shape, the signal pins, the VDD and VSS straps on TopMetal1, and the obstructions described under Keep-outs
+   * - Netlists
+     - the final Verilog netlist without supply pins, and one with them, both without fill cells
    * - SPEF
-     - extracted parasitics of the routed block, for each corner
+     - the routed parasitics at the slow corner (maximum RC, capacitance 1.12 times nominal), at the fast corner (minimum RC, 0.88 times), and at nominal for the typical views
    * - SDC
-     - one set of constraints for each mode (xgs, gpon, shift), with a written reason for each exception
+     - one self-contained file for each mode (xgs, gpon, shift), with literal port budgets and reference pins, for the hand-off netlist and SPEF
+   * - Liberty
+     - one timing model for each of xgs and gpon at slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C, and one for shift at slow_1p08V_125C
 
-The views are not kept in the repository. The README lists the figures of the release that they come from, and whether it is signed off.
+Each timing model was written in a session with only its own corner loaded, from its mode's constraints without the driving cells, so that no other corner's delays and no input driver enter its arcs. The models carry no derate, since the 5% derates of the constraints do not reach their arcs, so derate the block's cell at the chip level as you derate your own cells. The models leave out the clock-pair bounds of the constraints, so scan_in[4] and scan_in[5] show setup checks against sw_clk and reg_clk that do not apply in service.
+
+``make handoff`` reads each hand-off constraint file back into a fresh session with only the hand-off netlist and SPEF, and fails unless it gives the same worst setup and hold slack as the project's own constraints on the routed database, within 2 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup, hand-off file (r18)
+     - Setup, own constraints (r18)
+     - Hold, hand-off file (r18)
+     - Hold, own constraints (r18)
+   * - xgs
+     - slow
+     - -0.164 ns
+     - -0.164 ns
+     - 0.268 ns
+     - 0.268 ns
+   * - xgs
+     - fast
+     - 2.222 ns
+     - 2.222 ns
+     - 0.023 ns
+     - 0.023 ns
+   * - gpon
+     - slow
+     - 1.136 ns
+     - 1.136 ns
+     - 0.268 ns
+     - 0.268 ns
+   * - gpon
+     - fast
+     - 2.717 ns
+     - 2.717 ns
+     - 0.024 ns
+     - 0.024 ns
+   * - shift
+     - slow
+     - 0.845 ns
+     - 0.845 ns
+     - 0.268 ns
+     - 0.268 ns
+   * - shift
+     - fast
+     - 2.789 ns
+     - 2.789 ns
+     - -0.069 ns
+     - -0.069 ns
+
+Open items at hand-off
+----------------------
+
+- The timers disagree at the SRAM pins. On the hand-off SPEF the router's timer reads -0.164 ns of setup in XGS mode at the slow corner, on an SRAM address path into ``u_linked_list.gen_bank[2].u_next_ram``, and -0.069 ns of hold in shift mode at the fast corner. The sign-off command, timing its own extraction of the same layout, reads +0.254 ns and +0.020 ns on paths of the same kinds (r18), and the router's timer reads -0.102 ns of setup on that extraction as well. Most of the gap therefore lies between the timers, not in the parasitics. Time the block with your own sign-off timer on the hand-off netlist, SPEF and constraints before you take it as closed.
+- Core clock phase at the sinks in XGS mode, 3.194 ns high and 3.145 ns low at the slow corner and 3.205 and 3.190 ns at the fast corner (r18), against 3.2 ns. This is design-review finding R9.
+- The sign-off rtl check, which compares the final netlist with the RTL, is open (r20). The equivalence proof of the synthesized netlist, the equivalence of the final netlist with the synthesized one and the testbench on both netlists pass.
+- The notch pins end 0.28 um inside the outline (see Outline and pins).
+- The SRAMs cannot be tested through their BIST ports (see SRAMs).
+- Capture with scan_clk is not timed (see Scan).
+- The kit's recommended DRC rules, TM2.bR among them, were not run on the block.
+- The figures marked r18 must be refreshed from the release layout.
