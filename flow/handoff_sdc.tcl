@@ -26,6 +26,17 @@ set sdc_commands {
     set_max_delay set_min_delay set_false_path set_multicycle_path set_max_transition
     set_max_capacitance set_max_fanout
 }
+# Refuse constraint files that use a command the recorder does not know, since it would be left out
+foreach file [glob constraints/*.sdc constraints/*.tcl] {
+    set channel [open $file]
+    foreach word [regexp -all -inline -line {^\s*(?:set|create|remove|reset|group|unset)_\w+} [read $channel]] {
+        if {[string trim $word] ni $sdc_commands} {
+            puts "handoff: $file uses [string trim $word], which the hand-off constraints cannot carry yet"
+            exit 1
+        }
+    }
+    close $channel
+}
 set recorded {}
 foreach command $sdc_commands {
     if {[info commands ::$command] eq ""} continue
@@ -33,9 +44,8 @@ foreach command $sdc_commands {
     proc ::$command args [string map [list COMMAND $command] {
         if {[info level] == 1} {
             set frame [info frame -1]
-            if {[dict exists $frame file]} {
-                lappend ::recorded [list COMMAND $args [dict get $frame file] [dict get $frame line]]
-            }
+            if {![dict exists $frame file]} { error "COMMAND was set from outside a constraint file" }
+            lappend ::recorded [list COMMAND $args [dict get $frame file] [dict get $frame line]]
         }
         uplevel 1 [list ::handoff_set_COMMAND {*}$args]
     }]
@@ -164,7 +174,7 @@ foreach entry $recorded {
 close $output
 puts "handoff: wrote $handoff_dir/${design_top}_$mode.sdc"
 
-# Report the mean clock arrival at the port registers, which the budgets count from
+# Report each budget clock's mean arrival over its registers, which the budgets count from
 set clocks {}
 foreach entry $recorded {
     set at [lsearch -exact [lindex $entry 1] -clock]
