@@ -10,6 +10,7 @@ include mk/size.mk
 include model/model.mk
 -include flow/flow.mk
 include mk/layout_checks.mk
+include mk/handoff.mk
 include tests/own_checks.mk
 include tests/scan.mk
 include mk/signoff.mk
