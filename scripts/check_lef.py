@@ -156,7 +156,7 @@ def main():
         faults.append(f"pins missing: {', '.join(missing[:5])}")
     edge = [name for name, pin in signal.items() if not any(on_edge(points, outline) for _, points in pin["shapes"])]
     if edge:
-        faults.append(f"{len(edge)} signal pins do not touch the outline, such as {edge[0]}")
+        faults.append(f"{len(edge)} signal pins lie more than 0.5 um from the outline, such as {edge[0]}")
 
     # Supply straps
     for name, use in (("VDD", "POWER"), ("VSS", "GROUND")):
@@ -168,7 +168,7 @@ def main():
         if not pin or pin["use"] != use or not straps or other:
             faults.append(f"{name} is not a {use} pin made of {SUPPLY_LAYER} straps alone")
 
-    # Obstructions: every layer the block routes on, nothing in the notch, nothing of the chip's
+    # Obstructions on every layer the block routes on, none outside the outline and none on the chip's layers
     blocked = sorted({layer for layer, _ in lef["obstructions"]})
     print(f"lef: obstructions on {', '.join(blocked)}")
     for layer in SIGNAL_LAYERS + [SUPPLY_LAYER]:
@@ -183,7 +183,7 @@ def main():
     if outside:
         faults.append(f"obstructions reach outside the outline on {', '.join(outside)}")
 
-    # Pin access: nothing of the block's own between a signal pin and the outline edge it faces
+    # Pin access from the outline edge that each signal pin faces
     closed = []
     for name, pin in signal.items():
         for layer, points in pin["shapes"]:
