@@ -148,7 +148,7 @@ Clocks and port budgets
 
 The core clock is clk_xgs in XGS mode and clk_gpon in GPON mode, so the MAC must drive and sample the notch ports on the PON clock of the current mode. Both PON clocks must keep running during a reset and during a rate change, because the mux's synchronizers and the core's reset release need edges on each of them. Deliver clk_xgs with a 50% duty cycle. Any duty-cycle error at the port passes straight to the core clock, whose high and low phases must stay at 3.2 ns or more while the half period is 3.215 ns. The note Core clock mux describes the mux.
 
-Each port budget counts from the clock's arrival at one register of the block, named by ``-reference_pin`` in the hand-off constraints. That register is the one of its clock whose arrival lies nearest the mean over all the clock's registers at the slow and fast corners, so the block's clock insertion is not part of the budget. Every port has a flip-flop at the boundary, and every port register lies within 300 ps of that mean at every corner, which the sign-off clock check confirmed in r20. Inputs are timed as driven by sg13g2_buf_4 and outputs against a load of 20 fF.
+Each port budget counts from the clock's arrival at one register of the block, named by ``-reference_pin`` in the hand-off constraints. That register is the one of its clock whose arrival lies nearest the mean over all the clock's registers at the slow and fast corners, so the block's clock insertion is not part of the budget. Every port has a flip-flop at the boundary, and every port register lies within 500 ps of that mean at every corner, the bound of the sign-off clock check for a block with macros, which passed in r20. Inputs are timed as driven by sg13g2_buf_4 and outputs against a load of 20 fF.
 
 .. list-table::
    :header-rows: 1
