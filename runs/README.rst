@@ -240,6 +240,15 @@ Each row is one run of the flow or of synthesis on the full-size design. Slack i
      - 
      - 
      - 137,379 cells summed by unit against 133,311 flat (+3.05%); a slot 12,075 cells
+   * - r27
+     - 83d2ffa
+     - routed and rtl check, register names as in the RTL, frozen 2,600 um box
+     - +0.184
+     - 0
+     - +0.060
+     - 
+     - 0
+     - 133,371 cells, start utilization 62.13%; rtl check passes in 1,449 s
 
 Records
 -------
@@ -258,3 +267,4 @@ Records
 * ``r21_duty_cycle.rst``: the core clock's high and low phases at every sink, a tree that evens them out on the r15 RTL, and its trial on the r18 RTL (r22), which missed skew and was withdrawn
 * ``r24_review_fixes.rst``: the cases of the review of the stream checked against the RTL, the wait for queued frees at an empty pop, and the linked-list model with the RTL's timing
 * ``r26_size_by_unit.rst``: cells, flip-flops, macros and area by unit, the cost of a slot, and the fixed part of the block
+* ``r27_register_names.rst``: register names that the rtl check pairs, and the frozen outline
