@@ -207,10 +207,12 @@ create_ndr -name clock_trunk \
 
 set repeater_count 0
 set trunk_nets {}
-proc add_repeater {name x y input_net {master_name ""}} {
-    global block clock_repeater repeater_count trunk_nets
+set own_cells [dict create]
+proc add_repeater {name x y input_net {master_name ""} {trunk 1}} {
+    global block clock_repeater repeater_count trunk_nets own_cells
     if {$master_name eq ""} { set master_name $clock_repeater }
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+    dict set own_cells $name 1
     $inst setLocation [to_dbu $x] [to_dbu $y]
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $input_net
@@ -218,7 +220,7 @@ proc add_repeater {name x y input_net {master_name ""}} {
     set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
     [$inst findITerm Y] connect $net
-    lappend trunk_nets $net
+    if {$trunk} { lappend trunk_nets $net }
     incr repeater_count
     return $net
 }
@@ -254,6 +256,7 @@ set trunk_root [add_repeater clock_root_2 $root_x $root_y $net]
 
 # Build the three branches and the balanced trees below them
 set tap_nets [dict create]
+set feed_nets [dict create]
 set tap_count 0
 dict for {region levels} $nodes {
     set level_nets [dict create]
@@ -273,19 +276,26 @@ dict for {region levels} $nodes {
         set parent [expr {$index / 2}]
         set taps {}
         foreach place $places {
-            lappend taps [add_edge clock_${region}_${level}_${index}_[llength $taps] \
-                [dict get $levels [expr {$level - 1}] $parent] $place [dict get $stages $level] \
+            set name clock_${region}_${level}_${index}_[llength $taps]
+            set net [add_edge $name [dict get $levels [expr {$level - 1}] $parent] $place [dict get $stages $level] \
                 [dict get $level_nets [expr {$level - 1}] $parent] [expr {$level % 2 == 0}]]
+            if {![llength $taps]} { dict set feed_nets $region $index [[[$net getFirstOutput] getInst] findITerm A] }
+            # Delay the taps by a pair of stages, so that the ungated leaves start about level with the
+            # gated ones, which pass the gate copy and its two inverters first
+            foreach stage {1 2} {
+                set net [add_repeater ${name}_delay_$stage {*}$place $net $clock_repeater 0]
+            }
+            lappend taps $net
         }
         dict set tap_nets $region $index $taps
         incr tap_count [llength $taps]
     }
 }
-puts "cts: $repeater_count repeaters, $tap_count taps, [expr {$depth + 2}] stages from the test mux to each tap"
+puts "cts: $repeater_count repeaters, $tap_count taps, [expr {$depth + 4}] stages from the test mux to each tap"
 
 # Hang each part on its tap, and its gated registers on copies of their clock gate.
-# The copies of a group take their clock from one inverter beside the taps, on the net that feeds
-# them, so that each gated branch starts level with the taps and stays as small.
+# The copies of a group take their clock from one inverter beside the taps, on the net that feeds the
+# group's first tap stage, ahead of the delay pair, so that each gated branch stays small.
 # Each copy takes the original's enable and scan enable.
 set gate_copies {}
 set copies_per_gate [dict create]
@@ -295,7 +305,7 @@ dict for {region leaves} $groups {
         set taps [dict get $tap_nets $region $index]
         set gated [lmap sink [concat {*}$parts] { expr {[lindex $sink 3] ne "" ? $sink : [continue]} }]
         if {[llength $gated]} {
-            set feed_net [[[[lindex $taps 0] getFirstOutput] getInst] findITerm A]
+            set feed_net [dict get $feed_nets $region $index]
             lassign [centroid $gated] x y
             set gate_clock [add_repeater clock_${region}_gates_$index $x $y [$feed_net getNet] $clock_gate_driver]
         }
@@ -323,6 +333,11 @@ dict for {region leaves} $groups {
                 set gated_net [odb::dbNet_create $block ${copy_name}_net]
                 $gated_net setSigType CLOCK
                 [$copy findITerm GCLK] connect $gated_net
+                # Load the copy with one small inverter, because its weak output rises far more slowly than it
+                # falls under a tree. That inverter drives a large one, so its own output rises late as well
+                # and gives back most of the high phase that the copy takes.
+                set gated_net [add_repeater ${copy_name}_load $x $y $gated_net $clock_gate_load 0]
+                set gated_net [add_repeater ${copy_name}_drive $x $y $gated_net $clock_gate_buffer 0]
                 foreach sink $members {
                     set iterm [lindex $sink 2]
                     $iterm disconnect
@@ -361,36 +376,157 @@ foreach port {clk_xgs clk_gpon scan_clk} {
     lappend clock_nets [[[$block findBTerm $port] getNet] getName]
 }
 
-# Options of the tree builder that OpenROAD lacks come from the tool set-up
+# Options of the tree builder that OpenROAD lacks come from the tool set-up.
+# The slew aim keeps every stage lightly loaded, because a loaded inverter rises more slowly than it falls.
+set_max_transition $clock_max_slew -clock_path [all_clocks]
 clock_tree_synthesis {*}$clock_tool_options -clk_nets $clock_nets -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
     -distance_between_buffers $clock_buffer_distance
 
-# Move each SRAM clock pin two inverters up its leaf, so that it is clocked a little before its
-# capture registers. The read paths are the tightest in the core, and the input paths have slack.
+# Move each SRAM clock pin up its leaf by a pair of inverters or two, so that it is clocked a little
+# before its capture registers. The read paths are the tightest in the core, and the input paths have
+# slack. Of the nets that the fanout limit allows, the pin takes the one whose lead over the mean clock
+# of its capture registers comes nearest the aim.
+proc capture_clock_pins {macro} {
+    set pins {}
+    foreach output [$macro getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+        set loads [[$output getNet] getITerms]
+        while {[llength $loads]} {
+            set load [lindex $loads 0]
+            set loads [lrange $loads 1 end]
+            if {![$load isInputSignal]} continue
+            set inst [$load getInst]
+            if {[$inst findITerm CLK] ne "NULL"} {
+                lappend pins "[$inst getName]/CLK"
+            } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                lappend loads {*}[[[$inst findITerm X] getNet] getITerms]
+            }
+        }
+    }
+    return $pins
+}
+
+proc clock_arrival {pin_name} { get_property [get_pins $pin_name] arrival_max_rise }
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 foreach {region members} $sinks {
     foreach sink $members {
         set iterm [lindex $sink 2]
-        if {![[[$iterm getInst] getMaster] isBlock]} continue
+        set macro [$iterm getInst]
+        if {![[$macro getMaster] isBlock]} continue
+        set name "[$macro getName]/[[$iterm getMTerm] getName]"
+        set captures [capture_clock_pins $macro]
+        if {![llength $captures]} {
+            puts "cts: $name has no capture registers and stays on its leaf"
+            continue
+        }
+        set capture_mean [expr {[tcl::mathop::+ {*}[lmap pin $captures { clock_arrival $pin }]] / [llength $captures]}]
+        set best [$iterm getNet]
+        set best_miss [expr {abs($capture_mean - [clock_arrival $name] - $clock_macro_lead)}]
         set net [$iterm getNet]
-        foreach step {1 2} {
+        for {set step 1} {$step <= 4} {incr step} {
             set driver [[$net getFirstOutput] getInst]
             if {![string match sg13g2_inv_* [[$driver getMaster] getName]]} break
             set net [[$driver findITerm A] getNet]
+            if {$step % 2 || [llength [$net getITerms]] > $clock_fanout_limit} continue
+            set miss [expr {abs($capture_mean - [clock_arrival [[[$net getFirstOutput] getInst] getName]/Y] - $clock_macro_lead)}]
+            if {$miss < $best_miss} {
+                set best $net
+                set best_miss $miss
+            }
         }
-        set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-        if {$step == 2 && [string match sg13g2_inv_* [[$driver getMaster] getName]] && [llength [$net getITerms]] <= $clock_fanout_limit} {
+        if {$best ne [$iterm getNet]} {
             $iterm disconnect
-            $iterm connect $net
-            puts "cts: $name moved to [$net getName]"
+            $iterm connect $best
+            puts "cts: $name moved to [$best getName]"
         } else {
             puts "cts: $name stays on its leaf"
         }
     }
 }
 
-# Legalize the new buffers and report
 set_propagated_clock [all_clocks]
+detailed_placement
+estimate_parasitics -placement
+
+# Even out the duty cycle at the core sinks by sizing the tree builder's inverters, from the taps down.
+# A loaded inverter rises more slowly than it falls, so it shortens the high phase where its input
+# carries the inverted clock and lengthens it where its input carries the true clock, and a larger
+# inverter moves its parent's share the same way as its own. Where every sink below an inverter has too
+# long a high phase, or every one too short, the inverter is resized one step in the direction that helps.
+proc high_phase {pin_name} {
+    global half_period
+    set pin [get_pins $pin_name]
+    set rise [expr {fmod([get_property $pin arrival_max_rise], 2 * $half_period)}]
+    set fall [expr {fmod([get_property $pin arrival_max_fall], 2 * $half_period)}]
+    expr {$rise < $fall ? $fall - $rise : 2 * $half_period - ($rise - $fall)}
+}
+
+proc collect_below {net} {
+    global sinks_below height_of
+    set found {}
+    set height 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[regexp {^sg13g2_(buf|inv|slgcp)} [[$inst getMaster] getName]]} {
+            set output_net ""
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { set output_net [$output getNet] }
+            }
+            if {$output_net eq ""} continue
+            lappend found {*}[collect_below $output_net]
+            set height [expr {max($height, [dict get $height_of [$inst getName]])}]
+        } elseif {[string is double -strict [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] arrival_max_rise]]} {
+            lappend found "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+    set driver [[$net getFirstOutput] getInst]
+    dict set sinks_below [$driver getName] $found
+    dict set height_of [$driver getName] [expr {$height + 1}]
+    return $found
+}
+
+set half_period [expr {[get_property [get_clocks clk_xgs] period] / 2}]
+set sinks_below [dict create]
+set height_of [dict create]
+collect_below $root_net
+set candidates {}
+dict for {name pins} $sinks_below {
+    set inst [$block findInst $name]
+    if {[dict exists $own_cells $name] || ![llength $pins] || [lsearch $clock_phase_sizes [[$inst getMaster] getName]] < 0} continue
+    set rise [expr {fmod([get_property [get_pins $name/A] arrival_max_rise], 2 * $half_period)}]
+    set fall [expr {fmod([get_property [get_pins $name/A] arrival_max_fall], 2 * $half_period)}]
+    lappend candidates [list $name [dict get $height_of $name] [expr {$fall < $rise}]]
+}
+set candidates [lsort -integer -decreasing -index 1 $candidates]
+
+set core_sinks [dict get $sinks_below [[[$root_net getFirstOutput] getInst] getName]]
+for {set pass 1} {$pass <= $clock_phase_passes} {incr pass} {
+    set resized 0
+    foreach candidate $candidates {
+        lassign $candidate name height inverted
+        set highs [lmap pin [dict get $sinks_below $name] { high_phase $pin }]
+        set shortest [tcl::mathfunc::min {*}$highs]
+        set longest [tcl::mathfunc::max {*}$highs]
+        set want 0
+        if {$shortest < $half_period - $clock_phase_band && $longest < $half_period + $clock_phase_band / 2} { set want 1 }
+        if {$longest > $half_period + $clock_phase_band && $shortest > $half_period - $clock_phase_band / 2} { set want -1 }
+        if {$want == 0} continue
+        set inst [$block findInst $name]
+        set size [expr {[lsearch $clock_phase_sizes [[$inst getMaster] getName]] + ($inverted ? $want : -$want)}]
+        if {$size < 0 || $size >= [llength $clock_phase_sizes]} continue
+        replace_cell $name [lindex $clock_phase_sizes $size]
+        incr resized
+    }
+    set highs [lmap pin $core_sinks { high_phase $pin }]
+    puts [format "cts: duty pass %d, %d inverters resized, high phase %.3f to %.3f ns at the slow corner" \
+        $pass $resized [tcl::mathfunc::min {*}$highs] [tcl::mathfunc::max {*}$highs]]
+}
+
+# Legalize the resized inverters and report
 detailed_placement
 check_placement
 estimate_parasitics -placement

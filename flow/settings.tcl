@@ -110,12 +110,16 @@ set clock_mux_cells {u_clock_mux.* u_core_test_mux.*}
 set clock_repeater sg13g2_inv_16
 set clock_root_cell sg13g2_inv_4
 set clock_gate_driver sg13g2_inv_8
+set clock_gate_load sg13g2_inv_1
+set clock_gate_buffer sg13g2_inv_8
 set clock_repeater_spacing 300.0
 set clock_tap_levels 4
 set clock_split_gap 30.0
-set clock_buffers {sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
-set clock_root_buffer sg13g2_inv_4
+set clock_buffers {sg13g2_inv_8 sg13g2_inv_16}
+set clock_root_buffer sg13g2_inv_16
+set clock_max_slew 0.08
 set clock_fanout_limit 8
+set clock_macro_lead 0.15
 set clock_cluster_size 8
 set clock_cluster_diameter 60
 set clock_buffer_distance 150
@@ -124,6 +128,9 @@ set clock_insertion_limit 3.0
 set clock_skew_limit 0.6
 set macro_clock_early_limit 0.3
 set clock_phase_limit 3.2
+set clock_phase_band 0.006
+set clock_phase_sizes {sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
+set clock_phase_passes 2
 
 # Global route
 set route_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
