@@ -250,9 +250,11 @@ proc add_edge {name from to count input_net vertical_first} {
 }
 
 # Load the test mux with one small inverter only, because a NAND2 output under a large load
-# falls much more slowly than it rises and shortens the low phase
+# falls much more slowly than it rises and shortens the low phase.
+# The second root stage drives the three branches. An sg13g2_inv_16 there lengthens the high phase by
+# about 20 ps down the trunk, and an sg13g2_inv_8 by about 3 ps.
 set net [add_repeater clock_root_1 $root_x $root_y $root_net $clock_root_cell]
-set trunk_root [add_repeater clock_root_2 $root_x $root_y $net]
+set trunk_root [add_repeater clock_root_2 $root_x $root_y $net $clock_trunk_root_cell]
 
 # Build the three branches and the balanced trees below them
 set tap_nets [dict create]
@@ -383,72 +385,7 @@ clock_tree_synthesis {*}$clock_tool_options -clk_nets $clock_nets -buf_list $clo
     -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
     -distance_between_buffers $clock_buffer_distance
 
-# Move each SRAM clock pin up its leaf by a pair of inverters or two, so that it is clocked a little
-# before its capture registers. The read paths are the tightest in the core, and the input paths have
-# slack. Of the nets that the fanout limit allows, the pin takes the one whose lead over the mean clock
-# of its capture registers comes nearest the aim.
-proc capture_clock_pins {macro} {
-    set pins {}
-    foreach output [$macro getITerms] {
-        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
-        set loads [[$output getNet] getITerms]
-        while {[llength $loads]} {
-            set load [lindex $loads 0]
-            set loads [lrange $loads 1 end]
-            if {![$load isInputSignal]} continue
-            set inst [$load getInst]
-            if {[$inst findITerm CLK] ne "NULL"} {
-                lappend pins "[$inst getName]/CLK"
-            } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-                lappend loads {*}[[[$inst findITerm X] getNet] getITerms]
-            }
-        }
-    }
-    return $pins
-}
-
-proc clock_arrival {pin_name} { get_property [get_pins $pin_name] arrival_max_rise }
-
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-foreach {region members} $sinks {
-    foreach sink $members {
-        set iterm [lindex $sink 2]
-        set macro [$iterm getInst]
-        if {![[$macro getMaster] isBlock]} continue
-        set name "[$macro getName]/[[$iterm getMTerm] getName]"
-        set captures [capture_clock_pins $macro]
-        if {![llength $captures]} {
-            puts "cts: $name has no capture registers and stays on its leaf"
-            continue
-        }
-        set capture_mean [expr {[tcl::mathop::+ {*}[lmap pin $captures { clock_arrival $pin }]] / [llength $captures]}]
-        set best [$iterm getNet]
-        set best_miss [expr {abs($capture_mean - [clock_arrival $name] - $clock_macro_lead)}]
-        set net [$iterm getNet]
-        for {set step 1} {$step <= 4} {incr step} {
-            set driver [[$net getFirstOutput] getInst]
-            if {![string match sg13g2_inv_* [[$driver getMaster] getName]]} break
-            set net [[$driver findITerm A] getNet]
-            if {$step % 2 || [llength [$net getITerms]] > $clock_fanout_limit} continue
-            set miss [expr {abs($capture_mean - [clock_arrival [[[$net getFirstOutput] getInst] getName]/Y] - $clock_macro_lead)}]
-            if {$miss < $best_miss} {
-                set best $net
-                set best_miss $miss
-            }
-        }
-        if {$best ne [$iterm getNet]} {
-            $iterm disconnect
-            $iterm connect $best
-            puts "cts: $name moved to [$best getName]"
-        } else {
-            puts "cts: $name stays on its leaf"
-        }
-    }
-}
-
-set_propagated_clock [all_clocks]
-detailed_placement
 estimate_parasitics -placement
 
 # Even out the duty cycle at the core sinks by sizing the tree builder's inverters, from the taps down.
@@ -526,7 +463,155 @@ for {set pass 1} {$pass <= $clock_phase_passes} {incr pass} {
         $pass $resized [tcl::mathfunc::min {*}$highs] [tcl::mathfunc::max {*}$highs]]
 }
 
-# Legalize the resized inverters and report
+# Bring every group of sinks level with the latest one, by pairs of inverters at the root of the group.
+# The tree builder grows each tap's leaves on their own, from two to five pairs of levels deep, so the
+# groups of the larger taps arrive up to 0.4 ns after those of the small taps and the gated groups.
+proc register_pins_below {net} {
+    set found {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[string match sg13g2_inv_* [[$inst getMaster] getName]]} {
+                lappend pending [[$inst findITerm Y] getNet]
+            } elseif {![[$inst getMaster] isBlock]} {
+                lappend found "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    return $found
+}
+
+proc clock_arrival {pin_name} { get_property [get_pins $pin_name] arrival_max_rise }
+
+proc mean_arrival {pins} {
+    expr {[tcl::mathop::+ {*}[lmap pin $pins { clock_arrival $pin }]] / [llength $pins]}
+}
+
+proc add_pairs {net count tag} {
+    global clock_repeater dbu
+    set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    lassign [[[$net getFirstOutput] getInst] getLocation] x y
+    set name [[[$net getFirstOutput] getInst] getName]_balance_$tag
+    set output $net
+    for {set stage 1} {$stage <= 2 * $count} {incr stage} {
+        set output [add_repeater ${name}_$stage [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $output $clock_repeater 0]
+    }
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $output
+    }
+}
+
+set group_nets $gate_copies
+dict for {region taps} $tap_nets {
+    dict for {index nets} $taps { lappend group_nets {*}$nets }
+}
+set group_pins [dict create]
+foreach net $group_nets {
+    set pins [register_pins_below $net]
+    if {[llength $pins]} { dict set group_pins $net $pins }
+}
+
+# Take the step from the delay pairs at the taps, which drive about the same load as a new pair
+set steps {}
+dict for {region taps} $tap_nets {
+    dict for {index nets} $taps {
+        foreach net $nets {
+            set driver [[$net getFirstOutput] getInst]
+            set first [[[[$driver findITerm A] getNet] getFirstOutput] getInst]
+            set load [lindex [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0]
+            lappend steps [expr {[clock_arrival "[[$load getInst] getName]/[[$load getMTerm] getName]"] - [clock_arrival [$first getName]/A]}]
+        }
+    }
+}
+set pair_step [expr {[tcl::mathop::+ {*}$steps] / [llength $steps]}]
+
+# Aim every round at the latest group of the first, since a group that gets one pair too many must not
+# raise the aim for the rest
+set latest [tcl::mathfunc::max {*}[dict values [dict map {net pins} $group_pins { mean_arrival $pins }]]]
+for {set round 1} {$round <= $clock_balance_rounds} {incr round} {
+    set means [dict map {net pins} $group_pins { mean_arrival $pins }]
+    set added 0
+    dict for {net mean} $means {
+        set count [expr {int(($latest - $mean) / $pair_step + 0.5)}]
+        if {$count == 0} continue
+        add_pairs $net $count $round
+        incr added $count
+    }
+    estimate_parasitics -placement
+    set means [dict values [dict map {net pins} $group_pins { mean_arrival $pins }]]
+    puts [format "cts: balance round %d, %d pairs of %.3f ns added, group means %.3f to %.3f ns at the slow corner" \
+        $round $added $pair_step [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]
+    if {$added == 0} break
+}
+
+# Move each SRAM clock pin up its leaf by a pair of inverters or two, so that it is clocked a little
+# before its capture registers. The read paths are the tightest in the core, and the input paths have
+# slack. Of the nets that the fanout limit allows, the pin takes the one whose lead over the mean clock
+# of its capture registers comes nearest the aim.
+proc capture_clock_pins {macro} {
+    set pins {}
+    foreach output [$macro getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+        set loads [[$output getNet] getITerms]
+        while {[llength $loads]} {
+            set load [lindex $loads 0]
+            set loads [lrange $loads 1 end]
+            if {![$load isInputSignal]} continue
+            set inst [$load getInst]
+            if {[$inst findITerm CLK] ne "NULL"} {
+                lappend pins "[$inst getName]/CLK"
+            } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                lappend loads {*}[[[$inst findITerm X] getNet] getITerms]
+            }
+        }
+    }
+    return $pins
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+foreach {region members} $sinks {
+    foreach sink $members {
+        set iterm [lindex $sink 2]
+        set macro [$iterm getInst]
+        if {![[$macro getMaster] isBlock]} continue
+        set name "[$macro getName]/[[$iterm getMTerm] getName]"
+        set captures [capture_clock_pins $macro]
+        if {![llength $captures]} {
+            puts "cts: $name has no capture registers and stays on its leaf"
+            continue
+        }
+        set capture_mean [expr {[tcl::mathop::+ {*}[lmap pin $captures { clock_arrival $pin }]] / [llength $captures]}]
+        set best [$iterm getNet]
+        set best_miss [expr {abs($capture_mean - [clock_arrival $name] - $clock_macro_lead)}]
+        set net [$iterm getNet]
+        for {set step 1} {$step <= 4} {incr step} {
+            set driver [[$net getFirstOutput] getInst]
+            if {![string match sg13g2_inv_* [[$driver getMaster] getName]]} break
+            set net [[$driver findITerm A] getNet]
+            if {$step % 2 || [llength [$net getITerms]] > $clock_fanout_limit} continue
+            set miss [expr {abs($capture_mean - [clock_arrival [[[$net getFirstOutput] getInst] getName]/Y] - $clock_macro_lead)}]
+            if {$miss < $best_miss} {
+                set best $net
+                set best_miss $miss
+            }
+        }
+        if {$best ne [$iterm getNet]} {
+            $iterm disconnect
+            $iterm connect $best
+            puts "cts: $name moved to [$best getName]"
+        } else {
+            puts "cts: $name stays on its leaf"
+        }
+    }
+}
+
+# Legalize the new and resized inverters and report
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -109,6 +109,7 @@ set place_repair_passes 10
 set clock_mux_cells {u_clock_mux.* u_core_test_mux.*}
 set clock_repeater sg13g2_inv_16
 set clock_root_cell sg13g2_inv_4
+set clock_trunk_root_cell sg13g2_inv_8
 set clock_gate_driver sg13g2_inv_8
 set clock_gate_load sg13g2_inv_1
 set clock_gate_buffer sg13g2_inv_8
@@ -131,6 +132,7 @@ set clock_phase_limit 3.2
 set clock_phase_band 0.006
 set clock_phase_sizes {sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
 set clock_phase_passes 2
+set clock_balance_rounds 3
 
 # Global route
 set route_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
