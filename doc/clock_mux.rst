@@ -143,4 +143,45 @@ Verification
 Results
 -------
 
-Figures come from the runs recorded in runs/. No run has measured the mux yet.
+Figures come from the runs recorded in runs/. Run r25 measured the high and low phase at every core sink, on the tree with placement parasitics and on the routed layout with its extracted parasitics. You can repeat the two measurements with ``make clock-report`` and ``make clock-report-routed``.
+
+.. list-table:: Shortest phases at the core sinks, run r25
+   :header-rows: 1
+
+   * - Layout
+     - Mode
+     - Corner
+     - High (ns)
+     - Low (ns)
+   * - tree
+     - xgs
+     - slow
+     - 3.208
+     - 3.208
+   * - tree
+     - xgs
+     - fast
+     - 3.207
+     - 3.214
+   * - routed
+     - xgs
+     - slow
+     - 3.201
+     - 3.208
+   * - routed
+     - xgs
+     - fast
+     - 3.204
+     - 3.214
+   * - routed
+     - gpon
+     - slow
+     - 6.417
+     - 6.422
+   * - routed
+     - gpon
+     - fast
+     - 6.420
+     - 6.428
+
+Every XGS phase meets 3.2 ns. The shortest high phase is on slot registers behind the gate copies, 1 ps above the limit at the slow corner, so you should expect a miss there first if the tree changes. A stage trace of the tree read 3.207 ns of high phase at the test mux output at the slow corner in XGS mode (3.212 ns at the fast corner), so the mux and test mux lose about 8 ps at the slow corner, a little more than the estimate. The report does not yet cover the mux output, the test mux output or the half-period enable path.

@@ -456,7 +456,7 @@ Macros are placed in R0 or MX so that their Metal2 pins, which lie along one lon
 
 Signals route on Metal1 to Metal5. The power grid is Metal1 rails, horizontal Metal5 straps, and vertical TopMetal1 straps that carry the block's VDD and VSS pins, with a Metal5 grid across the Metal4 supply pins of each SRAM joined to the TopMetal1 straps. The TopMetal1 straps are 2.2 um wide. Nothing is drawn on TopMetal2, which belongs to the chip. The static IR drop on each rail is limited to 3% of the supply.
 
-The core clock enters at the inner corner. A buffered trunk with a double-width routing rule runs from the core test mux to the centre of each of the three regions. Each branch is H (about 1,240 um) of Manhattan length, so the three balance by construction, and the tree builder grows the leaves from those taps. The farthest sinks, at the outer corners of the two arms, lie about 2,430 um from the mux. Each SRAM clock pin is driven from the leaf buffer of its capture flip-flops, or earlier where the read path needs it, by up to 0.3 ns. The sw_clk and reg_clk trees are local to the north arm and the south edge.
+The core clock enters at the inner corner. The core test mux drives one sg13g2_inv_4, which drives one sg13g2_inv_8, and from there a trunk of sg13g2_inv_16 with a double-width routing rule runs to the centre of each of the three regions. Each branch is H (about 1,240 um) of Manhattan length, so the three balance by construction. Inside each region the trunk splits four times, into 49 taps in all, and every path from the mux to a tap has the same number of stages. Each tap ends in a pair of inverters. The tree builder grows the leaves from the taps with sg13g2_inv_8 and sg13g2_inv_16 at a slew aim of 80 ps. Each clock gate is copied to every tap group that has registers behind it. The copies of a group take their clock from one inverter beside the taps, ahead of the delay pair, and each copy drives one sg13g2_inv_1 that drives one sg13g2_inv_8, from which the tree builder grows the gated leaves. A sizing pass then evens out the duty cycle at the sinks (see Duty cycle below). Because the tree builder grows each group below a tap or a gate copy to its own depth, every group then gets pairs of sg13g2_inv_16 at its root until its mean arrival is level with the latest group. The farthest sinks, at the outer corners of the two arms, lie about 2,430 um from the mux. Each SRAM clock pin is moved up its leaf by two or four inverters, whichever brings its lead over its capture flip-flops nearest 0.15 ns at the slow corner. The check allows 0 to 0.3 ns. The sw_clk and reg_clk trees are local to the north arm and the south edge.
 
 Sizes and margins
 -----------------
@@ -628,6 +628,16 @@ The same holds for the tree after the mux. The estimates below are stage chains 
      - +1 to +11
 
 A tree of plain buffers therefore loses much more than the 15 ps margin at the sinks, in either direction, because sg13g2_buf_4 rises about 29 ps slower than it falls and sg13g2_buf_8 and sg13g2_buf_16 fall 3 to 6 ps slower than they rise. The core tree must be built from cells whose rise and fall delays match at their loads (inverters in pairs) and its root must see a small load. The high and low phases of the core clock at the mux output and at the sinks, at both corners and in both rate modes, are measured on the routed layout.
+
+Inverters in pairs cancel only where the two stages of a pair see the same load and input slew. A loaded inverter rises more slowly than it falls, so it shortens the high phase where its input carries the inverted clock and lengthens it where its input carries the true clock. Every branching net of the trunk carries the inverted clock, so each branching stage lengthens the high phase, by 3 to 10 ps at the slow corner, and the taps gain about 20 ps over the root. The tree builder's stages differ in fan-out and wire, and which polarity a heavily loaded stage falls on is left to chance. The clock gate sg13g2_slgcp_1 loses about 27 ps of high phase even when it drives a single small inverter. The tree is built in these steps to keep every sink within the margin:
+
+- The second root stage is an sg13g2_inv_8. It has the inverted clock at its input and drives the three branches, so it shortens the high phase by about 11 ps, against the branching stages. The taps then carry 3.216 to 3.227 ns of high phase at the slow corner.
+- Each gate copy drives one sg13g2_inv_1, which drives an sg13g2_inv_8. The small inverter rises late under its load, and the stages after it carry its slow edge on, which gives back most of what the gate takes.
+- The tree builder uses sg13g2_inv_8 and sg13g2_inv_16 only, at a slew aim of 80 ps, so that no stage is heavily loaded.
+- After the tree is built, the flow times the slow corner in XGS mode and resizes the tree builder's inverters among sg13g2_inv_4, sg13g2_inv_8 and sg13g2_inv_16, from the taps down. Where some sink below an inverter has a high phase more than 6 ps short of the half period and none is more than 3 ps over it, or the reverse, the inverter is resized by one step. It is made larger where its input carries the inverted clock and smaller where its input carries the true clock to lengthen the phase, and the other way round to shorten it.
+- A smaller inverter is slower, so the sizing pass moves arrivals as well as phases. The pairs that level the groups come after it and take out the spread between groups. Each pair of lightly loaded sg13g2_inv_16 changes the high phase by less than 1 ps.
+
+The measured phases are given in the note "Core clock mux".
 
 Notch ports
 ~~~~~~~~~~~

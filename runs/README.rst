@@ -222,6 +222,15 @@ Each row is one run of the flow or of synthesis on the full-size design. Slack i
      - 
      - 0
      - 8 of 8 steps; mutants 26 of 30 and 15 of 20
+   * - r25
+     - 85ab66f
+     - core tree with even duty cycle and levelled groups on the r18 design, repair and detailed route
+     - +0.171 (xgs), +1.254 (gpon), +1.017 (shift)
+     - 0.00
+     - +0.067 (shift fast)
+     - none (2,359 gcells over the adjusted capacity)
+     - 0
+     - core skew 0.238 ns, phases at least 3.201 ns high and 3.208 ns low (xgs slow); design area 3.757 mm2, 58%
 
 Records
 -------
@@ -238,3 +247,4 @@ Records
 * ``r18_single_queue_stream.rst``: one decision a cycle on one queue, and the floorplan check's chain tracing
 * ``r20_whole_signoff.rst``: the whole sign-off run on the r18 layout, and the RTL freeze
 * ``r21_duty_cycle.rst``: the core clock's high and low phases at every sink, a tree that evens them out on the r15 RTL, and its trial on the r18 RTL (r22), which missed skew and was withdrawn
+* ``r25_duty_cycle_third.rst``: why the r21 tree missed on the r18 RTL, a lighter trunk root and pairs that level the groups below the taps, and the routed phases and skew
