@@ -249,6 +249,15 @@ Each row is one run of the flow or of synthesis on the full-size design. Slack i
      - 
      - 0
      - 133,371 cells, start utilization 62.13%; rtl check passes in 1,449 s
+   * - r25
+     - 85ab66f
+     - core tree with even duty cycle and levelled groups on the r18 design, repair and detailed route
+     - +0.171 (xgs), +1.254 (gpon), +1.017 (shift)
+     - 0.00
+     - +0.067 (shift fast)
+     - none (2,359 gcells over the adjusted capacity)
+     - 0
+     - core skew 0.238 ns, phases at least 3.201 ns high and 3.208 ns low (xgs slow); design area 3.757 mm2, 58%
 
 Records
 -------
@@ -268,3 +277,4 @@ Records
 * ``r24_review_fixes.rst``: the cases of the review of the stream checked against the RTL, the wait for queued frees at an empty pop, and the linked-list model with the RTL's timing
 * ``r26_size_by_unit.rst``: cells, flip-flops, macros and area by unit, the cost of a slot, and the fixed part of the block
 * ``r27_register_names.rst``: register names that the rtl check pairs, and the frozen outline
+* ``r25_duty_cycle_third.rst``: why the r21 tree missed on the r18 RTL, a lighter trunk root and pairs that level the groups below the taps, and the routed phases and skew
