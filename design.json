@@ -77,6 +77,7 @@
     "top": "chapala_tm_tb",
     "files": [
       "tb/tm_reference_model.sv",
+      "tb/tm_bound_checks.sv",
       "tb/chapala_tm_tb.sv"
     ],
     "inc": [
@@ -96,7 +97,13 @@
       "+test=successor",
       "+test=backpressure",
       "+test=min_packets",
-      "+test=gpon"
+      "+test=gpon",
+      "+test=drr_single",
+      "+test=list_timing",
+      "+test=start_bound",
+      "+test=stream_load",
+      "+test=free_early",
+      "+test=stream_corners"
     ]
   },
   "spec": "doc/interface.rst",

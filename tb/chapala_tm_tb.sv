@@ -117,6 +117,15 @@ module chapala_tm_tb;
   endfunction
 
   task automatic end_run();
+    int bound_errors;
+
+    // add the failures of the checks bound into the design
+    bound_errors = dut.u_scheduler.u_scheduler_checks.errors + dut.u_linked_list.u_linked_list_checks.errors;
+    $display("bound checks: %0d DRR rounds, %0d pops, %0d pushes, %0d chase reads, %0d epoch changes, %0d failures",
+             dut.u_scheduler.u_scheduler_checks.rounds, dut.u_linked_list.u_linked_list_checks.pops,
+             dut.u_linked_list.u_linked_list_checks.pushes, dut.u_linked_list.u_linked_list_checks.chase_reads,
+             dut.u_linked_list.u_linked_list_checks.epoch_changes, bound_errors);
+    model.errors += bound_errors;
     if (model.errors == 0) $display("BENCH PASS");
     else begin
       $display("BENCH FAIL: %0d errors in test %s", model.errors, test_name);
@@ -257,6 +266,12 @@ module chapala_tm_tb;
   bit          record_cycles;
   longint      command_cycles[$];
   int          command_rounds[$];
+  bit          record_all;
+  longint      taken_cycles[$];
+  int          taken_queues[$];
+  int          taken_allocs[$];
+  int          taken_rounds[$];
+  bit          strobe_hold;
   longint      total_frame_bytes;
   longint      total_commands;
   int          worst_latency;
@@ -332,8 +347,10 @@ module chapala_tm_tb;
   function void take_command(logic [127:0] c);
     int k;
     int frame;
+    int rounds;
     logic [127:0] want;
     k = ended_count;
+    rounds = 0;
     model.check_command(c, allocs[k].tcont, allocs[k].xgs, $realtime, frame);
     if (allocs[k].exact) begin
       if (expected_cmds.size() == 0)
@@ -348,11 +365,18 @@ module chapala_tm_tb;
         end else if (c != want)
           fail($sformatf("allocation %0d cycle %0d command %0d: seen %s, expected %s", k, core_cycle,
                          allocs[k].commands, describe(c), describe(want)));
+        rounds = expected_rounds.size() > 0 ? expected_rounds.pop_front() : 0;
         if (record_cycles) begin
           command_cycles.push_back(core_cycle);
-          command_rounds.push_back(expected_rounds.size() > 0 ? expected_rounds.pop_front() : 0);
+          command_rounds.push_back(rounds);
         end
       end
+    end
+    if (record_all) begin
+      taken_cycles.push_back(core_cycle);
+      taken_queues.push_back(cmd_queue(c));
+      taken_allocs.push_back(k);
+      taken_rounds.push_back(rounds);
     end
     allocs[k].commands++;
     allocs[k].frame_sum += frame;
@@ -523,7 +547,7 @@ module chapala_tm_tb;
     if (!alloc_valid) alloc_data = rnd();
 
     alloc_start = 1'b0;
-    if (core_rst_n && !mode_switching && !in_core_init) begin
+    if (core_rst_n && !mode_switching && !in_core_init && !strobe_hold) begin
       if (spurious_strobes > 0 && strobed_count == accepted_count && ended_count == strobed_count &&
           offered_count == accepted_count) begin
         alloc_start = 1'b1;
@@ -1085,14 +1109,15 @@ module chapala_tm_tb;
   endtask
 
   // Mode change as the MAC performs it
-  task automatic switch_mode(bit xgs);
+  // An accepted allocation may be kept waiting through the change, which the interface allows
+  task automatic switch_mode(bit xgs, bit keep_accepted = 1'b0);
     int waited;
     bit generating;
     bit checked;
     logic [31:0] data;
     generating = alloc_gen_on;
     alloc_gen_on = 1'b0;
-    wait_allocations();
+    if (!keep_accepted) wait_allocations();
     mac_hold = 1'b1;
     while (offered_count != accepted_count) core_wait(1);
     core_wait(rnd_range(2, 20));
@@ -1200,6 +1225,8 @@ module chapala_tm_tb;
     switch_new_edges = 0;
     switch_ready_cycles = 0;
     record_cycles = 1'b0;
+    record_all = 1'b0;
+    strobe_hold = 1'b0;
     total_frame_bytes = 0;
     total_commands = 0;
     worst_latency = 0;
@@ -1245,6 +1272,12 @@ module chapala_tm_tb;
       "backpressure": run_backpressure();
       "min_packets": run_min_packets();
       "gpon": run_gpon();
+      "drr_single": run_drr_single();
+      "list_timing": run_list_timing();
+      "start_bound": run_start_bound();
+      "stream_load": run_stream_load();
+      "free_early": run_free_early();
+      "stream_corners": run_stream_corners();
       default: fatal($sformatf("unknown test %s", test_name));
     endcase
     end_run();

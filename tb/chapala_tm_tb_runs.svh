@@ -972,3 +972,376 @@
     end
     finish_run();
   endtask
+
+  // Gaps between the commands of one queue in one allocation, counting model rounds as decisions
+  function automatic int command_gaps(int k, int queue, output real rate, output int commands);
+    longint first;
+    longint last;
+    longint decisions;
+    int gaps;
+    first = -1;
+    last = -1;
+    decisions = 0;
+    gaps = 0;
+    commands = 0;
+    foreach (taken_cycles[i]) begin
+      if (taken_allocs[i] != k || taken_queues[i] != queue) continue;
+      if (first < 0) first = taken_cycles[i];
+      else begin
+        decisions += 1 + taken_rounds[i];
+        if (taken_cycles[i] - last > 1 + taken_rounds[i]) gaps++;
+      end
+      last = taken_cycles[i];
+      commands++;
+    end
+    rate = (last > first) ? real'(decisions) / real'(last - first) : 0.0;
+    return gaps;
+  endfunction
+
+  function void clear_taken();
+    taken_cycles.delete();
+    taken_queues.delete();
+    taken_allocs.delete();
+    taken_rounds.delete();
+  endfunction
+
+  // A queue alone in its class, below its head frame at the start and in mid-allocation
+  task automatic run_drr_single();
+    int k;
+    start_run(1'b1);
+    map_tcont(20);
+    for (int q = 160; q < 164; q++) set_queue(q, 2047, 1);
+
+    // floor quantum with 72-byte frames: a round at the start, then one in mid-allocation
+    $display("%0t ns: single queue, quantum 16,392", $realtime);
+    set_quantum(160, 16392);
+    set_quantum(161, 16392);
+    fill_queue(160, 600, 64, 64);
+    settle();
+    k = allocate_alone(20, 100 * 72, 1'b0);
+    wait_allocation(k);
+    k = allocate_alone(20, 300 * 72, 1'b0);
+    wait_allocation(k);
+
+    // a second queue of the class behind the carried deficit
+    $display("%0t ns: second queue of the class, quantum 16,392", $realtime);
+    fill_queue(161, 10, 64, 64);
+    settle();
+    k = allocate_alone(20, 400 * 72, 1'b0);
+    wait_allocation(k);
+    empty_tcont(20, 20000, 40000, 1'b1);
+
+    // largest quantum: 7 frames of 16,392 bytes, then 72-byte frames until 55 bytes are left
+    $display("%0t ns: single queue, quantum 131,071", $realtime);
+    set_quantum(162, 131071);
+    set_quantum(163, 131071);
+    fill_queue(162, 7, 16383, 16383);
+    fill_queue(162, 300, 64, 64);
+    settle();
+    k = allocate_alone(20, 150000, 1'b0);
+    wait_allocation(k);
+
+    $display("%0t ns: second queue of the class, quantum 131,071", $realtime);
+    fill_queue(162, 7, 16383, 16383);
+    fill_queue(162, 400, 64, 64);
+    fill_queue(163, 20, 64, 64);
+    settle();
+    k = allocate_alone(20, 150000, 1'b0);
+    wait_allocation(k);
+    empty_tcont(20, 100000, 150000, 1'b1);
+    finish_run();
+  endtask
+
+  // Pops from one bank while a run of commands pushes its descriptors back
+  task automatic run_list_timing();
+    int k;
+    start_run(1'b1);
+    map_tcont(21);
+    map_tcont(22);
+    set_queue(168, 2047, 0);
+    for (int q = 169; q < 172; q++) set_queue(q, 2047, 1);
+
+    // every fourth descriptor to queue 168, so that its descriptors share one bank
+    $display("%0t ns: filling 1024 descriptors", $realtime);
+    for (int i = 0; i < NUM_DESCRIPTORS; i++) send(port_of(168 + i % 4), 64);
+    settle();
+    k = allocate_alone(21, 64 * 72, 1'b0);
+    wait_allocation(k);
+    reg_expect('h0004, {5'b0, 11'd64, 16'b0}, 32'h07FF0000, "STATUS with 64 descriptors free");
+
+    // a burst to one queue pops the bank back to back while the frees of the run reach it
+    for (int i = 0; i < 10; i++) begin
+      $display("%0t ns: burst %0d cycles after the strobe", $realtime, 2 * i);
+      k = allocate_alone(21, 32 * 72, 1'b0);
+      while (!allocs[k].strobed) core_wait(1);
+      core_wait(2 * i);
+      fill_queue(176, 32, 1, 64);
+      wait_allocation(k);
+      settle();
+    end
+    finish_run();
+  endtask
+
+  // Start latency with a first queue below its head frame, and for a successor
+  task automatic run_start_bound();
+    int x;
+    int y;
+    int z;
+    int first;
+    int second;
+    int worst;
+    longint base;
+    start_run(1'b1);
+    for (int t = 24; t < 28; t++) map_tcont(t);
+
+    // Frames of 16,392 bytes against the floor quantum leave queue 208 at deficit 0 after each allocation, below
+    // its next frame. The strobe of T-CONT 26 is swept across the copy of its slot into the set that T-CONT 24 frees.
+    $display("%0t ns: first queue below its head frame, strobe swept across the copy", $realtime);
+    fill_queue(208, 16, 16383, 16383);
+    fill_queue(200, 16, 100, 100);
+    worst = 0;
+    for (int offset = 1; offset <= 15; offset++) begin
+      fill_queue(192, 130, 1, 1);
+      settle();
+      base = core_cycle + 4;
+      x = push_allocation(24, 130 * 16, 1'b0, LOAD_CYCLES, 1'b0, 0);
+      allocs[x].offer_at = base;
+      y = push_allocation(25, 108, 1'b0, LOAD_CYCLES, 1'b1, 1);
+      allocs[y].offer_at = base + LOAD_CYCLES + 2;
+      z = push_allocation(26, 16392, 1'b0, LOAD_CYCLES, 1'b1, offset);
+      allocs[z].offer_at = base + 2 * LOAD_CYCLES + 4;
+      wait_allocations();
+      $display("FIGURE start_latency_carried_%0d_cycles %0d", offset, allocs[z].latency);
+      $display("%0t ns: T-CONT 26 strobed %0d cycles after the end before it, latency %0d cycles, %s", $realtime,
+               allocs[z].strobe_cycle - allocs[y].end_cycle, allocs[z].latency,
+               allocs[z].uncontended ? "checked" : "not under the bound's conditions");
+      if (allocs[z].uncontended && allocs[z].latency > worst) worst = allocs[z].latency;
+    end
+    $display("FIGURE start_latency_carried_cycles %0d", worst);
+
+    // a second allocation of one T-CONT strobed just after the first one's end
+    $display("%0t ns: successor strobed after the end of the first", $realtime);
+    worst = 0;
+    for (int idle = 1; idle <= 4; idle++) begin
+      fill_queue(216, 90, 1, 1);
+      settle();
+      base = core_cycle + 4;
+      first = push_allocation(27, 80 * 16, 1'b0, LOAD_CYCLES, 1'b0, 0);
+      allocs[first].offer_at = base;
+      second = push_allocation(27, 10 * 16, 1'b0, LOAD_CYCLES, 1'b1, idle);
+      allocs[second].offer_at = base + LOAD_CYCLES + 2;
+      wait_allocations();
+      $display("FIGURE start_latency_successor_%0d_cycles %0d", idle, allocs[second].latency);
+      $display("%0t ns: successor strobed %0d cycles after the first one's end, latency %0d cycles, %s", $realtime,
+               allocs[second].strobe_cycle - allocs[first].end_cycle, allocs[second].latency,
+               allocs[second].uncontended ? "checked" : "not under the bound's conditions");
+      if (allocs[second].uncontended && allocs[second].latency > worst) worst = allocs[second].latency;
+    end
+    $display("FIGURE start_latency_successor_cycles %0d", worst);
+    finish_run();
+  endtask
+
+  // Decisions a cycle of one queue under enqueue load, and across back-to-back allocations
+  task automatic run_stream_load();
+    int a;
+    int gaps;
+    int commands;
+    int first;
+    real rate;
+    real worst;
+    start_run(1'b1);
+    map_tcont(28);
+    set_queue(224, 2047, 0);
+    set_queue(225, 2047, 3);
+    fill_queue(224, 600, 1, 1);
+    fill_queue(225, 2, 1, 1);
+    settle();
+
+    // one enqueue every 4 cycles to a lower class of the same T-CONT while its top queue streams
+    $display("%0t ns: single queue with an enqueue every 4 cycles beside it", $realtime);
+    model.set_traffic(28);
+    clear_taken();
+    record_all = 1'b1;
+    a = allocate_alone(28, 600 * 16, 1'b0);
+    while (!allocs[a].strobed) core_wait(1);
+    fork
+      begin
+        for (int i = 0; i < 150 && !allocs[a].ended; i++) begin
+          send(port_of(225), 1);
+          core_wait(4);
+        end
+      end
+    join_none
+    wait_allocation(a);
+    record_all = 1'b0;
+    gaps = command_gaps(a, 224, rate, commands);
+    $display("stream_load: %0d commands of queue 224, %0d gaps, %0d descriptors taken by the switch port", commands,
+             gaps, sw_accepted);
+    $display("FIGURE decisions_per_cycle_enqueue %0.3f", rate);
+    if (commands != 600 || gaps > 0)
+      fail($sformatf("single queue under enqueue load: %0d commands, %0d gaps, %0.3f decisions a cycle", commands,
+                     gaps, rate));
+
+    // four back-to-back allocations of two single-queue T-CONTs
+    $display("%0t ns: back-to-back allocations", $realtime);
+    map_tcont(29);
+    map_tcont(30);
+    fill_queue(232, 250, 1, 1);
+    fill_queue(240, 250, 1, 1);
+    settle();
+    clear_taken();
+    record_all = 1'b1;
+    first = allocs.size();
+    for (int i = 0; i < 4; i++) void'(allocate(29 + i % 2, 100 * 16, 1'b0));
+    wait_allocations();
+    record_all = 1'b0;
+    worst = 1.0;
+    for (int k = first; k < first + 4; k++) begin
+      gaps = command_gaps(k, allocs[k].tcont * 8, rate, commands);
+      $display("stream_load: allocation %0d (T-CONT %0d) %0d commands, %0d gaps, %0.3f decisions a cycle", k,
+               allocs[k].tcont, commands, gaps, rate);
+      if (rate < worst) worst = rate;
+      if (gaps > 0)
+        fail($sformatf("back-to-back allocation %0d: %0d gaps, %0.3f decisions a cycle", k, gaps, rate));
+    end
+    $display("FIGURE decisions_per_cycle_burst %0.3f", worst);
+    finish_run();
+  endtask
+
+  // Enqueues just after runs of stream commands while every descriptor is queued
+  task automatic run_free_early();
+    int k;
+    int sent;
+    start_run(1'b1);
+    map_tcont(0);
+    map_tcont(31);
+    $display("%0t ns: filling 1024 descriptors", $realtime);
+    fill_queue(0, 1000, 1, 1);
+    fill_queue(248, 24, 1, 1);
+    settle();
+    reg_expect('h0004, 32'h0, 32'h07FF0000, "STATUS with every descriptor in use");
+
+    // 12 commands, then 12 enqueues to another T-CONT from 1 to 12 cycles after the last of them
+    for (int delay = 0; delay < 12; delay++) begin
+      $display("%0t ns: enqueues %0d cycles after a run of 12 commands", $realtime, delay + 1);
+      k = allocate_alone(0, 12 * 16, 1'b0);
+      wait_allocation(k);
+      core_wait(delay);
+      fill_queue(249, 12, 1, 1);
+      settle();
+    end
+
+    // one enqueue behind each command taken during a longer run
+    $display("%0t ns: enqueues during a run of 200 commands", $realtime);
+    k = allocate_alone(0, 200 * 16, 1'b0);
+    while (!allocs[k].strobed) core_wait(1);
+    sent = 0;
+    while (!allocs[k].ended) begin
+      if (allocs[k].commands > sent) begin
+        send(port_of(249), 1);
+        sent++;
+      end
+      core_wait(1);
+    end
+    settle();
+    $display("%0t ns: %0d enqueues during the run", $realtime, sent);
+    finish_run();
+  endtask
+
+  // Stream corners: epoch changes at every decision, enqueues at the tail, loads beside the chase,
+  // and a mode change and core resets with chase reads in flight
+  task automatic run_stream_corners();
+    int k;
+    int p;
+    int q;
+    longint base;
+    start_run(1'b1);
+
+    // Frames of 16,392 bytes against the floor quantum send one frame a queue a round, so the stream moves at
+    // every decision.
+    $display("%0t ns: stream moved at every decision", $realtime);
+    map_tcont(16);
+    for (int i = 0; i < 3; i++) begin
+      for (int queue = 128; queue < 136; queue++) begin
+        fill_queue(queue, 2, 16383, 16383);
+        fill_queue(queue, 1 + (queue + i) % 3, 1, 64);
+      end
+      settle();
+      empty_tcont(16, 200000, 262143, 1'b1);
+    end
+
+    // enqueues to the stream queue around the credit of its tail
+    $display("%0t ns: enqueues to the stream queue at its tail", $realtime);
+    map_tcont(17);
+    model.set_traffic(17);
+    for (int i = 0; i < 24; i++) begin
+      fill_queue(136, 1 + i % 6, 1, 64);
+      settle();
+      k = allocate_alone(17, 4000, 1'b0);
+      while (!allocs[k].strobed) core_wait(1);
+      core_wait(i % 12);
+      fill_queue(136, 4, 1, 64);
+      wait_allocation(k);
+    end
+    stop_traffic();
+
+    // a 16-head load accepted 64 cycles before its strobe while another queue streams
+    $display("%0t ns: loads beside a streaming allocation", $realtime);
+    map_tcont(13);
+    map_tcont(14);
+    for (int i = 0; i < 6; i++) begin
+      fill_queue(112, 200, 1, 1);
+      for (int queue = 104; queue < 112; queue++) fill_queue(queue, 3, 40, 200);
+      settle();
+      base = core_cycle + 4;
+      p = push_allocation(14, 200 * 16, 1'b0, LOAD_CYCLES, 1'b0, 0);
+      allocs[p].offer_at = base;
+      q = push_allocation(13, 3000, 1'b0, LOAD_CYCLES, 1'b1, 1);
+      allocs[q].offer_at = base + 205 + 2 * i;
+      wait_allocations();
+      $display("FIGURE start_latency_chase_load_%0d_cycles %0d", i, allocs[q].latency);
+      $display("%0t ns: load accepted %0d cycles before the end of the streaming allocation, latency %0d cycles, %s",
+               $realtime, allocs[p].end_cycle - allocs[q].accept_cycle, allocs[q].latency,
+               allocs[q].uncontended ? "checked" : "not under the bound's conditions");
+    end
+
+    // mode changes while the standby stream is being filled
+    $display("%0t ns: mode changes with chase reads in flight", $realtime);
+    map_tcont(18);
+    for (int i = 0; i < 6; i++) begin
+      fill_queue(144, 120, 1, 1);
+      settle();
+      strobe_hold = 1'b1;
+      k = allocate(18, 100 * (mac_xgs ? 6 : 16), 1'b0);
+      while (!allocs[k].accepted) core_wait(1);
+      core_wait(16 + 3 * i);
+      switch_mode(!mac_xgs, 1'b1);
+      strobe_hold = 1'b0;
+      wait_allocation(k);
+    end
+
+    // core resets in mid-allocation while the chase runs
+    for (int i = 0; i < 3; i++) begin
+      $display("%0t ns: core reset %0d cycles into a streaming allocation", $realtime, 30 + 7 * i);
+      map_tcont(19);
+      fill_queue(152, 300, 1, 1);
+      settle();
+      k = allocate_alone(19, 300 * 16, 1'b0);
+      while (!allocs[k].strobed) core_wait(1);
+      core_wait(30 + 7 * i);
+      #(1.3);
+      core_rst_n = 1'b0;
+      core_reset_asserted();
+      #(RESET_MIN_NS);
+      core_rst_n = 1'b1;
+      core_reset_released();
+      wait_core_ready();
+      repeat (4) @(posedge reg_clk);
+      reg_expect('h0004, {5'b0, 11'd1024, 16'b0}, 32'h07FF0000, "STATUS after a core reset in mid-allocation");
+    end
+    map_tcont(19);
+    fill_queue(152, 50, 1, 100);
+    settle();
+    empty_tcont(19, 2000, 5000, 1'b1);
+    finish_run();
+  endtask
