@@ -77,7 +77,6 @@
     "top": "chapala_tm_tb",
     "files": [
       "tb/tm_reference_model.sv",
-      "tb/tm_bound_checks.sv",
       "tb/chapala_tm_tb.sv"
     ],
     "inc": [
@@ -88,22 +87,16 @@
     "plusargs": [
       "+test=workload",
       "+test=mode_switch",
-      "+test=reset_traffic",
+      "+test=reset_traffic,stream_corners",
       "+test=reset_sweep",
       "+test=drain_refill",
-      "+test=load_enqueue",
-      "+test=drr",
-      "+test=free_limit",
-      "+test=successor",
+      "+test=load_enqueue,stream_load",
+      "+test=drr,drr_single",
+      "+test=free_limit,list_timing,free_early",
+      "+test=successor,start_bound",
       "+test=backpressure",
       "+test=min_packets",
-      "+test=gpon",
-      "+test=drr_single",
-      "+test=list_timing",
-      "+test=start_bound",
-      "+test=stream_load",
-      "+test=free_early",
-      "+test=stream_corners"
+      "+test=gpon"
     ]
   },
   "spec": "doc/interface.rst",

@@ -998,6 +998,10 @@
     return gaps;
   endfunction
 
+  function automatic string bound_note(bit uncontended);
+    return uncontended ? "checked" : "not under the bound's conditions";
+  endfunction
+
   function void clear_taken();
     taken_cycles.delete();
     taken_queues.delete();
@@ -1055,6 +1059,7 @@
   // Pops from one bank while a run of commands pushes its descriptors back
   task automatic run_list_timing();
     int k;
+    int sent;
     start_run(1'b1);
     map_tcont(21);
     map_tcont(22);
@@ -1079,6 +1084,23 @@
       wait_allocation(k);
       settle();
     end
+
+    // With no entry free, each enqueue must pop an entry that the run has just pushed
+    $display("%0t ns: one enqueue behind each command, with every descriptor in use", $realtime);
+    fill_queue(176, 64, 1, 64);
+    settle();
+    reg_expect('h0004, 32'h0, 32'h07FF0000, "STATUS with every descriptor in use");
+    k = allocate_alone(21, 100 * 72, 1'b0);
+    while (!allocs[k].strobed) core_wait(1);
+    sent = 0;
+    while (!allocs[k].ended) begin
+      if (allocs[k].commands > sent) begin
+        send(port_of(176), 1);
+        sent++;
+      end
+      core_wait(1);
+    end
+    settle();
     finish_run();
   endtask
 
@@ -1114,7 +1136,7 @@
       $display("FIGURE start_latency_carried_%0d_cycles %0d", offset, allocs[z].latency);
       $display("%0t ns: T-CONT 26 strobed %0d cycles after the end before it, latency %0d cycles, %s", $realtime,
                allocs[z].strobe_cycle - allocs[y].end_cycle, allocs[z].latency,
-               allocs[z].uncontended ? "checked" : "not under the bound's conditions");
+               bound_note(allocs[z].uncontended));
       if (allocs[z].uncontended && allocs[z].latency > worst) worst = allocs[z].latency;
     end
     $display("FIGURE start_latency_carried_cycles %0d", worst);
@@ -1134,7 +1156,7 @@
       $display("FIGURE start_latency_successor_%0d_cycles %0d", idle, allocs[second].latency);
       $display("%0t ns: successor strobed %0d cycles after the first one's end, latency %0d cycles, %s", $realtime,
                allocs[second].strobe_cycle - allocs[first].end_cycle, allocs[second].latency,
-               allocs[second].uncontended ? "checked" : "not under the bound's conditions");
+               bound_note(allocs[second].uncontended));
       if (allocs[second].uncontended && allocs[second].latency > worst) worst = allocs[second].latency;
     end
     $display("FIGURE start_latency_successor_cycles %0d", worst);
@@ -1302,7 +1324,7 @@
       $display("FIGURE start_latency_chase_load_%0d_cycles %0d", i, allocs[q].latency);
       $display("%0t ns: load accepted %0d cycles before the end of the streaming allocation, latency %0d cycles, %s",
                $realtime, allocs[p].end_cycle - allocs[q].accept_cycle, allocs[q].latency,
-               allocs[q].uncontended ? "checked" : "not under the bound's conditions");
+               bound_note(allocs[q].uncontended));
     end
 
     // mode changes while the standby stream is being filled

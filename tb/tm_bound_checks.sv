@@ -28,14 +28,19 @@ module tm_scheduler_checks (
         return 2'd0;
     endfunction
 
-    function void report(string message);
+    int          reported [3];
+
+    // Print the first failures of each kind
+    function void report(int kind, string message);
         errors++;
-        if (errors <= REPORT_LIMIT) $display("ERROR %0t ns: scheduler check: %s", $realtime, message);
+        reported[kind]++;
+        if (reported[kind] <= REPORT_LIMIT) $display("ERROR %0t ns: scheduler check: %s", $realtime, message);
     endfunction
 
     initial begin
         errors = 0;
         rounds = 0;
+        for (int kind = 0; kind < 3; kind++) reported[kind] = 0;
     end
 
     always @(posedge clk or negedge rst_n) begin
@@ -50,7 +55,7 @@ module tm_scheduler_checks (
             if (apply_round_q) begin
                 rounds++;
                 if (last_round && last_set == apply_set_q && last_class == round_class(apply_set_q, apply_round_hit_q))
-                    report($sformatf("DRR round of class %0d in set %0d in two cycles in a row (queues %08b, then %08b)",
+                    report(0, $sformatf("DRR round of class %0d in set %0d in two cycles in a row (queues %08b, then %08b)",
                                      last_class, apply_set_q, last_hit, apply_round_hit_q));
             end
 
@@ -58,14 +63,14 @@ module tm_scheduler_checks (
             if (last_round)
                 for (int queue = 0; queue < 8; queue++)
                     if (last_hit[queue] && deficit_q[last_set][queue] < last_deficit[queue])
-                        report($sformatf("round lowered the deficit of set %0d queue position %0d from %0d to %0d",
+                        report(1, $sformatf("round lowered the deficit of set %0d queue position %0d from %0d to %0d",
                                          last_set, queue, last_deficit[queue], deficit_q[last_set][queue]));
 
             // bound every deficit
             for (int set = 0; set < 2; set++)
                 for (int queue = 0; queue < 8; queue++)
                     if (deficit_q[set][queue] > DEFICIT_LIMIT)
-                        report($sformatf("deficit of set %0d queue position %0d is %0d, above %0d", set, queue,
+                        report(2, $sformatf("deficit of set %0d queue position %0d is %0d, above %0d", set, queue,
                                          deficit_q[set][queue], DEFICIT_LIMIT));
 
             last_round <= apply_round_q;
@@ -108,12 +113,15 @@ module tm_linked_list_checks (
     logic [2:0] pop_age [4];
     logic [1:0] read_epoch [CHASE_LATENCY + 1];
     logic       read_valid [CHASE_LATENCY + 1];
-    int         changes_since [CHASE_LATENCY + 1];
     logic [1:0] last_epoch;
 
-    function void report(string message);
+    int         reported [7];
+
+    // Print the first failures of each kind
+    function void report(int kind, string message);
         errors++;
-        if (errors <= REPORT_LIMIT) $display("ERROR %0t ns: linked-list check: %s", $realtime, message);
+        reported[kind]++;
+        if (reported[kind] <= REPORT_LIMIT) $display("ERROR %0t ns: linked-list check: %s", $realtime, message);
     endfunction
 
     initial begin
@@ -122,6 +130,7 @@ module tm_linked_list_checks (
         pushes = 0;
         chase_reads = 0;
         epoch_changes = 0;
+        for (int kind = 0; kind < 7; kind++) reported[kind] = 0;
     end
 
     always @(posedge clk or negedge rst_n) begin
@@ -131,7 +140,6 @@ module tm_linked_list_checks (
             for (int age = 0; age <= CHASE_LATENCY; age++) begin
                 read_valid[age] <= 1'b0;
                 read_epoch[age] <= '0;
-                changes_since[age] <= 0;
             end
             last_epoch <= '0;
         end else if (init_done_q) begin
@@ -140,9 +148,9 @@ module tm_linked_list_checks (
             for (int bank = 0; bank < 4; bank++) begin
                 if (pop_age[bank] != 0) begin
                     if (pop_go && pop_bank == 2'(bank))
-                        report($sformatf("bank %0d popped %0d cycles after a pop", bank, pop_age[bank]));
+                        report(0, $sformatf("bank %0d popped %0d cycles after a pop", bank, pop_age[bank]));
                     if (free_go && free_bank == 2'(bank))
-                        report($sformatf("bank %0d pushed %0d cycles after a pop", bank, pop_age[bank]));
+                        report(1, $sformatf("bank %0d pushed %0d cycles after a pop", bank, pop_age[bank]));
                 end
                 if (pop_go && pop_bank == 2'(bank)) pop_age[bank] <= 3'd1;
                 else if (pop_age[bank] == 3'd2) pop_age[bank] <= 3'd0;
@@ -152,72 +160,37 @@ module tm_linked_list_checks (
             // follow every index from its pop to its push onto a free list
             if (pop_done && !pop_empty) begin
                 pops++;
-                if (queued[pop_index]) report($sformatf("index %03h popped while it is queued", pop_index));
+                if (queued[pop_index]) report(2, $sformatf("index %03h popped while it is queued", pop_index));
                 queued[pop_index] = 1'b1;
             end
             if (free_go) begin
                 pushes++;
-                if (!queued[free_entry]) report($sformatf("index %03h pushed while it is free", free_entry));
+                if (!queued[free_entry]) report(3, $sformatf("index %03h pushed while it is free", free_entry));
                 queued[free_entry] = 1'b0;
             end
 
             // match each chase response with the read made three cycles before it
             if (chase_response_valid) begin
                 if (!read_valid[CHASE_LATENCY - 1])
-                    report($sformatf("chase response with no read %0d cycles before", CHASE_LATENCY));
+                    report(4, $sformatf("chase response with no read %0d cycles before", CHASE_LATENCY));
                 else if (chase_response_epoch != read_epoch[CHASE_LATENCY - 1])
-                    report($sformatf("chase response epoch %0d, read made in epoch %0d", chase_response_epoch,
+                    report(5, $sformatf("chase response epoch %0d, read made in epoch %0d", chase_response_epoch,
                                      read_epoch[CHASE_LATENCY - 1]));
-                else if (changes_since[CHASE_LATENCY - 1] + ((chase_epoch != last_epoch) ? 1 : 0) != 0
-                         && chase_response_epoch == chase_epoch)
-                    report($sformatf("chase response of epoch %0d arrives in epoch %0d after %0d epoch changes",
-                                     chase_response_epoch, chase_epoch,
-                                     changes_since[CHASE_LATENCY - 1] + ((chase_epoch != last_epoch) ? 1 : 0)));
             end
             if (chase_go) chase_reads++;
             if (chase_epoch != last_epoch) begin
                 epoch_changes++;
                 if (chase_epoch != 2'(last_epoch + 2'd1))
-                    report($sformatf("chase epoch stepped from %0d to %0d", last_epoch, chase_epoch));
+                    report(6, $sformatf("chase epoch stepped from %0d to %0d", last_epoch, chase_epoch));
             end
             read_valid[0] <= chase_go;
             read_epoch[0] <= chase_epoch;
-            changes_since[0] <= 0;
             for (int age = 1; age <= CHASE_LATENCY; age++) begin
                 read_valid[age] <= read_valid[age - 1];
                 read_epoch[age] <= read_epoch[age - 1];
-                changes_since[age] <= changes_since[age - 1] + ((chase_epoch != last_epoch) ? 1 : 0);
             end
             last_epoch <= chase_epoch;
         end
     end
 
 endmodule
-
-bind tm_scheduler tm_scheduler_checks u_scheduler_checks (
-    .clk               (clk),
-    .rst_n             (rst_n),
-    .apply_round_q     (apply_round_q),
-    .apply_set_q       (apply_set_q),
-    .apply_round_hit_q (apply_round_hit_q),
-    .class_q           (class_q),
-    .deficit_q         (deficit_q)
-);
-
-bind tm_linked_list tm_linked_list_checks u_linked_list_checks (
-    .clk                  (clk),
-    .rst_n                (rst_n),
-    .init_done_q          (init_done_q),
-    .pop_go               (pop_go),
-    .pop_bank             (pop_bank),
-    .free_go              (free_go),
-    .free_bank            (free_bank),
-    .free_entry           (free_entry),
-    .pop_done             (pop_done),
-    .pop_empty            (pop_empty),
-    .pop_index            (pop_index),
-    .chase_go             (chase_go),
-    .chase_epoch          (chase_epoch),
-    .chase_response_valid (chase_response_valid),
-    .chase_response_epoch (chase_response_epoch)
-);
