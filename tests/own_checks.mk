@@ -92,7 +92,40 @@ check-phase: $(CHECK_DIR)/phase.f
 	@grep -q '^PHASE CHECK FAIL' $(CHECK_DIR)/phase_skewed.log || { echo "the skewed clock was not caught"; exit 1; }
 	@echo "core clock phases: PASS, and the bad input was caught"
 
+# Checks bound into the scheduler and the linked list through the stream runs, and a linked list whose pop
+# ignores the two-cycle wait after a pop of its bank, which must fail
+BOUND_RUNS := drr_single list_timing free_early min_packets stream_corners
+
+$(CHECK_DIR)/bound.f: $(CHECK_DIR)/bench.f tb/tm_bound_checks.sv tests/bound_checks_tb.sv
+	@cat $< > $@
+	@printf '%s\n' tb/tm_bound_checks.sv tests/bound_checks_tb.sv >> $@
+
+$(CHECK_DIR)/bound_bad.f: $(CHECK_DIR)/bound.f rtl/tm_linked_list.sv
+	@mkdir -p $(CHECK_DIR)/bound_bad
+	@sed 's/&& pop_wait_q\[2.(round_robin_q + 2.(step))\] == 2.d0//' rtl/tm_linked_list.sv \
+	  > $(CHECK_DIR)/bound_bad/tm_linked_list.sv
+	@if cmp -s rtl/tm_linked_list.sv $(CHECK_DIR)/bound_bad/tm_linked_list.sv; then \
+	  echo "bound checks: the pop wait was not found in rtl/tm_linked_list.sv"; exit 1; fi
+	@sed 's#^rtl/tm_linked_list.sv$$#$(CHECK_DIR)/bound_bad/tm_linked_list.sv#' $< > $@
+
+.PHONY: check-bound
+check-bound: $(CHECK_DIR)/bound.f $(CHECK_DIR)/bound_bad.f
+	@for test in $(BOUND_RUNS); do \
+	  echo "bound checks: $$test"; \
+	  $(call sim_run,$(CHECK_DIR)/bound.f,bound_checks_tb,1) +test=$$test +period_ns=6.43 \
+	    > $(CHECK_DIR)/bound_$$test.log 2>&1 || true; \
+	  grep '^bound checks:' $(CHECK_DIR)/bound_$$test.log; \
+	  grep -q '^BOUND CHECKS PASS' $(CHECK_DIR)/bound_$$test.log || \
+	    { grep -m5 -E '^(ERROR|BOUND CHECKS)' $(CHECK_DIR)/bound_$$test.log; exit 1; }; \
+	done
+	@echo "bound checks: list_timing with the pop wait taken out, which must fail"
+	@$(call sim_run,$(CHECK_DIR)/bound_bad.f,bound_checks_tb,1) +test=list_timing +period_ns=6.43 \
+	  > $(CHECK_DIR)/bound_bad.log 2>&1 || true
+	@grep -m3 '^ERROR.*linked-list check' $(CHECK_DIR)/bound_bad.log || true
+	@grep -q '^BOUND CHECKS FAIL' $(CHECK_DIR)/bound_bad.log || { echo "the bad input was not caught"; exit 1; }
+	@echo "bound checks: PASS, and the bad input was caught"
+
 .PHONY: own-checks
-own-checks: check-model check-x check-random-start check-phase
+own-checks: check-model check-x check-random-start check-phase check-bound
 
 endif
