@@ -1,7 +1,7 @@
 Verification
 ============
 
-Chapala-TM is verified at its ports against the Chapala-TM interface specification (doc/interface.rst). The testbench ``chapala_tm_tb`` (tb/chapala_tm_tb.sv with its runs in tb/chapala_tm_tb_runs.svh) plays the switch, the MAC and the host. It never looks inside the design. Every descriptor, command, drop, DBRu report and register value that it sees is checked against the reference model ``tm_reference_model`` (tb/tm_reference_model.sv), which was written from the specification alone.
+Chapala-TM is verified at its ports against the Chapala-TM interface specification (doc/interface.rst). The testbench ``chapala_tm_tb`` (tb/chapala_tm_tb.sv with its runs in tb/chapala_tm_tb_runs.svh) plays the switch, the MAC and the host. It never looks inside the design. Checks that do are bound into it only by the own check check-bound (section Bound checks). Every descriptor, command, drop, DBRu report and register value that it sees is checked against the reference model ``tm_reference_model`` (tb/tm_reference_model.sv), which was written from the specification alone.
 
 Reference model
 ---------------
@@ -44,7 +44,9 @@ The bench drives every input 0.5 ns after the rising edge of its clock and sampl
 Runs
 ----
 
-The bench has twelve runs, selected with ``+test=NAME`` (``+seed=N`` changes the data and the clock phases). Each prints ``BENCH PASS``, or ``BENCH FAIL`` and calls $error. A watchdog ends a run after 1.5 ms of simulated time.
+The bench has eighteen tests, selected with ``+test=NAME`` (``+seed=N`` changes the data and the clock phases). A comma-separated list (``+test=drr,drr_single``) runs its tests in turn in one simulation, each from its own reset and with the bench settings back at their start values. Each simulation prints ``BENCH PASS``, or ``BENCH FAIL`` and calls $error, once for all its tests. A watchdog ends a simulation after 1.5 ms of simulated time.
+
+The sign-off command takes at most twelve runs, so the six tests of the stream review share runs with older tests, as the bench entry of design.json lists them: ``reset_traffic,stream_corners``, ``load_enqueue,stream_load``, ``drr,drr_single``, ``free_limit,list_timing,free_early`` and ``successor,start_bound``. A run that fails drops its figures from the sign-off report, so no test that can fail shares a run with one that prints a sign-off figure (workload and min_packets run alone).
 
 .. list-table::
    :header-rows: 1
@@ -88,11 +90,29 @@ The bench has twelve runs, selected with ``+test=NAME`` (``+seed=N`` changes the
    * - gpon
      - pick drops, 4,095-byte fragments, DRR with GEM frames, grants around one frame, DROP_PORT and minimum packets in GPON mode
      - GPON rules
+   * - drr_single
+     - class 1 with one backlogged queue below its head frame, at the start of an allocation and in mid-allocation: quantum 16,392 with 72-byte frames, and quantum 131,071 with 7 frames of 16,392 bytes followed by 72-byte frames until 55 bytes are left; then a second queue of the class behind the carried deficit, for each quantum; exact
+     - review case T1
+   * - list_timing
+     - 1,024 descriptors with every fourth in queue 168, drained to leave 64 free in one bank; bursts of 32 enqueues to one queue, 0 to 18 cycles after the strobe of a run of 32 commands whose frees go to that bank; then every descriptor in use and one enqueue behind each command of a 100-command run; exact
+     - review case T2
+   * - start_bound
+     - a first queue at deficit 0 below its 16,392-byte head frame, strobed 1 to 15 cycles after the end of the allocation before it, across the release and copy of the working set that it is loaded into; a second allocation of one T-CONT strobed 1 to 4 cycles after the first one's end; each strobe that meets the interface's conditions is checked against 9 cycles, and each latency is printed (``FIGURE start_latency_carried_N_cycles``, ``FIGURE start_latency_successor_N_cycles``)
+     - review case T3
+   * - stream_load
+     - 600 1-byte packets on a class 0 queue while a class 3 queue of the same T-CONT gets one enqueue every 4 cycles, then four back-to-back allocations of two single-queue T-CONTs; a gap between two commands of the queue longer than the model's rounds allow fails (``FIGURE decisions_per_cycle_enqueue``, ``FIGURE decisions_per_cycle_burst``)
+     - review case T4
+   * - free_early
+     - all 1,024 descriptors queued; 12 runs of 12 commands, each followed 1 to 12 cycles after its last command by 12 enqueues to another T-CONT, then one enqueue behind each command of a 200-command run; exact, so a drop that the model does not expect fails
+     - review case T5
+   * - stream_corners
+     - frames of 16,392 bytes on 8 queues, so that the stream moves and the chase epoch changes at every decision; enqueues to the stream queue 0 to 11 cycles after the strobe, around the credit of its tail; a 16-head load accepted 56 to 66 cycles before the end of a streaming allocation and strobed after it; six mode changes while an accepted allocation fills its standby stream; three core resets 30 to 44 cycles into a streaming allocation
+     - items that the review did not reach
 
 Own checks
 ----------
 
-These run outside the sign-off bench, through tests/own_checks.mk and tests/scan.mk. Each one also runs a bad input that must fail, so that a check that cannot fail is noticed. ``make checks`` runs all five in turn, prints a verdict for each and ends with a line such as ``5 passed, 0 failed``. It exits non-zero if any check fails or cannot run.
+These run outside the sign-off bench, through tests/own_checks.mk and tests/scan.mk. Each one also runs a bad input that must fail, so that a check that cannot fail is noticed. ``make checks`` runs all six in turn, prints a verdict for each and ends with a line such as ``6 passed, 0 failed``. It exits non-zero if any check fails or cannot run.
 
 .. list-table::
    :header-rows: 1
@@ -112,6 +132,9 @@ These run outside the sign-off bench, through tests/own_checks.mk and tests/scan
    * - check-phase
      - tests/clock_phase_tb.sv wraps the testbench, runs mode_switch and measures every high and low phase of ``dut.u_clock_mux.core_clk`` against 3.2 ns
      - clk_xgs high for 3.0 ns against a 3.1 ns limit
+   * - check-bound
+     - tests/bound_checks_tb.sv wraps the testbench, binds the checks of tb/tm_bound_checks.sv into the scheduler and the linked list, and runs drr_single, list_timing, free_early, min_packets and stream_corners
+     - list_timing on a copy of the linked list whose pop ignores the two-cycle wait after a pop of its bank
    * - check-scan
      - tests/scan_shift_tb.sv shifts through all 16 chains of the placed netlist and compares every scan_out with its scan_in, delayed by exactly the chain length
      - chains 1 and 14 with the scan inputs of their last flip-flops swapped, and chain 5 with its last flip-flop bypassed
@@ -127,6 +150,89 @@ Scan shift
 tests/scan_netlist.tcl reads build/flow/2_place.odb with the router and writes build/dft/placed.v with ``write_verilog``, together with the two faulty copies. The chain lengths are read from the lines ``scan: chain N, DOMAIN, L flip-flops`` of build/flow/place.log, and their sum must equal the number of scan flip-flops in the netlist (19,988 in the last run: one chain of 110 in the sw_clk domain, one of 118 in the reg_clk domain, and eight of 1,411 and six of 1,412 in the core domain).
 
 The testbench holds test_mode, scan_en and the three resets high, leaves every other clock low and toggles scan_clk at 40 ns. Each chain gets its own pseudo-random sequence, 64 bits longer than the longest chain. Every bit at scan_out from the chain length on must equal the bit shifted in that many edges before, and the only delay at which the whole output matches must be the chain length. The cells are the kit's Verilog models, with the flip-flop and latch outputs delayed by 1.5 ns in a copy in build/dft, and the SRAMs are the kit's behavioural models. Without the delay, an earlier placed netlist and one written from its clock-tree database gave the same result, but the delay keeps the SRAM models' 1 ns hold checks quiet.
+
+Bound checks
+~~~~~~~~~~~~
+
+The review of the single-queue stream asks for rules that no port shows at the time they are broken. tb/tm_bound_checks.sv holds them as two checker modules, and tests/bound_checks_tb.sv binds them into every instance of ``tm_scheduler`` and ``tm_linked_list``. Each failure prints an ``ERROR`` line (the first ten of each kind), and the wrapper ends with ``BOUND CHECKS PASS`` or ``BOUND CHECKS FAIL``. The sign-off bench does not contain them, because the sign-off command forbids a bench that reaches inside the design. You can run any test with them, for example:
+
+.. code-block:: sh
+
+   make check-bound
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Signals
+   * - no DRR round of a class is registered in the cycle after a round of that class in the same working set
+     - ``apply_round_q``, ``apply_set_q``, ``apply_round_hit_q``, ``class_q``
+   * - a round lowers no deficit that it covers
+     - ``apply_round_hit_q``, ``deficit_q``
+   * - no deficit of either working set exceeds 147,463
+     - ``deficit_q``
+   * - after a pop of bank b in cycle n, bank b is neither popped nor pushed in n+1 and n+2
+     - ``pop_go``, ``pop_bank``, ``free_go``, ``free_bank``
+   * - no index is handed out by a pop while it is queued, and none is pushed onto a free list while it is free, from a shadow set of the indexes between their pop and their push
+     - ``pop_done``, ``pop_empty``, ``pop_index``, ``free_go``, ``free_entry``
+   * - every chase response comes 3 cycles after a chase read and carries the epoch of that read
+     - ``chase_go``, ``chase_epoch``, ``chase_response_valid``, ``chase_response_epoch``
+   * - ``chase_epoch`` changes only by one step
+     - ``chase_epoch``
+
+The last two checks together cover the epoch's width. A response returns 3 cycles after its read, and the epoch moves at most one step a cycle, so at most three moves lie between a read and its response. The 2-bit epoch of an old response therefore never equals the current one after a wrap. A direct check of the wrap cannot fail while these two hold, so there is none.
+
+Every check was seen to fail once on a private copy of the RTL in the build folder, in which each change below was switched on by a plusarg. The copy was never committed. The run without any change passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Change in the copy
+     - Run
+     - First failure
+   * - round after a round
+     - the registered round held for a second cycle with its queues
+     - drr_single
+     - ``DRR round of class 1 in set 0 in two cycles in a row (queues 00000001, then 00000001)``
+   * - round lowers a deficit
+     - a round adds -1 to every deficit that is not 0
+     - drr_single
+     - ``round lowered the deficit of set 0 queue position 0 from 48 to 47``
+   * - deficit bound
+     - a round adds twice the quantum
+     - drr_single
+     - ``deficit of set 0 queue position 2 is 262142, above 147463``
+   * - pop after a pop
+     - the pop ignores the wait after a pop of its bank
+     - list_timing
+     - ``bank 0 popped 2 cycles after a pop``
+   * - push after a pop
+     - the free push ignores the wait after a pop of its bank
+     - free_early and workload
+     - ``bank 0 pushed 1 cycles after a pop``
+   * - pop while queued
+     - the free head is not advanced by a pop
+     - list_timing
+     - ``index 000 popped while it is queued``
+   * - push while free
+     - the free queue's read pointer stays at entry 5 once
+     - list_timing
+     - ``index 005 pushed while it is free``
+   * - response latency
+     - chase responses 2 cycles after their read
+     - min_packets
+     - ``chase response with no read 3 cycles before``
+   * - response epoch
+     - the response epoch one above the read's
+     - min_packets
+     - ``chase response epoch 2, read made in epoch 1``
+   * - epoch step
+     - the stream epoch raised by two at each move
+     - stream_corners
+     - ``chase epoch stepped from 0 to 2``
+
+Note that the push change passed list_timing. Its bursts pop the bank to which the run pushes, but no push fell into the two cycles after a pop of the same bank, so list_timing covers the second pop in n+2 and not the push in n+2. free_early and workload do produce that case.
 
 Results of the own checks
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -156,6 +262,10 @@ Each check was run once in the simulator, on the RTL and on the placed database 
      - pass (156,525 phases, shortest high and low 3.215 ns)
      - caught
      - 19 s
+   * - check-bound
+     - pass in all five runs (drr_single 7 DRR rounds, list_timing 1,507 pops, stream_corners 208 epoch changes)
+     - caught (``bank 0 popped 2 cycles after a pop``, then ``index 05f popped while it is queued``)
+     - 18 s
    * - check-scan
      - pass, every chain seen at its length with 0 wrong bits
      - swapped: chains 1 and 14 match at no delay (29 of 66 and 28 of 65 bits wrong); bypassed: chain 5 seen at 117 for 118 (697 of 1,359 bits wrong)
@@ -177,15 +287,19 @@ The sign-off command builds the bench in Verilator from the ``bench`` entry of d
 Results
 -------
 
-The sign-off command's bench check runs the twelve runs in Verilator on the RTL. On commit fc49f73 (run r12 of the run records) eleven passed and min_packets failed: one queue of minimum packets got 0.25 decisions a cycle (``single queue: 5 cycles between commands 0 and 1``, design-review finding R14). Since the queue under service has its own stream of heads (commit feb591b), all twelve pass with seed 1, and with seeds 2, 3 and 5 in a separate Verilator build.
+The sign-off command's bench check runs the twelve runs in Verilator on the RTL. On commit fc49f73 (run r12 of the run records) eleven passed and min_packets failed: one queue of minimum packets got 0.25 decisions a cycle (``single queue: 5 cycles between commands 0 and 1``, design-review finding R14). Since the queue under service has its own stream of heads (commit feb591b), all twelve pass with seed 1, and with seeds 2, 3 and 5 in a separate Verilator build. With the review tests added to five of the runs, two runs fail in their review test on the same RTL.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
      - Result
-   * - workload, mode_switch, reset_traffic, reset_sweep, drain_refill, load_enqueue, drr, free_limit, successor, backpressure, min_packets, gpon
+   * - workload, mode_switch, reset_sweep, drain_refill, backpressure, min_packets, gpon
      - pass
+   * - reset_traffic,stream_corners; drr,drr_single; free_limit,list_timing,free_early
+     - pass
+   * - load_enqueue,stream_load; successor,start_bound
+     - fail in stream_load and start_bound (section Stream review tests); load_enqueue and successor pass
 
 .. list-table:: Figures
    :header-rows: 1
@@ -208,6 +322,40 @@ The sign-off command's bench check runs the twelve runs in Verilator on the RTL.
      - 1.000
 
 The upstream figure fell because the 240 allocations of the workload found fewer bytes queued: 292,516 frame bytes in 6,410 cycles against 328,772 in 6,921. The sustained phase lasts until 240 allocations have ended, and they now end sooner, so fewer descriptors arrive from the switch side during it (1,121 against 1,248 accepted over the whole run). The figure is therefore bounded by the bench's own enqueue rate here, not by the decisions.
+
+Stream review tests
+~~~~~~~~~~~~~~~~~~~
+
+The six tests of the stream review were run on the RTL of commit d7b07f3, which this bench does not change: in the sign-off command's Verilator build with seed 1, and in the simulator with seeds 2 and 3, each with the bound checks. Every bound check passed in every run. Four tests pass and two fail, and the failures are kept as misses of the RTL, not of the bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Result
+     - What was seen
+   * - drr_single
+     - pass
+     - 7 DRR rounds, none in the cycle after another, no deficit above 147,463, and every command equal to the model's. The second round of review case T1 was not seen.
+   * - list_timing
+     - pass
+     - 1,507 pops and pushes with every index in at most one place, and no bank popped or pushed in the two cycles after its pop
+   * - free_early
+     - pass
+     - no drop for a missing free descriptor in any of the 12 delays or in the 200-command run, so the early drop of review case T5 was not seen at the ports
+   * - stream_corners
+     - pass
+     - 208 epoch changes, every command of the exact T-CONTs equal to the model's, load latencies of 6 and 7 cycles beside the streaming allocation, mode changes and core resets with chase reads in flight passed
+   * - start_bound
+     - fail
+     - case (a): 21 cycles with the strobe 1 cycle after the end of the allocation before it, one cycle less for each cycle later, 11 and 10 cycles 13 and 14 cycles after it (the copy of the set) and 9 cycles at 15. Case (b): 19, 18, 17 and 16 cycles with the strobe 1 to 4 cycles after the first one's end. All meet the interface's conditions for the bound of 9 cycles. First message: ``start latency 21 cycles for allocation 2 (T-CONT 26), strobe at cycle 24682``
+   * - stream_load
+     - fail
+     - 0.692 decisions a cycle (108 gaps in 600 commands) with one enqueue every 4 cycles beside the stream queue. Back-to-back allocations: 1.000 for the first, then 0.876 to 0.884 with 6 gaps each. First message: ``single queue under enqueue load: 600 commands, 108 gaps, 0.692 decisions a cycle``
+
+Case (a) fails beyond the review's estimate of 11 cycles. A strobe that comes while the set that the allocation needs is still being released waits for the release as well as for the copy, and the interface's conditions do not exclude that case. Seeds 2 and 3 gave 22 cycles for case (a), the same successor figures, and 0.700 and 0.702 decisions a cycle under enqueue load.
+
+The twelve sign-off runs, six of them now carrying the review tests, took about 9 s of Verilator wall time together, against the limit of 40 s. ``make bench`` took 4 min 45 s on a loaded machine, most of it in the Verilator build.
 
 The first runs on the RTL failed nine of the twelve runs. The faults they found, and their fixes, were: the pick passed over the pointer queue while its head was being refilled, where the specification now says that the decision waits; two working sets took one release grant in one cycle and lost a T-CONT's records, which hung the backpressure run; the enqueue stage took 8 cycles a descriptor, so allocations ended while descriptors still sat in the ingress FIFO; an allocation ending on a pick drop got an extra empty command; and DBRu reports waited for the standby working set. Two bench faults were fixed as well: the settle bound of 8 us had no basis in the specification and is now the specified enqueue bound of 6,144 core cycles, and the drop wait counted drops of descriptors that arrived while it waited.
 
