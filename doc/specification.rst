@@ -3,7 +3,7 @@ Chapala-TM specification
 
 Chapala-TM is the upstream traffic manager of a dual-mode GPON and XGS-PON ONU. The switch hands it descriptors of packets that already sit in buffer memory. The block sorts them into 256 queues, eight for each of 32 T-CONTs, and keeps them in linked lists. When the MAC's bandwidth-map parser sends an allocation for a T-CONT, the block loads that T-CONT's queue state into a context slot, and at the allocation's start strobe it turns the grant into XGEM fragment commands (GEM in GPON mode) for the MAC's transmit DMA, one decision a core cycle. It also reports T-CONT occupancy for DBRu and counts packets, bytes and drops for every queue.
 
-The block is one flat level, ``chapala_tm``, in IHP SG13G2 at 155.52 MHz, with about 101,000 cells and 14 SRAM macros. What you see at the ports and registers is given in the interface specification, and the signals between units in the unit interfaces document. This document gives the structure behind them, the floorplan and clocking, and the derivation of the main sizes and margins. Every name used here is binding for the RTL, the constraints and the sign-off limits.
+The block is one flat level, ``chapala_tm``, in IHP SG13G2 at 155.52 MHz, with about 133,000 cells and 14 SRAM macros. What you see at the ports and registers is given in the interface specification, and the signals between units in the unit interfaces document. This document gives the structure behind them, the floorplan and clocking, and the derivation of the main sizes and margins. Every name used here is binding for the RTL, the constraints and the sign-off limits.
 
 Units
 -----
@@ -67,7 +67,7 @@ Units
      - 
      - ``tm_sram_*`` for each macro type, ``tm_clock_gate`` (sg13g2_slgcp_1), ``tm_sync`` and ``tm_reset_sync``. Only these and the two clock muxes, whose cells the constraints name, instantiate library cells.
 
-``NUM_SLOTS`` is the sizing parameter of ``chapala_tm``. It is planned at 8 and accepted from 2 to 10. A slot holds about 1,900 flip-flops with 2 descriptors of prefetch per queue, so the slot array is the largest unit. The value is fixed after the first synthesis at the one that comes nearest 101,000 cells.
+``NUM_SLOTS`` is the sizing parameter of ``chapala_tm``. It is planned at 8 and accepted from 2 to 10. A slot holds about 1,900 flip-flops with 2 descriptors of prefetch per queue. The plan put the block at about 101,000 cells, but the units outside the slots already take about 110,000, so no accepted value reaches it. ``NUM_SLOTS`` is therefore set to 2, the smallest accepted value, and the block synthesizes to 133,311 cells. The section "Cells by unit" gives the split.
 
 Memories
 --------
@@ -255,9 +255,9 @@ Each queue is two interleaved linked lists, so that two pointer chases are in fl
 
 With these two rules the descriptors of a queue alternate between the lists in order, and list 0 is never empty while list 1 holds a descriptor.
 
-Descriptors are allocated from four free lists, one in each bank, threaded through the next pointers. The allocator takes the next bank in round-robin order that has a free entry. A pop reads the next pointer in cycle n and the new free head is registered at the end of cycle n+1, so the bank is neither popped nor pushed again before cycle n+2. The drop for an empty free list is decided at the pop from a registered free count. A sent descriptor, its queue's tail included, is pushed back onto its bank's free list at once, and the owner chooses between linking and starting an empty list from the count after that cycle's commit, so a link is never written to a freed descriptor.
+Descriptors are allocated from four free lists, one in each bank, threaded through the next pointers. The allocator takes the next bank in round-robin order that has a free entry. Every SRAM output passes a capture register, so a pop that reads the next pointer in cycle n registers the new free head at the end of cycle n+2, and the bank is neither popped nor pushed in n+1 and n+2. A sent descriptor, its queue's tail included, is freed when its decision is applied and waits in an 8-entry free queue until its bank's port is free, and the owner chooses between linking and starting an empty list from the count after that cycle's commit, so a link is never written to a freed descriptor. The drop for an empty free list is decided at the pop from the registered free counts, and only when no free is waiting. The port order, the pop and free timing and the chase are given once, in the document "Queue engine", section "Linked list".
 
-Each decision writes the sent descriptor's next pointer (the free) and reads the next head's next pointer and descriptor (the refill). Consecutive descriptors of a queue usually lie in different banks, because the allocator takes the banks in turn. When they lie in the same bank, the free and the refill meet on one single-port next-pointer macro, and that queue gets at most one decision in two cycles. This still fills the XGS line at minimum frames (section "Line rate" below). A head in a bank whose new free head is still being registered after a pop is committed one cycle later, so that the free is never delayed.
+Each decision frees the sent descriptor and, unless the stream holds the next head, reads the next head's next pointer and descriptor (the refill). Consecutive descriptors of a queue usually lie in different banks, because the allocator takes the banks in turn. A free that meets a refill, a link or a chase read in its bank waits in the free queue, so decisions do not wait for frees until 5 are waiting.
 
 Scheduler
 ---------
@@ -284,23 +284,18 @@ In one cycle the scheduler takes the highest class that has a backlogged queue, 
 
 Decisions pass to ``tm_header_builder``, which builds the header in one stage and the HEC in the next, and registers the command in its FIFO in front of the port.
 
-.. list-table:: Start latency, core cycles after the registered alloc_start
-   :header-rows: 1
+The start latency is counted in core cycles after the alloc_start edge. The port register, the flags, the pick, the apply, the two builder stages and the command register give cmd_valid 6 cycles after that edge, and a first queue that needs a DRR round gives 7. The cycle-by-cycle table is in the document "Queue engine", section "Start latency". The allocation must already be loaded into its slot, and a working set must be free for its copy. The interface specification asks for this with the 64-cycle loading time and with the gaps that it asks the MAC to leave after an allocation of the same T-CONT and after the allocation two places before.
 
-   * - Cycle
-     - Step
-   * - 1
-     - the standby working set becomes active
-   * - 2
-     - first pick and commit
-   * - 3
-     - header
-   * - 4
-     - HEC
-   * - 5
-     - command registered at the port, cmd_valid high
+Stream and chase
+----------------
 
-If the standby set is still being filled when the strobe comes, the rest of the copy adds 2 cycles. The allocation must already be loaded into its slot, which the interface specification asks for by the 64-cycle loading time.
+The scheduler streams one queue, and the linked list chases its two lists (document "Queue engine", section "Stream"). The cases below follow from that design.
+
+- Epoch. ``chase_epoch`` is 2 bits. The stream moves at most once a cycle, and a chase read is answered exactly 3 cycles after it is made, so at most 3 moves fall between a read and its response and an old response never carries the current epoch. The linked list makes no read in the first cycle of a new epoch, because it clears its credits and positions in that cycle.
+- Credit with an epoch change. The scheduler gives no credit in a cycle in which it moves the stream, so the credit that arrives with a new epoch is always empty. The first credit of the new stream names its entry.
+- Mode change or core reset with chase reads in flight. A core reset clears the chase, the stream and the response registers with everything else. A mode change stops the core clock with all state held, and the stream may be chasing the standby set's first queue then. The reads in flight complete when the clock runs again and are taken as usual, because descriptors and next pointers do not depend on the mode. The flags are computed again in the new mode from the same descriptors.
+- Link in the same cycle as a credit of the list's tail. The scheduler does not mark a credit as the tail when a link to that list is decided in the same cycle, so the chase follows the entry's next pointer. The link is written in the next cycle, which is the earliest cycle of the credit's read, and it takes the bank first, so the read finds the new pointer. A link one cycle after a credit marked as the tail gives the stream entry its next pointer directly.
+- Loads while a stream runs. A chase read goes ahead of slot prefetches in its bank, so every prefetch can lose a cycle to the chase. With descriptors spread over the banks, a load of 16 prefetches took 41 to 42 cycles while another queue streamed at one decision a cycle, against 34 with no stream, inside the 64-cycle loading time. A queue whose descriptors all lie in one bank keeps that bank busy for the chase at one decision a cycle, and a load whose prefetches fall in that bank then waits for the run to end. That case is not measured.
 
 Clocks, modes and resets
 ------------------------
@@ -400,7 +395,7 @@ The kit has no fast SRAM view at -40 C, so the fast corner uses the nearest one,
 Floorplan
 ---------
 
-The outline is an L. The north-east quarter of the die's bounding box is left out for the PHY's PCS and the MAC's transmit DMA, and the allocation, command and DBRu ports face it on the notch's two inner edges. The core lies 30 um inside every edge of the L, the notch's edges included. The box side S is set from the synthesized area so that cells and macros fill 62% of the L-shaped core (section "Sizes and margins"), and the notch starts at H = S/2 in both x and y. Figures below are for S = 2,480 um (H = 1,240), which 1.8 mm2 of cells gives.
+The outline is an L. The north-east quarter of the die's bounding box is left out for the PHY's PCS and the MAC's transmit DMA, and the allocation, command and DBRu ports face it on the notch's two inner edges. The core lies 30 um inside every edge of the L, the notch's edges included. The box side S was fixed at the RTL freeze at 2,600 um, which gives 62% starting utilization of the L-shaped core (section "Sizes and margins"), and the notch starts at H = S/2 = 1,300 um in both x and y. The floorplan takes S as a setting, so a later netlist cannot move the outline, and the floorplan check fails if the starting utilization drifts more than one point from 62%. The regions and pin spans below were first worked out for S = 2,480 um (H = 1,240); the floorplan script places every region from the edges and the notch corner, so the same rules hold at 2,600 um.
 
 .. list-table::
    :header-rows: 1
@@ -463,6 +458,150 @@ Sizes and margins
 
 Each figure below is derived from the kit's views or from the targets, with the arithmetic shown. Figures marked as estimates rest on a typical wire model or on hand-built stage chains, and are replaced by the measured figure of the routed layout in the run records.
 
+Cells by unit
+~~~~~~~~~~~~~
+
+The flat netlist has 133,311 cells, 20,737 flip-flops and 14 macros in 2,947,334 um2 at ``NUM_SLOTS`` = 2 (run r26). Gates that synthesis makes carry no unit name there, so the split below comes from a second synthesis with the same settings in which every unit of the top is kept as a module. That synthesis cannot optimize logic across unit borders, so its cells sum to 3.05% more and its area to 1.64% more than the flat netlist. Flip-flops and macros agree unit by unit. Of the flat area, standard cells take 2.07 mm2 and the macros 0.874 mm2. You get both reports with ``make size-report``. Area in the table includes the macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 12 18
+
+   * - Unit
+     - Cells
+     - Flip-flops
+     - Macros
+     - Area (um2)
+   * - ``u_scheduler``
+     - 58,280
+     - 6,504
+     - 0
+     - 808,423
+   * - ``u_slot_array``
+     - 28,910
+     - 5,028
+     - 2
+     - 575,401
+   * - ``u_classifier``
+     - 19,832
+     - 3,489
+     - 0
+     - 330,118
+   * - ``u_occupancy``
+     - 6,570
+     - 878
+     - 0
+     - 98,804
+   * - ``u_queue_table``
+     - 5,291
+     - 849
+     - 1
+     - 174,628
+   * - ``u_linked_list``
+     - 4,640
+     - 936
+     - 8
+     - 475,393
+   * - ``u_header_builder``
+     - 3,123
+     - 735
+     - 0
+     - 58,496
+   * - ``u_statistics``
+     - 2,220
+     - 421
+     - 1
+     - 130,628
+   * - ``u_alloc_fifo``
+     - 1,918
+     - 434
+     - 0
+     - 34,346
+   * - ``u_drop_return``
+     - 1,590
+     - 362
+     - 0
+     - 28,548
+   * - ``u_enqueue``
+     - 1,499
+     - 355
+     - 0
+     - 27,376
+   * - ``u_registers``
+     - 1,418
+     - 363
+     - 0
+     - 27,961
+   * - ``u_ingress_fifo``
+     - 1,251
+     - 350
+     - 2
+     - 217,651
+   * - ``u_mode_control``
+     - 64
+     - 17
+     - 0
+     - 1,241
+   * - ``u_clock_mux``
+     - 19
+     - 10
+     - 0
+     - 595
+   * - ``u_core_reset``, ``u_sw_reset``, ``u_reg_reset``
+     - 11
+     - 6
+     - 0
+     - 361
+   * - ``u_core_test_mux``, ``u_sw_test_mux``, ``u_reg_test_mux``
+     - 12
+     - 0
+     - 0
+     - 114
+   * - top level
+     - 731
+     - 0
+     - 0
+     - 5,481
+   * - sum of the units
+     - 137,379
+     - 20,737
+     - 14
+     - 2,995,565
+   * - flat netlist
+     - 133,311
+     - 20,737
+     - 14
+     - 2,947,334
+
+A slot costs 12,075 cells and 1,881 flip-flops, all of them in ``u_slot_array`` (the synthesis with units kept at ``NUM_SLOTS`` = 3 against 2). The flat netlist grows by 15,032 cells between the same two values, because a flat synthesis draws the whole block anew and its count varies by about 2% with the order of its gates. Everything else is the fixed part of the block: 113,229 cells with the units kept, or about 110,000 at the flat netlist's 3% lower count. The scheduler takes half of it, and the scheduler, the classifier and the slot array's engines (about 4,760 cells) together take 73%. For that reason the plan's 101,000 cells cannot be met at any accepted ``NUM_SLOTS``.
+
+Part of this size comes from implementation choices that a later revision can recover without a change of function, in some cases at the cost of a few cycles. The figures are estimates from the bit counts in the RTL, priced at the 6.4 cells per flip-flop that a slot measures for stored records with their write and read selects.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 60 22
+
+   * - Unit
+     - Choice
+     - Cells at stake
+   * - ``u_slot_array``
+     - The slot contexts hold their eight 231-bit records and the allocation in flip-flops. Loads, refills, enqueues and hand-overs each write one record at a time, so the records can be held in SRAM with these writes taken in turn. The copy reads four records a beat, and would need a wider read or more beats.
+     - 12,000 a slot, 24,000 at ``NUM_SLOTS`` = 2
+   * - ``u_scheduler``
+     - The two working sets hold about 2,180 flip-flops each. They repeat the record storage of the slots, since every allocation is held first in a slot and then, after a two-beat copy, in a set.
+     - at least 14,000 a set
+   * - ``u_scheduler``, ``u_linked_list``
+     - The stream of up to 4 entries per list (about 510 flip-flops), the flags of the stream queue after the applied decision, and the chase that fills the stream. A shallower stream or one held in fewer bits per entry can recover part of it.
+     - up to 8,926, the growth of the block when they were added (run r18)
+   * - ``u_classifier``
+     - The queue numbers of the 128 entries (1,024 flip-flops) are read only through the match and by register reads, so they can sit in a 256x16 macro read in a third pipeline stage. The port numbers must stay in flip-flops, because every entry is compared in the same cycle.
+     - about 4,000, for one macro of 28,127 um2
+   * - enabled registers of every unit
+     - 18,248 flip-flops load under an enable. The kit's flip-flop has no enable pin and inferred clock gating is barred for scan, so each enable becomes a hold select in front of its flip-flop. Clock gates placed in the RTL, as the slots already have, can take these selects away.
+     - not estimated
+
+The occupancy counters stay in flip-flops, because they take four reads and two writes a cycle. The per-queue flags and cases of the scheduler are what hold the pick to one cycle, so they are not counted here.
+
 Outline and utilization
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -478,7 +617,7 @@ To fill 62% of it, A_core = (A_cells + 0.874 mm2) / 0.62. Solved for S:
 
    S = \frac{120 + \sqrt{3600 + 3 A_\mathrm{core}}}{1.5}
 
-The floorplan script rounds S up to an even micron and snaps the core edges onto the site grid.
+Up to the freeze the floorplan script rounded S up to an even micron. It snaps the core edges onto the site grid.
 
 .. list-table::
    :header-rows: 1
@@ -516,7 +655,7 @@ The floorplan script rounds S up to an even micron and snaps the core edges onto
      - 61.9%
      - 4.946
 
-A box of 2,460 um gives a core of 2,400² - 1,230² = 4,247,100 um2, which 1.8 mm2 of cells fills to 63.0%, 1.9 mm2 to 65.3% and 2.0 mm2 to 67.7%. For that reason the box is never fixed in advance but computed from the synthesized area.
+A box of 2,460 um gives a core of 2,400² - 1,230² = 4,247,100 um2, which 1.8 mm2 of cells fills to 63.0%, 1.9 mm2 to 65.3% and 2.0 mm2 to 67.7%, so the box was sized from the synthesized area until the RTL freeze. There the synthesis of the frozen RTL (2.078 mm2 of cells and 0.874 mm2 of macros) called for S = 2,600 um, and the outline was fixed at that size. The snapped L core is 4,750,761 um2, and the synthesis with every register named as in the RTL fills it to 62.13% (floorplan log of the layout trial after the freeze).
 
 Pins
 ~~~~
@@ -692,7 +831,7 @@ The insertion therefore lies between about 2.1 and 2.6 ns at the slow corner, un
 DRR quantum floor
 ~~~~~~~~~~~~~~~~~
 
-One DRR round must make every backlogged queue with a valid head eligible, or a round could end with the grant unused and the allocation would have to wait round after round. The largest frame is that of the longest descriptor, 16,383 bytes, padded to 16,384 in XGS mode, plus the 8-byte header: 16,392 bytes. In GPON mode the largest frame is 5 + 4,095 = 4,100 bytes. The quantum in use is therefore the configured QUANTUM or 16,392, whichever is larger. Configured quanta below 16,392 all act as 16,392, so weights between queues of one class take effect from 16,392 to 131,071 bytes. The deficit then never exceeds 131,071 + 16,392 = 147,463, within its 18 bits.
+One DRR round must make every backlogged queue with a valid head eligible, or a round could end with the grant unused and the allocation would have to wait round after round. The largest frame is that of the longest descriptor, 16,383 bytes, padded to 16,384 in XGS mode, plus the 8-byte header: 16,392 bytes. In GPON mode the largest frame is 5 + 4,095 = 4,100 bytes. The quantum in use is therefore the configured QUANTUM or 16,392, whichever is larger. Configured quanta below 16,392 all act as 16,392, so weights between queues of one class take effect from 16,392 to 131,071 bytes. A round is made only for a deficit below the head frame, at most 16,391, and the scheduler registers every queue of the round as eligible in the next cycle, so a class never has two rounds in consecutive cycles. The deficit then never exceeds 16,391 + 131,071 = 147,462, within its 18 bits.
 
 Start latency
 ~~~~~~~~~~~~~
@@ -705,15 +844,23 @@ Start latency
      - Limit
      - Margin
    * - standby set ready at the strobe
-     - 5
+     - 6
      - 9
-     - 4
-   * - standby set still being filled
+     - 3
+   * - standby set ready, first queue needs a DRR round
      - 7
      - 9
      - 2
+   * - standby set still being copied
+     - 8
+     - 9
+     - 1
+   * - standby set still being copied, first queue needs a round
+     - 9
+     - 9
+     - 0
 
-The latency counts core cycles from the clock edge that registers alloc_start, without contention at cmd_ready, with the allocation loaded and no other allocation active. The workload prints it as ``FIGURE start_latency_cycles``.
+The latency counts core cycles from the clock edge that registers alloc_start to the edge after which cmd_valid is high, without contention at cmd_ready, with the allocation loaded and no other allocation active. Deficits carry over between allocations, so a first queue below its head frame is an ordinary case, and it uses the last cycle of margin when the set is still being copied. A set that is not yet free at the strobe misses the limit by far, so the interface specification makes the set's release a condition of the bound: the MAC leaves 16 core cycles between the end of an allocation and the strobe of the next one of the same T-CONT (measured: the successor's latency is 19 - k cycles for a gap of k), and 32 cycles between the end of an allocation and the strobe of the allocation two places later (measured: within the bound from about 24 cycles). The workload prints the latency as ``FIGURE start_latency_cycles``.
 
 Statistics bandwidth
 ~~~~~~~~~~~~~~~~~~~~

@@ -11,7 +11,7 @@ set sdc_file [setting_from_env FLOW_SDC constraints/xgs.sdc]
 set flow_dir [setting_from_env FLOW_DIR build/flow]
 set report_dir $flow_dir/reports
 file mkdir $report_dir
-set_thread_count 4
+set_thread_count 8
 
 # Options of the router's own, kept with the tool set-up, applied once a design is read
 proc apply_tool_hooks {} {
@@ -75,7 +75,11 @@ proc set_wire_values {} {
 }
 
 # Floorplan
+# The outline was frozen at the RTL freeze: a 2,600 um box for the L gives 62% starting utilization of its core.
+# A later netlist cannot move it, and the floorplan check fails if the start drifts by more than one point.
+set die_box 2600.0
 set start_utilization 0.62
+set start_utilization_drift 0.01
 set core_inset 30.0
 set notch_share 0.5
 set macro_halo_pin 10.0
@@ -159,7 +163,7 @@ proc load_modes {database} {
 }
 
 # Routing
-set route_threads 4
+set route_threads 8
 set antenna_diode sg13g2_antennanp
 set antenna_margin 30
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
