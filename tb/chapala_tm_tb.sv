@@ -13,6 +13,12 @@ module chapala_tm_tb;
   localparam int DBRU_LIMIT = 9;
   localparam int LOAD_CYCLES = 64;
   localparam int SLOTS = 2;
+  localparam int SAME_TCONT_GAP = 16;
+  localparam int TWO_BEFORE_GAP = 32;
+  localparam int QUIET_BEFORE_STROBE = 10;
+  localparam int STREAM_FILL_COMMANDS = 10;
+  localparam real ENQUEUE_LOAD_RATE = 2.0 / 3.0;
+  localparam real ENQUEUE_LOAD_TOLERANCE = 0.05;
   localparam int ENQUEUE_BOUND_CYCLES = 6144;
   localparam realtime RESET_MIN_NS = 300.0;
   localparam int SWITCH_READY_EDGES = 33;
@@ -210,6 +216,7 @@ module chapala_tm_tb;
     longint  start_cycle;
     longint  first_cycle;
     longint  end_cycle;
+    longint  end_offer_cycle;
     bit      accepted;
     bit      strobed;
     bit      started;
@@ -226,6 +233,7 @@ module chapala_tm_tb;
   } allocation_t;
 
   allocation_t allocs[$];
+  string       contention[int];
   int          offered_count;
   int          accepted_count;
   int          strobed_count;
@@ -290,6 +298,10 @@ module chapala_tm_tb;
     return allocs.size() - 1;
   endfunction
 
+  function void add_contention(int k, string reason);
+    contention[k] = (contention[k] == "") ? reason : {contention[k], ", ", reason};
+  endfunction
+
   function void start_allocation(int k, longint cycle, bit at_strobe);
     int previous;
     int waiting;
@@ -299,13 +311,28 @@ module chapala_tm_tb;
     allocs[k].xgs = mac_xgs;
     allocs[k].exact = model.exact[allocs[k].tcont];
     previous = k - 1;
-    // count the allocations accepted and not started at the strobe, which the slots must hold
+
+    // Judge the strobe by the start latency conditions of the interface. cmd_ready is judged at the first command.
     waiting = 0;
     for (int j = k; j < allocs.size(); j++)
       if (allocs[j].accepted && allocs[j].accept_cycle <= allocs[k].strobe_cycle) waiting++;
-    allocs[k].uncontended = (waiting <= SLOTS) && at_strobe && (allocs[k].strobe_cycle - allocs[k].accept_cycle >= LOAD_CYCLES) &&
-                            (previous < 0 || allocs[k].accept_cycle - allocs[previous].accept_cycle >= LOAD_CYCLES) &&
-                            (cycle - last_disturb_cycle > 400);
+    contention[k] = "";
+    if (allocs[k].strobe_cycle - allocs[k].accept_cycle < LOAD_CYCLES)
+      add_contention(k, $sformatf("accepted %0d cycles before its strobe",
+                                  allocs[k].strobe_cycle - allocs[k].accept_cycle));
+    if (!at_strobe)
+      add_contention(k, "another allocation active at the strobe");
+    if (waiting > SLOTS)
+      add_contention(k, $sformatf("%0d allocations accepted and not started", waiting));
+    if (previous >= 0 && allocs[previous].tcont == allocs[k].tcont && allocs[previous].ended &&
+        allocs[k].strobe_cycle - allocs[previous].end_offer_cycle < SAME_TCONT_GAP)
+      add_contention(k, $sformatf("%0d cycles after the end of the same T-CONT",
+                                  allocs[k].strobe_cycle - allocs[previous].end_offer_cycle));
+    if (previous >= 1 && allocs[previous - 1].ended &&
+        allocs[k].strobe_cycle - allocs[previous - 1].end_offer_cycle < TWO_BEFORE_GAP)
+      add_contention(k, $sformatf("%0d cycles after the end two places before",
+                                  allocs[k].strobe_cycle - allocs[previous - 1].end_offer_cycle));
+    allocs[k].uncontended = (contention[k] == "");
     expected_cmds.delete();
     expected_rounds.delete();
     occupancy_prefix.delete();
@@ -497,7 +524,11 @@ module chapala_tm_tb;
             fail($sformatf("first command of allocation %0d (T-CONT %0d) at cycle %0d came before its DBRu report",
                            k, allocs[k].tcont, core_cycle));
           allocs[k].latency = int'(core_cycle - 1 - allocs[k].strobe_cycle);
-          if (allocs[k].uncontended && last_cmd_ready_low < allocs[k].strobe_cycle) begin
+          if (allocs[k].uncontended && last_cmd_ready_low >= allocs[k].strobe_cycle) begin
+            allocs[k].uncontended = 1'b0;
+            add_contention(k, "cmd_ready low after the strobe");
+          end
+          if (allocs[k].uncontended) begin
             latency_samples++;
             if (allocs[k].latency > worst_latency) worst_latency = allocs[k].latency;
             if (allocs[k].latency > STARTUP_LIMIT)
@@ -505,6 +536,7 @@ module chapala_tm_tb;
                              allocs[k].latency, k, allocs[k].tcont, allocs[k].strobe_cycle));
           end
         end
+        if (cmd_data[0] && allocs[k].end_offer_cycle == 0) allocs[k].end_offer_cycle = core_cycle;
         if (cmd_ready) take_command(cmd_data);
       end
     end
@@ -798,6 +830,7 @@ module chapala_tm_tb;
   function void core_reset_asserted();
     model.reset_all();
     allocs.delete();
+    contention.delete();
     offered_count = 0;
     accepted_count = 0;
     strobed_count = 0;

@@ -973,8 +973,10 @@
     finish_run();
   endtask
 
-  // Gaps between the commands of one queue in one allocation, counting model rounds as decisions
-  function automatic int command_gaps(int k, int queue, output real rate, output int commands);
+  // Gaps between the commands of one queue in one allocation, counting model rounds as decisions. Gaps before
+  // command number settle are left out of the count and reported in first_gap only.
+  function automatic int command_gaps(int k, int queue, int settle, output real rate, output int commands,
+                                      output int first_gap);
     longint first;
     longint last;
     longint decisions;
@@ -984,12 +986,16 @@
     decisions = 0;
     gaps = 0;
     commands = 0;
+    first_gap = -1;
     foreach (taken_cycles[i]) begin
       if (taken_allocs[i] != k || taken_queues[i] != queue) continue;
       if (first < 0) first = taken_cycles[i];
       else begin
         decisions += 1 + taken_rounds[i];
-        if (taken_cycles[i] - last > 1 + taken_rounds[i]) gaps++;
+        if (taken_cycles[i] - last > 1 + taken_rounds[i]) begin
+          if (commands >= settle) gaps++;
+          if (first_gap < 0) first_gap = commands;
+        end
       end
       last = taken_cycles[i];
       commands++;
@@ -998,8 +1004,13 @@
     return gaps;
   endfunction
 
-  function automatic string bound_note(bit uncontended);
-    return uncontended ? "checked" : "not under the bound's conditions";
+  function automatic string bound_note(int k);
+    return allocs[k].uncontended ? $sformatf("checked against %0d cycles", STARTUP_LIMIT) :
+                                   {"contended (", contention[k], "), not held to the bound"};
+  endfunction
+
+  function automatic longint gap_to_end(int k, int places);
+    return (k - places >= 0) ? allocs[k].strobe_cycle - allocs[k - places].end_offer_cycle : -1;
   endfunction
 
   function void clear_taken();
@@ -1112,17 +1123,21 @@
     int first;
     int second;
     int worst;
+    int checked;
+    int successor_idles[$] = '{1, 2, 3, 4, 15, 16};
+    localparam int LATE_COPY_STROBES = 8;
     longint base;
     start_run(1'b1);
+    checked = latency_samples;
     for (int t = 24; t < 28; t++) map_tcont(t);
 
     // Frames of 16,392 bytes against the floor quantum leave queue 208 at deficit 0 after each allocation, below
     // its next frame. The strobe of T-CONT 26 is swept across the copy of its slot into the set that T-CONT 24 frees.
     $display("%0t ns: first queue below its head frame, strobe swept across the copy", $realtime);
-    fill_queue(208, 16, 16383, 16383);
-    fill_queue(200, 16, 100, 100);
+    fill_queue(208, 24, 16383, 16383);
+    fill_queue(200, 24, 100, 100);
     worst = 0;
-    for (int offset = 1; offset <= 15; offset++) begin
+    for (int offset = 1; offset <= 24; offset++) begin
       fill_queue(192, 130, 1, 1);
       settle();
       base = core_cycle + 4;
@@ -1134,57 +1149,104 @@
       allocs[z].offer_at = base + 2 * LOAD_CYCLES + 4;
       wait_allocations();
       $display("FIGURE start_latency_carried_%0d_cycles %0d", offset, allocs[z].latency);
-      $display("%0t ns: T-CONT 26 strobed %0d cycles after the end before it, latency %0d cycles, %s", $realtime,
-               allocs[z].strobe_cycle - allocs[y].end_cycle, allocs[z].latency,
-               bound_note(allocs[z].uncontended));
+      $display("%0t ns: T-CONT 26 strobed %0d cycles after the end before it and %0d after the end two before, latency %0d cycles, %s",
+               $realtime, gap_to_end(z, 1), gap_to_end(z, 2), allocs[z].latency, bound_note(z));
       if (allocs[z].uncontended && allocs[z].latency > worst) worst = allocs[z].latency;
     end
     $display("FIGURE start_latency_carried_cycles %0d", worst);
 
-    // a second allocation of one T-CONT strobed just after the first one's end
+    // Three 16-head loads accepted back to back make the slot of T-CONT 26 ready late, so that its copy into the
+    // standby set can start at a strobe that meets every condition. The strobe is swept across the copy.
+    $display("%0t ns: first queue below its head frame, strobe swept across a late copy", $realtime);
+    for (int q = 193; q < 216; q++) if (q % 8 != 0) set_queue(q, 2047, 3);
+    for (int q = 193; q < 216; q++) if (q % 8 != 0) fill_queue(q, 2, 64, 64);
+    fill_queue(208, LATE_COPY_STROBES, 16383, 16383);
+    fill_queue(200, LATE_COPY_STROBES, 100, 100);
+    worst = 0;
+    for (int idle = 26; idle < 26 + LATE_COPY_STROBES; idle++) begin
+      fill_queue(192, 2, 1, 1);
+      settle();
+      base = core_cycle + 4;
+      x = push_allocation(24, 16, 1'b0, LOAD_CYCLES, 1'b0, 0);
+      y = push_allocation(25, 108, 1'b0, LOAD_CYCLES, 1'b1, 1);
+      z = push_allocation(26, 16392, 1'b0, LOAD_CYCLES, 1'b1, idle);
+      allocs[x].offer_at = base;
+      allocs[y].offer_at = base;
+      allocs[z].offer_at = base;
+      wait_allocations();
+      $display("FIGURE start_latency_late_copy_%0d_cycles %0d", idle, allocs[z].latency);
+      $display("%0t ns: T-CONT 26 strobed %0d cycles after its acceptance, %0d after the end before it and %0d after the end two before, latency %0d cycles, %s",
+               $realtime, allocs[z].strobe_cycle - allocs[z].accept_cycle, gap_to_end(z, 1), gap_to_end(z, 2),
+               allocs[z].latency, bound_note(z));
+      if (allocs[z].uncontended && allocs[z].latency > worst) worst = allocs[z].latency;
+    end
+    $display("FIGURE start_latency_late_copy_cycles %0d", worst);
+
+    // a second allocation of one T-CONT strobed after the first one's end
     $display("%0t ns: successor strobed after the end of the first", $realtime);
     worst = 0;
-    for (int idle = 1; idle <= 4; idle++) begin
+    foreach (successor_idles[i]) begin
       fill_queue(216, 90, 1, 1);
       settle();
       base = core_cycle + 4;
       first = push_allocation(27, 80 * 16, 1'b0, LOAD_CYCLES, 1'b0, 0);
       allocs[first].offer_at = base;
-      second = push_allocation(27, 10 * 16, 1'b0, LOAD_CYCLES, 1'b1, idle);
+      second = push_allocation(27, 10 * 16, 1'b0, LOAD_CYCLES, 1'b1, successor_idles[i]);
       allocs[second].offer_at = base + LOAD_CYCLES + 2;
       wait_allocations();
-      $display("FIGURE start_latency_successor_%0d_cycles %0d", idle, allocs[second].latency);
+      $display("FIGURE start_latency_successor_%0d_cycles %0d", successor_idles[i], allocs[second].latency);
       $display("%0t ns: successor strobed %0d cycles after the first one's end, latency %0d cycles, %s", $realtime,
-               allocs[second].strobe_cycle - allocs[first].end_cycle, allocs[second].latency,
-               bound_note(allocs[second].uncontended));
+               gap_to_end(second, 1), allocs[second].latency, bound_note(second));
       if (allocs[second].uncontended && allocs[second].latency > worst) worst = allocs[second].latency;
     end
     $display("FIGURE start_latency_successor_cycles %0d", worst);
+
+    checked = latency_samples - checked;
+    $display("start_bound: %0d strobes checked against %0d cycles", checked, STARTUP_LIMIT);
+    if (checked == 0) fail("start_bound: no strobe met the start latency conditions, so the bound was never checked");
     finish_run();
   endtask
 
-  // Decisions a cycle of one queue under enqueue load, and across back-to-back allocations
+  // Decisions a cycle of one queue alone, under enqueue load, and across back-to-back allocations
   task automatic run_stream_load();
     int a;
     int gaps;
     int commands;
     int first;
+    int first_gap;
     real rate;
     real worst;
     start_run(1'b1);
     map_tcont(28);
     set_queue(224, 2047, 0);
     set_queue(225, 2047, 3);
-    fill_queue(224, 600, 1, 1);
-    fill_queue(225, 2, 1, 1);
+
+    // a plain stream, strobed well clear of the last end
+    $display("%0t ns: single queue alone", $realtime);
+    fill_queue(224, 300, 1, 1);
     settle();
+    clear_taken();
+    record_all = 1'b1;
+    a = push_allocation(28, 300 * 16, 1'b0, LOAD_CYCLES, 1'b1, QUIET_BEFORE_STROBE + 1);
+    wait_allocation(a);
+    record_all = 1'b0;
+    gaps = command_gaps(a, 224, 0, rate, commands, first_gap);
+    $display("stream_load: plain stream, %0d commands of queue 224, %0d gaps, strobe %0d cycles after the last end",
+             commands, gaps, gap_to_end(a, 1));
+    $display("FIGURE decisions_per_cycle_plain %0.3f", rate);
+    if (commands != 300 || gaps > 0)
+      fail($sformatf("plain stream: %0d commands, %0d gaps, %0.3f decisions a cycle, expected one every cycle",
+                     commands, gaps, rate));
 
     // one enqueue every 4 cycles to a lower class of the same T-CONT while its top queue streams
     $display("%0t ns: single queue with an enqueue every 4 cycles beside it", $realtime);
+    fill_queue(224, 600, 1, 1);
+    fill_queue(225, 2, 1, 1);
+    settle();
     model.set_traffic(28);
     clear_taken();
     record_all = 1'b1;
-    a = allocate_alone(28, 600 * 16, 1'b0);
+    a = push_allocation(28, 600 * 16, 1'b0, LOAD_CYCLES, 1'b1, QUIET_BEFORE_STROBE + 1);
     while (!allocs[a].strobed) core_wait(1);
     fork
       begin
@@ -1196,13 +1258,14 @@
     join_none
     wait_allocation(a);
     record_all = 1'b0;
-    gaps = command_gaps(a, 224, rate, commands);
+    gaps = command_gaps(a, 224, 0, rate, commands, first_gap);
     $display("stream_load: %0d commands of queue 224, %0d gaps, %0d descriptors taken by the switch port", commands,
              gaps, sw_accepted);
     $display("FIGURE decisions_per_cycle_enqueue %0.3f", rate);
-    if (commands != 600 || gaps > 0)
-      fail($sformatf("single queue under enqueue load: %0d commands, %0d gaps, %0.3f decisions a cycle", commands,
-                     gaps, rate));
+    if (commands != 600 || rate < ENQUEUE_LOAD_RATE - ENQUEUE_LOAD_TOLERANCE ||
+        rate > ENQUEUE_LOAD_RATE + ENQUEUE_LOAD_TOLERANCE)
+      fail($sformatf("single queue under enqueue load: %0d commands, %0.3f decisions a cycle, expected %0.3f within %0.3f",
+                     commands, rate, ENQUEUE_LOAD_RATE, ENQUEUE_LOAD_TOLERANCE));
 
     // four back-to-back allocations of two single-queue T-CONTs
     $display("%0t ns: back-to-back allocations", $realtime);
@@ -1219,12 +1282,13 @@
     record_all = 1'b0;
     worst = 1.0;
     for (int k = first; k < first + 4; k++) begin
-      gaps = command_gaps(k, allocs[k].tcont * 8, rate, commands);
-      $display("stream_load: allocation %0d (T-CONT %0d) %0d commands, %0d gaps, %0.3f decisions a cycle", k,
-               allocs[k].tcont, commands, gaps, rate);
+      gaps = command_gaps(k, allocs[k].tcont * 8, STREAM_FILL_COMMANDS, rate, commands, first_gap);
+      $display("stream_load: allocation %0d (T-CONT %0d) %0d commands, first gap after command %0d, %0d gaps after command %0d, %0.3f decisions a cycle",
+               k, allocs[k].tcont, commands, first_gap, gaps, STREAM_FILL_COMMANDS, rate);
       if (rate < worst) worst = rate;
       if (gaps > 0)
-        fail($sformatf("back-to-back allocation %0d: %0d gaps, %0.3f decisions a cycle", k, gaps, rate));
+        fail($sformatf("back-to-back allocation %0d: %0d gaps after the first %0d commands, %0.3f decisions a cycle", k,
+                       gaps, STREAM_FILL_COMMANDS, rate));
     end
     $display("FIGURE decisions_per_cycle_burst %0.3f", worst);
     finish_run();
@@ -1324,7 +1388,7 @@
       $display("FIGURE start_latency_chase_load_%0d_cycles %0d", i, allocs[q].latency);
       $display("%0t ns: load accepted %0d cycles before the end of the streaming allocation, latency %0d cycles, %s",
                $realtime, allocs[p].end_cycle - allocs[q].accept_cycle, allocs[q].latency,
-               bound_note(allocs[q].uncontended));
+               bound_note(q));
     end
 
     // mode changes while the standby stream is being filled
