@@ -1071,6 +1071,7 @@
   task automatic run_list_timing();
     int k;
     int sent;
+    localparam int PUSH_AFTER_POP_DELAYS = 32;
     start_run(1'b1);
     map_tcont(21);
     map_tcont(22);
@@ -1092,6 +1093,20 @@
       while (!allocs[k].strobed) core_wait(1);
       core_wait(2 * i);
       fill_queue(176, 32, 1, 64);
+      wait_allocation(k);
+      settle();
+    end
+
+    // A single enqueue swept around the free of a one-command allocation, so that the free reaches the bank that
+    // the enqueue popped one or two cycles before. The enqueue goes before the strobe, because one sent after it
+    // waits for the release of the allocation's set.
+    for (int delay = 0; delay < PUSH_AFTER_POP_DELAYS; delay++) begin
+      $display("%0t ns: one enqueue %0d cycles after the acceptance of a one-command allocation", $realtime,
+               LOAD_CYCLES - PUSH_AFTER_POP_DELAYS + delay);
+      k = allocate_alone(21, 72, 1'b0);
+      while (!allocs[k].accepted) core_wait(1);
+      core_wait(LOAD_CYCLES - PUSH_AFTER_POP_DELAYS + delay);
+      send(port_of(176), 1);
       wait_allocation(k);
       settle();
     end
