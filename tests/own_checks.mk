@@ -92,7 +92,7 @@ check-phase: $(CHECK_DIR)/phase.f
 	@grep -q '^PHASE CHECK FAIL' $(CHECK_DIR)/phase_skewed.log || { echo "the skewed clock was not caught"; exit 1; }
 	@echo "core clock phases: PASS, and the bad input was caught"
 
-# Checks bound into the scheduler and the linked list through the stream runs, and a linked list whose pop
+# Checks bound into the scheduler and the linked list through the stream runs, and linked lists whose pop or push
 # ignores the two-cycle wait after a pop of its bank, which must fail
 BOUND_RUNS := drr_single list_timing free_early min_packets stream_corners
 
@@ -108,8 +108,16 @@ $(CHECK_DIR)/bound_bad.f: $(CHECK_DIR)/bound.f rtl/tm_linked_list.sv
 	  echo "bound checks: the pop wait was not found in rtl/tm_linked_list.sv"; exit 1; fi
 	@sed 's#^rtl/tm_linked_list.sv$$#$(CHECK_DIR)/bound_bad/tm_linked_list.sv#' $< > $@
 
+$(CHECK_DIR)/bound_push_bad.f: $(CHECK_DIR)/bound.f rtl/tm_linked_list.sv
+	@mkdir -p $(CHECK_DIR)/bound_push_bad
+	@sed 's/ && pop_wait_q\[free_bank\] == 2.d0;/;/' rtl/tm_linked_list.sv \
+	  > $(CHECK_DIR)/bound_push_bad/tm_linked_list.sv
+	@if cmp -s rtl/tm_linked_list.sv $(CHECK_DIR)/bound_push_bad/tm_linked_list.sv; then \
+	  echo "bound checks: the push wait was not found in rtl/tm_linked_list.sv"; exit 1; fi
+	@sed 's#^rtl/tm_linked_list.sv$$#$(CHECK_DIR)/bound_push_bad/tm_linked_list.sv#' $< > $@
+
 .PHONY: check-bound
-check-bound: $(CHECK_DIR)/bound.f $(CHECK_DIR)/bound_bad.f
+check-bound: $(CHECK_DIR)/bound.f $(CHECK_DIR)/bound_bad.f $(CHECK_DIR)/bound_push_bad.f
 	@for test in $(BOUND_RUNS); do \
 	  echo "bound checks: $$test"; \
 	  $(call sim_run,$(CHECK_DIR)/bound.f,bound_checks_tb,1) +test=$$test +period_ns=6.43 \
@@ -123,7 +131,13 @@ check-bound: $(CHECK_DIR)/bound.f $(CHECK_DIR)/bound_bad.f
 	  > $(CHECK_DIR)/bound_bad.log 2>&1 || true
 	@grep -m3 '^ERROR.*linked-list check' $(CHECK_DIR)/bound_bad.log || true
 	@grep -q '^BOUND CHECKS FAIL' $(CHECK_DIR)/bound_bad.log || { echo "the bad input was not caught"; exit 1; }
-	@echo "bound checks: PASS, and the bad input was caught"
+	@echo "bound checks: list_timing with the push wait taken out, which must fail"
+	@$(call sim_run,$(CHECK_DIR)/bound_push_bad.f,bound_checks_tb,1) +test=list_timing +period_ns=6.43 \
+	  > $(CHECK_DIR)/bound_push_bad.log 2>&1 || true
+	@grep -m3 '^ERROR.*linked-list check' $(CHECK_DIR)/bound_push_bad.log || true
+	@grep -q 'pushed [12] cycles after a pop' $(CHECK_DIR)/bound_push_bad.log || \
+	  { echo "the push after a pop was not caught"; exit 1; }
+	@echo "bound checks: PASS, and both bad inputs were caught"
 
 .PHONY: own-checks
 own-checks: check-model check-x check-random-start check-phase check-bound
