@@ -29,7 +29,7 @@ The bench drives every input 0.5 ns after the rising edge of its clock and sampl
    * - Quantity
      - How the bench measures it
    * - start latency
-     - edges from the edge that samples alloc_start to the edge after which cmd_valid is high, for allocations accepted 64 cycles before the strobe, with no allocation active, no other allocation accepted in the 64 cycles before, no more allocations accepted and not started than the two slots, and cmd_ready high since the strobe (uncontended); limit 9 in every run
+     - edges from the edge that samples alloc_start to the edge after which cmd_valid is high. A strobe is uncontended when it meets every condition of the interface specification, section Scheduling, paragraph Start latency, and only then is it held to the limit of 9 in every run. The bench counts an end from the edge that first samples the last command on cmd_data, takes "cmd_ready has been high" as high at every edge from the strobe to the first command, and counts the strobed allocation among those accepted and not started. Every contended strobe is printed with the conditions it misses
    * - upstream_mbps
      - frame bytes of 240 back-to-back allocations times 8, over the time from the first strobe to the last command of the last allocation
    * - decisions_per_cycle
@@ -94,13 +94,13 @@ The sign-off command takes at most twelve runs, so the six tests of the stream r
      - class 1 with one backlogged queue below its head frame, at the start of an allocation and in mid-allocation: quantum 16,392 with 72-byte frames, and quantum 131,071 with 7 frames of 16,392 bytes followed by 72-byte frames until 55 bytes are left; then a second queue of the class behind the carried deficit, for each quantum; exact
      - review case T1
    * - list_timing
-     - 1,024 descriptors with every fourth in queue 168, drained to leave 64 free in one bank; bursts of 32 enqueues to one queue, 0 to 18 cycles after the strobe of a run of 32 commands whose frees go to that bank; then every descriptor in use and one enqueue behind each command of a 100-command run; exact
+     - 1,024 descriptors with every fourth in queue 168, drained to leave 64 free in one bank; bursts of 32 enqueues to one queue, 0 to 18 cycles after the strobe of a run of 32 commands whose frees go to that bank; one enqueue sent 32 to 63 cycles after the acceptance of a one-command allocation, so that its pop falls 1 to 4 cycles before the free of that command in the same bank; then every descriptor in use and one enqueue behind each command of a 100-command run; exact
      - review case T2
    * - start_bound
-     - a first queue at deficit 0 below its 16,392-byte head frame, strobed 1 to 15 cycles after the end of the allocation before it, across the release and copy of the working set that it is loaded into; a second allocation of one T-CONT strobed 1 to 4 cycles after the first one's end; each strobe that meets the interface's conditions is checked against 9 cycles, and each latency is printed (``FIGURE start_latency_carried_N_cycles``, ``FIGURE start_latency_successor_N_cycles``)
+     - a first queue at deficit 0 below its 16,392-byte head frame (the deficit carried from its previous allocation), strobed 1 to 24 cycles after the end of the allocation before it, across the release and copy of the working set that it is loaded into (``FIGURE start_latency_carried_N_cycles``); the same queue behind two other 16-head loads accepted in the same cycles, so that its slot is copied late, strobed 26 to 33 cycles after the end before it and so across the first copy beat (``FIGURE start_latency_late_copy_N_cycles``); a second allocation of one T-CONT strobed 1, 2, 3, 4, 15 and 16 cycles after the first one's end (``FIGURE start_latency_successor_N_cycles``). Every strobe that meets the interface's conditions is checked against 9 cycles, and the run fails if none does
      - review case T3
    * - stream_load
-     - 600 1-byte packets on a class 0 queue while a class 3 queue of the same T-CONT gets one enqueue every 4 cycles, then four back-to-back allocations of two single-queue T-CONTs; a gap between two commands of the queue longer than the model's rounds allow fails (``FIGURE decisions_per_cycle_enqueue``, ``FIGURE decisions_per_cycle_burst``)
+     - 300 1-byte packets on a class 0 queue strobed more than 10 cycles after the last end, where any gap between two commands fails (``FIGURE decisions_per_cycle_plain``); 600 more while a class 3 queue of the same T-CONT gets one enqueue every 4 cycles, where the rate must be 2/3 within 0.05 decisions a cycle (``FIGURE decisions_per_cycle_enqueue``); then four back-to-back allocations of two single-queue T-CONTs, where a gap after the 10th command fails (``FIGURE decisions_per_cycle_burst``). A gap is a distance between two commands of the queue longer than the model's rounds allow
      - review case T4
    * - free_early
      - all 1,024 descriptors queued; 12 runs of 12 commands, each followed 1 to 12 cycles after its last command by 12 enqueues to another T-CONT, then one enqueue behind each command of a 200-command run; exact, so a drop that the model does not expect fails
@@ -134,7 +134,7 @@ These run outside the sign-off bench, through tests/own_checks.mk and tests/scan
      - clk_xgs high for 3.0 ns against a 3.1 ns limit
    * - check-bound
      - tests/bound_checks_tb.sv wraps the testbench, binds the checks of tb/tm_bound_checks.sv into the scheduler and the linked list, and runs drr_single, list_timing, free_early, min_packets and stream_corners
-     - list_timing on a copy of the linked list whose pop ignores the two-cycle wait after a pop of its bank
+     - list_timing on a copy of the linked list whose pop ignores the two-cycle wait after a pop of its bank, and on one whose push ignores it
    * - check-scan
      - tests/scan_shift_tb.sv shifts through all 16 chains of the placed netlist and compares every scan_out with its scan_in, delayed by exactly the chain length
      - chains 1 and 14 with the scan inputs of their last flip-flops swapped, and chain 5 with its last flip-flop bypassed
@@ -209,7 +209,7 @@ Every check was seen to fail once on a private copy of the RTL in the build fold
      - ``bank 0 popped 2 cycles after a pop``
    * - push after a pop
      - the free push ignores the wait after a pop of its bank
-     - free_early and workload
+     - free_early, workload and list_timing
      - ``bank 0 pushed 1 cycles after a pop``
    * - pop while queued
      - the free head is not advanced by a pop
@@ -232,7 +232,7 @@ Every check was seen to fail once on a private copy of the RTL in the build fold
      - stream_corners
      - ``chase epoch stepped from 0 to 2``
 
-Note that the push change passed list_timing. Its bursts pop the bank to which the run pushes, but no push fell into the two cycles after a pop of the same bank, so list_timing covers the second pop in n+2 and not the push in n+2. free_early and workload do produce that case.
+The push change first passed list_timing, because its bursts never put a push into the two cycles after a pop of the same bank. list_timing now also sweeps one enqueue around the free of a one-command allocation. On the RTL the push then waits until the third cycle after the pop (4 of the 32 delays), and the push change fails list_timing with ``bank 1 pushed 2 cycles after a pop`` at 74,813 ns and ``bank 1 pushed 1 cycles after a pop`` at 75,797 ns, followed by ``index 191 popped while it is queued``. The pop sent after the strobe cannot be used for this, because it waits for the release of the allocation's set and comes at least 16 cycles after the free.
 
 Results of the own checks
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -263,9 +263,9 @@ Each check was run once in the simulator, on the RTL and on the placed database 
      - caught
      - 19 s
    * - check-bound
-     - pass in all five runs (drr_single 7 DRR rounds, list_timing 1,507 pops, stream_corners 208 epoch changes)
-     - caught (``bank 0 popped 2 cycles after a pop``, then ``index 05f popped while it is queued``)
-     - 18 s
+     - pass in all five runs (drr_single 7 DRR rounds, list_timing 1,539 pops, stream_corners 208 epoch changes)
+     - both caught (``bank 0 popped 2 cycles after a pop``, then ``index 05f popped while it is queued``; ``bank 1 pushed 2 cycles after a pop``)
+     - 24 s
    * - check-scan
      - pass, every chain seen at its length with 0 wrong bits
      - swapped: chains 1 and 14 match at no delay (29 of 66 and 28 of 65 bits wrong); bypassed: chain 5 seen at 117 for 118 (697 of 1,359 bits wrong)
@@ -296,10 +296,10 @@ The sign-off command's bench check runs the twelve runs in Verilator on the RTL.
      - Result
    * - workload, mode_switch, reset_sweep, drain_refill, backpressure, min_packets, gpon
      - pass
-   * - reset_traffic,stream_corners; drr,drr_single; free_limit,list_timing,free_early
+   * - reset_traffic,stream_corners; drr,drr_single; free_limit,list_timing,free_early; load_enqueue,stream_load
      - pass
-   * - load_enqueue,stream_load; successor,start_bound
-     - fail in stream_load and start_bound (section Stream review tests); load_enqueue and successor pass
+   * - successor,start_bound
+     - fail in start_bound (section Stream review tests); successor passes
 
 .. list-table:: Figures
    :header-rows: 1
@@ -326,7 +326,7 @@ The upstream figure fell because the 240 allocations of the workload found fewer
 Stream review tests
 ~~~~~~~~~~~~~~~~~~~
 
-The six tests of the stream review were run on the RTL of commit d7b07f3, which this bench does not change: in the sign-off command's Verilator build with seed 1, and in the simulator with seeds 2 and 3, each with the bound checks. Every bound check passed in every run. Four tests pass and two fail, and the failures are kept as misses of the RTL, not of the bench.
+The six tests of the stream review were run on the RTL of commit d7b07f3. list_timing, start_bound and stream_load were then brought to the conditions of the interface specification (section Scheduling, paragraphs Start latency and Throughput) and run again on the same RTL, in the sign-off command's Verilator build with seed 1 and in the simulator with seeds 1 to 3. Every bound check passed in every run. Five tests pass and start_bound fails, and its failures are kept as misses.
 
 .. list-table::
    :header-rows: 1
@@ -339,7 +339,7 @@ The six tests of the stream review were run on the RTL of commit d7b07f3, which 
      - 7 DRR rounds, none in the cycle after another, no deficit above 147,463, and every command equal to the model's. The second round of review case T1 was not seen.
    * - list_timing
      - pass
-     - 1,507 pops and pushes with every index in at most one place, and no bank popped or pushed in the two cycles after its pop
+     - 1,539 pops and pushes with every index in at most one place, and no bank popped or pushed in the two cycles after its pop. Four of the 32 single enqueues put a free into the bank popped 1 or 2 cycles before, and the push waited for the third cycle.
    * - free_early
      - pass
      - no drop for a missing free descriptor in any of the 12 delays or in the 200-command run, so the early drop of review case T5 was not seen at the ports
@@ -348,14 +348,86 @@ The six tests of the stream review were run on the RTL of commit d7b07f3, which 
      - 208 epoch changes, every command of the exact T-CONTs equal to the model's, load latencies of 6 and 7 cycles beside the streaming allocation, mode changes and core resets with chase reads in flight passed
    * - start_bound
      - fail
-     - case (a): 21 cycles with the strobe 1 cycle after the end of the allocation before it, one cycle less for each cycle later, 11 and 10 cycles 13 and 14 cycles after it (the copy of the set) and 9 cycles at 15. Case (b): 19, 18, 17 and 16 cycles with the strobe 1 to 4 cycles after the first one's end. All meet the interface's conditions for the bound of 9 cycles. First message: ``start latency 21 cycles for allocation 2 (T-CONT 26), strobe at cycle 24682``
+     - 72 strobes checked against 9 cycles, 12 of them over it, all in the late copy sweep. First message: ``start latency 16 cycles for allocation 73 (T-CONT 25), strobe at cycle 41418``
    * - stream_load
-     - fail
-     - 0.692 decisions a cycle (108 gaps in 600 commands) with one enqueue every 4 cycles beside the stream queue. Back-to-back allocations: 1.000 for the first, then 0.876 to 0.884 with 6 gaps each. First message: ``single queue under enqueue load: 600 commands, 108 gaps, 0.692 decisions a cycle``
+     - pass
+     - one decision every cycle for the plain stream, 0.697 decisions a cycle under enqueue load, and no gap after the 10th command in back-to-back allocations
 
-Case (a) fails beyond the review's estimate of 11 cycles. A strobe that comes while the set that the allocation needs is still being released waits for the release as well as for the copy, and the interface's conditions do not exclude that case. Seeds 2 and 3 gave 22 cycles for case (a), the same successor figures, and 0.700 and 0.702 decisions a cycle under enqueue load.
+.. list-table:: start_bound latencies in cycles, Verilator, seed 1
+   :header-rows: 1
 
-The twelve sign-off runs, six of them now carrying the review tests, took about 9 s of Verilator wall time together, against the limit of 40 s. ``make bench`` took 4 min 45 s on a loaded machine, most of it in the Verilator build.
+   * - Case
+     - Strobe
+     - Conditions
+     - Latency
+   * - carried deficit, after a short allocation
+     - 1 to 23 cycles after its end (9 to 31 after the end two places before)
+     - contended, end two places before
+     - 21 falling to 9 at 15, 8 at 16, 7 from 17
+   * - carried deficit, after a short allocation
+     - 24 cycles after its end (32 after the end two places before)
+     - met
+     - 7
+   * - carried deficit, late copy
+     - 26 to 29 cycles after the end before it, 114 to 116 after its acceptance
+     - met
+     - 13, 11, 11, 10 (fail)
+   * - carried deficit, late copy
+     - 30 cycles after the end before it, on the first copy beat
+     - met
+     - 9
+   * - carried deficit, late copy
+     - 31 to 33 cycles after the end before it
+     - met
+     - 7
+   * - second of two allocations of the late copy sweep (T-CONT 25)
+     - 1 cycle after the end before it, about 64 after its acceptance
+     - met
+     - 15 to 17 (fail, every one of the 8)
+   * - successor of the same T-CONT
+     - 1 to 4 and 15 cycles after the first one's end
+     - contended, same T-CONT
+     - 19, 18, 17, 16 and 6
+   * - successor of the same T-CONT
+     - 16 cycles after the first one's end
+     - met
+     - 6
+
+The late copy sweep accepts three allocations with 16-head loads in consecutive cycles. Each load waits for the one before, so the second allocation is strobed before its slot is ready, and the third one's slot is copied into the standby set about 118 cycles after its acceptance. Its strobe was placed on the first copy beat with a private probe of the slot array's copy output in the simulator, which saw ``copy_valid`` high in the cycle after the strobe edge at 30 cycles and in the cycle of the strobe edge at 31. Every failing strobe of this sweep was accepted 64 or more cycles before its strobe, so it meets the list of conditions in the Start latency paragraph. The Allocations section gives the loading time of 64 cycles only "when no other load is under way", and the list does not repeat that condition. Either the list needs it, or the design misses the bound when loads queue. In the first sweep the gap of 32 cycles also makes strobes 17 to 23 cycles after the end before it contended, although they already gave 7 cycles, and the first strobe that meets both gaps gave 7 as well.
+
+stream_load checks the figures of the Throughput paragraph. The plain stream must make a decision in every cycle. Under one enqueue every 4 cycles the paragraph states that about one decision in three is lost, so the rate must lie within 0.05 of 2/3 decisions a cycle (0.617 to 0.717). The queue engine description gives 0.660 from the design's own measurement, and the bench saw 0.697 in Verilator and 0.703, 0.694 and 0.684 in the simulator with seeds 1 to 3. In back-to-back allocations the paragraph allows the first decisions to wait for descriptors without saying how many. The bench allows gaps up to the 10th command, the time the queue engine description gives a standby queue to fill its stream. Every gap seen lay between the 1st and the 10th command, 6 gaps in each allocation after the first (0.876 to 0.884 decisions a cycle overall).
+
+Each changed check was seen to fail on a bad input, kept in the build folder and never committed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Result
+   * - start latency bound
+     - limit of 5 cycles in a copy of the bench
+     - start_bound fails on all 72 checked strobes, the successor at 16 cycles with 6 and the first copy beat with 9 among them
+   * - end gaps
+     - gaps of 1 cycle in a copy of the bench
+     - start_bound checks 100 strobes and fails 30, the first ``start latency 21 cycles for allocation 2 (T-CONT 26)``
+   * - no strobe checked
+     - a copy of the bench that needs 1,000,000 cycles from acceptance to strobe
+     - ``start_bound: no strobe met the start latency conditions, so the bound was never checked``
+   * - plain stream
+     - cmd_ready 90% during the plain stream, in a copy of the bench
+     - ``plain stream: 300 commands, 29 gaps, 0.898 decisions a cycle, expected one every cycle``
+   * - rate under enqueue load
+     - an expected rate of 0.9 in a copy of the bench
+     - ``single queue under enqueue load: 600 commands, 0.703 decisions a cycle, expected 0.900 within 0.050``
+   * - back-to-back gaps
+     - no commands exempt at the start, in a copy of the bench
+     - ``back-to-back allocation 3: 6 gaps after the first 0 commands, 0.876 decisions a cycle``, and the same for allocations 4 and 5
+   * - push after a pop
+     - a copy of the linked list whose push ignores the wait after a pop of its bank
+     - list_timing in check-bound fails, as in section Bound checks
+
+The eleven runs that passed took 10.8 s of Verilator wall time together (the longest, mode_switch, 2.2 s), against the limit of 40 s. The failing run stops at its $error and prints no wall time. The bench check took 289 s in all, most of it in the Verilator build. ``make check-bound`` took 24 s with both of its bad inputs.
 
 The first runs on the RTL failed nine of the twelve runs. The faults they found, and their fixes, were: the pick passed over the pointer queue while its head was being refilled, where the specification now says that the decision waits; two working sets took one release grant in one cycle and lost a T-CONT's records, which hung the backpressure run; the enqueue stage took 8 cycles a descriptor, so allocations ended while descriptors still sat in the ingress FIFO; an allocation ending on a pick drop got an extra empty command; and DBRu reports waited for the standby working set. Two bench faults were fixed as well: the settle bound of 8 us had no basis in the specification and is now the specified enqueue bound of 6,144 core cycles, and the drop wait counted drops of descriptors that arrived while it waited.
 
