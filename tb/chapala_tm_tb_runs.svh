@@ -1189,6 +1189,8 @@
       allocs[y].offer_at = base;
       allocs[z].offer_at = base;
       wait_allocations();
+      $display("%0t ns: T-CONT 25 strobed %0d cycles after its acceptance, latency %0d cycles, %s", $realtime,
+               allocs[y].strobe_cycle - allocs[y].accept_cycle, allocs[y].latency, bound_note(y));
       $display("FIGURE start_latency_late_copy_%0d_cycles %0d", idle, allocs[z].latency);
       $display("%0t ns: T-CONT 26 strobed %0d cycles after its acceptance, %0d after the end before it and %0d after the end two before, latency %0d cycles, %s",
                $realtime, allocs[z].strobe_cycle - allocs[z].accept_cycle, gap_to_end(z, 1), gap_to_end(z, 2),
@@ -1229,6 +1231,7 @@
     int commands;
     int first;
     int first_gap;
+    longint quiet;
     real rate;
     real worst;
     start_run(1'b1);
@@ -1242,12 +1245,15 @@
     settle();
     clear_taken();
     record_all = 1'b1;
+    quiet = last_end_cycle;
     a = push_allocation(28, 300 * 16, 1'b0, LOAD_CYCLES, 1'b1, QUIET_BEFORE_STROBE + 1);
     wait_allocation(a);
     record_all = 1'b0;
+    quiet = allocs[a].strobe_cycle - quiet;
     gaps = command_gaps(a, 224, 0, rate, commands, first_gap);
     $display("stream_load: plain stream, %0d commands of queue 224, %0d gaps, strobe %0d cycles after the last end",
-             commands, gaps, gap_to_end(a, 1));
+             commands, gaps, quiet);
+    if (quiet <= QUIET_BEFORE_STROBE) fail($sformatf("plain stream strobed %0d cycles after the last end", quiet));
     $display("FIGURE decisions_per_cycle_plain %0.3f", rate);
     if (commands != 300 || gaps > 0)
       fail($sformatf("plain stream: %0d commands, %0d gaps, %0.3f decisions a cycle, expected one every cycle",
@@ -1261,8 +1267,11 @@
     model.set_traffic(28);
     clear_taken();
     record_all = 1'b1;
+    quiet = last_end_cycle;
     a = push_allocation(28, 600 * 16, 1'b0, LOAD_CYCLES, 1'b1, QUIET_BEFORE_STROBE + 1);
     while (!allocs[a].strobed) core_wait(1);
+    quiet = allocs[a].strobe_cycle - quiet;
+    if (quiet <= QUIET_BEFORE_STROBE) fail($sformatf("stream under enqueue load strobed %0d cycles after the last end", quiet));
     fork
       begin
         for (int i = 0; i < 150 && !allocs[a].ended; i++) begin
@@ -1274,8 +1283,8 @@
     wait_allocation(a);
     record_all = 1'b0;
     gaps = command_gaps(a, 224, 0, rate, commands, first_gap);
-    $display("stream_load: %0d commands of queue 224, %0d gaps, %0d descriptors taken by the switch port", commands,
-             gaps, sw_accepted);
+    $display("stream_load: %0d commands of queue 224, %0d gaps, strobe %0d cycles after the last end, %0d descriptors taken by the switch port",
+             commands, gaps, quiet, sw_accepted);
     $display("FIGURE decisions_per_cycle_enqueue %0.3f", rate);
     if (commands != 600 || rate < ENQUEUE_LOAD_RATE - ENQUEUE_LOAD_TOLERANCE ||
         rate > ENQUEUE_LOAD_RATE + ENQUEUE_LOAD_TOLERANCE)
