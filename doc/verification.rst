@@ -381,7 +381,7 @@ The six tests of the stream review were run on the RTL of commit d7b07f3. list_t
      - met
      - 7
    * - second of two allocations of the late copy sweep (T-CONT 25)
-     - 1 cycle after the end before it, about 64 after its acceptance
+     - 1 cycle after the end before it, 71 or 72 after its acceptance
      - met
      - 15 to 17 (fail, every one of the 8)
    * - successor of the same T-CONT
@@ -423,6 +423,9 @@ Each changed check was seen to fail on a bad input, kept in the build folder and
    * - back-to-back gaps
      - no commands exempt at the start, in a copy of the bench
      - ``back-to-back allocation 3: 6 gaps after the first 0 commands, 0.876 decisions a cycle``, and the same for allocations 4 and 5
+   * - quiet time before the stream's strobe
+     - 10,000 cycles required in a copy of the bench
+     - ``plain stream strobed 1662 cycles after the last end``, and the same for the stream under enqueue load
    * - push after a pop
      - a copy of the linked list whose push ignores the wait after a pop of its bank
      - list_timing in check-bound fails, as in section Bound checks

@@ -974,8 +974,8 @@
   endtask
 
   // Gaps between the commands of one queue in one allocation, counting model rounds as decisions. Gaps before
-  // command number settle are left out of the count and reported in first_gap only.
-  function automatic int command_gaps(int k, int queue, int settle, output real rate, output int commands,
+  // command number exempt are left out of the count and reported in first_gap only.
+  function automatic int command_gaps(int k, int queue, int exempt, output real rate, output int commands,
                                       output int first_gap);
     longint first;
     longint last;
@@ -993,7 +993,7 @@
       else begin
         decisions += 1 + taken_rounds[i];
         if (taken_cycles[i] - last > 1 + taken_rounds[i]) begin
-          if (commands >= settle) gaps++;
+          if (commands >= exempt) gaps++;
           if (first_gap < 0) first_gap = commands;
         end
       end
