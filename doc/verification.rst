@@ -395,7 +395,7 @@ The six tests of the stream review were run on the RTL of commit d7b07f3. list_t
 
 The late copy sweep accepts three allocations with 16-head loads in consecutive cycles. Each load waits for the one before, so the second allocation is strobed before its slot is ready, and the third one's slot is copied into the standby set about 118 cycles after its acceptance. Its strobe was placed on the first copy beat with a private probe of the slot array's copy output in the simulator, which saw ``copy_valid`` high in the cycle after the strobe edge at 30 cycles and in the cycle of the strobe edge at 31. Every failing strobe of this sweep was accepted 64 or more cycles before its strobe, so it meets the list of conditions in the Start latency paragraph. The Allocations section gives the loading time of 64 cycles only "when no other load is under way", and the list does not repeat that condition. Either the list needs it, or the design misses the bound when loads queue. In the first sweep the gap of 32 cycles also makes strobes 17 to 23 cycles after the end before it contended, although they already gave 7 cycles, and the first strobe that meets both gaps gave 7 as well.
 
-stream_load checks the figures of the Throughput paragraph. The plain stream must make a decision in every cycle. Under one enqueue every 4 cycles the paragraph states that about one decision in three is lost, so the rate must lie within 0.05 of 2/3 decisions a cycle (0.617 to 0.717). The queue engine description gives 0.660 from the design's own measurement, and the bench saw 0.697 in Verilator and 0.703, 0.694 and 0.684 in the simulator with seeds 1 to 3. In back-to-back allocations the paragraph allows the first decisions to wait for descriptors without saying how many. The bench allows gaps up to the 10th command, the time the queue engine description gives a standby queue to fill its stream. Every gap seen lay between the 1st and the 10th command, 6 gaps in each allocation after the first (0.876 to 0.884 decisions a cycle overall).
+stream_load checks the figures of the Throughput paragraph. The plain stream must make a decision in every cycle. Under one enqueue every 4 cycles the paragraph states that about one decision in three is lost, so the rate must lie within 0.05 of 2/3 decisions a cycle (0.617 to 0.717). The Queue engine document (section Measured figures) gives 0.660 from the design's own measurement, and the bench saw 0.697 in Verilator and 0.703, 0.694 and 0.684 in the simulator with seeds 1 to 3. In back-to-back allocations the paragraph allows the first decisions to wait for descriptors without saying how many. The bench allows gaps up to the 10th command, because the Queue engine document gives a standby queue about 10 cycles to fill its stream. Every gap seen lay between the 1st and the 10th command, 6 gaps in each allocation after the first (0.876 to 0.884 decisions a cycle overall).
 
 Each changed check was seen to fail on a bad input, kept in the build folder and never committed:
 
