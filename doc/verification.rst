@@ -430,7 +430,7 @@ Each changed check was seen to fail on a bad input, kept in the build folder and
      - a copy of the linked list whose push ignores the wait after a pop of its bank
      - list_timing in check-bound fails, as in section Bound checks
 
-The eleven runs that passed took 10.8 s of Verilator wall time together (the longest, mode_switch, 2.2 s), against the limit of 40 s. The failing run stops at its $error and prints no wall time. The bench check took 289 s in all, most of it in the Verilator build. ``make check-bound`` took 24 s with both of its bad inputs.
+The eleven runs that passed took 10.4 s of Verilator wall time together (the longest, mode_switch, 2.0 s), against the limit of 40 s. The failing run stops at its $error and prints no wall time. The bench check took 245 s and ``make bench`` 4 min 8 s, most of it in the Verilator build. ``make check-bound`` took 24 s with both of its bad inputs.
 
 The first runs on the RTL failed nine of the twelve runs. The faults they found, and their fixes, were: the pick passed over the pointer queue while its head was being refilled, where the specification now says that the decision waits; two working sets took one release grant in one cycle and lost a T-CONT's records, which hung the backpressure run; the enqueue stage took 8 cycles a descriptor, so allocations ended while descriptors still sat in the ingress FIFO; an allocation ending on a pick drop got an extra empty command; and DBRu reports waited for the standby working set. Two bench faults were fixed as well: the settle bound of 8 us had no basis in the specification and is now the specified enqueue bound of 6,144 core cycles, and the drop wait counted drops of descriptors that arrived while it waited.
 
