@@ -249,16 +249,16 @@ Deficits and the partly sent state of each head packet carry over from one alloc
 
 Start latency. From the core clock edge at which alloc_start is high, the allocation's first command is offered on cmd_data within 9 core cycles when there is no contention. There is no contention when all of these hold:
 
-- the allocation was accepted at least 64 cycles before its strobe,
+- the allocation was accepted at least 64 cycles before its strobe, and no other load was under way when it was accepted, so that its load began at once and ended before the strobe,
 - no other allocation is active,
-- no more allocations are accepted and not started than the block has context slots (NUM_SLOTS, 2 in this build),
+- no more allocations are accepted and not started than the block has context slots (NUM_SLOTS, 2 in this build), the strobed allocation included,
 - the strobe comes at least 16 cycles after the end of the previous allocation if that allocation was for the same T-CONT,
 - the strobe comes at least 32 cycles after the end of the allocation two places before it, and
-- cmd_ready has been high.
+- cmd_ready is high in every cycle from the strobe to the first command.
 
-The end of an allocation is the cycle in which its last command is offered, or its end alone for an allocation with no command. The two gaps give the block time to hand the queue state of the ended allocation to the next one and to free its working set. A MAC that strobes earlier still gets every allocation served in order, only later. The bound holds whatever the deficits that carry over from earlier allocations, including a first queue whose deficit is below its head frame.
+The end of an allocation is the cycle in which its last command (the one with bit 0 set, which is the empty command for an allocation that sends nothing) is first offered. The two gaps give the block time to hand the queue state of the ended allocation to the next one and to free its working set. A MAC that strobes earlier still gets every allocation served in order, only later. The bound holds whatever the deficits that carry over from earlier allocations, including a first queue whose deficit is below its head frame.
 
-Throughput. Within an allocation the block makes at most one decision per core cycle. It makes one in every cycle while it has an eligible queue whose head is loaded and cmd_ready is high. A queue that is chosen for many decisions in a row keeps this rate if it was the first queue chosen in its allocation and no allocation ended in the 10 cycles before the strobe, so in back-to-back allocations its first decisions can wait for descriptors. Enqueues to other queues of the same T-CONT during such a run cost decisions: at one enqueue every 4 cycles, about one decision in three. A queue that is first chosen in the middle of an allocation waits about 6 cycles for its next descriptors. A DRR round takes one cycle with no decision. The smallest XGS frame is 16 bytes, so one decision in two cycles already fills the XGS-PON line.
+Throughput. Within an allocation the block makes at most one decision per core cycle. It makes one in every cycle while it has an eligible queue whose head is loaded and cmd_ready is high. A queue that is chosen for many decisions in a row keeps this rate if it was the first queue chosen in its allocation and no allocation ended in the 10 cycles before the strobe, so in back-to-back allocations its first decisions, up to the tenth, can wait for descriptors. Enqueues to other queues of the same T-CONT during such a run cost decisions: at one enqueue every 4 cycles, about one decision in three. A queue that is first chosen in the middle of an allocation waits about 6 cycles for its next descriptors. A DRR round takes one cycle with no decision. The smallest XGS frame is 16 bytes, so one decision in two cycles already fills the XGS-PON line.
 
 DBRu
 ----

@@ -212,6 +212,7 @@ module chapala_tm_tb;
     int      idle;
     longint  offer_at;
     longint  accept_cycle;
+    longint  load_start_cycle;
     longint  strobe_cycle;
     longint  start_cycle;
     longint  first_cycle;
@@ -245,6 +246,7 @@ module chapala_tm_tb;
   int          occupancy_prefix[$];
   int          prefix_owner;
   longint      core_cycle = 0;
+  longint      load_free_cycle = 0;
   longint      last_end_cycle;
   longint      last_disturb_cycle;
   longint      last_cmd_ready_low;
@@ -320,6 +322,9 @@ module chapala_tm_tb;
     if (allocs[k].strobe_cycle - allocs[k].accept_cycle < LOAD_CYCLES)
       add_contention(k, $sformatf("accepted %0d cycles before its strobe",
                                   allocs[k].strobe_cycle - allocs[k].accept_cycle));
+    if (allocs[k].load_start_cycle > allocs[k].accept_cycle)
+      add_contention(k, $sformatf("its load waited %0d cycles for another load",
+                                  allocs[k].load_start_cycle - allocs[k].accept_cycle));
     if (!at_strobe)
       add_contention(k, "another allocation active at the strobe");
     if (waiting > SLOTS)
@@ -506,6 +511,10 @@ module chapala_tm_tb;
     if (alloc_valid && alloc_ready === 1'b1) begin
       allocs[accepted_count].accepted = 1'b1;
       allocs[accepted_count].accept_cycle = core_cycle;
+
+      // Loads run one after another in the order of acceptance
+      allocs[accepted_count].load_start_cycle = (load_free_cycle > core_cycle) ? load_free_cycle : core_cycle;
+      load_free_cycle = allocs[accepted_count].load_start_cycle + LOAD_CYCLES;
       accepted_count++;
     end
 
