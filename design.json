@@ -87,13 +87,13 @@
     "plusargs": [
       "+test=workload",
       "+test=mode_switch",
-      "+test=reset_traffic",
+      "+test=reset_traffic,stream_corners",
       "+test=reset_sweep",
       "+test=drain_refill",
-      "+test=load_enqueue",
-      "+test=drr",
-      "+test=free_limit",
-      "+test=successor",
+      "+test=load_enqueue,stream_load",
+      "+test=drr,drr_single",
+      "+test=free_limit,list_timing,free_early",
+      "+test=successor,start_bound",
       "+test=backpressure",
       "+test=min_packets",
       "+test=gpon"

@@ -13,6 +13,12 @@ module chapala_tm_tb;
   localparam int DBRU_LIMIT = 9;
   localparam int LOAD_CYCLES = 64;
   localparam int SLOTS = 2;
+  localparam int SAME_TCONT_GAP = 16;
+  localparam int TWO_BEFORE_GAP = 32;
+  localparam int QUIET_BEFORE_STROBE = 10;
+  localparam int STREAM_FILL_COMMANDS = 10;
+  localparam real ENQUEUE_LOAD_RATE = 2.0 / 3.0;
+  localparam real ENQUEUE_LOAD_TOLERANCE = 0.05;
   localparam int ENQUEUE_BOUND_CYCLES = 6144;
   localparam realtime RESET_MIN_NS = 300.0;
   localparam int SWITCH_READY_EDGES = 33;
@@ -93,6 +99,8 @@ module chapala_tm_tb;
 
   tm_model model;
   string   test_name;
+  string   test_list;
+  int      tests_run;
   int      seed;
   bit [31:0] rng_state;
 
@@ -204,10 +212,12 @@ module chapala_tm_tb;
     int      idle;
     longint  offer_at;
     longint  accept_cycle;
+    longint  load_start_cycle;
     longint  strobe_cycle;
     longint  start_cycle;
     longint  first_cycle;
     longint  end_cycle;
+    longint  end_offer_cycle;
     bit      accepted;
     bit      strobed;
     bit      started;
@@ -224,6 +234,7 @@ module chapala_tm_tb;
   } allocation_t;
 
   allocation_t allocs[$];
+  string       contention[int];
   int          offered_count;
   int          accepted_count;
   int          strobed_count;
@@ -235,6 +246,7 @@ module chapala_tm_tb;
   int          occupancy_prefix[$];
   int          prefix_owner;
   longint      core_cycle = 0;
+  longint      load_free_cycle = 0;
   longint      last_end_cycle;
   longint      last_disturb_cycle;
   longint      last_cmd_ready_low;
@@ -257,6 +269,12 @@ module chapala_tm_tb;
   bit          record_cycles;
   longint      command_cycles[$];
   int          command_rounds[$];
+  bit          record_all;
+  longint      taken_cycles[$];
+  int          taken_queues[$];
+  int          taken_allocs[$];
+  int          taken_rounds[$];
+  bit          strobe_hold;
   longint      total_frame_bytes;
   longint      total_commands;
   int          worst_latency;
@@ -282,6 +300,10 @@ module chapala_tm_tb;
     return allocs.size() - 1;
   endfunction
 
+  function void add_contention(int k, string reason);
+    contention[k] = (contention[k] == "") ? reason : {contention[k], ", ", reason};
+  endfunction
+
   function void start_allocation(int k, longint cycle, bit at_strobe);
     int previous;
     int waiting;
@@ -291,13 +313,31 @@ module chapala_tm_tb;
     allocs[k].xgs = mac_xgs;
     allocs[k].exact = model.exact[allocs[k].tcont];
     previous = k - 1;
-    // count the allocations accepted and not started at the strobe, which the slots must hold
+
+    // Judge the strobe by the start latency conditions of the interface. cmd_ready is judged at the first command.
     waiting = 0;
     for (int j = k; j < allocs.size(); j++)
       if (allocs[j].accepted && allocs[j].accept_cycle <= allocs[k].strobe_cycle) waiting++;
-    allocs[k].uncontended = (waiting <= SLOTS) && at_strobe && (allocs[k].strobe_cycle - allocs[k].accept_cycle >= LOAD_CYCLES) &&
-                            (previous < 0 || allocs[k].accept_cycle - allocs[previous].accept_cycle >= LOAD_CYCLES) &&
-                            (cycle - last_disturb_cycle > 400);
+    contention[k] = "";
+    if (allocs[k].strobe_cycle - allocs[k].accept_cycle < LOAD_CYCLES)
+      add_contention(k, $sformatf("accepted %0d cycles before its strobe",
+                                  allocs[k].strobe_cycle - allocs[k].accept_cycle));
+    if (allocs[k].load_start_cycle > allocs[k].accept_cycle)
+      add_contention(k, $sformatf("its load waited %0d cycles for another load",
+                                  allocs[k].load_start_cycle - allocs[k].accept_cycle));
+    if (!at_strobe)
+      add_contention(k, "another allocation active at the strobe");
+    if (waiting > SLOTS)
+      add_contention(k, $sformatf("%0d allocations accepted and not started", waiting));
+    if (previous >= 0 && allocs[previous].tcont == allocs[k].tcont && allocs[previous].ended &&
+        allocs[k].strobe_cycle - allocs[previous].end_offer_cycle < SAME_TCONT_GAP)
+      add_contention(k, $sformatf("%0d cycles after the end of the same T-CONT",
+                                  allocs[k].strobe_cycle - allocs[previous].end_offer_cycle));
+    if (previous >= 1 && allocs[previous - 1].ended &&
+        allocs[k].strobe_cycle - allocs[previous - 1].end_offer_cycle < TWO_BEFORE_GAP)
+      add_contention(k, $sformatf("%0d cycles after the end two places before",
+                                  allocs[k].strobe_cycle - allocs[previous - 1].end_offer_cycle));
+    allocs[k].uncontended = (contention[k] == "");
     expected_cmds.delete();
     expected_rounds.delete();
     occupancy_prefix.delete();
@@ -332,8 +372,10 @@ module chapala_tm_tb;
   function void take_command(logic [127:0] c);
     int k;
     int frame;
+    int rounds;
     logic [127:0] want;
     k = ended_count;
+    rounds = 0;
     model.check_command(c, allocs[k].tcont, allocs[k].xgs, $realtime, frame);
     if (allocs[k].exact) begin
       if (expected_cmds.size() == 0)
@@ -348,11 +390,18 @@ module chapala_tm_tb;
         end else if (c != want)
           fail($sformatf("allocation %0d cycle %0d command %0d: seen %s, expected %s", k, core_cycle,
                          allocs[k].commands, describe(c), describe(want)));
+        rounds = expected_rounds.size() > 0 ? expected_rounds.pop_front() : 0;
         if (record_cycles) begin
           command_cycles.push_back(core_cycle);
-          command_rounds.push_back(expected_rounds.size() > 0 ? expected_rounds.pop_front() : 0);
+          command_rounds.push_back(rounds);
         end
       end
+    end
+    if (record_all) begin
+      taken_cycles.push_back(core_cycle);
+      taken_queues.push_back(cmd_queue(c));
+      taken_allocs.push_back(k);
+      taken_rounds.push_back(rounds);
     end
     allocs[k].commands++;
     allocs[k].frame_sum += frame;
@@ -462,6 +511,10 @@ module chapala_tm_tb;
     if (alloc_valid && alloc_ready === 1'b1) begin
       allocs[accepted_count].accepted = 1'b1;
       allocs[accepted_count].accept_cycle = core_cycle;
+
+      // Loads run one after another in the order of acceptance
+      allocs[accepted_count].load_start_cycle = (load_free_cycle > core_cycle) ? load_free_cycle : core_cycle;
+      load_free_cycle = allocs[accepted_count].load_start_cycle + LOAD_CYCLES;
       accepted_count++;
     end
 
@@ -480,7 +533,11 @@ module chapala_tm_tb;
             fail($sformatf("first command of allocation %0d (T-CONT %0d) at cycle %0d came before its DBRu report",
                            k, allocs[k].tcont, core_cycle));
           allocs[k].latency = int'(core_cycle - 1 - allocs[k].strobe_cycle);
-          if (allocs[k].uncontended && last_cmd_ready_low < allocs[k].strobe_cycle) begin
+          if (allocs[k].uncontended && last_cmd_ready_low >= allocs[k].strobe_cycle) begin
+            allocs[k].uncontended = 1'b0;
+            add_contention(k, "cmd_ready low after the strobe");
+          end
+          if (allocs[k].uncontended) begin
             latency_samples++;
             if (allocs[k].latency > worst_latency) worst_latency = allocs[k].latency;
             if (allocs[k].latency > STARTUP_LIMIT)
@@ -488,6 +545,7 @@ module chapala_tm_tb;
                              allocs[k].latency, k, allocs[k].tcont, allocs[k].strobe_cycle));
           end
         end
+        if (cmd_data[0] && allocs[k].end_offer_cycle == 0) allocs[k].end_offer_cycle = core_cycle;
         if (cmd_ready) take_command(cmd_data);
       end
     end
@@ -523,7 +581,7 @@ module chapala_tm_tb;
     if (!alloc_valid) alloc_data = rnd();
 
     alloc_start = 1'b0;
-    if (core_rst_n && !mode_switching && !in_core_init) begin
+    if (core_rst_n && !mode_switching && !in_core_init && !strobe_hold) begin
       if (spurious_strobes > 0 && strobed_count == accepted_count && ended_count == strobed_count &&
           offered_count == accepted_count) begin
         alloc_start = 1'b1;
@@ -781,6 +839,7 @@ module chapala_tm_tb;
   function void core_reset_asserted();
     model.reset_all();
     allocs.delete();
+    contention.delete();
     offered_count = 0;
     accepted_count = 0;
     strobed_count = 0;
@@ -1085,14 +1144,15 @@ module chapala_tm_tb;
   endtask
 
   // Mode change as the MAC performs it
-  task automatic switch_mode(bit xgs);
+  // An accepted allocation may be kept waiting through the change, which the interface allows
+  task automatic switch_mode(bit xgs, bit keep_accepted = 1'b0);
     int waited;
     bit generating;
     bit checked;
     logic [31:0] data;
     generating = alloc_gen_on;
     alloc_gen_on = 1'b0;
-    wait_allocations();
+    if (!keep_accepted) wait_allocations();
     mac_hold = 1'b1;
     while (offered_count != accepted_count) core_wait(1);
     core_wait(rnd_range(2, 20));
@@ -1200,6 +1260,8 @@ module chapala_tm_tb;
     switch_new_edges = 0;
     switch_ready_cycles = 0;
     record_cycles = 1'b0;
+    record_all = 1'b0;
+    strobe_hold = 1'b0;
     total_frame_bytes = 0;
     total_commands = 0;
     worst_latency = 0;
@@ -1227,11 +1289,28 @@ module chapala_tm_tb;
     alloc_gen_grant_min = 200;
     alloc_gen_grant_max = 4000;
     alloc_gen_dbru_percent = 0;
-    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("test=%s", test_list)) test_list = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     rng_state = 32'h9E3779B9 ^ (seed * 32'h01000193);
     if (rng_state == 0) rng_state = 1;
-    $display("test %s seed %0d, clk_xgs period %0.3f ns", test_name, seed, xgs_period_ns);
+
+    // run the tests of a comma-separated list in turn, each from its own reset
+    test_list = {test_list, ","};
+    while (test_list.len() > 1) begin
+      int comma;
+      comma = 0;
+      while (test_list[comma] != ",") comma++;
+      test_name = test_list.substr(0, comma - 1);
+      test_list = test_list.substr(comma + 1, test_list.len() - 1);
+      if (tests_run > 0) bench_defaults();
+      tests_run++;
+      $display("test %s seed %0d, clk_xgs period %0.3f ns", test_name, seed, xgs_period_ns);
+      run_test();
+    end
+    end_run();
+  end
+
+  task automatic run_test();
     case (test_name)
       "workload": run_workload();
       "mode_switch": run_mode_switch();
@@ -1245,10 +1324,44 @@ module chapala_tm_tb;
       "backpressure": run_backpressure();
       "min_packets": run_min_packets();
       "gpon": run_gpon();
+      "drr_single": run_drr_single();
+      "list_timing": run_list_timing();
+      "start_bound": run_start_bound();
+      "stream_load": run_stream_load();
+      "free_early": run_free_early();
+      "stream_corners": run_stream_corners();
       default: fatal($sformatf("unknown test %s", test_name));
     endcase
-    end_run();
-  end
+  endtask
+
+  // Settings that a run may change, back to their start values for the next test of a list
+  function void bench_defaults();
+    traffic_on = 1'b0;
+    traffic_queues.delete();
+    traffic_miss_percent = 0;
+    traffic_length_max = 0;
+    alloc_gen_on = 1'b0;
+    alloc_gen_tconts.delete();
+    alloc_gen_depth = 4;
+    alloc_gen_grant_min = 200;
+    alloc_gen_grant_max = 4000;
+    alloc_gen_dbru_percent = 0;
+    sw_gap_percent = 0;
+    drop_ready_percent = 100;
+    drop_ready_hold_low = 1'b0;
+    cmd_ready_percent = 100;
+    spurious_strobes = 0;
+    mac_hold = 1'b0;
+    strobe_hold = 1'b0;
+    record_cycles = 1'b0;
+    record_all = 1'b0;
+    command_cycles.delete();
+    command_rounds.delete();
+    total_frame_bytes = 0;
+    total_commands = 0;
+    worst_latency = 0;
+    latency_samples = 0;
+  endfunction
 
   // Watchdog
   initial begin : watchdog
