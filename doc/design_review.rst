@@ -205,17 +205,17 @@ The stream of the queue under service and the chase of its two lists were added 
      - The documents gave two timings for the free lists. Under the specification's (free head registered at the end of n+1, bank free in n+2), a free pushed in n+2 to the bank popped in n is overwritten by the pop's registration, and one descriptor is lost or handed out twice (R4 again).
      - serious
      - The RTL has the queue-engine document's timing (free head at the end of n+2, no pop or push in n+1 and n+2, frees through an 8-entry queue, responses after 3 cycles, link and chase ahead of frees, pops and refills). The specification now refers to that document, decisions 9, 11 and 12 are corrected, and the linked-list model follows the RTL. The model fails on a variant that pushes in n+2.
-     - linked-list model; ``list_timing``, ``back_to_back_pop``
+     - linked-list model; ``list_timing``; bound checks (``make check-bound``)
    * - T3
      - The 9-cycle start bound fails (a) for a first queue below its head frame, which needs a round first, while the standby set is still being copied and (b) for a second allocation of one T-CONT strobed at the first one's end (19 cycles). An allocation two places after a short one is strobed too early in the same way (33 cycles).
      - serious
      - Case (a) is within the bound: the picked queue is eligible in the cycle after the round (T1), so a round costs one cycle, 7 cycles with a ready set and 9 while it is copied. For (b) the set can only be ready once the previous allocations have released it, so the interface specification now states the bound's conditions: 16 cycles from the end of an allocation to the strobe of the next one of the same T-CONT, and 32 cycles to the strobe of the allocation two places later. The specification's and the queue-engine document's latency tables now count alike.
-     - ``start_bound``, ``drr_single``, ``workload``
+     - ``start_bound`` (every strobe that meets the conditions within 9 cycles, including the condition that its load began at acceptance, which the bench found missing from the list), ``drr_single``, ``workload``
    * - T4
      - The chase makes one read a cycle for both lists, so each chase cycle lost to a write after the 2-cycle margin costs a decision, and the next allocation starts with a nearly empty stream. The interface still blamed free-list updates for lost decisions.
      - minor
      - The queue-engine document gives the conditions of one decision a cycle. A run with an enqueue to another queue every 4 cycles gave 0.660 decisions a cycle, not the 7 in 8 estimated, and every lost cycle was one of ``free_hold``: the free queue drains no faster than it fills, so each free that waits for its bank stays behind. The interface specification's throughput paragraph now gives this figure and the back-to-back case. Pushing two frees a cycle is left open. The line rate is still met, since one decision in two cycles fills it.
-     - ``min_packets`` (with enqueues to another queue and back-to-back allocations)
+     - ``stream_load`` (0.697 decisions a cycle under an enqueue every 4 cycles, no gap after the tenth command in back-to-back allocations), ``min_packets``
    * - T5
      - With every descriptor queued and the stream sending one command a cycle, sent descriptors wait in the free queue (up to 15 cycles were seen), and an enqueue after their commands was dropped for want of a free descriptor.
      - minor
@@ -225,10 +225,10 @@ The stream of the queue under service and the chase of its two lists were added 
      - Cases the review did not reach: the 2-bit epoch and its wrap-around, a credit in the cycle of an epoch change, a mode change or core reset with chase reads in flight, and a link in the cycle of a credit of the list's tail.
      - minor
      - None needed. The specification (section "Stream and chase") gives for each the reason it cannot go wrong.
-     - ``stream_load``, ``mode_switch``, ``reset_traffic``, ``min_packets``
+     - ``stream_corners``, ``mode_switch``, ``reset_traffic``, ``min_packets``
    * - T7
      - Chase reads go ahead of slot prefetches, and a stream queue whose descriptors all lie in one bank keeps that bank busy at one decision a cycle, so a load can take longer than the 64 cycles that the interface allows.
      - minor
      - Partly open. With descriptors spread over the banks, a load of 16 prefetches took 41 to 42 cycles beside a stream at one decision a cycle (34 without). The single-bank case is not measured.
-     - ``stream_load``
+     - ``stream_corners`` (loads of 6 to 7 cycles' start beside a streaming allocation)
 
