@@ -230,5 +230,5 @@ The stream of the queue under service and the chase of its two lists were added 
      - Chase reads go ahead of slot prefetches, and a stream queue whose descriptors all lie in one bank keeps that bank busy at one decision a cycle, so a load can take longer than the 64 cycles that the interface allows.
      - minor
      - Partly open. With descriptors spread over the banks, a load of 16 prefetches took 41 to 42 cycles beside a stream at one decision a cycle (34 without). The single-bank case is not measured.
-     - ``stream_corners`` (loads of 6 to 7 cycles' start beside a streaming allocation)
+     - ``stream_corners`` (allocations loaded beside a streaming allocation start in 6 to 7 cycles)
 
