@@ -61,7 +61,7 @@ EQ_WALL_SECONDS := 3600
 define eq_prepare
 rm -rf $(6)/in && mkdir -p $(6)/in
 $(SYNTH_TOOL) ref --top $(1) --lib $(KIT_SLOW_LIB) $(foreach lib,$(KIT_MACRO_SLOW_LIBS),--lib $(lib)) \
-    $(foreach folder,$(3),-I $(folder)) --threads $(TOOL_THREADS) --remove-port $(EQ_SCAN_OUTPUTS) --findings $(6)/in/ref.findings -o $(6)/in/ref.v $(2) \
+    $(foreach folder,$(3),-I $(folder)) --threads $(TOOL_THREADS) --names slang --remove-port $(EQ_SCAN_OUTPUTS) --findings $(6)/in/ref.findings -o $(6)/in/ref.v $(2) \
     > $(6)/ref.log 2>&1
 sed -e '/^module $(1)(/,/);/s/,[[:space:]]*$(EQ_SCAN_OUTPUTS)\b//' \
     -e 's/^\([[:space:]]*\)output\(.*[[:space:]]\)$(EQ_SCAN_OUTPUTS);/\1wire\2$(EQ_SCAN_OUTPUTS);/' $(4) > $(6)/in/net.v
