@@ -271,4 +271,4 @@ Figures come from the runs recorded in runs/. Run r25 measured the high and low 
      - 6.420
      - 6.428
 
-Every XGS phase meets 3.2 ns. The shortest high phase is on slot registers behind the gate copies, 1 ps above the limit at the slow corner, so you should expect a miss there first if the tree changes. A stage trace of the tree read 3.207 ns of high phase at the test mux output at the slow corner in XGS mode (3.212 ns at the fast corner), so the mux and test mux lose about 8 ps at the slow corner, a little more than the estimate. The report does not yet cover the mux output, the test mux output or the half-period enable path.
+In run r25 every XGS phase met 3.2 ns. The shortest high phase was on slot registers behind the gate copies, 1 ps above the limit at the slow corner. On the r28 layout, built with the same construction from the netlist that names every register as the RTL does, that margin was gone: the routed report reads 3.191 ns high and 3.209 ns low at the slow corner and 3.201 and 3.215 ns at the fast corner in XGS mode, with insertion 2.807 ns and skew 0.271 ns (slow) and 1.341 and 0.127 ns (fast). The sinks under 3.2 ns are slot registers behind the gate copies and the clock pins of the bank 2 and 3 descriptor SRAMs, so the phase at the sinks stays open. A stage trace of the tree read 3.207 ns of high phase at the test mux output at the slow corner in XGS mode (3.212 ns at the fast corner), so the mux and test mux lose about 8 ps at the slow corner, a little more than the estimate. The report does not yet cover the mux output, the test mux output or the half-period enable path.
