@@ -2,11 +2,116 @@
 
 source flow/settings.tcl
 
-# Read the routed design
-load_libraries slow
-read_db $flow_dir/5_route.odb
+# Read the routed design in every mode at both corners
+load_modes $flow_dir/5_route.odb
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers
+foreach {layer adjustment} $route_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 set final_dir $flow_dir/final
 file mkdir $final_dir
+set block [ord::get_db_block]
+
+# Sign-off takes the maximum RC corner as the nominal extraction with 1.12 times its capacitance, while the
+# flow times the nominal one. Read that corner's loads from a scaled copy of the extraction and list every
+# driver over its capacitance limit.
+set max_rc_scale 1.12
+proc capacitance_violators {} {
+    global extraction_rules final_dir max_rc_scale
+    extract_parasitics -ext_model_file $extraction_rules
+    write_spef $final_dir/eco_nominal.spef
+    exec python3 scripts/scale_spef.py --input $final_dir/eco_nominal.spef --output $final_dir/eco_max_rc.spef \
+        --factor $max_rc_scale
+    read_spef $final_dir/eco_max_rc.spef
+    with_output_to_variable report { report_check_types -max_capacitance -violators -digits 4 }
+    set pins {}
+    foreach line [split $report "\n"] {
+        if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+            if {$pin ni $pins} { lappend pins $pin }
+        }
+    }
+    file delete $final_dir/eco_nominal.spef $final_dir/eco_max_rc.spef
+    return $pins
+}
+
+# Give each such driver the next larger cell of its kind
+proc larger_master {master} {
+    if {![regexp {^(.*_)([0-9]+)$} [$master getName] -> stem size]} { return "" }
+    set db [ord::get_db]
+    foreach next [list [expr {$size * 2}] [expr {$size + 1}] [expr {$size * 4}]] {
+        set candidate [$db findMaster $stem$next]
+        if {$candidate ne "NULL" && [lsearch -glob $::dont_use_cells [$candidate getName]] < 0} {
+            return $candidate
+        }
+    }
+    return ""
+}
+
+set violators [capacitance_violators]
+puts "final: [llength $violators] drivers over their capacitance limit at maximum RC"
+set resized {}
+if {[llength $violators]} {
+    remove_fillers
+    global_route -start_incremental
+
+    foreach pin_name $violators {
+        set instance_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
+        set inst [$block findInst $instance_name]
+        if {$inst eq "NULL"} {
+            puts "final: no instance for $pin_name"
+            exit 1
+        }
+        set master [larger_master [$inst getMaster]]
+        if {$master eq ""} {
+            puts "final: no larger cell for [$inst getName] ([[$inst getMaster] getName])"
+            exit 1
+        }
+        puts "final: $pin_name [[$inst getMaster] getName] to [$master getName]"
+        replace_cell [$inst getName] [$master getName]
+        lappend resized $inst
+    }
+
+    # Legalize the resized cells alone, and route every net that touches them again
+    set held {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $resized} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    }
+    detailed_placement
+    foreach inst $held { $inst setPlacementStatus PLACED }
+    foreach inst $resized {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+    }
+    global_route -end_incremental
+    set_thread_count $route_threads
+    detailed_route -output_drc $report_dir/final_drc.rpt -droute_end_iter 64 -verbose 1
+    filler_placement $fill_cells
+    global_connect
+    check_placement
+
+    # Stop on anything that the change left behind
+    set remaining [capacitance_violators]
+    drt::check_drc -output_file $report_dir/final_drc.rpt
+    set report [open $report_dir/final_drc.rpt]
+    set violations [regexp -all {violation type} [read $report]]
+    close $report
+    set antennas [check_antennas]
+    puts "final: [llength $remaining] drivers over their capacitance limit at maximum RC after resizing"
+    puts "final: $violations router violations, $antennas antenna violations"
+    if {[llength $remaining] || $violations || $antennas} {
+        puts "final: FAIL, the change left violations"
+        exit 1
+    }
+}
+puts "final: [llength $resized] drivers resized"
 
 # Write the database, the DEF that sign-off reads, and the netlist without fill
 write_db $final_dir/$design_top.odb
