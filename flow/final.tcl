@@ -51,9 +51,40 @@ proc larger_master {master} {
 set violators [capacitance_violators]
 puts "final: [llength $violators] drivers over their capacitance limit at maximum RC"
 set resized {}
-if {[llength $violators]} {
-    remove_fillers
-    global_route -start_incremental
+remove_fillers
+global_route -start_incremental
+
+# In shift mode scan_clk drives every tree, and the register port's tree is much shorter than the core's, so its
+# port flip-flops fall far from the mean scan_clk arrival. Delay its root by a chain of buffers after the test mux,
+# up to the target at the slow corner; functional budgets count from the mean arrival and follow.
+set port_tree_mux u_reg_test_mux.u_out
+set port_tree_delay 1.2
+set port_tree_buffer sg13g2_buf_2
+set mux_output ""
+foreach iterm [[$block findInst $port_tree_mux] getITerms] {
+    if {[$iterm isOutputSignal]} { set mux_output $iterm }
+}
+set root_pin ""
+foreach iterm [[$mux_output getNet] getITerms] {
+    if {[$iterm isInputSignal]} { set root_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+}
+set mux_location [[$block findInst $port_tree_mux] getLocation]
+proc root_arrival {pin} { expr {max([get_property [get_pins $pin] arrival_max_rise], [get_property [get_pins $pin] arrival_max_fall])} }
+estimate_parasitics -placement
+set start_arrival [root_arrival $root_pin]
+set delayed {}
+while {[root_arrival $root_pin] - $start_arrival < $port_tree_delay && [llength $delayed] < 40} {
+    set buffer [insert_buffer -buffer_cell $port_tree_buffer -load_pins [list $root_pin] \
+        -location [list [expr {[lindex $mux_location 0] / 1000.0}] [expr {[lindex $mux_location 1] / 1000.0}]] \
+        -buffer_name port_clock_delay -net_name port_clock_delay]
+    lappend delayed [$block findInst [get_full_name $buffer]]
+    estimate_parasitics -placement
+}
+puts [format "final: %d %s ahead of %s, root arrival %.3f to %.3f ns" [llength $delayed] $port_tree_buffer $root_pin \
+    $start_arrival [root_arrival $root_pin]]
+set resized [concat $resized $delayed]
+
+if {[llength $violators] || [llength $delayed]} {
 
     foreach pin_name $violators {
         set instance_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
@@ -111,7 +142,7 @@ if {[llength $violators]} {
         exit 1
     }
 }
-puts "final: [llength $resized] drivers resized"
+puts "final: [llength $resized] cells resized or added"
 
 # Write the database, the DEF that sign-off reads, and the netlist without fill
 write_db $final_dir/$design_top.odb
