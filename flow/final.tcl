@@ -103,6 +103,19 @@ if {[llength $violators] || [llength $delayed]} {
         lappend resized $inst
     }
 
+    # One clock drives every tree in shift mode, so the later register port clock now captures data from core
+    # flip-flops later. Repair hold on estimated wires and take its buffers into the change.
+    set existing [dict create]
+    foreach inst [$block getInsts] { dict set existing [$inst getName] 1 }
+    estimate_parasitics -placement
+    repair_timing -hold -hold_margin $routed_hold_margin
+    set hold_buffers {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $existing [$inst getName]]} { lappend hold_buffers $inst }
+    }
+    puts "final: [llength $hold_buffers] hold buffers after delaying the register port clock"
+    set resized [concat $resized $hold_buffers]
+
     # Legalize the resized cells alone, and route every net that touches them again
     set held {}
     foreach inst [$block getInsts] {
