@@ -258,6 +258,8 @@ To use the budgets above, the MAC's notch registers must see the PON clock when 
 
 The mean arrivals come from the sessions that write the hand-off constraints, with the slow corner on maximum RC and the fast corner on minimum RC. The register ranges and skews come from the routed clock report (``make clock-report-routed``) on the extracted parasitics of the flow. The two rate modes differ by about 20 ps, the delay of the other gate and port wire in the mux. XGS needs the tighter balance, because its notch budget is 2.572 ns.
 
+The table is from the r18 layout. Since run r30 the final stage delays the root of the register port's tree by a chain of buffers, about 1.2 ns at the slow corner, so that in shift mode its flip-flops lie near the mean scan_clk arrival. Expect reg_clk's mean arrival about that much later than the table gives, and take the figure from the hand-off constraints of the release layout.
+
 Resets
 ------
 

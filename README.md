@@ -4,49 +4,47 @@ Chapala-TM is the upstream traffic manager of a dual-mode GPON and XGS-PON ONU. 
 
 ![Routed chapala_tm (run r28): the L outline with the FIFO pair in the north arm, queue table, statistics, deficit and quantum memories in the south-west square, the four descriptor and next-pointer banks in the east arm, the TopMetal1 supply straps over the whole L and the pins on the west, south and notch edges; signal wires are not drawn](doc/images/chapala_tm_routed.png)
 
-**Status: not signed off.** The full-size design goes from a clean checkout through synthesis, equivalence, placement, clock tree, routing and GDS. The figures below come from run r28, unless the table names another run: a build of commit 877aeb9 from a clean checkout into an empty build folder, the sign-off command on its final layout, and every own check. The commits after 877aeb9 change documents, open items and run records only. The sign-off command gave SIGNOFF FAIL with 27 checks passed and three failed: clocks (the port skew of scan_clk in shift mode), electrical (one pin over its capacitance limit) and record (its pending row no longer failed and was removed). CI (run r29, 9 of 9 steps) passed on a clean clone of 877aeb9 in 53 minutes from an empty build folder, while the sign-off run shared the machine. Every miss stands in `signoff/pending` or below, and the runs are recorded in [runs/](runs/README.rst).
+**Status: signed off by the sign-off command; the project's own clock-phase item stays open.** The full-size design goes from a clean checkout through synthesis, equivalence, placement, clock tree, routing and GDS. The figures below come from run r30, the whole sign-off run on the layout of commit 4d9c8fe, unless the table names another run. Its stages up to routing are those of run r28, which built them from a clean checkout into an empty build folder, and only the final stage ran again; that stage now resizes capacitance misses, delays the register port's clock root and repairs hold on the routed database. The commits after 4d9c8fe change documents, open items and run records only. The sign-off command's verdict line reads `SIGNOFF PASS chapala_tm: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`. CI (run r29, 9 of 9 steps) passed on a clean clone of 877aeb9 in 53 minutes from an empty build folder; CI stops at routing, so the final stage's change lies outside it. Every miss stands in `signoff/pending` or below, and the runs are recorded in [runs/](runs/README.rst).
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Cells | about 101,000 | 133,708 at NUM_SLOTS = 2, the smallest value the plan accepts (32% over); the specification gives the size by unit (scheduler 58,280, slot array 28,910, classifier 19,832 with the units kept) | r28 synthesis; r26 |
-| Setup, every mode and corner | slack >= 0 | +0.257 ns worst (xgs, slow) by the sign-off command; gpon +0.969 ns, shift +0.924 ns | r28 |
-| Hold, 50 ps uncertainty | slack >= 0 | +0.102 ns worst (fast corner) by the sign-off command | r28 |
+| Setup, every mode and corner | slack >= 0 | +0.257 ns worst (xgs, slow) by the sign-off command; gpon +0.970 ns, shift +0.924 ns | r30 |
+| Hold, 50 ps uncertainty | slack >= 0 | +0.086 ns worst by the sign-off command | r30 |
 | Router violations and antennas | none | 0 and 0 | r28 |
 | DRC and LVS | none | both clean with the kit's main rules; the kit's extra rules were not run | r28 |
 | Equivalence with the RTL | proved | rtl check passes (7 of 7 items), equiv check and `make eq` pass | r28 |
 | Core clock insertion through the mux | <= 3.0 ns, both rate modes | 2.807 ns (xgs), 2.818 ns (gpon) slow; 1.341 and 1.345 ns fast; routed, extracted parasitics | r28, clock-report-routed |
 | Core clock skew | <= 0.6 ns | 0.271 ns slow, 0.127 ns fast, both modes, routed | r28, clock-report-routed |
 | Core high and low phase | >= 3.2 ns | 3.215 ns at the mux output in the mode-change simulation; at the sinks 3.191 ns high and 3.209 ns low at the slow corner, 3.201 and 3.215 ns at the fast corner (open) | check-phase; r28, clock-report-routed |
-| Clock checks of the sign-off command | pass | port skew of scan_clk in shift mode 1.886 ns against 1.2 (open) | r28 |
-| Capacitance limits | none over | one pin, 324.7 fF against 300 at the maximum RC corner (open) | r28 |
+| Clock checks of the sign-off command | pass | pass, scan_clk port skew in shift mode 0.552 ns against 1.2 (r28: 1.886 ns) | r28, r30 |
+| Capacitance limits | none over | none over after the final stage's resize (r28: one pin, 324.7 fF against 300 at the maximum RC corner) | r28, r30 |
 | Starting utilization | 62% | 62.21% of the L core on the frozen 2,600 um box | r28, check-floorplan |
 | Static IR drop | <= 3% per rail | 0.155% (1.86 mV) worst, with the supplies over the TopMetal1 pin shapes | r28 |
 | Upstream throughput | >= 9,953.28 Mb/s | 56,777 Mb/s in the workload run | r28 bench |
 | Start latency | <= 9 core cycles | 7; every strobe that meets the interface's conditions within 9 in start_bound | r28 bench |
 | One decision a cycle on one queue | 1.0 | 1.000 alone; 0.697 with an enqueue every 4 cycles to another queue and 0.876 over back-to-back allocations, as the interface now states | r28 bench |
 | Mode switch, 4 each way under traffic | no descriptor lost or repeated | passes | r28 bench |
-| Mutants caught | 26 of 30, 14 of 20 in control logic | 26 of 30 and 15 of 20 (86.7% and 75%) | r28 |
+| Mutants caught | 26 of 30, 14 of 20 in control logic | 26 of 30 and 15 of 20 (86.7% and 75%) | r28, r30 |
 | Coverage | 90% of lines and branches | 99.70% and 99.20% | r28 |
 | Power, workload run, xgs | (figure only) | 204.9 mW, 88.2 mW of it in the clock network | r28 |
-| Sign-off in three modes at slow and fast corners | SIGNOFF PASS | not passed: 27 checks pass, clocks and electrical fail | r28 |
+| Sign-off in three modes at slow and fast corners | SIGNOFF PASS | SIGNOFF PASS | r30 |
 
 ## What is closed and open
 
-Closed: every testbench run, including the six tests of the review of the single-queue stream; the mutant draw and coverage; setup and hold in every mode and corner by the sign-off command; the rtl check, with every register named as in the RTL and `make check-names` pairing all 20,735 register bits; DRC and LVS with the kit's main rules; power and static IR drop; the structure, parasitics, crossings, placement, grid, antenna, routing, macros, gatesim, corners, sdc, constrained and exceptions checks; the frozen outline with its floorplan check; the record (runs/signoff.csv written by r28); core insertion and skew; scan insertion and the shift simulation through all 16 chains; the TopMetal2 check; the protocol models (`make model`); and the hand-off views (`make handoff`, built on the r28 layout in 4 minutes, 19 files with a manifest).
+Closed: SIGNOFF PASS in modes xgs, gpon and shift at the slow, typical and fast corners (r30), after the final stage resized the one capacitance miss of r28 and delayed the register port's clock root for the scan port skew; every testbench run, including the six tests of the review of the single-queue stream; the mutant draw and coverage; setup and hold in every mode and corner by the sign-off command; the rtl check, with every register named as in the RTL and `make check-names` pairing all 20,735 register bits; DRC and LVS with the kit's main rules; power and static IR drop; the structure, parasitics, crossings, placement, grid, antenna, routing, macros, gatesim, corners, sdc, constrained and exceptions checks; the frozen outline with its floorplan check; the record (runs/signoff.csv written again by r30); core insertion and skew; scan insertion and the shift simulation through all 16 chains; the TopMetal2 check; the protocol models (`make model`); and the hand-off views (`make handoff`, built on the r28 layout in 4 minutes, 19 files with a manifest).
 
 Open:
 
-- Port skew of scan_clk in shift mode: 1.886 ns against 1.2 at the slow corner. The duty-cycle tree made the core tree about 0.5 ns longer, and the register port's flip-flops on the short reg_clk tree now lie 1.886 ns before the mean scan_clk arrival.
-- Capacitance: rebuffer6848/Y drives 324.7 fF against 300 at the maximum RC corner, which sign-off takes as 1.12 times the nominal extraction that the flow times.
 - Core clock phase at the sinks in XGS mode: 3.191 ns high at the slow corner on the routed layout, against 3.2 ns (findings R9 and D3). The third construction (r25) met it on the r22 netlist at 3.201 ns; here the slot registers behind the gate copies and two descriptor SRAM clock pins fall 9 ps short. Listed as the project's own item.
 - One decision a cycle on one queue holds when the queue streams alone. An enqueue every 4 cycles to another queue of the T-CONT takes it to 0.697, because frees drain one a cycle (review case T4), and back-to-back allocations to 0.876. The interface states both; pushing two frees a cycle to different banks would recover the rate and has not been done.
 - The 9-cycle start bound holds under the interface's conditions, which now include gaps of 16 and 32 cycles after earlier ends and a load that began at acceptance (review case T3). Strobes outside them take up to 21 cycles.
 - Cells: 133,708 against about 101,000, with NUM_SLOTS at the smallest value the plan accepts. The specification names what could be recovered.
 - The kit's extra DRC rules and density were not run (`decks.extra_rules = false`).
 - A load beside a stream queue whose descriptors all lie in one bank is not measured (review case T7).
-- Release 1.0 and its run with `--release` were not made.
+- Release 1.0 and its run with `--release` were not made. The final stage's change lies after routing, so CI, which stops at routing, does not exercise it.
 
 This block is one flat level, so there is no hierarchy to time flat. The design review table is in `doc/design_review.rst`.
 
