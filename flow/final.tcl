@@ -50,7 +50,189 @@ proc larger_master {master} {
 
 set violators [capacitance_violators]
 puts "final: [llength $violators] drivers over their capacitance limit at maximum RC"
-set resized {}
+
+# Core clock phase at the sinks, on the wires just extracted and before any cell changes. The XGS half period
+# leaves 15 ps above the 3.2 ns that each high and low phase must keep, and on the routed wires some sinks read down
+# to 3.191 ns at the slow corner (run r28): the tree's inverters pass each stage's rise-fall difference on with its
+# sign turned, so a chain adds up the unevenness of its heavier stages. For each sink under the target, try the
+# other sizes of the inverters on its way to the root, nearest first; keep a size only where it raises the shortest
+# phase of every sink under that cell's input net, in both corners, moves none of their earliest or latest arrivals
+# by more than the allowed shift and raises no slew over its limit. The routed clock report judges the result.
+set phase_target [expr {$clock_phase_limit + 0.006}]
+set phase_depth 16
+set phase_shift_limit 0.02
+set phase_scope_limit 3000
+set phase_passes 2
+set phase_scenes {xgs_slow xgs_fast}
+set phase_clock clk_xgs
+set_mode xgs
+set phase_half_period [expr {[get_property [get_clocks $phase_clock] period] / 2}]
+set_mode [lindex $timing_modes end]
+
+# The tree below the core clock root: each cell's input net, and the sinks under each net
+proc phase_tree {root_net} {
+    global phase_parent phase_children phase_net_sinks phase_cell_out
+    set sinks {}
+    set order {}
+    set pending [list $root_net]
+    set seen [dict create]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        lappend order $net
+        set phase_children([$net getName]) {}
+        set phase_net_sinks([$net getName]) {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[regexp {^sg13g2_(buf|inv|dlygate|slgcp|lgcp)} [[$inst getMaster] getName]]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        set phase_parent([$inst getName]) $net
+                        set phase_cell_out([$inst getName]) [$output getNet]
+                        lappend phase_children([$net getName]) $inst
+                        lappend pending [$output getNet]
+                    }
+                }
+            } else {
+                set name "[$inst getName]/[[$iterm getMTerm] getName]"
+                lappend sinks $name
+                lappend phase_net_sinks([$net getName]) $name
+            }
+        }
+    }
+    foreach net [lreverse $order] {
+        foreach inst $phase_children([$net getName]) {
+            lappend phase_net_sinks([$net getName]) {*}$phase_net_sinks([$phase_cell_out([$inst getName]) getName])
+        }
+    }
+    return $sinks
+}
+
+# Shortest phase and late rising arrival at a pin in one scene, from its late rising and falling arrivals
+proc sink_phase {name scene} {
+    global phase_clock phase_half_period
+    with_output_to_variable text { report_arrival -scene $scene -digits 5 [get_pins $name] }
+    if {![regexp "\\($phase_clock \\^\\)\\s+r\\s+\[-0-9.\]+:(\[-0-9.\]+)" $text -> rise] ||
+        ![regexp "\\($phase_clock v\\)\\s+r\\s+\\S+\\s+f\\s+\[-0-9.\]+:(\[-0-9.\]+)" $text -> fall]} {
+        puts "final: no $phase_clock arrivals at $name in $scene: $text"
+        exit 1
+    }
+    set period [expr {2 * $phase_half_period}]
+    set high [expr {fmod($fall - $rise + 4 * $period, $period)}]
+    return [list [expr {min($high, $period - $high)}] $rise]
+}
+
+proc worst_phase {names} {
+    set worst 1e9
+    set where ""
+    foreach name $names {
+        foreach scene $::phase_scenes {
+            set phase [lindex [sink_phase $name $scene] 0]
+            if {$phase < $worst} {
+                set worst $phase
+                set where "$name $scene"
+            }
+        }
+    }
+    return [list $worst $where]
+}
+
+# Earliest and latest rising arrival in each scene
+proc arrival_spread {names} {
+    set result {}
+    foreach scene $::phase_scenes {
+        set times [lmap name $names { lindex [sink_phase $name $scene] 1 }]
+        lappend result [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]
+    }
+    return $result
+}
+
+proc pin_slew {pin} {
+    expr {max([get_property [get_pins $pin] slew_max_rise], [get_property [get_pins $pin] slew_max_fall])}
+}
+
+proc balance_phases {sinks} {
+    global phase_parent phase_net_sinks phase_target phase_depth phase_shift_limit phase_scope_limit clock_phase_sizes
+    global clock_max_slew
+    set block [ord::get_db_block]
+    set changed [dict create]
+    set tried [dict create]
+    foreach name $sinks {
+        if {[lindex [worst_phase [list $name]] 0] >= $phase_target} continue
+        set net [[$block findITerm $name] getNet]
+        set path {}
+        while {[llength $path] < $phase_depth} {
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+            }
+            if {$driver eq "" || ![info exists phase_parent([$driver getName])]} break
+            lappend path $driver
+            set net $phase_parent([$driver getName])
+        }
+        foreach cell $path {
+            if {[lindex [worst_phase [list $name]] 0] >= $phase_target} break
+            set cell_name [$cell getName]
+            if {[dict exists $tried $cell_name]} continue
+            dict set tried $cell_name 1
+            set original [[$cell getMaster] getName]
+            if {$original ni $clock_phase_sizes} continue
+            set scope $phase_net_sinks([$phase_parent($cell_name) getName])
+            if {[llength $scope] > $phase_scope_limit} continue
+            set before [lindex [worst_phase $scope] 0]
+            set spread_before [arrival_spread $scope]
+            set slew_limit [expr {max($clock_max_slew, [pin_slew $cell_name/A], [pin_slew $cell_name/Y])}]
+            set best $original
+            set best_phase $before
+            foreach size $clock_phase_sizes {
+                if {$size eq $original} continue
+                replace_cell $cell_name $size
+                set phase [lindex [worst_phase $scope] 0]
+                set allowed [expr {$phase > $best_phase + 0.0005 && [pin_slew $cell_name/A] <= $slew_limit &&
+                                   [pin_slew $cell_name/Y] <= $slew_limit}]
+                foreach now [arrival_spread $scope] then $spread_before {
+                    if {abs($now - $then) > $phase_shift_limit} { set allowed 0 }
+                }
+                if {$allowed} {
+                    set best $size
+                    set best_phase $phase
+                }
+            }
+            replace_cell $cell_name $best
+            if {$best ne $original} {
+                dict set changed $cell_name $best
+                puts [format "final: clock phase, %s %s to %s, shortest phase of its %d sinks %.4f to %.4f ns" \
+                    $cell_name $original $best [llength $scope] $before $best_phase]
+            }
+        }
+    }
+    return $changed
+}
+
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $final_dir/phase_nominal.spef
+read_spef $final_dir/phase_nominal.spef
+file delete $final_dir/phase_nominal.spef
+set phase_root [[[$block findInst [dict get $clock_roots core]] findITerm Y] getNet]
+set phase_sinks [phase_tree $phase_root]
+set phase_before [worst_phase $phase_sinks]
+set spread_before [arrival_spread $phase_sinks]
+set phase_cells [dict create]
+for {set pass 1} {$pass <= $phase_passes} {incr pass} {
+    set short [lmap name $phase_sinks { expr {[lindex [worst_phase [list $name]] 0] < $phase_target ? $name : [continue]} }]
+    puts "final: clock phase pass $pass, [llength $short] of [llength $phase_sinks] sinks under $phase_target ns"
+    if {![llength $short]} break
+    set phase_cells [dict merge $phase_cells [balance_phases $short]]
+}
+set phase_after [worst_phase $phase_sinks]
+puts [format "final: clock phase, %d inverters resized, shortest phase at the sinks %.4f to %.4f ns (%s)" \
+    [dict size $phase_cells] [lindex $phase_before 0] [lindex $phase_after 0] [lindex $phase_after 1]]
+puts "final: clock phase, earliest and latest arrivals (slow, fast) $spread_before to [arrival_spread $phase_sinks]"
+set resized [lmap name [dict keys $phase_cells] { $block findInst $name }]
+
 remove_fillers
 global_route -start_incremental
 
@@ -84,7 +266,7 @@ puts [format "final: %d %s ahead of %s, root arrival %.3f to %.3f ns" [llength $
     $start_arrival [root_arrival $root_pin]]
 set resized [concat $resized $delayed]
 
-if {[llength $violators] || [llength $delayed]} {
+if {[llength $violators] || [llength $resized]} {
 
     foreach pin_name $violators {
         set instance_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
@@ -167,3 +349,9 @@ puts "final: wrote $final_dir/$design_top.def and $final_dir/$design_top.v"
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $final_dir/$design_top.spef
 puts "final: wrote $final_dir/$design_top.spef"
+
+# The phase at the sinks on the routed change; the routed clock report judges it in a session a corner
+read_spef $final_dir/$design_top.spef
+set phase_routed [worst_phase $phase_sinks]
+puts [format "final: clock phase after routing, shortest phase at the sinks %.4f ns (%s)" [lindex $phase_routed 0] \
+    [lindex $phase_routed 1]]
