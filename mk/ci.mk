@@ -4,7 +4,7 @@ ifndef CI_MK
 CI_MK := 1
 
 CI_DIR := build/ci
-CI_STEPS := function synth names equivalence place floorplan_check early route flow_gate
+CI_STEPS := function synth names equivalence place floorplan_check early route flow_gate final clock_routed
 CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 FLOW_GATE_REPORTS ?= $(FLOW_DIR)/place.log $(FLOW_DIR)/route.log
 
@@ -28,7 +28,8 @@ $(CI_DIR)/%.verdict:
 # Steps that need the netlist or the placement wait for the step that makes it
 $(CI_DIR)/names.verdict $(CI_DIR)/equivalence.verdict $(CI_DIR)/place.verdict: $(CI_DIR)/synth.verdict
 $(CI_DIR)/floorplan_check.verdict $(CI_DIR)/early.verdict $(CI_DIR)/route.verdict: $(CI_DIR)/place.verdict
-$(CI_DIR)/flow_gate.verdict: $(CI_DIR)/route.verdict
+$(CI_DIR)/flow_gate.verdict $(CI_DIR)/final.verdict: $(CI_DIR)/route.verdict
+$(CI_DIR)/clock_routed.verdict: $(CI_DIR)/final.verdict
 
 # Lock, design description and testbench on the RTL
 ci-function:
@@ -40,6 +41,8 @@ ci-equivalence: eq
 ci-place: place
 ci-floorplan_check: check-floorplan
 ci-route: route
+ci-final: final
+ci-clock_routed: clock-report-routed
 
 # Constraints and taps on the placed design
 ci-early: place

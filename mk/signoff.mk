@@ -4,7 +4,10 @@ ifndef SIGNOFF_MK
 SIGNOFF_MK := 1
 
 SIGNOFF_DIR := build/signoff/chapala_tm
-SIGNOFF_OWN_CHECKS := check-floorplan clock-report clock-report-routed check-top-metal check-names-final checks layout-image-routed
+# The core clock's phases, insertion and skew are judged on the routed layout (clock-report-routed), since the final
+# stage balances the phases at the sinks after routing; the report on the tree alone (make clock-report) is the
+# clock stage's estimate and is not part of sign-off.
+SIGNOFF_OWN_CHECKS := check-floorplan clock-report-routed check-top-metal check-names-final checks layout-image-routed
 
 # Cores for the sign-off command, and --record to write runs/signoff.csv from a whole run
 SIGNOFF_FLAGS ?= -j 8
