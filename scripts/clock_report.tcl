@@ -181,6 +181,22 @@ foreach name [concat $sinks $macro_sinks] {
 foreach {phase pin} {high high_pin low low_pin} {
     if {[info exists $pin]} { puts "clock: $mode $corner shortest $phase phase at [set $pin]" }
 }
+
+# The same phases at the outputs of the PON clock mux and of the test mux, ahead of the tree
+foreach name [list u_clock_mux.u_out/Y [dict get $clock_roots core]/Y] {
+    set pin [get_pins -quiet $name]
+    set rise [expr {$pin eq "" ? "" : [get_property $pin arrival_max_rise]}]
+    set fall [expr {$pin eq "" ? "" : [get_property $pin arrival_max_fall]}]
+    if {![string is double -strict $rise] || ![string is double -strict $fall]} {
+        puts "clock: $mode $corner no rising and falling arrivals at $name"
+        incr misses
+        continue
+    }
+    set high [expr {fmod($fall - $rise + 4 * $half_period, 2 * $half_period)}]
+    set low [expr {2 * $half_period - $high}]
+    puts [format "clock: %s %s phases at %s, high %.4f ns, low %.4f ns (limit %.2f) %s" $mode $corner $name \
+        $high $low $clock_phase_limit [expr {min($high, $low) >= $clock_phase_limit ? "pass" : [incr misses] ? "MISS" : ""}]]
+}
 set shortest_phase [expr {min($shortest_high, $shortest_low)}]
 puts [format "clock: %s %s phases at the sinks, high at least %.3f ns, low at least %.3f ns (limit %.2f) %s" \
     $mode $corner $shortest_high $shortest_low $clock_phase_limit \
