@@ -53,6 +53,8 @@ EQ_VERSION = $(shell $(EQ_TOOL) --version)
 EQ_CLOCKS := clk_xgs, clk_gpon, sw_clk, reg_clk, scan_clk
 EQ_SCAN_OUTPUTS := scan_out
 EQ_WALL_SECONDS := 3600
+# Set for a netlist after the clock tree, whose copies of a clock gate drive the paired registers
+EQ_CLONED_GATES ?=
 
 # eq_prepare(top, rtl files, include folders, netlist, stages folder, folder): reference, netlist copy and job in folder/in.
 # The scan outputs leave both designs, because the chains exist only in the netlist.
@@ -63,7 +65,8 @@ rm -rf $(6)/in && mkdir -p $(6)/in
 $(SYNTH_TOOL) ref --top $(1) --lib $(KIT_SLOW_LIB) $(foreach lib,$(KIT_MACRO_SLOW_LIBS),--lib $(lib)) \
     $(foreach folder,$(3),-I $(folder)) --threads $(TOOL_THREADS) --names slang --remove-port $(EQ_SCAN_OUTPUTS) --findings $(6)/in/ref.findings -o $(6)/in/ref.v $(2) \
     > $(6)/ref.log 2>&1
-sed -e '/^module $(1)(/,/);/s/,[[:space:]]*$(EQ_SCAN_OUTPUTS)\b//' \
+sed -e '/^module $(1)[[:space:]]*(/,/);/s/,[[:space:]]*$(EQ_SCAN_OUTPUTS)\b//' \
+    -e '/^module $(1)[[:space:]]*(/,/);/{/^[[:space:]]*$(EQ_SCAN_OUTPUTS),[[:space:]]*$$/d}' \
     -e 's/^\([[:space:]]*\)output\(.*[[:space:]]\)$(EQ_SCAN_OUTPUTS);/\1wire\2$(EQ_SCAN_OUTPUTS);/' $(4) > $(6)/in/net.v
 if [ -d $(5) ]; then cp -r $(5) $(6)/in/stages; fi
 printf '%s\n' \
@@ -81,6 +84,7 @@ printf '%s\n' \
     "clock: [$(EQ_CLOCKS)]" \
     "control_rule: off" \
     "constants: {scan_en: 0}" \
+    $(if $(EQ_CLONED_GATES),"cloned_gates: allow") \
     "threads: $(TOOL_THREADS)" \
     "budget_wall_s: $(EQ_WALL_SECONDS)" \
     "report_json: report.json" \
