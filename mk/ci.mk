@@ -4,7 +4,7 @@ ifndef CI_MK
 CI_MK := 1
 
 CI_DIR := build/ci
-CI_STEPS := function synth names equivalence place floorplan_check early route flow_gate final clock_routed
+CI_STEPS := function synth names equivalence place floorplan_check early route flow_gate final clock_routed equivalence_final
 CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 FLOW_GATE_REPORTS ?= $(FLOW_DIR)/place.log $(FLOW_DIR)/route.log
 
@@ -29,7 +29,7 @@ $(CI_DIR)/%.verdict:
 $(CI_DIR)/names.verdict $(CI_DIR)/equivalence.verdict $(CI_DIR)/place.verdict: $(CI_DIR)/synth.verdict
 $(CI_DIR)/floorplan_check.verdict $(CI_DIR)/early.verdict $(CI_DIR)/route.verdict: $(CI_DIR)/place.verdict
 $(CI_DIR)/flow_gate.verdict $(CI_DIR)/final.verdict: $(CI_DIR)/route.verdict
-$(CI_DIR)/clock_routed.verdict: $(CI_DIR)/final.verdict
+$(CI_DIR)/clock_routed.verdict $(CI_DIR)/equivalence_final.verdict: $(CI_DIR)/final.verdict
 
 # Lock, design description and testbench on the RTL
 ci-function:
@@ -43,6 +43,7 @@ ci-floorplan_check: check-floorplan
 ci-route: route
 ci-final: final
 ci-clock_routed: clock-report-routed
+ci-equivalence_final: eq-final
 
 # Constraints and taps on the placed design
 ci-early: place

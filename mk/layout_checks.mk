@@ -32,6 +32,11 @@ layout-image-routed: $(FINAL_DIR)/chapala_tm.def
 	    { echo "image: FAIL, see $(FLOW_DIR)/reports/layout_image_routed.log"; exit 1; }
 	@grep '^image:' $(FLOW_DIR)/reports/layout_image_routed.log
 
+# The final netlist proved equal to the RTL, registers in pairs, with the tree's copies of the slot clock gates
+.PHONY: eq-final
+eq-final: $(FINAL_DIR)/chapala_tm.def
+	@$(MAKE) --no-print-directory eq EQ_NETLIST=$(FINAL_DIR)/chapala_tm.v EQ_DIR=build/eq_final EQ_CLONED_GATES=1
+
 # Register names of the final netlist against the RTL's, after scan, the tree and every repair
 check-names-final: $(FINAL_DIR)/chapala_tm.def
 	@$(MAKE) --no-print-directory check-names NAMES_NETLIST=$(FINAL_DIR)/chapala_tm.v

@@ -48,7 +48,7 @@ EQ_DIR := build/eq
 EQ_NETLIST ?= $(SYNTH_NETLIST)
 EQ_INPUTS := $(DESIGN_JSON) $(RTL_FILES) $(EQ_NETLIST) tools/tools.mk mk/synth.mk
 
-$(eval $(call content_stamp,$(EQ_DIR)/inputs.stamp,$(EQ_INPUTS),$(EQ_VERSION) $(SYNTH_VERSION) $(EQ_NETLIST)))
+$(eval $(call content_stamp,$(EQ_DIR)/inputs.stamp,$(EQ_INPUTS),$(EQ_VERSION) $(SYNTH_VERSION) $(EQ_NETLIST) $(EQ_CLONED_GATES)))
 
 $(EQ_DIR)/pass: $(EQ_DIR)/inputs.stamp
 	@rm -f $@
