@@ -127,7 +127,7 @@ Verification
 Results
 -------
 
-Figures marked r18 come from the routed layout of run r18 and will be refreshed from the release layout.
+Figures come from the layout of run r31, which the release run r32 built again unchanged, unless a table names another run.
 
 The mode-switch simulation (``make check-phase``) runs the testbench's mode_switch run and measures every high and low phase of ``core_clk`` at the output of ``u_clock_mux``. The cells there are the kit's models without delays, so it checks the switching sequence, and the delays of the routed cells are left to the clock report.
 
@@ -153,61 +153,71 @@ The mode-switch simulation (``make check-phase``) runs the testbench's mode_swit
      - 3.1 ns
      - fails, as it must
 
-The routed clock report (``make clock-report-routed``) times each rate mode at each corner in a session of its own, on the extracted parasitics of the flow. Insertion is the latest arrival at a sink of the core tree, counted from the PON clock port through the mux, the test mux and the tree, with the 5% late derate. Skew is taken over every register and SRAM clock pin.
+The routed clock report (``make clock-report-routed``) times each rate mode at each corner in a session of its own, on the extracted parasitics of the flow. Insertion is the latest arrival at a sink of the core tree, counted from the PON clock port through the mux, the test mux and the tree, with the 5% late derate. Skew is taken over every register and SRAM clock pin. The phases come from the late rising and falling arrivals at each pin.
 
 .. list-table::
    :header-rows: 1
 
    * - Mode
      - Corner
-     - Insertion (r18)
-     - Registers (r18)
-     - Skew (r18)
-     - Shortest high and low phase at the sinks (r18)
+     - Insertion
+     - Registers
+     - Skew
+     - High and low phase at the mux output
+     - At the test mux output
+     - Shortest high and low phase at the sinks
    * - xgs
      - slow
-     - 2.294 ns
-     - 1.801 to 2.294 ns
-     - 0.494 ns
-     - 3.194 and 3.145 ns, under 3.2 ns
+     - 2.811 ns
+     - 2.602 to 2.811 ns
+     - 0.275 ns
+     - 3.2004 and 3.2296 ns
+     - 3.2136 and 3.2164 ns
+     - 3.206 and 3.207 ns
    * - xgs
      - fast
-     - 1.054 ns
-     - 0.831 to 1.054 ns
-     - 0.222 ns
-     - 3.205 and 3.190 ns, the low phase under 3.2 ns
+     - 1.341 ns
+     - 1.214 to 1.341 ns
+     - 0.127 ns
+     - 3.2096 and 3.2204 ns
+     - 3.2146 and 3.2154 ns
+     - 3.206 and 3.215 ns
    * - gpon
      - slow
-     - 2.314 ns
-     - 1.820 to 2.314 ns
-     - 0.494 ns
-     - 6.409 and 6.360 ns
+     - 2.823 ns
+     - 2.614 to 2.823 ns
+     - 0.275 ns
+     - 6.4198 and 6.4402 ns
+     - 6.4303 and 6.4297 ns
+     - 6.423 and 6.421 ns
    * - gpon
      - fast
-     - 1.061 ns
-     - 0.838 to 1.061 ns
-     - 0.222 ns
-     - 6.420 and 6.404 ns
+     - 1.345 ns
+     - 1.218 to 1.345 ns
+     - 0.127 ns
+     - 6.4268 and 6.4332 ns
+     - 6.4310 and 6.4290 ns
+     - 6.422 and 6.429 ns
 
-The limits are 3.0 ns of insertion, 0.6 ns of skew and 3.2 ns for each phase. The two rate modes differ by 20 ps of insertion, which is the other gate and its port wire. The short XGS phases at the sinks are design-review finding R9 and stay open. The phases at the mux and test mux outputs have not been measured on the routed layout.
+The limits are 3.0 ns of insertion, 0.6 ns of skew and 3.2 ns for each phase, and every figure meets them. The two rate modes differ by 12 ps of insertion, which is the other gate and its port wire. The mux output keeps 0.4 ps above 3.2 ns of high phase at the slow corner in XGS mode: its NAND gates are fixed cells of the RTL, and the test mux after it gives most of the loss back (3.2136 ns). The lines for the mux and test mux outputs were seen to fail on copies of the database with one mux gate resized to sg13g2_nand2_1 (3.1898 ns at the mux output, 3.1941 ns at the test mux output).
 
-The two checks that case analysis hides in the rate modes (see Constraints) are timed by the sign-off command as clock-gating checks in shift mode, where the gates carry no case analysis and clk_xgs keeps its period. Gating setup is the half-period path from the enable flip-flop to B, and gating hold shows that B changes after A has fallen. The figures are for the worse gate, ``u_xgs_gate``, from the sign-off slack group run on the r18 layout.
+The two checks that case analysis hides in the rate modes (see Constraints) are timed by the sign-off command as clock-gating checks in shift mode, where the gates carry no case analysis and clk_xgs keeps its period. Gating setup is the half-period path from the enable flip-flop to B, and gating hold shows that B changes after A has fallen. The figures are for ``u_xgs_gate``, the worse gate, from the sign-off command's timing reports of run r31.
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
-     - Gating setup slack (r18)
-     - Gating hold slack (r18)
+     - Gating setup slack
+     - Gating hold slack
    * - slow
-     - 2.500 ns
-     - 0.381 ns
+     - 2.381 ns
+     - 0.473 ns
    * - typical
-     - 2.693 ns
-     - 0.218 ns
+     - 2.633 ns
+     - 0.258 ns
    * - fast
-     - 2.806 ns
-     - 0.130 ns
+     - 2.780 ns
+     - 0.148 ns
 
 Each mode's constraints set this case analysis on the mux's cells, and the hand-off constraints carry the same lines.
 
@@ -227,48 +237,9 @@ Each mode's constraints set this case analysis on the mux's cells, and the hand-
      - test_mode = 1, scan_en = 1, nothing on the gates
      - ``u_core_test_mux.u_func_gate`` blocks both PON clocks and scan_clk drives every tree
 
-Phases at the sinks with the duty-cycle tree
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Phases at the sinks
+~~~~~~~~~~~~~~~~~~~
 
-Figures come from the runs recorded in runs/. Run r25 measured the high and low phase at every core sink, on the tree with placement parasitics and on the routed layout with its extracted parasitics. You can repeat the two measurements with ``make clock-report`` and ``make clock-report-routed``.
+The tree alone does not hold every sink at 3.2 ns. Run r25 met the limit on the tree built from the r22 netlist, with 1 ps to spare, but on the r28 layout the routed report read 3.191 ns high at the slow corner in XGS mode, at the clock pins of the bank 2 and 3 descriptor SRAMs and at slot registers behind the clock-gate copies. An inverter passes the phase error at its input to its output with the sign turned and adds its own rise-fall difference. The delay chains of near-unloaded sg13g2_inv_16 below the trunk pass the error on unchanged, and the heavier stages each add a few picoseconds, so the error reached 24 ps at the SRAM pins.
 
-.. list-table:: Shortest phases at the core sinks, run r25
-   :header-rows: 1
-
-   * - Layout
-     - Mode
-     - Corner
-     - High (ns)
-     - Low (ns)
-   * - tree
-     - xgs
-     - slow
-     - 3.208
-     - 3.208
-   * - tree
-     - xgs
-     - fast
-     - 3.207
-     - 3.214
-   * - routed
-     - xgs
-     - slow
-     - 3.201
-     - 3.208
-   * - routed
-     - xgs
-     - fast
-     - 3.204
-     - 3.214
-   * - routed
-     - gpon
-     - slow
-     - 6.417
-     - 6.422
-   * - routed
-     - gpon
-     - fast
-     - 6.420
-     - 6.428
-
-In run r25 every XGS phase met 3.2 ns. The shortest high phase was on slot registers behind the gate copies, 1 ps above the limit at the slow corner. On the r28 layout, built with the same construction from the netlist that names every register as the RTL does, that margin was gone: the routed report reads 3.191 ns high and 3.209 ns low at the slow corner and 3.201 and 3.215 ns at the fast corner in XGS mode, with insertion 2.807 ns and skew 0.271 ns (slow) and 1.341 and 0.127 ns (fast). The sinks under 3.2 ns are slot registers behind the gate copies and the clock pins of the bank 2 and 3 descriptor SRAMs, so the phase at the sinks stays open. A stage trace of the tree read 3.207 ns of high phase at the test mux output at the slow corner in XGS mode (3.212 ns at the fast corner), so the mux and test mux lose about 8 ps at the slow corner, a little more than the estimate. The report does not yet cover the mux output, the test mux output or the half-period enable path.
+The final stage therefore balances the phases on the routed wires (run r31). It extracts the routed layout, and for each sink under 3.206 ns it tries the other sizes of the inverters on the sink's way to the root, nearest first, keeping a size only where every sink under that cell gains in both corners, no arrival moves by more than 20 ps and no slew rises over its limit. On the release layout 58 inverters changed, most of them in the delay chains, and the changed cells were routed again with the stage's other changes. ``make clock-report`` still reads the tree before that balancing, so its phase figure is an estimate: 3.194 ns high at the slow corner on the tree of run r28, which the release run built again unchanged. The routed report above is the one that sign-off takes.

@@ -59,7 +59,7 @@ First review
      - At the slow corner a mux2 test stage and an AND-OR gate take the XGS low phase to about 3.12 ns, under 3.2 ns.
      - serious
      - Gating and test-mux stages are NAND pairs so that rise and fall errors cancel.
-     - check-phase at the mux output (3.215 ns); routed clock report at the sinks (open: 3.191 ns high at the slow corner on the r28 layout)
+     - check-phase at the mux output in the mode-switch simulation (3.215 ns); routed clock report at the mux output, the test mux output and every sink, both rate modes and corners (3.2004, 3.2136 and 3.206 ns at the slow corner in XGS, run r31)
    * - R10
      - Two 40 um halos in a 60 um channel leave no row for capture flip-flops, so SRAM outputs drive up to 870 um.
      - serious
@@ -149,7 +149,7 @@ Findings from the specification and models
    * - D3
      - Buffer stages after the test mux lose up to 125 ps of one phase, so the sinks see under 3.2 ns even though the mux does not.
      - serious
-     - The tree uses inverters only, with equal depth to every tap, a sizing pass that evens the high phase below each tree inverter, pairs that level the groups below the taps, and one small inverter after each gate copy to give back the gate's loss (runs r21 and r25). On the r28 layout the slot registers behind the gate copies and two SRAM clock pins still read 3.191 ns at the slow corner, so this is open.
+     - The tree uses inverters only, with equal depth to every tap, a sizing pass that evens the high phase below each tree inverter, pairs that level the groups below the taps, and one small inverter after each gate copy to give back the gate's loss (runs r21 and r25). On the r28 layout the slot registers behind the gate copies and two SRAM clock pins still read 3.191 ns at the slow corner, so the final stage now resizes the inverters on the way to each sink under 3.206 ns on the extracted routed wires; every sink then reads 3.206 ns or more (run r31).
      - clock report at the sinks
    * - D4
      - At reset release the core has no clock until the mux's enables come up, so the mux starts on the reset value of the select (XGS).

@@ -3,7 +3,7 @@ Integration notes
 
 Chapala-TM is delivered as one hard block, ``chapala_tm``, with an L-shaped outline in IHP SG13G2. Its north-east quarter is left free for the PHY's PCS and the MAC's transmit DMA, and the ports that they use face that notch. The switch port is on the west edge, and the register and scan ports are on the south edge. Signals inside the block use Metal1 to Metal5, its supplies come up to vertical TopMetal1 straps, and TopMetal2 over the block belongs to the chip. What each port does is specified in the interface specification. These notes give what you need to place, clock, power and test the block in the chip.
 
-Figures marked r18 come from the routed layout of run r18 and its hand-off views. Take the release figures from the views of the release layout, whose manifest names the run.
+The figures come from the layout of run r31 and its hand-off views, unless a table names another run. The release run r32 built the same layout again from a clean checkout (the same final DEF, byte for byte). The manifest in the hand-off folder names the commit and the run that its views were built from.
 
 Outline and pins
 ----------------
@@ -111,13 +111,13 @@ The block's static IR drop is limited to 3% of each rail, counted from its own T
 
    * - Rail
      - Limit
-     - Measured (whole sign-off run r20, r18 layout)
+     - Measured (r31)
    * - VDD
      - 3%
-     - 0.072%
+     - 0.155% (1.86 mV)
    * - VSS
      - 3%
-     - 0.06%
+     - 0.077% (0.92 mV)
 
 The run fed the block over every TopMetal1 pin shape. A grid that feeds only some of the straps gives more drop than that, which is another reason to cross them all.
 
@@ -148,7 +148,7 @@ Clocks and port budgets
 
 The core clock is clk_xgs in XGS mode and clk_gpon in GPON mode, so the MAC must drive and sample the notch ports on the PON clock of the current mode. Both PON clocks must keep running during a reset and during a rate change, because the mux's synchronizers and the core's reset release need edges on each of them. Deliver clk_xgs with a 50% duty cycle. Any duty-cycle error at the port passes straight to the core clock, whose high and low phases must stay at 3.2 ns or more while the half period is 3.215 ns. The note Core clock mux describes the mux.
 
-Each port budget counts from the clock's arrival at one register of the block, named by ``-reference_pin`` in the hand-off constraints. That register is the one of its clock whose arrival lies nearest the mean over all the clock's registers at the slow and fast corners, so the block's clock insertion is not part of the budget. Every port has a flip-flop at the boundary, and every port register lies within 500 ps of that mean at every corner, the bound of the sign-off clock check for a block with macros, which passed in r20. Inputs are timed as driven by sg13g2_buf_4 and outputs against a load of 20 fF.
+Each port budget counts from the clock's arrival at one register of the block, named by ``-reference_pin`` in the hand-off constraints. That register is the one of its clock whose arrival lies nearest the mean over all the clock's registers at the slow and fast corners, so the block's clock insertion is not part of the budget. Every port has a flip-flop at the boundary, and every port register lies within 500 ps of that mean at every corner, the bound of the sign-off clock check for a block with macros, which passed in r31. Inputs are timed as driven by sg13g2_buf_4 and outputs against a load of 20 fF.
 
 .. list-table::
    :header-rows: 1
@@ -192,73 +192,73 @@ To use the budgets above, the MAC's notch registers must see the PON clock when 
    * - Clock
      - Mode
      - Corner
-     - Mean arrival (r18)
-     - Register range (r18)
-     - Skew over all sinks (r18)
+     - Mean arrival
+     - Register range
+     - Skew over all sinks
    * - clk_xgs
      - xgs
      - slow
-     - 1.940 ns
-     - 1.801 to 2.294 ns
-     - 0.494 ns
+     - 2.533 ns
+     - 2.602 to 2.811 ns
+     - 0.275 ns
    * - clk_xgs
      - xgs
      - fast
-     - 0.922 ns
-     - 0.831 to 1.054 ns
-     - 0.222 ns
+     - 1.235 ns
+     - 1.214 to 1.341 ns
+     - 0.127 ns
    * - clk_gpon
      - gpon
      - slow
-     - 1.963 ns
-     - 1.820 to 2.314 ns
-     - 0.494 ns
+     - 2.546 ns
+     - 2.614 to 2.823 ns
+     - 0.275 ns
    * - clk_gpon
      - gpon
      - fast
-     - 0.931 ns
-     - 0.838 to 1.061 ns
-     - 0.222 ns
+     - 1.239 ns
+     - 1.218 to 1.345 ns
+     - 0.127 ns
    * - sw_clk
      - xgs and gpon
      - slow
-     - 1.248 ns
+     - 1.656 ns
      - 
      - 
    * - sw_clk
      - xgs and gpon
      - fast
-     - 0.528 ns
+     - 0.766 ns
      - 
      - 
    * - reg_clk
      - xgs and gpon
      - slow
-     - 1.577 ns
+     - 3.242 ns
      - 
      - 
    * - reg_clk
      - xgs and gpon
      - fast
-     - 0.669 ns
+     - 1.472 ns
      - 
      - 
    * - scan_clk
      - shift
      - slow
-     - 3.102 ns
+     - 4.631 ns
      - 
      - 
    * - scan_clk
      - shift
      - fast
-     - 1.303 ns
+     - 1.914 ns
      - 
      - 
 
-The mean arrivals come from the sessions that write the hand-off constraints, with the slow corner on maximum RC and the fast corner on minimum RC. The register ranges and skews come from the routed clock report (``make clock-report-routed``) on the extracted parasitics of the flow. The two rate modes differ by about 20 ps, the delay of the other gate and port wire in the mux. XGS needs the tighter balance, because its notch budget is 2.572 ns.
+The mean arrivals come from the sessions that write the hand-off constraints, with the slow corner on maximum RC and the fast corner on minimum RC. The register ranges and skews come from the routed clock report (``make clock-report-routed``) on the extracted parasitics of the flow. The two rate modes differ by about 12 ps, the delay of the other gate and port wire in the mux. XGS needs the tighter balance, because its notch budget is 2.572 ns. The mean arrivals are taken with the derates of the constraints and the hand-off parasitics, the register ranges with the late derate and the flow's nominal extraction, so the two columns do not compare directly.
 
-The table is from the r18 layout. Since run r30 the final stage delays the root of the register port's tree by a chain of buffers, about 1.2 ns at the slow corner, so that in shift mode its flip-flops lie near the mean scan_clk arrival. Expect reg_clk's mean arrival about that much later than the table gives, and take the figure from the hand-off constraints of the release layout.
+reg_clk arrives late because the final stage delays the root of the register port's tree by a chain of 13 buffers, about 1.2 ns at the slow corner, so that in shift mode, where scan_clk drives every tree, the port's flip-flops lie near the mean scan_clk arrival.
 
 Resets
 ------
@@ -316,21 +316,21 @@ The block has 16 scan chains of sg13g2_sdfrbp_1 flip-flops, stitched by location
 
    * - Chains
      - Domain in service
-     - Flip-flops in each chain (r18)
-   * - 0 to 3, 6, 9 to 11, 13 to 15
+     - Flip-flops in each chain
+   * - 0 to 2, 6, 8, 11 to 14
      - core
-     - 1,458
-   * - 7, 8, 12
+     - 1,460
+   * - 3, 7, 9, 10, 15
      - core
      - 1,459
    * - 4
      - sw_clk
-     - 110
+     - 125
    * - 5
      - reg_clk
-     - 118
+     - 119
 
-The chains hold 20,643 flip-flops. The PON clock mux, the synchronizers and the reset synchronizers are on no chain.
+The chains hold 20,679 flip-flops. The PON clock mux, the synchronizers and the reset synchronizers are on no chain.
 
 .. list-table::
    :header-rows: 1
@@ -354,7 +354,7 @@ The chains hold 20,643 flip-flops. The PON clock mux, the synchronizers and the 
      - 0
      - chain outputs, each ANDed with test_mode
 
-To stitch the block into the chip's test, drive test_mode, scan_en and scan_clk from the chip's test controller, and connect each scan_in[n] and scan_out[n] to a chip scan channel, or to the chip's compressor if it has one. A load takes as many scan_clk cycles as the longest chain in the channel, 1,459 for the block alone (58.4 us at 25 MHz). You may join the short chains 4 and 5 to each other or to a chip chain, since every chain shifts on scan_clk. Only shift is constrained and signed off as a mode. Capture with scan_clk is not timed as a mode of its own, so set the capture clocking of your patterns from the chip's own timing.
+To stitch the block into the chip's test, drive test_mode, scan_en and scan_clk from the chip's test controller, and connect each scan_in[n] and scan_out[n] to a chip scan channel, or to the chip's compressor if it has one. A load takes as many scan_clk cycles as the longest chain in the channel, 1,460 for the block alone (58.4 us at 25 MHz). You may join the short chains 4 and 5 to each other or to a chip chain, since every chain shifts on scan_clk. Only shift is constrained and signed off as a mode. Capture with scan_clk is not timed as a mode of its own, so set the capture clocking of your patterns from the chip's own timing.
 
 SRAMs
 -----
@@ -451,55 +451,76 @@ Each timing model was written in a session with only its own corner loaded, from
 
    * - Mode
      - Corner
-     - Setup, hand-off file (r18)
-     - Setup, own constraints (r18)
-     - Hold, hand-off file (r18)
-     - Hold, own constraints (r18)
+     - Setup, hand-off file
+     - Setup, own constraints
+     - Hold, hand-off file
+     - Hold, own constraints
    * - xgs
      - slow
-     - -0.164 ns
-     - -0.164 ns
-     - 0.268 ns
-     - 0.268 ns
+     - -0.249 ns
+     - -0.249 ns
+     - 0.197 ns
+     - 0.197 ns
    * - xgs
      - fast
-     - 2.222 ns
-     - 2.222 ns
-     - 0.023 ns
-     - 0.023 ns
+     - 2.109 ns
+     - 2.109 ns
+     - -0.050 ns
+     - -0.050 ns
    * - gpon
      - slow
-     - 1.136 ns
-     - 1.136 ns
-     - 0.268 ns
-     - 0.268 ns
+     - 0.886 ns
+     - 0.886 ns
+     - 0.197 ns
+     - 0.197 ns
    * - gpon
      - fast
-     - 2.717 ns
-     - 2.717 ns
-     - 0.024 ns
-     - 0.024 ns
+     - 2.676 ns
+     - 2.676 ns
+     - -0.050 ns
+     - -0.050 ns
    * - shift
      - slow
-     - 0.845 ns
-     - 0.845 ns
-     - 0.268 ns
-     - 0.268 ns
+     - 0.861 ns
+     - 0.861 ns
+     - -0.006 ns
+     - -0.006 ns
    * - shift
      - fast
-     - 2.789 ns
-     - 2.789 ns
-     - -0.069 ns
-     - -0.069 ns
+     - 2.756 ns
+     - 2.756 ns
+     - -0.156 ns
+     - -0.156 ns
+
+These slacks are the router's timer on the hand-off parasitics. The sign-off command, timing its own extraction of the same layout, passes every mode and corner (see Open items at hand-off).
 
 Open items at hand-off
 ----------------------
 
-- The timers disagree at the SRAM pins. On the hand-off SPEF the router's timer reads -0.164 ns of setup in XGS mode at the slow corner, on an SRAM address path into ``u_linked_list.gen_bank[2].u_next_ram``, and -0.069 ns of hold in shift mode at the fast corner. The sign-off command, timing its own extraction of the same layout, reads +0.254 ns and +0.020 ns on paths of the same kinds (r18), and the router's timer reads -0.102 ns of setup on that extraction as well. Most of the gap therefore lies between the timers, not in the parasitics. Time the block with your own sign-off timer on the hand-off netlist, SPEF and constraints before you take it as closed.
-- Core clock phase at the sinks in XGS mode, 3.194 ns high and 3.145 ns low at the slow corner and 3.205 and 3.190 ns at the fast corner (r18), against 3.2 ns. This is design-review finding R9.
-- The sign-off rtl check, which compares the final netlist with the RTL, is open (r20). The equivalence proof of the synthesized netlist, the equivalence of the final netlist with the synthesized one and the testbench on both netlists pass.
+- The router's timer and the sign-off timer disagree. On the hand-off parasitics the router's timer reads negative slack on three paths that the sign-off command, on its own extraction of the same layout with the same derates, reads as met (run r31):
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Mode, corner, check
+       - Path
+       - Router's timer
+       - Sign-off command
+     * - xgs, slow, setup
+       - ``u_linked_list.chase_wait_q[2]`` to the address of ``u_linked_list.gen_bank[2].u_descriptor_ram``
+       - -0.249 ns
+       - +0.258 ns
+     * - xgs and gpon, fast, hold
+       - ``u_queue_table.operation_address_q[0]`` to ``u_queue_table.u_table_ram``
+       - -0.050 ns
+       - +0.102 ns
+     * - shift, fast, hold
+       - ``u_registers.acknowledge_toggle_q`` to ``u_registers.u_acknowledge_sync.sync_first``
+       - -0.156 ns
+       - +0.079 ns
+
+  On the setup path the router's timer puts the launch clock 0.15 ns later and the data path 0.33 ns longer than the sign-off command does, while both give the same required time within 20 ps, so the gap lies in the delay calculation of long, heavily loaded nets and not in the constraints. The shift path is a crossing from the core to the register port's synchronizer, timed as one clock because scan_clk drives every tree in shift. Its synchronizer is on no chain, so a miss there does not disturb a shift. Time the block with your own sign-off timer on the hand-off netlist, parasitics and constraints before you take it as closed.
 - The notch pins end 0.28 um inside the outline (see Outline and pins).
 - The SRAMs cannot be tested through their BIST ports (see SRAMs).
 - Capture with scan_clk is not timed (see Scan).
 - The kit's recommended DRC rules, TM2.bR among them, were not run on the block.
-- The figures marked r18 must be refreshed from the release layout.
