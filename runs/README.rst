@@ -294,6 +294,24 @@ Each row is one run of the flow or of synthesis on the full-size design. Slack i
      - 
      - 0
      - SIGNOFF PASS and every own check; 133694 cells
+   * - r32
+     - b3d70a9
+     - release run: clean clone, empty build folder, make signoff with --release; same layout as r31
+     - +0.258
+     - 0
+     - +0.079
+     - 
+     - 0
+     - SIGNOFF PASS with the release bars (30 checks, record 69 of 69) and every own check; release 1.0
+   * - r33
+     - 478a308
+     - CI dry run from a clean clone, empty build folder, through the final stage and the final netlist's equivalence proof
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 12 of 12 steps in 80 minutes, beside r32
 
 Records
 -------
@@ -317,3 +335,4 @@ Records
 * ``r28_whole_signoff.rst``: the whole sign-off run on the layout of commit 877aeb9, its misses and their causes, and CI run r29
 * ``r30_final_eco.rst``: the final stage's change for the capacitance and scan port skew misses of r28, and its whole sign-off run
 * ``r31_phase_balance.rst``: the core clock's phases balanced at the sinks after routing, and the whole ``make signoff`` on that layout
+* ``r32_release.rst``: the release run of release 1.0 with its sign-off report, own checks and hand-off manifest, and CI dry run r33
