@@ -173,4 +173,4 @@ Run r33 ran ``.ci/run`` on a clean clone of commit 478a308, which adds three CI 
 
 It took 80 minutes from the empty folder to the summary line, most of it in routing, which shared the cores with the release run at the lowest priority (the route stage of run r28 took 18 minutes).
 
-``make eq-final`` was seen to fail on two inputs before it went into CI: on the r31 final netlist without the clock-gate copy option the proof ended inconclusive (exit 2) on the 50 copies of the slot clock gates, and on a copy of that netlist with one sg13g2_nand2_1 turned into sg13g2_and2_1 it found 52 points that differ (exit 2). On the r31 final netlist with the option it proved the netlist equal to the RTL in 3 minutes.
+``make eq-final`` was seen to fail on two inputs before it went into CI: on the r31 final netlist without the clock-gate copy option the proof ended inconclusive (exit 2) on the 50 copies of the slot clock gates, and on a copy of that netlist with one sg13g2_nand2_1 turned into sg13g2_and2_1 it found 52 points that differ (exit 2). On the r31 final netlist with the option it proved the netlist equal to the RTL in 3 minutes. Its build folder held the same synthesized netlist and the same final DEF (SHA-256 0c14fe2bd89da500...) as the release run.

@@ -6,7 +6,7 @@ Chapala-TM is the upstream traffic manager of a dual-mode GPON and XGS-PON ONU. 
 
 ![Routed chapala_tm, release layout (run r32): the L outline with the FIFO pair in the north arm, queue table, statistics, deficit and quantum memories in the south-west square, the four descriptor and next-pointer banks in the east arm, the TopMetal1 supply straps over the whole L and the pins on the west, south and notch edges; signal wires are not drawn](doc/images/chapala_tm_routed.png)
 
-The picture is written by `make layout-image-routed` (scripts/layout_image.tcl) from the release layout's DEF. The figures below come from run r32 on commit b3d70a9 unless the table names another run; the commits after b3d70a9 change documents and run records only. The sign-off command's verdict line reads `SIGNOFF PASS chapala_tm: 30 passed; not applicable: frozen, rebuilt, levels, faults`, with the record check comparing the run's 69 main figures with runs/signoff.csv, and `make signoff` ends `signoff: sign-off command and own checks passed`. CI (run r33, 12 of 12 steps, now through the final stage, the routed clock report and the equivalence proof of the final netlist) passed on a clean clone of 478a308 in 80 minutes from an empty build folder, beside the release run. Runs are recorded in [runs/](runs/README.rst).
+The picture is written by `make layout-image-routed` (scripts/layout_image.tcl) from the release layout's DEF. The figures below come from run r32 on commit b3d70a9 unless the table names another run; the commits after b3d70a9 change documents, run records, CI's steps and the equivalence set-up in tools/ (which synthesis also hashes), and CI run r33 on 478a308 built the same synthesized netlist and the same final DEF as the release run. The sign-off command's verdict line reads `SIGNOFF PASS chapala_tm: 30 passed; not applicable: frozen, rebuilt, levels, faults`, with the record check comparing the run's 69 main figures with runs/signoff.csv, and `make signoff` ends `signoff: sign-off command and own checks passed`. CI (run r33, 12 of 12 steps, now through the final stage, the routed clock report and the equivalence proof of the final netlist) passed on a clean clone of 478a308 in 80 minutes from an empty build folder, beside the release run. Runs are recorded in [runs/](runs/README.rst).
 
 ## Targets and results
 
