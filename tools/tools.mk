@@ -31,6 +31,11 @@ PNR_EXE = $(shell command -v $(PNR_TOOL))
 PNR_VERSION = $(shell $(PNR_TOOL) --version)
 # Tree-builder options of the router's own, beyond OpenROAD's: bound the skew, keep the taps' equal depth, and ignore data slack
 FLOW_CTS_OPTIONS := -max_skew 0.15 -no_insertion_delay -no_timing
+# Repair options of the router's own for the timing ECO on the routed layout: copy no registers, since the
+# equivalence proof pairs registers by name
+FLOW_ECO_REPAIR_OPTIONS := -copy_registers off
+FLOW_ECO_HOOKS := tools/pnr_eco_hooks.tcl
+export FLOW_ECO_REPAIR_OPTIONS FLOW_ECO_HOOKS
 # Settings of the router's own, sourced by every layout stage
 FLOW_TOOL_HOOKS := tools/pnr_hooks.tcl
 export FLOW_TOOL_HOOKS
