@@ -42,6 +42,10 @@ sdc = ["constraints/gpon.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
 # Scan inputs in the service modes: read only while scan_en is high, which case analysis holds low there, so the
 # constraints give them a nominal 1 ns on the core clock and the shift mode gives them 18 ns
 [[timing.port]]
@@ -64,8 +68,8 @@ reason = "each port reset is asserted asynchronously and released through the re
 [[crossing]]
 scheme = "other"
 from = ["core_rst_n", "sw_rst_n", "reg_rst_n"]
-modes = ["shift"]
-reason = "with test_mode high each internal reset comes straight from its port through the bypass mux, so shift never resets the chains"
+modes = ["shift", "capture"]
+reason = "with test_mode high each internal reset comes straight from its port through the bypass mux, so neither shift nor capture resets the chains"
 
 # PON clock mux
 [[crossing]]
