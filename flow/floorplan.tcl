@@ -59,6 +59,38 @@ puts [format "floorplan: L core %.0f um2, start utilization %.2f%%" $core_l_area
 # Make the L-shaped die, core and rows
 initialize_floorplan -die_area $die_outline -core_area $core_outline -site $site_name
 
+# The database marks the notch with reserved blockages over all of it: one for placement, and one on every layer
+# for routing. The router keeps a spacing from such an obstruction, so a pin that ends on a notch edge could not be
+# reached. Keep the placement blockage, and put in place of each routing one an obstruction that leaves the layer's
+# spacing free along the two notch edges: pins end on the outline one spacing from it, and no wire, which is wider
+# than that strip, can enter the notch.
+set notch_obstructions 0
+foreach obstruction [$block getObstructions] {
+    if {![$obstruction isSystemReserved]} continue
+    set shape [$obstruction getBBox]
+    set layer [$shape getTechLayer]
+    set x0 [$shape xMin]
+    set y0 [$shape yMin]
+    set x1 [$shape xMax]
+    set y1 [$shape yMax]
+    set spacing [expr {$layer ne "NULL" && [$layer getType] in {ROUTING CUT} ? [$layer getSpacing] : 0}]
+    odb::dbObstruction_destroy $obstruction
+    if {$layer eq "NULL"} continue
+    # Step back from each side that lies on the notch's inner edges, not from the die's outer edges
+    set grid 5
+    set step [expr {int(ceil(double($spacing) / $grid)) * $grid}]
+    if {$x0 == round($inner * $dbu)} { set x0 [expr {$x0 + $step}] }
+    if {$y0 == round($inner * $dbu)} { set y0 [expr {$y0 + $step}] }
+    odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1
+    incr notch_obstructions
+}
+if {$notch_obstructions == 0} {
+    puts "floorplan: FAIL, no reserved routing obstruction over the notch"
+    exit 1
+}
+puts [format "floorplan: notch held by %d routing obstructions, each a spacing back from the notch edges" \
+    $notch_obstructions]
+
 # Put the routing tracks on the cell grid
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
     make_tracks $layer -x_offset 0 -x_pitch $track_pitch_x -y_offset 0 -y_pitch $track_pitch_y
@@ -181,17 +213,16 @@ scan_swap_flops
 source flow/pdn.tcl
 
 # Place the pins after the grid, because the grid tool takes a pin on the notch edges for a break in the straps.
-# Place the pins of one edge in order, evenly from one point to another, each just inside the die
+# Place the pins of one edge in order, evenly from one point to another, each inside the die with its outer end on
+# the outline, the notch edges included
 set pin_length 0.72
 set pin_width 0.2
-# Put each pin on a track of its layer, so that it lies on the manufacturing grid and the router enters it
-# straight. Keep the pins on the notch edges a spacing off the notch, which the router takes for an obstruction.
-set notch_pin_clearance 0.28
+# Put each pin on a track of its layer, so that it lies on the manufacturing grid and the router enters it straight
 proc spread_pins {ports layer x0 y0 x1 y1 inward_x inward_y} {
-    global pin_length pin_width track_pitch_x track_pitch_y notch_pin_clearance
+    global pin_length pin_width track_pitch_x track_pitch_y
     set count [llength $ports]
     set size [expr {$inward_x != 0 ? [list $pin_length $pin_width] : [list $pin_width $pin_length]}]
-    set depth [expr {$pin_length / 2 + ($inward_x < 0 || $inward_y < 0 ? $notch_pin_clearance : 0.0)}]
+    set depth [expr {$pin_length / 2}]
     set index 0
     foreach port $ports {
         set share [expr {$count > 1 ? double($index) / ($count - 1) : 0.5}]

@@ -52,8 +52,8 @@ def main():
     first = next(index for index, (_, kind, _) in enumerate(layers) if kind == "ROUTING")
     blocked = [layer for layer in layers[first:names.index(args.top_layer) + 1] if layer[1] in ("ROUTING", "CUT")]
 
-    # Keep a channel from each signal pin to the outline free on the pin's layer, a spacing wider on each side,
-    # because pins on the notch edges end inside the outline
+    # Keep each signal pin and its way to the outline free on the pin's layer, a spacing wider all round, so that
+    # a wire from outside the block meets the pin and no obstruction
     die = db.Region(db.Polygon([db.Point(round(x * UNITS), round(y * UNITS)) for x, y in outline]))
     obstruction = "  OBS\n    LAYER OVERLAP ;\n      POLYGON " + " ".join(f"{x:g} {y:g}" for x, y in outline) + " ;\n"
     carved = {}
@@ -65,9 +65,9 @@ def main():
             for layer, points in entry["shapes"]:
                 if layer != name:
                     continue
-                channel, along = access_channel(points, outline)
+                channel, _ = access_channel(points, outline)
                 grow = round(spacing * UNITS)
-                region -= db.Region(to_box(channel).enlarged(grow if along == "x" else 0, grow if along == "y" else 0))
+                region -= db.Region(to_box(channel + points).enlarged(grow, grow))
                 carved[name] = carved.get(name, 0) + 1
         obstruction += f"    LAYER {name} ;\n"
         for polygon in region.merged().each():

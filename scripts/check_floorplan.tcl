@@ -146,8 +146,8 @@ foreach box [concat [macro_edges RM_IHPSG13_1P_256x48_*] [macro_edges RM_IHPSG13
 }
 proc pin_side {x0 y0 x1 y1} {
     global notch_x notch_y fifo_bottom table_east banks_west
-    # Accept a pin within half a micron of its edge, since notch pins stand 0.28 um off the notch for the router
-    set edge 0.5
+    # Every pin ends on its edge of the outline, the notch edges included
+    set edge 0.001
     set corner_reach 30.0
     set on_notch_vertical [expr {abs($x1 - $notch_x) < $edge && $y0 >= $notch_y}]
     set on_notch_horizontal [expr {abs($y1 - $notch_y) < $edge && $x0 >= $notch_x}]
@@ -187,6 +187,34 @@ foreach bterm [$block getBTerms] {
 }
 verdict pin_sides [expr {[llength $misplaced] == 0}] \
     "$pin_count ports[expr {[llength $misplaced] ? ", misplaced: [lrange $misplaced 0 4]" : " on their edges"}]"
+
+# Notch: every routing and cut layer is obstructed over the notch up to one spacing from its two inner edges, so
+# that wires stay out and the pins on those edges can be reached; no obstruction reaches the pins
+set notch_x0 [expr {round($notch_x * $dbu)}]
+set notch_y0 [expr {round($notch_y * $dbu)}]
+set covered {}
+set too_near {}
+set reserved 0
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    set layer [$box getTechLayer]
+    if {$layer eq "NULL" || [$layer getType] ni {ROUTING CUT}} continue
+    if {[$obstruction isSystemReserved]} { incr reserved }
+    if {[$box xMax] <= $notch_x0 || [$box yMax] <= $notch_y0} continue
+    set spacing [$layer getSpacing]
+    if {[$box xMin] - $notch_x0 < $spacing || [$box yMin] - $notch_y0 < $spacing} {
+        lappend too_near [$layer getName]
+    } elseif {[$box xMin] - $notch_x0 <= 2 * $spacing && [$box yMin] - $notch_y0 <= 2 * $spacing &&
+              [$box xMax] >= round($die_x1 * $dbu) && [$box yMax] >= round($die_y1 * $dbu)} {
+        lappend covered [$layer getName]
+    }
+}
+set open_layers {}
+foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] in {ROUTING CUT} && [$layer getName] ni $covered} { lappend open_layers [$layer getName] }
+}
+verdict notch [expr {!$reserved && ![llength $too_near] && ![llength $open_layers]}] \
+    "[llength $covered] layers obstructed over the notch a spacing back from its edges[expr {$reserved ? ", $reserved reserved obstructions left" : ""}][expr {[llength $too_near] ? ", within a spacing of the edges on [lsort -unique $too_near]" : ""}][expr {[llength $open_layers] ? ", open on [lrange $open_layers 0 4]" : ""}]"
 
 # Layers: signals on Metal1 to Metal5, nothing on TopMetal2
 set top_metal2 0

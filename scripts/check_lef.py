@@ -115,15 +115,36 @@ def region_of(shapes):
 
 
 def on_edge(points, outline):
-    """True where a corner of the shape, moved half a micron outwards, leaves the outline."""
-    return any(not inside((x + dx, y + dy), outline) for x, y in points for dx in (-0.5, 0.5) for dy in (-0.5, 0.5))
+    """True where a side of the shape lies on an edge of the outline."""
+    xs = [x for x, _ in points]
+    ys = [y for _, y in points]
+    x0, x1, y0, y1 = min(xs), max(xs), min(ys), max(ys)
+    for (ax, ay), (bx, by) in zip(outline, outline[1:] + outline[:1]):
+        if ax == bx and any(abs(x - ax) < 1e-6 for x in (x0, x1)) and min(ay, by) <= y0 and y1 <= max(ay, by):
+            return True
+        if ay == by and any(abs(y - ay) < 1e-6 for y in (y0, y1)) and min(ax, bx) <= x0 and x1 <= max(ax, bx):
+            return True
+    return False
+
+
+def read_spacings(path):
+    """Narrow-wire spacing of each layer in microns, from the technology LEF."""
+    text = re.sub(r"#.*", "", open(path).read())
+    spacings = {}
+    for name, body in re.findall(r"^LAYER\s+(\S+)\s*\n(.*?)^END\s+\1\b", text, re.M | re.S):
+        table = re.search(r"SPACINGTABLE.*?WIDTH\s+0(?:\.0+)?\s+([\d.\s]+)", body, re.S)
+        plain = re.search(r"^\s*SPACING\s+([\d.]+)\s*;", body, re.M)
+        spacings[name] = max(float(v) for v in table.group(1).split()) if table else float(plain.group(1)) if plain else 0.0
+    return spacings
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--lef", required=True)
     parser.add_argument("--def", dest="layout", required=True)
+    parser.add_argument("--tech", required=True, help="technology LEF, for each layer's spacing")
     args = parser.parse_args()
+    spacings = read_spacings(args.tech)
 
     outline, def_pins = read_def(args.layout)
     lef = read_lef(args.lef)
@@ -155,8 +176,9 @@ def main():
     if missing:
         faults.append(f"pins missing: {', '.join(missing[:5])}")
     edge = [name for name, pin in signal.items() if not any(on_edge(points, outline) for _, points in pin["shapes"])]
+    print(f"lef: {len(signal) - len(edge)} of {len(signal)} signal pins touch the outline")
     if edge:
-        faults.append(f"{len(edge)} signal pins lie more than 0.5 um from the outline, such as {edge[0]}")
+        faults.append(f"{len(edge)} signal pins do not touch the outline, such as {edge[0]}")
 
     # Supply straps
     for name, use in (("VDD", "POWER"), ("VSS", "GROUND")):
@@ -183,17 +205,23 @@ def main():
     if outside:
         faults.append(f"obstructions reach outside the outline on {', '.join(outside)}")
 
-    # Pin access from the outline edge that each signal pin faces
+    # Pin access from outside: on the pin's layer, no obstruction lies on the pin or on its way to the outline edge
+    # that it faces, nor within a spacing of either side of them, where a wire from outside runs onto the pin
     closed = []
     for name, pin in signal.items():
         for layer, points in pin["shapes"]:
-            channel, _ = access_channel(points, outline)
+            channel, along = access_channel(points, outline)
+            grow = round(spacings.get(layer, 0.0) * 1000) - 1
+            xs = [x for x, _ in channel + points]
+            ys = [y for _, y in channel + points]
+            box = db.Box(round(min(xs) * 1000), round(min(ys) * 1000), round(max(xs) * 1000), round(max(ys) * 1000))
+            keep_out = db.Region(box.enlarged(grow if along == "x" else 0, grow if along == "y" else 0)) & die
             blocking = region_of([shape for other, shape in lef["obstructions"] if other == layer])
-            if not (blocking & region_of([channel])).is_empty():
+            if not (blocking & keep_out).is_empty():
                 closed.append(name)
     print(f"lef: {len(signal) - len(set(closed))} of {len(signal)} signal pins reachable from the outline on their layer")
     if closed:
-        faults.append(f"{len(set(closed))} signal pins are covered by obstructions, such as {closed[0]}")
+        faults.append(f"{len(set(closed))} signal pins have an obstruction within a spacing, such as {closed[0]}")
 
     for fault in faults:
         print(f"lef: FAIL {fault}")
