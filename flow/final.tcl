@@ -2,28 +2,23 @@
 
 source flow/settings.tcl
 
-# Read the routed design in every mode at both corners
-load_modes $flow_dir/5_route.odb
+# Extract the routed wires as sign-off does (flow/extract.tcl), and read every mode at both corners on them:
+# maximum RC at the slow corner, minimum RC at the fast one, and the nominal wires for the clock phases
+set final_dir $flow_dir/final
+set work_dir $flow_dir/work
+file mkdir $final_dir $work_dir
+set route_nominal [extract_routed $flow_dir/5_route.def $work_dir/route_nominal.spef]
+load_modes $flow_dir/5_route.odb [corner_spefs $route_nominal $work_dir/route]
+read_spef -name nominal $route_nominal
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers
 foreach {layer adjustment} $route_layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-set final_dir $flow_dir/final
-file mkdir $final_dir
 set block [ord::get_db_block]
 
-# Sign-off takes the maximum RC corner as the nominal extraction with 1.12 times its capacitance, while the
-# flow times the nominal one. Read that corner's loads from a scaled copy of the extraction and list every
-# driver over its capacitance limit.
-set max_rc_scale 1.12
+# List every driver over its capacitance limit, which the slow corner's maximum RC binds
 proc capacitance_violators {} {
-    global extraction_rules final_dir max_rc_scale
-    extract_parasitics -ext_model_file $extraction_rules
-    write_spef $final_dir/eco_nominal.spef
-    exec python3 scripts/scale_spef.py --input $final_dir/eco_nominal.spef --output $final_dir/eco_max_rc.spef \
-        --factor $max_rc_scale
-    read_spef $final_dir/eco_max_rc.spef
     with_output_to_variable report { report_check_types -max_capacitance -violators -digits 4 }
     set pins {}
     foreach line [split $report "\n"] {
@@ -31,7 +26,6 @@ proc capacitance_violators {} {
             if {$pin ni $pins} { lappend pins $pin }
         }
     }
-    file delete $final_dir/eco_nominal.spef $final_dir/eco_max_rc.spef
     return $pins
 }
 
@@ -63,9 +57,11 @@ set phase_depth 16
 set phase_shift_limit 0.02
 set phase_scope_limit 3000
 set phase_passes 2
-set phase_scenes {xgs_slow xgs_fast}
+set phase_scenes {phase_slow phase_fast}
 set phase_clock clk_xgs
 set_mode xgs
+define_scene phase_slow -mode xgs -liberty $corner_libs(slow) -spef nominal
+define_scene phase_fast -mode xgs -liberty $corner_libs(fast) -spef nominal
 set phase_half_period [expr {[get_property [get_clocks $phase_clock] period] / 2}]
 set_mode [lindex $timing_modes end]
 
@@ -212,10 +208,6 @@ proc balance_phases {sinks} {
     return $changed
 }
 
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $final_dir/phase_nominal.spef
-read_spef $final_dir/phase_nominal.spef
-file delete $final_dir/phase_nominal.spef
 set phase_root [[[$block findInst [dict get $clock_roots core]] findITerm Y] getNet]
 set phase_sinks [phase_tree $phase_root]
 set phase_before [worst_phase $phase_sinks]
@@ -323,35 +315,21 @@ if {[llength $violators] || [llength $resized]} {
     global_connect
     check_placement
 
-    # Stop on anything that the change left behind
-    set remaining [capacitance_violators]
+    # Stop on anything that the change left behind; the next stage extracts the new wires and judges the limits
     drt::check_drc -output_file $report_dir/final_drc.rpt
     set report [open $report_dir/final_drc.rpt]
     set violations [regexp -all {violation type} [read $report]]
     close $report
     set antennas [check_antennas]
-    puts "final: [llength $remaining] drivers over their capacitance limit at maximum RC after resizing"
     puts "final: $violations router violations, $antennas antenna violations"
-    if {[llength $remaining] || $violations || $antennas} {
+    if {$violations || $antennas} {
         puts "final: FAIL, the change left violations"
         exit 1
     }
 }
 puts "final: [llength $resized] cells resized or added"
 
-# Write the database, the DEF that sign-off reads, and the netlist without fill
-write_db $final_dir/$design_top.odb
-write_def $final_dir/$design_top.def
-write_verilog -remove_cells $fill_cells $final_dir/$design_top.v
-puts "final: wrote $final_dir/$design_top.def and $final_dir/$design_top.v"
-
-# Extract the routed wires for the SPEF, after the DEF because extraction drops the router's patches
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $final_dir/$design_top.spef
-puts "final: wrote $final_dir/$design_top.spef"
-
-# The phase at the sinks on the routed change; the routed clock report judges it in a session a corner
-read_spef $final_dir/$design_top.spef
-set phase_routed [worst_phase $phase_sinks]
-puts [format "final: clock phase after routing, shortest phase at the sinks %.4f ns (%s)" [lindex $phase_routed 0] \
-    [lindex $phase_routed 1]]
+# Write the database and its DEF for the timing ECO, which extracts them
+write_db $flow_dir/6_final.odb
+write_def $flow_dir/6_final.def
+puts "final: wrote $flow_dir/6_final.odb and $flow_dir/6_final.def"

@@ -13,7 +13,7 @@ FLOW_SETTINGS := flow/settings.tcl flow/flow.mk tools/pnr_hooks.tcl
 export FLOW_NETLIST FLOW_SDC FLOW_DIR
 
 # The tool set-up gives PNR, which runs one script and exits, or else pnr_script(script, log).
-# Options of its tree builder beyond OpenROAD's come in FLOW_CTS_OPTIONS.
+# Options of its tree builder beyond OpenROAD's come in FLOW_CTS_OPTIONS, and of its timing repair in FLOW_ECO_REPAIR_OPTIONS.
 ifdef PNR
 flow_run = $(PNR) $(1) > $(2) 2>&1
 else
@@ -21,13 +21,17 @@ flow_run = $(call pnr_script,$(1),$(2)) > /dev/null 2>&1
 endif
 export FLOW_CTS_OPTIONS
 IMAGE_TOOL ?= openroad
+# Routed wires are extracted by OpenROAD's extractor from the DEF, as sign-off extracts them (flow/extract.tcl)
+EXTRACT_TOOL ?= openroad
+EXTRACT_VERSION = $(shell $(EXTRACT_TOOL) -version 2>/dev/null)
+export EXTRACT_TOOL
 
 # Show each stage's own progress lines, and keep the whole log
 # flow_stage(name, script, log)
 define flow_stage
 @mkdir -p $(FLOW_DIR)/reports
 @echo "$(1): running $(2), log in $(3)"
-@$(call flow_run,$(2),$(3)); status=$$?; grep -E '^($(1)|scan|floorplan|place|cts):' $(3) || true; \
+@$(call flow_run,$(2),$(3)); status=$$?; grep -E '^($(1)|scan|floorplan|place|cts|extract):' $(3) || true; \
     if [ $$status -ne 0 ]; then echo "$(1): FAIL (exit $$status), see $(3)"; tail -5 $(3); exit 1; fi
 endef
 
@@ -53,7 +57,7 @@ $(FLOW_DIR)/3_cts.odb: $(FLOW_DIR)/cts.stamp
 	$(call flow_stage,cts,flow/cts.tcl,$(FLOW_DIR)/cts.log)
 
 # Timing repair after the tree, in every mode at both corners
-MODE_CONSTRAINTS := constraints/xgs.sdc constraints/gpon.sdc constraints/shift.sdc constraints/clocks.tcl \
+MODE_CONSTRAINTS := constraints/xgs.sdc constraints/gpon.sdc constraints/shift.sdc constraints/capture.sdc constraints/clocks.tcl \
                     constraints/ports.tcl constraints/scan_ports.tcl constraints/crossings.tcl
 POST_CTS_INPUTS := $(FLOW_DIR)/3_cts.odb $(MODE_CONSTRAINTS) $(FLOW_SETTINGS) flow/post_cts.tcl
 $(eval $(call content_stamp,$(FLOW_DIR)/post_cts.stamp,$(POST_CTS_INPUTS),$(PNR_VERSION)))
@@ -68,13 +72,21 @@ $(eval $(call content_stamp,$(FLOW_DIR)/route.stamp,$(ROUTE_INPUTS),$(PNR_VERSIO
 $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/route.stamp
 	$(call flow_stage,route,flow/route.tcl,$(FLOW_DIR)/route.log)
 
-# Final database, DEF, netlist and SPEF
+# Capacitance limits, clock phases and the register port's clock delay on the extracted routed layout
 FINAL_DIR := $(FLOW_DIR)/final
-FINAL_INPUTS := $(FLOW_DIR)/5_route.odb $(FLOW_SETTINGS) flow/final.tcl
-$(eval $(call content_stamp,$(FLOW_DIR)/final.stamp,$(FINAL_INPUTS),$(PNR_VERSION)))
+EXTRACT_INPUTS := flow/extract.tcl scripts/scale_spef.py
+FINAL_INPUTS := $(FLOW_DIR)/5_route.odb $(MODE_CONSTRAINTS) $(FLOW_SETTINGS) $(EXTRACT_INPUTS) flow/final.tcl
+$(eval $(call content_stamp,$(FLOW_DIR)/final.stamp,$(FINAL_INPUTS),$(PNR_VERSION) $(EXTRACT_VERSION)))
 
-$(FINAL_DIR)/chapala_tm.def: $(FLOW_DIR)/final.stamp
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/final.stamp
 	$(call flow_stage,final,flow/final.tcl,$(FLOW_DIR)/final.log)
+
+# Timing ECO on the extracted routed layout: the final database, DEF, netlist and nominal SPEF
+ECO_INPUTS := $(FLOW_DIR)/6_final.odb $(MODE_CONSTRAINTS) $(FLOW_SETTINGS) $(EXTRACT_INPUTS) flow/eco.tcl $(FLOW_ECO_HOOKS)
+$(eval $(call content_stamp,$(FLOW_DIR)/eco.stamp,$(ECO_INPUTS),$(PNR_VERSION) $(EXTRACT_VERSION) $(FLOW_ECO_REPAIR_OPTIONS)))
+
+$(FINAL_DIR)/chapala_tm.def: $(FLOW_DIR)/eco.stamp
+	$(call flow_stage,eco,flow/eco.tcl,$(FLOW_DIR)/eco.log)
 
 # GDS of the routed DEF with the kit's cell and SRAM layouts
 GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)

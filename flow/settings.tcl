@@ -142,7 +142,7 @@ set clock_balance_rounds 3
 set route_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 
 # Timing after the tree and after routing, in every mode at both corners
-set timing_modes {xgs gpon shift}
+set timing_modes {xgs gpon shift capture}
 set timing_corners {slow fast}
 set repair_setup_margin 0.2
 set repair_hold_margin 0.1
@@ -150,9 +150,14 @@ set repair_hold_margin 0.1
 # routed repair keeps that much setup in hand
 set routed_setup_margin 0.15
 set routed_hold_margin 0.05
+# The timing ECO on the extracted routed layout aims this far past zero, so that the delivered netlist and
+# parasitics time clean with either revision of the cells' Liberty (run r34)
+set eco_setup_margin 0.05
+set eco_hold_margin 0.05
 
-# Read every mode's constraints with both corners, after the tree, so that port budgets follow the mean arrival
-proc load_modes {database} {
+# Read every mode's constraints with both corners, after the tree, so that port budgets follow the mean arrival.
+# With parasitics (a dict of corner and SPEF file), each corner's scenes time that file's wires.
+proc load_modes {database {parasitics {}}} {
     foreach corner $::timing_corners {
         foreach lib $::corner_libs($corner) { read_liberty $lib }
     }
@@ -160,15 +165,76 @@ proc load_modes {database} {
     apply_tool_hooks
     set_wire_values
     estimate_parasitics -placement
+    dict for {corner spef} $parasitics { read_spef -name $corner $spef }
     set ::clock_tree_built 1
     foreach mode $::timing_modes {
         set_mode $mode
         foreach corner $::timing_corners {
-            define_scene ${mode}_$corner -mode $mode -liberty $::corner_libs($corner)
+            set wires [expr {[dict exists $parasitics $corner] ? [list -spef $corner] : {}}]
+            define_scene ${mode}_$corner -mode $mode -liberty $::corner_libs($corner) {*}$wires
         }
         read_sdc -mode $mode constraints/$mode.sdc
         set_propagated_clock [all_clocks]
     }
+}
+
+# Routed wires as the sign-off command takes its corners: one extraction at nominal values by the kit's rules, with
+# each cut's resistance from the technology LEF, and capacitance times 1.12 at the slow corner (maximum RC) and
+# 0.88 at the fast one (minimum RC), resistance unchanged
+set corner_capacitance(slow) 1.12
+set corner_capacitance(fast) 0.88
+# extract_routed(def, spef): that extraction of a routed DEF, in an OpenROAD session of its own (flow/extract.tcl),
+# since the router's database does not pass to OpenROAD; its log lies beside the SPEF
+proc extract_routed {def spef} {
+    set tool [setting_from_env EXTRACT_TOOL openroad]
+    set log [file rootname $spef].log
+    file mkdir [file dirname $spef]
+    set status [catch {exec env EXTRACT_DEF=$def EXTRACT_SPEF=$spef $tool -exit -no_init -no_splash -threads 1 \
+        flow/extract.tcl > $log 2>@1} message]
+    if {$status || ![file exists $spef]} {
+        puts "extract: FAIL on $def, see $log: $message"
+        exit 1
+    }
+    puts "extract: $def to $spef"
+    return $spef
+}
+
+# corner_spefs(nominal, stem): the maximum and minimum RC copies of a nominal SPEF, as a dict of corner and file
+proc corner_spefs {nominal stem} {
+    set files [dict create]
+    foreach corner {slow fast} {
+        set file ${stem}_$corner.spef
+        if {[catch {exec python3 scripts/scale_spef.py --input $nominal --output $file \
+                --factor $::corner_capacitance($corner)} message]} {
+            puts "extract: FAIL scaling $nominal for $corner: $message"
+            exit 1
+        }
+        puts "extract: $message"
+        dict set files $corner $file
+    }
+    return $files
+}
+
+proc set_kit_cut_resistances {} {
+    set tech [ord::get_db_tech]
+    set file [open $::tech_lef]
+    set layer ""
+    set type ""
+    set count 0
+    while {[gets $file line] >= 0} {
+        if {[regexp {^LAYER\s+(\S+)} $line -> layer]} { set type "" }
+        regexp {^\s*TYPE\s+(\w+)} $line -> type
+        if {$type eq "CUT" && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+            [$tech findLayer $layer] setResistance $ohms
+            incr count
+        }
+    }
+    close $file
+    if {$count == 0} {
+        puts "settings: no cut resistance in $::tech_lef"
+        exit 1
+    }
+    return $count
 }
 
 # Routing
