@@ -81,8 +81,8 @@ def main():
     checks = []
     for log in args.check:
         text = pathlib.Path(log).read_text()
-        match = re.search(r"^handoff: check (\w+) (\w+), setup (\S+) ns against (\S+), hold (\S+) ns against (\S+),.*: (\w+)$",
-                          text, re.M)
+        match = re.search(r"^handoff: check (\w+) (\w+) (\w+), setup (\S+) ns against (\S+), hold (\S+) ns against (\S+),"
+                          r".*: (\w+)", text, re.M)
         if not match:
             print(f"manifest: no result in {log}", file=sys.stderr)
             sys.exit(1)
@@ -92,7 +92,7 @@ def main():
         "Chapala-TM hand-off views",
         "",
         f"Built by make handoff from commit {commit}{' with uncommitted changes' if changed else ''}, "
-        f"on the layout of run {args.run} (final stage stamp {layout}), "
+        f"on the layout of run {args.run} (timing ECO stage stamp {layout}), "
         f"at {datetime.datetime.now(datetime.timezone.utc):%Y-%m-%d %H:%M} UTC.",
         "",
     ]
@@ -101,9 +101,11 @@ def main():
     for row in [header, tuple("-" * width for width in widths)] + rows:
         lines.append("  ".join(str(value).ljust(width) for value, width in zip(row, widths)).rstrip())
     if checks:
-        lines += ["", "Each constraint file read back with the netlist and parasitics alone, against the project's "
-                  "own constraints on the routed database (worst slack, ns):", ""]
-        header = ("Mode", "Corner", "Setup", "Project", "Hold", "Project", "Result")
+        lines += ["", "Each constraint file read back with the netlist and parasitics alone, with the kit's cell Liberty "
+                  "(kit, libs.ref revision 0.1.4) and with the flow platform's copy that the sign-off command reads "
+                  "(signoff, revision 0.1.3); with the kit's, against the project's own constraints on the routed "
+                  "database (worst slack, ns). Any negative slack fails.", ""]
+        header = ("Mode", "Corner", "Liberty", "Setup", "Project", "Hold", "Project", "Result")
         widths = [max(len(row[i]) for row in checks + [header]) for i in range(len(header))]
         for row in [header, tuple("-" * width for width in widths)] + checks:
             lines.append("  ".join(value.ljust(width) for value, width in zip(row, widths)).rstrip())
