@@ -72,12 +72,12 @@ Every signal pin is a shape of 0.20 by 0.72 um on Metal2 or Metal3 at an edge of
      - 35
      - scan_clk
 
-The PON clocks, core_rst_n and pon_mode_xgs sit within 12 um of the inner corner of the notch, next to the clock mux. The pins on the west and south edges touch the outline. The pins on the two notch edges end 0.28 um short of it (at x = 1,299.72 um and y = 1,299.72 um), so your wire to such a pin must run 0.28 um into the outline. The abstract leaves a channel open for that.
+The PON clocks, core_rst_n and pon_mode_xgs sit within 12 um of the inner corner of the notch, next to the clock mux. Every pin ends on the outline, on the west and south edges and on the two notch edges (x = 1,300 um and y = 1,300 um) alike, so your wire meets it at the boundary of the L. Inside the block the notch is held by routing obstructions that stop one spacing of each layer short of the notch edges (0.21 um on Metal2 to Metal5), so that the block's own router keeps out of the notch while the pins on its edges stay free. The floorplan check (``pin_sides`` and ``notch``) and the abstract check confirm both; each failed on the release 1.0 layout, whose notch pins ended 0.28 um short of the outline (run r34).
 
 Keep-outs
 ---------
 
-The abstract blocks Metal1 to TopMetal1, with every via layer between them, over the whole L, except for one channel from each signal pin to the edge it faces. A channel is as wide as its pin plus 0.21 um on each side. Do not place cells or route chip wires on those layers inside the outline. TopVia2 and TopMetal2 are open over the whole block, and the notch is open on every layer, because the block draws nothing there.
+The abstract blocks Metal1 to TopMetal1, with every via layer between them, over the whole L, except around each signal pin: on the pin's layer the obstruction keeps one spacing (0.21 um) from the pin on every side, and the pin itself ends on the outline. Do not place cells or route chip wires on those layers inside the outline. TopVia2 and TopMetal2 are open over the whole block, and the notch is open on every layer, because the block draws nothing there.
 
 The block draws nothing on TopVia2 or TopMetal2. Any TopMetal2 that you run over it, power included, must keep to the kit's rule TM2.bR: 5 um of space between TopMetal2 lines where one of them is wider than 5 um and they run side by side for more than 50 um. The kit's rule deck lists TM2.bR among its recommended rules, so run those rules on the chip.
 
@@ -520,7 +520,6 @@ Open items at hand-off
        - +0.079 ns
 
   On the setup path the router's timer puts the launch clock 0.15 ns later and the data path 0.33 ns longer than the sign-off command does, while both give the same required time within 20 ps, so the gap lies in the delay calculation of long, heavily loaded nets and not in the constraints. The shift path is a crossing from the core to the register port's synchronizer, timed as one clock because scan_clk drives every tree in shift. Its synchronizer is on no chain, so a miss there does not disturb a shift. Time the block with your own sign-off timer on the hand-off netlist, parasitics and constraints before you take it as closed.
-- The notch pins end 0.28 um inside the outline (see Outline and pins).
 - The SRAMs cannot be tested through their BIST ports (see SRAMs).
 - Capture with scan_clk is not timed (see Scan).
 - The kit's recommended DRC rules, TM2.bR among them, were not run on the block.
