@@ -338,23 +338,38 @@ The chains hold 20,679 flip-flops. The PON clock mux, the synchronizers and the 
    * - Port
      - In service
      - Shift
+     - Capture
    * - test_mode
      - 0
      - 1: every clock root takes scan_clk, every internal reset comes straight from its port
+     - 1, as in shift
    * - scan_en
      - 0
      - 1: flip-flops take their scan inputs
+     - 0: flip-flops take their functional inputs
    * - scan_clk
      - idle
+     - 25 MHz, 18 ns budget in and out
      - 25 MHz, 18 ns budget in and out
    * - scan_in[15:0]
      - ignored
      - chain inputs
+     - ignored
    * - scan_out[15:0]
      - 0
      - chain outputs, each ANDed with test_mode
+     - the last flip-flop of each chain
 
-To stitch the block into the chip's test, drive test_mode, scan_en and scan_clk from the chip's test controller, and connect each scan_in[n] and scan_out[n] to a chip scan channel, or to the chip's compressor if it has one. A load takes as many scan_clk cycles as the longest chain in the channel, 1,460 for the block alone (58.4 us at 25 MHz). You may join the short chains 4 and 5 to each other or to a chip chain, since every chain shifts on scan_clk. Only shift is constrained and signed off as a mode. Capture with scan_clk is not timed as a mode of its own, so set the capture clocking of your patterns from the chip's own timing.
+To stitch the block into the chip's test, drive test_mode, scan_en and scan_clk from the chip's test controller, and connect each scan_in[n] and scan_out[n] to a chip scan channel, or to the chip's compressor if it has one. A load takes as many scan_clk cycles as the longest chain in the channel, 1,460 for the block alone (58.4 us at 25 MHz). You may join the short chains 4 and 5 to each other or to a chip chain, since every chain shifts on scan_clk.
+
+Capture is clocked like shift: test_mode stays high, so every clock root (the core tree behind the PON clock mux, the sw_clk tree and the reg_clk tree) takes scan_clk through its test mux, and scan_en goes low for the capture pulse, so each scan flip-flop takes its functional input. The three trees then run on one clock, and the paths between them (the ingress FIFO's and the drop return's Gray pointers and SRAM, the register port's toggles and held fields) are timed as paths of scan_clk. Both shift and capture are constrained (``chapala_tm_shift.sdc`` and ``chapala_tm_capture.sdc`` among the hand-off views, scan_clk at 40 ns with 18 ns budgets on every port) and signed off as modes at the slow and fast corners. The capture mode takes no path of scan_clk out of timing: its only exceptions are those of every mode, on the asynchronous inputs and between scan_clk and the PON clocks. The register port's tree starts behind a delay chain of about 1.2 ns (slow corner), so that its port registers lie near the mean scan_clk arrival for the port budgets; the paths from the core tree into it carry hold buffers instead.
+
+The pattern generator must mask, or model as sequential state:
+
+- The 58 flip-flops on no chain: every synchronizer stage (``*sync_first``, ``*sync_last``), the reset synchronizers and the PON clock mux (``u_clock_mux``). Those on the three trees are clocked by scan_clk in shift and capture but cannot be loaded; a scan flip-flop that captures from one of them captures a value that a combinational pattern cannot predict.
+- Everything that comes from clk_xgs and clk_gpon. The clock mux's synchronizers, enables and reset synchronizers run on the PON clock ports even in test mode. Hold both PON clocks quiet during a pattern, and mask the core's synchronizer of the mux state (``u_mode_control.u_active_sync``).
+- The outputs of the 14 SRAMs. Their contents are not set by shift, and in capture they are clocked by scan_clk, so their read data are unknown to a pattern that does not model the memories.
+- The asynchronous inputs: pon_mode_xgs ends in a synchronizer, and with test_mode high each internal reset comes straight from its port, so hold core_rst_n, sw_rst_n and reg_rst_n high (inactive) through shift and capture, or treat them as pattern inputs.
 
 SRAMs
 -----
@@ -521,5 +536,4 @@ Open items at hand-off
 
   On the setup path the router's timer puts the launch clock 0.15 ns later and the data path 0.33 ns longer than the sign-off command does, while both give the same required time within 20 ps, so the gap lies in the delay calculation of long, heavily loaded nets and not in the constraints. The shift path is a crossing from the core to the register port's synchronizer, timed as one clock because scan_clk drives every tree in shift. Its synchronizer is on no chain, so a miss there does not disturb a shift. Time the block with your own sign-off timer on the hand-off netlist, parasitics and constraints before you take it as closed.
 - The SRAMs cannot be tested through their BIST ports (see SRAMs).
-- Capture with scan_clk is not timed (see Scan).
 - The kit's recommended DRC rules, TM2.bR among them, were not run on the block.

@@ -70,10 +70,27 @@ if {$liberty eq "kit"} {
 # project's own reading
 if {$setup < 0.0} { lappend reasons "negative setup slack" }
 if {$hold < 0.0} { lappend reasons "negative hold slack" }
-set verdict [expr {[llength $reasons] ? "FAIL ([join $reasons {, }])" : "pass"}]
+# A miss that stays open is listed by name (MODE_CORNER_LIBERTY_CHECK in HANDOFF_LISTED_MISSES) with its reason in
+# the README and the integration notes; it is printed as OPEN and does not stop the hand-off. Any other miss fails.
+set listed [setting_from_env HANDOFF_LISTED_MISSES ""]
+set open_misses {}
+foreach {check reason} {setup "negative setup slack" hold "negative hold slack"} {
+    set at [lsearch -exact $reasons $reason]
+    if {$at >= 0 && "${mode}_${corner}_${liberty}_$check" in $listed} {
+        set reasons [lreplace $reasons $at $at]
+        lappend open_misses "$reason, listed as open"
+    }
+}
+if {[llength $reasons]} {
+    set verdict "FAIL ([join [concat $reasons $open_misses] {, }])"
+} elseif {[llength $open_misses]} {
+    set verdict "OPEN ([join $open_misses {, }])"
+} else {
+    set verdict "pass"
+}
 puts [format "handoff: check %s %s %s, setup %.4f ns against %s, hold %.4f ns against %s, tolerance %.3f ns: %s" \
     $mode $corner $liberty $setup $flow_setup $hold $flow_hold $tolerance $verdict]
-if {[llength $reasons]} {
+if {[llength $reasons] || [llength $open_misses]} {
     foreach {kind name} {max setup min hold} {
         if {[worst_slack -$kind] < 0.0} {
             puts "handoff: worst $name path of $mode $corner:"
@@ -81,4 +98,4 @@ if {[llength $reasons]} {
         }
     }
 }
-exit [expr {$verdict ne "pass"}]
+exit [expr {[llength $reasons] > 0}]

@@ -9,6 +9,10 @@ HANDOFF_MODES := xgs gpon shift capture
 HANDOFF_VIEWS := xgs_slow xgs_typ xgs_fast gpon_slow gpon_typ gpon_fast shift_slow capture_slow
 # Read-backs of each mode at each corner, with the kit's cell Liberty and with the one that sign-off reads
 HANDOFF_LIBERTIES := kit signoff
+# Read-back misses that stay open, as MODE_CORNER_LIBERTY_CHECK, each with its figure and cause in the README and the
+# integration notes; the check prints them as OPEN, and fails on every other miss
+HANDOFF_LISTED_MISSES :=
+export HANDOFF_LISTED_MISSES
 HANDOFF_CHECKS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow fast,$(foreach lib,$(HANDOFF_LIBERTIES),$(mode)_$(corner)_$(lib))))
 HANDOFF_CONSTRAINTS := $(wildcard constraints/*.sdc constraints/*.tcl)
 HANDOFF_PYTHON ?= python3
