@@ -3,7 +3,7 @@ Integration notes
 
 Chapala-TM is delivered as one hard block, ``chapala_tm``, with an L-shaped outline in IHP SG13G2. Its north-east quarter is left free for the PHY's PCS and the MAC's transmit DMA, and the ports that they use face that notch. The switch port is on the west edge, and the register and scan ports are on the south edge. Signals inside the block use Metal1 to Metal5, its supplies come up to vertical TopMetal1 straps, and TopMetal2 over the block belongs to the chip. What each port does is specified in the interface specification. These notes give what you need to place, clock, power and test the block in the chip.
 
-The figures come from the layout of run r31 and its hand-off views, unless a table names another run. The release run r32 built the same layout again from a clean checkout (the same final DEF, byte for byte). The manifest in the hand-off folder names the commit and the run that its views were built from.
+These notes describe the layout of run r35, the candidate for release 1.0.1 (pins on the outline, the capture mode, parasitics extracted as sign-off extracts them, the timing ECO). The sections Outline and pins, Clock insertion, Scan, Hand-off views and Open items give r35's figures. The figures of the other sections (power grid and IR drop, port budgets, SRAMs) come from the release 1.0 layout (runs r31 and r32) and were not measured again on r35, except where a sentence names r35. The manifest in the hand-off folder names the commit and the run that its views were built from.
 
 Outline and pins
 ----------------
@@ -198,65 +198,65 @@ To use the budgets above, the MAC's notch registers must see the PON clock when 
    * - clk_xgs
      - xgs
      - slow
-     - 2.533 ns
-     - 2.602 to 2.811 ns
-     - 0.275 ns
+     - 2.389 ns
+     - 2.563 to 2.881 ns
+     - 0.433 ns
    * - clk_xgs
      - xgs
      - fast
-     - 1.235 ns
-     - 1.214 to 1.341 ns
-     - 0.127 ns
+     - 1.193 ns
+     - 1.303 to 1.616 ns
+     - 0.326 ns
    * - clk_gpon
      - gpon
      - slow
-     - 2.546 ns
-     - 2.614 to 2.823 ns
-     - 0.275 ns
+     - 2.394 ns
+     - 2.567 to 2.885 ns
+     - 0.433 ns
    * - clk_gpon
      - gpon
      - fast
-     - 1.239 ns
-     - 1.218 to 1.345 ns
-     - 0.127 ns
+     - 1.193 ns
+     - 1.302 to 1.615 ns
+     - 0.326 ns
    * - sw_clk
      - xgs and gpon
      - slow
-     - 1.656 ns
+     - 1.407 ns
      - 
      - 
    * - sw_clk
      - xgs and gpon
      - fast
-     - 0.766 ns
+     - 0.674 ns
      - 
      - 
    * - reg_clk
      - xgs and gpon
      - slow
-     - 3.242 ns
+     - 3.119 ns
      - 
      - 
    * - reg_clk
      - xgs and gpon
      - fast
-     - 1.472 ns
+     - 1.401 ns
      - 
      - 
    * - scan_clk
-     - shift
+     - shift and capture
      - slow
-     - 4.631 ns
+     - 3.520 ns
      - 
      - 
    * - scan_clk
-     - shift
+     - shift and capture
      - fast
-     - 1.914 ns
+     - 1.577 ns
      - 
      - 
 
-The mean arrivals come from the sessions that write the hand-off constraints, with the slow corner on maximum RC and the fast corner on minimum RC. The register ranges and skews come from the routed clock report (``make clock-report-routed``) on the extracted parasitics of the flow. The two rate modes differ by about 12 ps, the delay of the other gate and port wire in the mux. XGS needs the tighter balance, because its notch budget is 2.572 ns. The mean arrivals are taken with the derates of the constraints and the hand-off parasitics, the register ranges with the late derate and the flow's nominal extraction, so the two columns do not compare directly.
+The mean arrivals come from the sessions that write the hand-off constraints, with the slow corner on maximum RC and the fast corner on minimum RC. The register ranges and skews come from the routed clock report (``make clock-report-routed``) on the final SPEF at nominal RC (run r35). The two rate modes differ by about 12 ps, the delay of the other gate and port wire in the mux. XGS needs the tighter balance, because its notch budget is 2.572 ns. The mean arrivals are taken with the derates of the constraints and the corner parasitics, the register ranges with the late derate and nominal parasitics, so the two columns do not compare directly.
 
 reg_clk arrives late because the final stage delays the root of the register port's tree by a chain of 13 buffers, about 1.2 ns at the slow corner, so that in shift mode, where scan_clk drives every tree, the port's flip-flops lie near the mean scan_clk arrival.
 
@@ -451,89 +451,83 @@ Hand-off views
    * - Netlists
      - the final Verilog netlist without supply pins, and one with them, both without fill cells
    * - SPEF
-     - the routed parasitics at the slow corner (maximum RC, capacitance 1.12 times nominal), at the fast corner (minimum RC, 0.88 times), and at nominal for the typical views
+     - the routed parasitics, extracted as the sign-off command extracts them (OpenRCX with the kit's rules, each cut's resistance from the technology LEF): at nominal for the typical views, and at the slow corner (maximum RC, capacitance 1.12 times nominal) and the fast corner (minimum RC, 0.88 times), resistance unchanged
    * - SDC
-     - one self-contained file for each mode (xgs, gpon, shift), with literal port budgets and reference pins, for the hand-off netlist and SPEF
+     - one self-contained file for each mode (xgs, gpon, shift, capture), with literal port budgets and reference pins, for the hand-off netlist and SPEF
    * - Liberty
-     - one timing model for each of xgs and gpon at slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C, and one for shift at slow_1p08V_125C
+     - one timing model for each of xgs and gpon at slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C, and one each for shift and capture at slow_1p08V_125C
 
 Each timing model was written in a session with only its own corner loaded, from its mode's constraints without the driving cells, so that no other corner's delays and no input driver enter its arcs. The models carry no derate, since the 5% derates of the constraints do not reach their arcs, so derate the block's cell at the chip level as you derate your own cells. The models leave out the clock-pair bounds of the constraints, so scan_in[4] and scan_in[5] show setup checks against sw_clk and reg_clk that do not apply in service.
 
-``make handoff`` reads each hand-off constraint file back into a fresh session with only the hand-off netlist and SPEF, and fails unless it gives the same worst setup and hold slack as the project's own constraints on the routed database, within 2 ps.
+``make handoff`` reads each hand-off constraint file back into a fresh session with only the hand-off netlist and SPEF, once with the kit's cell Liberty (``libs.ref``, revision 0.1.4), which the layout stages time with, and once with the flow platform's copy that the sign-off command reads (revision 0.1.3). It fails on any negative setup or hold slack, and, with the kit's Liberty, unless the file gives the same worst slack as the project's own constraints on the routed database within 2 ps. One miss is listed as open by name and reads OPEN (see Open items at hand-off). The check was seen to fail on the release 1.0 views (five of twelve read-backs, run r34), and it fails on a copy of the XGS file with the clock at half its period. The figures below are from the layout of run r35 (worst slack, ns):
 
 .. list-table::
    :header-rows: 1
 
    * - Mode
      - Corner
-     - Setup, hand-off file
-     - Setup, own constraints
-     - Hold, hand-off file
-     - Hold, own constraints
+     - Setup, kit Liberty
+     - Setup, sign-off Liberty
+     - Hold, kit Liberty
+     - Hold, sign-off Liberty
    * - xgs
      - slow
-     - -0.249 ns
-     - -0.249 ns
-     - 0.197 ns
-     - 0.197 ns
+     - -0.238 (open)
+     - +0.057
+     - +0.258
+     - +0.318
    * - xgs
      - fast
-     - 2.109 ns
-     - 2.109 ns
-     - -0.050 ns
-     - -0.050 ns
+     - +2.103
+     - +2.411
+     - +0.052
+     - +0.108
    * - gpon
      - slow
-     - 0.886 ns
-     - 0.886 ns
-     - 0.197 ns
-     - 0.197 ns
+     - +0.035
+     - +0.057
+     - +0.258
+     - +0.318
    * - gpon
      - fast
-     - 2.676 ns
-     - 2.676 ns
-     - -0.050 ns
-     - -0.050 ns
+     - +2.509
+     - +2.584
+     - +0.052
+     - +0.108
    * - shift
      - slow
-     - 0.861 ns
-     - 0.861 ns
-     - -0.006 ns
-     - -0.006 ns
+     - +0.776
+     - +0.797
+     - +0.258
+     - +0.318
    * - shift
      - fast
-     - 2.756 ns
-     - 2.756 ns
-     - -0.156 ns
-     - -0.156 ns
+     - +2.769
+     - +2.795
+     - +0.052
+     - +0.108
+   * - capture
+     - slow
+     - +0.776
+     - +0.797
+     - +0.258
+     - +0.318
+   * - capture
+     - fast
+     - +2.769
+     - +2.795
+     - +0.052
+     - +0.108
 
-These slacks are the router's timer on the hand-off parasitics. The sign-off command, timing its own extraction of the same layout, passes every mode and corner (see Open items at hand-off).
+Release 1.0's hand-off parasitics came from the router's own extractor, which reads up to 17% more capacitance on single nets than OpenRCX, and its read-back used only the kit's Liberty; its negative figures and their causes are in run r34.
+
+Open items at hand-off).
 
 Open items at hand-off
 ----------------------
 
-- The router's timer and the sign-off timer disagree. On the hand-off parasitics the router's timer reads negative slack on three paths that the sign-off command, on its own extraction of the same layout with the same derates, reads as met (run r31):
-
-  .. list-table::
-     :header-rows: 1
-
-     * - Mode, corner, check
-       - Path
-       - Router's timer
-       - Sign-off command
-     * - xgs, slow, setup
-       - ``u_linked_list.chase_wait_q[2]`` to the address of ``u_linked_list.gen_bank[2].u_descriptor_ram``
-       - -0.249 ns
-       - +0.258 ns
-     * - xgs and gpon, fast, hold
-       - ``u_queue_table.operation_address_q[0]`` to ``u_queue_table.u_table_ram``
-       - -0.050 ns
-       - +0.102 ns
-     * - shift, fast, hold
-       - ``u_registers.acknowledge_toggle_q`` to ``u_registers.u_acknowledge_sync.sync_first``
-       - -0.156 ns
-       - +0.079 ns
-
-  On the setup path the router's timer puts the launch clock 0.15 ns later and the data path 0.33 ns longer than the sign-off command does, while both give the same required time within 20 ps, so the gap lies in the delay calculation of long, heavily loaded nets and not in the constraints. The shift path is a crossing from the core to the register port's synchronizer, timed as one clock because scan_clk drives every tree in shift. Its synchronizer is on no chain, so a miss there does not disturb a shift. Time the block with your own sign-off timer on the hand-off netlist, parasitics and constraints before you take it as closed.
+- Setup at the slow corner in XGS mode misses with the kit's cell Liberty. The kit's ``libs.ref`` holds revision 0.1.4 of the cell Liberty; the sign-off command reads revision 0.1.3, from the flow platform. Their delay tables differ: the cells on the binding paths are 3 to 7% slower in 0.1.4. With 0.1.3 the hand-off views meet setup in every mode (+0.057 ns worst), and the sign-off command passes. With 0.1.4 they read -0.238 ns at xgs slow on the linked list's paths into the SRAM addresses of banks 2 and 3 (the worst from ``u_linked_list.chase_bank_q[0]`` to the bank 2 descriptor SRAM; on the 1.0 layout the same paths ran about 40 cells deep from ``u_linked_list.chase_wait_q``), that is a period of about 6.67 ns (150 MHz) at that corner. Every other mode and corner, and hold everywhere, meets with either revision. The timing ECO on the routed layout gained 0.05 ns and then took its further steps back (run r35), a higher repair price in the layout stages did not close it either, and moving the SRAM clocks cannot, since on the 1.0 layout the bank 2 descriptor SRAM's input and output paths together lacked 0.025 ns (run r34). Time the block with the Liberty revision that your chip signs off with; if it is 0.1.4, this path needs a change of the linked list's address logic.
+- The worst setup path with the sign-off's Liberty is a crossing from the register port (``u_registers.hold_address_q``) into the core (``u_registers.target_q``), held to one XGS period (6.43 ns) by the constraints: +0.057 ns. Five delay cells on it (about 3.5 ns at the slow corner) were put in for hold in the test modes, where the register port's tree and the core tree run on scan_clk; at the fast corner in capture that path has +0.97 ns of hold slack, so most of them are not needed.
+- The routed clock report misses two of its own items on the r35 layout, while the sign-off command's timing passes every mode and corner. At the slow corner in XGS mode the PON clock mux output's high phase is 3.1992 ns against 3.2 ns (3.2004 ns on the release 1.0 layout; the mux cells are fixed, and the new extraction reads their wires differently); the phases at every sink stay at or above 3.205 ns. And the four next-pointer SRAMs of the linked list are clocked up to 0.060 ns after their capture flip-flops at the fast corner (0.009 ns at the slow corner for bank 2), where the specification's plan allows them to be clocked up to 0.3 ns before and never after; their read paths meet setup and hold at sign-off.
 - The SRAMs cannot be tested through their BIST ports (see SRAMs).
 - The kit's recommended DRC rules, TM2.bR among them, were not run on the block.

@@ -49,8 +49,8 @@ ci-equivalence_final: eq-final
 ci-early: place
 	signoff run signoff/chapala_tm.toml --early $(FLOW_DIR)/2_place.def --out build/signoff/ci_early
 
-# Slack and router findings of the flow against the open items
+# Slack and router findings of the flow against its listed open items (flow/open_items)
 ci-flow_gate:
-	python3 scripts/flow_gate.py --pending signoff/pending $(wildcard $(FLOW_GATE_REPORTS))
+	python3 scripts/flow_gate.py --pending flow/open_items $(wildcard $(FLOW_GATE_REPORTS))
 
 endif

@@ -53,16 +53,16 @@ chapala_tm,bench_start_latency_successor_3_cycles,17
 chapala_tm,bench_start_latency_successor_4_cycles,16
 chapala_tm,bench_start_latency_successor_cycles,6
 chapala_tm,bench_upstream_mbps,56776.8
-chapala_tm,cell_area_um2,2.92384e+06
+chapala_tm,cell_area_um2,2.94428e+06
 chapala_tm,core_area_um2,6.44159e+06
 chapala_tm,die_area_um2,6.76e+06
-chapala_tm,excepted_endpoints,42112
-chapala_tm,exceptions,14
-chapala_tm,hold_slack_ns,0.079441
+chapala_tm,excepted_endpoints,83600
+chapala_tm,exceptions,16
+chapala_tm,hold_slack_ns,0.107847
 chapala_tm,max_delays_ns,6.43
 chapala_tm,period_ns,6.43
-chapala_tm,power_mw,204.978
-chapala_tm,setup_slack_ns,0.258067
+chapala_tm,power_mw,202.421
+chapala_tm,setup_slack_ns,0.057027
 chapala_tm,synth_cells,133694
-chapala_tm,timed_endpoints,188887
-chapala_tm,wire_length_um,1.13722e+07
+chapala_tm,timed_endpoints,251860
+chapala_tm,wire_length_um,1.14711e+07

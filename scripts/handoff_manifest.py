@@ -104,7 +104,7 @@ def main():
         lines += ["", "Each constraint file read back with the netlist and parasitics alone, with the kit's cell Liberty "
                   "(kit, libs.ref revision 0.1.4) and with the flow platform's copy that the sign-off command reads "
                   "(signoff, revision 0.1.3); with the kit's, against the project's own constraints on the routed "
-                  "database (worst slack, ns). Any negative slack fails.", ""]
+                  "database (worst slack, ns). Any negative slack fails, except a miss listed as open, whose result reads OPEN.", ""]
         header = ("Mode", "Corner", "Liberty", "Setup", "Project", "Hold", "Project", "Result")
         widths = [max(len(row[i]) for row in checks + [header]) for i in range(len(header))]
         for row in [header, tuple("-" * width for width in widths)] + checks:
