@@ -35,7 +35,9 @@ FLOW_CTS_OPTIONS := -max_skew 0.15 -no_insertion_delay -no_timing
 # equivalence proof pairs registers by name
 FLOW_ECO_REPAIR_OPTIONS := -copy_registers off
 FLOW_ECO_HOOKS := tools/pnr_eco_hooks.tcl
-export FLOW_ECO_REPAIR_OPTIONS FLOW_ECO_HOOKS
+# The route stage's repair on extracted wires, a command of the router's own, behind a procedure
+FLOW_ROUTED_REPAIR := tools/pnr_routed_repair.tcl
+export FLOW_ECO_REPAIR_OPTIONS FLOW_ECO_HOOKS FLOW_ROUTED_REPAIR
 # Settings of the router's own, sourced by every layout stage
 FLOW_TOOL_HOOKS := tools/pnr_hooks.tcl
 export FLOW_TOOL_HOOKS
