@@ -66,7 +66,7 @@ $(FLOW_DIR)/4_post_cts.odb: $(FLOW_DIR)/post_cts.stamp
 	$(call flow_stage,post_cts,flow/post_cts.tcl,$(FLOW_DIR)/post_cts.log)
 
 # Global route, antennas, fill and detailed route
-ROUTE_INPUTS := $(FLOW_DIR)/4_post_cts.odb $(MODE_CONSTRAINTS) $(FLOW_SETTINGS) flow/route.tcl
+ROUTE_INPUTS := $(FLOW_DIR)/4_post_cts.odb $(MODE_CONSTRAINTS) $(FLOW_SETTINGS) flow/route.tcl $(FLOW_ROUTED_REPAIR)
 $(eval $(call content_stamp,$(FLOW_DIR)/route.stamp,$(ROUTE_INPUTS),$(PNR_VERSION)))
 
 $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/route.stamp

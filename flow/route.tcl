@@ -84,9 +84,9 @@ for {set round 1} {$round <= 3} {incr round} {
     detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
 }
 
-# Repair timing on extracted wires, and route the changes
-repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin \
-    -extract_args [list -ext_model_file $extraction_rules]
+# Repair timing on extracted wires, and route the changes, by the tool set-up's procedure
+source [setting_from_env FLOW_ROUTED_REPAIR ""]
+repair_routed_wires $routed_setup_margin $routed_hold_margin $extraction_rules
 
 # Fill the rows with plain fill cells, because decap breaks M1.b
 filler_placement $fill_cells

@@ -44,7 +44,7 @@ Open:
 - With the kit's cell Liberty (libs.ref revision 0.1.4, cells 3 to 7% slower than the revision 0.1.3 that the sign-off command reads) xgs slow setup misses by 0.238 ns on the linked list's SRAM address paths; the read-back lists it as open. The ECO, a higher repair price and moving the SRAM clocks did not close it (runs r34, r35); the address logic would have to change.
 - The worst setup path at sign-off (+0.057 ns) is a register-port to core crossing padded with about 3.5 ns of hold delay for the test modes, most of which capture does not need.
 - The release run of 1.0.1 from a clean checkout, and a CI dry run, were not made.
-- The route stage calls the router's own routed-timing repair by name in flow/route.tcl, outside tools/.
+- The route stage's call of the router's own routed-timing repair moved behind a procedure in tools/ after run r35 (same command and arguments); no layout has been built with that commit yet.
 - One decision a cycle on one queue drops to 0.697 under an enqueue every 4 cycles to another queue (review case T4); the two-frees fix has not been done. A load beside a stream queue with all descriptors in one bank is not measured (T7). The rtl check rests 27 of its 65,144 compare points on random simulation. The 2-T-CONT ownership model does not finish.
 - Cells: 133,708 against about 101,000.
 
