@@ -530,4 +530,4 @@ Open items at hand-off
 - The worst setup path with the sign-off's Liberty is a crossing from the register port (``u_registers.hold_address_q``) into the core (``u_registers.target_q``), held to one XGS period (6.43 ns) by the constraints: +0.057 ns. Five delay cells on it (about 3.5 ns at the slow corner) were put in for hold in the test modes, where the register port's tree and the core tree run on scan_clk; at the fast corner in capture that path has +0.97 ns of hold slack, so most of them are not needed.
 - The routed clock report misses two of its own items on the r35 layout, while the sign-off command's timing passes every mode and corner. At the slow corner in XGS mode the PON clock mux output's high phase is 3.1992 ns against 3.2 ns (3.2004 ns on the release 1.0 layout; the mux cells are fixed, and the new extraction reads their wires differently); the phases at every sink stay at or above 3.205 ns. And the four next-pointer SRAMs of the linked list are clocked up to 0.060 ns after their capture flip-flops at the fast corner (0.009 ns at the slow corner for bank 2), where the specification's plan allows them to be clocked up to 0.3 ns before and never after; their read paths meet setup and hold at sign-off.
 - The SRAMs cannot be tested through their BIST ports (see SRAMs).
-- The kit's recommended DRC rules, TM2.bR among them, were not run on the block.
+- The kit's recommended DRC rules, TM2.bR among them, have no result on the block yet: ``make drc-full-deck`` runs them, and no run of it has finished (runs r35).

@@ -330,6 +330,15 @@ Each row is one run of the flow or of synthesis on the full-size design. Slack i
      - 0 at global route
      - 0
      - see r35_release_candidate.rst
+   * - r36
+     - 969c8cb
+     - CI dry run from a clean clone, empty build folder
+     - -0.046 (route stage)
+     - 
+     - 
+     - 
+     - 0
+     - 9 of 12 steps passed (through routing and the flow gate), routed DEF equal to r35's; final, clock_routed and equivalence_final had not ended when the session ended
 
 Records
 -------

@@ -118,3 +118,20 @@ sign-off reads the read-back gives +0.057 ns setup and +0.108 ns hold, the sign-
 1 ps. The half-period self-test failed as it must, and the abstract check passed (399 of 399 pins touch the outline
 and are reachable) after failing on the writer's own abstract. The table is in the integration notes, section
 Hand-off views.
+
+Full rule deck
+--------------
+
+``make drc-full-deck`` ran ``signoff run`` on a copy of the configuration with ``extra_rules = true``, ``--only drc``,
+in its own folder. Beside the sign-off run it was stopped by the out-of-memory killer (it runs at the lowest
+priority for that); started again alone at 18:06 with two cores, it had finished the main rules (front, back,
+wells) and was still in the recommended rules at 19:55, when the session ended. There is no result.
+
+CI dry run r36
+--------------
+
+A clean clone of commit 969c8cb (after r35: the route stage's repair called through tools/, documents) ran
+``.ci/run`` with an empty HOME and a new build folder. Synthesis, names, equivalence, placement, the floorplan check,
+the early check, the function checks, routing and the flow gate passed; the routed DEF equals r35's (SHA-256
+deba5db0e02cc86c). The final stage with the ECO, the routed clock report and the final equivalence proof were still
+running at the end of the session.

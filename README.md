@@ -6,7 +6,7 @@ Chapala-TM is the upstream traffic manager of a dual-mode GPON and XGS-PON ONU. 
 
 ![Routed chapala_tm, layout of run r35: the L outline with the FIFO pair in the north arm, queue table, statistics, deficit and quantum memories in the south-west square, the four descriptor and next-pointer banks in the east arm, the TopMetal1 supply straps over the whole L, the notch shaded where its routing obstructions lie, and the pins on the west, south and notch edges; signal wires are not drawn](doc/images/chapala_tm_routed.png)
 
-The picture is written by `make layout-image-routed` (scripts/layout_image.tcl) from the r35 layout's DEF. The figures below come from run r35 on commit 734d442 unless the table names another run; the commits after it change documents, run records, the flow gate's list and the hand-off's listed miss. Runs are recorded in [runs/](runs/README.rst); r34 traces why the release 1.0 hand-off views read back negative, r35 records this layout. CI has not been dry-run on these commits; it now runs the timing ECO stage inside its final step.
+The picture is written by `make layout-image-routed` (scripts/layout_image.tcl) from the r35 layout's DEF. The figures below come from run r35 on commit 734d442 unless the table names another run; the commits after it change documents, run records, the flow gate's list and the hand-off's listed miss. Runs are recorded in [runs/](runs/README.rst); r34 traces why the release 1.0 hand-off views read back negative, r35 records this layout. CI dry run r36 on a clean clone of commit 969c8cb, with an empty build folder, passed its first nine steps (function, synthesis, names, equivalence, placement, floorplan check, early check, routing, flow gate) and rebuilt the routed DEF byte for byte as r35's (SHA-256 deba5db0e02cc86c), with the route stage's repair now called through tools/; its last three steps (final stage with the timing ECO, routed clock report, final equivalence) were still running when the session ended and have no result. The routed clock report would fail as in r35.
 
 ## Targets and results
 
@@ -24,7 +24,7 @@ The picture is written by `make layout-image-routed` (scripts/layout_image.tcl) 
 | Starting utilization | 62% | 62.21% of the L core on the frozen 2,600 um box | r35, check-floorplan |
 | Static IR drop | <= 3% per rail | 0.098% (1.18 mV) | r35 |
 | Router violations and antennas | none | 0 and 0 | r35 |
-| DRC and LVS | none | both clean with the kit's main rules; the full rule deck with the recommended rules: see What is closed and open | r35 |
+| DRC and LVS | none | both clean with the kit's main rules; the full rule deck (recommended rules) has no result yet | r35 |
 | Equivalence with the RTL | proved | rtl 7 of 7, equiv 6 of 6; all 20,735 register bits of the final netlist paired by name | r35 |
 | Upstream throughput | >= 9,953.28 Mb/s | 56,777 Mb/s in the workload run | r35 bench |
 | Start latency | <= 9 core cycles | 7 | r35 bench |
@@ -43,8 +43,9 @@ Open:
 - The routed clock report fails on r35: the PON clock mux output's high phase is 3.1992 ns at xgs slow against 3.2 ns, and the four next-pointer SRAMs are clocked up to 0.060 ns after their capture flip-flops, against the plan's 0 to 0.3 ns before. `make signoff` therefore fails. Neither fails the sign-off command's timing.
 - With the kit's cell Liberty (libs.ref revision 0.1.4, cells 3 to 7% slower than the revision 0.1.3 that the sign-off command reads) xgs slow setup misses by 0.238 ns on the linked list's SRAM address paths; the read-back lists it as open. The ECO, a higher repair price and moving the SRAM clocks did not close it (runs r34, r35); the address logic would have to change.
 - The worst setup path at sign-off (+0.057 ns) is a register-port to core crossing padded with about 3.5 ns of hold delay for the test modes, most of which capture does not need.
-- The release run of 1.0.1 from a clean checkout, and a CI dry run, were not made.
-- The route stage's call of the router's own routed-timing repair moved behind a procedure in tools/ after run r35 (same command and arguments); no layout has been built with that commit yet.
+- The kit's full rule deck (`make drc-full-deck`, recommended rules such as TM2.bR included) has no result: its runs on the r32 and r35 layouts were stopped for memory beside other runs, and the third, on r35, had run its main rules (front, back, wells) but not finished the recommended rules after 95 minutes when the session ended.
+- The release run of 1.0.1 from a clean checkout was not made, and CI dry run r36 did not finish.
+- The route stage's call of the router's own routed-timing repair moved behind a procedure in tools/ after run r35 (same command and arguments); CI dry run r36 rebuilt the same routed DEF with it.
 - One decision a cycle on one queue drops to 0.697 under an enqueue every 4 cycles to another queue (review case T4); the two-frees fix has not been done. A load beside a stream queue with all descriptors in one bank is not measured (T7). The rtl check rests 27 of its 65,144 compare points on random simulation. The 2-T-CONT ownership model does not finish.
 - Cells: 133,708 against about 101,000.
 
