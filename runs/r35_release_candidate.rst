@@ -125,7 +125,7 @@ Full rule deck
 ``make drc-full-deck`` ran ``signoff run`` on a copy of the configuration with ``extra_rules = true``, ``--only drc``,
 in its own folder. Beside the sign-off run it was stopped by the out-of-memory killer (it runs at the lowest
 priority for that); started again alone at 18:06 with two cores, it had finished the main rules (front, back,
-wells) and was still in the recommended rules at 19:55, when the session ended. There is no result.
+wells) and was still in the recommended rules at the end of the session. There is no result.
 
 CI dry run r36
 --------------
