@@ -107,18 +107,33 @@ proc phase_tree {root_net} {
     return $sinks
 }
 
-# Shortest phase and late rising arrival at a pin in one scene, from its late rising and falling arrivals
-proc sink_phase {name scene} {
-    global phase_clock phase_half_period
+# Late rising and falling arrivals at a pin in one scene, of a pin that rises on the clock's rising edge
+proc pin_arrivals {name scene} {
+    global phase_clock
     with_output_to_variable text { report_arrival -scene $scene -digits 5 [get_pins $name] }
     if {![regexp "\\($phase_clock \\^\\)\\s+r\\s+\[-0-9.\]+:(\[-0-9.\]+)" $text -> rise] ||
         ![regexp "\\($phase_clock v\\)\\s+r\\s+\\S+\\s+f\\s+\[-0-9.\]+:(\[-0-9.\]+)" $text -> fall]} {
         puts "final: no $phase_clock arrivals at $name in $scene: $text"
         exit 1
     }
+    return [list $rise $fall]
+}
+
+# High phase at a pin in one scene, from its late rising and falling arrivals
+proc high_phase {name scene} {
+    global phase_half_period
+    lassign [pin_arrivals $name $scene] rise fall
+    set period [expr {2 * $phase_half_period}]
+    return [expr {fmod($fall - $rise + 4 * $period, $period)}]
+}
+
+# Shortest phase and late rising arrival at a pin in one scene
+proc sink_phase {name scene} {
+    global phase_half_period
+    lassign [pin_arrivals $name $scene] rise fall
     set period [expr {2 * $phase_half_period}]
     set high [expr {fmod($fall - $rise + 4 * $period, $period)}]
-    return [list [expr {min($high, $period - $high)}] $rise]
+    return [list [expr {min($high, 2 * $phase_half_period - $high)}] $rise]
 }
 
 proc worst_phase {names} {
@@ -208,6 +223,90 @@ proc balance_phases {sinks} {
     return $changed
 }
 
+# The core clock's phases at the PON clock mux output and at the test mux output, which the routed clock report
+# judges as it judges the sinks. The XGS clock reaches the mux through its port's own small tree, whose inverters,
+# with the port's driving cell, set the high phase that the mux passes on: 3.1992 ns at the mux output at the slow
+# corner on the routed layout of run r35, against 3.2. Try every combination of sizes of those inverters. Among the
+# combinations that give both outputs the target in both corners, keep the one that moves the core root's high phase
+# least, since every sink moves with it (the sinks are balanced next); without one, keep the combination with the
+# longest shortest phase. Slews stay within the tree's limit.
+set mux_phase_pins [list u_clock_mux.u_out/Y [dict get $clock_roots core]/Y]
+set mux_input_pin u_clock_mux.u_xgs_gate/A
+set mux_phase_target [expr {$clock_phase_limit + 0.004}]
+
+# The buffers and inverters between a pin and the port that drives its tree, nearest first
+proc port_tree_path {pin_name} {
+    set net [[[ord::get_db_block] findITerm $pin_name] getNet]
+    set path {}
+    while {[set driver [$net getFirstOutput]] ne "NULL"} {
+        set inst [$driver getInst]
+        if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} break
+        lappend path $inst
+        set net [[$inst findITerm A] getNet]
+    }
+    return $path
+}
+
+# Shortest phase over the mux outputs in both scenes, and the core root's high phase in each scene
+proc mux_reading {} {
+    set root [lindex $::mux_phase_pins end]
+    list [lindex [worst_phase $::mux_phase_pins] 0] [lmap scene $::phase_scenes { high_phase $root $scene }]
+}
+
+set mux_cells {}
+foreach inst [port_tree_path $mux_input_pin] {
+    if {[[$inst getMaster] getName] in $clock_phase_sizes} { lappend mux_cells $inst }
+}
+if {![llength $mux_cells]} {
+    puts "final: no inverter of $clock_phase_sizes between the XGS clock port and $mux_input_pin"
+    exit 1
+}
+set mux_original [lmap inst $mux_cells { [$inst getMaster] getName }]
+lassign [mux_reading] mux_before root_before
+set mux_slew_limit $clock_max_slew
+foreach inst $mux_cells {
+    set mux_slew_limit [expr {max($mux_slew_limit, [pin_slew [$inst getName]/A], [pin_slew [$inst getName]/Y])}]
+}
+set combos {{}}
+foreach inst $mux_cells {
+    set longer {}
+    foreach combo $combos {
+        foreach size $clock_phase_sizes { lappend longer [concat $combo [list $size]] }
+    }
+    set combos $longer
+}
+set mux_best $mux_original
+set mux_best_key [list [expr {$mux_before >= $mux_phase_target}] [expr {$mux_before >= $mux_phase_target ? 0.0 : $mux_before}]]
+set mux_best_phase $mux_before
+foreach combo $combos {
+    foreach inst $mux_cells size $combo { replace_cell [$inst getName] $size }
+    lassign [mux_reading] phase root_highs
+    set slews_met 1
+    foreach inst $mux_cells {
+        if {[pin_slew [$inst getName]/A] > $mux_slew_limit || [pin_slew [$inst getName]/Y] > $mux_slew_limit} { set slews_met 0 }
+    }
+    if {!$slews_met} continue
+    set shift 0.0
+    foreach now $root_highs then $root_before { set shift [expr {max($shift, abs($now - $then))}] }
+    set key [list [expr {$phase >= $mux_phase_target}] [expr {$phase >= $mux_phase_target ? -$shift : $phase}]]
+    if {[lindex $key 0] > [lindex $mux_best_key 0] ||
+        ([lindex $key 0] == [lindex $mux_best_key 0] && [lindex $key 1] > [lindex $mux_best_key 1] + 0.0002)} {
+        set mux_best $combo
+        set mux_best_key $key
+        set mux_best_phase $phase
+    }
+}
+set mux_changed [dict create]
+foreach inst $mux_cells size $mux_best original $mux_original {
+    replace_cell [$inst getName] $size
+    if {$size ne $original} { dict set mux_changed [$inst getName] $size }
+}
+lassign [mux_reading] mux_after root_after
+puts [format "final: mux phase, %s from %s to %s, shortest phase at %s %.4f to %.4f ns, core root high phase %s to %s ns" \
+    [join [lmap inst $mux_cells { $inst getName }] ", "] [join $mux_original ", "] [join $mux_best ", "] \
+    [join $mux_phase_pins ", "] $mux_before $mux_after \
+    [join [lmap value $root_before { format %.4f $value }] /] [join [lmap value $root_after { format %.4f $value }] /]]
+
 set phase_root [[[$block findInst [dict get $clock_roots core]] findITerm Y] getNet]
 set phase_sinks [phase_tree $phase_root]
 set phase_before [worst_phase $phase_sinks]
@@ -223,10 +322,195 @@ set phase_after [worst_phase $phase_sinks]
 puts [format "final: clock phase, %d inverters resized, shortest phase at the sinks %.4f to %.4f ns (%s)" \
     [dict size $phase_cells] [lindex $phase_before 0] [lindex $phase_after 0] [lindex $phase_after 1]]
 puts "final: clock phase, earliest and latest arrivals (slow, fast) $spread_before to [arrival_spread $phase_sinks]"
-set resized [lmap name [dict keys $phase_cells] { $block findInst $name }]
+set resized [lmap name [dict keys [dict merge $mux_changed $phase_cells]] { $block findInst $name }]
+
+# SRAM clock pins against their capture registers. The routed clock report holds each SRAM's clock between 0 and
+# 0.3 ns ahead of the mean clock of the registers that capture its outputs (the plan clocks SRAMs up to 0.3 ns early
+# for their read paths). The tree stage places each pin by estimated wires; on the routed wires of run r35 the four
+# next-pointer SRAMs came 0.02 to 0.06 ns after their capture registers at the fast corner, because they hung on
+# subtrees that run later at that corner than those that clock most of their capture registers. For a pin outside
+# the band in either corner, take among the clock nets of the same polarity, behind no clock gate, with room under
+# the fanout limit and a driver within reach of the pin, whose lead lies inside a narrower window in both corners,
+# the one that leaves the SRAM's inputs the most setup slack. A first guess of the lead (the driver's output arrival
+# plus the pin's present wire delay, scaled by distance) picks the nets to try; each is then timed with the pin on
+# it. The inputs pay for every picosecond of lead, and more where the new net shares less of the tree with the
+# registers that launch them: a first version that aimed at a lead alone moved two pins to other branches and lost
+# 0.14 ns of reconvergence credit on their address paths, and a second, which judged leads by the guess alone, left
+# one SRAM 0.017 ns late at the slow corner behind a long new wire.
+set macro_lead_band [list 0.02 [expr {$macro_clock_early_limit - 0.02}]]
+set macro_lead_window {0.04 0.25}
+set macro_move_reach 400.0
+
+# Every net of the core tree with its polarity (0 where it rises with the clock) and whether a clock gate lies above
+proc clock_tree_nets {root_net} {
+    set nets [dict create]
+    set pending [list [list $root_net 0 0]]
+    while {[llength $pending]} {
+        lassign [lindex $pending 0] net parity gated
+        set pending [lrange $pending 1 end]
+        if {[dict exists $nets [$net getName]]} continue
+        dict set nets [$net getName] [list $net $parity $gated]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {![regexp {^sg13g2_(buf|inv|dlygate|slgcp|lgcp)} $master]} continue
+            set next_parity [expr {[string match sg13g2_inv_* $master] ? 1 - $parity : $parity}]
+            set next_gated [expr {$gated || [string match *lgcp* $master]}]
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend pending [list [$output getNet] $next_parity $next_gated]
+                }
+            }
+        }
+    }
+    return $nets
+}
+
+# Clock pins of the registers that an SRAM's outputs reach directly or through buffers
+proc capture_clock_pins {macro} {
+    set pins {}
+    foreach output [$macro getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+        set loads [[$output getNet] getITerms]
+        while {[llength $loads]} {
+            set load [lindex $loads 0]
+            set loads [lrange $loads 1 end]
+            if {![$load isInputSignal]} continue
+            set inst [$load getInst]
+            if {[$inst findITerm CLK] ne "NULL"} {
+                lappend pins "[$inst getName]/CLK"
+            } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                lappend loads {*}[[[$inst findITerm X] getNet] getITerms]
+            }
+        }
+    }
+    return $pins
+}
+
+proc pin_location {iterm} {
+    set box [$iterm getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]
+}
+
+proc in_window {leads window} {
+    foreach lead $leads {
+        if {$lead < [lindex $window 0] || $lead > [lindex $window 1]} { return 0 }
+    }
+    return 1
+}
+
+# Worst setup slack over an SRAM's inputs, in every loaded mode and corner
+proc macro_input_slack {macro} {
+    set worst 1e9
+    foreach iterm [$macro getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} continue
+        set slack [get_property [get_pins "[$macro getName]/[[$iterm getMTerm] getName]"] slack_max]
+        if {[string is double -strict $slack]} { set worst [expr {min($worst, $slack)}] }
+    }
+    return $worst
+}
+
+# Manhattan distance in um from a cell's centre to a point
+proc distance {inst x y} {
+    set box [$inst getBBox]
+    expr {abs(([$box xMin] + [$box xMax]) / 2000.0 - $x) + abs(([$box yMin] + [$box yMax]) / 2000.0 - $y)}
+}
+
+set tree_nets [clock_tree_nets $phase_root]
+set tree_sinks [dict create]
+foreach name $phase_sinks { dict set tree_sinks $name 1 }
+set macro_moves {}
+set added_loads [dict create]
+dict for {net_name entry} $tree_nets {
+    lassign $entry net parity gated
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || ![[[$iterm getInst] getMaster] isBlock]} continue
+        set macro [$iterm getInst]
+        set pin_name "[$macro getName]/[[$iterm getMTerm] getName]"
+        set captures [lmap pin [capture_clock_pins $macro] { expr {[dict exists $tree_sinks $pin] ? $pin : [continue]} }]
+        if {![llength $captures] || $parity || $gated} continue
+        set means {}
+        set leads {}
+        set wires {}
+        set driver [[$net getFirstOutput] getInst]
+        foreach scene $phase_scenes {
+            set mean [expr {[tcl::mathop::+ {*}[lmap pin $captures { lindex [sink_phase $pin $scene] 1 }]] / [llength $captures]}]
+            set arrival [lindex [sink_phase $pin_name $scene] 1]
+            lappend means $mean
+            lappend leads [expr {$mean - $arrival}]
+            lappend wires [expr {$arrival - [lindex [sink_phase [$driver getName]/Y $scene] 1]}]
+        }
+        if {[in_window $leads $macro_lead_band]} continue
+        lassign [pin_location $iterm] pin_x pin_y
+        set present [expr {max(1.0, [distance $driver $pin_x $pin_y])}]
+        set best ""
+        set present_slack [macro_input_slack $macro]
+        set best_slack -1e9
+        set best_leads {}
+        dict for {candidate_name candidate_entry} $tree_nets {
+            lassign $candidate_entry candidate candidate_parity candidate_gated
+            if {$candidate_parity || $candidate_gated || $candidate eq $net} continue
+            set added [expr {[dict exists $added_loads $candidate_name] ? [dict get $added_loads $candidate_name] : 0}]
+            if {[llength [$candidate getITerms]] + $added >= $clock_fanout_limit} continue
+            set output [$candidate getFirstOutput]
+            if {$output eq "NULL"} continue
+            set candidate_driver [$output getInst]
+            if {![regexp {^sg13g2_(buf|inv)_} [[$candidate_driver getMaster] getName]]} continue
+            set reach [distance $candidate_driver $pin_x $pin_y]
+            if {$reach > $macro_move_reach} continue
+            set predicted {}
+            foreach scene $phase_scenes mean $means wire $wires {
+                set arrival [expr {[lindex [sink_phase [$candidate_driver getName]/Y $scene] 1] + $wire * max(1.0, $reach / $present)}]
+                lappend predicted [expr {$mean - $arrival}]
+            }
+            if {![in_window $predicted [list [lindex $macro_lead_window 0] [expr {[lindex $macro_lead_window 1] + 0.15}]]]} continue
+            # Time the pin on the candidate, its new wire estimated from placement: its lead over the capture
+            # registers in both corners, and the SRAM's inputs in every mode and corner. A net far up another branch
+            # of the tree shares less of the launching registers' clock path, which the derated timing charges as
+            # lost reconvergence credit.
+            $iterm disconnect
+            $iterm connect $candidate
+            set measured {}
+            foreach scene $phase_scenes {
+                set mean [expr {[tcl::mathop::+ {*}[lmap pin $captures { lindex [sink_phase $pin $scene] 1 }]] / [llength $captures]}]
+                lappend measured [expr {$mean - [lindex [sink_phase $pin_name $scene] 1]}]
+            }
+            set slack [macro_input_slack $macro]
+            $iterm disconnect
+            $iterm connect $net
+            if {![in_window $measured $macro_lead_window]} continue
+            set predicted $measured
+            if {$slack > $best_slack} {
+                set best $candidate
+                set best_slack $slack
+                set best_leads $predicted
+            }
+        }
+        set shown [join [lmap lead $leads { format %.3f $lead }] /]
+        if {$best eq ""} {
+            puts "final: SRAM clock, $pin_name leads its [llength $captures] capture registers by $shown ns (slow/fast), no net within reach gives [join $macro_lead_window { to }] ns"
+            continue
+        }
+        lappend macro_moves [list $iterm $net $best]
+        dict incr added_loads [$best getName]
+        puts [format "final: SRAM clock, %s leads its %d capture registers by %s ns (slow/fast); moved from %s to %s, lead there on estimated wires %s ns, worst input slack %.3f to %.3f ns" \
+            $pin_name [llength $captures] $shown [$net getName] [$best getName] [join [lmap lead $best_leads { format %.3f $lead }] /] \
+            $present_slack $best_slack]
+    }
+}
 
 remove_fillers
 global_route -start_incremental
+
+# Move the SRAM clock pins chosen above; both nets are routed again with the change
+set reroute_nets {}
+foreach move $macro_moves {
+    lassign $move iterm from to
+    $iterm disconnect
+    $iterm connect $to
+    lappend reroute_nets $from $to
+}
 
 # In shift mode scan_clk drives every tree, and the register port's tree is much shorter than the core's, so its
 # port flip-flops fall far from the mean scan_clk arrival. Delay its root by a chain of buffers after the test mux,
@@ -258,7 +542,7 @@ puts [format "final: %d %s ahead of %s, root arrival %.3f to %.3f ns" [llength $
     $start_arrival [root_arrival $root_pin]]
 set resized [concat $resized $delayed]
 
-if {[llength $violators] || [llength $resized]} {
+if {[llength $violators] || [llength $resized] || [llength $reroute_nets]} {
 
     foreach pin_name $violators {
         set instance_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
@@ -307,6 +591,9 @@ if {[llength $violators] || [llength $resized]} {
                 odb::dbWire_destroy [$net getWire]
             }
         }
+    }
+    foreach net $reroute_nets {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
     global_route -end_incremental
     set_thread_count $route_threads
