@@ -3,7 +3,7 @@ Integration notes
 
 Chapala-TM is delivered as one hard block, ``chapala_tm``, with an L-shaped outline in IHP SG13G2. Its north-east quarter is left free for the PHY's PCS and the MAC's transmit DMA, and the ports that they use face that notch. The switch port is on the west edge, and the register and scan ports are on the south edge. Signals inside the block use Metal1 to Metal5, its supplies come up to vertical TopMetal1 straps, and TopMetal2 over the block belongs to the chip. What each port does is specified in the interface specification. These notes give what you need to place, clock, power and test the block in the chip.
 
-These notes describe the layout of run r35, the candidate for release 1.0.1 (pins on the outline, the capture mode, parasitics extracted as sign-off extracts them, the timing ECO). The sections Outline and pins, Clock insertion, Scan, Hand-off views and Open items give r35's figures. The figures of the other sections (power grid and IR drop, port budgets, SRAMs) come from the release 1.0 layout (runs r31 and r32) and were not measured again on r35, except where a sentence names r35. The manifest in the hand-off folder names the commit and the run that its views were built from.
+These notes describe the layout of release 1.0.1, made by release run r38 (pins on the outline, the capture mode, parasitics extracted as sign-off extracts them, the timing ECO, the final stage's clock changes of run r37). The sections Outline and pins, Clock insertion, Hand-off views and Open items give r38's figures, and the section Scan gives r35's, the first layout of 1.0.1, where a sentence names it. The figures of the other sections (power grid and IR drop, port budgets, SRAMs) come from the release 1.0 layout (runs r31 and r32) and were not measured again, except where a sentence names a later run. The manifest in the hand-off folder names the commit and the run that its views were built from.
 
 Outline and pins
 ----------------
@@ -198,31 +198,31 @@ To use the budgets above, the MAC's notch registers must see the PON clock when 
    * - clk_xgs
      - xgs
      - slow
-     - 2.389 ns
-     - 2.563 to 2.881 ns
-     - 0.433 ns
+     - 2.385 ns
+     - 2.548 to 2.876 ns
+     - 0.430 ns
    * - clk_xgs
      - xgs
      - fast
-     - 1.193 ns
-     - 1.303 to 1.616 ns
-     - 0.326 ns
+     - 1.186 ns
+     - 1.292 to 1.615 ns
+     - 0.329 ns
    * - clk_gpon
      - gpon
      - slow
-     - 2.394 ns
-     - 2.567 to 2.885 ns
-     - 0.433 ns
+     - 2.395 ns
+     - 2.567 to 2.895 ns
+     - 0.430 ns
    * - clk_gpon
      - gpon
      - fast
-     - 1.193 ns
-     - 1.302 to 1.615 ns
-     - 0.326 ns
+     - 1.194 ns
+     - 1.302 to 1.625 ns
+     - 0.329 ns
    * - sw_clk
      - xgs and gpon
      - slow
-     - 1.407 ns
+     - 1.406 ns
      - 
      - 
    * - sw_clk
@@ -246,7 +246,7 @@ To use the budgets above, the MAC's notch registers must see the PON clock when 
    * - scan_clk
      - shift and capture
      - slow
-     - 3.520 ns
+     - 3.518 ns
      - 
      - 
    * - scan_clk
@@ -256,7 +256,7 @@ To use the budgets above, the MAC's notch registers must see the PON clock when 
      - 
      - 
 
-The mean arrivals come from the sessions that write the hand-off constraints, with the slow corner on maximum RC and the fast corner on minimum RC. The register ranges and skews come from the routed clock report (``make clock-report-routed``) on the final SPEF at nominal RC (run r35). The two rate modes differ by about 12 ps, the delay of the other gate and port wire in the mux. XGS needs the tighter balance, because its notch budget is 2.572 ns. The mean arrivals are taken with the derates of the constraints and the corner parasitics, the register ranges with the late derate and nominal parasitics, so the two columns do not compare directly.
+The mean arrivals come from the sessions that write the hand-off constraints, with the slow corner on maximum RC and the fast corner on minimum RC. The register ranges and skews come from the routed clock report (``make clock-report-routed``) on the final SPEF at nominal RC (run r38). The two rate modes differ by 10 to 19 ps, the delay of the other gate and port wire in the mux. XGS needs the tighter balance, because its notch budget is 2.572 ns. The mean arrivals are taken with the derates of the constraints and the corner parasitics, the register ranges with the late derate and nominal parasitics, so the two columns do not compare directly.
 
 reg_clk arrives late because the final stage delays the root of the register port's tree by a chain of 13 buffers, about 1.2 ns at the slow corner, so that in shift mode, where scan_clk drives every tree, the port's flip-flops lie near the mean scan_clk arrival.
 
@@ -459,7 +459,7 @@ Hand-off views
 
 Each timing model was written in a session with only its own corner loaded, from its mode's constraints without the driving cells, so that no other corner's delays and no input driver enter its arcs. The models carry no derate, since the 5% derates of the constraints do not reach their arcs, so derate the block's cell at the chip level as you derate your own cells. The models leave out the clock-pair bounds of the constraints, so scan_in[4] and scan_in[5] show setup checks against sw_clk and reg_clk that do not apply in service.
 
-``make handoff`` reads each hand-off constraint file back into a fresh session with only the hand-off netlist and SPEF, once with the kit's cell Liberty (``libs.ref``, revision 0.1.4), which the layout stages time with, and once with the flow platform's copy that the sign-off command reads (revision 0.1.3). It fails on any negative setup or hold slack, and, with the kit's Liberty, unless the file gives the same worst slack as the project's own constraints on the routed database within 2 ps. One miss is listed as open by name and reads OPEN (see Open items at hand-off). The check was seen to fail on the release 1.0 views (five of twelve read-backs, run r34), and it fails on a copy of the XGS file with the clock at half its period. The figures below are from the layout of run r35 (worst slack, ns):
+``make handoff`` reads each hand-off constraint file back into a fresh session with only the hand-off netlist and SPEF, once with the kit's cell Liberty (``libs.ref``, revision 0.1.4), which the layout stages time with, and once with the flow platform's copy that the sign-off command reads (revision 0.1.3). It fails on any negative setup or hold slack, and, with the kit's Liberty, unless the file gives the same worst slack as the project's own constraints on the routed database within 2 ps. One miss is listed as open by name and reads OPEN (see Open items at hand-off). The check was seen to fail on the release 1.0 views (five of twelve read-backs, run r34), and it fails on a copy of the XGS file with the clock at half its period. The figures below are from ``make handoff HANDOFF_RUN=r38`` on the layout of release run r38 (worst slack, ns):
 
 .. list-table::
    :header-rows: 1
@@ -472,62 +472,59 @@ Each timing model was written in a session with only its own corner loaded, from
      - Hold, sign-off Liberty
    * - xgs
      - slow
-     - -0.238 (open)
-     - +0.057
-     - +0.258
+     - -0.385 (open)
+     - +0.040
+     - +0.259
      - +0.318
    * - xgs
      - fast
-     - +2.103
-     - +2.411
-     - +0.052
+     - +2.092
+     - +2.393
+     - +0.051
      - +0.108
    * - gpon
      - slow
-     - +0.035
-     - +0.057
-     - +0.258
+     - +0.008
+     - +0.040
+     - +0.259
      - +0.318
    * - gpon
      - fast
-     - +2.509
-     - +2.584
-     - +0.052
+     - +2.511
+     - +2.585
+     - +0.051
      - +0.108
    * - shift
      - slow
-     - +0.776
-     - +0.797
-     - +0.258
+     - +0.773
+     - +0.795
+     - +0.259
      - +0.318
    * - shift
      - fast
-     - +2.769
-     - +2.795
-     - +0.052
+     - +2.776
+     - +2.791
+     - +0.053
      - +0.108
    * - capture
      - slow
-     - +0.776
-     - +0.797
-     - +0.258
+     - +0.773
+     - +0.795
+     - +0.259
      - +0.318
    * - capture
      - fast
-     - +2.769
-     - +2.795
-     - +0.052
+     - +2.776
+     - +2.791
+     - +0.053
      - +0.108
 
 Release 1.0's hand-off parasitics came from the router's own extractor, which reads up to 17% more capacitance on single nets than OpenRCX, and its read-back used only the kit's Liberty; its negative figures and their causes are in run r34.
 
-Open items at hand-off).
-
 Open items at hand-off
 ----------------------
 
-- Setup at the slow corner in XGS mode misses with the kit's cell Liberty. The kit's ``libs.ref`` holds revision 0.1.4 of the cell Liberty; the sign-off command reads revision 0.1.3, from the flow platform. Their delay tables differ: the cells on the binding paths are 3 to 7% slower in 0.1.4. With 0.1.3 the hand-off views meet setup in every mode (+0.057 ns worst), and the sign-off command passes. With 0.1.4 they read -0.238 ns at xgs slow on the linked list's paths into the SRAM addresses of banks 2 and 3 (the worst from ``u_linked_list.chase_bank_q[0]`` to the bank 2 descriptor SRAM; on the 1.0 layout the same paths ran about 40 cells deep from ``u_linked_list.chase_wait_q``), that is a period of about 6.67 ns (150 MHz) at that corner. Every other mode and corner, and hold everywhere, meets with either revision. The timing ECO on the routed layout gained 0.05 ns and then took its further steps back (run r35), a higher repair price in the layout stages did not close it either, and moving the SRAM clocks cannot, since on the 1.0 layout the bank 2 descriptor SRAM's input and output paths together lacked 0.025 ns (run r34). Time the block with the Liberty revision that your chip signs off with; if it is 0.1.4, this path needs a change of the linked list's address logic.
-- The worst setup path with the sign-off's Liberty is a crossing from the register port (``u_registers.hold_address_q``) into the core (``u_registers.target_q``), held to one XGS period (6.43 ns) by the constraints: +0.057 ns. Five delay cells on it (about 3.5 ns at the slow corner) were put in for hold in the test modes, where the register port's tree and the core tree run on scan_clk; at the fast corner in capture that path has +0.97 ns of hold slack, so most of them are not needed.
-- The routed clock report misses two of its own items on the r35 layout, while the sign-off command's timing passes every mode and corner. At the slow corner in XGS mode the PON clock mux output's high phase is 3.1992 ns against 3.2 ns (3.2004 ns on the release 1.0 layout; the mux cells are fixed, and the new extraction reads their wires differently); the phases at every sink stay at or above 3.205 ns. And the four next-pointer SRAMs of the linked list are clocked up to 0.060 ns after their capture flip-flops at the fast corner (0.009 ns at the slow corner for bank 2), where the specification's plan allows them to be clocked up to 0.3 ns before and never after; their read paths meet setup and hold at sign-off.
+- Setup at the slow corner in XGS mode misses with the kit's cell Liberty. The kit's ``libs.ref`` holds revision 0.1.4 of the cell Liberty; the sign-off command reads revision 0.1.3, from the flow platform. Their delay tables differ: the cells on the binding paths are 3 to 7% slower in 0.1.4. With 0.1.3 the hand-off views meet setup in every mode (+0.040 ns worst), and the sign-off command passes. With 0.1.4 they read -0.385 ns at xgs slow on the linked list's paths into the SRAM addresses (the worst from ``u_linked_list.chase_bank_q[0]`` to the bank 2 next-pointer SRAM), that is a period of about 6.82 ns (147 MHz) at that corner; gpon slow meets by +0.008 ns. Every other mode and corner, and hold everywhere, meets with either revision. The miss was -0.238 ns on the first 1.0.1 layout (run r35); the final stage now clocks the four next-pointer SRAMs earlier, so that they lead their capture registers as the specification's plan asks, and that lead comes off their address paths (run r37). The timing ECO on the routed layout, a higher repair price in the layout stages and moving the SRAM clocks did not close it (runs r34, r35, r37). Time the block with the Liberty revision that your chip signs off with; if it is 0.1.4, this path needs a change of the linked list's address logic.
+- The worst setup path with the sign-off's Liberty is a crossing from the register port (``u_registers.hold_address_q``) into the core (``u_registers.target_q``), held to one XGS period (6.43 ns) by the constraints: +0.041 ns. Five delay cells on it (about 3.5 ns at the slow corner) were put in for hold in the test modes, where the register port's tree and the core tree run on scan_clk; on the r35 layout that path had +0.97 ns of hold slack at the fast corner in capture, so most of them are not needed.
 - The SRAMs cannot be tested through their BIST ports (see SRAMs).
-- The kit's recommended DRC rules, TM2.bR among them, have no result on the block yet: ``make drc-full-deck`` runs them, and no run of it has finished (runs r35).
+- The kit's maximal rule set (latch-up, fill, slit, well and implant rules; the sign-off command's extra rules) has no whole result on the block: of its six parts in ``make drc-full-deck`` on the release layout, the one for rule LU.a passed and the others had not finished (run r38). The kit's main deck with its recommended rules, TM2.bR among them, passes in the release run's own drc check.

@@ -1,3 +1,205 @@
+Releases
+########
+
+Release 1.0.1
+=============
+
+Release 1.0.1 of chapala_tm is the commit that follows commit 4e425c9 and records run r38. It keeps the RTL of
+release 1.0 (no function changed) and closes the four items that release 1.0's integration notes left open at
+hand-off, as far as the list below says: hand-off views that time clean as delivered, every pin on the outline,
+scan capture timed, and the kit's full rule deck run once. Its release run, r38, was made on commit 4e425c9; the
+release commit adds documents and run records only (README, doc/, runs/, the flow gate's open-items text and a
+comment in the hand-off make file), so no input of a layout stage or of the sign-off configuration differs from the
+run's. A release run of the release commit itself was not made.
+
+What changed from 1.0, and why
+------------------------------
+
+- Hand-off timing. The release 1.0 views read back negative with the router's timer where the sign-off command
+  passed (run r34 put the two readings side by side, arc by arc). Three causes: the layout stages and the hand-off
+  took routed wires from the router's own extractor, which reads up to 17% more capacitance on single nets than the
+  sign-off command's OpenRCX; the final stage used a tenth of the technology LEF's cut resistance; and the kit's
+  cell Liberty (libs.ref revision 0.1.4) is 3 to 7% slower on the binding cells than the revision 0.1.3 that the
+  sign-off command reads. The final stage, a new timing ECO stage and the hand-off now take their wires from OpenRCX
+  on the DEF with the LEF's cut resistances, at maximum RC for the slow corner and minimum RC for the fast one, as
+  sign-off takes them; the ECO repairs setup and hold on them with 0.05 ns margins. ``make handoff`` reads every
+  hand-off constraint file back with the netlist and SPEF alone, with both Liberty revisions, and fails on any
+  negative slack that is not listed as open; it was seen to fail on the 1.0 views and on a constraint file with the
+  clock at half its period.
+- Every pin on the outline. The notch was an obstruction to the router, so its pins ended 0.28 um inside. The
+  floorplan now replaces the database's routing obstructions over the notch by ones that stop one spacing of each
+  layer short of the two notch edges; every pin shape lies on the boundary of the L. The floorplan check's new items
+  ``pin_sides`` and ``notch`` and the abstract check failed on the 1.0 layout and abstract.
+- Capture is a fourth mode (``constraints/capture.sdc``: test_mode high, scan_en low, scan_clk on every tree, the
+  18 ns port budgets of shift), timed and repaired by the layout stages, signed off, and handed off with its own SDC
+  and slow timing view. The integration notes say how capture is clocked and what a pattern generator must mask.
+- The routed clock report (run r37). The final stage now sizes the XGS port tree's inverters for the phase at the
+  PON clock mux output (3.1992 ns on the first 1.0.1 layout, r35, against 3.2 ns; 3.2044 ns now), and moves an SRAM
+  clock pin that is not 0.02 to 0.28 ns ahead of its capture registers to the tree net that keeps it 0.04 to
+  0.25 ns ahead in both corners with the most input slack (the four next-pointer SRAMs were up to 0.060 ns late).
+- Every layout stage's repair prices speed at 10.
+
+Figures against the targets
+---------------------------
+
+Every figure is from run r38 unless the row names another run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Measured
+     - Check
+   * - Setup slack >= 0 in every mode and corner, 3% setup uncertainty, 5% derates
+     - +0.041 ns worst (xgs and gpon, slow); shift and capture +0.797 ns at the slow corner
+     - sign-off slack
+   * - Hold slack >= 0, 50 ps uncertainty
+     - +0.108 ns worst (fast, every mode)
+     - sign-off slack
+   * - Hand-off views time clean in every mode and corner
+     - 15 of 16 read-backs pass; xgs slow setup with the kit's Liberty revision 0.1.4 reads -0.385 ns (open, listed);
+       with the revision that sign-off reads, +0.040 ns setup and +0.108 ns hold worst
+     - make handoff
+   * - Every pin on the outline, reachable from outside
+     - 399 of 399 signal pins touch the outline and are reachable; 399 ports on their edges; the notch obstructed a
+       spacing back from its edges on 14 layers
+     - make handoff (abstract check); check-floorplan
+   * - Core skew <= 0.6 ns, insertion <= 3.0 ns, through the mux, both rate modes
+     - 0.430 ns and 2.876 ns (xgs, slow), 0.430 ns and 2.895 ns (gpon, slow); 0.329 ns and 1.615 ns (xgs, fast)
+     - routed clock report (make clock-report-routed)
+   * - No core high or low phase under 3.2 ns
+     - mode-switch simulation: 3.215 ns; routed: at least 3.205 ns at the sinks, 3.2044 ns high at the mux output
+       (xgs, slow), at least 3.2144 ns at the test mux output
+     - check-phase; routed clock report
+   * - SRAM clocks 0 to 0.3 ns ahead of their capture flip-flops (plan)
+     - 0.057 to 0.249 ns (slow), 0.054 to 0.118 ns (fast), all 14 macros
+     - routed clock report
+   * - Port budgets and skew at the port registers
+     - every port register within the sign-off clock check's bound; port skew 0.549 ns
+     - sign-off clocks
+   * - Starting utilization 62%
+     - 62.21% of the L core on the frozen box; 73.98% after routing
+     - check-floorplan
+   * - Static IR drop <= 3% per rail
+     - 1.18 mV (0.098%) worst
+     - sign-off ir
+   * - Upstream throughput >= 9,953.28 Mb/s
+     - 56,777 Mb/s in the workload run
+     - sign-off bench
+   * - Start latency <= 9 core cycles
+     - 7 in the workload run
+     - sign-off bench
+   * - One decision a cycle on one queue
+     - 1.000 alone; 0.697 with an enqueue every 4 cycles to another queue, 0.876 over back-to-back allocations, as
+       the interface states
+     - sign-off bench
+   * - Scan shift through all 16 chains
+     - every chain at its length with 0 wrong bits; two bad netlists caught
+     - check-scan
+   * - Equivalence with the RTL
+     - rtl 7 of 7 and equiv 6 of 6; every register bit paired by name (20,735)
+     - sign-off rtl and equiv; check-names-final
+   * - DRC and LVS, no waiver
+     - clean with the kit's main rules; LVS clean; for the recommended rules see below
+     - sign-off drc and lvs; make drc-full-deck
+   * - Nothing on TopVia2 or TopMetal2
+     - none in the final GDS; the check fails on its bad sample first
+     - check-top-metal
+   * - Mutants: 26 of 30, 14 of 20 in control logic
+     - 86.7% and 75%
+     - sign-off mutants
+   * - Coverage: 90% of lines and branches
+     - 99.70% and 99.20%
+     - sign-off coverage
+   * - Size: about 101,000 cells
+     - 133,694 cells (32% over) at NUM_SLOTS = 2, the smallest value the plan accepts
+     - sign-off size; make size-report (r26)
+   * - Power (figure only)
+     - 202.3 mW in the workload run in xgs, 85.5 mW of it in the clock network
+     - sign-off power
+
+The release run
+---------------
+
+Run r38 cloned commit 4e425c9 into a new folder, linked build/ to an empty folder under /var/cache and ran
+``make signoff SIGNOFF_FLAGS="-j 8 --release"``. It took 3 hours 28 minutes, 93 minutes of them in the sign-off
+command. The routed DEF equals that of runs r35 and r36; the final DEF's SHA-256 begins 658a0428ed444ee0. The record
+is runs/r38_release.rst.
+
+::
+
+  PASS  record       69 of 69 items passed, 0 s
+  SIGNOFF PASS chapala_tm: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  signoff: sign-off command and own checks passed
+
+``make handoff HANDOFF_RUN=r38`` then built the 21 views on that layout in 215 s, with 16 read-backs (four modes,
+slow and fast corners, two Liberty revisions): 15 pass and one reads OPEN, as listed.
+
+What was run and what was not
+-----------------------------
+
+Run: every check of the sign-off command with the release bars, in xgs, gpon, shift and capture at the slow,
+typical and fast corners; the own checks of ``make signoff`` (floorplan check, routed clock report, TopMetal2 check,
+register-name pairing on the final netlist, six own simulations, routed picture); ``make handoff`` with its
+read-backs and abstract check; ``make drc-full-deck`` (the full rule deck, see below).
+
+Not run, or run only in part:
+
+- No whole sign-off run with ``--record`` on this layout. runs/signoff.csv holds run r35's figures (the first
+  1.0.1 layout); the release run's record check found all 69 of r38's main figures within its bounds of them.
+- A release run of the release commit itself (see above).
+- The rtl check proves all but 27 of its 65,144 compare points; those 27 (in ``u_header_builder.stage2_command_q``)
+  rest on random cycles, as the check's note says. ``make eq`` and ``make eq-final`` prove the synthesized and the
+  final netlist equal to the RTL.
+- The SRAMs' BIST ports are tied off and not tested.
+- The ownership model of two T-CONTs does not finish; review case T7 is not measured.
+- CI runs the function checks and the layout flow through the final stage, the routed clock report and the final
+  netlist's equivalence proof, not the whole sign-off command. Its last run failed only on the routed clock report,
+  which r37 and r38 close; no CI dry run was made on the release commit.
+- The kit's maximal rule set, the sign-off command's extra rules, has no whole result (see The full rule deck).
+
+The full rule deck
+------------------
+
+The sign-off command's drc check runs the kit's rule deck in three parts, and its logs in r38 show the deck's
+recommended rules enabled in each (TM2.bR among the 542 rules of the back-end part), with no violation.
+``extra_rules = true`` adds the kit's maximal rule set (latch-up, fill, slit, well and implant rules), which a
+release of this size leaves out. ``make drc-full-deck`` ran it on the r38 GDS twice: beside the sign-off command
+its maximal part was killed for memory, and alone the command split it into six parts, of which the one for rule
+LU.a passed in 892 s and the other five had not finished when this was written. No violation was found; the
+maximal rule set has no whole result. Details are in runs/r38_release.rst.
+
+Open items and weaknesses
+-------------------------
+
+- With the kit's cell Liberty revision 0.1.4, xgs slow setup misses by 0.385 ns, from
+  ``u_linked_list.chase_bank_q[0]`` to the bank 2 next-pointer SRAM's address. With the revision 0.1.3 that the
+  sign-off command reads, the same views meet setup by +0.040 ns. Best figure -0.238 ns (r35); the earlier
+  next-pointer SRAM clocks that the routed clock report needed cost the rest (r37). Three attempts did not close
+  it (the ECO, a higher repair price, moving the SRAM clocks; runs r34, r35, r37); it needs a change of the linked
+  list's address logic.
+- The worst setup path at sign-off (+0.041 ns) is the register port crossing into ``u_registers.target_q[2]``,
+  held to one XGS period, with five delay cells (about 3.5 ns, slow) put in for hold in the test modes.
+- One decision a cycle on one queue falls to 0.697 under an enqueue every 4 cycles to another queue of its T-CONT
+  (review case T4), and to 0.876 over back-to-back allocations; the interface states both.
+- Cells: 133,694 against about 101,000.
+
+Rebuilding
+----------
+
+From a clean checkout of the release commit, with build/ a link to an empty folder under /var/cache, the kit under
+``$PDK_ROOT`` and OpenROAD's flow platform under ``$FLOW_HOME``:
+
+.. code-block:: sh
+
+   make signoff SIGNOFF_FLAGS="-j 8 --release"   # layout, sign-off command, own checks
+   make handoff HANDOFF_RUN=r38                  # hand-off views, read-backs and manifest in build/handoff
+   make drc-full-deck FULL_DECK_FLAGS="-j 4"     # the kit's full rule deck, alone on the machine
+   make ci                                       # what CI runs
+
+``make signoff`` takes about 3 hours 30 minutes on 8 threads, and the sign-off command about 38 GB of memory at its
+peak, so run nothing else beside it.
+
 Release 1.0
 ===========
 

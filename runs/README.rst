@@ -339,6 +339,24 @@ Each row is one run of the flow or of synthesis on the full-size design. Slack i
      - 
      - 0
      - 9 of 12 steps passed (through routing and the flow gate), routed DEF equal to r35's; final, clock_routed and equivalence_final had not ended when the session ended
+   * - r37
+     - 4e425c9
+     - final stage and timing ECO on the r36 routed database, three versions of the final stage's mux phase and SRAM clock changes
+     - -0.366 (ECO, kit Liberty); about +0.04 (sign-off Liberty, own session)
+     - 
+     - +0.051 (ECO, kit Liberty)
+     - 
+     - 0
+     - routed clock report passes (third version); see r37_clock_report_fixes.rst
+   * - r38
+     - 4e425c9
+     - release run: clean clone, empty build folder, make signoff with --release; make handoff; the full rule deck
+     - +0.041
+     - 0
+     - +0.108
+     - 
+     - 0
+     - SIGNOFF PASS with the release bars (30 checks, record 69 of 69) and every own check; 15 of 16 read-backs pass, one listed open; release 1.0.1
 
 Records
 -------
@@ -365,3 +383,5 @@ Records
 * ``r32_release.rst``: the release run of release 1.0 with its sign-off report, own checks and hand-off manifest, and CI dry run r33
 * ``r34_handoff_timing.rst``: why the release 1.0 views read back negative, what each reading gave, and the trials on the r32 routed database
 * ``r35_release_candidate.rst``: the layout for release 1.0.1, its whole sign-off with ``--record``, the hand-off read-backs with both Liberty revisions, and the full rule deck
+* ``r37_clock_report_fixes.rst``: the final stage's changes for the PON mux output's phase and the next-pointer SRAM clocks, in three attempts on the r36 routed database
+* ``r38_release.rst``: the release run of release 1.0.1 with its sign-off report and own checks, the hand-off read-backs, and the full rule deck
