@@ -79,7 +79,7 @@ Keep-outs
 
 The abstract blocks Metal1 to TopMetal1, with every via layer between them, over the whole L, except around each signal pin: on the pin's layer the obstruction keeps one spacing (0.21 um) from the pin on every side, and the pin itself ends on the outline. Do not place cells or route chip wires on those layers inside the outline. TopVia2 and TopMetal2 are open over the whole block, and the notch is open on every layer, because the block draws nothing there.
 
-The block draws nothing on TopVia2 or TopMetal2. Any TopMetal2 that you run over it, power included, must keep to the kit's rule TM2.bR: 5 um of space between TopMetal2 lines where one of them is wider than 5 um and they run side by side for more than 50 um. The kit's rule deck lists TM2.bR among its recommended rules, so run those rules on the chip.
+The block draws nothing on TopVia2 or TopMetal2. Any TopMetal2 that you run over it, power included, must keep to the kit's rule TM2.bR: 5 um of space between TopMetal2 lines where one of them is wider than 5 um and they run side by side for more than 50 um. The kit's rule deck lists TM2.bR among its recommended rules, so run those rules on the chip. On the block itself the kit's full rule deck is clean: the main deck with its recommended rules enabled (590 rules, TM2.bR among them) in the release run's drc check, and with the maximal rule set added (latch-up, fill, slit, well and implant rules, 862 rules in all) in one run of ``make drc-full-deck`` on the release layout, 0 violations in each (run r38). Neither run looks inside the kit's SRAM macros, and neither checks density, which the chip's fill decides.
 
 Power
 -----
@@ -527,4 +527,3 @@ Open items at hand-off
 - Setup at the slow corner in XGS mode misses with the kit's cell Liberty. The kit's ``libs.ref`` holds revision 0.1.4 of the cell Liberty; the sign-off command reads revision 0.1.3, from the flow platform. Their delay tables differ: the cells on the binding paths are 3 to 7% slower in 0.1.4. With 0.1.3 the hand-off views meet setup in every mode (+0.040 ns worst), and the sign-off command passes. With 0.1.4 they read -0.385 ns at xgs slow on the linked list's paths into the SRAM addresses (the worst from ``u_linked_list.chase_bank_q[0]`` to the bank 2 next-pointer SRAM), that is a period of about 6.82 ns (147 MHz) at that corner; gpon slow meets by +0.008 ns. Every other mode and corner, and hold everywhere, meets with either revision. The miss was -0.238 ns on the first 1.0.1 layout (run r35); the final stage now clocks the four next-pointer SRAMs earlier, so that they lead their capture registers as the specification's plan asks, and that lead comes off their address paths (run r37). The timing ECO on the routed layout, a higher repair price in the layout stages and moving the SRAM clocks did not close it (runs r34, r35, r37). Time the block with the Liberty revision that your chip signs off with; if it is 0.1.4, this path needs a change of the linked list's address logic.
 - The worst setup path with the sign-off's Liberty is a crossing from the register port (``u_registers.hold_address_q``) into the core (``u_registers.target_q``), held to one XGS period (6.43 ns) by the constraints: +0.041 ns. Five delay cells on it (about 3.5 ns at the slow corner) were put in for hold in the test modes, where the register port's tree and the core tree run on scan_clk; on the r35 layout that path had +0.97 ns of hold slack at the fast corner in capture, so most of them are not needed.
 - The SRAMs cannot be tested through their BIST ports (see SRAMs).
-- The kit's maximal rule set (latch-up, fill, slit, well and implant rules; the sign-off command's extra rules) has no whole result on the block: of its six parts in ``make drc-full-deck`` on the release layout, the one for rule LU.a passed and the others had not finished (run r38). The kit's main deck with its recommended rules, TM2.bR among them, passes in the release run's own drc check.

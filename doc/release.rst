@@ -4,8 +4,8 @@ Releases
 Release 1.0.1
 =============
 
-Release 1.0.1 of chapala_tm is the commit that follows commit 4e425c9 and records run r38. It keeps the RTL of
-release 1.0 (no function changed) and closes the four items that release 1.0's integration notes left open at
+Release 1.0.1 of chapala_tm is commit 4e8b0c1, which follows commit 4e425c9 and records run r38 (the commits after it
+add run records only). It keeps the RTL of release 1.0 (no function changed) and closes the four items that release 1.0's integration notes left open at
 hand-off, as far as the list below says: hand-off views that time clean as delivered, every pin on the outline,
 scan capture timed, and the kit's full rule deck run once. Its release run, r38, was made on commit 4e425c9; the
 release commit adds documents and run records only (README, doc/, runs/, the flow gate's open-items text and a
@@ -100,7 +100,8 @@ Every figure is from run r38 unless the row names another run.
      - rtl 7 of 7 and equiv 6 of 6; every register bit paired by name (20,735)
      - sign-off rtl and equiv; check-names-final
    * - DRC and LVS, no waiver
-     - clean with the kit's main rules; LVS clean; for the recommended rules see below
+     - clean with the kit's main rules and its recommended rules (590 rules); LVS clean; the full rule deck with the
+       maximal rule set, 862 rules, clean in a run of its own
      - sign-off drc and lvs; make drc-full-deck
    * - Nothing on TopVia2 or TopMetal2
      - none in the final GDS; the check fails on its bad sample first
@@ -156,7 +157,8 @@ Not run, or run only in part:
 - CI runs the function checks and the layout flow through the final stage, the routed clock report and the final
   netlist's equivalence proof, not the whole sign-off command. Its last run failed only on the routed clock report,
   which r37 and r38 close; no CI dry run was made on the release commit.
-- The kit's maximal rule set, the sign-off command's extra rules, has no whole result (see The full rule deck).
+- The kit's maximal rule set ran once, in ``make drc-full-deck`` and not in the release run (see The full rule
+  deck); density rules and the inside of the SRAM macros were not checked.
 
 The full rule deck
 ------------------
@@ -165,9 +167,10 @@ The sign-off command's drc check runs the kit's rule deck in three parts, and it
 recommended rules enabled in each (TM2.bR among the 542 rules of the back-end part), with no violation.
 ``extra_rules = true`` adds the kit's maximal rule set (latch-up, fill, slit, well and implant rules), which a
 release of this size leaves out. ``make drc-full-deck`` ran it on the r38 GDS twice: beside the sign-off command
-its maximal part was killed for memory, and alone the command split it into six parts, of which the one for rule
-LU.a passed in 892 s and the other five had not finished when this was written. No violation was found; the
-maximal rule set has no whole result. Details are in runs/r38_release.rst.
+its maximal part was killed for memory; the second run, with four cores after the sign-off command's peak, passed:
+``PASS drc 3 of 3 items passed, 6429 s``, 862 KLayout rules against the release check's 590, 0 violations. Nothing
+remains to list. Not checked: the inside of the kit's SRAM macros (black boxes to the command) and density, which
+the configuration does not ask for. Details are in runs/r38_release.rst.
 
 Open items and weaknesses
 -------------------------

@@ -167,6 +167,19 @@ own folder (build/signoff/full_deck). It ran on r38's final GDS from a copy of r
   listing no violation, and the maximal rule set was killed by the out-of-memory killer after 26 minutes, at 7.6 GB, while
   the sign-off command was at its peak. The check ended ``ERROR drc 2 of 3 items passed`` (``klayout exited with
   -9``).
-- Second try, started at 03:22 with four cores, when the sign-off command's memory had fallen: the command splits
-  the maximal rule set into six parts. The part that checks rule LU.a finished in 892 s with no violation;
-  the other five were still running when this record was written, and have no result here.
+- Second try, started at 03:22 with four cores, when the sign-off command's memory had fallen, and beside CI dry
+  run r39 from 03:56: the command split the maximal rule set into six parts, each reporting ``Number of DRC errors
+  for maximum rule set: 0`` (the well, active, gate and implant rules in 5,737 s, the longest, at 7.1 GB; LU.a in
+  892 s; LU.d, LU.d1 and LU.c with LU.c1 in 2,586 to 3,079 s; the metal, fill and slit rules in 1,730 s), and
+  front, back and wells ran again with no violation. It ended at 05:09 after 6,429 s:
+
+  ::
+
+    PASS  drc          3 of 3 items passed, 6429 s
+          note: black boxes, not checked inside: RM_IHPSG13_1P_256x16_c2_bm_bist, RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_1P_256x48_c2_bm_bist, RM_IHPSG13_1P_256x64_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+          note: density was not checked
+    SIGNOFF PARTIAL chapala_tm (not signed off): 1 passed; ...
+
+  Its deck item reads ``ran 862 KLayout rules`` against the release check's 590, with 0 violations. Nothing of the
+  block's own was found to fix. Not checked: the inside of the kit's SRAM macros, which the command takes as black
+  boxes, and density, which the configuration does not ask for.
