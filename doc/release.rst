@@ -155,8 +155,9 @@ Not run, or run only in part:
 - The SRAMs' BIST ports are tied off and not tested.
 - The ownership model of two T-CONTs does not finish; review case T7 is not measured.
 - CI runs the function checks and the layout flow through the final stage, the routed clock report and the final
-  netlist's equivalence proof, not the whole sign-off command. Its last run failed only on the routed clock report,
-  which r37 and r38 close; no CI dry run was made on the release commit.
+  netlist's equivalence proof, not the whole sign-off command. Its run before this release failed only on the routed
+  clock report; dry run r39 on the release commit, from a clean clone with an empty build folder, passed 12 of 12
+  steps in 114 minutes beside the full rule deck, with the same final DEF as r38.
 - The kit's maximal rule set ran once, in ``make drc-full-deck`` and not in the release run (see The full rule
   deck); density rules and the inside of the SRAM macros were not checked.
 

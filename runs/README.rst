@@ -356,7 +356,16 @@ Each row is one run of the flow or of synthesis on the full-size design. Slack i
      - +0.108
      - 
      - 0
-     - SIGNOFF PASS with the release bars (30 checks, record 69 of 69) and every own check; 15 of 16 read-backs pass, one listed open; release 1.0.1
+     - SIGNOFF PASS with the release bars (30 checks, record 69 of 69) and every own check; 15 of 16 read-backs pass, one listed open; full rule deck 862 rules, 0 violations; release 1.0.1
+   * - r39
+     - 4e8b0c1
+     - CI dry run from a clean clone, empty build folder and HOME
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 12 of 12 steps in 114 minutes, beside the full rule deck; final DEF equal to r38's
 
 Records
 -------
@@ -384,4 +393,4 @@ Records
 * ``r34_handoff_timing.rst``: why the release 1.0 views read back negative, what each reading gave, and the trials on the r32 routed database
 * ``r35_release_candidate.rst``: the layout for release 1.0.1, its whole sign-off with ``--record``, the hand-off read-backs with both Liberty revisions, and the full rule deck
 * ``r37_clock_report_fixes.rst``: the final stage's changes for the PON mux output's phase and the next-pointer SRAM clocks, in three attempts on the r36 routed database
-* ``r38_release.rst``: the release run of release 1.0.1 with its sign-off report and own checks, the hand-off read-backs, and the full rule deck
+* ``r38_release.rst``: the release run of release 1.0.1 with its sign-off report and own checks, the hand-off read-backs, the full rule deck, and CI dry run r39

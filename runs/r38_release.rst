@@ -183,3 +183,14 @@ own folder (build/signoff/full_deck). It ran on r38's final GDS from a copy of r
   Its deck item reads ``ran 862 KLayout rules`` against the release check's 590, with 0 violations. Nothing of the
   block's own was found to fix. Not checked: the inside of the kit's SRAM macros, which the command takes as black
   boxes, and density, which the configuration does not ask for.
+
+CI dry run r39
+--------------
+
+A clean clone of commit 4e8b0c1 ran ``.ci/run`` with an empty HOME and a new build folder, at CPU priority 10 and
+first in line for the kernel's out-of-memory choice, beside the full rule deck's second try. It ended
+``12 passed, 0 failed`` (exit 0) after 6,851 s (1 hour 54 minutes): function 1,368 s, synthesis 55 s, names 10 s,
+equivalence 53 s, placement 82 s, floorplan check 3 s, early check 358 s, routing 3,965 s, flow gate 2 s, final stage
+with the timing ECO 2,660 s, routed clock report 14 s, final equivalence 74 s. Its routed DEF equals r38's
+(deba5db0e02cc86c) and so does its final DEF (658a0428ed444ee0). The routed clock report, the one step on which the
+CI run before r37 failed, passed.

@@ -6,7 +6,7 @@ Chapala-TM is the upstream traffic manager of a dual-mode GPON and XGS-PON ONU. 
 
 ![Routed chapala_tm, layout of run r38: the L outline with the FIFO pair in the north arm, queue table, statistics, deficit and quantum memories in the south-west square, the four descriptor and next-pointer banks in the east arm, the TopMetal1 supply straps over the whole L, the notch shaded where its routing obstructions lie, and the pins on the west, south and notch edges; signal wires are not drawn](doc/images/chapala_tm_routed.png)
 
-The picture is written by `make layout-image-routed` (scripts/layout_image.tcl) from the r38 layout's DEF, as the release run's own check wrote it. The figures below come from release run r38 on commit 4e425c9 unless the table names another run. Runs are recorded in [runs/](runs/README.rst): r34 traces why the release 1.0 hand-off views read back negative, r35 records the first layout of 1.0.1, r37 the final stage's changes for the routed clock report, and r38 the release run, the hand-off views and the full rule deck.
+The picture is written by `make layout-image-routed` (scripts/layout_image.tcl) from the r38 layout's DEF, as the release run's own check wrote it. The figures below come from release run r38 on commit 4e425c9 unless the table names another run. Runs are recorded in [runs/](runs/README.rst): r34 traces why the release 1.0 hand-off views read back negative, r35 records the first layout of 1.0.1, r37 the final stage's changes for the routed clock report, and r38 the release run, the hand-off views and the full rule deck. CI dry run r39 on a clean clone of the release commit 4e8b0c1 passed 12 of 12 steps in 114 minutes, with the same final DEF as r38.
 
 ## Targets and results
 
