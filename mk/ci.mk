@@ -4,9 +4,8 @@ ifndef CI_MK
 CI_MK := 1
 
 CI_DIR := build/ci
-CI_STEPS := function synth names equivalence place floorplan_check early route flow_gate final clock_routed equivalence_final
+CI_STEPS := function synth names equivalence place floorplan_check early route final flow_gate clock_routed equivalence_final
 CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
-FLOW_GATE_REPORTS ?= $(FLOW_DIR)/place.log $(FLOW_DIR)/route.log
 
 # Run every step, in parallel where the steps allow, and end on one summary line
 .PHONY: ci ci-clean $(addprefix ci-,$(CI_STEPS))
@@ -28,8 +27,8 @@ $(CI_DIR)/%.verdict:
 # Steps that need the netlist or the placement wait for the step that makes it
 $(CI_DIR)/names.verdict $(CI_DIR)/equivalence.verdict $(CI_DIR)/place.verdict: $(CI_DIR)/synth.verdict
 $(CI_DIR)/floorplan_check.verdict $(CI_DIR)/early.verdict $(CI_DIR)/route.verdict: $(CI_DIR)/place.verdict
-$(CI_DIR)/flow_gate.verdict $(CI_DIR)/final.verdict: $(CI_DIR)/route.verdict
-$(CI_DIR)/clock_routed.verdict $(CI_DIR)/equivalence_final.verdict: $(CI_DIR)/final.verdict
+$(CI_DIR)/final.verdict: $(CI_DIR)/route.verdict
+$(CI_DIR)/flow_gate.verdict $(CI_DIR)/clock_routed.verdict $(CI_DIR)/equivalence_final.verdict: $(CI_DIR)/final.verdict
 
 # Lock, design description and testbench on the RTL
 ci-function:
@@ -49,8 +48,15 @@ ci-equivalence_final: eq-final
 ci-early: place
 	signoff run signoff/chapala_tm.toml --early $(FLOW_DIR)/2_place.def --out build/signoff/ci_early
 
-# Slack and router findings of the flow against its listed open items (flow/open_items)
-ci-flow_gate:
-	python3 scripts/flow_gate.py --pending flow/open_items $(wildcard $(FLOW_GATE_REPORTS))
+# Slack and router findings of the route stage and the timing ECO against the flow's rows in signoff/pending, after
+# the gate's own test. Every mode and corner's setup and hold is read, and a listed slack may be up to 0.010 ns worse
+# than its row, since the flow repeats exactly and a change of that size is a fifth of the ECO's setup margin.
+.PHONY: flow-gate-test
+flow-gate-test:
+	bash tests/flow_gate_test.sh
+
+ci-flow_gate: flow-gate-test
+	python3 scripts/flow_gate.py --pending signoff/pending --settings flow/settings.tcl \
+	    --route $(FLOW_DIR)/route.log --eco $(FLOW_DIR)/eco.log
 
 endif
