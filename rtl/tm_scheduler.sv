@@ -9,8 +9,8 @@ module tm_scheduler #(
 
     // allocation start
     input  logic         start_strobe,
-    input  logic         alloc_fifo_valid,
-    input  logic [3:0]   slot_allocations,
+    input  logic         alloc_valid,
+    input  logic         alloc_ready,
     output logic         count_alloc_error,
     output logic         allocation_idle,
     output logic         dbru_request_valid,
@@ -116,7 +116,6 @@ module tm_scheduler #(
     output logic [230:0] return_record
 );
 
-    localparam int HELD_BITS = $clog2(NUM_SLOTS + 4);
     localparam logic [4:0] REFILL_LIMIT = 5'd14;
     localparam int STREAM_DEPTH = 4;
 
@@ -166,7 +165,8 @@ module tm_scheduler #(
     logic        start_set;
     logic        flag_set_next;
     logic        flag_set_q [8];
-    logic [HELD_BITS-1:0] held;
+    logic        accepted_q;
+    logic [4:0]  unstarted_q;
     logic        strobe_refused;
     logic        reported_q;
     logic        release_next [2];
@@ -891,18 +891,20 @@ module tm_scheduler #(
     assign refill_return[1] = refill_response_valid && refill_response_set && refill_response_tag[4];
 
     // count strobes and allocations waiting to start
-    // Only the allocation FIFO's valid is visible here, so a strobe is refused only while that FIFO is empty.
-    assign held = HELD_BITS'(slot_allocations)
-                  + HELD_BITS'(set_state_q[0] == SET_FILLING || set_state_q[0] == SET_STANDBY)
-                  + HELD_BITS'(set_state_q[1] == SET_FILLING || set_state_q[1] == SET_STANDBY);
-    assign strobe_refused = start_strobe && !alloc_fifo_valid && {{(5 - HELD_BITS){1'b0}}, held} <= pending_q;
+    // The acceptance is taken from the port, as the allocation FIFO takes it, so that allocations still in the
+    // FIFO count as well as those in slots and working sets. A strobe in the cycle of an acceptance does not see it.
+    assign strobe_refused = start_strobe && unstarted_q <= pending_q;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            accepted_q <= 1'b0;
+            unstarted_q <= '0;
             pending_q <= '0;
             count_alloc_error <= 1'b0;
             reported_q <= 1'b0;
         end else begin
+            accepted_q <= alloc_valid && alloc_ready;
+            unstarted_q <= unstarted_q + 5'(accepted_q) - 5'(starting);
             count_alloc_error <= strobe_refused;
             pending_q <= pending_q + 5'(start_strobe && !strobe_refused) - 5'(starting);
             reported_q <= (reported_q || start_taken) && !starting;
