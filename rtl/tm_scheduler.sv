@@ -575,10 +575,13 @@ module tm_scheduler #(
                 use_second_pad[queue] = front_pad;
                 use_second_last[queue] = front_last;
             end
+            // The set registers still hold the offset before the part, so the head behind it waits as well.
             if (stream_view[queue] && view_other) begin
                 use_backlogged[queue] = 1'b1;
                 use_eligible[queue] = 1'b0;
                 use_waiting[queue] = 1'b1;
+                use_second_eligible[queue] = 1'b0;
+                use_second_waiting[queue] = more[queue];
             end
         end
     end
