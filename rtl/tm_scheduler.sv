@@ -184,6 +184,7 @@ module tm_scheduler #(
     logic        more_q [8];
     logic        touched_q [8];
     logic        cases_ok_q [8];
+    logic        enqueued_q [8];
 
     // registered cases of a commit
     logic        more_second_q [8];
@@ -367,6 +368,7 @@ module tm_scheduler #(
     logic        front_drop_eligible;
     logic        second_valid [8];
     logic        more_third [8];
+    logic        enqueue_now [8];
     logic        dequeue_eligible [8];
     logic        dequeue_second_eligible [8];
 
@@ -476,6 +478,8 @@ module tm_scheduler #(
 
     for (genvar queue = 0; queue < 8; queue++) begin : gen_view
         assign stream_view[queue] = stream_on_q && stream_set_q == flag_set_q[queue] && stream_queue_q == 3'(queue);
+        assign enqueue_now[queue] = owner_enqueue_valid && owner_enqueue_set && owner_enqueue_id[0] == flag_set_q[queue]
+                                    && owner_enqueue_queue == 3'(queue);
     end
 
     // compute the flags of every queue from the set registers
@@ -692,6 +696,7 @@ module tm_scheduler #(
                 more_q[queue] <= 1'b0;
                 touched_q[queue] <= 1'b0;
                 cases_ok_q[queue] <= 1'b0;
+                enqueued_q[queue] <= 1'b0;
                 more_second_q[queue] <= 1'b0;
                 second_eligible_q[queue] <= 1'b0;
                 second_waiting_q[queue] <= 1'b0;
@@ -709,7 +714,9 @@ module tm_scheduler #(
         end else begin
             for (int queue = 0; queue < 8; queue++) begin
                 logic dequeue_here;
+                logic unseen;
                 dequeue_here = drop_q[queue] || (fits[queue] && last_q[queue]);
+                unseen = enqueued_q[queue] || enqueue_now[queue];
 
                 // keep the cases of every queue
                 more_second_q[queue] <= more_second[queue];
@@ -728,15 +735,21 @@ module tm_scheduler #(
                 touched_q[queue] <= commit[queue] || round_hit[queue];
                 cases_ok_q[queue] <= !touched_q[queue] && !commit[queue] && !round_hit[queue];
 
+                // hold an enqueue until the flags are computed from set registers that count it
+                enqueued_q[queue] <= enqueue_now[queue]
+                                     || (enqueued_q[queue] && (commit[queue] || round_hit[queue]
+                                                               || (touched_q[queue] && !stream_view[queue])));
+
                 // The stream queue takes this cycle's cases, which already count the decision being applied,
                 // and waits after a part of a packet. Any other queue committed with out-of-date cases counts as
-                // waiting until its flags are recomputed.
+                // waiting until its flags are recomputed. An enqueue that the cases miss keeps a queue that they
+                // show as emptied backlogged and waiting.
                 if (commit[queue] && stream_view[queue]) begin
                     if (dequeue_here) begin
-                        backlogged_q[queue] <= use_more[queue];
+                        backlogged_q[queue] <= use_more[queue] || enqueue_now[queue];
                         eligible_q[queue] <= drop_q[queue] ? use_second_drop_eligible[queue]
                                                            : use_second_eligible[queue];
-                        waiting_q[queue] <= use_second_waiting[queue];
+                        waiting_q[queue] <= use_more[queue] ? use_second_waiting[queue] : enqueue_now[queue];
                         drop_q[queue] <= use_second_drop[queue];
                         frame_q[queue] <= use_second_frame[queue];
                         payload_q[queue] <= use_second_payload[queue];
@@ -748,10 +761,10 @@ module tm_scheduler #(
                         waiting_q[queue] <= fits[queue];
                     end
                 end else if (commit[queue]) begin
-                    if (!cases_ok_q[queue]) begin
-                        backlogged_q[queue] <= dequeue_here ? more_q[queue] : 1'b1;
+                    if (!cases_ok_q[queue] || (dequeue_here && unseen)) begin
+                        backlogged_q[queue] <= !dequeue_here || more_q[queue] || unseen;
                         eligible_q[queue] <= 1'b0;
-                        waiting_q[queue] <= dequeue_here ? more_q[queue] : 1'b1;
+                        waiting_q[queue] <= !dequeue_here || more_q[queue] || unseen;
                         more_q[queue] <= dequeue_here ? more_second_q[queue] : more_q[queue];
                     end else if (dequeue_here) begin
                         backlogged_q[queue] <= more_q[queue];
