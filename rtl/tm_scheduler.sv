@@ -9,8 +9,8 @@ module tm_scheduler #(
 
     // allocation start
     input  logic         start_strobe,
-    input  logic         alloc_fifo_valid,
-    input  logic [3:0]   slot_allocations,
+    input  logic         alloc_valid,
+    input  logic         alloc_ready,
     output logic         count_alloc_error,
     output logic         allocation_idle,
     output logic         dbru_request_valid,
@@ -116,7 +116,6 @@ module tm_scheduler #(
     output logic [230:0] return_record
 );
 
-    localparam int HELD_BITS = $clog2(NUM_SLOTS + 4);
     localparam logic [4:0] REFILL_LIMIT = 5'd14;
     localparam int STREAM_DEPTH = 4;
 
@@ -166,7 +165,8 @@ module tm_scheduler #(
     logic        start_set;
     logic        flag_set_next;
     logic        flag_set_q [8];
-    logic [HELD_BITS-1:0] held;
+    logic        accepted_q;
+    logic [4:0]  unstarted_q;
     logic        strobe_refused;
     logic        reported_q;
     logic        release_next [2];
@@ -184,6 +184,7 @@ module tm_scheduler #(
     logic        more_q [8];
     logic        touched_q [8];
     logic        cases_ok_q [8];
+    logic        enqueued_q [8];
 
     // registered cases of a commit
     logic        more_second_q [8];
@@ -367,6 +368,7 @@ module tm_scheduler #(
     logic        front_drop_eligible;
     logic        second_valid [8];
     logic        more_third [8];
+    logic        enqueue_now [8];
     logic        dequeue_eligible [8];
     logic        dequeue_second_eligible [8];
 
@@ -476,6 +478,8 @@ module tm_scheduler #(
 
     for (genvar queue = 0; queue < 8; queue++) begin : gen_view
         assign stream_view[queue] = stream_on_q && stream_set_q == flag_set_q[queue] && stream_queue_q == 3'(queue);
+        assign enqueue_now[queue] = owner_enqueue_valid && owner_enqueue_set && owner_enqueue_id[0] == flag_set_q[queue]
+                                    && owner_enqueue_queue == 3'(queue);
     end
 
     // compute the flags of every queue from the set registers
@@ -575,10 +579,13 @@ module tm_scheduler #(
                 use_second_pad[queue] = front_pad;
                 use_second_last[queue] = front_last;
             end
+            // The set registers still hold the offset before the part, so the head behind it waits as well.
             if (stream_view[queue] && view_other) begin
                 use_backlogged[queue] = 1'b1;
                 use_eligible[queue] = 1'b0;
                 use_waiting[queue] = 1'b1;
+                use_second_eligible[queue] = 1'b0;
+                use_second_waiting[queue] = more[queue];
             end
         end
     end
@@ -689,6 +696,7 @@ module tm_scheduler #(
                 more_q[queue] <= 1'b0;
                 touched_q[queue] <= 1'b0;
                 cases_ok_q[queue] <= 1'b0;
+                enqueued_q[queue] <= 1'b0;
                 more_second_q[queue] <= 1'b0;
                 second_eligible_q[queue] <= 1'b0;
                 second_waiting_q[queue] <= 1'b0;
@@ -706,7 +714,9 @@ module tm_scheduler #(
         end else begin
             for (int queue = 0; queue < 8; queue++) begin
                 logic dequeue_here;
+                logic unseen;
                 dequeue_here = drop_q[queue] || (fits[queue] && last_q[queue]);
+                unseen = enqueued_q[queue] || enqueue_now[queue];
 
                 // keep the cases of every queue
                 more_second_q[queue] <= more_second[queue];
@@ -725,15 +735,21 @@ module tm_scheduler #(
                 touched_q[queue] <= commit[queue] || round_hit[queue];
                 cases_ok_q[queue] <= !touched_q[queue] && !commit[queue] && !round_hit[queue];
 
+                // hold an enqueue until the flags are computed from set registers that count it
+                enqueued_q[queue] <= enqueue_now[queue]
+                                     || (enqueued_q[queue] && (commit[queue] || round_hit[queue]
+                                                               || (touched_q[queue] && !stream_view[queue])));
+
                 // The stream queue takes this cycle's cases, which already count the decision being applied,
                 // and waits after a part of a packet. Any other queue committed with out-of-date cases counts as
-                // waiting until its flags are recomputed.
+                // waiting until its flags are recomputed. An enqueue that the cases miss keeps a queue that they
+                // show as emptied backlogged and waiting.
                 if (commit[queue] && stream_view[queue]) begin
                     if (dequeue_here) begin
-                        backlogged_q[queue] <= use_more[queue];
+                        backlogged_q[queue] <= use_more[queue] || enqueue_now[queue];
                         eligible_q[queue] <= drop_q[queue] ? use_second_drop_eligible[queue]
                                                            : use_second_eligible[queue];
-                        waiting_q[queue] <= use_second_waiting[queue];
+                        waiting_q[queue] <= use_more[queue] ? use_second_waiting[queue] : enqueue_now[queue];
                         drop_q[queue] <= use_second_drop[queue];
                         frame_q[queue] <= use_second_frame[queue];
                         payload_q[queue] <= use_second_payload[queue];
@@ -745,10 +761,10 @@ module tm_scheduler #(
                         waiting_q[queue] <= fits[queue];
                     end
                 end else if (commit[queue]) begin
-                    if (!cases_ok_q[queue]) begin
-                        backlogged_q[queue] <= dequeue_here ? more_q[queue] : 1'b1;
+                    if (!cases_ok_q[queue] || (dequeue_here && unseen)) begin
+                        backlogged_q[queue] <= !dequeue_here || more_q[queue] || unseen;
                         eligible_q[queue] <= 1'b0;
-                        waiting_q[queue] <= dequeue_here ? more_q[queue] : 1'b1;
+                        waiting_q[queue] <= !dequeue_here || more_q[queue] || unseen;
                         more_q[queue] <= dequeue_here ? more_second_q[queue] : more_q[queue];
                     end else if (dequeue_here) begin
                         backlogged_q[queue] <= more_q[queue];
@@ -891,18 +907,20 @@ module tm_scheduler #(
     assign refill_return[1] = refill_response_valid && refill_response_set && refill_response_tag[4];
 
     // count strobes and allocations waiting to start
-    // Only the allocation FIFO's valid is visible here, so a strobe is refused only while that FIFO is empty.
-    assign held = HELD_BITS'(slot_allocations)
-                  + HELD_BITS'(set_state_q[0] == SET_FILLING || set_state_q[0] == SET_STANDBY)
-                  + HELD_BITS'(set_state_q[1] == SET_FILLING || set_state_q[1] == SET_STANDBY);
-    assign strobe_refused = start_strobe && !alloc_fifo_valid && {{(5 - HELD_BITS){1'b0}}, held} <= pending_q;
+    // The acceptance is taken from the port, as the allocation FIFO takes it, so that allocations still in the
+    // FIFO count as well as those in slots and working sets. A strobe in the cycle of an acceptance does not see it.
+    assign strobe_refused = start_strobe && unstarted_q <= pending_q;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            accepted_q <= 1'b0;
+            unstarted_q <= '0;
             pending_q <= '0;
             count_alloc_error <= 1'b0;
             reported_q <= 1'b0;
         end else begin
+            accepted_q <= alloc_valid && alloc_ready;
+            unstarted_q <= unstarted_q + 5'(accepted_q) - 5'(starting);
             count_alloc_error <= strobe_refused;
             pending_q <= pending_q + 5'(start_strobe && !strobe_refused) - 5'(starting);
             reported_q <= (reported_q || start_taken) && !starting;
