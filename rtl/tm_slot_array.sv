@@ -127,6 +127,7 @@ module tm_slot_array #(
     // load engine
     load_state_t     load_state_q;
     logic [3:0]      load_slot_q;
+    logic            load_claim_q;
     logic [3:0]      words_seen_q;
     logic [3:0]      deficits_seen_q;
     logic [1:0]      requested_q [8];
@@ -251,7 +252,8 @@ module tm_slot_array #(
             .word_write        (load_word_valid && load_slot_q == 4'(slot)),
             .word_queue        (load_word_queue),
             .word              (load_word),
-            .deficit_write     (deficit_stage_valid_q && load_slot_q == 4'(slot)),
+            .deficit_write     (deficit_stage_valid_q && load_slot_q == 4'(slot) && !load_claim_q),
+            .quantum_write     (deficit_stage_valid_q && load_slot_q == 4'(slot)),
             .deficit_queue     (deficit_stage_queue_q),
             .deficit_word      (deficit_stage_q),
             .quantum           (quantum_stage_q),
@@ -323,6 +325,7 @@ module tm_slot_array #(
             order_copy_q <= '0;
             load_state_q <= LOAD_IDLE;
             load_slot_q <= '0;
+            load_claim_q <= 1'b0;
             words_seen_q <= '0;
             deficits_seen_q <= '0;
             for (int queue = 0; queue < 8; queue++) begin
@@ -367,25 +370,26 @@ module tm_slot_array #(
                     if (load_response_valid) begin
                         load_request_valid <= 1'b0;
                         slot_state_q[SLOT_BITS'(load_slot_q)] <= load_response_successor ? SLOT_WAITING : SLOT_LOADING;
+                        load_claim_q <= load_response_successor;
                         words_seen_q <= '0;
                         deficits_seen_q <= '0;
                         for (int queue = 0; queue < 8; queue++) begin
                             requested_q[queue] <= '0;
                         end
-                        if (load_response_successor) begin
-                            load_state_q <= LOAD_IDLE;
-                            order_load_q <= (order_load_q[ORDER_BITS-2:0] == (ORDER_BITS-1)'(NUM_SLOTS - 1))
-                                            ? {!order_load_q[ORDER_BITS-1], {(ORDER_BITS-1){1'b0}}}
-                                            : order_load_q + 1'b1;
-                        end else begin
-                            load_state_q <= LOAD_WORDS;
-                        end
+                        load_state_q <= LOAD_WORDS;
                     end
                 end
+                // A successor claim reads only the quanta. The copy engine waits for the claim to end, because the
+                // hand-over can finish first.
                 LOAD_WORDS: begin
                     words_seen_q <= words_seen_q + 4'(load_word_valid);
                     deficits_seen_q <= deficits_seen_q + 4'(deficit_stage_valid_q);
-                    if (words_seen_q == 4'd8 && deficits_seen_q == 4'd8) begin
+                    if (load_claim_q && deficits_seen_q == 4'd8) begin
+                        load_state_q <= LOAD_IDLE;
+                        order_load_q <= (order_load_q[ORDER_BITS-2:0] == (ORDER_BITS-1)'(NUM_SLOTS - 1))
+                                        ? {!order_load_q[ORDER_BITS-1], {(ORDER_BITS-1){1'b0}}}
+                                        : order_load_q + 1'b1;
+                    end else if (words_seen_q == 4'd8 && deficits_seen_q == 4'd8) begin
                         load_state_q <= LOAD_PREFETCH;
                     end
                 end
@@ -495,7 +499,7 @@ module tm_slot_array #(
                     memory_init_done_q <= 1'b1;
                 end
             end
-            if (load_response_valid && !load_response_successor) begin
+            if (load_response_valid) begin
                 load_read_q <= 1'b1;
                 load_read_queue_q <= '0;
             end else if (load_read_q) begin

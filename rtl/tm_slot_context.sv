@@ -17,6 +17,7 @@ module tm_slot_context (
 
     // deficit, head offset and quantum
     input  logic          deficit_write,
+    input  logic          quantum_write,
     input  logic [2:0]    deficit_queue,
     input  logic [31:0]   deficit_word,
     input  logic [16:0]   quantum,
@@ -57,7 +58,7 @@ module tm_slot_context (
     logic          enqueue_list;
 
     // gate the clock of an idle context
-    assign any_write = allocation_write | word_write | deficit_write | refill_write | enqueue_write | config_write
+    assign any_write = allocation_write | word_write | quantum_write | refill_write | enqueue_write | config_write
                        | record_write;
 
     // Open the gate during scan shift, so that the chains through this slot keep shifting.
@@ -86,6 +87,9 @@ module tm_slot_context (
 
             if (deficit_write && deficit_queue == 3'(queue)) begin
                 record_next[queue][95:64] = deficit_word;
+            end
+
+            if (quantum_write && deficit_queue == 3'(queue)) begin
                 record_next[queue][112:96] = quantum;
             end
 
@@ -134,8 +138,10 @@ module tm_slot_context (
                 record_next[queue][63:62] = config_class;
             end
 
+            // Keep the quantum that the claim read from the quantum memory, so that a QUANTUM write reaches the
+            // successor even while the T-CONT is never loaded again.
             if (record_write && record_queue == 3'(queue)) begin
-                record_next[queue] = record_in;
+                record_next[queue] = {record_in[230:113], record_next[queue][112:96], record_in[95:0]};
             end
         end
     end
