@@ -207,7 +207,6 @@ module chapala_tm #(
     logic         alloc_fifo_valid;
     logic         alloc_fifo_ready;
     logic [23:0]  alloc_fifo_data;
-    logic [3:0]   slot_allocations;
     logic         start_strobe;
     logic         start_taken;
     logic         start_dbru;
@@ -562,7 +561,6 @@ module chapala_tm #(
         .alloc_fifo_valid          (alloc_fifo_valid),
         .alloc_fifo_ready          (alloc_fifo_ready),
         .alloc_fifo_data           (alloc_fifo_data[22:0]),
-        .slot_allocations          (slot_allocations),
         .load_request_valid        (load_request_valid),
         .load_request_slot         (load_request_slot),
         .load_request_tcont        (load_request_tcont),

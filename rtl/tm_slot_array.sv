@@ -20,7 +20,6 @@ module tm_slot_array #(
     input  logic         alloc_fifo_valid,
     output logic         alloc_fifo_ready,
     input  logic [22:0]  alloc_fifo_data,
-    output logic [3:0]   slot_allocations,
 
     // load from the queue table
     output logic         load_request_valid,
@@ -457,14 +456,6 @@ module tm_slot_array #(
     assign copy_request_slot = copy_slot_q;
     assign copy_request_tcont = allocation[SLOT_BITS'(copy_slot_q)][4:0];
     assign copy_request_set = copy_target_q;
-
-    // count the allocations held in slots
-    always_comb begin
-        slot_allocations = '0;
-        for (int slot = 0; slot < NUM_SLOTS; slot++) begin
-            slot_allocations = slot_allocations + 4'(slot_state_q[slot] != SLOT_FREE);
-        end
-    end
 
     // send the copy beats
     always_ff @(posedge clk or negedge rst_n) begin
