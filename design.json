@@ -96,7 +96,7 @@
       "+test=successor,start_bound",
       "+test=backpressure",
       "+test=min_packets",
-      "+test=gpon"
+      "+test=gpon,gpon_part_rest"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1208,6 +1208,7 @@ module chapala_tm_tb;
 
   // Runs
   `include "chapala_tm_tb_runs.svh"
+  `include "chapala_tm_tb_defects.svh"
 
   initial begin : main
     string text;
@@ -1330,6 +1331,7 @@ module chapala_tm_tb;
       "stream_load": run_stream_load();
       "free_early": run_free_early();
       "stream_corners": run_stream_corners();
+      "gpon_part_rest": run_gpon_part_rest();
       default: fatal($sformatf("unknown test %s", test_name));
     endcase
   endtask
