@@ -89,7 +89,7 @@
       "+test=mode_switch",
       "+test=reset_traffic,stream_corners",
       "+test=reset_sweep",
-      "+test=drain_refill",
+      "+test=drain_refill,strobe_surplus",
       "+test=load_enqueue,stream_load",
       "+test=drr,drr_single",
       "+test=free_limit,list_timing,free_early",

@@ -1332,6 +1332,7 @@ module chapala_tm_tb;
       "free_early": run_free_early();
       "stream_corners": run_stream_corners();
       "gpon_part_rest": run_gpon_part_rest();
+      "strobe_surplus": run_strobe_surplus();
       default: fatal($sformatf("unknown test %s", test_name));
     endcase
   endtask
