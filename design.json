@@ -95,7 +95,7 @@
       "+test=free_limit,list_timing,free_early",
       "+test=successor,start_bound",
       "+test=backpressure",
-      "+test=min_packets",
+      "+test=min_packets,drop_count_dequeue",
       "+test=gpon,gpon_part_rest"
     ]
   },

@@ -1333,6 +1333,7 @@ module chapala_tm_tb;
       "stream_corners": run_stream_corners();
       "gpon_part_rest": run_gpon_part_rest();
       "strobe_surplus": run_strobe_surplus();
+      "drop_count_dequeue": run_drop_count_dequeue();
       default: fatal($sformatf("unknown test %s", test_name));
     endcase
   endtask

@@ -115,3 +115,140 @@
                      k, allocs[k].commands, allocs[k].frame_sum));
     finish_run();
   endtask
+
+  // Descriptors of a queue accepted from the switch and not yet sent or returned
+  function automatic int open_in_queue(int queue);
+    int count;
+    count = 0;
+    foreach (model.records[i])
+      if (model.records[i].queue == queue && !model.records[i].lost &&
+          (model.records[i].state == STATE_PENDING || model.records[i].state == STATE_SENDING)) count++;
+    return count;
+  endfunction
+
+  // Positions, counted from 1 in acceptance order, of the returned descriptors of a queue
+  function automatic string drop_positions(int queue, int first_record);
+    string text;
+    int position;
+    int listed;
+    text = "";
+    position = 0;
+    listed = 0;
+    foreach (model.queue_order[queue][i]) begin
+      if (model.queue_order[queue][i] < first_record) continue;
+      position++;
+      if (model.records[model.queue_order[queue][i]].state == STATE_DROPPED && listed < 4) begin
+        text = {text, (listed > 0) ? ", " : "", $sformatf("%0d", position)};
+        listed++;
+      end
+    end
+    return text;
+  endfunction
+
+  // Send every open descriptor of a queue with full grants
+  task automatic empty_queue(int queue);
+    int k;
+    for (int i = 0; i < 20 && open_in_queue(queue) > 0; i++) begin
+      k = allocate_alone(queue / 8, MAX_GRANT, 1'b0);
+      wait_allocation(k);
+    end
+    if (open_in_queue(queue) > 0) fail($sformatf("queue %0d still holds %0d descriptors after 20 full grants", queue,
+                                                 open_in_queue(queue)));
+  endtask
+
+  // Tail drop: a queue held at 12 descriptors against a threshold of 16
+  task automatic drop_held_below(int port, int queue, int total);
+    int sent;
+    int dropped_before;
+    int first_record;
+    int dropped;
+    int most;
+    logic [31:0] data;
+    $display("%0t ns: %0d descriptors to queue %0d, at most 12 open, threshold 16", $realtime, total, queue);
+    map_port(port, queue);
+    set_queue(queue, 16, 0);
+    set_quantum(queue, 131071);
+    model.set_traffic(queue / 8);
+    dropped_before = model.dropped[queue];
+    first_record = model.records.size();
+    alloc_gen_tconts = '{queue / 8};
+    alloc_gen_depth = 3;
+    alloc_gen_grant_min = MAX_GRANT;
+    alloc_gen_grant_max = MAX_GRANT;
+    alloc_gen_on = 1'b1;
+
+    // offer back to back while fewer than 12 are open, counting the one on the port
+    sent = 0;
+    most = 0;
+    while (sent < total) begin
+      @(posedge sw_clk);
+      #(DRIVE_NS / 2);
+      if (switch_idle() && open_in_queue(queue) < 12) begin
+        send(port, rnd_range(1, 64));
+        sent++;
+      end
+      if (open_in_queue(queue) > most) most = open_in_queue(queue);
+    end
+    wait_switch_idle();
+    alloc_gen_on = 1'b0;
+    wait_allocations();
+    empty_queue(queue);
+    core_wait(200);
+
+    dropped = model.dropped[queue] - dropped_before;
+    $display("%0t ns: queue %0d: %0d of %0d descriptors returned, at most %0d open", $realtime, queue, dropped, total,
+             most);
+    if (most > 12) fail($sformatf("bench: queue %0d had %0d descriptors open, limit 12", queue, most));
+    if (dropped > 0)
+      fail($sformatf("tail drop needs the queue's count at or above its threshold: %0d of %0d descriptors to queue %0d (threshold 16, never more than 12 open) were returned, first at acceptance %s of the queue, expected none",
+                     dropped, total, queue, drop_positions(queue, first_record)));
+    reg_read('h4008 + 16 * queue, data);
+    if (data[15:0] != 0)
+      fail($sformatf("DROPPED[%0d] reads %0d for a queue that never reached its threshold of 16, expected 0", queue,
+                     data[15:0]));
+  endtask
+
+  // Tail drop: three descriptors after an allocation that saw a queue of 2 or 4 with threshold 5
+  task automatic drop_after_allocation(int queue);
+    int x;
+    int first_record;
+    int dropped_before;
+    int dropped;
+    int tcont;
+    tcont = queue / 8;
+    map_tcont(tcont);
+    set_queue(queue, 5, 0);
+    model.set_traffic(tcont);
+    for (int lead = 56; lead <= 68; lead += 2) begin
+      dropped_before = model.dropped[queue];
+      first_record = model.records.size();
+      fill_queue(queue, 2, 64, 64);
+      settle();
+      x = push_allocation(tcont, MAX_GRANT, 1'b0, 70, 1'b1, 8);
+      while (!allocs[x].accepted) core_wait(1);
+      core_wait(lead);
+      fill_queue(queue, 2, 64, 64);
+      wait_allocation(x);
+      fill_queue(queue, 3, 64, 64);
+      settle();
+      core_wait(100);
+      dropped = model.dropped[queue] - dropped_before;
+      $display("%0t ns: queue %0d, two descriptors %0d cycles after the acceptance of an allocation that sent %0d commands: %0d of 7 returned",
+               $realtime, queue, lead, allocs[x].commands, dropped);
+      if (dropped > 0)
+        fail($sformatf("tail drop needs the queue's count at or above its threshold: queue %0d (threshold 5, at most 4 queued) returned %0d descriptors (acceptance %s of 7) with the second pair %0d cycles after the allocation's acceptance, expected none",
+                       queue, dropped, drop_positions(queue, first_record), lead));
+      empty_queue(queue);
+    end
+  endtask
+
+  // Tail drop while dequeues run, in XGS and GPON mode
+  task automatic run_drop_count_dequeue();
+    start_run(1'b1);
+    drop_held_below(3000, 74, 100);
+    drop_after_allocation(81);
+    switch_mode(1'b0);
+    drop_held_below(3001, 90, 100);
+    drop_after_allocation(99);
+    finish_run();
+  endtask
