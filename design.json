@@ -91,7 +91,7 @@
       "+test=reset_sweep",
       "+test=drain_refill,strobe_surplus",
       "+test=load_enqueue,stream_load",
-      "+test=drr,drr_single",
+      "+test=drr,drr_single,enqueue_at_last_pick",
       "+test=free_limit,list_timing,free_early",
       "+test=successor,start_bound",
       "+test=backpressure",

@@ -1334,6 +1334,7 @@ module chapala_tm_tb;
       "gpon_part_rest": run_gpon_part_rest();
       "strobe_surplus": run_strobe_surplus();
       "drop_count_dequeue": run_drop_count_dequeue();
+      "enqueue_at_last_pick": run_enqueue_at_last_pick();
       default: fatal($sformatf("unknown test %s", test_name));
     endcase
   endtask

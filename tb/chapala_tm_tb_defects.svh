@@ -252,3 +252,56 @@
     drop_after_allocation(99);
     finish_run();
   endtask
+
+  // An enqueue swept across the last decision of a one-descriptor queue
+  task automatic last_pick_sweep(int tcont);
+    int x;
+    int y;
+    int a;
+    int b;
+    int first;
+    int in_x;
+    a = tcont * 8 + 1;
+    b = tcont * 8 + 3;
+    map_tcont(tcont);
+    model.set_traffic(tcont);
+    for (int lead = 8; lead <= 22; lead++) begin
+      send(port_of(b), 1000);
+      settle();
+      clear_taken();
+      record_all = 1'b1;
+      x = push_allocation(tcont, 20000, 1'b0, 70, 1'b1, 8);
+      while (!allocs[x].accepted) core_wait(1);
+      while (core_cycle < allocs[x].accept_cycle + 70 - lead) core_wait(1);
+      send(port_of(b), 100);
+      wait_allocation(x);
+      fill_queue(a, 3, 1000, 1000);
+      settle();
+      y = push_allocation(tcont, 20000, 1'b0, 70, 1'b1, 8);
+      wait_allocation(y);
+      record_all = 1'b0;
+      first = -1;
+      in_x = 0;
+      foreach (taken_allocs[i]) begin
+        if (taken_allocs[i] == x && taken_queues[i] == b) in_x++;
+        if (taken_allocs[i] == y && first < 0) first = taken_queues[i];
+      end
+      $display("%0t ns: %s, 100 bytes to queue %0d offered %0d cycles before the strobe: %0d of its 2 descriptors sent in X (%0d frame bytes), Y starts with queue %0d",
+               $realtime, mac_xgs ? "XGS" : "GPON", b, lead, in_x, allocs[x].frame_sum, first);
+      if (first != a)
+        fail($sformatf("%s: an allocation does not end while a queue is backlogged and grant is left, and a queue that becomes empty has its deficit set to 0: with the enqueue to queue %0d %0d cycles before X's strobe, X sent %0d frame bytes of 20,000 and Y's first decision is queue %0d, expected queue %0d after a DRR round",
+                       mac_xgs ? "XGS" : "GPON", b, lead, allocs[x].frame_sum, first, a));
+      for (int i = 0; i < 4 && model.outstanding_in_tcont(tcont) > 0; i++) begin
+        x = allocate_alone(tcont, 20000, 1'b0);
+        wait_allocation(x);
+      end
+    end
+  endtask
+
+  task automatic run_enqueue_at_last_pick();
+    start_run(1'b0);
+    last_pick_sweep(17);
+    switch_mode(1'b1);
+    last_pick_sweep(18);
+    finish_run();
+  endtask
