@@ -85,7 +85,7 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
+      "+test=workload,quantum_held",
       "+test=mode_switch",
       "+test=reset_traffic,stream_corners",
       "+test=reset_sweep",

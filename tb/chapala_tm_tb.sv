@@ -1335,6 +1335,7 @@ module chapala_tm_tb;
       "strobe_surplus": run_strobe_surplus();
       "drop_count_dequeue": run_drop_count_dequeue();
       "enqueue_at_last_pick": run_enqueue_at_last_pick();
+      "quantum_held": run_quantum_held();
       default: fatal($sformatf("unknown test %s", test_name));
     endcase
   endtask

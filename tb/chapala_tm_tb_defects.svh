@@ -305,3 +305,108 @@
     last_pick_sweep(18);
     finish_run();
   endtask
+
+  bit chain_on;
+
+  // A QUANTUM write while allocations of the T-CONT follow each other without a gap
+  task automatic run_quantum_held();
+    int a;
+    int b;
+    int first;
+    int written;
+    int after;
+    int start;
+    int a_frames;
+    int b_frames;
+    int limit;
+    int run;
+    longint ack_cycle;
+    string runs;
+    logic [31:0] data;
+    start_run(1'b1);
+    map_tcont(16);
+    a = 129;
+    b = 130;
+    set_quantum(a, 131071);
+    model.set_traffic(16);
+    fill_queue(a, 680, 1000, 1000);
+    fill_queue(b, 320, 1000, 1000);
+    wait_sent();
+    for (int i = 0; i < 100; i++) begin
+      reg_read('h5000 + 4 * 16, data);
+      if (data[23:0] == 1000000) break;
+      core_wait(100);
+    end
+    if (data[23:0] != 1000000) fatal($sformatf("OCCUPANCY[16] %0d before the allocations, expected 1000000", data[23:0]));
+
+    // one allocation accepted whenever one starts, each strobed at once
+    clear_taken();
+    record_all = 1'b1;
+    first = allocs.size();
+    chain_on = 1'b1;
+    fork
+      begin
+        int last;
+        last = push_allocation(16, 30 * 1008, 1'b0, 1, 1'b0, 0);
+        while (chain_on) begin
+          core_wait(1);
+          if (allocs[last].started) last = push_allocation(16, 30 * 1008, 1'b0, 1, 1'b0, 0);
+        end
+      end
+    join_none
+    while (!(allocs.size() > first + 6 && allocs[first + 6].started)) core_wait(1);
+    reg_write('h3000 + 4 * a, 32'd0);
+    ack_cycle = core_cycle;
+    written = allocs.size();
+    $display("%0t ns: QUANTUM[%0d] := 0 acknowledged at cycle %0d, allocation %0d active", $realtime, a, ack_cycle,
+             ended_count);
+    after = -1;
+    while (after < 0 || !(allocs.size() > after + 14 && allocs[after + 13].ended)) begin
+      core_wait(1);
+      if (after < 0)
+        for (int k = first; k < allocs.size(); k++)
+          if (allocs[k].accepted && allocs[k].accept_cycle > ack_cycle) begin
+            after = k;
+            break;
+          end
+    end
+    chain_on = 1'b0;
+    wait_allocations();
+    record_all = 1'b0;
+    if (open_in_queue(a) == 0 || open_in_queue(b) == 0) fail("bench: a queue ran empty during the QUANTUM run");
+
+    // A picked after B means A's deficit was below its frame, so from there every A frame comes from a round
+    start = -1;
+    for (int i = 1; i < taken_queues.size(); i++)
+      if (taken_allocs[i] >= after && taken_allocs[i] < after + 14 && taken_queues[i] == b &&
+          taken_queues[i - 1] == a) begin
+        start = i;
+        break;
+      end
+    a_frames = 0;
+    b_frames = 0;
+    run = 0;
+    runs = "";
+    foreach (taken_queues[i]) begin
+      if (taken_allocs[i] < after || taken_allocs[i] >= after + 14) continue;
+      if (taken_queues[i] == a) run++;
+      else if (run > 0) begin
+        runs = {runs, $sformatf(" %0d", run)};
+        run = 0;
+      end
+      if (start < 0 || i < start) continue;
+      if (taken_queues[i] == a) a_frames++;
+      if (taken_queues[i] == b) b_frames++;
+    end
+    if (run > 0) runs = {runs, $sformatf(" %0d", run)};
+    limit = (1007 + (b_frames / 16 + 1) * QUANTUM_FLOOR) / 1008;
+    $display("%0t ns: allocations %0d to %0d accepted after the write, runs of queue %0d frames:%s", $realtime, after,
+             after + 13, a, runs);
+    $display("%0t ns: from command %0d on, %0d frames of queue %0d and %0d of queue %0d, limit %0d for queue %0d",
+             $realtime, start, a_frames, a, b_frames, b, limit, a);
+    if (start < 0) fail($sformatf("queue %0d was never passed over for queue %0d in the 14 allocations after the QUANTUM write", a, b));
+    else if (a_frames > limit)
+      fail($sformatf("a QUANTUM write while the T-CONT is loaded or active takes effect at its next load: after QUANTUM[%0d] := 0, allocations accepted later sent %0d frames of queue %0d beside %0d of queue %0d, at most %0d with 16,392 in use",
+                     a, a_frames, a, b_frames, b, limit));
+    finish_run();
+  endtask
