@@ -90,7 +90,7 @@
       "+test=reset_traffic,stream_corners",
       "+test=reset_sweep",
       "+test=drain_refill,strobe_surplus",
-      "+test=load_enqueue,stream_load",
+      "+test=load_enqueue,stream_load,enqueue_share",
       "+test=drr,drr_single,enqueue_at_last_pick",
       "+test=free_limit,list_timing,free_early",
       "+test=successor,start_bound",

@@ -1336,6 +1336,7 @@ module chapala_tm_tb;
       "drop_count_dequeue": run_drop_count_dequeue();
       "enqueue_at_last_pick": run_enqueue_at_last_pick();
       "quantum_held": run_quantum_held();
+      "enqueue_share": run_enqueue_share();
       default: fatal($sformatf("unknown test %s", test_name));
     endcase
   endtask

@@ -410,3 +410,54 @@
                      a, a_frames, a, b_frames, b, limit));
     finish_run();
   endtask
+
+  // Enqueue bound while allocations of other T-CONTs end every 20 cycles or so
+  task automatic run_enqueue_share();
+    int expected;
+    longint idle_cycle;
+    logic [31:0] data;
+    start_run(1'b1);
+    for (int t = 1; t <= 7; t++) map_tcont(t);
+    for (int q = 8; q < 56; q++) fill_queue(q, rnd_range(0, 2), 40, 300);
+    settle();
+
+    // two allocations always accepted, each strobed 10 cycles after its acceptance
+    chain_on = 1'b1;
+    fork
+      begin
+        while (chain_on) begin
+          if (allocs.size() - ended_count < 2)
+            void'(push_allocation(rnd_range(1, 6), chance(20) ? 0 : rnd_range(16, 400), 1'b0, 10, 1'b0, 0));
+          core_wait(1);
+        end
+      end
+    join_none
+    core_wait(200);
+
+    $display("%0t ns: 250 descriptors to queue 56 beside the allocations", $realtime);
+    fill_queue(56, 250, 64, 64);
+    wait_sent();
+    idle_cycle = core_cycle;
+    expected = model.occupancy(7);
+    for (int step = 1; step <= 6; step++) begin
+      while (core_cycle < idle_cycle + step * 1024) core_wait(1);
+      reg_read('h5000 + 4 * 7, data);
+      $display("%0t ns: OCCUPANCY[7] %0d of %0d bytes at %0d cycles after the switch went idle, %0d allocations ended",
+               $realtime, data[23:0], expected, step * 1024, ended_count);
+    end
+    if (data[23:0] != expected)
+      fail($sformatf("the block queues a full ingress FIFO within 6,144 core cycles of the switch going idle: OCCUPANCY[7] reads %0d bytes (%0d of 250 descriptors) 6,144 cycles after the last was accepted, with %0d allocations ended meanwhile, expected %0d",
+                     data[23:0], data[23:0] / 64, ended_count, expected));
+
+    // stop the allocations and let the rest be queued before the drain
+    chain_on = 1'b0;
+    wait_allocations();
+    for (int i = 0; i < 40 && data[23:0] != expected; i++) begin
+      core_wait(500);
+      reg_read('h5000 + 4 * 7, data);
+    end
+    $display("%0t ns: OCCUPANCY[7] %0d of %0d bytes %0d cycles after the switch went idle", $realtime, data[23:0],
+             expected, core_cycle - idle_cycle);
+    if (data[23:0] != expected) fatal("queue 56 never reached its 250 descriptors");
+    finish_run();
+  endtask
