@@ -85,18 +85,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
+      "+test=workload,quantum_held",
       "+test=mode_switch",
       "+test=reset_traffic,stream_corners",
       "+test=reset_sweep",
-      "+test=drain_refill",
-      "+test=load_enqueue,stream_load",
-      "+test=drr,drr_single",
+      "+test=drain_refill,strobe_surplus",
+      "+test=load_enqueue,stream_load,enqueue_share",
+      "+test=drr,drr_single,enqueue_at_last_pick",
       "+test=free_limit,list_timing,free_early",
       "+test=successor,start_bound",
       "+test=backpressure",
-      "+test=min_packets",
-      "+test=gpon"
+      "+test=min_packets,drop_count_dequeue",
+      "+test=gpon,gpon_part_rest"
     ]
   },
   "spec": "doc/interface.rst",
