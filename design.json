@@ -89,14 +89,14 @@
       "+test=mode_switch",
       "+test=reset_traffic,stream_corners",
       "+test=reset_sweep",
-      "+test=drain_refill",
+      "+test=drain_refill,one_bank_lines",
       "+test=load_enqueue,stream_load",
       "+test=drr,drr_single",
       "+test=free_limit,list_timing,free_early",
       "+test=successor,start_bound",
       "+test=backpressure",
-      "+test=min_packets",
-      "+test=gpon"
+      "+test=min_packets,enqueue_rate",
+      "+test=gpon,one_bank"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1208,6 +1208,7 @@ module chapala_tm_tb;
 
   // Runs
   `include "chapala_tm_tb_runs.svh"
+  `include "chapala_tm_tb_figures.svh"
 
   initial begin : main
     string text;
@@ -1312,6 +1313,9 @@ module chapala_tm_tb;
 
   task automatic run_test();
     case (test_name)
+      "enqueue_rate": run_enqueue_rate();
+      "one_bank": run_one_bank();
+      "one_bank_lines": run_one_bank_lines();
       "workload": run_workload();
       "mode_switch": run_mode_switch();
       "reset_traffic": run_reset_traffic();
