@@ -211,8 +211,9 @@
   // Line rate of back-to-back allocations on queues that each keep to one bank
   // Eight T-CONTs with a class 0 and a class 1 queue each take the descriptors in turn, so that each of the 16
   // queues sees every fourth descriptor. Every allocation of the backlog is queued at once, each strobed
-  // LOAD_CYCLES after its acceptance. The rate is the frame bytes, headers and padding included, over the core
-  // cycles from the first strobe to the last command, at the XGS core clock, as the workload run computes it.
+  // LOAD_CYCLES after its acceptance. The rate is computed as in the workload run: frame bytes, headers and padding
+  // included, over the core cycles from the first strobe to the last command taken, times 8 bits and the core
+  // clock (bytes * 8 / (cycles * 6.43 ns), 155.52 MHz).
   task automatic measure_line(string figure, int length_min, int length_max, real bound);
     int first;
     int last;
@@ -220,7 +221,7 @@
     int behind;
     longint bytes;
     longint cycles;
-    longint active;
+    longint lost;
     real mbps;
     for (int i = 0; i < FIGURE_LINE_DESCRIPTORS; i++)
       send(port_of((i % FIGURE_LINE_QUEUES) / 2 * 8 + i % 2), rnd_range(length_min, length_max));
@@ -245,19 +246,21 @@
     // rate over the busy span
     bytes = 0;
     behind = 0;
-    active = 0;
+    lost = 0;
     for (int k = first; k <= last; k++) begin
       bytes += allocs[k].frame_sum;
-      active += allocs[k].end_cycle - allocs[k].first_cycle + 1;
-      if (k > first && !allocs[k].at_strobe) behind++;
+      if (k > first) begin
+        lost += allocs[k].first_cycle - allocs[k - 1].end_cycle - 1;
+        if (!allocs[k].at_strobe) behind++;
+      end
     end
     cycles = allocs[last].end_cycle - allocs[first].strobe_cycle;
     mbps = real'(bytes) * 8.0 / (real'(cycles) * xgs_period_ns) * 1000.0;
     $display("%s: %0d allocations, %0d started behind the one before, %0d frame bytes in %0d cycles, %0.2f bytes a cycle",
              figure, last - first + 1, behind, bytes, cycles, real'(bytes) / real'(cycles));
     $display("FIGURE %s %0.2f", figure, mbps);
-    $display("%s: %0.2f bytes a cycle from each allocation's first command to its last, %0d hand-over cycles",
-             figure, real'(bytes) / real'(active), cycles - active);
+    $display("%s: first command %0d cycles after the first strobe, %0d cycles without a command between allocations",
+             figure, allocs[first].first_cycle - allocs[first].strobe_cycle, lost);
     if (mbps < LINE_RATE_MBPS) $display("%s: below the line rate of %0.2f Mb/s", figure, LINE_RATE_MBPS);
     if (model.queued_descriptors() != 0) fail($sformatf("%s: %0d descriptors left", figure, model.queued_descriptors()));
     if (mbps < bound) fail($sformatf("%s: %0.2f Mb/s, bound %0.2f", figure, mbps, bound));
