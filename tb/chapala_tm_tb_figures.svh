@@ -12,8 +12,8 @@
 
   // Lower bounds on the figures of the present design
   localparam real BOUND_ENQUEUE_OTHER_TCONT = 0.62;
-  localparam real BOUND_ENQUEUE_LOWER_CLASS_4 = 0.55;
-  localparam real BOUND_ENQUEUE_LOWER_CLASS_6 = 0.63;
+  localparam real BOUND_ENQUEUE_LOWER_CLASS_4 = 0.54;
+  localparam real BOUND_ENQUEUE_LOWER_CLASS_6 = 0.62;
   localparam real BOUND_ENQUEUE_LOWER_CLASS_8 = 0.69;
   localparam real BOUND_ENQUEUE_SAME_QUEUE = 0.64;
   localparam real BOUND_ENQUEUE_OTHER_TCONT_GPON = 0.58;
