@@ -89,14 +89,14 @@
       "+test=mode_switch",
       "+test=reset_traffic,stream_corners",
       "+test=reset_sweep",
-      "+test=drain_refill,strobe_surplus",
+      "+test=drain_refill,one_bank_lines,strobe_surplus",
       "+test=load_enqueue,stream_load,enqueue_share",
       "+test=drr,drr_single,enqueue_at_last_pick",
       "+test=free_limit,list_timing,free_early",
       "+test=successor,start_bound",
       "+test=backpressure",
-      "+test=min_packets,drop_count_dequeue",
-      "+test=gpon,gpon_part_rest"
+      "+test=min_packets,enqueue_rate,drop_count_dequeue",
+      "+test=gpon,one_bank,gpon_part_rest"
     ]
   },
   "spec": "doc/interface.rst",
