@@ -360,6 +360,38 @@ foreach gate $gates {
     if {[llength [$gated_net getITerms]] == 0} { odb::dbNet_destroy $gated_net }
 }
 
+# Remove each tap whose part holds only gated registers, with the stages that feed it alone, because its
+# registers moved to gate copies that take their clock ahead of the tap and the stages would drive nothing
+proc clock_loads {net} { lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} } }
+proc remove_unloaded {net} {
+    global trunk_nets own_cells
+    while {![llength [clock_loads $net]]} {
+        set driver [[$net getFirstOutput] getInst]
+        set input [[$driver findITerm A] getNet]
+        set trunk_nets [lmap trunk $trunk_nets { expr {$trunk eq $net ? [continue] : $trunk} }]
+        dict unset own_cells [$driver getName]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        set net $input
+    }
+}
+set removed_taps 0
+dict for {region taps} $tap_nets {
+    dict for {index nets} $taps {
+        set kept {}
+        foreach net $nets {
+            if {[llength [clock_loads $net]]} {
+                lappend kept $net
+            } else {
+                remove_unloaded $net
+                incr removed_taps
+            }
+        }
+        dict set tap_nets $region $index $kept
+    }
+}
+puts "cts: $removed_taps taps without ungated registers removed"
+
 foreach net $trunk_nets { assign_ndr -ndr clock_trunk -net [$net getName] }
 detailed_placement
 
