@@ -419,7 +419,7 @@ Where requests meet
    * - A QUEUE_CONFIG write and an enqueue to that queue
      - order free: the tail-drop test uses the old or the new threshold
    * - A QUANTUM write while the T-CONT is loaded or active
-     - takes effect at the T-CONT's next load
+     - takes effect in every allocation of the T-CONT accepted after the write is acknowledged. An allocation accepted before it, the active one included, uses the old or the new quantum
    * - TX_PACKETS and TX_BYTES read during an allocation of that T-CONT
      - show the counts up to the end of the previous allocation; sent packets are added when each allocation ends
    * - DROPPED read while drops of that queue are under way

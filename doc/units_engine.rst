@@ -109,7 +109,7 @@ A slot holds one allocation and the 8 queue records of its T-CONT, 1,888 flip-fl
 
 The load engine takes slots in arrival order. It asks the queue table for the T-CONT, and the answer is either a load or a successor claim. A load streams the 8 table words while the slot array reads the 8 deficits and quanta from its own SRAMs. It then prefetches the head of every non-empty list, one refill request a cycle. The slot is ready when every non-empty list has its head. Enqueues that reach the slot during the prefetch are applied as in any owner.
 
-The copy engine fills the standby working set from the oldest slot once that slot is ready, in two beats of four queue records. The slot is freed with the second beat. A successor slot becomes ready when the last record of its hand-over has arrived. QUANTUM accesses use the quantum SRAM when the load engine does not, and a new quantum takes effect at the T-CONT's next load.
+The copy engine fills the standby working set from the oldest slot once that slot is ready, in two beats of four queue records. The slot is freed with the second beat. A successor slot becomes ready when the last record of its hand-over has arrived. QUANTUM accesses use the quantum SRAM when the load engine does not. A successor claim reads the T-CONT's 8 quanta from the quantum SRAM as a load does, and its hand-over takes every field from the ending working set except the quantum, so a quantum written before an allocation is accepted is in use in that allocation even when the T-CONT is never written back between allocations. The copy engine waits until a claim's quanta are in.
 
 Scheduler
 ---------
@@ -128,7 +128,9 @@ The scheduler works in three steps a cycle apart: flags, pick and apply. Only th
    * - apply
      - The decision updates deficit, offset, count, list swap, head and refill request, frees the head, adds the transmitted packets and bytes, reports the occupancy and the pick drop, and writes the decision output. A round adds the quanta.
 
-The set registers of a queue picked in cycle t change at the end of t+1. For the stream queue the flags computed in t+1 therefore take the decision of t into account. After a dequeue, its head is the second head of its set registers, the head behind that is the front of the stream for the list just dequeued, and its deficit is the set register less the frame being applied, plus the quantum of a round being applied. The cases for a commit in t+1 are computed the same way and selected by the commit, so the stream queue can be picked in every cycle, and its eligibility is known in the pick cycle without a longer loop. After a fragment or a 4,095-byte part the stream queue counts as waiting for two cycles, until its set registers hold the new offset.
+The set registers of a queue picked in cycle t change at the end of t+1. For the stream queue the flags computed in t+1 therefore take the decision of t into account. After a dequeue, its head is the second head of its set registers, the head behind that is the front of the stream for the list just dequeued, and its deficit is the set register less the frame being applied, plus the quantum of a round being applied. The cases for a commit in t+1 are computed the same way and selected by the commit, so the stream queue can be picked in every cycle, and its eligibility is known in the pick cycle without a longer loop. After a fragment or a 4,095-byte part the stream queue counts as waiting for two cycles, until its set registers hold the new offset, and so does the head behind it when the queue holds one, because its frame and deficit case would be taken from the offset before the part.
+
+The registered cases of a queue are computed from set registers that may not yet count an enqueue applied in the pick cycle or in the few cycles before it. Each queue therefore keeps a flag for an enqueue into its set until its flags are computed from set registers that count it. A queue picked for a whole packet or a pick drop while that flag is set, or with an enqueue in the pick cycle, stays backlogged and counts as waiting until its flags are computed again, so the allocation does not end with the new descriptor queued, and the deficit clear at the apply (a count of 1, the enqueue included) agrees with the flags. On the stream path only an enqueue in the pick cycle can be missing, and the correction applies only when the cases show no further descriptor.
 
 A round sets the eligible flag of every queue that it adds a quantum to, in the cycle after the round, because the quantum in use (at least 16,392 bytes) covers any head frame. This holds for the stream queue too, whose round flag takes precedence over its view of the set registers. The class is therefore picked from in the cycle after a round, a class never has rounds in two consecutive cycles, and no deficit exceeds 147,462 (a deficit of at most 16,391 below the head frame plus a quantum of at most 131,071). A round at the start of an allocation or after a decision adds exactly one cycle.
 
@@ -174,7 +176,7 @@ Start latency
    * - 7
      - ``cmd_valid`` at the port
 
-The interface specification counts the latency in edges, from the edge that samples alloc_start to the edge after which cmd_valid is high, and ``cmd_valid`` in cycle 7 of the table is 6 cycles in that count. A first queue below its head frame needs a round in cycle 2 and is picked in cycle 3, which gives 7. A standby set that is still being copied adds 2 cycles, 8 without a round and 9 with one, so the bound of 9 holds in every case whose set is copied before the strobe or during it. ``count_alloc_error`` is raised for a strobe that finds no allocation waiting. Because only the allocation FIFO's valid is visible to the scheduler, a strobe is refused only while that FIFO is empty.
+The interface specification counts the latency in edges, from the edge that samples alloc_start to the edge after which cmd_valid is high, and ``cmd_valid`` in cycle 7 of the table is 6 cycles in that count. A first queue below its head frame needs a round in cycle 2 and is picked in cycle 3, which gives 7. A standby set that is still being copied adds 2 cycles, 8 without a round and 9 with one, so the bound of 9 holds in every case whose set is copied before the strobe or during it. ``count_alloc_error`` is raised for a strobe that finds no allocation waiting. The scheduler counts the allocations accepted and not started, from the acceptance at the port to the start, wherever they wait (allocation FIFO, slot or working set), and refuses a strobe when that count does not exceed the strobes already pending. A strobe in the cycle of an acceptance does not see that allocation.
 
 The set of an ended allocation becomes free for the next copy only after its release, and a successor slot is ready only after the hand-over. Both take longer than the gap between two short allocations:
 
