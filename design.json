@@ -85,17 +85,17 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload,quantum_held",
-      "+test=mode_switch",
+      "+test=workload",
+      "+test=mode_switch,quantum_held",
       "+test=reset_traffic,stream_corners",
-      "+test=reset_sweep",
+      "+test=reset_sweep,enqueue_rate",
       "+test=drain_refill,one_bank_lines,strobe_surplus",
       "+test=load_enqueue,stream_load,enqueue_share",
       "+test=drr,drr_single,enqueue_at_last_pick",
       "+test=free_limit,list_timing,free_early",
       "+test=successor,start_bound",
-      "+test=backpressure",
-      "+test=min_packets,enqueue_rate,drop_count_dequeue",
+      "+test=backpressure,drop_count_dequeue",
+      "+test=min_packets",
       "+test=gpon,one_bank,gpon_part_rest"
     ]
   },
