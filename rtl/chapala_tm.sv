@@ -102,6 +102,7 @@ module chapala_tm #(
     logic [13:0]  occupancy_add_bytes;
     logic         probe_valid;
     logic [7:0]   probe_queue;
+    logic         probe_ahead;
     logic         probe_done;
     logic [10:0]  probe_count;
     logic [10:0]  probe_threshold;
@@ -392,6 +393,7 @@ module chapala_tm #(
         .occupancy_add_bytes    (occupancy_add_bytes),
         .probe_valid            (probe_valid),
         .probe_queue            (probe_queue),
+        .probe_ahead            (probe_ahead),
         .probe_done             (probe_done),
         .probe_count            (probe_count),
         .probe_threshold        (probe_threshold),
@@ -471,6 +473,7 @@ module chapala_tm #(
         .queue_table_reg_read_data(queue_table_reg_read_data),
         .probe_valid              (probe_valid),
         .probe_queue              (probe_queue),
+        .probe_ahead              (probe_ahead),
         .probe_done               (probe_done),
         .probe_count              (probe_count),
         .probe_threshold          (probe_threshold),

@@ -26,6 +26,7 @@ module tm_enqueue (
     // count probe at the owner
     output logic        probe_valid,
     output logic [7:0]  probe_queue,
+    output logic        probe_ahead,
     input  logic        probe_done,
     input  logic [10:0] probe_count,
     input  logic [10:0] probe_threshold,
@@ -54,7 +55,6 @@ module tm_enqueue (
     logic [47:0] test_descriptor_q;
     logic [7:0]  test_queue_q;
     logic        test_known_q;
-    logic        test_probing_q;
     logic [10:0] test_count_q;
     logic [10:0] test_threshold_q;
 
@@ -69,19 +69,10 @@ module tm_enqueue (
     // update stage
     logic        update_valid_q;
 
-    // count of the youngest passed descriptor
-    logic [7:0]  cache_queue_q;
-    logic [10:0] cache_count_q;
-    logic [10:0] cache_threshold_q;
-
-    logic        cache_hit;
-    logic        conflict;
-    logic        probe_answer;
     logic        test_ready;
     logic [10:0] test_count;
     logic [10:0] test_threshold;
     logic        test_take;
-    logic        early_probe;
     logic        drop_busy;
     logic        allocate_drop;
     logic        test_drop;
@@ -91,22 +82,13 @@ module tm_enqueue (
     logic        allocate_free;
     logic        update_free;
 
-    // A later descriptor of a queue still in flight takes its count from the one ahead, because a probe
-    // could miss that enqueue.
-    assign cache_hit = cache_queue_q == test_queue_q
-                       && ((allocate_valid_q && allocate_queue_q == cache_queue_q)
-                           || (update_valid_q && apply_queue == cache_queue_q));
-    assign conflict = (allocate_valid_q && allocate_queue_q == test_queue_q)
-                      || (update_valid_q && apply_queue == test_queue_q);
-
-    // A descriptor that enters with no earlier descriptor of its queue ahead of it probes at once.
-    assign early_probe = classified_queue != test_queue_q
-                         && !(allocate_valid_q && allocate_queue_q == classified_queue)
-                         && !(update_valid_q && apply_queue == classified_queue);
+    // A probe misses the enqueue of a descriptor of its queue still in the allocation stage, so the queue
+    // table adds it to the count. The update stage needs no such care, because the queue table decides an
+    // update before a probe, and the owner has applied it when the probe reads.
+    assign probe_ahead = allocate_valid_q && allocate_queue_q == test_queue_q;
 
     // take the probe answer in the cycle it arrives
-    assign probe_answer = test_probing_q && probe_done;
-    assign test_ready = test_known_q || probe_answer;
+    assign test_ready = test_known_q || probe_done;
     assign test_count = test_known_q ? test_count_q : probe_count;
     assign test_threshold = test_known_q ? test_threshold_q : probe_threshold;
 
@@ -133,28 +115,12 @@ module tm_enqueue (
             test_descriptor_q <= '0;
             test_queue_q <= '0;
             test_known_q <= 1'b0;
-            test_probing_q <= 1'b0;
             test_count_q <= '0;
             test_threshold_q <= '0;
             probe_valid <= 1'b0;
-            cache_queue_q <= '0;
-            cache_count_q <= '0;
-            cache_threshold_q <= '0;
         end else begin
-            if (test_valid_q && !test_known_q && !test_probing_q) begin
-                if (cache_hit) begin
-                    test_known_q <= 1'b1;
-                    test_count_q <= cache_count_q;
-                    test_threshold_q <= cache_threshold_q;
-                end else if (!conflict) begin
-                    test_probing_q <= 1'b1;
-                    probe_valid <= 1'b1;
-                end
-            end
-
             if (probe_done) begin
                 probe_valid <= 1'b0;
-                test_probing_q <= 1'b0;
                 test_known_q <= 1'b1;
                 test_count_q <= probe_count;
                 test_threshold_q <= probe_threshold;
@@ -163,20 +129,14 @@ module tm_enqueue (
             if (test_drop || test_pass) begin
                 test_valid_q <= 1'b0;
             end
-            if (test_pass) begin
-                cache_queue_q <= test_queue_q;
-                cache_count_q <= test_count + 11'd1;
-                cache_threshold_q <= test_threshold;
-            end
 
-            // take the next descriptor
+            // take the next descriptor and probe its queue at once
             if (test_take) begin
                 test_valid_q <= 1'b1;
                 test_descriptor_q <= classified_descriptor;
                 test_queue_q <= classified_queue;
                 test_known_q <= 1'b0;
-                test_probing_q <= early_probe;
-                probe_valid <= early_probe;
+                probe_valid <= 1'b1;
             end
         end
     end

@@ -18,6 +18,7 @@ module tm_queue_table #(
     // enqueue probe and update
     input  logic         probe_valid,
     input  logic [7:0]   probe_queue,
+    input  logic         probe_ahead,
     output logic         probe_done,
     output logic [10:0]  probe_count,
     output logic [10:0]  probe_threshold,
@@ -150,6 +151,7 @@ module tm_queue_table #(
     logic         config_unmapped_q;
     logic         config_busy_q;
     logic         probe_busy_q;
+    logic         probe_ahead_q;
     logic         apply_busy_q;
     logic         load_busy_q;
     logic         copy_busy_q;
@@ -578,6 +580,7 @@ module tm_queue_table #(
                 read_for_register_q[i] <= 1'b0;
             end
             probe_busy_q <= 1'b0;
+            probe_ahead_q <= 1'b0;
             probe_done <= 1'b0;
             probe_count <= '0;
             probe_threshold <= '0;
@@ -595,16 +598,19 @@ module tm_queue_table #(
             read_for_register_q[1] <= read_for_register_q[0];
 
             probe_busy_q <= decide_probe || (probe_busy_q && !probe_done);
+            if (decide_probe) begin
+                probe_ahead_q <= probe_ahead;
+            end
             probe_done <= read_stage_q[1] && !read_for_register_q[1];
             if (read_stage_q[1]) begin
                 if (read_from_table_q[1]) begin
-                    probe_count <= capture_q[50:40];
+                    probe_count <= capture_q[50:40] + {10'd0, probe_ahead_q};
                     probe_threshold <= capture_q[61:51];
                 end else if (read_from_set_q[1]) begin
-                    probe_count <= set_read_count;
+                    probe_count <= set_read_count + {10'd0, probe_ahead_q};
                     probe_threshold <= set_read_threshold;
                 end else begin
-                    probe_count <= slot_read_count;
+                    probe_count <= slot_read_count + {10'd0, probe_ahead_q};
                     probe_threshold <= slot_read_threshold;
                 end
             end
