@@ -157,6 +157,10 @@ module tm_queue_table #(
     logic         copy_busy_q;
     logic         release_busy_q;
 
+    // share of the memory port
+    logic         enqueue_turn_q;
+    logic         transfer_hold_q;
+
     // decision of this cycle
     logic         memory_free;
     logic         decide_release;
@@ -165,6 +169,8 @@ module tm_queue_table #(
     logic         decide_config;
     logic         decide_apply;
     logic         decide_probe;
+    logic         apply_table;
+    logic         probe_table;
     logic [4:0]   config_tcont;
     logic [4:0]   apply_tcont;
     logic [4:0]   probe_tcont;
@@ -211,7 +217,7 @@ module tm_queue_table #(
         decide_apply = 1'b0;
         decide_probe = 1'b0;
         if (operation_q != OP_INIT) begin
-            if (release_request_valid && !release_busy_q && memory_free
+            if (release_request_valid && !release_busy_q && memory_free && !transfer_hold_q
                 && state_q[release_request_tcont] == OWNER_HELD && owner_set_q[release_request_tcont]
                 && owner_id_q[release_request_tcont][0] == release_request_set) begin
                 decide_release = 1'b1;
@@ -221,7 +227,7 @@ module tm_queue_table #(
                          && owner_id_q[copy_request_tcont] == copy_request_slot) begin
                 decide_copy = 1'b1;
             end else if (load_request_valid && !load_busy_q
-                         && ((state_q[load_request_tcont] == OWNER_TABLE && memory_free)
+                         && ((state_q[load_request_tcont] == OWNER_TABLE && memory_free && !transfer_hold_q)
                              || (state_q[load_request_tcont] == OWNER_HELD
                                  && !successor_valid_q[load_request_tcont]))) begin
                 decide_load = 1'b1;
@@ -232,6 +238,28 @@ module tm_queue_table #(
             end else if (probe_ready) begin
                 decide_probe = 1'b1;
             end
+        end
+    end
+
+    assign apply_table = state_q[apply_tcont] == OWNER_TABLE;
+    assign probe_table = state_q[probe_tcont] == OWNER_TABLE;
+
+    // Loads and write-backs hold the port for 8 cycles each and go ahead of the enqueue stage. To keep the
+    // enqueue rate bounded while allocations follow each other closely, each load or release decision opens
+    // a turn that ends with the next probe. During a turn a load from the table or a release waits while an
+    // enqueue update or probe of a T-CONT in the table waits for the port, so one update and one probe pass
+    // between two transfers.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            enqueue_turn_q <= 1'b0;
+            transfer_hold_q <= 1'b0;
+        end else begin
+            if (decide_release || decide_load) begin
+                enqueue_turn_q <= 1'b1;
+            end else if (decide_probe) begin
+                enqueue_turn_q <= 1'b0;
+            end
+            transfer_hold_q <= enqueue_turn_q && ((apply_valid && apply_table) || (probe_valid && probe_table));
         end
     end
 
@@ -286,10 +314,10 @@ module tm_queue_table #(
         end else if (decide_config && !config_unmapped_q && state_q[config_tcont] == OWNER_TABLE) begin
             memory_enable = 1'b1;
             memory_address = config_queue_q;
-        end else if (decide_apply && state_q[apply_tcont] == OWNER_TABLE) begin
+        end else if (decide_apply && apply_table) begin
             memory_enable = 1'b1;
             memory_address = apply_queue;
-        end else if (decide_probe && state_q[probe_tcont] == OWNER_TABLE) begin
+        end else if (decide_probe && probe_table) begin
             memory_enable = 1'b1;
             memory_address = probe_queue;
         end
@@ -394,12 +422,12 @@ module tm_queue_table #(
                         modify_config_q <= 1'b1;
                         modify_threshold_q <= config_threshold_q;
                         modify_class_q <= config_class_q;
-                    end else if (decide_apply && state_q[apply_tcont] == OWNER_TABLE) begin
+                    end else if (decide_apply && apply_table) begin
                         operation_q <= OP_MODIFY;
                         operation_address_q <= apply_queue;
                         modify_config_q <= 1'b0;
                         modify_index_q <= apply_index;
-                    end else if (decide_probe && state_q[probe_tcont] == OWNER_TABLE) begin
+                    end else if (decide_probe && probe_table) begin
                         operation_q <= OP_READ;
                     end
                 end
