@@ -18,6 +18,7 @@ module tm_queue_table #(
     // enqueue probe and update
     input  logic         probe_valid,
     input  logic [7:0]   probe_queue,
+    input  logic         probe_ahead,
     output logic         probe_done,
     output logic [10:0]  probe_count,
     output logic [10:0]  probe_threshold,
@@ -150,10 +151,15 @@ module tm_queue_table #(
     logic         config_unmapped_q;
     logic         config_busy_q;
     logic         probe_busy_q;
+    logic         probe_ahead_q;
     logic         apply_busy_q;
     logic         load_busy_q;
     logic         copy_busy_q;
     logic         release_busy_q;
+
+    // share of the memory port
+    logic         enqueue_turn_q;
+    logic         transfer_hold_q;
 
     // decision of this cycle
     logic         memory_free;
@@ -163,6 +169,8 @@ module tm_queue_table #(
     logic         decide_config;
     logic         decide_apply;
     logic         decide_probe;
+    logic         apply_table;
+    logic         probe_table;
     logic [4:0]   config_tcont;
     logic [4:0]   apply_tcont;
     logic [4:0]   probe_tcont;
@@ -209,7 +217,7 @@ module tm_queue_table #(
         decide_apply = 1'b0;
         decide_probe = 1'b0;
         if (operation_q != OP_INIT) begin
-            if (release_request_valid && !release_busy_q && memory_free
+            if (release_request_valid && !release_busy_q && memory_free && !transfer_hold_q
                 && state_q[release_request_tcont] == OWNER_HELD && owner_set_q[release_request_tcont]
                 && owner_id_q[release_request_tcont][0] == release_request_set) begin
                 decide_release = 1'b1;
@@ -219,7 +227,7 @@ module tm_queue_table #(
                          && owner_id_q[copy_request_tcont] == copy_request_slot) begin
                 decide_copy = 1'b1;
             end else if (load_request_valid && !load_busy_q
-                         && ((state_q[load_request_tcont] == OWNER_TABLE && memory_free)
+                         && ((state_q[load_request_tcont] == OWNER_TABLE && memory_free && !transfer_hold_q)
                              || (state_q[load_request_tcont] == OWNER_HELD
                                  && !successor_valid_q[load_request_tcont]))) begin
                 decide_load = 1'b1;
@@ -230,6 +238,28 @@ module tm_queue_table #(
             end else if (probe_ready) begin
                 decide_probe = 1'b1;
             end
+        end
+    end
+
+    assign apply_table = state_q[apply_tcont] == OWNER_TABLE;
+    assign probe_table = state_q[probe_tcont] == OWNER_TABLE;
+
+    // Loads and write-backs hold the port for 8 cycles each and go ahead of the enqueue stage. To keep the
+    // enqueue rate bounded while allocations follow each other closely, each load or release decision opens
+    // a turn that ends with the next probe. During a turn a load from the table or a release waits while an
+    // enqueue update or probe of a T-CONT in the table waits for the port, so one update and one probe pass
+    // between two transfers.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            enqueue_turn_q <= 1'b0;
+            transfer_hold_q <= 1'b0;
+        end else begin
+            if (decide_release || decide_load) begin
+                enqueue_turn_q <= 1'b1;
+            end else if (decide_probe) begin
+                enqueue_turn_q <= 1'b0;
+            end
+            transfer_hold_q <= enqueue_turn_q && ((apply_valid && apply_table) || (probe_valid && probe_table));
         end
     end
 
@@ -284,10 +314,10 @@ module tm_queue_table #(
         end else if (decide_config && !config_unmapped_q && state_q[config_tcont] == OWNER_TABLE) begin
             memory_enable = 1'b1;
             memory_address = config_queue_q;
-        end else if (decide_apply && state_q[apply_tcont] == OWNER_TABLE) begin
+        end else if (decide_apply && apply_table) begin
             memory_enable = 1'b1;
             memory_address = apply_queue;
-        end else if (decide_probe && state_q[probe_tcont] == OWNER_TABLE) begin
+        end else if (decide_probe && probe_table) begin
             memory_enable = 1'b1;
             memory_address = probe_queue;
         end
@@ -392,12 +422,12 @@ module tm_queue_table #(
                         modify_config_q <= 1'b1;
                         modify_threshold_q <= config_threshold_q;
                         modify_class_q <= config_class_q;
-                    end else if (decide_apply && state_q[apply_tcont] == OWNER_TABLE) begin
+                    end else if (decide_apply && apply_table) begin
                         operation_q <= OP_MODIFY;
                         operation_address_q <= apply_queue;
                         modify_config_q <= 1'b0;
                         modify_index_q <= apply_index;
-                    end else if (decide_probe && state_q[probe_tcont] == OWNER_TABLE) begin
+                    end else if (decide_probe && probe_table) begin
                         operation_q <= OP_READ;
                     end
                 end
@@ -578,6 +608,7 @@ module tm_queue_table #(
                 read_for_register_q[i] <= 1'b0;
             end
             probe_busy_q <= 1'b0;
+            probe_ahead_q <= 1'b0;
             probe_done <= 1'b0;
             probe_count <= '0;
             probe_threshold <= '0;
@@ -595,16 +626,19 @@ module tm_queue_table #(
             read_for_register_q[1] <= read_for_register_q[0];
 
             probe_busy_q <= decide_probe || (probe_busy_q && !probe_done);
+            if (decide_probe) begin
+                probe_ahead_q <= probe_ahead;
+            end
             probe_done <= read_stage_q[1] && !read_for_register_q[1];
             if (read_stage_q[1]) begin
                 if (read_from_table_q[1]) begin
-                    probe_count <= capture_q[50:40];
+                    probe_count <= capture_q[50:40] + {10'd0, probe_ahead_q};
                     probe_threshold <= capture_q[61:51];
                 end else if (read_from_set_q[1]) begin
-                    probe_count <= set_read_count;
+                    probe_count <= set_read_count + {10'd0, probe_ahead_q};
                     probe_threshold <= set_read_threshold;
                 end else begin
-                    probe_count <= slot_read_count;
+                    probe_count <= slot_read_count + {10'd0, probe_ahead_q};
                     probe_threshold <= slot_read_threshold;
                 end
             end
