@@ -336,7 +336,8 @@ set resized [lmap name [dict keys [dict merge $mux_changed $phase_cells]] { $blo
 # it. The inputs pay for every picosecond of lead, and more where the new net shares less of the tree with the
 # registers that launch them: a first version that aimed at a lead alone moved two pins to other branches and lost
 # 0.14 ns of reconvergence credit on their address paths, and a second, which judged leads by the guess alone, left
-# one SRAM 0.017 ns late at the slow corner behind a long new wire.
+# one SRAM 0.017 ns late at the slow corner behind a long new wire. The pin's own high and low phases must keep the
+# same target as the registers' (on an earlier RTL a moved next-pointer SRAM read 3.197 ns high on the routed wires).
 set macro_lead_band [list 0.02 [expr {$macro_clock_early_limit - 0.02}]]
 set macro_lead_window {0.04 0.25}
 set macro_move_reach 400.0
@@ -477,9 +478,10 @@ dict for {net_name entry} $tree_nets {
                 lappend measured [expr {$mean - [lindex [sink_phase $pin_name $scene] 1]}]
             }
             set slack [macro_input_slack $macro]
+            set phase [lindex [worst_phase [list $pin_name]] 0]
             $iterm disconnect
             $iterm connect $net
-            if {![in_window $measured $macro_lead_window]} continue
+            if {![in_window $measured $macro_lead_window] || $phase < $phase_target} continue
             set predicted $measured
             if {$slack > $best_slack} {
                 set best $candidate
