@@ -139,8 +139,8 @@ Findings from the specification and models
    * - D1
      - Queues whose descriptors all fall in one bank make every decision need a free write and a refill read on one single-port next-pointer macro.
      - minor
-     - A decision waits a cycle for the bank port, and the interface specification says so. One decision in two cycles still fills the line at 16-byte frames.
-     - ``min_packets``
+     - Open. A decision waits a cycle for the bank port, so such a queue gets 0.51 decisions a cycle, and the interface specification says so. At 16-byte frames this falls short of the line once the cycles between allocations are counted: sixteen one-bank queues served by back-to-back allocations of 1,920 bytes give 9,897 Mb/s against 9,953.28. The line rate target is met for every other case measured.
+     - ``min_packets``, ``one_bank`` (0.513 decisions a cycle in XGS and GPON), ``one_bank_lines`` (9,896.6 Mb/s at 1 to 8 bytes, 36,405 Mb/s at 64 bytes)
    * - D2
      - Sixteen accepted allocations with eight slots: a run of short allocations strobes one that has not loaded, and its first command misses 9 cycles.
      - serious
@@ -214,8 +214,8 @@ The stream of the queue under service and the chase of its two lists were added 
    * - T4
      - The chase makes one read a cycle for both lists, so each chase cycle lost to a write after the 2-cycle margin costs a decision, and the next allocation starts with a nearly empty stream. The interface still blamed free-list updates for lost decisions.
      - minor
-     - The queue-engine document gives the conditions of one decision a cycle. A run with an enqueue to another queue every 4 cycles gave 0.660 decisions a cycle, not the 7 in 8 estimated, and every lost cycle was one of ``free_hold``: the free queue drains no faster than it fills, so each free that waits for its bank stays behind. The interface specification's throughput paragraph now gives this figure and the back-to-back case. Pushing two frees a cycle is left open. The line rate is still met, since one decision in two cycles fills it.
-     - ``stream_load`` (0.697 decisions a cycle under an enqueue every 4 cycles, no gap after the tenth command in back-to-back allocations), ``min_packets``
+     - Open. The queue-engine document gives the conditions of one decision a cycle. Every lost cycle in the enqueue runs was one of ``free_hold``: the free queue drains no faster than it fills, so each free that waits for its bank stays behind. Every enqueue costs decisions, to any queue of any T-CONT, the running queue included. The interface specification's throughput paragraph gives the measured rates, 0.59 to 0.76 decisions a cycle with 64-byte packets and one enqueue every 4 to 8 cycles, and the back-to-back case. Pushing two frees a cycle is left open.
+     - ``stream_load`` (0.706 decisions a cycle under an enqueue every 4 cycles with 1-byte packets, no gap after the tenth command in back-to-back allocations), ``enqueue_rate`` (the rates of the throughput paragraph, each held to a lower bound), ``min_packets``
    * - T5
      - With every descriptor queued and the stream sending one command a cycle, sent descriptors wait in the free queue (up to 15 cycles were seen), and an enqueue after their commands was dropped for want of a free descriptor.
      - minor

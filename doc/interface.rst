@@ -75,7 +75,7 @@ Switch enqueue
 
 A descriptor is accepted in each sw_clk cycle where sw_desc_valid and sw_desc_ready are both high. sw_desc_ready may fall while sw_desc_valid is high, and the switch must hold the descriptor until it is accepted. The ingress FIFO holds 256 descriptors. Bits 63:48 are ignored.
 
-Enqueue rate. The enqueue stage takes one descriptor every 4 core cycles while the queue table's memory port is free. Every load and every write-back of a T-CONT holds that port for 8 cycles, so the rate falls while allocations follow each other closely. The block queues a full ingress FIFO within 6,144 core cycles of the switch going idle (40 us in XGS mode, 79 us in GPON mode). Until a descriptor is queued it counts in no queue and no occupancy, and an allocation that ends meanwhile does not wait for it.
+Enqueue rate. The enqueue stage takes one descriptor every 4 core cycles while the descriptor's T-CONT is loaded or active, and one every 5 core cycles while it is not, whether consecutive descriptors go to one queue or to several. Every load and every write-back of a T-CONT holds the queue table's memory port for 8 cycles, and each is followed by a turn for the enqueue stage, so while allocations follow each other closely the rate falls, to one descriptor in 15 core cycles at worst. The block queues a full ingress FIFO within 6,144 core cycles of the switch going idle (40 us in XGS mode, 79 us in GPON mode). Until a descriptor is queued it counts in no queue and no occupancy, and an allocation that ends meanwhile does not wait for it.
 
 Every accepted descriptor ends exactly once: its bytes are all sent in fragment commands, or its handle is returned on the drop return. The only exception is a reset that clears it.
 
@@ -258,7 +258,29 @@ Start latency. From the core clock edge at which alloc_start is high, the alloca
 
 The end of an allocation is the cycle in which its last command (the one with bit 0 set, which is the empty command for an allocation that sends nothing) is first offered. The two gaps give the block time to hand the queue state of the ended allocation to the next one and to free its working set. A MAC that strobes earlier still gets every allocation served in order, only later. The bound holds whatever the deficits that carry over from earlier allocations, including a first queue whose deficit is below its head frame.
 
-Throughput. Within an allocation the block makes at most one decision per core cycle. It makes one in every cycle while it has an eligible queue whose head is loaded and cmd_ready is high. A queue that is chosen for many decisions in a row keeps this rate if it was the first queue chosen in its allocation and no allocation ended in the 10 cycles before the strobe, so in back-to-back allocations its first decisions, up to the tenth, can wait for descriptors. Enqueues to other queues of the same T-CONT during such a run cost decisions: at one enqueue every 4 cycles, about one decision in three. A queue that is first chosen in the middle of an allocation waits about 6 cycles for its next descriptors. A DRR round takes one cycle with no decision. The smallest XGS frame is 16 bytes, so one decision in two cycles already fills the XGS-PON line.
+Throughput. Within an allocation the block makes at most one decision per core cycle. It makes one in every cycle while it has an eligible queue whose head is loaded, cmd_ready is high and no descriptor is being enqueued. A queue that is chosen for many decisions in a row keeps this rate if it was the first queue chosen in its allocation, no allocation ended in the 10 cycles before the strobe and its consecutive descriptors lie in different banks, so in back-to-back allocations its first decisions, up to the tenth, can wait for descriptors. A queue that is first chosen in the middle of an allocation waits about 6 cycles for its next descriptors. A DRR round takes one cycle with no decision.
+
+Every enqueue during such a run costs decisions, to any queue of any T-CONT, the running queue included, because each enqueue writes a descriptor and a link in the banks that the run reads and frees. The table gives the rate of a run of 64-byte packets from one queue while the switch offers 64-byte descriptors at a steady pace, in XGS and GPON mode alike, over bench seeds 1 to 8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Descriptors offered during the run
+     - Decisions a cycle
+   * - none
+     - 1.00
+   * - one every 4 core cycles to a queue of another T-CONT
+     - 0.72
+   * - one every 4 core cycles to a lower-class queue of the same T-CONT
+     - 0.59
+   * - one every 6 core cycles to a lower-class queue of the same T-CONT
+     - 0.65 to 0.67
+   * - one every 8 core cycles to a lower-class queue of the same T-CONT
+     - 0.70 to 0.74
+   * - one every 5 core cycles to the running queue
+     - 0.60 to 0.76
+
+A queue whose descriptors all lie in one bank gets one decision in about two cycles (0.51), because each decision needs a free write and a chase read in that bank's single-port next-pointer memory. The block takes the four banks in turn for new descriptors, so a switch that serves four queues in turn leaves each queue's descriptors in one bank. The smallest XGS frame is 16 bytes, two cycles of the XGS-PON line, so such queues fall just short of the line at minimum frames once the cycles between allocations are counted: sixteen one-bank queues of 1- to 8-byte packets, served by back-to-back allocations of 1,920 bytes, give 9,897 Mb/s against the line rate of 9,953.28 Mb/s. With 64-byte packets the same queues give 36,400 Mb/s. A queue alone whose consecutive descriptors lie in different banks makes one decision a cycle, twice the rate that minimum frames need.
 
 DBRu
 ----

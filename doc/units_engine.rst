@@ -33,14 +33,14 @@ The queue record that moves between slots and working sets is 231 bits wide:
 Enqueue
 -------
 
-``tm_enqueue`` is a three-stage pipeline. The test stage reads the count and threshold from the current owner (probe) and drops the descriptor when the count is at or above the threshold. The allocation stage pops a descriptor and writes it to its bank, and the update stage asks the queue table to apply the enqueue at the owner. A probe is answered in 3 cycles, a pop in 1 and an update in 1, and the stages overlap. A descriptor that enters the test stage with no earlier descriptor of its queue in the pipeline sends its probe at once, and the answer is tested in the cycle it arrives, while the next descriptor enters in the cycle the test stage empties. Descriptors of changing queues therefore pass every 4 cycles while the owners are usable. An enqueue or probe of a T-CONT whose words are being loaded, copied or written back waits, and so does one of a T-CONT kept in the table while the table's port is busy with such a transfer, and because descriptors are enqueued in order, the whole pipeline waits with it.
+``tm_enqueue`` is a three-stage pipeline. The test stage reads the count and threshold from the current owner (probe) and drops the descriptor when the count is at or above the threshold. The allocation stage pops a descriptor and writes it to its bank, and the update stage asks the queue table to apply the enqueue at the owner. A probe is answered in 3 cycles, a pop in 1 and an update in 1, and the stages overlap. Every descriptor sends its probe as it enters the test stage, and the answer is tested in the cycle it arrives, while the next descriptor enters in the cycle the test stage empties. Descriptors therefore pass every 4 cycles while their T-CONT is held in a slot or a working set, and every 5 cycles while it is in the table, where each probe and each update takes the table's memory port. An enqueue or probe of a T-CONT whose words are being loaded, copied or written back waits, and because descriptors are enqueued in order, the whole pipeline waits with it.
 
-A probe can miss an enqueue of the same queue that is still in the later stages. To avoid this, a descriptor whose queue matches the youngest descriptor in flight takes that descriptor's count plus one instead of probing, and a descriptor whose queue matches an older one in flight waits. The count seen by the test is therefore exact for enqueues and can only be high because of dequeues. A drop for an empty free list is decided at the pop from the registered free counts of the four banks.
+A probe can miss the enqueue of a descriptor of the same queue that is still in the allocation stage. The enqueue stage marks such a probe, and the queue table adds one to the count that it returns. A descriptor in the update stage needs no such care, because the queue table decides an update before a probe, so the owner has applied it when the probe reads. The count seen by the test is therefore exact for enqueues and includes every dequeue up to the read. It is one too high only when the descriptor ahead is then dropped at the pop for want of a free descriptor. A drop for an empty free list is decided at the pop from the registered free counts of the four banks.
 
 Owner table
 -----------
 
-``tm_queue_table`` keeps one entry per T-CONT with the state (table, loading, held, copying, releasing), the owner (slot number or working set) and one successor slot. It takes at most one decision a cycle, in this order: release of a working set, copy of a slot into the standby set, load or successor claim, QUEUE_CONFIG access, enqueue update, probe. An enqueue, a probe and a QUEUE_CONFIG access to a T-CONT that is loading, copying or releasing wait. Forwarded updates land in the owner's registers at the end of the cycle after the decision, and each change of owner is timed so that its first read of the old owner comes after that.
+``tm_queue_table`` keeps one entry per T-CONT with the state (table, loading, held, copying, releasing), the owner (slot number or working set) and one successor slot. It takes at most one decision a cycle, in this order: release of a working set, copy of a slot into the standby set, load or successor claim, QUEUE_CONFIG access, enqueue update, probe. Each load and each write-back holds the table's memory port for 8 cycles, so the enqueue stage gets a turn after every one: until the next probe has been decided, a load from the table or a release waits while an enqueue update or probe of a T-CONT in the table waits for the port. One update and one probe therefore pass between two transfers, a descriptor of a T-CONT in the table takes at most 15 cycles however closely allocations follow (10 for the transfer and 5 for its own probe and update), and a full ingress FIFO of 256 descriptors is queued within about 3,850 cycles. A load or release waits up to 5 cycles for the turn. An enqueue, a probe and a QUEUE_CONFIG access to a T-CONT that is loading, copying or releasing wait. Forwarded updates land in the owner's registers at the end of the cycle after the decision, and each change of owner is timed so that its first read of the old owner comes after that.
 
 .. list-table::
    :header-rows: 1

@@ -44,9 +44,9 @@ The bench drives every input 0.5 ns after the rising edge of its clock and sampl
 Runs
 ----
 
-The bench has eighteen tests, selected with ``+test=NAME`` (``+seed=N`` changes the data and the clock phases). A comma-separated list (``+test=drr,drr_single``) runs its tests in turn in one simulation, each from its own reset and with the bench settings back at their start values. Each simulation prints ``BENCH PASS``, or ``BENCH FAIL`` and calls $error, once for all its tests. A watchdog ends a simulation after 1.5 ms of simulated time.
+The bench has twenty-seven tests, selected with ``+test=NAME`` (``+seed=N`` changes the data and the clock phases). A comma-separated list (``+test=drr,drr_single``) runs its tests in turn in one simulation, each from its own reset and with the bench settings back at their start values. Each simulation prints ``BENCH PASS``, or ``BENCH FAIL`` and calls $error, once for all its tests. A watchdog ends a simulation after 1.5 ms of simulated time.
 
-The sign-off command takes at most twelve runs, so the six tests of the stream review share runs with older tests, as the bench entry of design.json lists them: ``reset_traffic,stream_corners``, ``load_enqueue,stream_load``, ``drr,drr_single``, ``free_limit,list_timing,free_early`` and ``successor,start_bound``. A run that fails drops its figures from the sign-off report, so no test that can fail shares a run with one that prints a sign-off figure (workload and min_packets run alone).
+The sign-off command takes at most twelve runs, so later tests share runs with older ones, as the bench entry of design.json lists them: ``mode_switch,quantum_held``, ``reset_traffic,stream_corners``, ``reset_sweep,enqueue_rate``, ``drain_refill,one_bank_lines,strobe_surplus``, ``load_enqueue,stream_load,enqueue_share``, ``drr,drr_single,enqueue_at_last_pick``, ``free_limit,list_timing,free_early``, ``successor,start_bound``, ``backpressure,drop_count_dequeue`` and ``gpon,one_bank,gpon_part_rest``. A run that fails drops its figures from the sign-off report, so workload and min_packets, whose figures the sign-off goals and the record read, run alone.
 
 .. list-table::
    :header-rows: 1
@@ -108,6 +108,33 @@ The sign-off command takes at most twelve runs, so the six tests of the stream r
    * - stream_corners
      - frames of 16,392 bytes on 8 queues, so that the stream moves and the chase epoch changes at every decision; enqueues to the stream queue 0 to 11 cycles after the strobe, around the credit of its tail; a 16-head load accepted 56 to 66 cycles before the end of a streaming allocation and strobed after it; six mode changes while an accepted allocation fills its standby stream; three core resets 30 to 44 cycles into a streaming allocation
      - items that the review did not reach
+   * - drop_count_dequeue
+     - a queue with threshold 16 held at 12 or fewer outstanding descriptors while three allocations of its T-CONT stay accepted, 100 descriptors of 1 to 64 bytes, in XGS and GPON mode; then a queue with threshold 5 holding 2, two more offered 56 to 68 cycles after the acceptance of an allocation strobed 70 cycles after it, and three more after it ends. No handle may be returned and DROPPED must read 0
+     - Classification (tail drop uses the queue's count, which dequeues lower)
+   * - strobe_surplus
+     - five allocations of one T-CONT strobed one every 3 cycles while cmd_ready is low, and a sixth strobe with no allocation left; ALLOC_ERRORS must read 1, and an allocation accepted afterwards must offer no command for 200 cycles until its own strobe
+     - Allocations (a strobe with no accepted allocation left)
+   * - enqueue_share
+     - two allocations of six other T-CONTs kept accepted, each strobed 10 cycles after its acceptance, grants of 0 or 16 to 400 bytes, so that one ends about every 20 cycles; 250 descriptors to a seventh T-CONT must all show in its OCCUPANCY 6,144 cycles after the switch goes idle
+     - Switch enqueue (the bound for a full ingress FIFO)
+   * - enqueue_at_last_pick
+     - an enqueue to a one-descriptor queue swept from 8 to 22 cycles before the strobe, across the allocation's last decision, in GPON and XGS mode; the next allocation's first decision must be another queue's after a round, so the allocation did not end with the queue backlogged and the queue kept no deficit
+     - Scheduling, Where requests meet
+   * - gpon_part_rest
+     - GPON: a 12,000-byte head sent as a fragment, then as a 4,095-byte part and its rest in the next allocation behind another class's queue; the queue's next head of 3,661 bytes, covered by its deficit, must come before a 500-byte head of another queue of the class
+     - Scheduling (GPON frames and eligibility)
+   * - quantum_held
+     - allocations of one T-CONT accepted as each one starts, so that it is always loaded or active, with QUANTUM of one queue written from 131,071 to 0 after the seventh start; in allocations accepted after the acknowledge the queue may send no more frames a round than 16,392 bytes allow
+     - Where requests meet (a QUANTUM write while the T-CONT is loaded or active)
+   * - enqueue_rate
+     - a run of 400 64-byte packets from one queue, first chosen and strobed 70 cycles after acceptance, while the switch offers 64-byte descriptors every 4 cycles to another T-CONT (XGS and GPON), every 4, 6 and 8 cycles to a lower-class queue of the same T-CONT, and every 5 cycles to the running queue; each prints ``FIGURE decisions_per_cycle_enqueue_*`` and must reach a bound a little below the interface specification's figure
+     - Throughput
+   * - one_bank
+     - 200 descriptors of one queue placed in one bank (each followed by one descriptor to each of three queues of another T-CONT), sent in one allocation, in XGS and GPON mode, and a control case with the descriptors spread over two banks (``FIGURE decisions_per_cycle_one_bank``)
+     - Throughput, review case D1
+   * - one_bank_lines
+     - XGS: sixteen queues of eight T-CONTs fed in turn, so that each queue's descriptors lie in one bank, 960 descriptors of 1 to 8 bytes and then of 64 bytes, sent by allocations of 1,920 bytes kept eight at a time (``FIGURE upstream_mbps_one_bank_min_frames`` and ``upstream_mbps_one_bank_64_bytes``)
+     - Throughput, upstream line rate, review case D1
 
 Own checks
 ----------
@@ -393,7 +420,7 @@ The six tests of the stream review were run on the RTL of commit d7b07f3. list_t
 
 The late copy sweep accepts three allocations with 16-head loads in consecutive cycles. Each load waits for the one before, so the second allocation is strobed before its slot is ready, and the third one's slot is copied into the standby set about 118 cycles after its acceptance. Its strobe was placed on the first copy beat with a private probe of the slot array's copy output in the simulator, which saw ``copy_valid`` high in the cycle after the strobe edge at 30 cycles and in the cycle of the strobe edge at 31. Every failing strobe of this sweep was accepted 64 or more cycles before its strobe, so it meets the list of conditions in the Start latency paragraph. The Allocations section gives the loading time of 64 cycles only "when no other load is under way", and the list does not repeat that condition. The list now carries it: the bound holds for an allocation whose load began at its acceptance, which the bench takes from the order of acceptance with 64 cycles a load, so these strobes are contended. No strobe of the design met every condition and the first copy beat at once, because the standby copy comes about 23 cycles after the end two places before, inside the 32-cycle gap. In the first sweep the gap of 32 cycles also makes strobes 17 to 23 cycles after the end before it contended, although they already gave 7 cycles, and the first strobe that meets both gaps gave 7 as well.
 
-stream_load checks the figures of the Throughput paragraph. The plain stream must make a decision in every cycle. Under one enqueue every 4 cycles the paragraph states that about one decision in three is lost, so the rate must lie within 0.05 of 2/3 decisions a cycle (0.617 to 0.717). The Queue engine document (section Measured figures) gives 0.660 from the design's own measurement, and the bench saw 0.697 in Verilator and 0.703, 0.694 and 0.684 in the simulator with seeds 1 to 3. In back-to-back allocations the paragraph allows the first decisions to wait for descriptors without saying how many. The bench allows gaps up to the 10th command, because the Queue engine document gives a standby queue about 10 cycles to fill its stream. Every gap seen lay between the 1st and the 10th command, 6 gaps in each allocation after the first (0.876 to 0.884 decisions a cycle overall).
+stream_load checks the plain and back-to-back cases of the Throughput paragraph. The plain stream must make a decision in every cycle. Under one enqueue every 4 cycles to a class 3 queue of the same T-CONT, with 1-byte packets, the rate must lie within 0.05 of 2/3 decisions a cycle (0.617 to 0.717), which the design has met since this run was written; the paragraph's own rates, for 64-byte packets, are checked by enqueue_rate. The Queue engine document (section Measured figures) gives 0.660 from the design's own measurement, and the bench saw 0.697 in Verilator and 0.703, 0.694 and 0.684 in the simulator with seeds 1 to 3. In back-to-back allocations the paragraph allows the first decisions to wait for descriptors without saying how many. The bench allows gaps up to the 10th command, because the Queue engine document gives a standby queue about 10 cycles to fill its stream. Every gap seen lay between the 1st and the 10th command, 6 gaps in each allocation after the first (0.876 to 0.884 decisions a cycle overall).
 
 Each changed check was seen to fail on a bad input, kept in the build folder and never committed:
 

@@ -10,15 +10,15 @@
   localparam int FIGURE_LINE_GRANT = 1920;
   localparam real LINE_RATE_MBPS = 9953.28;
 
-  // Lower bounds on the figures of the present design
-  localparam real BOUND_ENQUEUE_OTHER_TCONT = 0.62;
-  localparam real BOUND_ENQUEUE_LOWER_CLASS_4 = 0.54;
-  localparam real BOUND_ENQUEUE_LOWER_CLASS_6 = 0.62;
-  localparam real BOUND_ENQUEUE_LOWER_CLASS_8 = 0.69;
-  localparam real BOUND_ENQUEUE_SAME_QUEUE = 0.64;
-  localparam real BOUND_ENQUEUE_OTHER_TCONT_GPON = 0.58;
-  localparam real BOUND_ONE_BANK = 0.51;
-  localparam real BOUND_ONE_BANK_GPON = 0.51;
+  // Lower bounds on the figures that the interface specification states, a little below the lowest of seeds 1 to 8
+  localparam real BOUND_ENQUEUE_OTHER_TCONT = 0.70;
+  localparam real BOUND_ENQUEUE_LOWER_CLASS_4 = 0.57;
+  localparam real BOUND_ENQUEUE_LOWER_CLASS_6 = 0.63;
+  localparam real BOUND_ENQUEUE_LOWER_CLASS_8 = 0.68;
+  localparam real BOUND_ENQUEUE_SAME_QUEUE = 0.58;
+  localparam real BOUND_ENQUEUE_OTHER_TCONT_GPON = 0.70;
+  localparam real BOUND_ONE_BANK = 0.50;
+  localparam real BOUND_ONE_BANK_GPON = 0.50;
   localparam real BOUND_LINE_MIN_FRAMES_MBPS = 9850.0;
   localparam real BOUND_LINE_64_BYTES_MBPS = 36000.0;
 
