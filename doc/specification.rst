@@ -882,4 +882,4 @@ In the worst case every allocation sends one frame from each of its 8 queues. A 
 Line rate
 ~~~~~~~~~
 
-The XGS-PON upstream line runs at 9,953.28 Mb/s, which is 64 bits a cycle at 155.52 MHz, or 8 bytes a core cycle. The smallest XGS frame is 16 bytes (an 8-byte header and 8 bytes of padded payload), two cycles of the line. One decision in two cycles therefore already keeps the line full at minimum frames, and one decision a cycle leaves a factor of two. In GPON mode the upstream line of 1,244.16 Mb/s is 16 bits a cycle at 77.76 MHz, and the smallest frame of 6 bytes takes three cycles. The workload prints the measured rate as ``FIGURE upstream_mbps``, which must be at least 9,953.28.
+The XGS-PON upstream line runs at 9,953.28 Mb/s, which is 64 bits a cycle at 155.52 MHz, or 8 bytes a core cycle. The smallest XGS frame is 16 bytes (an 8-byte header and 8 bytes of padded payload), two cycles of the line. One decision in two cycles would keep the line full at minimum frames only if no cycle were lost between allocations, and one decision a cycle leaves a factor of two. A queue whose descriptors all lie in one bank gets about one decision in two cycles, and sixteen such queues at 1- to 8-byte packets fall 0.6% short of the line (the interface specification, section Throughput). In GPON mode the upstream line of 1,244.16 Mb/s is 16 bits a cycle at 77.76 MHz, and the smallest frame of 6 bytes takes three cycles. The workload prints the measured rate as ``FIGURE upstream_mbps``, which must be at least 9,953.28.

@@ -12,7 +12,7 @@ HANDOFF_LIBERTIES := kit signoff
 # Read-back misses that stay open, as MODE_CORNER_LIBERTY_CHECK, each with its figure and cause in the README and the
 # integration notes; the check prints them as OPEN, and fails on every other miss
 # Open: setup at the slow corner in xgs mode with the kit's Liberty (revision 0.1.4, whose cells are 3 to 7% slower than
-# those of the revision 0.1.3 that sign-off reads), -0.385 ns on the linked list's SRAM address paths (run r38; -0.238 ns in r35)
+# those of the revision 0.1.3 that sign-off reads), -0.258 ns on the linked list's next-pointer SRAM address paths (run r40)
 HANDOFF_LISTED_MISSES := xgs_slow_kit_setup
 export HANDOFF_LISTED_MISSES
 HANDOFF_CHECKS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow fast,$(foreach lib,$(HANDOFF_LIBERTIES),$(mode)_$(corner)_$(lib))))
