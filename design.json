@@ -88,7 +88,7 @@
       "+test=workload",
       "+test=mode_switch,quantum_held",
       "+test=reset_traffic,stream_corners",
-      "+test=reset_sweep,enqueue_rate",
+      "+test=reset_sweep,enqueue_rate,enqueue_pace",
       "+test=drain_refill,one_bank_lines,strobe_surplus",
       "+test=load_enqueue,stream_load,enqueue_share",
       "+test=drr,drr_single,enqueue_at_last_pick",

@@ -1315,6 +1315,7 @@ module chapala_tm_tb;
   task automatic run_test();
     case (test_name)
       "enqueue_rate": run_enqueue_rate();
+      "enqueue_pace": run_enqueue_pace();
       "one_bank": run_one_bank();
       "one_bank_lines": run_one_bank_lines();
       "workload": run_workload();

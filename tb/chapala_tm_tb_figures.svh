@@ -9,6 +9,10 @@
   localparam int FIGURE_LINE_DESCRIPTORS = 960;
   localparam int FIGURE_LINE_GRANT = 1920;
   localparam real LINE_RATE_MBPS = 9953.28;
+  localparam int PACE_DESCRIPTORS = 720;
+  localparam int PACE_SKIP = 400;
+  localparam int PACE_STROBE_GAP = 5000;
+  localparam real PACE_TOLERANCE = 0.08;
 
   // Lower bounds on the figures that the interface specification states, a little below the lowest of seeds 1 to 8
   localparam real BOUND_ENQUEUE_OTHER_TCONT = 0.70;
@@ -280,5 +284,60 @@
     $display("%0t ns: %0d descriptors of 64 bytes on %0d queues", $realtime, FIGURE_LINE_DESCRIPTORS,
              FIGURE_LINE_QUEUES);
     measure_line("upstream_mbps_one_bank_64_bytes", 64, 64, BOUND_LINE_64_BYTES_MBPS);
+    finish_run();
+  endtask
+
+  // Core cycles a descriptor at the enqueue stage, with the ingress FIFO full
+  // The switch port is handed more descriptors than the FIFO holds, so once the FIFO is full the port takes one
+  // descriptor each time the enqueue stage takes one. The pace is taken over the descriptors after the first
+  // PACE_SKIP, by which time the FIFO has been full for a while. With held set, an allocation of the T-CONT is
+  // accepted and loaded first and strobed only after the measurement.
+  task automatic measure_enqueue_pace(string figure, int tcont, int queues, bit held, real expected);
+    int a;
+    longint base;
+    longint start_cycle;
+    longint start_count;
+    real pace;
+    a = -1;
+    if (held) begin
+      a = push_allocation(tcont, 262143, 1'b0, PACE_STROBE_GAP, 1'b0, 0);
+      while (!allocs[a].accepted) core_wait(1);
+      core_wait(LOAD_CYCLES);
+    end
+
+    // offer the descriptors to the queues in turn
+    base = sw_accepted;
+    for (int i = 0; i < PACE_DESCRIPTORS; i++) send(port_of(tcont * 8 + i % queues), 64);
+    while (sw_accepted < base + PACE_SKIP) core_wait(1);
+    start_cycle = core_cycle;
+    start_count = sw_accepted;
+    while (sw_accepted < base + PACE_DESCRIPTORS - 1) core_wait(1);
+    pace = real'(core_cycle - start_cycle) / real'(sw_accepted - start_count);
+    $display("%s: %0d descriptors to %0d queues of T-CONT %0d taken in %0d core cycles, T-CONT %s", figure,
+             sw_accepted - start_count, queues, tcont, core_cycle - start_cycle, held ? "loaded" : "in the table");
+    $display("FIGURE %s %0.3f", figure, pace);
+    if (held && allocs[a].strobed) fail($sformatf("%s: allocation strobed during the measurement", figure));
+    if (pace < expected - PACE_TOLERANCE || pace > expected + PACE_TOLERANCE)
+      fail($sformatf("%s: %0.3f core cycles a descriptor, expected %0.1f", figure, pace, expected));
+
+    // let the FIFO empty into the queues, then send everything
+    settle();
+    if (held) wait_allocation(a);
+    drain_all();
+    settle();
+  endtask
+
+  task automatic run_enqueue_pace();
+    start_run(1'b1);
+    map_tcont(4);
+    $display("%0t ns: enqueue pace, T-CONT in the table", $realtime);
+    measure_enqueue_pace("enqueue_cycles_one_queue", 4, 1, 1'b0, 5.0);
+    measure_enqueue_pace("enqueue_cycles_eight_queues", 4, 8, 1'b0, 5.0);
+    $display("%0t ns: enqueue pace, T-CONT loaded", $realtime);
+    measure_enqueue_pace("enqueue_cycles_one_queue_loaded", 4, 1, 1'b1, 4.0);
+    measure_enqueue_pace("enqueue_cycles_eight_queues_loaded", 4, 8, 1'b1, 4.0);
+    switch_mode(1'b0);
+    $display("%0t ns: enqueue pace in GPON mode", $realtime);
+    measure_enqueue_pace("enqueue_cycles_eight_queues_gpon", 4, 8, 1'b0, 5.0);
     finish_run();
   endtask
