@@ -101,7 +101,10 @@ FINAL_GDS := $(FLOW_KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
              $(foreach macro,$(FLOW_MACROS),$(FLOW_KIT)/sg13g2_sram/gds/$(macro).gds)
 
 # TopMetal2 (134) and TopVia2 (133) belong to the chip
-$(FINAL_DIR)/chapala_tm.gds: $(FINAL_DIR)/chapala_tm.def flow/merge_gds.py
+GDS_INPUTS := $(FINAL_DIR)/chapala_tm.def flow/merge_gds.py $(FINAL_LEFS) $(FINAL_GDS)
+$(eval $(call content_stamp,$(FLOW_DIR)/gds.stamp,$(GDS_INPUTS),$(GDS_PYTHON)))
+
+$(FINAL_DIR)/chapala_tm.gds: $(FLOW_DIR)/gds.stamp
 	@echo "gds: merging $< with the cell and SRAM layouts, log in $(FLOW_DIR)/gds.log"
 	@$(GDS_PYTHON) flow/merge_gds.py --def $< $(foreach lef,$(FINAL_LEFS),--lef $(lef)) \
 	    $(foreach gds,$(FINAL_GDS),--gds $(gds)) --map $(FLOW_PLATFORM)/sg13g2.map --top chapala_tm \
