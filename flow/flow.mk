@@ -105,8 +105,8 @@ GDS_INPUTS := $(FINAL_DIR)/chapala_tm.def flow/merge_gds.py $(FINAL_LEFS) $(FINA
 $(eval $(call content_stamp,$(FLOW_DIR)/gds.stamp,$(GDS_INPUTS),$(GDS_PYTHON)))
 
 $(FINAL_DIR)/chapala_tm.gds: $(FLOW_DIR)/gds.stamp
-	@echo "gds: merging $< with the cell and SRAM layouts, log in $(FLOW_DIR)/gds.log"
-	@$(GDS_PYTHON) flow/merge_gds.py --def $< $(foreach lef,$(FINAL_LEFS),--lef $(lef)) \
+	@echo "gds: merging $(FINAL_DIR)/chapala_tm.def with the cell and SRAM layouts, log in $(FLOW_DIR)/gds.log"
+	@$(GDS_PYTHON) flow/merge_gds.py --def $(FINAL_DIR)/chapala_tm.def $(foreach lef,$(FINAL_LEFS),--lef $(lef)) \
 	    $(foreach gds,$(FINAL_GDS),--gds $(gds)) --map $(FLOW_PLATFORM)/sg13g2.map --top chapala_tm \
 	    --forbid 133 --forbid 134 --out $@.new > $(FLOW_DIR)/gds.log 2>&1; status=$$?; grep '^gds:' $(FLOW_DIR)/gds.log; \
 	    if [ $$status -ne 0 ]; then echo "gds: FAIL (exit $$status), see $(FLOW_DIR)/gds.log"; rm -f $@.new; exit 1; fi
