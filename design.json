@@ -87,14 +87,14 @@
     "plusargs": [
       "+test=workload",
       "+test=mode_switch,quantum_held",
-      "+test=reset_traffic,stream_corners",
+      "+test=reset_traffic,stream_corners,reg_after_core_reset",
       "+test=reset_sweep,enqueue_rate",
       "+test=drain_refill,one_bank_lines,strobe_surplus",
-      "+test=load_enqueue,stream_load,enqueue_share",
+      "+test=load_enqueue,stream_load,enqueue_share,load_spacing",
       "+test=drr,drr_single,enqueue_at_last_pick",
       "+test=free_limit,list_timing,free_early",
       "+test=successor,start_bound",
-      "+test=backpressure,drop_count_dequeue",
+      "+test=backpressure,drop_count_dequeue,output_ahead",
       "+test=min_packets",
       "+test=gpon,one_bank,gpon_part_rest"
     ]

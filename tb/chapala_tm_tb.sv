@@ -1341,6 +1341,9 @@ module chapala_tm_tb;
       "enqueue_at_last_pick": run_enqueue_at_last_pick();
       "quantum_held": run_quantum_held();
       "enqueue_share": run_enqueue_share();
+      "output_ahead": run_output_ahead();
+      "load_spacing": run_load_spacing();
+      "reg_after_core_reset": run_reg_after_core_reset();
       default: fatal($sformatf("unknown test %s", test_name));
     endcase
   endtask

@@ -282,3 +282,391 @@
     measure_line("upstream_mbps_one_bank_64_bytes", 64, 64, BOUND_LINE_64_BYTES_MBPS);
     finish_run();
   endtask
+
+  // Decisions held ahead of a stalled command port
+  // The builder takes a decision while fewer than its CAPACITY of 4 commands are inside it (the port register and
+  // the 3 FIFO places), and the scheduler keeps 2 more in its output register and skid entry. An allocation's end
+  // reaches the builder only after its last decision has left the output register, so a successor starts only when
+  // its predecessor sent at most 4 commands.
+  localparam int AHEAD_BUILDER = 4;
+  localparam int AHEAD_SCHEDULER = 2;
+  localparam int AHEAD_PACKETS = 40;
+  localparam int AHEAD_SETTLE_CYCLES = 150;
+  localparam int AHEAD_FIRST_COMMANDS = 2;
+  localparam int AHEAD_LAST_COMMANDS = 5;
+
+  function automatic string mode_name();
+    return mac_xgs ? "XGS" : "GPON";
+  endfunction
+
+  task automatic read_free(output int count);
+    logic [31:0] data;
+    reg_read('h0004, data);
+    count = int'(data[26:16]);
+  endtask
+
+  // Wait until the free count holds still, so that every decision the stall allows has been applied
+  task automatic read_free_stalled(output int count);
+    int last;
+    core_wait(AHEAD_SETTLE_CYCLES);
+    read_free(count);
+    do begin
+      last = count;
+      core_wait(AHEAD_SETTLE_CYCLES);
+      read_free(count);
+    end while (count != last);
+  endtask
+
+  // One allocation of many 1-byte packets strobed while cmd_ready is low
+  task automatic ahead_alone(string suffix);
+    int a;
+    int free_before;
+    int free_stalled;
+    int ahead;
+    fill_queue(232, AHEAD_PACKETS, 1, 1);
+    settle();
+    read_free(free_before);
+    cmd_ready_percent = 0;
+    core_wait(2);
+    a = allocate(29, AHEAD_PACKETS * frame_bytes(mac_xgs, 1), 1'b0);
+    while (!allocs[a].strobed) core_wait(1);
+    read_free_stalled(free_stalled);
+    ahead = free_stalled - free_before;
+    $display("output_ahead: %0d descriptors freed with cmd_ready low, %0d commands taken, cmd_valid %b, %s mode", ahead,
+             allocs[a].commands, cmd_valid, mode_name());
+    $display("FIGURE output_ahead_decisions%s %0d", suffix, ahead);
+    if (allocs[a].commands != 0) fail($sformatf("output_ahead: %0d commands taken with cmd_ready low", allocs[a].commands));
+    if (ahead != AHEAD_BUILDER + AHEAD_SCHEDULER)
+      fail($sformatf("output_ahead: %0d decisions made ahead of a stalled command port, expected %0d", ahead,
+                     AHEAD_BUILDER + AHEAD_SCHEDULER));
+    cmd_ready_percent = 100;
+    wait_allocation(a);
+    settle();
+  endtask
+
+  // Allocation X of a few commands and Y of another T-CONT strobed behind it, both while cmd_ready is low
+  task automatic ahead_successor(string suffix, int commands);
+    int x;
+    int y;
+    int free_before;
+    int free_stalled;
+    int successor;
+    int expected;
+    longint report_cycle;
+    fill_queue(240, commands, 1, 1);
+    fill_queue(248, AHEAD_PACKETS, 1, 1);
+    settle();
+    read_free(free_before);
+    cmd_ready_percent = 0;
+    core_wait(2);
+    x = allocate(30, 200000, 1'b0);
+    y = allocate(31, AHEAD_PACKETS * frame_bytes(mac_xgs, 1), 1'b1);
+    report_cycle = -1;
+    while (!allocs[y].strobed) core_wait(1);
+    for (int i = 0; i < AHEAD_SETTLE_CYCLES; i++) begin
+      core_wait(1);
+      if (dbru_valid === 1'b1 && report_cycle < 0) report_cycle = core_cycle;
+    end
+    read_free_stalled(free_stalled);
+    successor = free_stalled - free_before - commands;
+    expected = (commands <= AHEAD_BUILDER) ? AHEAD_BUILDER + AHEAD_SCHEDULER - commands : 0;
+    $display("output_ahead: X of %0d commands, %0d descriptors freed with cmd_ready low, %0d of them by Y, %s mode",
+             commands, free_stalled - free_before, successor, mode_name());
+    if (report_cycle >= 0 && allocs[x].end_offer_cycle == 0)
+      $display("output_ahead: Y's DBRu report %0d cycles after its strobe, before X's last command is offered",
+               report_cycle - allocs[y].strobe_cycle);
+    else if (report_cycle >= 0)
+      $display("output_ahead: Y's DBRu report %0d cycles after its strobe, X's last command offered at cycle %0d",
+               report_cycle - allocs[y].strobe_cycle, allocs[x].end_offer_cycle);
+    else $display("output_ahead: no DBRu report for Y while cmd_ready is low");
+    $display("FIGURE output_ahead_successor_%0d%s %0d", commands, suffix, successor);
+    if (allocs[x].commands != 0 || allocs[y].commands != 0)
+      fail($sformatf("output_ahead: %0d commands taken with cmd_ready low", allocs[x].commands + allocs[y].commands));
+    if (allocs[x].end_offer_cycle != 0)
+      fail($sformatf("output_ahead: X's last command offered at cycle %0d behind its first, with cmd_ready low",
+                     allocs[x].end_offer_cycle));
+    if (successor != expected)
+      fail($sformatf("output_ahead: Y made %0d decisions before the last command of X (%0d commands) was offered, expected %0d",
+                     successor, commands, expected));
+    if (report_cycle >= 0 && expected == 0)
+      fail($sformatf("output_ahead: Y's DBRu report came while X's %0d commands wait, so Y started", commands));
+    if (report_cycle < 0 && expected > 0)
+      fail($sformatf("output_ahead: no DBRu report for Y while X's %0d commands wait", commands));
+    cmd_ready_percent = 100;
+    wait_allocations();
+    settle();
+  endtask
+
+  task automatic run_output_ahead();
+    start_run(1'b1);
+    map_tcont(29);
+    map_tcont(30);
+    map_tcont(31);
+    for (int pass = 0; pass < 2; pass++) begin
+      if (pass == 1) switch_mode(1'b0);
+      $display("%0t ns: one allocation of %0d 1-byte packets, cmd_ready low from before the strobe, %s mode", $realtime,
+               AHEAD_PACKETS, mode_name());
+      ahead_alone(pass == 1 ? "_gpon" : "");
+      for (int commands = AHEAD_FIRST_COMMANDS; commands <= AHEAD_LAST_COMMANDS; commands++) begin
+        $display("%0t ns: X of %0d commands, Y of another T-CONT strobed behind it, %s mode", $realtime, commands,
+                 mode_name());
+        ahead_successor(pass == 1 ? "_gpon" : "", commands);
+      end
+    end
+    finish_run();
+  endtask
+
+  // Register requests after a core reset
+  // The core reset reaches the register port through a two-stage release on reg_clk, and the port-up flag follows
+  // one edge later, so the first request sampled is the one at the 4th edge.
+  localparam int REQUEST_FIRST_CYCLE = 4;
+  localparam int REQUEST_LAST_CYCLE = 6;
+  localparam int REQUEST_WAIT_CYCLES = 400;
+
+  // Release core_rst_n 0.5 ns after a reg_clk edge and raise a read of QUEUE_CONFIG[3] in the given cycle after it
+  task automatic request_after_core_reset(int cycle, output bit acked, output logic [31:0] data, output int waited);
+    set_queue(3, 100, 2);
+    while (reg_lock) @(posedge reg_clk);
+    reg_lock = 1'b1;
+    core_rst_n = 1'b0;
+    core_reset_asserted();
+    #(RESET_MIN_NS);
+    @(posedge reg_clk);
+    #(DRIVE_NS);
+    core_rst_n = 1'b1;
+    core_reset_released();
+    repeat (cycle - 1) @(posedge reg_clk);
+    if (cycle > 1) #(DRIVE_NS);
+    reg_req = 1'b1;
+    reg_we = 1'b0;
+    reg_addr = 16'h2000 + 4 * 3;
+    reg_waiting = 1'b1;
+    @(posedge reg_clk);
+    #(DRIVE_NS);
+    reg_req = 1'b0;
+    reg_addr = rnd();
+    acked = 1'b0;
+    data = '0;
+    waited = 0;
+    while (waited < REQUEST_WAIT_CYCLES && !acked) begin
+      @(posedge reg_clk);
+      waited++;
+      if (reg_ack === 1'b1) begin
+        acked = 1'b1;
+        data = reg_rdata;
+      end
+    end
+    #(DRIVE_NS);
+    reg_waiting = 1'b0;
+    reg_lock = 1'b0;
+    wait_core_ready();
+  endtask
+
+  task automatic run_reg_after_core_reset();
+    bit acked;
+    logic [31:0] data;
+    int first_accepted;
+    int waited;
+    string figure;
+    start_run(1'b1);
+    for (int pass = 0; pass < 2; pass++) begin
+      if (pass == 1) switch_mode(1'b0);
+      first_accepted = 0;
+      for (int cycle = 1; cycle <= REQUEST_LAST_CYCLE; cycle++) begin
+        request_after_core_reset(cycle, acked, data, waited);
+        if (acked)
+          $display("%0t ns: read raised in reg_clk cycle %0d after core_rst_n, %s mode: answered %08h %0d reg_clk cycles later, core ready after %0d core cycles",
+                   $realtime, cycle, mode_name(), data, waited, init_cycles);
+        else
+          $display("%0t ns: read raised in reg_clk cycle %0d after core_rst_n, %s mode: no reg_ack in %0d reg_clk cycles",
+                   $realtime, cycle, mode_name(), waited);
+        if (acked && first_accepted == 0) first_accepted = cycle;
+        if (cycle >= REQUEST_FIRST_CYCLE && !acked)
+          fail($sformatf("reg_after_core_reset: no reg_ack for a read raised in reg_clk cycle %0d after core_rst_n",
+                         cycle));
+        if (cycle >= REQUEST_FIRST_CYCLE && acked && (data & 32'h000307FF) != 32'd2047)
+          fail($sformatf("reg_after_core_reset: QUEUE_CONFIG[3] read in cycle %0d after core_rst_n answered %08h, reset value 2047",
+                         cycle, data));
+        if (cycle < REQUEST_FIRST_CYCLE && acked)
+          fail($sformatf("reg_after_core_reset: a read raised in reg_clk cycle %0d after core_rst_n was answered (%08h)",
+                         cycle, data));
+
+        // end a request that the block ignored with a register reset, as the host must
+        if (!acked) begin
+          reset_pulse(2, RESET_MIN_NS);
+          repeat (4) @(posedge reg_clk);
+        end
+        reg_expect('h0000, 32'h43544D01, '1, $sformatf("ID after the request in cycle %0d", cycle));
+      end
+      figure = mac_xgs ? "reg_after_core_reset_first_cycle" : "reg_after_core_reset_first_cycle_gpon";
+      $display("FIGURE %s %0d", figure, first_accepted);
+    end
+    finish_run();
+  endtask
+
+  // Start latency against the spacing of acceptances
+  // Allocations of T-CONTs 4 to 7 in turn are accepted a fixed number of core cycles apart, and each is strobed
+  // LOAD_CYCLES after its acceptance, or once the one before has ended if that comes later. From a spacing of 33
+  // up no more than 2 allocations are accepted and not started at a strobe, so the bench's own load model of
+  // LOAD_CYCLES a load is the only condition that such a strobe can miss. Below one load time each load falls
+  // behind the one before by the difference, so the sweep below the usual spacings runs chains of 8.
+  localparam int SPACING_FIRST = 56;
+  localparam int SPACING_LAST = 80;
+  localparam int SPACING_CLOSE_FIRST = 33;
+  localparam int SPACING_CHAIN = 4;
+  localparam int SPACING_CLOSE_CHAIN = 8;
+  localparam int SPACING_SHORT = 2;
+  localparam int SPACING_STREAM = 16;
+  localparam int SPACING_RESERVE = 200;
+  localparam int SPACING_BOUND_FROM = 36;
+  localparam int BURST = 4;
+  localparam int BURST_FIRST_GAP = 65;
+  localparam int BURST_LAST_GAP = 200;
+  localparam int BURST_GAP_STEP = 5;
+  localparam int BURST_BOUND_FROM = 130;
+
+  // Top up the sweep's queues when a point could run short
+  task automatic spacing_fill(int need, bit every_queue);
+    bit sent;
+    sent = 1'b0;
+    for (int t = 4; t < 8; t++) begin
+      if (model.fifo[t * 8].size() < need) begin
+        fill_queue(t * 8, SPACING_RESERVE - model.fifo[t * 8].size(), 1, 1);
+        sent = 1'b1;
+      end
+      if (every_queue)
+        for (int q = t * 8 + 1; q < t * 8 + 8; q++)
+          if (model.fifo[q].size() < 2) begin
+            fill_queue(q, 2 - model.fifo[q].size(), 1, 1);
+            sent = 1'b1;
+          end
+    end
+    if (sent) settle();
+  endtask
+
+  // One point of a sweep, with the worst latency of the allocations accepted after another one
+  task automatic spacing_point(int spacing, int chain, int commands, output int worst, output string text);
+    int first;
+    int a;
+    string expected;
+    longint base;
+    first = allocs.size();
+    base = core_cycle + 4;
+    for (int j = 0; j < chain; j++) begin
+      a = push_allocation(4 + j % 4, commands * frame_bytes(mac_xgs, 1) + smallest_frame(mac_xgs) - 1, 1'b0,
+                          LOAD_CYCLES, 1'b1, 1);
+      allocs[a].offer_at = base + j * spacing;
+    end
+    wait_allocations();
+    worst = 0;
+    text = "";
+    for (int k = first + 1; k < first + chain; k++) begin
+      text = {text, $sformatf(" %0d", allocs[k].latency)};
+      if (allocs[k].latency > worst) worst = allocs[k].latency;
+      if (allocs[k].accept_cycle - allocs[k - 1].accept_cycle != spacing)
+        fail($sformatf("load_spacing: allocation %0d accepted %0d cycles after the one before, expected %0d", k,
+                       allocs[k].accept_cycle - allocs[k - 1].accept_cycle, spacing));
+      if (allocs[k].commands != commands)
+        fail($sformatf("load_spacing: allocation %0d sent %0d commands, expected %0d", k, allocs[k].commands, commands));
+
+      // accept only the bench's load model as a contention
+      expected = "";
+      if (allocs[k].load_start_cycle > allocs[k].accept_cycle)
+        expected = $sformatf("its load waited %0d cycles for another load",
+                             allocs[k].load_start_cycle - allocs[k].accept_cycle);
+      if (contention[k] != expected)
+        fail($sformatf("load_spacing: allocation %0d, strobed %0d cycles after its acceptance, is contended (%s)", k,
+                       allocs[k].strobe_cycle - allocs[k].accept_cycle, contention[k]));
+      if (spacing >= SPACING_BOUND_FROM && allocs[k].latency > STARTUP_LIMIT)
+        fail($sformatf("load_spacing: start latency %0d cycles for allocation %0d accepted %0d cycles after the one before, bound %0d from a spacing of %0d",
+                       allocs[k].latency, k, spacing, STARTUP_LIMIT, SPACING_BOUND_FROM));
+    end
+  endtask
+
+  // Sweep the spacing down, and report the smallest from which every start met the bound
+  task automatic spacing_sweep(string figure, int first_spacing, int last_spacing, int chain, int commands,
+                               bit every_queue);
+    int worst;
+    int worst_bound;
+    int bound_from;
+    string text;
+    worst_bound = 0;
+    bound_from = last_spacing + 1;
+    for (int spacing = last_spacing; spacing >= first_spacing; spacing--) begin
+      spacing_fill(commands * ((chain + 3) / 4), every_queue);
+      spacing_point(spacing, chain, commands, worst, text);
+      $display("%s: accepted %0d cycles apart, latencies%s", figure, spacing, text);
+      if (worst <= STARTUP_LIMIT && bound_from == spacing + 1) bound_from = spacing;
+      if (spacing >= SPACING_BOUND_FROM && worst > worst_bound) worst_bound = worst;
+    end
+    $display("FIGURE %s_within_bound_from_cycles %0d", figure, bound_from);
+    $display("FIGURE %s_worst_cycles %0d", figure, worst_bound);
+  endtask
+
+  // An allocation accepted a given gap after the last of a burst accepted in consecutive cycles
+  // The burst's loads run one after another, so the follower's load can start long after its acceptance although
+  // no allocation was accepted in the LOAD_CYCLES before it.
+  task automatic burst_sweep(string figure);
+    int first;
+    int a;
+    int follower;
+    int bound_from;
+    int worst_bound;
+    longint base;
+    bound_from = BURST_LAST_GAP + BURST_GAP_STEP;
+    worst_bound = 0;
+    for (int gap = BURST_LAST_GAP; gap >= BURST_FIRST_GAP; gap -= BURST_GAP_STEP) begin
+      spacing_fill(SPACING_SHORT * 2, 1'b1);
+      first = allocs.size();
+      base = core_cycle + 4;
+      for (int j = 0; j <= BURST; j++) begin
+        a = push_allocation(4 + j % 4, SPACING_SHORT * frame_bytes(mac_xgs, 1) + smallest_frame(mac_xgs) - 1, 1'b0,
+                            LOAD_CYCLES, 1'b1, 1);
+        allocs[a].offer_at = base + j;
+      end
+      follower = a;
+      allocs[follower].offer_at = base + BURST - 1 + gap;
+      wait_allocations();
+      $display("%s: accepted %0d cycles after the last of %0d, strobed %0d cycles after its acceptance and %0d after the end before it, latency %0d",
+               figure, allocs[follower].accept_cycle - allocs[follower - 1].accept_cycle, BURST,
+               allocs[follower].strobe_cycle - allocs[follower].accept_cycle, gap_to_end(follower, 1),
+               allocs[follower].latency);
+      if (allocs[follower].accept_cycle - allocs[follower - 1].accept_cycle != gap ||
+          allocs[follower - 1].accept_cycle - allocs[first].accept_cycle != BURST - 1)
+        fail($sformatf("load_spacing: burst accepted over %0d cycles and the next one %0d cycles later, expected %0d and %0d",
+                       allocs[follower - 1].accept_cycle - allocs[first].accept_cycle,
+                       allocs[follower].accept_cycle - allocs[follower - 1].accept_cycle, BURST - 1, gap));
+      if (contention[follower] != "" && contention[follower].substr(0, 14) != "its load waited")
+        fail($sformatf("load_spacing: allocation %0d after the burst is contended (%s)", follower, contention[follower]));
+      if (allocs[follower].latency <= STARTUP_LIMIT && bound_from == gap + BURST_GAP_STEP) bound_from = gap;
+      if (gap >= BURST_BOUND_FROM && allocs[follower].latency > worst_bound) worst_bound = allocs[follower].latency;
+      if (gap >= BURST_BOUND_FROM && allocs[follower].latency > STARTUP_LIMIT)
+        fail($sformatf("load_spacing: start latency %0d cycles for an allocation accepted %0d cycles after a burst of %0d, bound %0d from a gap of %0d",
+                       allocs[follower].latency, gap, BURST, STARTUP_LIMIT, BURST_BOUND_FROM));
+    end
+    $display("FIGURE %s_within_bound_from_cycles %0d", figure, bound_from);
+    $display("FIGURE %s_worst_cycles %0d", figure, worst_bound);
+  endtask
+
+  task automatic run_load_spacing();
+    string suffix;
+    start_run(1'b1);
+    for (int t = 4; t < 8; t++) map_tcont(t);
+    for (int pass = 0; pass < 2; pass++) begin
+      if (pass == 1) switch_mode(1'b0);
+      suffix = (pass == 1) ? "_gpon" : "";
+      $display("%0t ns: allocations of %0d commands from one queue, %s mode", $realtime, SPACING_SHORT, mode_name());
+      spacing_sweep({"load_spacing", suffix}, SPACING_FIRST, SPACING_LAST, SPACING_CHAIN, SPACING_SHORT, 1'b0);
+      $display("%0t ns: allocations of %0d commands streamed while the next one loads, 16 prefetches a load, %s mode",
+               $realtime, SPACING_STREAM, mode_name());
+      spacing_sweep({"load_spacing_stream", suffix}, SPACING_FIRST, SPACING_LAST, SPACING_CHAIN, SPACING_STREAM, 1'b1);
+      $display("%0t ns: chains of %0d allocations of %0d commands closer than the loading time, 16 prefetches a load, %s mode",
+               $realtime, SPACING_CLOSE_CHAIN, SPACING_SHORT, mode_name());
+      spacing_sweep({"load_spacing_close", suffix}, SPACING_CLOSE_FIRST, SPACING_FIRST - 1, SPACING_CLOSE_CHAIN,
+                    SPACING_SHORT, 1'b1);
+      $display("%0t ns: one allocation after a burst of %0d accepted in consecutive cycles, 16 prefetches a load, %s mode",
+               $realtime, BURST, mode_name());
+      burst_sweep({"load_spacing_burst", suffix});
+    end
+    finish_run();
+  endtask
