@@ -339,6 +339,9 @@
     switch_mode(1'b0);
     $display("%0t ns: enqueue pace in GPON mode", $realtime);
     measure_enqueue_pace("enqueue_cycles_eight_queues_gpon", 4, 8, 1'b0, 5.0);
+    finish_run();
+  endtask
+
   // Decisions held ahead of a stalled command port
   // The builder takes a decision while fewer than its CAPACITY of 4 commands are inside it (the port register and
   // the 3 FIFO places), and the scheduler keeps 2 more in its output register and skid entry. An allocation's end
