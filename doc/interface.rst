@@ -45,10 +45,10 @@ There are three resets, each active low and asserted asynchronously: core_rst_n,
      - Both sides of the ingress FIFO and of the drop return. Descriptors in the FIFO and handles not yet returned are lost. Queued descriptors are kept.
      - sw_desc_ready and sw_drop_valid low
    * - reg_rst_n
-     - The register port and its crossing. A request not yet acknowledged is dropped. The register map is kept.
+     - The register port's acknowledge and read data. A request raised before the reset is never acknowledged, but if it has already passed to the core it still completes there (a write takes effect), and the first request after the reset waits for it. The register map is kept.
      - reg_ack low, requests ignored
 
-After core_rst_n rises, the block initializes its memories. This takes at most 300 core cycles, during which alloc_ready stays low and register requests are not answered. After that every register has its reset value and every queue is empty. sw_desc_ready rises at most 8 sw_clk cycles after both sw_rst_n and the initialization have ended. A register request is accepted from the 4th reg_clk cycle after reg_rst_n rises, and only once the core has finished initialization.
+After core_rst_n rises, the block initializes its memories. This takes at most 300 core cycles, during which alloc_ready stays low and register requests are not answered. After that every register has its reset value and every queue is empty. sw_desc_ready rises at most 8 sw_clk cycles after both sw_rst_n and the initialization have ended. A register request is accepted from the 4th reg_clk cycle after reg_rst_n rises, and likewise from the 4th reg_clk cycle after core_rst_n rises. A request accepted while the core initializes is held and answered once the initialization has ended. A request raised earlier, while either reset is low or in the first 3 reg_clk cycles after it rises, is ignored and never acknowledged, so the host must not raise one then.
 
 Switch enqueue
 --------------
@@ -75,7 +75,7 @@ Switch enqueue
 
 A descriptor is accepted in each sw_clk cycle where sw_desc_valid and sw_desc_ready are both high. sw_desc_ready may fall while sw_desc_valid is high, and the switch must hold the descriptor until it is accepted. The ingress FIFO holds 256 descriptors. Bits 63:48 are ignored.
 
-Enqueue rate. The enqueue stage takes one descriptor every 4 core cycles while the descriptor's T-CONT is loaded or active, and one every 5 core cycles while it is not, whether consecutive descriptors go to one queue or to several. Every load and every write-back of a T-CONT holds the queue table's memory port for 8 cycles, and each is followed by a turn for the enqueue stage, so while allocations follow each other closely the rate falls, to one descriptor in 15 core cycles at worst. The block queues a full ingress FIFO within 6,144 core cycles of the switch going idle (40 us in XGS mode, 79 us in GPON mode). Until a descriptor is queued it counts in no queue and no occupancy, and an allocation that ends meanwhile does not wait for it.
+Enqueue rate. The enqueue stage takes one descriptor every 4 core cycles while the descriptor's T-CONT is loaded or active, and one every 5 core cycles while it is not, whether consecutive descriptors go to one queue or to several. Every load and every write-back of a T-CONT holds the queue table's memory port for 8 cycles, and each is followed by a turn for the enqueue stage, so while allocations follow each other closely the rate falls, to one descriptor in 15 core cycles at worst. Every descriptor accepted before a sw_clk cycle in which sw_desc_valid is low is queued or dropped within 6,144 core cycles of that cycle (40 us in XGS mode, 79 us in GPON mode), so a full ingress FIFO is queued within that time of the switch going idle, even for a pause of one cycle. Until a descriptor is queued it counts in no occupancy and cannot be scheduled, and an allocation that ends meanwhile does not wait for it. It counts toward the tail-drop tests of later descriptors of its queue from its own test on, so consecutive descriptors of one queue are tested as if each one ahead were already queued.
 
 Every accepted descriptor ends exactly once: its bytes are all sent in fragment commands, or its handle is returned on the drop return. The only exception is a reset that clears it.
 
@@ -162,7 +162,9 @@ The grant counts the bytes available for GEM or XGEM frames only. When the bandw
 
 The block holds up to 16 accepted allocations that have not ended. Allocations start in the order in which they were accepted, one at a time. A strobe that comes while an allocation is still active is counted, and the next allocation starts as soon as the active one ends. A strobe with no accepted allocation left is ignored and counted in ALLOC_ERRORS.
 
-An allocation must be accepted at least 64 core cycles before its strobe. This is the loading time: the block reads the T-CONT's queue state and the first two descriptors of each queue in that time, when no other load is under way. A strobe that comes earlier is not lost, but its first command comes later than the start latency below.
+The block makes its decisions ahead of the command port. While cmd_ready is low it goes on deciding until 6 commands wait, the one offered on cmd_data included. An allocation ends, and is active no longer, once it has made its last decision and at most 4 of its commands still wait. The next strobed allocation then starts and makes decisions behind them, up to the 6 commands in all. The DBRu report, the statistics, the free descriptors in STATUS, OCCUPANCY, the count of allocations that have not ended and the decisions that a configuration write reaches all follow the decisions, not the command port. With cmd_ready high, each command is offered a few cycles after its decision.
+
+An allocation must be accepted at least 64 core cycles before its strobe. This is the loading time: the block reads the T-CONT's queue state and the first two descriptors of each queue in that time, when no other load is under way. Loads run one at a time in the order of acceptance, so no other load is under way at an acceptance when, for every n, the n-th allocation accepted before it was accepted at least 64 x n core cycles earlier. Allocations accepted 64 or more cycles apart meet this. A strobe that comes earlier is not lost, but its first command comes later than the start latency below.
 
 Two allocations for the same T-CONT may be accepted back to back. The second starts from where the first left each queue.
 
@@ -249,16 +251,18 @@ Deficits and the partly sent state of each head packet carry over from one alloc
 
 Start latency. From the core clock edge at which alloc_start is high, the allocation's first command is offered on cmd_data within 9 core cycles when there is no contention. There is no contention when all of these hold:
 
-- the allocation was accepted at least 64 cycles before its strobe, and no other load was under way when it was accepted, so that its load began at once and ended before the strobe,
+- the allocation was accepted at least 64 cycles before its strobe, and no other load was under way when it was accepted (see Allocations), so that its load began at once and ended before the strobe,
 - no other allocation is active,
 - no more allocations are accepted and not started than the block has context slots (NUM_SLOTS, 2 in this build), the strobed allocation included,
-- the strobe comes at least 16 cycles after the end of the previous allocation if that allocation was for the same T-CONT,
-- the strobe comes at least 32 cycles after the end of the allocation two places before it, and
+- the strobe comes at least 16 cycles after the last command of the previous allocation is first offered, if that allocation was for the same T-CONT,
+- the strobe comes at least 32 cycles after the last command of the allocation two places before it is first offered, and
 - cmd_ready is high in every cycle from the strobe to the first command.
 
-The end of an allocation is the cycle in which its last command (the one with bit 0 set, which is the empty command for an allocation that sends nothing) is first offered. The two gaps give the block time to hand the queue state of the ended allocation to the next one and to free its working set. A MAC that strobes earlier still gets every allocation served in order, only later. The bound holds whatever the deficits that carry over from earlier allocations, including a first queue whose deficit is below its head frame.
+In GPON mode each descriptor dropped at the pick before the first command adds one cycle to the bound.
 
-Throughput. Within an allocation the block makes at most one decision per core cycle. It makes one in every cycle while it has an eligible queue whose head is loaded, cmd_ready is high and no descriptor is being enqueued. A queue that is chosen for many decisions in a row keeps this rate if it was the first queue chosen in its allocation, no allocation ended in the 10 cycles before the strobe and its consecutive descriptors lie in different banks, so in back-to-back allocations its first decisions, up to the tenth, can wait for descriptors. A queue that is first chosen in the middle of an allocation waits about 6 cycles for its next descriptors. A DRR round takes one cycle with no decision.
+The last command is the one with bit 0 set, which is the empty command for an allocation that sends nothing. The two gaps give the block time to hand the queue state of the ended allocation to the next one and to free its working set. A MAC that strobes earlier still gets every allocation served in order, only later. The bound holds whatever the deficits that carry over from earlier allocations, including a first queue whose deficit is below its head frame.
+
+Throughput. Within an allocation the block makes at most one decision per core cycle. It makes one in every cycle while it has an eligible queue whose head is loaded, cmd_ready is high and no descriptor is being enqueued. A queue that is chosen for many decisions in a row keeps this rate if it was the first queue chosen in its allocation, its consecutive descriptors lie in different banks, and the strobe came more than 10 cycles after the last command of the previous allocation was first offered, which gives the queue time to fetch its next descriptors before it starts. In back-to-back allocations, where each starts as the one before ends, its first decisions, up to the tenth, can therefore wait for descriptors: four allocations of 100 packets of 1 byte (16-byte frames) from one queue of each of two T-CONTs in turn, accepted at once and each strobed 64 cycles after its acceptance, make 0.876 decisions a cycle in the slowest of them. A queue that is first chosen in the middle of an allocation waits about 6 cycles for its next descriptors. A DRR round takes one cycle with no decision.
 
 Every enqueue during such a run costs decisions, to any queue of any T-CONT, the running queue included, because each enqueue writes a descriptor and a link in the banks that the run reads and frees. The table gives the rate of a run of 64-byte packets from one queue while the switch offers 64-byte descriptors at a steady pace, in XGS and GPON mode alike, over bench seeds 1 to 8.
 
@@ -301,7 +305,7 @@ DBRu
      - 29
      - bits 23:0 occupancy in bytes, 28:24 T-CONT
 
-When an allocation with bit 23 of alloc_data set starts, the block reports that T-CONT's occupancy no later than the allocation's first command, and within 9 core cycles of the start. The start is the strobe's cycle, or, when another allocation is still active then, the cycle after that allocation's last command is offered. The occupancy is the number of bytes still to be sent of all descriptors queued for the T-CONT. A descriptor that is enqueued, sent or dropped in the same cycles may or may not be counted.
+When an allocation with bit 23 of alloc_data set starts, the block reports that T-CONT's occupancy no later than the allocation's first command, and within 9 core cycles of the start. The start is the strobe's cycle, or, when another allocation is still active then, the cycle after that allocation ends (see Allocations). While cmd_ready is low, that can come before the earlier allocation's last command is offered. The occupancy is the number of bytes still to be sent of all descriptors queued for the T-CONT. A descriptor that is enqueued, sent or dropped in the same cycles may or may not be counted.
 
 Mode change
 -----------
@@ -313,7 +317,7 @@ pon_mode_xgs is asynchronous. Before the MAC changes it, it must let every start
 3. recomputes the state of every queue for the new mode,
 4. raises alloc_ready again 32 cycles of the new core clock after that clock starts, and shows the new mode in STATUS.
 
-The MAC must wait for alloc_ready before it sends the next allocation. Descriptors are accepted from the switch throughout, and every queued descriptor is kept, except that one with a GEM port ID above 4,095 is dropped when it is picked in GPON mode.
+The MAC must wait for alloc_ready before it sends the next allocation. It may change pon_mode_xgs again at any time, also while a change is under way, and the block ends in the mode last set. A change back before the clock is switched reopens the ports without a switch, and one after that starts a second change once the first has ended. pon_mode_xgs is sampled on the current core clock, so a level held for less than two cycles of that clock may be missed. Descriptors are accepted from the switch throughout, and every queued descriptor is kept, except that one with a GEM port ID above 4,095 is dropped when it is picked in GPON mode.
 
 Register port
 -------------
@@ -413,7 +417,7 @@ reg_we, reg_addr and reg_wdata are sampled in the reg_clk cycle in which reg_req
    * - 0x4004 + 16q
      - TX_BYTES[q]
      - RO
-     - bits 27:0 frame payload bytes sent, wraps
+     - bits 27:0 payload bytes sent, counting every fragment, wraps
      - 0
    * - 0x4008 + 16q
      - DROPPED[q]
@@ -443,7 +447,7 @@ Where requests meet
    * - A QUANTUM write while the T-CONT is loaded or active
      - takes effect in every allocation of the T-CONT accepted after the write is acknowledged. An allocation accepted before it, the active one included, uses the old or the new quantum
    * - TX_PACKETS and TX_BYTES read during an allocation of that T-CONT
-     - show the counts up to the end of the previous allocation; sent packets are added when each allocation ends
+     - show the counts up to the end of the previous allocation; sent packets and bytes are added when each allocation ends, at its last decision
    * - DROPPED read while drops of that queue are under way
      - order free: the count includes each drop within 16 core cycles of its decision
    * - An enqueue to a queue in the cycle of a decision on it
@@ -457,4 +461,4 @@ Where requests meet
    * - alloc_start and alloc_valid in one cycle
      - the strobe starts the oldest allocation accepted before that cycle
 
-Statistics count a packet when its last fragment is sent. TX_BYTES counts payload bytes without headers or padding.
+TX_PACKETS counts a packet when its last fragment is sent. TX_BYTES counts the payload of every fragment, without headers or padding.

@@ -91,7 +91,7 @@ tm_registers
 
 On reg_clk the request and its fields are registered at the port. Address bits 1:0 and write data bits 30:24 are not registered, because no register uses them. The request is launched into the core by toggling a request flag and holding the fields in a register. On the core clock the toggle is synchronized, the fields are copied to the register bus, and a one-cycle ``reg_bus_request`` is sent to every unit. The unit of the address range answers with its done pulse, and its read data is held and the acknowledge flag toggled back. On reg_clk the synchronized acknowledge gives the one-cycle reg_ack with reg_rdata. The unit answers its own registers (0x0000 to 0x0FFF) and unmapped ranges (0x6000 and above) one cycle after the request. Writes return 0 on reg_rdata.
 
-A request is taken from the 4th reg_clk cycle after reg_rst_n rises. The core side holds a request until core_ready, so the first request after a core reset is answered after initialization.
+A request is taken from the 4th reg_clk cycle after reg_rst_n rises, and from the 4th after core_rst_n rises. The core side holds a request until core_ready, so the first request after a core reset is answered after initialization.
 
 reg_rst_n clears only the port side: the acknowledge, the read data and the record of a request waiting for its acknowledge. The launch registers and the toggles are cleared by core_rst_n alone, through a reset synchronizer on reg_clk, because an asynchronous clear in the cycle of a launch could hand the core a torn request. A request in the core at a register reset still completes there (a write takes effect) but is not acknowledged. A request made after the reset waits until that one has completed. core_rst_n clears both sides at once.
 

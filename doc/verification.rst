@@ -44,9 +44,9 @@ The bench drives every input 0.5 ns after the rising edge of its clock and sampl
 Runs
 ----
 
-The bench has twenty-seven tests, selected with ``+test=NAME`` (``+seed=N`` changes the data and the clock phases). A comma-separated list (``+test=drr,drr_single``) runs its tests in turn in one simulation, each from its own reset and with the bench settings back at their start values. Each simulation prints ``BENCH PASS``, or ``BENCH FAIL`` and calls $error, once for all its tests. A watchdog ends a simulation after 1.5 ms of simulated time.
+The bench has thirty-one tests, selected with ``+test=NAME`` (``+seed=N`` changes the data and the clock phases). A comma-separated list (``+test=drr,drr_single``) runs its tests in turn in one simulation, each from its own reset and with the bench settings back at their start values. Each simulation prints ``BENCH PASS``, or ``BENCH FAIL`` and calls $error, once for all its tests. A watchdog ends a simulation after 1.5 ms of simulated time.
 
-The sign-off command takes at most twelve runs, so later tests share runs with older ones, as the bench entry of design.json lists them: ``mode_switch,quantum_held``, ``reset_traffic,stream_corners``, ``reset_sweep,enqueue_rate``, ``drain_refill,one_bank_lines,strobe_surplus``, ``load_enqueue,stream_load,enqueue_share``, ``drr,drr_single,enqueue_at_last_pick``, ``free_limit,list_timing,free_early``, ``successor,start_bound``, ``backpressure,drop_count_dequeue`` and ``gpon,one_bank,gpon_part_rest``. A run that fails drops its figures from the sign-off report, so workload and min_packets, whose figures the sign-off goals and the record read, run alone.
+The sign-off command takes at most twelve runs, so later tests share runs with older ones, as the bench entry of design.json lists them: ``mode_switch,quantum_held``, ``reset_traffic,stream_corners,reg_after_core_reset``, ``reset_sweep,enqueue_rate,enqueue_pace``, ``drain_refill,one_bank_lines,strobe_surplus``, ``load_enqueue,stream_load,enqueue_share,load_spacing``, ``drr,drr_single,enqueue_at_last_pick``, ``free_limit,list_timing,free_early``, ``successor,start_bound``, ``backpressure,drop_count_dequeue,output_ahead`` and ``gpon,one_bank,gpon_part_rest``. A run that fails drops its figures from the sign-off report, so workload and min_packets, whose figures the sign-off goals and the record read, run alone.
 
 .. list-table::
    :header-rows: 1
@@ -129,6 +129,18 @@ The sign-off command takes at most twelve runs, so later tests share runs with o
    * - enqueue_rate
      - a run of 400 64-byte packets from one queue, first chosen and strobed 70 cycles after acceptance, while the switch offers 64-byte descriptors every 4 cycles to another T-CONT (XGS and GPON), every 4, 6 and 8 cycles to a lower-class queue of the same T-CONT, and every 5 cycles to the running queue; each prints ``FIGURE decisions_per_cycle_enqueue_*`` and must reach a bound a little below the interface specification's figure
      - Throughput
+   * - enqueue_pace
+     - 720 descriptors of 64 bytes offered at once, so that the ingress FIFO stays full, to one queue and to the eight queues of a T-CONT in turn, with the T-CONT in the table and with it loaded by an allocation strobed only afterwards, and to eight queues in GPON mode; the core cycles a descriptor over the 320 after the first 400 are printed as ``FIGURE enqueue_cycles_*`` and must lie within 0.08 of the interface specification's 5 (in the table) and 4 (loaded). With the bench on the 1.0.1 RTL, whose one-queue enqueues took a cached count, it fails at 2.809 and 1.376 cycles for one queue
+     - Switch enqueue (enqueue rate)
+   * - output_ahead
+     - cmd_ready held low from before the strobe; the decisions made are counted as descriptors freed in STATUS before any command is taken. One allocation of 40 1-byte packets must make exactly 6 (``FIGURE output_ahead_decisions``); an allocation Y of another T-CONT strobed behind an allocation X of 2, 3, 4 or 5 commands must make exactly 4, 3, 2 or 0 before X's last command is offered. XGS and GPON
+     - Allocations (decisions ahead of the command port)
+   * - load_spacing
+     - allocations of four T-CONTs accepted k cycles apart (k from 33 to 80), each strobed 64 cycles after its acceptance, with one queue, with 16 prefetches and with a stream running beside the next load; then four acceptances in a row and one more 65 to 200 cycles later, in steps of 5. Every start must be within 9 cycles from k = 36, and after the four in a row from a gap of 130 (``FIGURE load_spacing_*``). XGS and GPON
+     - Allocations and Start latency (no other load under way)
+   * - reg_after_core_reset
+     - core_rst_n released 0.5 ns after a reg_clk edge and a register request sampled at the 1st to 6th reg_clk edge after it; requests at edges 1 to 3 must never be acknowledged (the case then pulses reg_rst_n and reads ID), requests at edges 4 to 6 must be answered with the right value after the initialization (``FIGURE reg_after_core_reset_first_cycle``)
+     - Clocks and resets
    * - one_bank
      - 200 descriptors of one queue placed in one bank (each followed by one descriptor to each of three queues of another T-CONT), sent in one allocation, in XGS and GPON mode, and a control case with the descriptors spread over two banks (``FIGURE decisions_per_cycle_one_bank``)
      - Throughput, review case D1
