@@ -326,7 +326,7 @@ The sign-off command builds the bench in Verilator from the ``bench`` entry of d
 Results
 -------
 
-On commit 2d6e8d0 (run r40) all twelve runs pass in the sign-off command's bench with seed 1, the six defect cases and the three measurement runs included. The six defect cases were run on the RTL of release 1.0.1 first, where each failed:
+On commit 97a6241 (run r40) all twelve runs pass in the sign-off command's bench with seed 1, the six defect cases and the three measurement runs included, and on commit 101ece6 (run r41) they pass with the four runs added for the interface specification's corrections. The six defect cases were run on the RTL of release 1.0.1 first, where each failed:
 
 .. list-table::
    :header-rows: 1
