@@ -3,7 +3,7 @@ Integration notes
 
 Chapala-TM is delivered as one hard block, ``chapala_tm``, with an L-shaped outline in IHP SG13G2. Its north-east quarter is left free for the PHY's PCS and the MAC's transmit DMA, and the ports that they use face that notch. The switch port is on the west edge, and the register and scan ports are on the south edge. Signals inside the block use Metal1 to Metal5, its supplies come up to vertical TopMetal1 straps, and TopMetal2 over the block belongs to the chip. What each port does is specified in the interface specification. These notes give what you need to place, clock, power and test the block in the chip.
 
-These notes describe the layout of release 1.0.1, made by release run r38 (pins on the outline, the capture mode, parasitics extracted as sign-off extracts them, the timing ECO, the final stage's clock changes of run r37). The sections Outline and pins, Clock insertion, Hand-off views and Open items give r38's figures, and the section Scan gives r35's, the first layout of 1.0.1, where a sentence names it. The figures of the other sections (power grid and IR drop, port budgets, SRAMs) come from the release 1.0 layout (runs r31 and r32) and were not measured again, except where a sentence names a later run. The manifest in the hand-off folder names the commit and the run that its views were built from.
+These notes describe the layout of run r40, commit 97a6241: the RTL of release 1.0.1 with six defects repaired, laid out again from synthesis with the flow of release 1.0.1 (pins on the outline, the capture mode, parasitics extracted as sign-off extracts them, the timing ECO, the final stage's clock changes). No release run from a clean checkout has been made on it. The sections Clock insertion, Hand-off views and Open items give r40's figures, the sections Outline and pins and Scan give those of the 1.0.1 layouts (runs r38 and r35) where a sentence names them, and the figures of the other sections (power grid and IR drop, port budgets, SRAMs) come from the release 1.0 layout (runs r31 and r32) and were not measured again, except where a sentence names a later run. The manifest in the hand-off folder names the commit and the run that its views were built from.
 
 Outline and pins
 ----------------
@@ -198,65 +198,65 @@ To use the budgets above, the MAC's notch registers must see the PON clock when 
    * - clk_xgs
      - xgs
      - slow
-     - 2.385 ns
-     - 2.548 to 2.876 ns
-     - 0.430 ns
+     - 2.370 ns
+     - 2.513 to 2.809 ns
+     - 0.314 ns
    * - clk_xgs
      - xgs
      - fast
-     - 1.186 ns
-     - 1.292 to 1.615 ns
-     - 0.329 ns
+     - 1.164 ns
+     - 1.242 to 1.495 ns
+     - 0.253 ns
    * - clk_gpon
      - gpon
      - slow
-     - 2.395 ns
-     - 2.567 to 2.895 ns
-     - 0.430 ns
+     - 2.394 ns
+     - 2.545 to 2.841 ns
+     - 0.314 ns
    * - clk_gpon
      - gpon
      - fast
-     - 1.194 ns
-     - 1.302 to 1.625 ns
-     - 0.329 ns
+     - 1.182 ns
+     - 1.265 to 1.518 ns
+     - 0.253 ns
    * - sw_clk
      - xgs and gpon
      - slow
-     - 1.406 ns
+     - 1.664 ns
      - 
      - 
    * - sw_clk
      - xgs and gpon
      - fast
-     - 0.674 ns
+     - 0.796 ns
      - 
      - 
    * - reg_clk
      - xgs and gpon
      - slow
-     - 3.119 ns
+     - 3.384 ns
      - 
      - 
    * - reg_clk
      - xgs and gpon
      - fast
-     - 1.401 ns
+     - 1.405 ns
      - 
      - 
    * - scan_clk
      - shift and capture
      - slow
-     - 3.518 ns
+     - 3.791 ns
      - 
      - 
    * - scan_clk
      - shift and capture
      - fast
-     - 1.577 ns
+     - 1.642 ns
      - 
      - 
 
-The mean arrivals come from the sessions that write the hand-off constraints, with the slow corner on maximum RC and the fast corner on minimum RC. The register ranges and skews come from the routed clock report (``make clock-report-routed``) on the final SPEF at nominal RC (run r38). The two rate modes differ by 10 to 19 ps, the delay of the other gate and port wire in the mux. XGS needs the tighter balance, because its notch budget is 2.572 ns. The mean arrivals are taken with the derates of the constraints and the corner parasitics, the register ranges with the late derate and nominal parasitics, so the two columns do not compare directly.
+The mean arrivals come from the sessions that write the hand-off constraints, with the slow corner on maximum RC and the fast corner on minimum RC. The register ranges and skews come from the routed clock report (``make clock-report-routed``) on the final SPEF at nominal RC (run r40). The two rate modes differ by 18 to 32 ps, the delay of the other gate and port wire in the mux. XGS needs the tighter balance, because its notch budget is 2.572 ns. The mean arrivals are taken with the derates of the constraints and the corner parasitics, the register ranges with the late derate and nominal parasitics, so the two columns do not compare directly.
 
 reg_clk arrives late because the final stage delays the root of the register port's tree by a chain of 13 buffers, about 1.2 ns at the slow corner, so that in shift mode, where scan_clk drives every tree, the port's flip-flops lie near the mean scan_clk arrival.
 
@@ -459,7 +459,7 @@ Hand-off views
 
 Each timing model was written in a session with only its own corner loaded, from its mode's constraints without the driving cells, so that no other corner's delays and no input driver enter its arcs. The models carry no derate, since the 5% derates of the constraints do not reach their arcs, so derate the block's cell at the chip level as you derate your own cells. The models leave out the clock-pair bounds of the constraints, so scan_in[4] and scan_in[5] show setup checks against sw_clk and reg_clk that do not apply in service.
 
-``make handoff`` reads each hand-off constraint file back into a fresh session with only the hand-off netlist and SPEF, once with the kit's cell Liberty (``libs.ref``, revision 0.1.4), which the layout stages time with, and once with the flow platform's copy that the sign-off command reads (revision 0.1.3). It fails on any negative setup or hold slack, and, with the kit's Liberty, unless the file gives the same worst slack as the project's own constraints on the routed database within 2 ps. One miss is listed as open by name and reads OPEN (see Open items at hand-off). The check was seen to fail on the release 1.0 views (five of twelve read-backs, run r34), and it fails on a copy of the XGS file with the clock at half its period. The figures below are from ``make handoff HANDOFF_RUN=r38`` on the layout of release run r38 (worst slack, ns):
+``make handoff`` reads each hand-off constraint file back into a fresh session with only the hand-off netlist and SPEF, once with the kit's cell Liberty (``libs.ref``, revision 0.1.4), which the layout stages time with, and once with the flow platform's copy that the sign-off command reads (revision 0.1.3). It fails on any negative setup or hold slack, and, with the kit's Liberty, unless the file gives the same worst slack as the project's own constraints on the routed database within 2 ps. One miss is listed as open by name and reads OPEN (see Open items at hand-off). The check was seen to fail on the release 1.0 views (five of twelve read-backs, run r34), and it fails on a copy of the XGS file with the clock at half its period. The figures below are from ``make handoff HANDOFF_RUN=r40`` on the layout of run r40 (worst slack, ns):
 
 .. list-table::
    :header-rows: 1
@@ -472,58 +472,58 @@ Each timing model was written in a session with only its own corner loaded, from
      - Hold, sign-off Liberty
    * - xgs
      - slow
-     - -0.385 (open)
-     - +0.040
-     - +0.259
-     - +0.318
+     - -0.258 (open)
+     - +0.143
+     - +0.190
+     - +0.307
    * - xgs
      - fast
-     - +2.092
-     - +2.393
-     - +0.051
-     - +0.108
+     - +2.059
+     - +2.361
+     - +0.028
+     - +0.105
    * - gpon
      - slow
-     - +0.008
-     - +0.040
-     - +0.259
-     - +0.318
+     - +0.430
+     - +0.720
+     - +0.190
+     - +0.307
    * - gpon
      - fast
-     - +2.511
-     - +2.585
-     - +0.051
-     - +0.108
+     - +2.353
+     - +2.526
+     - +0.028
+     - +0.105
    * - shift
      - slow
-     - +0.773
-     - +0.795
-     - +0.259
-     - +0.318
+     - +0.225
+     - +0.235
+     - +0.190
+     - +0.307
    * - shift
      - fast
-     - +2.776
-     - +2.791
-     - +0.053
-     - +0.108
+     - +2.761
+     - +2.775
+     - +0.028
+     - +0.105
    * - capture
      - slow
-     - +0.773
-     - +0.795
-     - +0.259
-     - +0.318
+     - +0.225
+     - +0.235
+     - +0.190
+     - +0.307
    * - capture
      - fast
-     - +2.776
-     - +2.791
-     - +0.053
-     - +0.108
+     - +2.761
+     - +2.775
+     - +0.028
+     - +0.105
 
 Release 1.0's hand-off parasitics came from the router's own extractor, which reads up to 17% more capacitance on single nets than OpenRCX, and its read-back used only the kit's Liberty; its negative figures and their causes are in run r34.
 
 Open items at hand-off
 ----------------------
 
-- Setup at the slow corner in XGS mode misses with the kit's cell Liberty. The kit's ``libs.ref`` holds revision 0.1.4 of the cell Liberty; the sign-off command reads revision 0.1.3, from the flow platform. Their delay tables differ: the cells on the binding paths are 3 to 7% slower in 0.1.4. With 0.1.3 the hand-off views meet setup in every mode (+0.040 ns worst), and the sign-off command passes. With 0.1.4 they read -0.385 ns at xgs slow on the linked list's paths into the SRAM addresses (the worst from ``u_linked_list.chase_bank_q[0]`` to the bank 2 next-pointer SRAM), that is a period of about 6.82 ns (147 MHz) at that corner; gpon slow meets by +0.008 ns. Every other mode and corner, and hold everywhere, meets with either revision. The miss was -0.238 ns on the first 1.0.1 layout (run r35); the final stage now clocks the four next-pointer SRAMs earlier, so that they lead their capture registers as the specification's plan asks, and that lead comes off their address paths (run r37). The timing ECO on the routed layout, a higher repair price in the layout stages and moving the SRAM clocks did not close it (runs r34, r35, r37). Time the block with the Liberty revision that your chip signs off with; if it is 0.1.4, this path needs a change of the linked list's address logic.
-- The worst setup path with the sign-off's Liberty is a crossing from the register port (``u_registers.hold_address_q``) into the core (``u_registers.target_q``), held to one XGS period (6.43 ns) by the constraints: +0.041 ns. Five delay cells on it (about 3.5 ns at the slow corner) were put in for hold in the test modes, where the register port's tree and the core tree run on scan_clk; on the r35 layout that path had +0.97 ns of hold slack at the fast corner in capture, so most of them are not needed.
+- Setup at the slow corner in XGS mode misses with the kit's cell Liberty. The kit's ``libs.ref`` holds revision 0.1.4 of the cell Liberty; the sign-off command reads revision 0.1.3, from the flow platform. Their delay tables differ: the cells on the binding paths are 3 to 7% slower in 0.1.4. With 0.1.3 the hand-off views meet setup in every mode (+0.143 ns worst), and the sign-off command passes. With 0.1.4 they read -0.258 ns at xgs slow on the linked list's paths into the bank 0 and bank 1 next-pointer SRAM addresses (the worst from ``u_linked_list.chase_wait_q[0]``), that is a period of about 6.69 ns (149.5 MHz) at that corner; gpon slow meets by +0.430 ns. Every other mode and corner, and hold everywhere, meets with either revision. The final stage clocks the next-pointer SRAMs early, so that they lead their capture registers as the specification's plan asks, and that lead comes off their address paths. Time the block with the Liberty revision that your chip signs off with; if it is 0.1.4, this path needs a change of the linked list's address logic.
+- The worst setup path with the sign-off's Liberty runs from ``u_linked_list.chase_wait_q[3]`` to the address of the bank 1 next-pointer SRAM in xgs mode at the slow corner: +0.143 ns. It is the path that misses with the kit's Liberty (item above).
 - The SRAMs cannot be tested through their BIST ports (see SRAMs).

@@ -1,6 +1,94 @@
 Releases
 ########
 
+Layout r40, after release 1.0.1
+===============================
+
+Commit 97a6241 holds the RTL of release 1.0.1 with six defects repaired and is laid out again from synthesis (run
+r40). The sign-off command passes on it with ``make signoff SIGNOFF_FLAGS="-j 8 --record"`` in the build folder
+that made the layout (SIGNOFF PASS, 29 checks), and its hand-off views are built. ``make signoff`` itself fails on
+one own check, the register name check (see Open items). It is not a release: no release run from a clean checkout
+has been made on it. CI dry run r42 on a clean clone of 97a6241 passed 10 of its 12 steps.
+
+What changed from 1.0.1, and why
+--------------------------------
+
+Each RTL change is made for a bench case that fails on the 1.0.1 RTL (run r40 gives the failures):
+
+- The tail-drop test used a cached count for a descriptor whose queue matched the one ahead, and the cache never saw
+  dequeues, so descriptors were dropped with the queue far below its threshold. Every descriptor now probes the
+  owner, and a descriptor of the same queue still in the allocation stage is added to the count. The enqueue stage
+  now takes one descriptor every 4 core cycles while the T-CONT is loaded or active and every 5 while it is not, for
+  one queue or several (one queue went at 2 and 3 before).
+- A strobe with no accepted allocation left was counted as pending while strobed allocations waited in the
+  allocation FIFO, and the next allocation then started without its own strobe. The scheduler now counts the
+  allocations accepted and not started, wherever they wait.
+- Loads and write-backs of the queue table always went ahead of the enqueue stage, which starved while allocations
+  followed each other closely. The enqueue stage now gets a turn after each one, so a descriptor takes at most 15
+  cycles and a full ingress FIFO is queued within about 3,850 cycles.
+- An enqueue applied in the cycle of a queue's last decision was missing from the flags registered at the pick, so
+  the allocation ended with the queue backlogged and the queue kept its deficit. A per-queue flag now holds such an
+  enqueue until the flags count it.
+- In GPON mode the head behind a 4,095-byte part was judged against a frame taken from the offset before the part,
+  and could be passed over. It now waits for its flags, as the part's queue does.
+- A successor claim took the quantum in use from the ending allocation, so a QUANTUM write could be put off for good
+  while allocations of its T-CONT followed each other. A claim now reads the quanta from the quantum SRAM.
+
+The throughput paragraph of the interface specification now gives measured decision rates under enqueue load and
+for queues whose descriptors lie in one bank, and two of those figures are listed as misses (below). CI's flow gate
+now holds every mode and corner's slack of the route stage and of the timing ECO against rows with figures in
+signoff/pending. The clock tree stage removes a tap left with only gated registers, and the final stage moves an
+SRAM clock pin only where the pin keeps the clock phase target.
+
+Figures against the targets
+---------------------------
+
+The README's table gives every figure of run r40. The ones that moved from 1.0.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - 1.0.1 (r38)
+     - r40
+   * - Setup slack, sign-off command, worst
+     - +0.041 ns
+     - +0.143 ns
+   * - Hold slack, sign-off command, worst
+     - +0.108 ns
+     - +0.105 ns
+   * - Hand-off xgs slow setup with the kit's Liberty 0.1.4 (open)
+     - -0.385 ns
+     - -0.258 ns
+   * - Core insertion and skew, slow
+     - 2.876 and 0.430 ns
+     - 2.809 and 0.314 ns
+   * - Upstream throughput, workload
+     - 56,777 Mb/s
+     - 57,067 Mb/s
+   * - Upstream throughput, sixteen one-bank queues at 1 to 8 bytes (open)
+     - 9,897 Mb/s (measured on the 1.0.1 RTL)
+     - 9,897 Mb/s
+   * - Decisions a cycle, 64-byte packets, one enqueue every 4 to 8 cycles (open)
+     - 0.56 to 0.70
+     - 0.59 to 0.76
+   * - Cells after synthesis
+     - 133,694
+     - 133,578
+
+Open items
+----------
+
+- One decision per cycle holds only without enqueues, and a queue whose descriptors lie in one bank gets 0.51; at
+  minimum frames sixteen such queues fall 0.6% under the XGS-PON line rate.
+- With the kit's cell Liberty revision 0.1.4, xgs slow setup misses by 0.258 ns on the next-pointer SRAM address
+  paths; the flow gate holds the ECO's figure (-0.276 ns) and the hand-off read-back lists it.
+- The register name check fails on 17 bits of the return record's quantum field, which no logic reads since the
+  quantum repair and which synthesis removes. CI's names step fails with it. The field has to leave the RTL.
+- Eight mutants survive the bench, four in each draw; both bars are met.
+- No release run on this layout. CI dry run r42 failed its names step and its final step, the latter on a GDS merge
+  rule that commit 9de262c corrects.
+
 Release 1.0.1
 =============
 
