@@ -396,6 +396,17 @@ Each row is one run of the flow or of synthesis on the full-size design. Slack i
      - 0
      - 10 of 12 steps; names failed (17 unread register bits), final failed on the GDS merge rule (corrected in
        9de262c); final DEF after the timing ECO equal to r40's, flow gate passed
+   * - r43
+     - 782462d
+     - CI dry run from a clean clone, empty build folder and HOME
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - stopped at the session's end during the final stage: function (bench with the four new runs, mutants,
+       coverage), synth, equivalence, place, floorplan_check, early and route passed, names failed as in r42; routed
+       DEF equal to r40's; final, flow_gate, clock_routed and equivalence_final not run to the end
 
 Records
 -------
