@@ -30,6 +30,8 @@ The queue record that moves between slots and working sets is 231 bits wide:
    * - 172, 220:173, 230:221
      - list 1 head: same fields
 
+The return bus from a working set to a slot or the table carries the record without its quantum field, 214 bits: bits 95:0 as above and bits 230:113 as its bits 213:96. A slot keeps the quantum that its claim read; the table takes bits 63:0 and the deficit memory bits 95:64.
+
 Enqueue
 -------
 

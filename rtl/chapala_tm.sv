@@ -201,7 +201,7 @@ module chapala_tm #(
     logic [3:0]   release_slot;
     logic         return_valid;
     logic [2:0]   return_queue;
-    logic [230:0] return_record;
+    logic [213:0] return_record;
 
     // Slots and scheduler
     logic         slot_array_init_done;

@@ -82,7 +82,7 @@ module tm_queue_table #(
     output logic [3:0]   release_slot,
     input  logic         return_valid,
     input  logic [2:0]   return_queue,
-    input  logic [230:0] return_record
+    input  logic [213:0] return_record
 );
 
     typedef enum logic [2:0] {

@@ -113,7 +113,7 @@ module tm_scheduler #(
     input  logic         release_grant,
     output logic         return_valid,
     output logic [2:0]   return_queue,
-    output logic [230:0] return_record
+    output logic [213:0] return_record
 );
 
     localparam logic [4:0] REFILL_LIMIT = 5'd14;
@@ -1234,7 +1234,7 @@ module tm_scheduler #(
                                       descriptor_q[set][queue][!first], valid_q[set][queue][!first],
                                       next_q[set][queue][first],
                                       descriptor_q[set][queue][first], valid_q[set][queue][first],
-                                      quantum_q[set][queue], offset_q[set][queue], deficit_q[set][queue],
+                                      offset_q[set][queue], deficit_q[set][queue],
                                       class_q[set][queue], threshold_q[set][queue], count_q[set][queue],
                                       tail_q[set][queue][!first], tail_q[set][queue][first],
                                       head_q[set][queue][!first], head_q[set][queue][first]};

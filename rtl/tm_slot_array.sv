@@ -85,7 +85,7 @@ module tm_slot_array #(
     input  logic [3:0]   release_slot,
     input  logic         return_valid,
     input  logic [2:0]   return_queue,
-    input  logic [230:0] return_record
+    input  logic [213:0] return_record
 );
 
     localparam int SLOT_BITS = $clog2(NUM_SLOTS);

@@ -45,7 +45,7 @@ module tm_slot_context (
     // whole record from a hand-over
     input  logic          record_write,
     input  logic [2:0]    record_queue,
-    input  logic [230:0]  record_in,
+    input  logic [213:0]  record_in,
 
     output logic [1847:0] records
 );
@@ -139,9 +139,10 @@ module tm_slot_context (
             end
 
             // Keep the quantum that the claim read from the quantum memory, so that a QUANTUM write reaches the
-            // successor even while the T-CONT is never loaded again.
+            // successor even while the T-CONT is never loaded again. The returned record carries no quantum:
+            // its bits 213:96 are the record's bits 230:113.
             if (record_write && record_queue == 3'(queue)) begin
-                record_next[queue] = {record_in[230:113], record_next[queue][112:96], record_in[95:0]};
+                record_next[queue] = {record_in[213:96], record_next[queue][112:96], record_in[95:0]};
             end
         end
     end
