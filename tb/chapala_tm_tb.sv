@@ -1318,6 +1318,7 @@ module chapala_tm_tb;
       "enqueue_pace": run_enqueue_pace();
       "one_bank": run_one_bank();
       "one_bank_lines": run_one_bank_lines();
+      "load_one_bank": run_load_one_bank();
       "workload": run_workload();
       "mode_switch": run_mode_switch();
       "reset_traffic": run_reset_traffic();

@@ -287,6 +287,117 @@
     finish_run();
   endtask
 
+  // Start latency of an allocation loaded beside a one-bank stream
+  // Queue 0 streams from one bank and T-CONT 2 is accepted with a few stream commands left, so that its load runs
+  // while the stream's chase reads and frees take that bank in every cycle. T-CONT 2 is strobed 64 cycles after its
+  // acceptance, or in the cycle after the stream's last command if that comes later.
+  localparam int LOAD_STREAM_FRAMES = 64;
+  localparam int LOAD_TCONT = 2;
+  localparam int LOAD_DESCRIPTORS = 3;
+  localparam int LOAD_GRANT = 3000;
+  localparam int LOAD_LEFT_FIRST = 22;
+  localparam int LOAD_LEFT_LAST = 40;
+  localparam int LOAD_LEFT_STEP = 6;
+  localparam int LOAD_PLACEMENTS = 4;
+  localparam real LOAD_ONE_BANK_RATE = 0.6;
+  localparam int LOAD_ONE_BANK_LIMIT = STARTUP_LIMIT;
+
+  function automatic string load_placement_name(int placement);
+    case (placement)
+      0: return "same bank as the stream";
+      1: return "next bank";
+      2: return "spread, first head in the stream's bank";
+      default: return "spread, first head in the next bank";
+    endcase
+  endfunction
+
+  // Fill the loaded T-CONT's 8 queues behind a stream filled by fill_one_bank
+  // The stream's fill leaves the allocator at the stream's bank, so placements 0 and 1 pad each descriptor with
+  // spacers to T-CONT 1 to keep to one bank, and placement 3 starts with one spacer.
+  task automatic fill_load_tcont(int placement);
+    if (placement == 3) send(port_of(8), 64);
+    for (int q = LOAD_TCONT * 8; q < LOAD_TCONT * 8 + 8; q++)
+      for (int i = 0; i < LOAD_DESCRIPTORS; i++) begin
+        if (placement >= 2) send(port_of(q), rnd_range(40, 200));
+        else
+          for (int s = 0; s < 4; s++)
+            if (s == placement) send(port_of(q), rnd_range(40, 200));
+            else if (s < placement) send(port_of(8 + s), 64);
+            else send(port_of(7 + s), 64);
+      end
+  endtask
+
+  task automatic load_one_bank_case(int placement, int left, output int latency);
+    int a;
+    int b;
+    int gaps;
+    int commands;
+    int first_gap;
+    real rate;
+    fill_one_bank(LOAD_STREAM_FRAMES, 3);
+    fill_load_tcont(placement);
+    settle();
+    clear_taken();
+    record_all = 1'b1;
+    a = push_allocation(0, LOAD_STREAM_FRAMES * frame_bytes(mac_xgs, 64), 1'b0, FIGURE_STROBE_GAP, 1'b1,
+                        QUIET_BEFORE_STROBE + 1);
+
+    // accept the load with left stream commands still to come
+    while (!allocs[a].strobed) core_wait(1);
+    while (allocs[a].commands < LOAD_STREAM_FRAMES - left && !allocs[a].ended) core_wait(1);
+    b = push_allocation(LOAD_TCONT, LOAD_GRANT, 1'b0, LOAD_CYCLES, 1'b1, 1);
+    wait_allocations();
+    record_all = 1'b0;
+
+    // judge the case
+    gaps = command_gaps(a, 0, 0, rate, commands, first_gap);
+    latency = allocs[b].latency;
+    $display("load_one_bank: %s mode, %s, accepted at cycle %0d with %0d stream commands left: stream %0.3f decisions a cycle, ended %0d cycles after the acceptance, strobe %0d cycles after the acceptance, start latency %0d cycles, %s",
+             mode_name(), load_placement_name(placement), allocs[b].accept_cycle, left, rate,
+             allocs[a].end_cycle - allocs[b].accept_cycle,
+             allocs[b].strobe_cycle - allocs[b].accept_cycle, latency, bound_note(b));
+    if (commands != LOAD_STREAM_FRAMES)
+      fail($sformatf("load_one_bank: %0d stream commands, expected %0d", commands, LOAD_STREAM_FRAMES));
+    if (rate > LOAD_ONE_BANK_RATE)
+      fail($sformatf("load_one_bank: stream at %0.3f decisions a cycle, so its descriptors are not in one bank", rate));
+    if (allocs[b].strobe_cycle - allocs[b].accept_cycle < LOAD_CYCLES || !allocs[b].uncontended)
+      fail($sformatf("load_one_bank: allocation %0d strobed outside the start latency conditions (%s)", b,
+                     contention[b]));
+    else if (latency > LOAD_ONE_BANK_LIMIT)
+      fail($sformatf("load_one_bank: start latency %0d cycles beside a one-bank stream, %s, %s mode, bound %0d",
+                     latency, load_placement_name(placement), mode_name(), LOAD_ONE_BANK_LIMIT));
+    drain_all();
+    settle();
+  endtask
+
+  task automatic run_load_one_bank();
+    int latency;
+    int worst;
+    int cases;
+    start_run(1'b1);
+    map_tcont(0);
+    map_tcont(1);
+    map_tcont(LOAD_TCONT);
+    cases = 0;
+    for (int pass = 0; pass < 2; pass++) begin
+      if (pass == 1) switch_mode(1'b0);
+      for (int placement = 0; placement < LOAD_PLACEMENTS; placement++) begin
+        $display("%0t ns: load of 16 prefetches beside a one-bank stream, %s, %s mode", $realtime,
+                 load_placement_name(placement), mode_name());
+        worst = 0;
+        for (int left = LOAD_LEFT_FIRST; left <= LOAD_LEFT_LAST; left += LOAD_LEFT_STEP) begin
+          load_one_bank_case(placement, left, latency);
+          if (latency > worst) worst = latency;
+          cases++;
+        end
+        $display("load_one_bank: worst start latency %0d cycles, %s, %s mode", worst,
+                 load_placement_name(placement), mode_name());
+      end
+    end
+    $display("load_one_bank: %0d cases against a bound of %0d cycles", cases, LOAD_ONE_BANK_LIMIT);
+    finish_run();
+  endtask
+
   // Core cycles a descriptor at the enqueue stage, with the ingress FIFO full
   // The switch port is handed more descriptors than the FIFO holds, so once the FIFO is full the port takes one
   // descriptor each time the enqueue stage takes one. The pace is taken over the descriptors after the first
