@@ -407,6 +407,15 @@ Each row is one run of the flow or of synthesis on the full-size design. Slack i
      - stopped at the session's end during the final stage: function (bench with the four new runs, mutants,
        coverage), synth, equivalence, place, floorplan_check, early and route passed, names failed as in r42; routed
        DEF equal to r40's; final, flow_gate, clock_routed and equivalence_final not run to the end
+   * - r46
+     - 194748c
+     - bench run load_one_bank (design-review case T7) on the RTL of commit abb6340, XGS and GPON, seeds 1 to 6
+     - 
+     - 
+     - 
+     - 
+     - 
+     - start latency 7 to 30 cycles against 9, 18 of 32 cases fail; T7 open; figures in r46_t7_load_one_bank.rst
 
 Records
 -------
@@ -437,3 +446,4 @@ Records
 * ``r38_release.rst``: the release run of release 1.0.1 with its sign-off report and own checks, the hand-off read-backs, the full rule deck, and CI dry run r39
 * ``r40_rtl_repairs.rst``: the six RTL repairs with their failing bench cases, the throughput measurements under enqueue load and for one-bank queues, the flow changes they needed, and the layout, sign-off and hand-off of run r40
 * ``r41_interface_figures.rst``: the bench runs enqueue_pace, output_ahead, load_spacing and reg_after_core_reset, measured for the corrections of the interface specification
+* ``r46_t7_load_one_bank.rst``: the start latency of allocations loaded beside a stream whose descriptors lie in one bank (design-review case T7), which misses the interface's bound
