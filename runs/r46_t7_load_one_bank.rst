@@ -120,7 +120,15 @@ The check was seen to fail once on a wrong expected number. With the run's bound
 (``load_one_bank: start latency 7 cycles beside a one-bank stream, next bank, XGS mode, bound 6``). The run now
 holds every case to the interface's 9 cycles.
 
-The run fails, so it is in none of the twelve sign-off runs, and the rest of the bench is unchanged.
+The run fails, so it is in none of the twelve sign-off runs. The sign-off command with ``--only design,bench`` on
+commit 194748c passed both, which shows that the other runs are unchanged::
+
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  bench        19 of 19 items passed, 1175 s
+   SIGNOFF PARTIAL chapala_tm (not signed off): 2 passed; not run: lock, coverage, mutants, ...
+
+The start latencies of the table were read from that build's bench, run alone with ``+test=load_one_bank`` and
+``+seed=1`` to ``+seed=6``.
 
 Not tried
 ---------
