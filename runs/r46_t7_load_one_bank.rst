@@ -109,14 +109,14 @@ Cause
 -----
 
 The probe shows the first prefetch in the stream's bank waiting until the cycle after the stream's last command
-(53 cycles in the same-bank case with 40 commands left). The 16 prefetches then go out one a cycle, and the copy into the standby set
-follows. Each decision of a one-bank stream writes a free and makes a chase read in that bank's next-pointer memory,
+(53 cycles in the same-bank case with 40 commands left). The 16 prefetches then go out one a cycle, and the copy
+into the standby set follows. Each decision of a one-bank stream writes a free and makes a chase read in that bank's next-pointer memory,
 and both go ahead of prefetches, so the bank has no free cycle while the stream runs. The prefetch queue is served
 in order, so one prefetch in that bank holds up those behind it in other banks too, and a spread placement is
 almost as slow as the same bank. Prefetches that all lie in other banks are not held up at all. No RTL was changed.
 
-The check was seen to fail once on a wrong expected number. With the run's bound set to 6, one cycle below the
-7 measured in the next-bank cases, every next-bank case failed as well
+The check was seen to fail once on a wrong expected number. With the run's bound set to 6 in the private build,
+one cycle below the 7 measured in the next-bank cases, every next-bank case failed as well
 (``load_one_bank: start latency 7 cycles beside a one-bank stream, next bank, XGS mode, bound 6``). The run now
 holds every case to the interface's 9 cycles.
 
