@@ -46,7 +46,7 @@ Open:
 - A queue whose descriptors all lie in one bank gets 0.51 decisions a cycle, and sixteen such queues at 1- to 8-byte packets send 9,897 Mb/s, 0.6% under the XGS-PON line rate of 9,953.28 Mb/s (run r40, bench run one_bank_lines). The workload run and every other case measured exceed the line rate.
 - With the kit's cell Liberty (libs.ref revision 0.1.4, cells 3 to 7% slower than the revision 0.1.3 that the sign-off command reads) xgs slow setup misses by 0.258 ns on the linked list's paths into the bank 0 and bank 1 next-pointer SRAM addresses (from `u_linked_list.chase_wait_q[0]`); the hand-off read-back lists it as open, and the flow gate holds the ECO's -0.276 ns. The final stage clocks those SRAMs early so that they lead their capture registers, and that lead comes off their address paths; the address logic would have to change.
 - The own name check (check-names-final, and CI's names step) fails: 17 bits of the return record, its quantum field (bits 96 to 112), have no flip-flop in the netlist. The quantum repair made the slot contexts keep their own quantum, so no logic reads those bits any more and synthesis removes their flip-flops; the equivalence proof pairs every other register and finds no difference. The field has to leave the return record in the RTL, which needs a new layout.
-- Eight mutants survive the bench (four in each draw, both bars met): registers that are never reset in the statistics unit (buffer_valid_q) and the classifier (compare_valid_q), a statistics SRAM clock inverted, a descriptor SRAM enable stuck at 1, and in control logic three conditions of the queue table (config_unmapped_q, decide_release, the modify stage's enable) and one bit of the linked list's initialization counter. No better test has been written for them yet.
+- Eight mutants survive the bench (four in each draw, both bars met): registers that are never reset in the statistics unit (buffer_valid_q) and the classifier (compare_valid_q), a statistics SRAM clock inverted, a descriptor SRAM enable stuck at 1, and in control logic three conditions of the queue table (config_unmapped_q, decide_release, the modify stage's enable) and one bit of the linked list's initialization counter. Run r45 traced all eight to the ports: none changes what a port shows, so no test can catch them (the verification document, section Mutants).
 - No release run from a clean checkout with `--release` has been made on this layout. CI dry run r42 on a clean clone of commit 97a6241 passed 10 of 12 steps: names failed (the item above), and final failed on that commit's GDS merge rule, which commit 9de262c corrects; the corrected rule was run by hand and on a copy of the DEF. CI dry run r43 on commit 782462d was stopped at the session's end in its final stage, after function (the bench with the four new runs, mutants, coverage), synth, equivalence, place, floorplan_check, early and route had passed (routed DEF equal to r40's) and names had failed; the corrected GDS rule has not yet run in CI.
 - Review case T7 (a load beside a stream queue with all descriptors in one bank) is not measured. The rtl check rests 26 of its 65,054 compare points on random simulation. The 2-T-CONT ownership model does not finish. The bench case enqueue_share fails on the 1.0.1 RTL by only 5 of 250 descriptors, so a weaker enqueue share could pass it.
 - Cells: 133,578 against about 101,000.
