@@ -600,7 +600,7 @@ The whole draw was then run again with the added checks, on commit 399488b. The 
 
 The survivors on commit 399488b are 5, 12, 21 and 24 of the first table and 91, 92, 95 and 103 of the second, for the reasons given above, and 108 ('reduce_or' stuck at 0 in the refill tag of a slot load). The first draw proved 108 equivalent, and on commit 399488b its proof did not finish within the time the sign-off command allows. Mutants 28 and 97 failed the gpon run first on commit 399488b, and the drr checks above catch them as well.
 
-The draw of the r40 sign-off numbers its survivors differently. They are 5, 11, 21, 24, 90, 92, 100 and 110, which are 5, 12, 21, 24, 91, 92 and 111 above and one new mutant, 100, the modify stage's term of the queue table memory's enable stuck at 1. Mutant 100 holds that enable high after the initialization. At idle this reads a word that nothing takes, as for 91. In the two cycles of a write-back before its first returned word, it writes the last returned record again at the releasing T-CONT's queue 7, and the write-back overwrites that word before it ends, while no access to the T-CONT can be decided. Run r45 compared every output of the mutated netlist with each of the eight on against none, over seventeen tests and three added scenarios, and found no difference, so no test was added for them.
+The draw of the r40 sign-off numbers its survivors differently. They are 5, 11, 21, 24, 90, 92, 100 and 110, which are 5, 12, 21, 24, 91, 92 and 111 above and one new mutant, 100, the modify stage's term of the queue table memory's enable stuck at 1. Mutant 100 holds that enable high after the initialization. At idle this reads a word that nothing takes, as for 91. In the two cycles of a write-back before its first returned word, it writes the last returned record again at the releasing T-CONT's queue 7, and the write-back overwrites that word before it ends, while no access to the T-CONT can be decided. Run r45 compared every output of the mutated netlist with each of the eight on against none, over fourteen tests and three added scenarios, and found no difference, while counters in a copy of the bench on the RTL showed that the runs reach every place where the mutants act. No test was added for them.
 
 The changed runs (drr, successor, mode_switch and gpon) also pass with seeds 2 to 5. On every switch of those runs alloc_ready was sampled high at edge 33 of the new core clock, and no request landed near an edge.
 
