@@ -531,6 +531,46 @@ foreach iterm [[$mux_output getNet] getITerms] {
 set mux_location [[$block findInst $port_tree_mux] getLocation]
 proc root_arrival {pin} { expr {max([get_property [get_pins $pin] arrival_max_rise], [get_property [get_pins $pin] arrival_max_fall])} }
 estimate_parasitics -placement
+
+# The placement repair may leave small buffers on scan_clk's long wires to the test muxes, outside the tree that the
+# tree builder sizes. Run r44 found a buf_1 there with a 0.74 ns slew, which made the register port's shift clock
+# 0.9 ns later than the delay below expects, so that a scan input's hold in shift mode and its service-mode crossing
+# limit could no longer both be met. Give each such buffer, nearest the port first, the smallest size of its kind
+# whose output slew meets the clock slew target, or the largest.
+proc scan_clock_buffers {} {
+    set block [ord::get_db_block]
+    set found {}
+    set nets [list [[$block findBTerm scan_clk] getNet]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![regexp {^sg13g2_(buf|inv)_[0-9]+$} [[$inst getMaster] getName]]} continue
+            lappend found $inst
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+            }
+        }
+    }
+    return $found
+}
+foreach inst [scan_clock_buffers] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^sg13g2_buf_([0-9]+)$} $master -> size]} continue
+    set start_slew [pin_slew $name/X]
+    if {$start_slew <= $clock_max_slew} continue
+    foreach candidate {1 2 4 8 16} {
+        if {$candidate <= $size} continue
+        replace_cell $name sg13g2_buf_$candidate
+        if {[pin_slew $name/X] <= $clock_max_slew} break
+    }
+    puts [format "final: scan clock buffer %s %s to %s, output slew %.3f to %.3f ns" $name $master \
+        [[$inst getMaster] getName] $start_slew [pin_slew $name/X]]
+    lappend resized $inst
+}
+
 set start_arrival [root_arrival $root_pin]
 set delayed {}
 while {[root_arrival $root_pin] - $start_arrival < $port_tree_delay && [llength $delayed] < 40} {
