@@ -30,6 +30,7 @@ proc capacitance_violators {} {
 }
 
 # Give each such driver the next larger cell of its kind
+set load_buffer_cell sg13g2_buf_4
 proc larger_master {master} {
     if {![regexp {^(.*_)([0-9]+)$} [$master getName] -> stem size]} { return "" }
     set db [ord::get_db]
@@ -44,6 +45,32 @@ proc larger_master {master} {
 
 set violators [capacitance_violators]
 puts "final: [llength $violators] drivers over their capacitance limit at maximum RC"
+
+# Add the driver of every pin over its slew limit at maximum RC. Run r44 found an a22oi_1 whose net the router had
+# taken 400 um out of its way round the east arm, with a 2.68 ns slew at its load against the 2.51 ns limit.
+proc slew_violator_drivers {} {
+    with_output_to_variable report { report_check_types -max_slew -violators -digits 4 }
+    set block [ord::get_db_block]
+    set drivers {}
+    foreach line [split $report "\n"] {
+        if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} continue
+        set slash [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL"} continue
+        set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+        if {$net eq "NULL"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set driver_pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
+        if {$driver_pin ni $drivers} { lappend drivers $driver_pin }
+    }
+    return $drivers
+}
+set slew_drivers [slew_violator_drivers]
+puts "final: [llength $slew_drivers] drivers of pins over their slew limit at maximum RC"
+foreach pin_name $slew_drivers {
+    if {$pin_name ni $violators} { lappend violators $pin_name }
+}
 
 # Core clock phase at the sinks, on the wires just extracted and before any cell changes. The XGS half period
 # leaves 15 ps above the 3.2 ns that each high and low phase must keep, and on the routed wires some sinks read down
@@ -594,13 +621,26 @@ if {[llength $violators] || [llength $resized] || [llength $reroute_nets]} {
             exit 1
         }
         set master [larger_master [$inst getMaster]]
-        if {$master eq ""} {
-            puts "final: no larger cell for [$inst getName] ([[$inst getMaster] getName])"
-            exit 1
+        if {$master ne ""} {
+            puts "final: $pin_name [[$inst getMaster] getName] to [$master getName]"
+            replace_cell [$inst getName] [$master getName]
+            lappend resized $inst
+            continue
         }
-        puts "final: $pin_name [[$inst getMaster] getName] to [$master getName]"
-        replace_cell [$inst getName] [$master getName]
-        lappend resized $inst
+
+        # Drive the loads through a buffer beside a cell that has no larger size
+        set loads {}
+        set iterm [$inst findITerm [string range $pin_name [expr {[string last / $pin_name] + 1}] end]]
+        foreach load [[$iterm getNet] getITerms] {
+            if {[$load isInputSignal]} { lappend loads "[[$load getInst] getName]/[[$load getMTerm] getName]" }
+        }
+        set location [$inst getLocation]
+        set buffer [insert_buffer -buffer_cell $load_buffer_cell -load_pins $loads \
+            -location [list [expr {[lindex $location 0] / 1000.0}] [expr {[lindex $location 1] / 1000.0}]] \
+            -buffer_name load_buffer -net_name load_buffer]
+        set buffer_inst [$block findInst [get_full_name $buffer]]
+        puts "final: $pin_name [[$inst getMaster] getName] has no larger size, [llength $loads] loads behind [$buffer_inst getName] ($load_buffer_cell)"
+        lappend resized $buffer_inst
     }
 
     # One clock drives every tree in shift mode, so the later register port clock now captures data from core
