@@ -1,19 +1,22 @@
 Releases
 ########
 
-Layout r40, after release 1.0.1
-===============================
+Release 1.1
+===========
 
-Commit 97a6241 holds the RTL of release 1.0.1 with six defects repaired and is laid out again from synthesis (run
-r40). The sign-off command passes on it with ``make signoff SIGNOFF_FLAGS="-j 8 --record"`` in the build folder
-that made the layout (SIGNOFF PASS, 29 checks), and its hand-off views are built. ``make signoff`` itself fails on
-one own check, the register name check (see Open items). It is not a release: no release run from a clean checkout
-has been made on it. CI dry run r42 on a clean clone of 97a6241 passed 10 of its 12 steps.
+Release 1.1 of chapala_tm holds the RTL of release 1.0.1 with six defects repaired and the return record's unread
+quantum field removed, laid out from synthesis (run r48). Its release run, a clean clone of commit 6619aed
+running ``make signoff SIGNOFF_FLAGS="-j 8 --release"``, ended in SIGNOFF PASS (30 checks, record 112 of 112 against
+runs/signoff.csv) with every own check passed. The stages up to routing came from the build folder of the first
+attempt, r44, whose inputs they share, and CI dry run r49 built the same routed and final DEF from an empty folder.
+The hand-off views were built with ``make handoff HANDOFF_RUN=r48`` on commit 0723ff4, whose stage inputs are those
+of 6619aed. The commits after 6619aed change documents and run records only.
 
 What changed from 1.0.1, and why
 --------------------------------
 
-Each RTL change is made for a bench case that fails on the 1.0.1 RTL (run r40 gives the failures):
+Each RTL change is made for a bench case or a check that fails on the 1.0.1 RTL (runs r40 and r48 give the
+failures):
 
 - The tail-drop test used a cached count for a descriptor whose queue matched the one ahead, and the cache never saw
   dequeues, so descriptors were dropped with the queue far below its threshold. Every descriptor now probes the
@@ -33,36 +36,42 @@ Each RTL change is made for a bench case that fails on the 1.0.1 RTL (run r40 gi
   and could be passed over. It now waits for its flags, as the part's queue does.
 - A successor claim took the quantum in use from the ending allocation, so a QUANTUM write could be put off for good
   while allocations of its T-CONT followed each other. A claim now reads the quanta from the quantum SRAM.
+- After that repair nothing read the quantum field of the return record, and the register name check failed on its
+  17 bits. The return record no longer carries it (214 bits instead of 231).
 
-The throughput paragraph of the interface specification now gives measured decision rates under enqueue load and
-for queues whose descriptors lie in one bank, and two of those figures are listed as misses (below). CI's flow gate
-now holds every mode and corner's slack of the route stage and of the timing ECO against rows with figures in
-signoff/pending. The clock tree stage removes a tap left with only gated registers, and the final stage moves an
-SRAM clock pin only where the pin keeps the clock phase target.
+The flow changed in three places. The clock tree stage removes a tap left with only gated registers. The final stage
+moves an SRAM clock pin only where the pin keeps the clock phase target. The final stage also gives the buffers on
+scan_clk's way to the test muxes the size that meets the clock slew target, and takes drivers over their slew limit
+with those over their capacitance limit, with a buffer beside a cell that has no larger size. The first release
+attempt, r44, showed why: a buf_1 left by the placement repair made the register port's shift clock 0.9 ns late, so
+that a scan input's shift hold read -0.042 ns in sign-off, and one routed net had a 2.68 ns slew. CI's flow gate holds
+every mode and corner's slack of the route stage and of the timing ECO against rows with figures in signoff/pending.
+The interface specification gives measured decision rates under enqueue load and for queues whose descriptors lie in
+one bank, the corrections of run r41, and the start latency case of review case T7 that misses.
 
 Figures against the targets
 ---------------------------
 
-The README's table gives every figure of run r40. The ones that moved from 1.0.1:
+The README's table gives every figure of run r48. The ones that moved from 1.0.1:
 
 .. list-table::
    :header-rows: 1
 
    * - Target
      - 1.0.1 (r38)
-     - r40
+     - 1.1 (r48)
    * - Setup slack, sign-off command, worst
      - +0.041 ns
-     - +0.143 ns
+     - +0.206 ns
    * - Hold slack, sign-off command, worst
      - +0.108 ns
-     - +0.105 ns
+     - +0.107 ns
    * - Hand-off xgs slow setup with the kit's Liberty 0.1.4 (open)
      - -0.385 ns
-     - -0.258 ns
+     - -0.051 ns
    * - Core insertion and skew, slow
      - 2.876 and 0.430 ns
-     - 2.809 and 0.314 ns
+     - 2.996 and 0.368 ns
    * - Upstream throughput, workload
      - 56,777 Mb/s
      - 57,067 Mb/s
@@ -74,20 +83,24 @@ The README's table gives every figure of run r40. The ones that moved from 1.0.1
      - 0.59 to 0.76
    * - Cells after synthesis
      - 133,694
-     - 133,578
+     - 133,493
+   * - Power, workload run
+     - 
+     - 200.6 mW
 
 Open items
 ----------
 
 - One decision per cycle holds only without enqueues, and a queue whose descriptors lie in one bank gets 0.51; at
   minimum frames sixteen such queues fall 0.6% under the XGS-PON line rate.
-- With the kit's cell Liberty revision 0.1.4, xgs slow setup misses by 0.258 ns on the next-pointer SRAM address
-  paths; the flow gate holds the ECO's figure (-0.276 ns) and the hand-off read-back lists it.
-- The register name check fails on 17 bits of the return record's quantum field, which no logic reads since the
-  quantum repair and which synthesis removes. CI's names step fails with it. The field has to leave the RTL.
-- Eight mutants survive the bench, four in each draw; both bars are met.
-- No release run on this layout. CI dry run r42 failed its names step and its final step, the latter on a GDS merge
-  rule that commit 9de262c corrects.
+- Beside a stream queue whose descriptors all lie in one bank, an allocation whose load needs a prefetch from that
+  bank starts up to 30 cycles after its strobe, against 9 (review case T7, run r46).
+- With the kit's cell Liberty revision 0.1.4, xgs slow setup misses by 0.051 ns on the bank 0 next-pointer SRAM
+  address paths; the flow gate holds the ECO's figure (-0.042 ns) and the hand-off read-back lists it.
+- The core insertion at the slow corner in GPON mode is 2.996 ns, 4 ps under its limit.
+- Eight mutants survive the bench. Run r45 found that none changes what a port shows, by reasoning and simulation.
+- The full rule deck was not run on this layout. The release run reused the stages up to routing from r44's build
+  folder (see run r48); CI dry run r49, from an empty build folder, built the same routed and final DEF.
 
 Release 1.0.1
 =============

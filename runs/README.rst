@@ -407,6 +407,27 @@ Each row is one run of the flow or of synthesis on the full-size design. Slack i
      - stopped at the session's end during the final stage: function (bench with the four new runs, mutants,
        coverage), synth, equivalence, place, floorplan_check, early and route passed, names failed as in r42; routed
        DEF equal to r40's; final, flow_gate, clock_routed and equivalence_final not run to the end
+   * - r44
+     - abb6340
+     - return record without its quantum field; first release attempt from a clean clone and an empty build folder,
+       whole flow from synthesis
+     - +0.112
+     - 0
+     - +0.076
+     - 0
+     - 0
+     - ECO with the kit's Liberty: shift slow hold -0.406 ns, gpon slow setup -0.064 ns; sign-off stopped after 13
+       passing checks, its shift slow hold read -0.042 ns and its slew 2.678 ns against 2.507 at one pin
+   * - r45
+     - 1dc5ed8
+     - the eight mutant survivors of r40 traced at every output port of the mutated netlist
+     - 
+     - 
+     - 
+     - 
+     - 
+     - no port difference for any of the eight; sign-off mutants 26 of 30 and 15 of 20; figures in
+       r45_mutant_tests.rst
    * - r46
      - 194748c
      - bench run load_one_bank (design-review case T7) on the RTL of commit abb6340, XGS and GPON, seeds 1 to 6
@@ -416,6 +437,35 @@ Each row is one run of the flow or of synthesis on the full-size design. Slack i
      - 
      - 
      - start latency 7 to 30 cycles against 9, 18 of 32 cases fail; T7 open; figures in r46_t7_load_one_bank.rst
+   * - r47
+     - 8e6767b
+     - final stage sizes the scan clock's buffers before the register port's delay chain, on r44's routed database
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - ECO, kit Liberty: xgs slow setup -0.054 ns, hold met everywhere (+0.086 ns); sign-off stopped, superseded by r48
+   * - r48
+     - 0723ff4, 6619aed
+     - final stage also buffers a driver over its slew limit; final stage, ECO and GDS on r44's routed database;
+       record renewed with --only and --record; release run; make handoff
+     - +0.206
+     - 0
+     - +0.107
+     - 0
+     - 0
+     - release run on 6619aed: SIGNOFF PASS (30 checks, record 112 of 112), every own check
+       passes; make handoff 15 of 16 read-backs pass, one listed open
+   * - r49
+     - 2c16d07
+     - CI dry run from a clean clone, empty build folder and HOME, beside the release run at the lowest priority
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 12 of 12 steps in 78 minutes; routed and final DEF equal to r48's byte for byte; mutants 26 of 30 and 15 of 20
 
 Records
 -------
@@ -446,4 +496,6 @@ Records
 * ``r38_release.rst``: the release run of release 1.0.1 with its sign-off report and own checks, the hand-off read-backs, the full rule deck, and CI dry run r39
 * ``r40_rtl_repairs.rst``: the six RTL repairs with their failing bench cases, the throughput measurements under enqueue load and for one-bank queues, the flow changes they needed, and the layout, sign-off and hand-off of run r40
 * ``r41_interface_figures.rst``: the bench runs enqueue_pace, output_ahead, load_spacing and reg_after_core_reset, measured for the corrections of the interface specification
+* ``r45_mutant_tests.rst``: the eight mutant survivors of the r40 draw traced to the ports, none of which a port shows
 * ``r46_t7_load_one_bank.rst``: the start latency of allocations loaded beside a stream whose descriptors lie in one bank (design-review case T7), which misses the interface's bound
+* ``r48_release.rst``: release 1.1, the return record without its quantum field, the first release attempt r44 and the two final-stage fixes that it called for, the record and the release run
