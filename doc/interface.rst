@@ -258,7 +258,7 @@ Start latency. From the core clock edge at which alloc_start is high, the alloca
 - the strobe comes at least 32 cycles after the last command of the allocation two places before it is first offered, and
 - cmd_ready is high in every cycle from the strobe to the first command.
 
-In GPON mode each descriptor dropped at the pick before the first command adds one cycle to the bound.
+In GPON mode every descriptor dropped at the pick while the first command is held adds about 3 to 5 cycles to the bound. The first command is held until the allocation's second command is decided or the allocation ends, so the pick drops up to that point count, after the first decision as well as before it.
 
 The present design misses this bound in one case. While another allocation sends from a queue whose descriptors all lie in one descriptor bank, the chase reads and frees of that queue take the bank in every cycle, and a load that needs a prefetch from the same bank ends only about 24 cycles after that allocation's last command. An allocation accepted 64 cycles before its strobe with no other load under way then starts up to 30 core cycles after the strobe, in XGS and GPON mode (bench run load_one_bank). Loads whose prefetches lie in other banks are not delayed.
 
