@@ -127,8 +127,11 @@ module tm_slot_array #(
     load_state_t     load_state_q;
     logic [3:0]      load_slot_q;
     logic            load_claim_q;
+    logic            load_start;
     logic [3:0]      words_seen_q;
     logic [3:0]      deficits_seen_q;
+    logic [3:0]      quanta_seen_q;
+    logic            quanta_done;
     logic [1:0]      requested_q [8];
     logic [1:0]      refill_next_q [8];
     logic [1847:0]   load_records;
@@ -144,6 +147,12 @@ module tm_slot_array #(
     logic [2:0]      load_read_queue_q;
     logic            read_valid_q [2];
     logic [2:0]      read_queue_q [2];
+    logic            quantum_read_q;
+    logic [2:0]      quantum_read_queue_q;
+    logic            quantum_valid_q [2];
+    logic [2:0]      quantum_queue_q [2];
+    logic            quantum_stage_valid_q;
+    logic [2:0]      quantum_stage_queue_q;
     logic [31:0]     deficit_capture_q;
     logic [16:0]     quantum_capture_q;
     logic            deficit_stage_valid_q;
@@ -251,10 +260,11 @@ module tm_slot_array #(
             .word_write        (load_word_valid && load_slot_q == 4'(slot)),
             .word_queue        (load_word_queue),
             .word              (load_word),
-            .deficit_write     (deficit_stage_valid_q && load_slot_q == 4'(slot) && !load_claim_q),
-            .quantum_write     (deficit_stage_valid_q && load_slot_q == 4'(slot)),
+            .deficit_write     (deficit_stage_valid_q && load_slot_q == 4'(slot)),
             .deficit_queue     (deficit_stage_queue_q),
             .deficit_word      (deficit_stage_q),
+            .quantum_write     (quantum_stage_valid_q && load_slot_q == 4'(slot)),
+            .quantum_queue     (quantum_stage_queue_q),
             .quantum           (quantum_stage_q),
             .refill_write      (refill_here),
             .refill_queue      (response_queue),
@@ -312,6 +322,8 @@ module tm_slot_array #(
 
     // keep the slot states and the allocation order
     assign copy_head_slot = order_q[order_copy_q[ORDER_BITS-2:0]];
+    assign load_start = load_state_q == LOAD_IDLE && order_load_q != order_tail_q;
+    assign quanta_done = quanta_seen_q == 4'd8;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -327,6 +339,7 @@ module tm_slot_array #(
             load_claim_q <= 1'b0;
             words_seen_q <= '0;
             deficits_seen_q <= '0;
+            quanta_seen_q <= '0;
             for (int queue = 0; queue < 8; queue++) begin
                 requested_q[queue] <= '0;
                 refill_next_q[queue] <= '0;
@@ -357,9 +370,12 @@ module tm_slot_array #(
             if (slot_refill_valid && slot_refill_ready) begin
                 slot_refill_valid <= 1'b0;
             end
+            // The quanta are read from the start of every load, so that a successor claim has them by the time
+            // its T-CONT is handed over and never holds up the loads behind it.
+            quanta_seen_q <= load_start ? 4'd0 : quanta_seen_q + 4'(quantum_stage_valid_q);
             case (load_state_q)
                 LOAD_IDLE: begin
-                    if (order_load_q != order_tail_q) begin
+                    if (load_start) begin
                         load_slot_q <= order_q[order_load_q[ORDER_BITS-2:0]];
                         load_state_q <= LOAD_REQUEST;
                         load_request_valid <= 1'b1;
@@ -375,20 +391,27 @@ module tm_slot_array #(
                         for (int queue = 0; queue < 8; queue++) begin
                             requested_q[queue] <= '0;
                         end
-                        load_state_q <= LOAD_WORDS;
+                        if (load_response_successor && quanta_done) begin
+                            load_state_q <= LOAD_IDLE;
+                            order_load_q <= (order_load_q[ORDER_BITS-2:0] == (ORDER_BITS-1)'(NUM_SLOTS - 1))
+                                            ? {!order_load_q[ORDER_BITS-1], {(ORDER_BITS-1){1'b0}}}
+                                            : order_load_q + 1'b1;
+                        end else begin
+                            load_state_q <= LOAD_WORDS;
+                        end
                     end
                 end
-                // A successor claim reads only the quanta. The copy engine waits for the claim to end, because the
+                // A successor claim takes only the quanta. The copy engine waits for the claim to end, because the
                 // hand-over can finish first.
                 LOAD_WORDS: begin
                     words_seen_q <= words_seen_q + 4'(load_word_valid);
                     deficits_seen_q <= deficits_seen_q + 4'(deficit_stage_valid_q);
-                    if (load_claim_q && deficits_seen_q == 4'd8) begin
+                    if (load_claim_q && quanta_done) begin
                         load_state_q <= LOAD_IDLE;
                         order_load_q <= (order_load_q[ORDER_BITS-2:0] == (ORDER_BITS-1)'(NUM_SLOTS - 1))
                                         ? {!order_load_q[ORDER_BITS-1], {(ORDER_BITS-1){1'b0}}}
                                         : order_load_q + 1'b1;
-                    end else if (words_seen_q == 4'd8 && deficits_seen_q == 4'd8) begin
+                    end else if (!load_claim_q && words_seen_q == 4'd8 && deficits_seen_q == 4'd8 && quanta_done) begin
                         load_state_q <= LOAD_PREFETCH;
                     end
                 end
@@ -483,6 +506,8 @@ module tm_slot_array #(
             memory_init_address_q <= '0;
             load_read_q <= 1'b0;
             load_read_queue_q <= '0;
+            quantum_read_q <= 1'b0;
+            quantum_read_queue_q <= '0;
         end else begin
             if (!memory_init_done_q) begin
                 memory_init_address_q <= memory_init_address_q + 8'd1;
@@ -490,7 +515,9 @@ module tm_slot_array #(
                     memory_init_done_q <= 1'b1;
                 end
             end
-            if (load_response_valid) begin
+
+            // read the deficits once the table answers with the T-CONT's own queues
+            if (load_response_valid && !load_response_successor) begin
                 load_read_q <= 1'b1;
                 load_read_queue_q <= '0;
             end else if (load_read_q) begin
@@ -499,11 +526,22 @@ module tm_slot_array #(
                     load_read_q <= 1'b0;
                 end
             end
+
+            // read the quanta as the load begins
+            if (load_start) begin
+                quantum_read_q <= 1'b1;
+                quantum_read_queue_q <= '0;
+            end else if (quantum_read_q) begin
+                quantum_read_queue_q <= quantum_read_queue_q + 3'd1;
+                if (quantum_read_queue_q == 3'd7) begin
+                    quantum_read_q <= 1'b0;
+                end
+            end
         end
     end
 
     assign slot_array_init_done = memory_init_done_q;
-    assign register_go = register_pending_q && !register_unmapped_q && memory_init_done_q && !load_read_q
+    assign register_go = register_pending_q && !register_unmapped_q && memory_init_done_q && !quantum_read_q
                          && register_read_q == 2'd0;
 
     always_comb begin
@@ -513,7 +551,7 @@ module tm_slot_array #(
         deficit_write_data = {return_record[95:82], return_record[81:64]};
         quantum_enable = 1'b0;
         quantum_write = 1'b0;
-        quantum_address = {allocation[SLOT_BITS'(load_slot_q)][4:0], load_read_queue_q};
+        quantum_address = {allocation[SLOT_BITS'(load_slot_q)][4:0], quantum_read_queue_q};
         quantum_write_data = {15'd0, register_data_q};
         if (!memory_init_done_q) begin
             deficit_enable = 1'b1;
@@ -532,7 +570,7 @@ module tm_slot_array #(
             end else if (load_read_q) begin
                 deficit_enable = 1'b1;
             end
-            if (load_read_q) begin
+            if (quantum_read_q) begin
                 quantum_enable = 1'b1;
             end else if (register_go) begin
                 quantum_enable = 1'b1;
@@ -568,8 +606,12 @@ module tm_slot_array #(
             for (int i = 0; i < 2; i++) begin
                 read_valid_q[i] <= 1'b0;
                 read_queue_q[i] <= '0;
+                quantum_valid_q[i] <= 1'b0;
+                quantum_queue_q[i] <= '0;
             end
             deficit_stage_valid_q <= 1'b0;
+            quantum_stage_valid_q <= 1'b0;
+            quantum_stage_queue_q <= '0;
             deficit_stage_queue_q <= '0;
             deficit_stage_q <= '0;
             quantum_stage_q <= '0;
@@ -582,6 +624,12 @@ module tm_slot_array #(
             read_queue_q[1] <= read_queue_q[0];
             deficit_stage_valid_q <= read_valid_q[1];
             deficit_stage_queue_q <= read_queue_q[1];
+            quantum_valid_q[0] <= quantum_read_q;
+            quantum_queue_q[0] <= quantum_read_queue_q;
+            quantum_valid_q[1] <= quantum_valid_q[0];
+            quantum_queue_q[1] <= quantum_queue_q[0];
+            quantum_stage_valid_q <= quantum_valid_q[1];
+            quantum_stage_queue_q <= quantum_queue_q[1];
             deficit_stage_q <= deficit_capture_q;
             quantum_stage_q <= quantum_capture_q > QUANTUM_FLOOR ? quantum_capture_q : QUANTUM_FLOOR;
         end

@@ -17,9 +17,10 @@ module tm_slot_context (
 
     // deficit, head offset and quantum
     input  logic          deficit_write,
-    input  logic          quantum_write,
     input  logic [2:0]    deficit_queue,
     input  logic [31:0]   deficit_word,
+    input  logic          quantum_write,
+    input  logic [2:0]    quantum_queue,
     input  logic [16:0]   quantum,
 
     // prefetched head
@@ -58,8 +59,8 @@ module tm_slot_context (
     logic          enqueue_list;
 
     // gate the clock of an idle context
-    assign any_write = allocation_write | word_write | quantum_write | refill_write | enqueue_write | config_write
-                       | record_write;
+    assign any_write = allocation_write | word_write | deficit_write | quantum_write | refill_write | enqueue_write
+                       | config_write | record_write;
 
     // Open the gate during scan shift, so that the chains through this slot keep shifting.
     tm_clock_gate u_clock_gate (
@@ -89,7 +90,7 @@ module tm_slot_context (
                 record_next[queue][95:64] = deficit_word;
             end
 
-            if (quantum_write && deficit_queue == 3'(queue)) begin
+            if (quantum_write && quantum_queue == 3'(queue)) begin
                 record_next[queue][112:96] = quantum;
             end
 
