@@ -89,6 +89,7 @@ module tm_linked_list (
     logic       slot_read_q;
     logic       slot_write_q;
     logic [1:0] slot_level_q;
+    logic       slot_waited_q;
 
     // port use this cycle
     logic       link_valid;
@@ -104,6 +105,7 @@ module tm_linked_list (
     logic [1:0] pop_bank;
     logic       set_go;
     logic       slot_go;
+    logic       slot_first;
     logic [9:0] refill_index;
     logic [1:0] refill_bank;
     logic       set_available;
@@ -194,8 +196,17 @@ module tm_linked_list (
             descriptor_busy[descriptor_write_index[9:8]] = 1'b1;
         end
 
-        // The chase comes after the writes and before frees, pops and refills. It reads only entries whose
-        // link was served before its credit arrived, so it never needs to wait behind a lower port user.
+        // A prefetch passed over once goes ahead of every reader. Otherwise the chase reads and frees of a
+        // stream whose entries lie in one bank would hold the bank in every cycle until the stream ends.
+        slot_first = init_done_q && slot_waited_q && slot_level_q != 2'd0 && !next_busy[slot_head_index[9:8]]
+                     && !descriptor_busy[slot_head_index[9:8]];
+        if (slot_first) begin
+            next_busy[slot_head_index[9:8]] = 1'b1;
+            descriptor_busy[slot_head_index[9:8]] = 1'b1;
+        end
+
+        // The chase comes after the writes and a waiting prefetch, and before frees, pops and other refills. It
+        // reads only entries whose link was served before its credit arrived, so it waits only behind these.
         chase_go = 1'b0;
         chase_list = chase_turn_q;
         for (int step = 1; step >= 0; step--) begin
@@ -237,9 +248,10 @@ module tm_linked_list (
             next_busy[pop_bank] = 1'b1;
         end
 
-        set_go = set_available && !next_busy[set_head_index[9:8]] && !descriptor_busy[set_head_index[9:8]];
-        slot_go = !set_go && slot_level_q != 2'd0 && !next_busy[slot_head_index[9:8]]
-                  && !descriptor_busy[slot_head_index[9:8]];
+        set_go = !slot_first && set_available && !next_busy[set_head_index[9:8]]
+                 && !descriptor_busy[set_head_index[9:8]];
+        slot_go = slot_first || (!set_go && slot_level_q != 2'd0 && !next_busy[slot_head_index[9:8]]
+                                 && !descriptor_busy[slot_head_index[9:8]]);
         refill_index = set_go ? set_head_index : slot_head_index;
         refill_bank = refill_index[9:8];
     end
@@ -434,6 +446,7 @@ module tm_linked_list (
             slot_read_q <= '0;
             slot_write_q <= '0;
             slot_level_q <= '0;
+            slot_waited_q <= 1'b0;
             slot_refill_ready <= 1'b0;
         end else begin
             if (set_refill_valid) begin
@@ -453,6 +466,7 @@ module tm_linked_list (
                 slot_read_q <= !slot_read_q;
             end
             slot_level_q <= slot_level_q + 2'(slot_refill_valid && slot_refill_ready) - 2'(slot_go);
+            slot_waited_q <= slot_level_q != 2'd0 && !slot_go;
             slot_refill_ready <= init_done_q
                                  && slot_level_q + 2'(slot_refill_valid && slot_refill_ready) - 2'(slot_go) < 2'd2;
         end
