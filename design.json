@@ -93,10 +93,10 @@
       "+test=load_enqueue,stream_load,enqueue_share,load_spacing",
       "+test=drr,drr_single,enqueue_at_last_pick",
       "+test=free_limit,list_timing,free_early",
-      "+test=successor,start_bound",
+      "+test=successor,start_bound,claim_load",
       "+test=backpressure,drop_count_dequeue,output_ahead",
       "+test=min_packets",
-      "+test=gpon,one_bank,gpon_part_rest"
+      "+test=gpon,one_bank,gpon_part_rest,load_one_bank"
     ]
   },
   "spec": "doc/interface.rst",
