@@ -80,6 +80,8 @@ Each bank has one descriptor SRAM and one next-pointer SRAM with one access a cy
      - Descriptor SRAM
    * - link write
      - descriptor write
+   * - prefetch read that waited a cycle (needs both SRAMs)
+     - prefetch read that waited a cycle
    * - chase read (needs both SRAMs)
      - chase read
    * - free push (from the free queue)
@@ -94,9 +96,10 @@ The unit relies on these ordering rules:
 #. A link write and a descriptor write are served in the cycle they arrive, one cycle after their decision. A free push of a descriptor can therefore never overtake the link write to the same word, and no link is ever written to a freed descriptor because the owner decides from the count after the commit.
 #. Refill requests arrive one cycle after their decision and wait behind any write of the same cycle, so a refill reads a next pointer only after the link that set it, and a descriptor only after its write.
 #. A pop reads the next pointer in cycle n, the macro output is captured at the end of n+1, and the new free head is registered from the capture register at the end of n+2. The bank is neither popped nor pushed in n+1 and n+2. A pop takes the next bank in round-robin order that has a free entry by its registered count and a free port. If no bank has a free entry by the registered counts, the pop drops the descriptor only when no free is waiting in the free queue or arriving from the scheduler, and otherwise waits for the next push.
-#. Frees wait in an 8-entry queue, in order. ``free_hold`` rises when 5 or more are waiting, and the scheduler stops committing until it falls. The scheduler sends the free of a decision picked in cycle t in t+2, the free queue can push it in t+3 at the earliest, and a pop can take it in t+4, one cycle before the decision's command is offered at the port. A free waits while its bank has a link write or a chase read in the same cycle or a pop in one of the two cycles before, and while older frees wait.
+#. Frees wait in an 8-entry queue, in order. ``free_hold`` rises when 5 or more are waiting, and the scheduler stops committing until it falls. The scheduler sends the free of a decision picked in cycle t in t+2, the free queue can push it in t+3 at the earliest, and a pop can take it in t+4, one cycle before the decision's command is offered at the port. A free waits while its bank has a link write, a waiting prefetch or a chase read in the same cycle or a pop in one of the two cycles before, and while older frees wait.
 #. The scheduler credits the chase with an entry only when the queue's count already includes it, so the link that points to the entry was written no later than the cycle the credit arrives, and a link write in that cycle takes the bank first. The next pointer read with an entry is used only if the entry was not the list's tail when it was credited.
-#. A chase read goes ahead of frees, pops and refills, and waits only behind link and descriptor writes. A free that loses its bank to the chase waits a cycle, and a pop takes another bank or waits. The stream holds at most four entries per list, so the chase stops once the scheduler stops committing.
+#. A chase read goes ahead of frees, pops and refills, and waits only behind link and descriptor writes and a waiting prefetch. A free that loses its bank to the chase waits a cycle, and a pop takes another bank or waits.
+#. A slot's prefetch read that is not served in its first cycle takes its bank in the next, after the writes. Without this, the chase reads and frees of a stream whose entries all lie in one bank hold that bank's next-pointer SRAM in every cycle until the stream ends, and a load with a prefetch in that bank ends after the stream. With it, each prefetch waits at most one cycle for the readers of its bank, and the stream loses at most one cycle per prefetch. The stream holds at most four entries per list, so the chase stops once the scheduler stops committing.
 
 The counters of the unit count the entries in use, so that they reset to 0. Each bank's ``used_count_q`` runs from 0 to 256, and the bank has a free entry while it is below 256. ``used_descriptors_q`` counts all four banks, and ``free_descriptors`` is 1,024 minus it. The unit clears the banks and threads the free lists for 256 cycles after reset, and ``init_done_q`` then rises and drives ``linked_list_init_done``.
 
@@ -109,9 +112,9 @@ Slot array
 
 A slot holds one allocation and the 8 queue records of its T-CONT, 1,888 flip-flops, behind its own clock gate. The gate's test enable is tied low, so scan insertion must either drive it or leave these flip-flops out of the chains.
 
-The load engine takes slots in arrival order. It asks the queue table for the T-CONT, and the answer is either a load or a successor claim. A load streams the 8 table words while the slot array reads the 8 deficits and quanta from its own SRAMs. It then prefetches the head of every non-empty list, one refill request a cycle. The slot is ready when every non-empty list has its head. Enqueues that reach the slot during the prefetch are applied as in any owner.
+The load engine takes slots in arrival order. It asks the queue table for the T-CONT, and the answer is either a load or a successor claim. The slot array reads the T-CONT's 8 quanta from its quantum SRAM in the 8 cycles after the load engine takes the slot, whatever the answer. A load streams the 8 table words while the slot array reads the 8 deficits from its deficit SRAM. It then prefetches the head of every non-empty list, one refill request a cycle. The slot is ready when every non-empty list has its head. Enqueues that reach the slot during the prefetch are applied as in any owner.
 
-The copy engine fills the standby working set from the oldest slot once that slot is ready, in two beats of four queue records. The slot is freed with the second beat. A successor slot becomes ready when the last record of its hand-over has arrived. QUANTUM accesses use the quantum SRAM when the load engine does not. A successor claim reads the T-CONT's 8 quanta from the quantum SRAM as a load does, and its hand-over takes every field from the ending working set except the quantum, so a quantum written before an allocation is accepted is in use in that allocation even when the T-CONT is never written back between allocations. The copy engine waits until a claim's quanta are in.
+The copy engine fills the standby working set from the oldest slot once that slot is ready, in two beats of four queue records. The slot is freed with the second beat. A successor slot becomes ready when the last record of its hand-over has arrived. QUANTUM accesses use the quantum SRAM when the load engine does not. A successor claim takes the quanta read at its start, and its hand-over takes every field from the ending working set except the quantum, so a quantum written before an allocation is accepted is in use in that allocation even when the T-CONT is never written back between allocations. A claim leaves the load engine with the queue table's answer once its quanta are in, which they are when the claim waited 11 cycles or more for the answer, so a claim that waits for its T-CONT's hand-over holds up the loads behind it no longer than the wait. The copy engine waits until a claim's quanta are in.
 
 Scheduler
 ---------
@@ -246,7 +249,7 @@ The load figures come from the engine's own testbench (the five units with stand
 
 A single backlogged queue is served from its stream. Each list is dequeued every second cycle, and its chase reads every second cycle. An entry is credited in the cycle after a dequeue frees its place, and it is in the stream 5 cycles later, 2 cycles before the dequeue that moves it into the head. The 4 entries per list therefore cover the chase latency with a margin of 2 cycles per list.
 
-The chase makes at most one read a cycle for both lists, and that is exactly the rate at which one decision a cycle uses entries. The margin is therefore spent by chase cycles lost to link and descriptor writes in the bank that the chase needs, and it is regained only when the head waits for its entry and a decision is lost. The free queue behaves the same way. Frees arrive at one a cycle and leave at one a cycle at most, so every cycle in which the oldest free waits for its bank (a pop in one of the two cycles before, a link write or a chase read) leaves one more free waiting, until 5 wait and ``free_hold`` stops the decisions. One decision a cycle therefore holds while all of these are true:
+The chase makes at most one read a cycle for both lists, and that is exactly the rate at which one decision a cycle uses entries. The margin is therefore spent by chase cycles lost to link and descriptor writes and to waiting prefetches of a load in the bank that the chase needs, and it is regained only when the head waits for its entry and a decision is lost. The free queue behaves the same way. Frees arrive at one a cycle and leave at one a cycle at most, so every cycle in which the oldest free waits for its bank (a pop in one of the two cycles before, a link write, a waiting prefetch or a chase read) leaves one more free waiting, until 5 wait and ``free_hold`` stops the decisions. One decision a cycle therefore holds while all of these are true:
 
 - the queue was the first picked of the allocation and had waited as standby long enough to fill its stream (about 10 cycles),
 - no more than 2 chase cycles per list are lost to writes over the run, or the run is short enough that the margin covers them, and
