@@ -264,7 +264,7 @@ The last command is the one with bit 0 set, which is the empty command for an al
 
 Throughput. Within an allocation the block makes at most one decision per core cycle. It makes one in every cycle while it has an eligible queue whose head is loaded, cmd_ready is high and no descriptor is being enqueued. A queue that is chosen for many decisions in a row keeps this rate if it was the first queue chosen in its allocation, its consecutive descriptors lie in different banks, and the strobe came more than 10 cycles after the last command of the previous allocation was first offered, which gives the queue time to fetch its next descriptors before it starts. In back-to-back allocations, where each starts as the one before ends, its first decisions, up to the tenth, can therefore wait for descriptors: four allocations of 100 packets of 1 byte (16-byte frames) from one queue of each of two T-CONTs in turn, accepted at once and each strobed 64 cycles after its acceptance, make 0.876 decisions a cycle in the slowest of them. A queue that is first chosen in the middle of an allocation waits about 6 cycles for its next descriptors. A DRR round takes one cycle with no decision.
 
-Every enqueue during such a run costs decisions, to any queue of any T-CONT, the running queue included, because each enqueue writes a descriptor and a link in the banks that the run reads and frees. The table gives the rate of a run of 64-byte packets from one queue while the switch offers 64-byte descriptors at a steady pace, in XGS and GPON mode alike, over bench seeds 1 to 8.
+Every enqueue during such a run costs decisions, to any queue of any T-CONT, the running queue included, because each enqueue writes a descriptor and a link in the banks that the run reads and frees. The table gives the rate of a run of 64-byte packets from one queue while the switch offers 64-byte descriptors at a steady pace, in XGS and GPON mode alike. The rate depends on the phase between sw_clk and the core clock, so each figure is a lower bound for any phase.
 
 .. list-table::
    :header-rows: 1
@@ -274,15 +274,15 @@ Every enqueue during such a run costs decisions, to any queue of any T-CONT, the
    * - none
      - 1.00
    * - one every 4 core cycles to a queue of another T-CONT
-     - 0.72
+     - at least 0.72
    * - one every 4 core cycles to a lower-class queue of the same T-CONT
-     - 0.59
+     - at least 0.59
    * - one every 6 core cycles to a lower-class queue of the same T-CONT
-     - 0.65 to 0.67
+     - at least 0.64
    * - one every 8 core cycles to a lower-class queue of the same T-CONT
-     - 0.70 to 0.74
+     - at least 0.67
    * - one every 5 core cycles to the running queue
-     - 0.60 to 0.76
+     - at least 0.59
 
 A queue whose descriptors all lie in one bank gets one decision in about two cycles (0.51), because each decision needs a free write and a chase read in that bank's single-port next-pointer memory. The block takes the four banks in turn for new descriptors, so a switch that serves four queues in turn leaves each queue's descriptors in one bank. The smallest XGS frame is 16 bytes, two cycles of the XGS-PON line, so such queues fall just short of the line at minimum frames once the cycles between allocations are counted: sixteen one-bank queues of 1- to 8-byte packets, served by back-to-back allocations of 1,920 bytes, give 9,897 Mb/s against the line rate of 9,953.28 Mb/s. With 64-byte packets the same queues give 36,400 Mb/s. A queue alone whose consecutive descriptors lie in different banks makes one decision a cycle, twice the rate that minimum frames need.
 
