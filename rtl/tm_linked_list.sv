@@ -105,6 +105,8 @@ module tm_linked_list (
     logic [1:0] pop_bank;
     logic       set_go;
     logic       slot_go;
+    logic       slot_ahead;
+    logic [1:0] slot_ahead_bank;
     logic       slot_first;
     logic [9:0] refill_index;
     logic [1:0] refill_bank;
@@ -198,11 +200,14 @@ module tm_linked_list (
 
         // A prefetch passed over once goes ahead of every reader. Otherwise the chase reads and frees of a
         // stream whose entries lie in one bank would hold the bank in every cycle until the stream ends.
-        slot_first = init_done_q && slot_waited_q && slot_level_q != 2'd0 && !next_busy[slot_head_index[9:8]]
-                     && !descriptor_busy[slot_head_index[9:8]];
-        if (slot_first) begin
-            next_busy[slot_head_index[9:8]] = 1'b1;
-            descriptor_busy[slot_head_index[9:8]] = 1'b1;
+        // The bank is held from registers alone, even in a cycle where a write takes it, to keep the late
+        // link inputs off the chase, free and pop paths.
+        slot_ahead = init_done_q && slot_waited_q && slot_level_q != 2'd0;
+        slot_ahead_bank = slot_head_index[9:8];
+        slot_first = slot_ahead && !next_busy[slot_ahead_bank] && !descriptor_busy[slot_ahead_bank];
+        if (slot_ahead) begin
+            next_busy[slot_ahead_bank] = 1'b1;
+            descriptor_busy[slot_ahead_bank] = 1'b1;
         end
 
         // The chase comes after the writes and a waiting prefetch, and before frees, pops and other refills. It
@@ -248,9 +253,9 @@ module tm_linked_list (
             next_busy[pop_bank] = 1'b1;
         end
 
-        set_go = !slot_first && set_available && !next_busy[set_head_index[9:8]]
+        set_go = !slot_ahead && set_available && !next_busy[set_head_index[9:8]]
                  && !descriptor_busy[set_head_index[9:8]];
-        slot_go = slot_first || (!set_go && slot_level_q != 2'd0 && !next_busy[slot_head_index[9:8]]
+        slot_go = slot_first || (!slot_ahead && !set_go && slot_level_q != 2'd0 && !next_busy[slot_head_index[9:8]]
                                  && !descriptor_busy[slot_head_index[9:8]]);
         refill_index = set_go ? set_head_index : slot_head_index;
         refill_bank = refill_index[9:8];
