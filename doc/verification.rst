@@ -44,9 +44,9 @@ The bench drives every input 0.5 ns after the rising edge of its clock and sampl
 Runs
 ----
 
-The bench has thirty-two tests, selected with ``+test=NAME`` (``+seed=N`` changes the data and the clock phases). A comma-separated list (``+test=drr,drr_single``) runs its tests in turn in one simulation, each from its own reset and with the bench settings back at their start values. Each simulation prints ``BENCH PASS``, or ``BENCH FAIL`` and calls $error, once for all its tests. A watchdog ends a simulation after 1.5 ms of simulated time.
+The bench has thirty-three tests, selected with ``+test=NAME`` (``+seed=N`` changes the data and the clock phases). A comma-separated list (``+test=drr,drr_single``) runs its tests in turn in one simulation, each from its own reset and with the bench settings back at their start values. Each simulation prints ``BENCH PASS``, or ``BENCH FAIL`` and calls $error, once for all its tests. A watchdog ends a simulation after 1.5 ms of simulated time.
 
-The sign-off command takes at most twelve runs, so later tests share runs with older ones, as the bench entry of design.json lists them: ``mode_switch,quantum_held``, ``reset_traffic,stream_corners,reg_after_core_reset``, ``reset_sweep,enqueue_rate,enqueue_pace``, ``drain_refill,one_bank_lines,strobe_surplus``, ``load_enqueue,stream_load,enqueue_share,load_spacing``, ``drr,drr_single,enqueue_at_last_pick``, ``free_limit,list_timing,free_early``, ``successor,start_bound``, ``backpressure,drop_count_dequeue,output_ahead`` and ``gpon,one_bank,gpon_part_rest``. A run that fails drops its figures from the sign-off report, so workload and min_packets, whose figures the sign-off goals and the record read, run alone. load_one_bank is in none of the runs, because it fails on the RTL (design-review case T7) and a failing run would also fail the sign-off's mutant check. You can run it alone with ``+test=load_one_bank``.
+The sign-off command takes at most twelve runs, so later tests share runs with older ones, as the bench entry of design.json lists them: ``mode_switch,quantum_held``, ``reset_traffic,stream_corners,reg_after_core_reset``, ``reset_sweep,enqueue_rate,enqueue_pace``, ``drain_refill,one_bank_lines,strobe_surplus``, ``load_enqueue,stream_load,enqueue_share,load_spacing``, ``drr,drr_single,enqueue_at_last_pick``, ``free_limit,list_timing,free_early``, ``successor,start_bound``, ``backpressure,drop_count_dequeue,output_ahead`` and ``gpon,one_bank,gpon_part_rest``. A run that fails drops its figures from the sign-off report, so workload and min_packets, whose figures the sign-off goals and the record read, run alone. load_one_bank and claim_load are in none of the runs, because they fail on the RTL (design-review case T7 and a load behind two successor claims), and a failing run would also fail the sign-off's mutant check. You can run each alone, for example with ``+test=claim_load``.
 
 .. list-table::
    :header-rows: 1
@@ -150,6 +150,9 @@ The sign-off command takes at most twelve runs, so later tests share runs with o
    * - load_one_bank
      - 64 descriptors of queue 0 placed in one bank as in one_bank and sent in one allocation; an allocation of T-CONT 2 with 3 descriptors on each of its 8 queues (16 prefetches) accepted with 22, 28, 34 or 40 stream commands left, and strobed 64 cycles after its acceptance or after the stream's end if that is later; its descriptors in the stream's bank, in the next bank, or spread with the first head in the stream's bank or in the next; XGS and GPON. The stream must stay below 0.6 decisions a cycle, so that its descriptors are known to share a bank, and every strobe must meet the start latency conditions and start within 9 cycles. It fails on the RTL at up to 30 cycles and is in none of the sign-off runs
      - Start latency, review case T7
+   * - claim_load
+     - allocation P of T-CONT 12 sends from one queue at one decision a cycle, and Q1 and Q2 of one frame for the same T-CONT are accepted 80 and 144 cycles after it and strobed in the two cycles after the acceptance of R (T-CONT 13), which comes 64 or 100 cycles after Q2. P's grant is swept so that P ends 3 to 23 cycles after R's acceptance. R is strobed at the first cycle that is 64 cycles after its acceptance, after Q2's end and 32 cycles after Q1's end. XGS and GPON. Every case must meet its set-up and the start latency conditions, and R must start within 9 cycles. It fails on the RTL at up to 16 cycles and is in none of the sign-off runs
+     - Start latency (a load accepted behind two successor claims)
 
 Own checks
 ----------

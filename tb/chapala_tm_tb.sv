@@ -1345,6 +1345,7 @@ module chapala_tm_tb;
       "enqueue_share": run_enqueue_share();
       "output_ahead": run_output_ahead();
       "load_spacing": run_load_spacing();
+      "claim_load": run_claim_load();
       "reg_after_core_reset": run_reg_after_core_reset();
       default: fatal($sformatf("unknown test %s", test_name));
     endcase

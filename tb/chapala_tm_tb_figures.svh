@@ -840,3 +840,165 @@
     end
     finish_run();
   endtask
+
+  // Start latency of a load accepted behind two successor claims
+  // Allocation P of T-CONT 12 streams one decision a cycle while Q1 and Q2 of the same T-CONT are accepted behind
+  // it, and both are strobed in the two cycles after the acceptance of R, of T-CONT 13. P ends 3 to 23 cycles after
+  // that acceptance. R is strobed at the first cycle that is 64 cycles after its acceptance, after Q2's end and
+  // 32 cycles after Q1's end. Cycles count from P's acceptance.
+  localparam int CLAIM_TCONT = 12;
+  localparam int CLAIM_QUEUE = CLAIM_TCONT * 8 + 1;
+  localparam int CLAIM_OTHER_TCONT = 13;
+  localparam int CLAIM_OTHER_QUEUE = CLAIM_OTHER_TCONT * 8 + 6;
+  localparam int CLAIM_OTHER_DESCRIPTORS = 4;
+  localparam int CLAIM_SPARE = 4;
+  localparam int CLAIM_QUANTUM = 131071;
+  localparam int CLAIM_STROBE_GAP = 70;
+  localparam int CLAIM_FIRST_ACCEPT = 80;
+  localparam int CLAIM_SECOND_ACCEPT = 144;
+  localparam int CLAIM_LOAD_GAPS[2] = '{64, 100};
+  localparam int CLAIM_END_FIRST = 3;
+  localparam int CLAIM_END_LAST = 23;
+  localparam int CLAIM_FIRST_LATENCY = 7;
+  localparam int CLAIM_TRIES = 3;
+
+  function automatic longint claim_strobe_cycle(int q1, int q2, int r);
+    longint cycle;
+    cycle = allocs[r].accept_cycle + LOAD_CYCLES;
+    if (allocs[q1].end_offer_cycle + TWO_BEFORE_GAP > cycle) cycle = allocs[q1].end_offer_cycle + TWO_BEFORE_GAP;
+    if (allocs[q2].end_cycle + 1 > cycle) cycle = allocs[q2].end_cycle + 1;
+    return cycle;
+  endfunction
+
+  function automatic string claim_setup(int p, int q1, int q2, int r, int load_gap, int frames);
+    string missed;
+    int gaps;
+    int commands;
+    int first_gap;
+    real rate;
+    missed = "";
+    if (allocs[q1].accept_cycle - allocs[p].accept_cycle != CLAIM_FIRST_ACCEPT ||
+        allocs[q2].accept_cycle - allocs[p].accept_cycle != CLAIM_SECOND_ACCEPT ||
+        allocs[r].accept_cycle - allocs[q2].accept_cycle != load_gap)
+      missed = {missed, $sformatf(", Q1, Q2 and R accepted %0d, %0d and %0d cycles after P",
+                                  allocs[q1].accept_cycle - allocs[p].accept_cycle,
+                                  allocs[q2].accept_cycle - allocs[p].accept_cycle,
+                                  allocs[r].accept_cycle - allocs[p].accept_cycle)};
+    if (allocs[p].strobe_cycle - allocs[p].accept_cycle != CLAIM_STROBE_GAP || !allocs[p].uncontended)
+      missed = {missed, $sformatf(", P strobed %0d cycles after its acceptance (%s)",
+                                  allocs[p].strobe_cycle - allocs[p].accept_cycle, contention[p])};
+    gaps = command_gaps(p, CLAIM_QUEUE, 0, rate, commands, first_gap);
+    if (commands != frames || allocs[p].commands != frames || gaps > 0)
+      missed = {missed, $sformatf(", P sent %0d commands with %0d gaps, expected %0d at one decision a cycle",
+                                  allocs[p].commands, gaps, frames)};
+    if (allocs[q1].strobe_cycle != allocs[r].accept_cycle + 1 || allocs[q2].strobe_cycle != allocs[r].accept_cycle + 2)
+      missed = {missed, $sformatf(", Q1 and Q2 strobed %0d and %0d cycles after R's acceptance",
+                                  allocs[q1].strobe_cycle - allocs[r].accept_cycle,
+                                  allocs[q2].strobe_cycle - allocs[r].accept_cycle)};
+    if (allocs[q1].at_strobe || allocs[q2].at_strobe || allocs[q1].commands != 1 || allocs[q2].commands != 1)
+      missed = {missed, ", Q1 and Q2 not one command each behind the allocation before"};
+    if (allocs[r].strobe_cycle != claim_strobe_cycle(q1, q2, r) || !allocs[r].uncontended)
+      missed = {missed, $sformatf(", R strobed %0d cycles after its acceptance, %0d after Q1's end and %0d after Q2's (%s)",
+                                  allocs[r].strobe_cycle - allocs[r].accept_cycle, gap_to_end(r, 2),
+                                  gap_to_end(r, 1), contention[r])};
+    if (allocs[r].commands != CLAIM_OTHER_DESCRIPTORS)
+      missed = {missed, $sformatf(", R sent %0d commands", allocs[r].commands)};
+    return (missed == "") ? "" : missed.substr(2, missed.len() - 1);
+  endfunction
+
+  task automatic claim_load_case(int load_gap, int frames, output int ended_after, output int latency,
+                                 output bit checked);
+    int p;
+    int q1;
+    int q2;
+    int r;
+    longint base;
+    string missed;
+
+    // top up queue a to the grant and four more, and give queue b its four
+    fill_queue(CLAIM_QUEUE, frames + CLAIM_SPARE - model.fifo[CLAIM_QUEUE].size(), 64, 64);
+    fill_queue(CLAIM_OTHER_QUEUE, CLAIM_OTHER_DESCRIPTORS, 64, 64);
+    settle();
+    clear_taken();
+    record_all = 1'b1;
+
+    // offer the four allocations at their cycles
+    base = core_cycle + 4;
+    p = push_allocation(CLAIM_TCONT, frames * frame_bytes(mac_xgs, 64), 1'b0, CLAIM_STROBE_GAP, 1'b0, 0);
+    q1 = push_allocation(CLAIM_TCONT, frame_bytes(mac_xgs, 64), 1'b0,
+                         CLAIM_SECOND_ACCEPT + load_gap + 1 - CLAIM_FIRST_ACCEPT, 1'b0, 0);
+    q2 = push_allocation(CLAIM_TCONT, frame_bytes(mac_xgs, 64), 1'b0, load_gap + 2, 1'b0, 0);
+    r = push_allocation(CLAIM_OTHER_TCONT, MAX_GRANT, 1'b0, LOAD_CYCLES, 1'b1, 1);
+    allocs[p].offer_at = base;
+    allocs[q1].offer_at = base + CLAIM_FIRST_ACCEPT;
+    allocs[q2].offer_at = base + CLAIM_SECOND_ACCEPT;
+    allocs[r].offer_at = base + CLAIM_SECOND_ACCEPT + load_gap;
+
+    // hold R's strobe to 32 cycles after Q1's end, in time because R also waits for Q2's end
+    wait_allocation(q1);
+    if (allocs[q1].end_offer_cycle + TWO_BEFORE_GAP - allocs[r].accept_cycle > LOAD_CYCLES)
+      allocs[r].gap = int'(allocs[q1].end_offer_cycle + TWO_BEFORE_GAP - allocs[r].accept_cycle);
+    wait_allocations();
+    record_all = 1'b0;
+
+    // judge the case
+    ended_after = int'(allocs[p].end_offer_cycle - allocs[r].accept_cycle);
+    latency = allocs[r].latency;
+    $display("claim_load: %s mode, R accepted %0d cycles after Q2, P of %0d frames ended %0d cycles after R's acceptance, Q1 and Q2 %0d and %0d cycles after it, R strobed %0d cycles after its acceptance and %0d after Q1's end, start latency %0d cycles, %s",
+             mode_name(), load_gap, frames, ended_after, allocs[q1].end_offer_cycle - allocs[r].accept_cycle,
+             allocs[q2].end_offer_cycle - allocs[r].accept_cycle, allocs[r].strobe_cycle - allocs[r].accept_cycle,
+             gap_to_end(r, 2), latency, bound_note(r));
+    missed = claim_setup(p, q1, q2, r, load_gap, frames);
+    checked = (missed == "");
+    if (missed != "") fail($sformatf("claim_load: set-up not met, %s", missed));
+    else if (latency > STARTUP_LIMIT)
+      fail($sformatf("claim_load: start latency %0d cycles for R, P ended %0d cycles after R's acceptance, R accepted %0d cycles after Q2, %s mode, bound %0d",
+                     latency, ended_after, load_gap, mode_name(), STARTUP_LIMIT));
+  endtask
+
+  task automatic run_claim_load();
+    int frames;
+    int lead;
+    int ended_after;
+    int latency;
+    int cases;
+    int checked;
+    bit met;
+    string text;
+    start_run(1'b1);
+    map_tcont(CLAIM_TCONT);
+    map_tcont(CLAIM_OTHER_TCONT);
+    set_quantum(CLAIM_QUEUE, CLAIM_QUANTUM);
+    cases = 0;
+    checked = 0;
+    for (int pass = 0; pass < 2; pass++) begin
+      if (pass == 1) switch_mode(1'b0);
+      for (int g = 0; g < 2; g++) begin
+        $display("%0t ns: R accepted %0d cycles after Q2, P ending %0d to %0d cycles after it, %s mode", $realtime,
+                 CLAIM_LOAD_GAPS[g], CLAIM_END_FIRST, CLAIM_END_LAST, mode_name());
+
+        // P's end after R's acceptance, less its frames, from the cycle counts of the input and then as measured
+        lead = CLAIM_STROBE_GAP + CLAIM_FIRST_LATENCY - 1 - CLAIM_SECOND_ACCEPT - CLAIM_LOAD_GAPS[g];
+        text = "";
+        for (int target = CLAIM_END_FIRST; target <= CLAIM_END_LAST; target++) begin
+          ended_after = target - 1;
+          for (int tries = 0; tries < CLAIM_TRIES && ended_after != target; tries++) begin
+            frames = target - lead;
+            claim_load_case(CLAIM_LOAD_GAPS[g], frames, ended_after, latency, met);
+            lead = ended_after - frames;
+            cases++;
+            if (met) checked++;
+          end
+          if (ended_after != target)
+            fail($sformatf("claim_load: set-up not met, P ended %0d cycles after R's acceptance, expected %0d",
+                           ended_after, target));
+          text = {text, $sformatf(" %0d", latency)};
+        end
+        $display("claim_load: %s mode, R accepted %0d cycles after Q2, start latencies for P ending %0d to %0d cycles after R's acceptance:%s",
+                 mode_name(), CLAIM_LOAD_GAPS[g], CLAIM_END_FIRST, CLAIM_END_LAST, text);
+      end
+    end
+    $display("claim_load: %0d cases, %0d strobes of R checked against %0d cycles", cases, checked, STARTUP_LIMIT);
+    if (checked == 0) fail("claim_load: no strobe met the start latency conditions, so the bound was never checked");
+    finish_run();
+  endtask
