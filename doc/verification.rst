@@ -148,7 +148,7 @@ The sign-off command takes at most twelve runs, so later tests share runs with o
      - XGS: sixteen queues of eight T-CONTs fed in turn, so that each queue's descriptors lie in one bank, 960 descriptors of 1 to 8 bytes and then of 64 bytes, sent by allocations of 1,920 bytes kept eight at a time (``FIGURE upstream_mbps_one_bank_min_frames`` and ``upstream_mbps_one_bank_64_bytes``)
      - Throughput, upstream line rate, review case D1
    * - load_one_bank
-     - 64 descriptors of queue 0 placed in one bank as in one_bank and sent in one allocation; an allocation of T-CONT 2 with 3 descriptors on each of its 8 queues (16 prefetches) accepted with 22, 28, 34 or 40 stream commands left, and strobed 64 cycles after its acceptance or after the stream's end if that is later; its descriptors in the stream's bank, in the next bank, or spread with the first head in the stream's bank or in the next; XGS and GPON. The stream must stay below 0.6 decisions a cycle, so that its descriptors are known to share a bank, and every strobe must meet the start latency conditions and start within 9 cycles. It fails on the RTL at up to 30 cycles and is in none of the sign-off runs
+     - 64 descriptors of queue 0 placed in one bank as in one_bank and sent in one allocation; an allocation of T-CONT 2 with 3 descriptors on each of its 8 queues (16 prefetches) accepted with 22, 28, 34 or 40 stream commands left, and strobed 64 cycles after its acceptance or after the stream's end if that is later; its descriptors in the stream's bank, in the next bank, or spread with the first head in the stream's bank or in the next; XGS and GPON. Then one queue of T-CONT 2 with 4 descriptors in the bank of a stream of 200, accepted 250 cycles after the stream's strobe and then so that its strobe, 2 cycles after the stream's last command is first offered, comes 64 cycles after its acceptance; GPON and XGS. The stream must stay below 0.6 decisions a cycle, so that its descriptors are known to share a bank, and every strobe must meet the start latency conditions and start within 9 cycles. It fails on the RTL at up to 30 cycles (15 for the one queue) and is in none of the sign-off runs
      - Start latency, review case T7
    * - claim_load
      - allocation P of T-CONT 12 sends from one queue at one decision a cycle, and Q1 and Q2 of one frame for the same T-CONT are accepted 80 and 144 cycles after it and strobed in the two cycles after the acceptance of R (T-CONT 13), which comes 64 or 100 cycles after Q2. P's grant is swept so that P ends 3 to 23 cycles after R's acceptance. R is strobed at the first cycle that is 64 cycles after its acceptance, after Q2's end and 32 cycles after Q1's end. XGS and GPON. Every case must meet its set-up and the start latency conditions, and R must start within 9 cycles. It fails on the RTL at up to 16 cycles and is in none of the sign-off runs

@@ -370,10 +370,96 @@
     settle();
   endtask
 
+  // One queue of T-CONT 2 loaded beside a stream of 200 commands from one bank
+  // Queue 18 gets 4 descriptors in the stream's bank behind the stream's fill, so that the load's prefetches need
+  // that bank. The allocation is strobed 2 cycles after the stream's last command is first offered. The load itself
+  // moves the stream's end, so the acceptance that puts the strobe exactly 64 cycles after it is found by trying.
+  localparam int LOAD_QUEUE = LOAD_TCONT * 8 + 2;
+  localparam int LOAD_QUEUE_DESCRIPTORS = 4;
+  localparam int LOAD_QUEUE_QUANTUM = 131071;
+  localparam int LOAD_QUEUE_EARLY = 250;
+  localparam int LOAD_QUEUE_END_GAP = 2;
+  localparam int LOAD_QUEUE_TRIES = 4;
+
+  task automatic load_one_bank_queue_case(int accept_after, output int latency, output int after_accept,
+                                          output int after_end);
+    int a;
+    int b;
+    int gaps;
+    int commands;
+    int first_gap;
+    real rate;
+    fill_one_bank(FIGURE_ONE_BANK_FRAMES, 3);
+    for (int i = 0; i < LOAD_QUEUE_DESCRIPTORS; i++) begin
+      send(port_of(LOAD_QUEUE), 64);
+      for (int s = 0; s < 3; s++) send(port_of(8 + s), 64);
+    end
+    settle();
+    clear_taken();
+    record_all = 1'b1;
+    a = push_allocation(0, FIGURE_ONE_BANK_FRAMES * frame_bytes(mac_xgs, 64), 1'b0, FIGURE_STROBE_GAP, 1'b1,
+                        QUIET_BEFORE_STROBE + 1);
+
+    // accept the load a given time after the stream's strobe
+    while (!allocs[a].strobed) core_wait(1);
+    b = push_allocation(LOAD_TCONT, MAX_GRANT, 1'b0, LOAD_CYCLES, 1'b1, LOAD_QUEUE_END_GAP);
+    allocs[b].offer_at = allocs[a].strobe_cycle + accept_after;
+    wait_allocations();
+    record_all = 1'b0;
+
+    // judge the case
+    gaps = command_gaps(a, 0, 0, rate, commands, first_gap);
+    latency = allocs[b].latency;
+    after_accept = int'(allocs[b].strobe_cycle - allocs[b].accept_cycle);
+    after_end = int'(allocs[b].strobe_cycle - allocs[a].end_offer_cycle);
+    $display("load_one_bank: %s mode, one queue at position 2, accepted %0d cycles after the stream's strobe: stream %0.3f decisions a cycle, strobe %0d cycles after the acceptance and %0d after the stream's last command, start latency %0d cycles, %s",
+             mode_name(), allocs[b].accept_cycle - allocs[a].strobe_cycle, rate, after_accept, after_end, latency,
+             bound_note(b));
+    if (commands != FIGURE_ONE_BANK_FRAMES || allocs[b].commands != LOAD_QUEUE_DESCRIPTORS)
+      fail($sformatf("load_one_bank: %0d stream commands and %0d of queue %0d, expected %0d and %0d", commands,
+                     allocs[b].commands, LOAD_QUEUE, FIGURE_ONE_BANK_FRAMES, LOAD_QUEUE_DESCRIPTORS));
+    if (rate > LOAD_ONE_BANK_RATE)
+      fail($sformatf("load_one_bank: stream at %0.3f decisions a cycle, so its descriptors are not in one bank", rate));
+    if (allocs[b].accept_cycle - allocs[a].strobe_cycle != accept_after || !allocs[b].uncontended)
+      fail($sformatf("load_one_bank: allocation %0d accepted %0d cycles after the stream's strobe (%s), expected %0d",
+                     b, allocs[b].accept_cycle - allocs[a].strobe_cycle, contention[b], accept_after));
+    else if (latency > LOAD_ONE_BANK_LIMIT)
+      fail($sformatf("load_one_bank: start latency %0d cycles for one queue beside a one-bank stream, %s mode, bound %0d",
+                     latency, mode_name(), LOAD_ONE_BANK_LIMIT));
+    drain_all();
+    settle();
+  endtask
+
+  // Place the strobe 64 cycles after the acceptance, starting from an early acceptance
+  task automatic load_one_bank_queue(output int cases);
+    int accept_after;
+    int latency;
+    int after_accept;
+    int after_end;
+    $display("%0t ns: one queue of 4 descriptors loaded beside a one-bank stream of %0d, %s mode", $realtime,
+             FIGURE_ONE_BANK_FRAMES, mode_name());
+    set_quantum(0, LOAD_QUEUE_QUANTUM);
+    accept_after = LOAD_QUEUE_EARLY;
+    load_one_bank_queue_case(accept_after, latency, after_accept, after_end);
+    cases = 1;
+    for (int tries = 0; tries < LOAD_QUEUE_TRIES && (after_accept != LOAD_CYCLES || after_end != LOAD_QUEUE_END_GAP);
+         tries++) begin
+      accept_after += after_accept - LOAD_CYCLES - (after_end - LOAD_QUEUE_END_GAP);
+      load_one_bank_queue_case(accept_after, latency, after_accept, after_end);
+      cases++;
+    end
+    if (after_accept != LOAD_CYCLES || after_end != LOAD_QUEUE_END_GAP)
+      fail($sformatf("load_one_bank: one queue strobed %0d cycles after its acceptance and %0d after the stream's last command, expected %0d and %0d",
+                     after_accept, after_end, LOAD_CYCLES, LOAD_QUEUE_END_GAP));
+    $display("load_one_bank: one queue accepted %0d cycles after the stream's strobe and strobed %0d cycles after its acceptance, start latency %0d cycles, %s mode",
+             accept_after, after_accept, latency, mode_name());
+  endtask
+
   task automatic run_load_one_bank();
     int latency;
     int worst;
     int cases;
+    int queue_cases;
     start_run(1'b1);
     map_tcont(0);
     map_tcont(1);
@@ -394,6 +480,13 @@
                  load_placement_name(placement), mode_name());
       end
     end
+
+    // one queue behind a longer stream, in GPON mode and then in XGS mode
+    load_one_bank_queue(queue_cases);
+    cases += queue_cases;
+    switch_mode(1'b1);
+    load_one_bank_queue(queue_cases);
+    cases += queue_cases;
     $display("load_one_bank: %0d cases against a bound of %0d cycles", cases, LOAD_ONE_BANK_LIMIT);
     finish_run();
   endtask
