@@ -44,9 +44,9 @@ The bench drives every input 0.5 ns after the rising edge of its clock and sampl
 Runs
 ----
 
-The bench has thirty-three tests, selected with ``+test=NAME`` (``+seed=N`` changes the data and the clock phases). A comma-separated list (``+test=drr,drr_single``) runs its tests in turn in one simulation, each from its own reset and with the bench settings back at their start values. Each simulation prints ``BENCH PASS``, or ``BENCH FAIL`` and calls $error, once for all its tests. A watchdog ends a simulation after 1.5 ms of simulated time.
+The bench has thirty-three tests, selected with ``+test=NAME`` (``+seed=N`` changes the data and the clock phases). A comma-separated list (``+test=drr,drr_single``) runs its tests in turn in one simulation, each from its own reset and with the bench settings back at their start values. Each simulation prints ``BENCH PASS``, or ``BENCH FAIL`` and calls $error, once for all its tests. A watchdog ends a simulation after 3 ms of simulated time.
 
-The sign-off command takes at most twelve runs, so later tests share runs with older ones, as the bench entry of design.json lists them: ``mode_switch,quantum_held``, ``reset_traffic,stream_corners,reg_after_core_reset``, ``reset_sweep,enqueue_rate,enqueue_pace``, ``drain_refill,one_bank_lines,strobe_surplus``, ``load_enqueue,stream_load,enqueue_share,load_spacing``, ``drr,drr_single,enqueue_at_last_pick``, ``free_limit,list_timing,free_early``, ``successor,start_bound``, ``backpressure,drop_count_dequeue,output_ahead`` and ``gpon,one_bank,gpon_part_rest``. A run that fails drops its figures from the sign-off report, so workload and min_packets, whose figures the sign-off goals and the record read, run alone. load_one_bank and claim_load are in none of the runs, because they fail on the RTL (design-review case T7 and a load behind two successor claims), and a failing run would also fail the sign-off's mutant check. You can run each alone, for example with ``+test=claim_load``.
+The sign-off command takes at most twelve runs, so later tests share runs with older ones, as the bench entry of design.json lists them: ``mode_switch,quantum_held``, ``reset_traffic,stream_corners,reg_after_core_reset``, ``reset_sweep,enqueue_rate,enqueue_pace``, ``drain_refill,one_bank_lines,strobe_surplus``, ``load_enqueue,stream_load,enqueue_share,load_spacing``, ``drr,drr_single,enqueue_at_last_pick``, ``free_limit,list_timing,free_early``, ``successor,start_bound,claim_load``, ``backpressure,drop_count_dequeue,output_ahead`` and ``gpon,one_bank,gpon_part_rest,load_one_bank``. A run that fails drops its figures from the sign-off report, so workload and min_packets, whose figures the sign-off goals and the record read, run alone. You can run any test alone, for example with ``+test=claim_load``.
 
 .. list-table::
    :header-rows: 1

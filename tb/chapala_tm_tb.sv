@@ -1384,7 +1384,7 @@ module chapala_tm_tb;
   initial begin : watchdog
     real limit_us;
     string text;
-    limit_us = 1500.0;
+    limit_us = 3000.0;
     if ($value$plusargs("watchdog_us=%s", text)) limit_us = text.atoreal();
     #(limit_us * 1000.0);
     fatal($sformatf("watchdog: run still going after %0.0f us; %s", limit_us, port_state()));
