@@ -229,6 +229,6 @@ The stream of the queue under service and the chase of its two lists were added 
    * - T7
      - Chase reads go ahead of slot prefetches, and a stream queue whose descriptors all lie in one bank keeps that bank busy at one decision a cycle, so a load can take longer than the 64 cycles that the interface allows.
      - minor
-     - Open. With descriptors spread over the banks, a load of 16 prefetches took 41 to 42 cycles beside a stream at one decision a cycle (34 without). Beside a stream whose descriptors lie in one bank, the stream's chase reads and frees take that bank in every cycle, and the prefetches wait in order behind the first one that needs it. A load with a prefetch in that bank ended about 24 cycles after the stream's last command in either mode (seen with a probe of the slot array in a private build). Strobed 64 cycles after its acceptance, or after the stream's end if that comes later, such an allocation started in 7 cycles when the stream ended 37 cycles after the acceptance, and in 14 to 16, 26 to 28 and 28 to 31 cycles when it ended 49, 61 and 68 or more cycles after it, against the interface's 9. Loads whose prefetches all lie in other banks took 44 cycles and started in 7. The interface specification does not yet state this case.
-     - ``load_one_bank`` (fails in XGS and GPON mode with seeds 1 to 6, so it is in none of the sign-off runs), ``stream_corners`` (allocations loaded beside a streaming allocation start in 6 to 7 cycles)
+     - Fixed in RTL. A slot prefetch that was passed over once takes its bank in the next cycle, ahead of the chase, frees, pops and other refills, so it waits at most one cycle for the readers of its bank. Before the fix, the chase reads and frees of a stream whose descriptors lie in one bank took that bank in every cycle, and a load with a prefetch there ended about 24 cycles after the stream's last command, so an allocation strobed 64 cycles after its acceptance started up to 30 cycles after its strobe. Now every case starts in 7 cycles.
+     - ``load_one_bank`` (its 32 cases with 16 prefetches, and one queue in the stream's bank strobed 2 cycles after the stream's last command; seeds 1 to 6, XGS and GPON), ``stream_corners``
 
