@@ -96,16 +96,16 @@ chapala_tm,bench_start_latency_successor_cycles,6
 chapala_tm,bench_upstream_mbps,58991.1
 chapala_tm,bench_upstream_mbps_one_bank_64_bytes,36328
 chapala_tm,bench_upstream_mbps_one_bank_min_frames,9886.4
-chapala_tm,cell_area_um2,2.94548e+06
+chapala_tm,cell_area_um2,2.91863e+06
 chapala_tm,core_area_um2,6.44159e+06
 chapala_tm,die_area_um2,6.76e+06
-chapala_tm,excepted_endpoints,83480
+chapala_tm,excepted_endpoints,83564
 chapala_tm,exceptions,16
-chapala_tm,hold_slack_ns,0.106914
+chapala_tm,hold_slack_ns,0.108356
 chapala_tm,max_delays_ns,6.43
 chapala_tm,period_ns,6.43
-chapala_tm,power_mw,200.617
-chapala_tm,setup_slack_ns,0.205803
-chapala_tm,synth_cells,133493
-chapala_tm,timed_endpoints,251512
-chapala_tm,wire_length_um,1.11725e+07
+chapala_tm,power_mw,199.903
+chapala_tm,setup_slack_ns,0.233128
+chapala_tm,synth_cells,133552
+chapala_tm,timed_endpoints,251768
+chapala_tm,wire_length_um,1.16767e+07
