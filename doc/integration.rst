@@ -3,7 +3,7 @@ Integration notes
 
 Chapala-TM is delivered as one hard block, ``chapala_tm``, with an L-shaped outline in IHP SG13G2. Its north-east quarter is left free for the PHY's PCS and the MAC's transmit DMA, and the ports that they use face that notch. The switch port is on the west edge, and the register and scan ports are on the south edge. Signals inside the block use Metal1 to Metal5, its supplies come up to vertical TopMetal1 straps, and TopMetal2 over the block belongs to the chip. What each port does is specified in the interface specification. These notes give what you need to place, clock, power and test the block in the chip.
 
-These notes describe release 1.1, the layout of run r48: the RTL of release 1.0.1 with six defects repaired and the return record's unread quantum field removed, laid out from synthesis with the flow of release 1.0.1 (pins on the outline, the capture mode, parasitics extracted as sign-off extracts them, the timing ECO, the final stage's clock changes) and the two final-stage fixes of run r48. The sections Clock insertion, Hand-off views and Open items give r48's figures, the sections Outline and pins and Scan give those of the 1.0.1 layouts (runs r38 and r35) where a sentence names them, and the figures of the other sections (power grid and IR drop, port budgets, SRAMs) come from the release 1.0 layout (runs r31 and r32) and were not measured again, except where a sentence names a later run. The manifest in the hand-off folder names the commit and the run that its views were built from.
+These notes describe release 1.2, the layout of run r51: the RTL of release 1.1 with its two start latency repairs, laid out from synthesis with the flow of release 1.1. The sections Clock insertion, Hand-off views and Open items give r51's figures, the sections Outline and pins and Scan give those of the 1.0.1 layouts (runs r38 and r35) where a sentence names them, and the figures of the other sections (power grid and IR drop, port budgets, SRAMs) come from the release 1.0 layout (runs r31 and r32) and were not measured again, except where a sentence names a later run. The manifest in the hand-off folder names the commit and the run that its views were built from.
 
 Outline and pins
 ----------------
@@ -198,65 +198,65 @@ To use the budgets above, the MAC's notch registers must see the PON clock when 
    * - clk_xgs
      - xgs
      - slow
-     - 2.453 ns
-     - 2.630 to 2.976 ns
-     - 0.368 ns
+     - 2.253 ns
+     - 2.416 to 2.766 ns
+     - 0.409 ns
    * - clk_xgs
      - xgs
      - fast
-     - 1.208 ns
-     - 1.312 to 1.571 ns
-     - 0.259 ns
+     - 1.115 ns
+     - 1.229 to 1.518 ns
+     - 0.289 ns
    * - clk_gpon
      - gpon
      - slow
-     - 2.465 ns
-     - 2.649 to 2.996 ns
-     - 0.368 ns
+     - 2.265 ns
+     - 2.437 to 2.787 ns
+     - 0.409 ns
    * - clk_gpon
      - gpon
      - fast
-     - 1.219 ns
-     - 1.326 to 1.585 ns
-     - 0.259 ns
+     - 1.129 ns
+     - 1.247 to 1.536 ns
+     - 0.289 ns
    * - sw_clk
      - xgs and gpon
      - slow
-     - 1.655 ns
+     - 1.428 ns
      - 
      - 
    * - sw_clk
      - xgs and gpon
      - fast
-     - 0.765 ns
+     - 0.687 ns
      - 
      - 
    * - reg_clk
      - xgs and gpon
      - slow
-     - 2.993 ns
+     - 2.962 ns
      - 
      - 
    * - reg_clk
      - xgs and gpon
      - fast
-     - 1.334 ns
+     - 1.273 ns
      - 
      - 
    * - scan_clk
      - shift and capture
      - slow
-     - 2.653 ns
+     - 2.582 ns
      - 
      - 
    * - scan_clk
      - shift and capture
      - fast
-     - 1.345 ns
+     - 1.299 ns
      - 
      - 
 
-The mean arrivals come from the sessions that write the hand-off constraints, with the slow corner on maximum RC and the fast corner on minimum RC. The register ranges and skews come from the routed clock report (``make clock-report-routed``) on the final SPEF at nominal RC (run r48). The two rate modes differ by 11 to 20 ps, the delay of the other gate and port wire in the mux. XGS needs the tighter balance, because its notch budget is 2.572 ns. The mean arrivals are taken with the derates of the constraints and the corner parasitics, the register ranges with the late derate and nominal parasitics, so the two columns do not compare directly.
+The mean arrivals come from the sessions that write the hand-off constraints, with the slow corner on maximum RC and the fast corner on minimum RC. The register ranges and skews come from the routed clock report (``make clock-report-routed``) on the final SPEF at nominal RC (run r51). The two rate modes differ by 12 to 21 ps, the delay of the other gate and port wire in the mux. XGS needs the tighter balance, because its notch budget is 2.572 ns. The mean arrivals are taken with the derates of the constraints and the corner parasitics, the register ranges with the late derate and nominal parasitics, so the two columns do not compare directly.
 
 reg_clk arrives late because the final stage delays the root of the register port's tree by a chain of 13 buffers, about 1.2 ns at the slow corner, so that in shift mode, where scan_clk drives every tree, the port's flip-flops lie near the mean scan_clk arrival.
 
@@ -459,7 +459,7 @@ Hand-off views
 
 Each timing model was written in a session with only its own corner loaded, from its mode's constraints without the driving cells, so that no other corner's delays and no input driver enter its arcs. The models carry no derate, since the 5% derates of the constraints do not reach their arcs, so derate the block's cell at the chip level as you derate your own cells. The models leave out the clock-pair bounds of the constraints, so scan_in[4] and scan_in[5] show setup checks against sw_clk and reg_clk that do not apply in service.
 
-``make handoff`` reads each hand-off constraint file back into a fresh session with only the hand-off netlist and SPEF, once with the kit's cell Liberty (``libs.ref``, revision 0.1.4), which the layout stages time with, and once with the flow platform's copy that the sign-off command reads (revision 0.1.3). It fails on any negative setup or hold slack, and, with the kit's Liberty, unless the file gives the same worst slack as the project's own constraints on the routed database within 2 ps. One miss is listed as open by name and reads OPEN (see Open items at hand-off). The check was seen to fail on the release 1.0 views (five of twelve read-backs, run r34), and it fails on a copy of the XGS file with the clock at half its period. The figures below are from ``make handoff HANDOFF_RUN=r48`` on the layout of run r48 (worst slack, ns):
+``make handoff`` reads each hand-off constraint file back into a fresh session with only the hand-off netlist and SPEF, once with the kit's cell Liberty (``libs.ref``, revision 0.1.4), which the layout stages time with, and once with the flow platform's copy that the sign-off command reads (revision 0.1.3). It fails on any negative setup or hold slack, and, with the kit's Liberty, unless the file gives the same worst slack as the project's own constraints on the routed database within 2 ps. One miss is listed as open by name and reads OPEN (see Open items at hand-off). The check was seen to fail on the release 1.0 views (five of twelve read-backs, run r34), and it fails on a copy of the XGS file with the clock at half its period. The figures below are from ``make handoff HANDOFF_RUN=r51`` on the layout of run r51 (worst slack, ns):
 
 .. list-table::
    :header-rows: 1
@@ -472,60 +472,59 @@ Each timing model was written in a session with only its own corner loaded, from
      - Hold, sign-off Liberty
    * - xgs
      - slow
-     - -0.051 (open)
-     - +0.257
-     - +0.240
-     - +0.294
+     - -0.171 (open)
+     - +0.233
+     - +0.204
+     - +0.266
    * - xgs
      - fast
-     - +2.093
-     - +2.403
-     - +0.086
-     - +0.107
+     - +2.117
+     - +2.395
+     - +0.067
+     - +0.108
    * - gpon
      - slow
-     - +0.024
-     - +0.240
-     - +0.240
-     - +0.294
+     - +0.137
+     - +0.333
+     - +0.204
+     - +0.266
    * - gpon
      - fast
-     - +2.412
-     - +2.558
-     - +0.086
-     - +0.107
+     - +2.555
+     - +2.638
+     - +0.067
+     - +0.108
    * - shift
      - slow
-     - +1.341
-     - +1.335
-     - +0.240
-     - +0.294
+     - +0.599
+     - +0.620
+     - +0.057
+     - +0.266
    * - shift
      - fast
-     - +2.790
-     - +2.805
-     - +0.085
-     - +0.107
+     - +2.795
+     - +2.810
+     - +0.063
+     - +0.108
    * - capture
      - slow
-     - +1.341
-     - +1.335
-     - +0.240
-     - +0.294
+     - +0.599
+     - +0.620
+     - +0.057
+     - +0.266
    * - capture
      - fast
-     - +2.790
-     - +2.805
-     - +0.085
-     - +0.107
+     - +2.795
+     - +2.810
+     - +0.063
+     - +0.108
 
 Release 1.0's hand-off parasitics came from the router's own extractor, which reads up to 17% more capacitance on single nets than OpenRCX, and its read-back used only the kit's Liberty; its negative figures and their causes are in run r34.
 
 Open items at hand-off
 ----------------------
 
-- Setup at the slow corner in XGS mode misses with the kit's cell Liberty. The kit's ``libs.ref`` holds revision 0.1.4 of the cell Liberty; the sign-off command reads revision 0.1.3, from the flow platform. Their delay tables differ: the cells on the binding paths are 3 to 7% slower in 0.1.4. With 0.1.3 the hand-off views meet setup in every mode (+0.240 ns worst read back), and the sign-off command passes. With 0.1.4 they read -0.051 ns at xgs slow on the linked list's paths into the bank 0 next-pointer SRAM address, that is a period of about 6.48 ns (154.3 MHz) at that corner; gpon slow meets by +0.024 ns. Every other mode and corner, and hold everywhere, meets with either revision. The final stage clocks the next-pointer SRAMs early, so that they lead their capture registers as the specification's plan asks, and that lead comes off their address paths. Time the block with the Liberty revision that your chip signs off with; if it is 0.1.4, this path needs a change of the linked list's address logic.
-- The worst setup path of the sign-off command runs from scan_in[9] to the scan input of ``u_registers.write_data_q[6]`` in gpon mode at the slow corner: +0.206 ns against the 6.43 ns crossing limit that the scan inputs keep in service with their nominal 1 ns budget. Inside the core the worst is +0.313 ns at xgs slow, into ``u_slot_array.refill_next_q[3]``.
-- The core clock insertion at the slow corner is 2.996 ns in GPON mode and 2.976 ns in XGS mode, 4 and 24 ps under the 3.0 ns that the plan allows. Balance your tree against the figures of the table in Clock insertion.
-- Beside a stream queue whose descriptors all lie in one bank, an allocation whose load needs a prefetch from that bank starts up to 30 core cycles after its strobe, against the 9 that the interface specification gives (its section Start latency states the case). If your bandwidth maps strobe allocations 64 cycles after acceptance, allow for it.
+- Setup at the slow corner in XGS mode misses with the kit's cell Liberty. The kit's ``libs.ref`` holds revision 0.1.4 of the cell Liberty; the sign-off command reads revision 0.1.3, from the flow platform. Their delay tables differ: the cells on the binding paths are 3 to 7% slower in 0.1.4. With 0.1.3 the hand-off views meet setup in every mode (+0.233 ns worst read back), and the sign-off command passes. With 0.1.4 they read -0.171 ns at xgs slow on the linked list's paths into the SRAM addresses of banks 0 to 2, that is a period of about 6.60 ns (151.5 MHz) at that corner; gpon slow meets by +0.137 ns. Every other mode and corner, and hold everywhere, meets with either revision. The bank arbitration's terms for a waiting prefetch lengthen these paths, and the final stage clocks the next-pointer SRAMs early, so that they lead their capture registers as the specification's plan asks, and that lead comes off their address paths. Time the block with the Liberty revision that your chip signs off with; if it is 0.1.4, this path needs a change of the linked list's address logic.
+- The worst setup path of the sign-off command runs from ``u_linked_list.chase_bank_q[1]`` to the address of the bank 2 descriptor SRAM in xgs mode at the slow corner: +0.233 ns. In gpon mode the worst is +0.330 ns, from scan_in[5] to the scan input of ``u_registers.write_data_q[20]``, against the 6.43 ns crossing limit that the scan inputs keep in service with their nominal 1 ns budget.
+- The core clock insertion at the slow corner is 2.787 ns in GPON mode and 2.766 ns in XGS mode, 213 and 234 ps under the 3.0 ns that the plan allows. Balance your tree against the figures of the table in Clock insertion.
 - The SRAMs cannot be tested through their BIST ports (see SRAMs).
