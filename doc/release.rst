@@ -1,6 +1,95 @@
 Releases
 ########
 
+Release 1.2
+===========
+
+Release 1.2 of chapala_tm holds the RTL of release 1.1 with the two start latency repairs, laid out from synthesis
+(run r51). Its release run r52, a clean clone of commit 81d9b78 running ``make signoff SIGNOFF_FLAGS="-j 8 --release"``,
+ended in SIGNOFF PASS (30 checks, record 112 of 112 against runs/signoff.csv) with every own check passed. The stages came from the build folder of run r51, whose inputs they share, and CI dry run r53
+built the layout from an empty folder and passed 12 of 12 steps, with the same routed and final DEF. The hand-off views were built with ``make handoff HANDOFF_RUN=r51`` on
+commit e636f66, whose stage inputs are those of 81d9b78. The commits after 81d9b78 change documents and run records
+only.
+
+What changed from 1.1, and why
+------------------------------
+
+Each RTL change is made for a bench case that fails on the 1.1 RTL (run r50 gives the failures):
+
+- A successor claim stayed in the load engine while the eight quanta were read after the queue table's answer, so a
+  claim that waited for its T-CONT's hand-over held up the next load by 12 more cycles, and an allocation loaded
+  behind it started up to 16 cycles after its strobe (bench run claim_load). The slot array now reads the quanta as
+  every load begins, and a claim whose quanta are in leaves with the table's answer. A QUANTUM write still reaches
+  every allocation accepted after its acknowledge.
+- The chase reads and frees of a stream whose descriptors lie in one bank took that bank in every cycle, ahead of
+  the slot prefetches, so a load with a prefetch there ended after the stream and its allocation started up to 30
+  cycles after its strobe (design review case T7, bench run load_one_bank). A prefetch that was passed over once
+  now takes its bank in the next cycle, after the writes only. Its bank is marked busy for the other readers from
+  registers alone, because the first layout attempt, with the bank test on the cycle's writes, missed setup by
+  0.357 ns after the clock tree.
+
+Both bench runs are now in the sign-off runs, and the bench's watchdog is 3 ms of simulated time. The interface
+specification states the start latency allowance for GPON pick drops that holds (about 3 to 5 cycles for every drop
+while the first command is held), gives the decision rates under enqueue load as lower bounds for any phase between
+sw_clk and the core clock, and no longer lists a case that misses the start latency bound. The flow is unchanged.
+
+Figures against the targets
+---------------------------
+
+The README's table gives every figure of runs r51 and r52. The ones that moved from 1.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - 1.1 (r48)
+     - 1.2 (r51, r52)
+   * - Start latency, load behind a successor claim (claim_load)
+     - 7 to 16 cycles
+     - 7 cycles
+   * - Start latency, load beside a one-bank stream (load_one_bank)
+     - 7 to 30 cycles
+     - 7 cycles
+   * - Setup slack, sign-off command, worst
+     - +0.206 ns
+     - +0.233 ns
+   * - Hold slack, sign-off command, worst
+     - +0.107 ns
+     - +0.108 ns
+   * - Hand-off xgs slow setup with the kit's Liberty 0.1.4 (open)
+     - -0.051 ns
+     - -0.171 ns
+   * - Core insertion and skew, slow
+     - 2.996 and 0.368 ns
+     - 2.787 and 0.409 ns
+   * - Upstream throughput, workload
+     - 57,067 Mb/s
+     - 58,991 Mb/s
+   * - Upstream throughput, sixteen one-bank queues at 1 to 8 bytes (open)
+     - 9,897 Mb/s
+     - 9,886 Mb/s
+   * - Cells after synthesis
+     - 133,493
+     - 133,552
+   * - Wire length
+     - 11.17 m
+     - 11.68 m
+   * - Power, workload run
+     - 200.6 mW
+     - 199.9 mW
+
+Open items
+----------
+
+- One decision per cycle holds only without enqueues (at least 0.59 with one enqueue every 4 to 8 cycles), and a
+  queue whose descriptors lie in one bank gets 0.51; at minimum frames sixteen such queues fall 0.7% under the
+  XGS-PON line rate.
+- With the kit's cell Liberty revision 0.1.4, xgs slow setup misses by 0.171 ns on the linked list's paths into the
+  SRAM addresses of banks 0 to 2; the flow gate holds the ECO's figure (-0.163 ns) and the hand-off read-back lists
+  it. The waiting prefetch's arbitration terms lengthened these paths.
+- Eight mutants survive the bench, the same eight as on release 1.1 (registers never reset in the statistics unit and the classifier, a statistics SRAM clock inverted, a descriptor SRAM enable stuck at 1, three queue table conditions and a bit of the linked list's initialization counter); run r45 traced them to the ports, by reasoning and simulation. Mutant 107 survives when its proof does not finish in time.
+- The full rule deck was not run on this layout, and neither protocol model was run again for the repairs.
+
 Release 1.1
 ===========
 

@@ -332,6 +332,8 @@ The sign-off command builds the bench in Verilator from the ``bench`` entry of d
 Results
 -------
 
+On commit 81d9b78 (release run r52) all twelve runs pass in the sign-off command's bench with seed 1, claim_load and load_one_bank included. Both fail on the RTL of release 1.1 (run r50): claim_load in 67 to 70 of its 104 cases with seeds 1 to 3 (up to 16 cycles), and the one-bank case of load_one_bank at 15 cycles. On the repaired RTL every case of both starts in 7 cycles. Mutants 26 of 30 and 15 of 20 (the survivors of run r45 and 107), coverage 99.5% of lines and 99.0% of branches.
+
 On commit 97a6241 (run r40) all twelve runs pass in the sign-off command's bench with seed 1, the six defect cases and the three measurement runs included, and on commit 101ece6 (run r41) they pass with the four runs added for the interface specification's corrections. The six defect cases were run on the RTL of release 1.0.1 first, where each failed:
 
 .. list-table::
