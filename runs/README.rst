@@ -505,6 +505,16 @@ Each row is one run of the flow or of synthesis on the full-size design. Slack i
      - 0
      - 12 of 12 steps in 84 minutes; routed and final DEF equal to r51's byte for byte; mutants 26 of 30 and 15 of 20
 
+   * - r54
+     - 
+     - scratch bench sweep of a load accepted near the hand-over of the same T-CONT (not kept in the tree)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - an acceptance 6 to 11 cycles before the previous allocation's end delays its successor by 1 to 6 cycles
+
 Records
 -------
 
@@ -539,3 +549,4 @@ Records
 * ``r48_release.rst``: release 1.1, the return record without its quantum field, the first release attempt r44 and the two final-stage fixes that it called for, the record and the release run
 * ``r50_start_latency_repairs.rst``: the two start latency repairs with their bench cases before and after, the decision rates over 24 seeds, and the first layout attempt
 * ``r51_release.rst``: release 1.2, the layout of run r51, its record, hand-off, release run r52 and CI dry run r53
+* ``r54_load_at_handover.rst``: the window in which another allocation's load delays the hand-over to a successor of the same T-CONT, and the condition that the interface specification now lists
