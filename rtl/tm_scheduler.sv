@@ -718,6 +718,9 @@ module tm_scheduler #(
                 dequeue_here = drop_q[queue] || (fits[queue] && last_q[queue]);
                 unseen = enqueued_q[queue] || enqueue_now[queue];
 
+                // reload the class in every cycle, so that a class write reaches a queue picked in every cycle
+                class_hot_q[queue] <= 4'd1 << queue_class[queue];
+
                 // keep the cases of every queue
                 more_second_q[queue] <= more_second[queue];
                 second_eligible_q[queue] <= second_eligible[queue];
@@ -791,7 +794,6 @@ module tm_scheduler #(
                     backlogged_q[queue] <= use_backlogged[queue];
                     eligible_q[queue] <= use_eligible[queue];
                     waiting_q[queue] <= use_waiting[queue];
-                    class_hot_q[queue] <= 4'd1 << queue_class[queue];
                     drop_q[queue] <= use_drop[queue];
                     frame_q[queue] <= use_frame[queue];
                     payload_q[queue] <= use_payload[queue];
@@ -802,7 +804,6 @@ module tm_scheduler #(
                     backlogged_q[queue] <= backlogged[queue];
                     eligible_q[queue] <= eligible[queue];
                     waiting_q[queue] <= waiting[queue];
-                    class_hot_q[queue] <= 4'd1 << queue_class[queue];
                     drop_q[queue] <= drop_head[queue];
                     frame_q[queue] <= frame[queue];
                     payload_q[queue] <= payload[queue];
