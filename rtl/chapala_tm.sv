@@ -141,6 +141,7 @@ module chapala_tm #(
     logic         slot_refill_ready;
     logic [9:0]   slot_refill_index;
     logic [7:0]   slot_refill_tag;
+    logic         slot_refill_urgent;
     logic         refill_response_valid;
     logic         refill_response_set;
     logic [7:0]   refill_response_tag;
@@ -441,6 +442,7 @@ module chapala_tm #(
         .slot_refill_ready         (slot_refill_ready),
         .slot_refill_index         (slot_refill_index),
         .slot_refill_tag           (slot_refill_tag),
+        .slot_refill_urgent        (slot_refill_urgent),
         .refill_response_valid     (refill_response_valid),
         .refill_response_set       (refill_response_set),
         .refill_response_tag       (refill_response_tag),
@@ -596,6 +598,7 @@ module chapala_tm #(
         .slot_refill_ready         (slot_refill_ready),
         .slot_refill_index         (slot_refill_index),
         .slot_refill_tag           (slot_refill_tag),
+        .slot_refill_urgent        (slot_refill_urgent),
         .refill_response_valid     (refill_response_valid),
         .refill_response_set       (refill_response_set),
         .refill_response_tag       (refill_response_tag),

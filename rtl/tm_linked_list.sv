@@ -41,6 +41,7 @@ module tm_linked_list (
     output logic        slot_refill_ready,
     input  logic [9:0]  slot_refill_index,
     input  logic [7:0]  slot_refill_tag,
+    input  logic        slot_refill_urgent,
     output logic        refill_response_valid,
     output logic        refill_response_set,
     output logic [7:0]  refill_response_tag,
@@ -198,20 +199,8 @@ module tm_linked_list (
             descriptor_busy[descriptor_write_index[9:8]] = 1'b1;
         end
 
-        // A prefetch passed over once goes ahead of every reader. Otherwise the chase reads and frees of a
-        // stream whose entries lie in one bank would hold the bank in every cycle until the stream ends.
-        // The bank is held from registers alone, even in a cycle where a write takes it, to keep the late
-        // link inputs off the chase, free and pop paths.
-        slot_ahead = init_done_q && slot_waited_q && slot_level_q != 2'd0;
-        slot_ahead_bank = slot_head_index[9:8];
-        slot_first = slot_ahead && !next_busy[slot_ahead_bank] && !descriptor_busy[slot_ahead_bank];
-        if (slot_ahead) begin
-            next_busy[slot_ahead_bank] = 1'b1;
-            descriptor_busy[slot_ahead_bank] = 1'b1;
-        end
-
-        // The chase comes after the writes and a waiting prefetch, and before frees, pops and other refills. It
-        // reads only entries whose link was served before its credit arrived, so it waits only behind these.
+        // The chase comes after the writes and before frees, pops and refills. It reads only entries whose
+        // link was served before its credit arrived, so it never needs to wait behind a lower port user.
         chase_go = 1'b0;
         chase_list = chase_turn_q;
         for (int step = 1; step >= 0; step--) begin
@@ -228,6 +217,18 @@ module tm_linked_list (
         if (chase_go) begin
             next_busy[chase_bank] = 1'b1;
             descriptor_busy[chase_bank] = 1'b1;
+        end
+
+        // An urgent prefetch passed over once goes ahead of frees, pops and set refills, but never of the chase.
+        // A stream whose entries lie in one bank needs that bank for a chase read and a free per decision, so each
+        // such turn costs the stream a cycle, and only the allocation that starts next may take it. The bank is
+        // marked from registers alone to keep the late link inputs off the free and pop paths.
+        slot_ahead = init_done_q && slot_waited_q && slot_level_q != 2'd0 && slot_refill_urgent;
+        slot_ahead_bank = slot_head_index[9:8];
+        slot_first = slot_ahead && !next_busy[slot_ahead_bank] && !descriptor_busy[slot_ahead_bank];
+        if (slot_ahead) begin
+            next_busy[slot_ahead_bank] = 1'b1;
+            descriptor_busy[slot_ahead_bank] = 1'b1;
         end
 
         free_go = init_done_q && free_level_q != 4'd0 && !next_busy[free_bank] && pop_wait_q[free_bank] == 2'd0;

@@ -58,6 +58,7 @@ module tm_slot_array #(
     input  logic         slot_refill_ready,
     output logic [9:0]   slot_refill_index,
     output logic [7:0]   slot_refill_tag,
+    output logic         slot_refill_urgent,
     input  logic         refill_response_valid,
     input  logic         refill_response_set,
     input  logic [7:0]   refill_response_tag,
@@ -348,6 +349,7 @@ module tm_slot_array #(
             slot_refill_valid <= 1'b0;
             slot_refill_index <= '0;
             slot_refill_tag <= '0;
+            slot_refill_urgent <= 1'b0;
             copy_waiting_q <= 1'b0;
             copy_beat_q <= '0;
             copy_slot_q <= '0;
@@ -365,6 +367,10 @@ module tm_slot_array #(
                                 ? {!order_tail_q[ORDER_BITS-1], {(ORDER_BITS-1){1'b0}}}
                                 : order_tail_q + 1'b1;
             end
+
+            // Mark the prefetches urgent while the loading slot is the next to start, with no allocation waiting in
+            // the standby set before it. Only then may they take turns from a running stream.
+            slot_refill_urgent <= load_state_q == LOAD_PREFETCH && order_load_q == order_copy_q && standby_free;
 
             // load the oldest queued slot
             if (slot_refill_valid && slot_refill_ready) begin
