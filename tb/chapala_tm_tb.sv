@@ -2,7 +2,14 @@
 
 `timescale 1ns / 1ps
 
-module chapala_tm_tb;
+// Context slots of the block under test, also set from a file list by the define
+`ifndef BENCH_SLOTS
+`define BENCH_SLOTS 2
+`endif
+
+module chapala_tm_tb #(
+  parameter int SLOTS = `BENCH_SLOTS
+);
 
   import tm_reference_model::*;
 
@@ -12,7 +19,6 @@ module chapala_tm_tb;
   localparam int STARTUP_LIMIT = 9;
   localparam int DBRU_LIMIT = 9;
   localparam int LOAD_CYCLES = 64;
-  localparam int SLOTS = 2;
   localparam int SAME_TCONT_GAP = 16;
   localparam int TWO_BEFORE_GAP = 32;
   localparam int QUIET_BEFORE_STROBE = 10;
@@ -60,7 +66,9 @@ module chapala_tm_tb;
   logic [15:0]   scan_in;
   logic [15:0]   scan_out;
 
-  chapala_tm dut (
+  chapala_tm #(
+    .NUM_SLOTS(SLOTS)
+  ) dut (
     .clk_xgs        (clk_xgs),
     .clk_gpon       (clk_gpon),
     .core_rst_n     (core_rst_n),
@@ -1307,6 +1315,7 @@ module chapala_tm_tb;
       if (tests_run > 0) bench_defaults();
       tests_run++;
       $display("test %s seed %0d, clk_xgs period %0.3f ns", test_name, seed, xgs_period_ns);
+      if (tests_run == 1) $display("bench: %0d context slots", SLOTS);
       run_test();
     end
     end_run();

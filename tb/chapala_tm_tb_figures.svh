@@ -23,8 +23,10 @@
   localparam real BOUND_ENQUEUE_OTHER_TCONT_GPON = 0.70;
   localparam real BOUND_ONE_BANK = 0.50;
   localparam real BOUND_ONE_BANK_GPON = 0.50;
-  localparam real BOUND_LINE_MIN_FRAMES_MBPS = 9850.0;
-  localparam real BOUND_LINE_64_BYTES_MBPS = 36000.0;
+
+  // One-bank line rates, the figures of the interface specification themselves
+  localparam real BOUND_LINE_MIN_FRAMES_MBPS = 9897.0;
+  localparam real BOUND_LINE_64_BYTES_MBPS = 36400.0;
 
   // Shortest and longest spacing between the commands of one queue, in cycles, over the spacings above one
   // cycle. The first long spacing is reported by the index of the command that ends it.
