@@ -1327,6 +1327,7 @@ module chapala_tm_tb #(
       "enqueue_pace": run_enqueue_pace();
       "one_bank": run_one_bank();
       "one_bank_lines": run_one_bank_lines();
+      "one_bank_held": run_one_bank_held();
       "load_one_bank": run_load_one_bank();
       "workload": run_workload();
       "mode_switch": run_mode_switch();

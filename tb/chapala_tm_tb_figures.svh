@@ -289,6 +289,167 @@
     finish_run();
   endtask
 
+  // Line rate of the one-bank queues with a limit on allocations in flight
+  // The input of one_bank_lines, sent by a MAC that keeps at most HELD_IN_FLIGHT allocations accepted and not ended
+  // and offers the next one once the last command of one is taken. The rate counts the frame bytes over the core
+  // cycles from the first command to the last.
+  localparam int HELD_IN_FLIGHT = 4;
+  localparam int HELD_QUANTUM_MIN = 16392;
+  localparam int HELD_QUANTUM_MAX = 131071;
+
+  // Count the allocations of FIGURE_LINE_GRANT bytes that a T-CONT's two queues need in XGS mode
+  // The class 0 queue goes first. A head that does not fit is cut to the grant left less its header, in
+  // multiples of 4 bytes, and the rest opens the next allocation.
+  function automatic int line_allocations(int tcont);
+    int count;
+    int left;
+    int unsent;
+    int payload;
+    count = 0;
+    left = 0;
+    for (int q = tcont * 8; q < tcont * 8 + 2; q++)
+      for (int i = 0; i < model.fifo[q].size(); i++) begin
+        unsent = model.fifo[q][i].length - model.fifo[q][i].sent;
+        while (unsent > 0) begin
+          if (left < smallest_frame(1'b1)) begin
+            count++;
+            left = FIGURE_LINE_GRANT;
+          end
+          if (frame_bytes(1'b1, unsent) <= left) begin
+            left -= frame_bytes(1'b1, unsent);
+            unsent = 0;
+          end else begin
+            payload = (left - 8) / 4 * 4;
+            left -= 8 + payload;
+            unsent -= payload;
+          end
+        end
+      end
+    return count;
+  endfunction
+
+  // Step to the next core cycle, after the bench has sampled the ports and before it drives them
+  task automatic held_cycle(inout int most);
+    core_wait(1);
+    #(DRIVE_NS / 2.0);
+    if (accepted_count - ended_count > most) most = accepted_count - ended_count;
+  endtask
+
+  task automatic measure_line_held(string figure, int length_min, int length_max, real bound);
+    int first;
+    int last;
+    int needed[8];
+    int rounds;
+    int most;
+    int behind;
+    int sent[16];
+    longint packets[16];
+    longint commands;
+    longint bytes;
+    longint cycles;
+    longint lost;
+    real mbps;
+    for (int i = 0; i < FIGURE_LINE_QUEUES; i++) begin
+      sent[i] = 0;
+      packets[i] = model.tx_packets[i / 2 * 8 + i % 2];
+    end
+    for (int i = 0; i < FIGURE_LINE_DESCRIPTORS; i++) begin
+      send(port_of((i % FIGURE_LINE_QUEUES) / 2 * 8 + i % 2), rnd_range(length_min, length_max));
+      sent[i % FIGURE_LINE_QUEUES]++;
+    end
+    settle();
+
+    // plan the allocations that the backlog needs
+    rounds = 0;
+    for (int t = 0; t < 8; t++) begin
+      needed[t] = line_allocations(t);
+      if (needed[t] > rounds) rounds = needed[t];
+    end
+
+    // offer them for the eight T-CONTs in turn, each once fewer than HELD_IN_FLIGHT are out
+    first = allocs.size();
+    commands = total_commands;
+    most = 0;
+    for (int r = 0; r < rounds; r++)
+      for (int t = 0; t < 8; t++) begin
+        if (r >= needed[t]) continue;
+        while (allocs.size() - ended_count >= HELD_IN_FLIGHT) held_cycle(most);
+        void'(allocate(t, FIGURE_LINE_GRANT, 1'b0));
+      end
+    wait_allocations();
+    last = allocs.size() - 1;
+    commands = total_commands - commands;
+
+    // rate from the first command to the last
+    bytes = 0;
+    behind = 0;
+    lost = 0;
+    for (int k = first; k <= last; k++) begin
+      bytes += allocs[k].frame_sum;
+      if (k > first) begin
+        lost += allocs[k].first_cycle - allocs[k - 1].end_cycle - 1;
+        if (!allocs[k].at_strobe) behind++;
+      end
+    end
+    cycles = allocs[last].end_cycle - allocs[first].first_cycle;
+    mbps = real'(bytes) * 8.0 / (real'(cycles) * xgs_period_ns) * 1000.0;
+    $display("%s: %0d allocations, at most %0d accepted and not ended, %0d started behind the one before, %0d commands",
+             figure, last - first + 1, most, behind, commands);
+    $display("%s: %0d frame bytes in %0d cycles from the first command to the last, %0.2f bytes a cycle, %0d cycles without a command between allocations",
+             figure, bytes, cycles, real'(bytes) / real'(cycles), lost);
+    $display("FIGURE %s %0.2f", figure, mbps);
+
+    // judge the pass
+    for (int i = 0; i < FIGURE_LINE_QUEUES; i++) begin
+      packets[i] = model.tx_packets[i / 2 * 8 + i % 2] - packets[i];
+      if (packets[i] != sent[i])
+        fail($sformatf("%s: queue %0d sent %0d packets, %0d descriptors were sent to it", figure, i / 2 * 8 + i % 2,
+                       packets[i], sent[i]));
+    end
+    if (model.queued_descriptors() != 0) fail($sformatf("%s: %0d descriptors left", figure, model.queued_descriptors()));
+    if (most > HELD_IN_FLIGHT)
+      fail($sformatf("%s: %0d allocations accepted and not ended, limit %0d", figure, most, HELD_IN_FLIGHT));
+    if (last_cmd_ready_low >= allocs[first].strobe_cycle) fail($sformatf("%s: cmd_ready fell during the run", figure));
+    if (mbps < bound) fail($sformatf("%s: %0.2f Mb/s, bound %0.2f", figure, mbps, bound));
+  endtask
+
+  task automatic run_one_bank_held();
+    int quantum[8];
+    int large_quanta;
+    int pick;
+    start_run(1'b1);
+    for (int t = 0; t < 8; t++) begin
+      map_tcont(t);
+      set_queue(t * 8 + 1, 2047, 1);
+    end
+
+    // draw each T-CONT's quantum, the default or a large one, with both kinds present
+    large_quanta = 0;
+    for (int t = 0; t < 8; t++) begin
+      quantum[t] = chance(50) ? rnd_range(HELD_QUANTUM_MIN, HELD_QUANTUM_MAX) : 0;
+      if (quantum[t] != 0) large_quanta++;
+    end
+    pick = rnd_range(0, 7);
+    if (large_quanta == 0) quantum[pick] = rnd_range(HELD_QUANTUM_MIN, HELD_QUANTUM_MAX);
+    if (large_quanta == 8) quantum[pick] = 0;
+    for (int t = 0; t < 8; t++) begin
+      if (quantum[t] == 0) continue;
+      set_quantum(t * 8, quantum[t]);
+      set_quantum(t * 8 + 1, quantum[t]);
+    end
+    $display("%0t ns: quanta of T-CONTs 0 to 7: %0d %0d %0d %0d %0d %0d %0d %0d", $realtime, quantum[0], quantum[1],
+             quantum[2], quantum[3], quantum[4], quantum[5], quantum[6], quantum[7]);
+
+    $display("%0t ns: %0d descriptors of 1 to 8 bytes on %0d queues, at most %0d allocations in flight", $realtime,
+             FIGURE_LINE_DESCRIPTORS, FIGURE_LINE_QUEUES, HELD_IN_FLIGHT);
+    measure_line_held("upstream_mbps_one_bank_min_frames_held", 1, 8, BOUND_LINE_MIN_FRAMES_MBPS);
+
+    $display("%0t ns: %0d descriptors of 64 bytes on %0d queues, at most %0d allocations in flight", $realtime,
+             FIGURE_LINE_DESCRIPTORS, FIGURE_LINE_QUEUES, HELD_IN_FLIGHT);
+    measure_line_held("upstream_mbps_one_bank_64_bytes_held", 64, 64, BOUND_LINE_64_BYTES_MBPS);
+    finish_run();
+  endtask
+
   // Start latency of an allocation loaded beside a one-bank stream
   // Queue 0 streams from one bank and T-CONT 2 is accepted with a few stream commands left, so that its load runs
   // while the stream's chase reads and frees take that bank in every cycle. T-CONT 2 is strobed 64 cycles after its
