@@ -34,6 +34,10 @@ $(CHECK_DIR)/random_start.f: $(CHECK_DIR)/bench.f tests/random_start_tb.sv
 	@cat $< > $@
 	@echo tests/random_start_tb.sv >> $@
 
+$(CHECK_DIR)/slots.f: $(CHECK_DIR)/bench.f
+	@printf '%s\n' +define+BENCH_SLOTS=$(SLOTS_LARGEST) > $@
+	@cat $< >> $@
+
 $(CHECK_DIR)/selftest.f: tb/tm_reference_model.sv tests/model_selftest.sv
 	@mkdir -p $(CHECK_DIR)
 	@printf '%s\n' tb/tm_reference_model.sv tests/model_selftest.sv > $@
@@ -78,6 +82,21 @@ check-random-start: $(CHECK_DIR)/bench.f $(CHECK_DIR)/random_start.f
 	@grep -m3 '^ERROR' $(CHECK_DIR)/random_start_bad.log || true
 	@grep -q '^BENCH FAIL: [0-9]* errors' $(CHECK_DIR)/random_start_bad.log || { echo "the run passed without a reset"; exit 1; }
 	@echo "random start: PASS, and the bad input was caught"
+
+# One-bank line rates, with allocations held in flight and with all of them queued at once, at the largest slot
+# count that the block takes
+SLOTS_LARGEST := 10
+SLOTS_RUNS := one_bank_held,one_bank_lines
+
+.PHONY: check-slots
+check-slots: $(CHECK_DIR)/slots.f
+	@echo "$(SLOTS_RUNS) with $(SLOTS_LARGEST) context slots"
+	@$(call sim_run,$<,chapala_tm_tb,1) +test=$(SLOTS_RUNS) > $(CHECK_DIR)/slots.log 2>&1 || true
+	@grep -q '^bench: $(SLOTS_LARGEST) context slots' $(CHECK_DIR)/slots.log || \
+	  { echo "the bench was not built with $(SLOTS_LARGEST) context slots"; exit 1; }
+	@grep '^FIGURE' $(CHECK_DIR)/slots.log || true
+	@grep -q '^BENCH PASS' $(CHECK_DIR)/slots.log || { grep -m5 -E '^(ERROR|BENCH FAIL)' $(CHECK_DIR)/slots.log; exit 1; }
+	@echo "$(SLOTS_RUNS) with $(SLOTS_LARGEST) context slots: PASS"
 
 # Core clock phases through the mode-change run, and a skewed clk_xgs against 3.1 ns, which must fail
 .PHONY: check-phase
@@ -140,6 +159,6 @@ check-bound: $(CHECK_DIR)/bound.f $(CHECK_DIR)/bound_bad.f $(CHECK_DIR)/bound_pu
 	@echo "bound checks: PASS, and both bad inputs were caught"
 
 .PHONY: own-checks
-own-checks: check-model check-x check-random-start check-phase check-bound
+own-checks: check-model check-x check-random-start check-phase check-bound check-slots
 
 endif
