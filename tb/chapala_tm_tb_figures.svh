@@ -24,8 +24,9 @@
   localparam real BOUND_ONE_BANK = 0.50;
   localparam real BOUND_ONE_BANK_GPON = 0.50;
 
-  // One-bank line rates, the figures of the interface specification themselves
-  localparam real BOUND_LINE_MIN_FRAMES_MBPS = 9897.0;
+  // One-bank line rates, the figures of the interface specification
+  // The specification gives whole Mb/s, so the minimum-frame bound is its 9,897 less half a unit.
+  localparam real BOUND_LINE_MIN_FRAMES_MBPS = 9896.5;
   localparam real BOUND_LINE_64_BYTES_MBPS = 36400.0;
 
   // Shortest and longest spacing between the commands of one queue, in cycles, over the spacings above one
