@@ -1347,6 +1347,7 @@ module chapala_tm_tb;
       "load_spacing": run_load_spacing();
       "claim_load": run_claim_load();
       "reg_after_core_reset": run_reg_after_core_reset();
+      "class_change": run_class_change();
       default: fatal($sformatf("unknown test %s", test_name));
     endcase
   endtask

@@ -461,3 +461,230 @@
     if (data[23:0] != expected) fatal("queue 56 never reached its 250 descriptors");
     finish_run();
   endtask
+
+  // QUEUE_CONFIG class writes while a queue streams
+  // Queue A of T-CONT 20 holds 120 descriptors and runs at one decision a cycle (spread over the banks) or one in
+  // two cycles (each descriptor followed by three spacers to T-CONT 21, so that all of A lies in one bank). The
+  // write moves A from class 1 to class 3 past queue B (class 2) in case 1, or to class 2 past queue C (class 1)
+  // in case 2. Cycles are counted from the allocation's acceptance, and the write request is swept across the
+  // strobe and A's run.
+  localparam int CLASS_TCONT = 20;
+  localparam int CLASS_SPACER_TCONT = 21;
+  localparam int CLASS_RUN = 120;
+  localparam int CLASS_OTHER = 4;
+  localparam int CLASS_QUANTUM = 131071;
+  localparam int CLASS_STROBE_GAP = 72;
+  localparam int CLASS_WAITING = 6;
+  localparam int CLASS_REQUEST_FIRST = 40;
+  localparam int CLASS_REQUEST_LAST = 140;
+  localparam int CLASS_REQUEST_STEP = 10;
+  localparam int CLASS_REQUEST_STEP_ONE_BANK = 20;
+  localparam real CLASS_SPREAD_RATE = 0.8;
+  localparam real CLASS_ONE_BANK_RATE = 0.6;
+
+  int class_cases;
+  int class_failed;
+
+  // Decisions a cycle over the longest run of commands of one queue with no other queue between
+  function automatic real longest_run_rate(int k, int queue, output int length);
+    int run;
+    longint first;
+    real rate;
+    run = 0;
+    first = 0;
+    length = 0;
+    rate = 0.0;
+    foreach (taken_cycles[i]) begin
+      if (taken_allocs[i] != k) continue;
+      if (taken_queues[i] != queue) begin
+        run = 0;
+        continue;
+      end
+      if (run == 0) first = taken_cycles[i];
+      run++;
+      if (run > length && taken_cycles[i] > first) begin
+        length = run;
+        rate = real'(run - 1) / real'(taken_cycles[i] - first);
+      end
+    end
+    return rate;
+  endfunction
+
+  task automatic class_change_case(int kind, bit one_bank, int request_at);
+    int t;
+    int a;
+    int b;
+    int c;
+    int other;
+    int k;
+    int lead;
+    int new_class;
+    int run_length;
+    int a_total;
+    int b_total;
+    int c_total;
+    int a_late;
+    int a_ahead;
+    int a_between;
+    int other_seen;
+    int other_first;
+    longint accept;
+    longint request_cycle;
+    longint ack_cycle;
+    real rate;
+    bit broken;
+    string setup;
+    string mode;
+    t = CLASS_TCONT;
+    a = t * 8 + 1;
+    b = t * 8 + 2;
+    c = t * 8 + 3;
+    other = (kind == 1) ? b : c;
+    new_class = (kind == 1) ? 3 : 2;
+    mode = mac_xgs ? "XGS" : "GPON";
+
+    // fill A, then B and, in case 2, C
+    set_queue(a, 2047, 1);
+    for (int i = 0; i < CLASS_RUN; i++) begin
+      send(port_of(a), 64);
+      if (one_bank) for (int s = 0; s < 3; s++) send(port_of(CLASS_SPACER_TCONT * 8 + s), 64);
+    end
+    fill_queue(b, CLASS_OTHER, 64, 64);
+    if (kind == 2) fill_queue(c, CLASS_OTHER, 64, 64);
+    settle();
+
+    // one allocation with the write requested request_at cycles after its acceptance
+    model.set_traffic(t);
+    clear_taken();
+    record_all = 1'b1;
+    k = push_allocation(t, MAX_GRANT, 1'b0, CLASS_STROBE_GAP, 1'b1, QUIET_BEFORE_STROBE + 1);
+    while (!allocs[k].accepted) core_wait(1);
+    accept = allocs[k].accept_cycle;
+    request_cycle = -1;
+    ack_cycle = -1;
+
+    // The request is sampled one to two reg_clk edges after reg_write is called, so the call leads it.
+    lead = mac_xgs ? 4 : 2;
+    fork
+      begin
+        do @(posedge reg_clk); while (reg_req !== 1'b1);
+        request_cycle = core_cycle - accept;
+        do @(posedge reg_clk); while (reg_ack !== 1'b1);
+        ack_cycle = core_cycle - accept;
+      end
+      begin
+        while (core_cycle < accept + request_at - lead) core_wait(1);
+        set_queue(a, 2047, new_class);
+      end
+      wait_allocation(k);
+    join
+    record_all = 1'b0;
+
+    // count the commands around the acknowledge
+    a_total = 0;
+    b_total = 0;
+    c_total = 0;
+    a_late = 0;
+    a_ahead = 0;
+    a_between = 0;
+    other_seen = 0;
+    other_first = -1;
+    foreach (taken_cycles[i]) begin
+      if (taken_allocs[i] != k) continue;
+      if (taken_queues[i] == a) begin
+        a_total++;
+        if (taken_cycles[i] - accept > ack_cycle) begin
+          a_late++;
+          if (other_seen == 0) a_ahead++;
+          else if (other_seen < CLASS_OTHER) a_between++;
+        end
+      end
+      if (taken_queues[i] == b) b_total++;
+      if (taken_queues[i] == c) c_total++;
+      if (taken_queues[i] == other) begin
+        if (other_seen == 0) other_first = int'(taken_cycles[i] - accept);
+        other_seen++;
+      end
+    end
+    rate = longest_run_rate(k, a, run_length);
+
+    // the case must have happened as set up
+    setup = "";
+    if (ack_cycle < 0) setup = {setup, ", no acknowledge seen"};
+    if (a_late <= CLASS_WAITING)
+      setup = {setup, $sformatf(", only %0d commands of queue %0d after the acknowledge", a_late, a)};
+    if (other_first >= 0 && other_first <= request_cycle)
+      setup = {setup, $sformatf(", queue %0d was served at cycle %0d, before the request", other, other_first)};
+    if (!one_bank && rate < CLASS_SPREAD_RATE)
+      setup = {setup, $sformatf(", queue %0d ran at %0.3f decisions a cycle across the banks", a, rate)};
+    if (one_bank && rate > CLASS_ONE_BANK_RATE)
+      setup = {setup, $sformatf(", queue %0d ran at %0.3f decisions a cycle in one bank", a, rate)};
+    if (last_cmd_ready_low >= accept) setup = {setup, ", cmd_ready fell"};
+    if (setup != "") fail($sformatf("bench: %s case %0d, request at cycle %0d: set-up missed%s", mode, kind,
+                                    request_cycle, setup));
+
+    // judge the case
+    broken = (setup != "");
+    if (a_ahead > CLASS_WAITING) begin
+      broken = 1'b1;
+      fail($sformatf("%s case %0d: a QUEUE_CONFIG write while an allocation of the T-CONT is active is applied to the queue's current state before it is acknowledged, and decisions run at most %0d commands ahead of the command port: with queue %0d moved from class 1 to class %0d (request at cycle %0d, acknowledge at %0d), %0d of its commands came after the acknowledge before the first of class %0d queue %0d at cycle %0d, expected at most %0d",
+                     mode, kind, CLASS_WAITING, a, new_class, request_cycle, ack_cycle, a_ahead, (kind == 1) ? 2 : 1,
+                     other, other_first, CLASS_WAITING));
+    end
+    if (a_between > 0) begin
+      broken = 1'b1;
+      fail($sformatf("%s case %0d: the block never serves a lower class while a higher one is backlogged: after queue %0d moved to class %0d (acknowledge at cycle %0d), %0d of its commands came between the commands of queue %0d",
+                     mode, kind, a, new_class, ack_cycle, a_between, other));
+    end
+    if (a_total != CLASS_RUN || b_total != CLASS_OTHER || c_total != ((kind == 2) ? CLASS_OTHER : 0) ||
+        open_in_queue(a) + open_in_queue(b) + open_in_queue(c) > 0) begin
+      broken = 1'b1;
+      fail($sformatf("%s case %0d, request at cycle %0d: the allocation of grant %0d sent %0d, %0d and %0d commands of queues %0d, %0d and %0d, expected %0d, %0d and %0d, and left %0d descriptors",
+                     mode, kind, request_cycle, MAX_GRANT, a_total, b_total, c_total, a, b, c, CLASS_RUN,
+                     CLASS_OTHER, (kind == 2) ? CLASS_OTHER : 0,
+                     open_in_queue(a) + open_in_queue(b) + open_in_queue(c)));
+    end
+    reg_expect('h2000 + 4 * a, {14'b0, new_class[1:0], 16'd2047}, 32'h000307FF,
+               $sformatf("%s case %0d: QUEUE_CONFIG[%0d] after the allocation that the write reached", mode, kind, a));
+    class_cases++;
+    if (broken) class_failed++;
+    $display("class_change: %0s case %0d, A %0s (%0.3f decisions a cycle), request at cycle %0d, acknowledge at %0d, %0d commands of queue %0d after the acknowledge before queue %0d's first (cycle %0d), %0s",
+             mode, kind, one_bank ? "in one bank" : "spread", rate, request_cycle, ack_cycle, a_ahead, a, other,
+             other_first, broken ? "FAIL" : "pass");
+
+    // empty the block for the next case
+    if (open_in_queue(a) + open_in_queue(b) + open_in_queue(c) > 0) begin
+      empty_queue(a);
+      empty_queue(b);
+      empty_queue(c);
+    end
+    model.set_exact(t);
+    if (one_bank) begin
+      k = allocate_alone(CLASS_SPACER_TCONT, MAX_GRANT, 1'b0);
+      wait_allocation(k);
+    end
+  endtask
+
+  task automatic class_change_sweep();
+    for (int one_bank = 0; one_bank < 2; one_bank++)
+      for (int kind = 1; kind <= 2; kind++)
+        for (int request = CLASS_REQUEST_FIRST; request <= CLASS_REQUEST_LAST;
+             request += one_bank ? CLASS_REQUEST_STEP_ONE_BANK : CLASS_REQUEST_STEP)
+          class_change_case(kind, one_bank, request);
+  endtask
+
+  task automatic run_class_change();
+    start_run(1'b1);
+    map_tcont(CLASS_TCONT);
+    map_tcont(CLASS_SPACER_TCONT);
+    set_queue(CLASS_TCONT * 8 + 2, 2047, 2);
+    set_queue(CLASS_TCONT * 8 + 3, 2047, 1);
+    set_quantum(CLASS_TCONT * 8 + 1, CLASS_QUANTUM);
+    class_cases = 0;
+    class_failed = 0;
+    class_change_sweep();
+    switch_mode(1'b0);
+    class_change_sweep();
+    $display("%0t ns: class_change: %0d of %0d cases failed", $realtime, class_failed, class_cases);
+    finish_run();
+  endtask
