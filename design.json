@@ -92,7 +92,7 @@
       "+test=drain_refill,one_bank_lines,strobe_surplus",
       "+test=load_enqueue,stream_load,enqueue_share,load_spacing",
       "+test=drr,drr_single,enqueue_at_last_pick",
-      "+test=free_limit,list_timing,free_early",
+      "+test=free_limit,list_timing,free_early,class_change",
       "+test=successor,start_bound,claim_load",
       "+test=backpressure,drop_count_dequeue,output_ahead",
       "+test=min_packets",

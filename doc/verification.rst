@@ -44,9 +44,9 @@ The bench drives every input 0.5 ns after the rising edge of its clock and sampl
 Runs
 ----
 
-The bench has thirty-three tests, selected with ``+test=NAME`` (``+seed=N`` changes the data and the clock phases). A comma-separated list (``+test=drr,drr_single``) runs its tests in turn in one simulation, each from its own reset and with the bench settings back at their start values. Each simulation prints ``BENCH PASS``, or ``BENCH FAIL`` and calls $error, once for all its tests. A watchdog ends a simulation after 3 ms of simulated time.
+The bench has thirty-four tests, selected with ``+test=NAME`` (``+seed=N`` changes the data and the clock phases). A comma-separated list (``+test=drr,drr_single``) runs its tests in turn in one simulation, each from its own reset and with the bench settings back at their start values. Each simulation prints ``BENCH PASS``, or ``BENCH FAIL`` and calls $error, once for all its tests. A watchdog ends a simulation after 3 ms of simulated time.
 
-The sign-off command takes at most twelve runs, so later tests share runs with older ones, as the bench entry of design.json lists them: ``mode_switch,quantum_held``, ``reset_traffic,stream_corners,reg_after_core_reset``, ``reset_sweep,enqueue_rate,enqueue_pace``, ``drain_refill,one_bank_lines,strobe_surplus``, ``load_enqueue,stream_load,enqueue_share,load_spacing``, ``drr,drr_single,enqueue_at_last_pick``, ``free_limit,list_timing,free_early``, ``successor,start_bound,claim_load``, ``backpressure,drop_count_dequeue,output_ahead`` and ``gpon,one_bank,gpon_part_rest,load_one_bank``. A run that fails drops its figures from the sign-off report, so workload and min_packets, whose figures the sign-off goals and the record read, run alone. You can run any test alone, for example with ``+test=claim_load``.
+The sign-off command takes at most twelve runs, so later tests share runs with older ones, as the bench entry of design.json lists them: ``mode_switch,quantum_held``, ``reset_traffic,stream_corners,reg_after_core_reset``, ``reset_sweep,enqueue_rate,enqueue_pace``, ``drain_refill,one_bank_lines,strobe_surplus``, ``load_enqueue,stream_load,enqueue_share,load_spacing``, ``drr,drr_single,enqueue_at_last_pick``, ``free_limit,list_timing,free_early,class_change``, ``successor,start_bound,claim_load``, ``backpressure,drop_count_dequeue,output_ahead`` and ``gpon,one_bank,gpon_part_rest,load_one_bank``. A run that fails drops its figures from the sign-off report, so workload and min_packets, whose figures the sign-off goals and the record read, run alone. You can run any test alone, for example with ``+test=claim_load``.
 
 .. list-table::
    :header-rows: 1
@@ -153,6 +153,9 @@ The sign-off command takes at most twelve runs, so later tests share runs with o
    * - claim_load
      - allocation P of T-CONT 12 sends from one queue at one decision a cycle, and Q1 and Q2 of one frame for the same T-CONT are accepted 80 and 144 cycles after it and strobed in the two cycles after the acceptance of R (T-CONT 13), which comes 64 or 100 cycles after Q2. P's grant is swept so that P ends 3 to 23 cycles after R's acceptance. R is strobed at the first cycle that is 64 cycles after its acceptance, after Q2's end and 32 cycles after Q1's end. XGS and GPON. Every case must meet its set-up and the start latency conditions, and R must start within 9 cycles. It fails on the RTL at up to 16 cycles and is in none of the sign-off runs
      - Start latency (a load accepted behind two successor claims)
+   * - class_change
+     - queue A of T-CONT 20 (class 1, quantum 131,071) holds 120 descriptors of 64 bytes, spread over the banks so that it is picked in every cycle, or in one bank (three descriptors of T-CONT 21 after each) so that it is picked every second cycle. A QUEUE_CONFIG write moves it to class 3 past queue B (class 2, 4 descriptors), or to class 2 past queue C (class 1, 4 descriptors) with B also queued. The allocation of grant 262,143 is accepted at cycle 0 and strobed at cycle 72, and the request is swept from cycle 40 to 140 in steps of 10 (spread) or 20 (one bank), in XGS and GPON mode. After the acknowledge at most 6 commands of A may come before the first of B or C, none may come between the four of B or C, every descriptor must be sent, and QUEUE_CONFIG must read back the new class. A case whose A has 6 or fewer commands after the acknowledge, whose B or C was served before the request, or whose A ran below 0.8 decisions a cycle when spread or above 0.6 in one bank fails its set-up. It fails on the RTL of release 1.2 in every spread case whose acknowledge comes after the strobe, with up to 115 commands of A after the acknowledge
+     - Where requests meet (a QUEUE_CONFIG write while the T-CONT is active), Allocations, Scheduling
 
 Own checks
 ----------
