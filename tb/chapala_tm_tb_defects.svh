@@ -479,6 +479,7 @@
   localparam int CLASS_REQUEST_LAST = 140;
   localparam int CLASS_REQUEST_STEP = 10;
   localparam int CLASS_REQUEST_STEP_ONE_BANK = 20;
+  localparam int CLASS_RATE_SKIP = 8;
   localparam real CLASS_SPREAD_RATE = 0.8;
   localparam real CLASS_ONE_BANK_RATE = 0.6;
 
@@ -486,12 +487,14 @@
   int class_failed;
 
   // Decisions a cycle over the longest run of commands of one queue with no other queue between
-  function automatic real longest_run_rate(int k, int queue, output int length);
+  // The first commands of the run are left out, because a queue first chosen in mid-allocation waits for its
+  // next descriptors.
+  function automatic real longest_run_rate(int k, int queue, int skip, output int length);
     int run;
-    longint first;
+    longint start;
     real rate;
     run = 0;
-    first = 0;
+    start = 0;
     length = 0;
     rate = 0.0;
     foreach (taken_cycles[i]) begin
@@ -500,11 +503,11 @@
         run = 0;
         continue;
       end
-      if (run == 0) first = taken_cycles[i];
       run++;
-      if (run > length && taken_cycles[i] > first) begin
+      if (run == skip + 1) start = taken_cycles[i];
+      if (run > length && run > skip + 1 && taken_cycles[i] > start) begin
         length = run;
-        rate = real'(run - 1) / real'(taken_cycles[i] - first);
+        rate = real'(run - skip - 1) / real'(taken_cycles[i] - start);
       end
     end
     return rate;
@@ -606,7 +609,7 @@
         other_seen++;
       end
     end
-    rate = longest_run_rate(k, a, run_length);
+    rate = longest_run_rate(k, a, CLASS_RATE_SKIP, run_length);
 
     // the case must have happened as set up
     setup = "";
