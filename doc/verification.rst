@@ -154,7 +154,7 @@ The sign-off command takes at most twelve runs, so later tests share runs with o
      - allocation P of T-CONT 12 sends from one queue at one decision a cycle, and Q1 and Q2 of one frame for the same T-CONT are accepted 80 and 144 cycles after it and strobed in the two cycles after the acceptance of R (T-CONT 13), which comes 64 or 100 cycles after Q2. P's grant is swept so that P ends 3 to 23 cycles after R's acceptance. R is strobed at the first cycle that is 64 cycles after its acceptance, after Q2's end and 32 cycles after Q1's end. XGS and GPON. Every case must meet its set-up and the start latency conditions, and R must start within 9 cycles. It fails on the RTL at up to 16 cycles and is in none of the sign-off runs
      - Start latency (a load accepted behind two successor claims)
    * - class_change
-     - queue A of T-CONT 20 (class 1, quantum 131,071) holds 120 descriptors of 64 bytes, spread over the banks so that it is picked in every cycle, or in one bank (three descriptors of T-CONT 21 after each) so that it is picked every second cycle. A QUEUE_CONFIG write moves it to class 3 past queue B (class 2, 4 descriptors), or to class 2 past queue C (class 1, 4 descriptors) with B also queued. The allocation of grant 262,143 is accepted at cycle 0 and strobed at cycle 72, and the request is swept from cycle 40 to 140 in steps of 10 (spread) or 20 (one bank), in XGS and GPON mode. After the acknowledge at most 6 commands of A may come before the first of B or C, none may come between the four of B or C, every descriptor must be sent, and QUEUE_CONFIG must read back the new class. A case whose A has 6 or fewer commands after the acknowledge, whose B or C was served before the request, or whose A ran below 0.8 decisions a cycle when spread or above 0.6 in one bank fails its set-up. It fails on the RTL of release 1.2 in every spread case whose acknowledge comes after the strobe, with up to 115 commands of A after the acknowledge
+     - queue A of T-CONT 20 (class 1, quantum 131,071) holds 120 descriptors of 64 bytes, spread over the banks so that it is picked in every cycle, or in one bank (three descriptors of T-CONT 21 after each) so that it is picked every second cycle. A QUEUE_CONFIG write moves it to class 3 past queue B (class 2, 4 descriptors), or to class 2 past queue C (class 1, 4 descriptors) with B also queued. The allocation of grant 262,143 is accepted at cycle 0 and strobed at cycle 72, and the request is swept from cycle 40 to 140 in steps of 10 (spread) or 20 (one bank), in XGS and GPON mode. After the acknowledge at most 6 commands of A may come before the first of B or C, none may come between the four of B or C, every descriptor must be sent, and QUEUE_CONFIG must read back the new class. A case whose A has 6 or fewer commands after the acknowledge, whose B or C was served before the request, or whose A ran below 0.8 decisions a cycle when spread or above 0.6 in one bank fails its set-up. It fails on the RTL of release 1.2 in every spread case whose acknowledge comes after A's first command at cycle 80, with 38 to 116 commands of A after the acknowledge, and passes in the others
      - Where requests meet (a QUEUE_CONFIG write while the T-CONT is active), Allocations, Scheduling
 
 Own checks
