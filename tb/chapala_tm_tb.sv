@@ -2,8 +2,10 @@
 
 `timescale 1ns / 1ps
 
-// Context slots of the block under test, also set from a file list by the define
-`ifndef BENCH_SLOTS
+// Context slots of the block under test, set from a file list by the define; the block's own value otherwise
+`ifdef BENCH_SLOTS
+`define BENCH_SLOTS_SET
+`else
 `define BENCH_SLOTS 2
 `endif
 
@@ -66,9 +68,13 @@ module chapala_tm_tb #(
   logic [15:0]   scan_in;
   logic [15:0]   scan_out;
 
+`ifdef BENCH_SLOTS_SET
   chapala_tm #(
     .NUM_SLOTS(SLOTS)
   ) dut (
+`else
+  chapala_tm dut (
+`endif
     .clk_xgs        (clk_xgs),
     .clk_gpon       (clk_gpon),
     .core_rst_n     (core_rst_n),
