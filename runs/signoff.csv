@@ -1,5 +1,5 @@
 name,figure,value
-chapala_tm,bench_cycles,15757
+chapala_tm,bench_cycles,15557
 chapala_tm,bench_decisions_per_cycle,1
 chapala_tm,bench_decisions_per_cycle_burst,0.876
 chapala_tm,bench_decisions_per_cycle_enqueue,0.706
@@ -93,9 +93,11 @@ chapala_tm,bench_start_latency_successor_2_cycles,18
 chapala_tm,bench_start_latency_successor_3_cycles,17
 chapala_tm,bench_start_latency_successor_4_cycles,16
 chapala_tm,bench_start_latency_successor_cycles,6
-chapala_tm,bench_upstream_mbps,58991.1
-chapala_tm,bench_upstream_mbps_one_bank_64_bytes,36328
-chapala_tm,bench_upstream_mbps_one_bank_min_frames,9886.4
+chapala_tm,bench_upstream_mbps,61177.4
+chapala_tm,bench_upstream_mbps_one_bank_64_bytes,36404.6
+chapala_tm,bench_upstream_mbps_one_bank_64_bytes_held,36558.8
+chapala_tm,bench_upstream_mbps_one_bank_min_frames,9896.64
+chapala_tm,bench_upstream_mbps_one_bank_min_frames_held,9937.82
 chapala_tm,cell_area_um2,2.91863e+06
 chapala_tm,core_area_um2,6.44159e+06
 chapala_tm,die_area_um2,6.76e+06
