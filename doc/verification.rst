@@ -145,13 +145,16 @@ The sign-off command takes at most twelve runs, so later tests share runs with o
      - 200 descriptors of one queue placed in one bank (each followed by one descriptor to each of three queues of another T-CONT), sent in one allocation, in XGS and GPON mode, and a control case with the descriptors spread over two banks (``FIGURE decisions_per_cycle_one_bank``)
      - Throughput, review case D1
    * - one_bank_lines
-     - XGS: sixteen queues of eight T-CONTs fed in turn, so that each queue's descriptors lie in one bank, 960 descriptors of 1 to 8 bytes and then of 64 bytes, sent by allocations of 1,920 bytes kept eight at a time (``FIGURE upstream_mbps_one_bank_min_frames`` and ``upstream_mbps_one_bank_64_bytes``)
+     - XGS: sixteen queues of eight T-CONTs fed in turn, so that each queue's descriptors lie in one bank, 960 descriptors of 1 to 8 bytes and then of 64 bytes, sent by allocations of 1,920 bytes kept eight at a time (``FIGURE upstream_mbps_one_bank_min_frames`` and ``upstream_mbps_one_bank_64_bytes``). The rates must reach the interface's 9,897 Mb/s (9,896.5, since the specification gives whole Mb/s) and 36,400 Mb/s. It fails on the RTL of release 1.2 at 9,886.4 and 36,328 Mb/s (9,860.9 and 36,312.8 at NUM_SLOTS = 10)
      - Throughput, upstream line rate, review case D1
+   * - one_bank_held
+     - the sixteen one-bank queues of one_bank_lines with QUANTUM of 0 or 16,392 to 131,071 drawn per T-CONT, sent by allocations of 1,920 bytes for the eight T-CONTs in turn, each strobed 64 cycles after its acceptance, with at most 4 accepted and not ended; the rate from the first command to the last must reach 9,896.5 and 36,400 Mb/s (``FIGURE upstream_mbps_one_bank_min_frames_held`` and ``upstream_mbps_one_bank_64_bytes_held``), and every queue must send all its packets. It passes on the RTL of release 1.2 too (9,927.5 and 36,450.8 Mb/s with the simulator, seed 1) and was seen to fail there only with at most 3 allocations in flight
+     - Throughput, upstream line rate
    * - load_one_bank
-     - 64 descriptors of queue 0 placed in one bank as in one_bank and sent in one allocation; an allocation of T-CONT 2 with 3 descriptors on each of its 8 queues (16 prefetches) accepted with 22, 28, 34 or 40 stream commands left, and strobed 64 cycles after its acceptance or after the stream's end if that is later; its descriptors in the stream's bank, in the next bank, or spread with the first head in the stream's bank or in the next; XGS and GPON. Then one queue of T-CONT 2 with 4 descriptors in the bank of a stream of 200, accepted 250 cycles after the stream's strobe and then so that its strobe, 2 cycles after the stream's last command is first offered, comes 64 cycles after its acceptance; GPON and XGS. The stream must stay below 0.6 decisions a cycle, so that its descriptors are known to share a bank, and every strobe must meet the start latency conditions and start within 9 cycles. It fails on the RTL at up to 30 cycles (15 for the one queue) and is in none of the sign-off runs
+     - 64 descriptors of queue 0 placed in one bank as in one_bank and sent in one allocation; an allocation of T-CONT 2 with 3 descriptors on each of its 8 queues (16 prefetches) accepted with 22, 28, 34 or 40 stream commands left, and strobed 64 cycles after its acceptance or after the stream's end if that is later; its descriptors in the stream's bank, in the next bank, or spread with the first head in the stream's bank or in the next; XGS and GPON. Then one queue of T-CONT 2 with 4 descriptors in the bank of a stream of 200, accepted 250 cycles after the stream's strobe and then so that its strobe, 2 cycles after the stream's last command is first offered, comes 64 cycles after its acceptance; GPON and XGS. The stream must stay below 0.6 decisions a cycle, so that its descriptors are known to share a bank, and every strobe must meet the start latency conditions and start within 9 cycles. It fails on the RTL of release 1.1 at up to 30 cycles (15 for the one queue)
      - Start latency, review case T7
    * - claim_load
-     - allocation P of T-CONT 12 sends from one queue at one decision a cycle, and Q1 and Q2 of one frame for the same T-CONT are accepted 80 and 144 cycles after it and strobed in the two cycles after the acceptance of R (T-CONT 13), which comes 64 or 100 cycles after Q2. P's grant is swept so that P ends 3 to 23 cycles after R's acceptance. R is strobed at the first cycle that is 64 cycles after its acceptance, after Q2's end and 32 cycles after Q1's end. XGS and GPON. Every case must meet its set-up and the start latency conditions, and R must start within 9 cycles. It fails on the RTL at up to 16 cycles and is in none of the sign-off runs
+     - allocation P of T-CONT 12 sends from one queue at one decision a cycle, and Q1 and Q2 of one frame for the same T-CONT are accepted 80 and 144 cycles after it and strobed in the two cycles after the acceptance of R (T-CONT 13), which comes 64 or 100 cycles after Q2. P's grant is swept so that P ends 3 to 23 cycles after R's acceptance. R is strobed at the first cycle that is 64 cycles after its acceptance, after Q2's end and 32 cycles after Q1's end. XGS and GPON. Every case must meet its set-up and the start latency conditions, and R must start within 9 cycles. It fails on the RTL of release 1.1 at up to 16 cycles
      - Start latency (a load accepted behind two successor claims)
    * - class_change
      - queue A of T-CONT 20 (class 1, quantum 131,071) holds 120 descriptors of 64 bytes, spread over the banks so that it is picked in every cycle, or in one bank (three descriptors of T-CONT 21 after each) so that it is picked every second cycle. A QUEUE_CONFIG write moves it to class 3 past queue B (class 2, 4 descriptors), or to class 2 past queue C (class 1, 4 descriptors) with B also queued. The allocation of grant 262,143 is accepted at cycle 0 and strobed at cycle 72, and the request is swept from cycle 40 to 140 in steps of 10 (spread) or 20 (one bank), in XGS and GPON mode. After the acknowledge at most 6 commands of A may come before the first of B or C, none may come between the four of B or C, every descriptor must be sent, and QUEUE_CONFIG must read back the new class. A case whose A has 6 or fewer commands after the acknowledge, whose B or C was served before the request, or whose A ran below 0.8 decisions a cycle when spread or above 0.6 in one bank fails its set-up. It fails on the RTL of release 1.2 in every spread case whose acknowledge comes after A's first command at cycle 80, with 38 to 116 commands of A after the acknowledge, and passes in the others
@@ -160,7 +163,7 @@ The sign-off command takes at most twelve runs, so later tests share runs with o
 Own checks
 ----------
 
-These run outside the sign-off bench, through tests/own_checks.mk and tests/scan.mk. Each one also runs a bad input that must fail, so that a check that cannot fail is noticed. ``make checks`` runs all six in turn, prints a verdict for each and ends with a line such as ``6 passed, 0 failed``. It exits non-zero if any check fails or cannot run.
+These run outside the sign-off bench, through tests/own_checks.mk and tests/scan.mk. Each one except check-slots also runs a bad input that must fail, so that a check that cannot fail is noticed. ``make checks`` runs all seven in turn, prints a verdict for each and ends with a line such as ``7 passed, 0 failed``. It exits non-zero if any check fails or cannot run.
 
 .. list-table::
    :header-rows: 1
@@ -183,6 +186,9 @@ These run outside the sign-off bench, through tests/own_checks.mk and tests/scan
    * - check-bound
      - tests/bound_checks_tb.sv wraps the testbench, binds the checks of tb/tm_bound_checks.sv into the scheduler and the linked list, and runs drr_single, list_timing, free_early, min_packets and stream_corners
      - list_timing on a copy of the linked list whose pop ignores the two-cycle wait after a pop of its bank, and on one whose push ignores it
+   * - check-slots
+     - the testbench built with 10 context slots (``+define+BENCH_SLOTS=10``), which must report them, runs one_bank_held and one_bank_lines against the same bounds
+     - none in the check itself; the RTL of release 1.2 failed it (9,860.9 and 36,312.8 Mb/s in one_bank_lines)
    * - check-scan
      - tests/scan_shift_tb.sv shifts through all 16 chains of the placed netlist and compares every scan_out with its scan_in, delayed by exactly the chain length
      - chains 1 and 14 with the scan inputs of their last flip-flops swapped, and chain 5 with its last flip-flop bypassed

@@ -72,7 +72,7 @@ check-scan: $(SCAN_DIR)/placed.f $(SCAN_DIR)/swapped.f $(SCAN_DIR)/bypassed.f $(
 	@echo "scan shift: PASS, and both faults were caught"
 
 # Every own check in turn, with one verdict each and a summary; a check that cannot run counts as failed
-OWN_CHECK_TARGETS := check-model check-x check-random-start check-phase check-bound check-scan
+OWN_CHECK_TARGETS := check-model check-x check-random-start check-phase check-bound check-slots check-scan
 
 .PHONY: checks
 checks:
