@@ -3,7 +3,7 @@ Integration notes
 
 Chapala-TM is delivered as one hard block, ``chapala_tm``, with an L-shaped outline in IHP SG13G2. Its north-east quarter is left free for the PHY's PCS and the MAC's transmit DMA, and the ports that they use face that notch. The switch port is on the west edge, and the register and scan ports are on the south edge. Signals inside the block use Metal1 to Metal5, its supplies come up to vertical TopMetal1 straps, and TopMetal2 over the block belongs to the chip. What each port does is specified in the interface specification. These notes give what you need to place, clock, power and test the block in the chip.
 
-These notes describe release 1.2, the layout of run r51: the RTL of release 1.1 with its two start latency repairs, laid out from synthesis with the flow of release 1.1. The sections Clock insertion, Hand-off views and Open items give r51's figures, the sections Outline and pins and Scan give those of the 1.0.1 layouts (runs r38 and r35) where a sentence names them, and the figures of the other sections (power grid and IR drop, port budgets, SRAMs) come from the release 1.0 layout (runs r31 and r32) and were not measured again, except where a sentence names a later run. The manifest in the hand-off folder names the commit and the run that its views were built from.
+These notes describe release 1.3, the layout of run r55: the RTL of release 1.2 with three repairs (the one-bank stream rates, the linked list's address paths and a class change during a run), laid out from synthesis with the flow of release 1.2. The sections Clock insertion, Hand-off views and Open items give r55's figures, the sections Outline and pins and Scan give those of the 1.0.1 layouts (runs r38 and r35) where a sentence names them, and the figures of the other sections (power grid and IR drop, port budgets, SRAMs) come from the release 1.0 layout (runs r31 and r32) and were not measured again, except where a sentence names a later run. The manifest in the hand-off folder names the commit and the run that its views were built from.
 
 Outline and pins
 ----------------
@@ -198,65 +198,65 @@ To use the budgets above, the MAC's notch registers must see the PON clock when 
    * - clk_xgs
      - xgs
      - slow
-     - 2.253 ns
-     - 2.416 to 2.766 ns
-     - 0.409 ns
+     - 2.454 ns
+     - 2.660 to 2.884 ns
+     - 0.266 ns
    * - clk_xgs
      - xgs
      - fast
-     - 1.115 ns
-     - 1.229 to 1.518 ns
-     - 0.289 ns
+     - 1.206 ns
+     - 1.313 to 1.534 ns
+     - 0.221 ns
    * - clk_gpon
      - gpon
      - slow
-     - 2.265 ns
-     - 2.437 to 2.787 ns
-     - 0.409 ns
+     - 2.465 ns
+     - 2.682 to 2.906 ns
+     - 0.266 ns
    * - clk_gpon
      - gpon
      - fast
-     - 1.129 ns
-     - 1.247 to 1.536 ns
-     - 0.289 ns
+     - 1.223 ns
+     - 1.336 to 1.556 ns
+     - 0.221 ns
    * - sw_clk
      - xgs and gpon
      - slow
-     - 1.428 ns
+     - 1.303 ns
      - 
      - 
    * - sw_clk
      - xgs and gpon
      - fast
-     - 0.687 ns
+     - 0.628 ns
      - 
      - 
    * - reg_clk
      - xgs and gpon
      - slow
-     - 2.962 ns
+     - 2.727 ns
      - 
      - 
    * - reg_clk
      - xgs and gpon
      - fast
-     - 1.273 ns
+     - 1.239 ns
      - 
      - 
    * - scan_clk
      - shift and capture
      - slow
-     - 2.582 ns
+     - 2.794 ns
      - 
      - 
    * - scan_clk
      - shift and capture
      - fast
-     - 1.299 ns
+     - 1.392 ns
      - 
      - 
 
-The mean arrivals come from the sessions that write the hand-off constraints, with the slow corner on maximum RC and the fast corner on minimum RC. The register ranges and skews come from the routed clock report (``make clock-report-routed``) on the final SPEF at nominal RC (run r51). The two rate modes differ by 12 to 21 ps, the delay of the other gate and port wire in the mux. XGS needs the tighter balance, because its notch budget is 2.572 ns. The mean arrivals are taken with the derates of the constraints and the corner parasitics, the register ranges with the late derate and nominal parasitics, so the two columns do not compare directly.
+The mean arrivals come from the sessions that write the hand-off constraints, with the slow corner on maximum RC and the fast corner on minimum RC. The register ranges and skews come from the routed clock report (``make clock-report-routed``) on the final SPEF at nominal RC (run r55). The two rate modes differ by 11 to 22 ps, the delay of the other gate and port wire in the mux. XGS needs the tighter balance, because its notch budget is 2.572 ns. The mean arrivals are taken with the derates of the constraints and the corner parasitics, the register ranges with the late derate and nominal parasitics, so the two columns do not compare directly.
 
 reg_clk arrives late because the final stage delays the root of the register port's tree by a chain of 13 buffers, about 1.2 ns at the slow corner, so that in shift mode, where scan_clk drives every tree, the port's flip-flops lie near the mean scan_clk arrival.
 
@@ -459,7 +459,7 @@ Hand-off views
 
 Each timing model was written in a session with only its own corner loaded, from its mode's constraints without the driving cells, so that no other corner's delays and no input driver enter its arcs. The models carry no derate, since the 5% derates of the constraints do not reach their arcs, so derate the block's cell at the chip level as you derate your own cells. The models leave out the clock-pair bounds of the constraints, so scan_in[4] and scan_in[5] show setup checks against sw_clk and reg_clk that do not apply in service.
 
-``make handoff`` reads each hand-off constraint file back into a fresh session with only the hand-off netlist and SPEF, once with the kit's cell Liberty (``libs.ref``, revision 0.1.4), which the layout stages time with, and once with the flow platform's copy that the sign-off command reads (revision 0.1.3). It fails on any negative setup or hold slack, and, with the kit's Liberty, unless the file gives the same worst slack as the project's own constraints on the routed database within 2 ps. One miss is listed as open by name and reads OPEN (see Open items at hand-off). The check was seen to fail on the release 1.0 views (five of twelve read-backs, run r34), and it fails on a copy of the XGS file with the clock at half its period. The figures below are from ``make handoff HANDOFF_RUN=r51`` on the layout of run r51 (worst slack, ns):
+``make handoff`` reads each hand-off constraint file back into a fresh session with only the hand-off netlist and SPEF, once with the kit's cell Liberty (``libs.ref``, revision 0.1.4), which the layout stages time with, and once with the flow platform's copy that the sign-off command reads (revision 0.1.3). It fails on any negative setup or hold slack, and, with the kit's Liberty, unless the file gives the same worst slack as the project's own constraints on the routed database within 2 ps. Two misses are listed as open by name and read OPEN (see Open items at hand-off). The check was seen to fail on the release 1.0 views (five of twelve read-backs, run r34), and it fails on a copy of the XGS file with the clock at half its period. The figures below are from ``make handoff HANDOFF_RUN=r55`` on the layout of run r55 (worst slack, ns):
 
 .. list-table::
    :header-rows: 1
@@ -472,59 +472,59 @@ Each timing model was written in a session with only its own corner loaded, from
      - Hold, sign-off Liberty
    * - xgs
      - slow
-     - -0.171 (open)
-     - +0.233
-     - +0.204
-     - +0.266
+     - -0.045 (open)
+     - +0.237
+     - +0.255
+     - +0.296
    * - xgs
      - fast
      - +2.117
-     - +2.395
-     - +0.067
-     - +0.108
+     - +2.413
+     - +0.021
+     - +0.105
    * - gpon
      - slow
-     - +0.137
-     - +0.333
-     - +0.204
-     - +0.266
+     - -0.020 (open)
+     - +0.223
+     - +0.255
+     - +0.296
    * - gpon
      - fast
-     - +2.555
-     - +2.638
-     - +0.067
-     - +0.108
+     - +2.427
+     - +2.487
+     - +0.021
+     - +0.105
    * - shift
      - slow
-     - +0.599
-     - +0.620
-     - +0.057
-     - +0.266
+     - +1.472
+     - +1.505
+     - +0.028
+     - +0.296
    * - shift
      - fast
-     - +2.795
-     - +2.810
-     - +0.063
-     - +0.108
+     - +2.819
+     - +2.832
+     - +0.017
+     - +0.104
    * - capture
      - slow
-     - +0.599
-     - +0.620
-     - +0.057
-     - +0.266
+     - +1.472
+     - +1.505
+     - +0.028
+     - +0.296
    * - capture
      - fast
-     - +2.795
-     - +2.810
-     - +0.063
-     - +0.108
+     - +2.819
+     - +2.832
+     - +0.017
+     - +0.104
 
 Release 1.0's hand-off parasitics came from the router's own extractor, which reads up to 17% more capacitance on single nets than OpenRCX, and its read-back used only the kit's Liberty; its negative figures and their causes are in run r34.
 
 Open items at hand-off
 ----------------------
 
-- Setup at the slow corner in XGS mode misses with the kit's cell Liberty. The kit's ``libs.ref`` holds revision 0.1.4 of the cell Liberty; the sign-off command reads revision 0.1.3, from the flow platform. Their delay tables differ: the cells on the binding paths are 3 to 7% slower in 0.1.4. With 0.1.3 the hand-off views meet setup in every mode (+0.233 ns worst read back), and the sign-off command passes. With 0.1.4 they read -0.171 ns at xgs slow on the linked list's paths into the SRAM addresses of banks 0 to 2, that is a period of about 6.60 ns (151.5 MHz) at that corner; gpon slow meets by +0.137 ns. Every other mode and corner, and hold everywhere, meets with either revision. The bank arbitration's terms for a waiting prefetch lengthen these paths, and the final stage clocks the next-pointer SRAMs early, so that they lead their capture registers as the specification's plan asks, and that lead comes off their address paths. Time the block with the Liberty revision that your chip signs off with; if it is 0.1.4, this path needs a change of the linked list's address logic.
+- Setup at the slow corner misses with the kit's cell Liberty, in XGS and in GPON mode. The kit's ``libs.ref`` holds revision 0.1.4 of the cell Liberty; the sign-off command reads revision 0.1.3, from the flow platform. Their delay tables differ: the cells on the binding paths are 3 to 7% slower in 0.1.4. With 0.1.3 the hand-off views meet setup in every mode (+0.223 ns worst read back), and the sign-off command passes. With 0.1.4 they read -0.045 ns at xgs slow, from ``u_linked_list.chase_bank_q[3]`` into the address of the bank 3 descriptor SRAM, that is a period of about 6.48 ns (154.4 MHz) at that corner. At gpon slow they read -0.020 ns from scan_in[0] through a hold delay cell into the scan input of ``u_registers.address_q[15]``, the first flip-flop of a register port chain. That path is read only in shift mode, and in service it keeps only a nominal budget of 1 ns on the core clock and then the 6.43 ns crossing limit, so it limits no functional clock. Every other mode and corner, and hold everywhere, meets with either revision. Time the block with the Liberty revision that your chip signs off with; if it is 0.1.4, the XGS path needs a change of the linked list's address logic.
 - The worst setup path of the sign-off command runs from ``u_linked_list.chase_bank_q[1]`` to the address of the bank 2 descriptor SRAM in xgs mode at the slow corner: +0.233 ns. In gpon mode the worst is +0.330 ns, from scan_in[5] to the scan input of ``u_registers.write_data_q[20]``, against the 6.43 ns crossing limit that the scan inputs keep in service with their nominal 1 ns budget.
-- The core clock insertion at the slow corner is 2.787 ns in GPON mode and 2.766 ns in XGS mode, 213 and 234 ps under the 3.0 ns that the plan allows. Balance your tree against the figures of the table in Clock insertion.
+- The core clock insertion at the slow corner is 2.906 ns in GPON mode and 2.884 ns in XGS mode, 94 and 116 ps under the 3.0 ns that the plan allows. Balance your tree against the figures of the table in Clock insertion.
 - The SRAMs cannot be tested through their BIST ports (see SRAMs).
