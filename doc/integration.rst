@@ -298,7 +298,7 @@ The whole change takes about 0.51 us from XGS to GPON and 0.32 us from GPON to X
 Allocations
 -----------
 
-Send each allocation at least 64 core cycles before its alloc_start strobe: 412 ns in XGS mode and 823 ns in GPON mode. In that time the block reads the T-CONT's queue state and the first two descriptors of each queue into a context slot. The first command is offered within 9 core cycles of the strobe when the conditions of the interface specification (section Start latency) hold. In short, the allocation's load began at its acceptance, with no other load under way, and ended before the strobe, no other allocation is active, the strobe comes at least 16 cycles after the end of the previous allocation of the same T-CONT, no other allocation is accepted in the 11 cycles before that end, the strobe comes at least 32 cycles after the end of the allocation two places before, and cmd_ready stays high.
+Send each allocation at least 64 core cycles before its alloc_start strobe: 412 ns in XGS mode and 823 ns in GPON mode. In that time the block reads the T-CONT's queue state and the first two descriptors of each queue into a context slot. The first command is offered within 9 core cycles of the strobe when the conditions of the interface specification (section Start latency) hold. In short, the allocation's load began at its acceptance, with no other load under way, and ended before the strobe, no other allocation is active, the strobe comes at least 16 cycles after the end of the previous allocation of the same T-CONT, no other allocation's load begins in the 11 cycles before that end (no acceptance in those cycles, and every allocation accepted before them and not started was accepted with no other load under way), the strobe comes at least 32 cycles after the end of the allocation two places before, and cmd_ready stays high.
 
 The block accepts up to 16 allocations that have not ended but holds only ``NUM_SLOTS`` of them in slots, 2 in this build. A later allocation is loaded only when a slot has been freed by an earlier one moving on to the scheduler, so with more allocations waiting than slots, the next one's 64 cycles start later than its acceptance. If you rely on the start latency for every allocation, keep at most ``NUM_SLOTS`` allocations accepted and not yet started.
 

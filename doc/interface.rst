@@ -164,7 +164,7 @@ The block holds up to 16 accepted allocations that have not ended. Allocations s
 
 The block makes its decisions ahead of the command port. While cmd_ready is low it goes on deciding until 6 commands wait, the one offered on cmd_data included. An allocation ends, and is active no longer, once it has made its last decision and at most 4 of its commands still wait. The next strobed allocation then starts and makes decisions behind them, up to the 6 commands in all. The DBRu report, the statistics, the free descriptors in STATUS, OCCUPANCY, the count of allocations that have not ended and the decisions that a configuration write reaches all follow the decisions, not the command port. With cmd_ready high, each command is offered a few cycles after its decision.
 
-An allocation must be accepted at least 64 core cycles before its strobe. This is the loading time: the block reads the T-CONT's queue state and the first two descriptors of each queue in that time, when no other load is under way. Loads run one at a time in the order of acceptance, so no other load is under way at an acceptance when, for every n, the n-th allocation accepted before it was accepted at least 64 x n core cycles earlier. Allocations accepted 64 or more cycles apart meet this. A strobe that comes earlier is not lost, but its first command comes later than the start latency below.
+An allocation must be accepted at least 64 core cycles before its strobe. This is the loading time: the block reads the T-CONT's queue state and the first two descriptors of each queue in that time, when no other load is under way. Loads run one at a time in the order of acceptance, so no other load is under way at an acceptance when, for every n, the n-th allocation accepted before it was accepted at least 64 x n core cycles earlier, and every allocation accepted before it that has not yet started was accepted in the same way. Allocations accepted 64 or more cycles apart meet this. A load that waits behind another, because its allocation was accepted while a load was under way, can take longer than 64 cycles while a queue whose descriptors lie in one bank is streaming. A strobe that comes earlier is not lost, but its first command comes later than the start latency below.
 
 Two allocations for the same T-CONT may be accepted back to back. The second starts from where the first left each queue.
 
@@ -255,13 +255,13 @@ Start latency. From the core clock edge at which alloc_start is high, the alloca
 - no other allocation is active,
 - no more allocations are accepted and not started than the block has context slots (NUM_SLOTS, 2 in this build), the strobed allocation included,
 - the strobe comes at least 16 cycles after the last command of the previous allocation is first offered, if that allocation was for the same T-CONT,
-- no other allocation is accepted in the 11 cycles before that last command is first offered, if the previous allocation was for the same T-CONT,
+- no other allocation's load begins in the 11 cycles before that last command is first offered, if the previous allocation was for the same T-CONT. This holds when no other allocation is accepted in those cycles, and every allocation accepted before them that has not started by then was accepted with no other load under way (see Allocations),
 - the strobe comes at least 32 cycles after the last command of the allocation two places before it is first offered, and
 - cmd_ready is high in every cycle from the strobe to the first command.
 
 In GPON mode every descriptor dropped at the pick while the first command is held adds about 3 to 5 cycles to the bound. The first command is held until the allocation's second command is decided or the allocation ends, so the pick drops up to that point count, after the first decision as well as before it.
 
-The last command is the one with bit 0 set, which is the empty command for an allocation that sends nothing. The two gaps give the block time to hand the queue state of the ended allocation to the next one and to free its working set. A load that begins just before that hand-over holds the queue table and delays it, by up to 6 cycles. A MAC that strobes earlier still gets every allocation served in order, only later. The bound holds whatever the deficits that carry over from earlier allocations, including a first queue whose deficit is below its head frame.
+The last command is the one with bit 0 set, which is the empty command for an allocation that sends nothing. The two gaps give the block time to hand the queue state of the ended allocation to the next one and to free its working set. A load that begins in those 11 cycles holds the queue table when the hand-over asks for it and delays the hand-over by up to 6 cycles, whether the load began at its acceptance or behind another load. A MAC that strobes earlier still gets every allocation served in order, only later. The bound holds whatever the deficits that carry over from earlier allocations, including a first queue whose deficit is below its head frame.
 
 Throughput. Within an allocation the block makes at most one decision per core cycle. It makes one in every cycle while it has an eligible queue whose head is loaded, cmd_ready is high and no descriptor is being enqueued. A queue that is chosen for many decisions in a row keeps this rate if it was the first queue chosen in its allocation, its consecutive descriptors lie in different banks, and the strobe came more than 10 cycles after the last command of the previous allocation was first offered, which gives the queue time to fetch its next descriptors before it starts. In back-to-back allocations, where each starts as the one before ends, its first decisions, up to the tenth, can therefore wait for descriptors: four allocations of 100 packets of 1 byte (16-byte frames) from one queue of each of two T-CONTs in turn, accepted at once and each strobed 64 cycles after its acceptance, make 0.876 decisions a cycle in the slowest of them. A queue that is first chosen in the middle of an allocation waits about 6 cycles for its next descriptors. A DRR round takes one cycle with no decision.
 

@@ -201,7 +201,7 @@ The set of an ended allocation becomes free for the next copy only after its rel
    * - 25
      - set free, then the standby offer and the two copy beats
 
-The table holds for an end with no refill outstanding, a statistics unit that is ready, no other release under way and no load holding the queue table, and each of these can add cycles. A load takes the table for the 8 records of its T-CONT, and a release requested during it waits for its end: an allocation accepted 6 to 11 cycles before the end is offered delays the hand-over, and with it the successor's first command, by 1 to 6 cycles. A successor of the same T-CONT is copied once its hand-over ends, and an allocation two places later waits for the ended set. The interface specification therefore asks the MAC to leave 16 cycles after the end of an allocation before the strobe of the next one of the same T-CONT, to accept no allocation in the 11 cycles before such an end, and to leave 32 cycles after the end of an allocation before the strobe of the allocation two places later. Both gaps are counted from the cycle in which the end is offered on cmd_data.
+The table holds for an end with no refill outstanding, a statistics unit that is ready, no other release under way and no load holding the queue table, and each of these can add cycles. A load takes the table for the 8 records of its T-CONT, and a release requested during it waits for its end: an allocation accepted 6 to 11 cycles before the end is offered delays the hand-over, and with it the successor's first command, by 1 to 6 cycles. A load that waits behind another begins when that one ends, not at its acceptance, and delays the hand-over in the same way when it begins 3 to 8 cycles before the end (run r56). A successor of the same T-CONT is copied once its hand-over ends, and an allocation two places later waits for the ended set. The interface specification therefore asks the MAC to leave 16 cycles after the end of an allocation before the strobe of the next one of the same T-CONT, to let no load begin in the 11 cycles before such an end, and to leave 32 cycles after the end of an allocation before the strobe of the allocation two places later. Both gaps are counted from the cycle in which the end is offered on cmd_data.
 
 The DBRu request does not wait for the working set. An allocation starts at the port when its strobe has come and the previous allocation has ended and sent its end to the builder. In that cycle the scheduler takes the T-CONT and DBRu bit from the allocation FIFO, which keeps a start pointer to the oldest allocation not yet started, and registers the request, so the report reaches the port 3 cycles later. The previous allocation's last occupancy update is already counted then.
 

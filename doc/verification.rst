@@ -29,7 +29,7 @@ The bench drives every input 0.5 ns after the rising edge of its clock and sampl
    * - Quantity
      - How the bench measures it
    * - start latency
-     - edges from the edge that samples alloc_start to the edge after which cmd_valid is high. A strobe is uncontended when it meets every condition of the interface specification, section Scheduling, paragraph Start latency, and only then is it held to the limit of 9 in every run. The bench counts an end from the edge that first samples the last command on cmd_data, takes "cmd_ready has been high" as high at every edge from the strobe to the first command, and counts the strobed allocation among those accepted and not started. The bench does not judge the condition on acceptances in the 11 cycles before the end of the previous allocation of the same T-CONT, so it also holds such strobes to the limit. Every contended strobe is printed with the conditions it misses
+     - edges from the edge that samples alloc_start to the edge after which cmd_valid is high. A strobe is uncontended when it meets every condition of the interface specification, section Scheduling, paragraph Start latency, and only then is it held to the limit of 9 in every run. The bench counts an end from the edge that first samples the last command on cmd_data, takes "cmd_ready has been high" as high at every edge from the strobe to the first command, and counts the strobed allocation among those accepted and not started. The bench does not judge the condition on loads that begin in the 11 cycles before the end of the previous allocation of the same T-CONT, so it also holds such strobes to the limit. Every contended strobe is printed with the conditions it misses
    * - upstream_mbps
      - frame bytes of 240 back-to-back allocations times 8, over the time from the first strobe to the last command of the last allocation
    * - decisions_per_cycle
