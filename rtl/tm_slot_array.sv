@@ -128,6 +128,8 @@ module tm_slot_array #(
     load_state_t     load_state_q;
     logic [3:0]      load_slot_q;
     logic            load_claim_q;
+    logic            accept_idle_q;
+    logic            load_prompt_q;
     logic            load_start;
     logic [3:0]      words_seen_q;
     logic [3:0]      deficits_seen_q;
@@ -338,6 +340,8 @@ module tm_slot_array #(
             load_state_q <= LOAD_IDLE;
             load_slot_q <= '0;
             load_claim_q <= 1'b0;
+            accept_idle_q <= 1'b0;
+            load_prompt_q <= 1'b0;
             words_seen_q <= '0;
             deficits_seen_q <= '0;
             quanta_seen_q <= '0;
@@ -369,8 +373,16 @@ module tm_slot_array #(
             end
 
             // Mark the prefetches urgent while the loading slot is the next to start, with no allocation waiting in
-            // the standby set before it. Only then may they take turns from a running stream.
-            slot_refill_urgent <= load_state_q == LOAD_PREFETCH && order_load_q == order_copy_q && standby_free;
+            // the standby set before it, and for a load that began as its allocation was accepted. Only these may
+            // take turns from a running stream. The second keeps every load of allocations spaced by the loading
+            // time within that time, whatever its place, so that the loads behind it start at their acceptance.
+            // Loads queued behind others keep to the idle turns of the stream's bank.
+            slot_refill_urgent <= load_state_q == LOAD_PREFETCH
+                                  && ((order_load_q == order_copy_q && standby_free) || load_prompt_q);
+            accept_idle_q <= take_allocation && load_state_q == LOAD_IDLE && order_load_q == order_tail_q;
+            if (load_start) begin
+                load_prompt_q <= accept_idle_q;
+            end
 
             // load the oldest queued slot
             if (slot_refill_valid && slot_refill_ready) begin
