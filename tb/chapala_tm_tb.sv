@@ -1364,6 +1364,7 @@ module chapala_tm_tb #(
       "claim_load": run_claim_load();
       "reg_after_core_reset": run_reg_after_core_reset();
       "class_change": run_class_change();
+      "load_behind_stream": run_load_behind_stream();
       default: fatal($sformatf("unknown test %s", test_name));
     endcase
   endtask

@@ -1259,3 +1259,229 @@
     if (checked == 0) fail("claim_load: no strobe met the start latency conditions, so the bound was never checked");
     finish_run();
   endtask
+
+  // Start latency of a load accepted behind a one-bank stream
+  // X sends the 200 one-bank descriptors of queue 0, about one decision in two cycles. Y1 (one queue of T-CONT 3)
+  // and Y2 (queue 18, whose 4 descriptors lie in the stream's bank) take two frames each, and the late allocation
+  // Y3 (T-CONT 4, two descriptors on each queue) takes all of its T-CONT. Cycles count from X's strobe. X is
+  // accepted at -72, and the others 81 cycles apart from cycle 67, so that Y3 comes behind X alone, X and Y1, or
+  // all three. Y1 is strobed 2 cycles after Y3's acceptance and so starts as X ends, and Y2 at cycle 431. Y3 is
+  // strobed a delay after the first cycle that is 2 after the end before it and 32 after the end two places before.
+  // Behind all three the delay is swept, behind fewer it is 0, which keeps the run inside the bench's watchdog when
+  // it shares a simulation with other runs.
+  localparam int BEHIND_STREAM_QUEUE = 0;
+  localparam int BEHIND_FIRST_TCONT = 3;
+  localparam int BEHIND_FIRST_QUEUE = BEHIND_FIRST_TCONT * 8 + 5;
+  localparam int BEHIND_SECOND_TCONT = LOAD_TCONT;
+  localparam int BEHIND_SECOND_QUEUE = LOAD_QUEUE;
+  localparam int BEHIND_LATE_TCONT = 4;
+  localparam int BEHIND_QUEUED = 4;
+  localparam int BEHIND_SENT = 2;
+  localparam int BEHIND_LATE_EACH = 2;
+  localparam int BEHIND_STROBE_GAP = 72;
+  localparam int BEHIND_FIRST_ACCEPT = 67;
+  localparam int BEHIND_ACCEPT_STEP = 81;
+  localparam int BEHIND_FIRST_LAG = 2;
+  localparam int BEHIND_SECOND_STROBE = 431;
+  localparam int BEHIND_END_GAP = 2;
+  localparam int BEHIND_PLACES = 3;
+  localparam int BEHIND_DELAYS = 4;
+  localparam int BEHIND_HOLD = 1000000;
+
+  // X, then Y1 and Y2 in the order of acceptance, and Y3 last whatever its place
+  function automatic string behind_name(int k, int first, int late);
+    if (k == first) return "X";
+    return $sformatf("Y%0d", (k == late) ? BEHIND_PLACES : k - first);
+  endfunction
+
+  // Fill every queue of the case, whatever the place of the late allocation
+  task automatic behind_fill();
+    fill_one_bank(FIGURE_ONE_BANK_FRAMES, 3);
+    for (int i = 0; i < BEHIND_QUEUED; i++) begin
+      send(port_of(BEHIND_SECOND_QUEUE), 64);
+      for (int s = 0; s < 3; s++) send(port_of(8 + s), 64);
+    end
+    fill_queue(BEHIND_FIRST_QUEUE, BEHIND_QUEUED, 64, 64);
+    for (int i = 0; i < BEHIND_LATE_EACH; i++)
+      for (int q = BEHIND_LATE_TCONT * 8; q < BEHIND_LATE_TCONT * 8 + 8; q++) send(port_of(q), 64);
+  endtask
+
+  // Conditions of the late allocation's strobe as built, and the frames of the case
+  function automatic string behind_setup(int first, int late);
+    string missed;
+    longint strobe;
+    int waiting;
+    int gaps;
+    int commands;
+    int first_gap;
+    real rate;
+    missed = "";
+    strobe = allocs[late].strobe_cycle;
+
+    // acceptance spacings and loading time
+    for (int n = 1; n <= late - first; n++)
+      if (allocs[late].accept_cycle - allocs[late - n].accept_cycle < LOAD_CYCLES * n)
+        missed = {missed, $sformatf(", %s accepted %0d cycles before Y3, less than %0d",
+                                    behind_name(late - n, first, late),
+                                    allocs[late].accept_cycle - allocs[late - n].accept_cycle, LOAD_CYCLES * n)};
+    if (strobe - allocs[late].accept_cycle < LOAD_CYCLES)
+      missed = {missed, $sformatf(", strobed %0d cycles after its acceptance", strobe - allocs[late].accept_cycle)};
+
+    // allocations waiting and active at the strobe
+    waiting = 0;
+    for (int k = first; k < allocs.size(); k++)
+      if (k != late && allocs[k].accepted && allocs[k].accept_cycle <= strobe &&
+          !(allocs[k].started && allocs[k].start_cycle < strobe)) waiting++;
+    if (waiting > 0)
+      missed = {missed, $sformatf(", %0d more allocations accepted and not started at the strobe", waiting)};
+    for (int k = first; k < late; k++)
+      if (!allocs[k].ended || allocs[k].end_cycle >= strobe)
+        missed = {missed, $sformatf(", %s active at the strobe", behind_name(k, first, late))};
+
+    // the ends before it
+    if (allocs[late - 1].tcont == allocs[late].tcont)
+      missed = {missed, ", the allocation before it is of the same T-CONT"};
+    if (late - 2 >= first && strobe - allocs[late - 2].end_offer_cycle < TWO_BEFORE_GAP)
+      missed = {missed, $sformatf(", strobed %0d cycles after the last command of %s", strobe -
+                                  allocs[late - 2].end_offer_cycle, behind_name(late - 2, first, late))};
+    if (last_cmd_ready_low >= allocs[first].accept_cycle) missed = {missed, ", cmd_ready fell during the case"};
+    if (!allocs[late].uncontended) missed = {missed, $sformatf(", contended for the bench (%s)", contention[late])};
+
+    // frames, and the stream in one bank
+    gaps = command_gaps(first, BEHIND_STREAM_QUEUE, 0, rate, commands, first_gap);
+    if (commands != FIGURE_ONE_BANK_FRAMES || allocs[first].commands != FIGURE_ONE_BANK_FRAMES)
+      missed = {missed, $sformatf(", X sent %0d frames, %0d of them from queue %0d, expected %0d",
+                                  allocs[first].commands, commands, BEHIND_STREAM_QUEUE, FIGURE_ONE_BANK_FRAMES)};
+    if (rate > LOAD_ONE_BANK_RATE)
+      missed = {missed, $sformatf(", X at %0.3f decisions a cycle, so its descriptors are not in one bank", rate)};
+    for (int k = first + 1; k < late; k++)
+      if (allocs[k].commands != BEHIND_SENT)
+        missed = {missed, $sformatf(", %s sent %0d frames, expected %0d", behind_name(k, first, late),
+                                    allocs[k].commands, BEHIND_SENT)};
+    if (allocs[late].commands != BEHIND_LATE_EACH * 8)
+      missed = {missed, $sformatf(", Y3 sent %0d frames, expected %0d", allocs[late].commands,
+                                  BEHIND_LATE_EACH * 8)};
+    return (missed == "") ? "" : missed.substr(2, missed.len() - 1);
+  endfunction
+
+  function automatic string behind_cycles(int first, int late, longint zero);
+    string text;
+    text = "";
+    for (int k = first; k <= late; k++)
+      text = {text, $sformatf(" %s %0d and %0d", behind_name(k, first, late), allocs[k].accept_cycle - zero,
+                              allocs[k].strobe_cycle - zero)};
+    return text;
+  endfunction
+
+  task automatic behind_case(int place, int delay, output int latency, output bit met, output int checked);
+    int first;
+    int late;
+    int k;
+    longint zero;
+    string missed;
+    string text;
+    string ends;
+    int tconts[3];
+    tconts = '{BEHIND_FIRST_TCONT, BEHIND_SECOND_TCONT, BEHIND_LATE_TCONT};
+    behind_fill();
+    settle();
+    clear_taken();
+    record_all = 1'b1;
+
+    // offer X and the allocations behind it at their cycles
+    zero = core_cycle + 4 + BEHIND_STROBE_GAP;
+    first = push_allocation(BEHIND_STREAM_QUEUE / 8, FIGURE_ONE_BANK_FRAMES * frame_bytes(mac_xgs, 64), 1'b0,
+                            BEHIND_STROBE_GAP, 1'b0, 0);
+    allocs[first].offer_at = zero - BEHIND_STROBE_GAP;
+    for (int j = 1; j < place; j++) begin
+      k = push_allocation(tconts[j - 1], BEHIND_SENT * frame_bytes(mac_xgs, 64), 1'b0, BEHIND_HOLD, 1'b0, 0);
+      allocs[k].offer_at = zero + BEHIND_FIRST_ACCEPT + (j - 1) * BEHIND_ACCEPT_STEP;
+    end
+    late = push_allocation(BEHIND_LATE_TCONT, MAX_GRANT, 1'b0, BEHIND_HOLD, 1'b1, BEHIND_END_GAP + delay);
+    allocs[late].offer_at = zero + BEHIND_FIRST_ACCEPT + (place - 1) * BEHIND_ACCEPT_STEP;
+
+    // strobe Y1 just after the late acceptance and Y2 at its cycle
+    if (place >= 2)
+      allocs[first + 1].gap = int'(allocs[late].offer_at + BEHIND_FIRST_LAG - allocs[first + 1].offer_at);
+    if (place >= 3) allocs[first + 2].gap = int'(zero + BEHIND_SECOND_STROBE - allocs[first + 2].offer_at);
+
+    // hold the late strobe to 32 cycles after the end two places before, then let the end before it place it
+    if (place >= 2) begin
+      wait_allocation(late - 2);
+      allocs[late].gap = int'(allocs[late - 2].end_offer_cycle + TWO_BEFORE_GAP + delay - allocs[late].accept_cycle);
+      if (allocs[late].gap < LOAD_CYCLES) allocs[late].gap = LOAD_CYCLES;
+    end else allocs[late].gap = LOAD_CYCLES;
+    wait_allocations();
+    record_all = 1'b0;
+
+    // judge the case
+    zero = allocs[first].strobe_cycle;
+    latency = allocs[late].latency;
+    text = "";
+    checked = 0;
+    for (k = first; k < late; k++) begin
+      text = {text, $sformatf(", %s %0d", behind_name(k, first, late), allocs[k].latency)};
+      if (allocs[k].uncontended) checked++;
+      else text = {text, " (contended)"};
+    end
+    ends = $sformatf("%0d after the end before it", gap_to_end(late, 1));
+    if (place >= 2) ends = {ends, $sformatf(" and %0d after the end two places before", gap_to_end(late, 2))};
+    $display("load_behind_stream: %s mode, Y3 behind %0d, delay %0d, cycles from X's strobe: accepted at %0d, strobed at %0d, %s, first command at %0d; start latency %0d cycles, %s; others%s",
+             mode_name(), place, delay, allocs[late].accept_cycle - zero, allocs[late].strobe_cycle - zero, ends,
+             allocs[late].first_cycle - zero, latency, bound_note(late), text);
+    $display("load_behind_stream: X offered from %0d to %0d, accepted and strobed at%s",
+             allocs[first].first_cycle - zero, allocs[first].end_offer_cycle - zero, behind_cycles(first, late, zero));
+    missed = behind_setup(first, late);
+    met = (missed == "");
+    if (!met) fail($sformatf("load_behind_stream: set-up not met, %s", missed));
+    else begin
+      checked++;
+      if (latency > STARTUP_LIMIT)
+        fail($sformatf("load_behind_stream: start latency %0d cycles for Y3 behind %0d, strobed %0d cycles after the end before it, %s mode, bound %0d",
+                       latency, place, gap_to_end(late, 1), mode_name(), STARTUP_LIMIT));
+    end
+    for (k = first; k < late; k++)
+      if (allocs[k].uncontended && allocs[k].latency > STARTUP_LIMIT)
+        fail($sformatf("load_behind_stream: start latency %0d cycles for %s, %s mode, bound %0d", allocs[k].latency,
+                       behind_name(k, first, late), mode_name(), STARTUP_LIMIT));
+    drain_all();
+    settle();
+  endtask
+
+  task automatic run_load_behind_stream();
+    int latency;
+    int worst;
+    int cases;
+    int over;
+    int checked;
+    int strobes;
+    bit met;
+    string text;
+    start_run(1'b1);
+    for (int t = 0; t <= BEHIND_LATE_TCONT; t++) map_tcont(t);
+    set_quantum(BEHIND_STREAM_QUEUE, LOAD_QUEUE_QUANTUM);
+    cases = 0;
+    over = 0;
+    worst = 0;
+    strobes = 0;
+    for (int pass = 0; pass < 2; pass++) begin
+      if (pass == 1) switch_mode(1'b0);
+      for (int place = BEHIND_PLACES; place >= 1; place--) begin
+        $display("%0t ns: Y3 accepted behind %0d allocations during a one-bank stream, %s mode", $realtime, place,
+                 mode_name());
+        text = "";
+        for (int delay = 0; delay < ((place == BEHIND_PLACES) ? BEHIND_DELAYS : 1); delay++) begin
+          behind_case(place, delay, latency, met, checked);
+          cases++;
+          strobes += checked;
+          if (met && latency > worst) worst = latency;
+          if (met && latency > STARTUP_LIMIT) over++;
+          text = {text, $sformatf(" %0d", latency)};
+        end
+        $display("load_behind_stream: %s mode, Y3 behind %0d, start latencies by delay:%s", mode_name(), place, text);
+      end
+    end
+    $display("load_behind_stream: %0d cases, %0d strobes checked against %0d cycles, Y3 at worst %0d cycles, %0d cases over the bound",
+             cases, strobes, STARTUP_LIMIT, worst, over);
+    finish_run();
+  endtask
