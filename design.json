@@ -93,7 +93,7 @@
       "+test=load_enqueue,stream_load,enqueue_share,load_spacing",
       "+test=drr,drr_single,enqueue_at_last_pick",
       "+test=free_limit,list_timing,free_early,one_bank_held,class_change",
-      "+test=successor,start_bound,claim_load",
+      "+test=successor,start_bound,claim_load,load_behind_stream",
       "+test=backpressure,drop_count_dequeue,output_ahead",
       "+test=min_packets",
       "+test=gpon,one_bank,gpon_part_rest,load_one_bank"

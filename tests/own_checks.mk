@@ -83,10 +83,10 @@ check-random-start: $(CHECK_DIR)/bench.f $(CHECK_DIR)/random_start.f
 	@grep -q '^BENCH FAIL: [0-9]* errors' $(CHECK_DIR)/random_start_bad.log || { echo "the run passed without a reset"; exit 1; }
 	@echo "random start: PASS, and the bad input was caught"
 
-# One-bank line rates, with allocations held in flight and with all of them queued at once, at the largest slot
-# count that the block takes
+# One-bank line rates, with allocations held in flight and with all of them queued at once, and the start of a load
+# behind a one-bank stream, at the largest slot count that the block takes
 SLOTS_LARGEST := 10
-SLOTS_RUNS := one_bank_held,one_bank_lines
+SLOTS_RUNS := one_bank_held,one_bank_lines,load_behind_stream
 
 .PHONY: check-slots
 check-slots: $(CHECK_DIR)/slots.f
