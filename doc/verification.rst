@@ -44,9 +44,9 @@ The bench drives every input 0.5 ns after the rising edge of its clock and sampl
 Runs
 ----
 
-The bench has thirty-four tests, selected with ``+test=NAME`` (``+seed=N`` changes the data and the clock phases). A comma-separated list (``+test=drr,drr_single``) runs its tests in turn in one simulation, each from its own reset and with the bench settings back at their start values. Each simulation prints ``BENCH PASS``, or ``BENCH FAIL`` and calls $error, once for all its tests. A watchdog ends a simulation after 3 ms of simulated time.
+The bench has thirty-six tests, selected with ``+test=NAME`` (``+seed=N`` changes the data and the clock phases). A comma-separated list (``+test=drr,drr_single``) runs its tests in turn in one simulation, each from its own reset and with the bench settings back at their start values. Each simulation prints ``BENCH PASS``, or ``BENCH FAIL`` and calls $error, once for all its tests. A watchdog ends a simulation after 3 ms of simulated time.
 
-The sign-off command takes at most twelve runs, so later tests share runs with older ones, as the bench entry of design.json lists them: ``mode_switch,quantum_held``, ``reset_traffic,stream_corners,reg_after_core_reset``, ``reset_sweep,enqueue_rate,enqueue_pace``, ``drain_refill,one_bank_lines,strobe_surplus``, ``load_enqueue,stream_load,enqueue_share,load_spacing``, ``drr,drr_single,enqueue_at_last_pick``, ``free_limit,list_timing,free_early,one_bank_held,class_change``, ``successor,start_bound,claim_load``, ``backpressure,drop_count_dequeue,output_ahead`` and ``gpon,one_bank,gpon_part_rest,load_one_bank``. A run that fails drops its figures from the sign-off report, so workload and min_packets, whose figures the sign-off goals and the record read, run alone. You can run any test alone, for example with ``+test=claim_load``.
+The sign-off command takes at most twelve runs, so later tests share runs with older ones, as the bench entry of design.json lists them: ``mode_switch,quantum_held``, ``reset_traffic,stream_corners,reg_after_core_reset``, ``reset_sweep,enqueue_rate,enqueue_pace``, ``drain_refill,one_bank_lines,strobe_surplus``, ``load_enqueue,stream_load,enqueue_share,load_spacing``, ``drr,drr_single,enqueue_at_last_pick``, ``free_limit,list_timing,free_early,one_bank_held,class_change``, ``successor,start_bound,claim_load,load_behind_stream``, ``backpressure,drop_count_dequeue,output_ahead`` and ``gpon,one_bank,gpon_part_rest,load_one_bank``. A run that fails drops its figures from the sign-off report, so workload and min_packets, whose figures the sign-off goals and the record read, run alone. You can run any test alone, for example with ``+test=claim_load``.
 
 .. list-table::
    :header-rows: 1
@@ -159,6 +159,9 @@ The sign-off command takes at most twelve runs, so later tests share runs with o
    * - class_change
      - queue A of T-CONT 20 (class 1, quantum 131,071) holds 120 descriptors of 64 bytes, spread over the banks so that it is picked in every cycle, or in one bank (three descriptors of T-CONT 21 after each) so that it is picked every second cycle. A QUEUE_CONFIG write moves it to class 3 past queue B (class 2, 4 descriptors), or to class 2 past queue C (class 1, 4 descriptors) with B also queued. The allocation of grant 262,143 is accepted at cycle 0 and strobed at cycle 72, and the request is swept from cycle 40 to 140 in steps of 10 (spread) or 20 (one bank), in XGS and GPON mode. After the acknowledge at most 6 commands of A may come before the first of B or C, none may come between the four of B or C, every descriptor must be sent, and QUEUE_CONFIG must read back the new class. A case whose A has 6 or fewer commands after the acknowledge, whose B or C was served before the request, or whose A ran below 0.8 decisions a cycle when spread or above 0.6 in one bank fails its set-up. It fails on the RTL of release 1.2 in every spread case whose acknowledge comes after A's first command at cycle 80, with 38 to 116 commands of A after the acknowledge, and passes in the others
      - Where requests meet (a QUEUE_CONFIG write while the T-CONT is active), Allocations, Scheduling
+   * - load_behind_stream
+     - allocation X of T-CONT 0 sends 200 descriptors of 64 bytes from queue 0, placed in one bank as in one_bank, at about one decision in two cycles from cycle 8 to 397 after its strobe. Queue 18 of T-CONT 2 has 4 descriptors in the same bank, a queue of T-CONT 3 has 4 and each queue of T-CONT 4 has 2. Y1 (T-CONT 3) and Y2 (T-CONT 2) take two frames each, and Y3 (T-CONT 4, grant 262,143) takes all 16. X is accepted 72 cycles before its strobe and the others 81 cycles apart from cycle 67, so that Y3 is accepted behind one, two or three allocations. Y1 is strobed 2 cycles after Y3's acceptance and starts as X ends, Y2 is strobed at cycle 431, and Y3 0 to 3 cycles (behind three) or 0 cycles (behind fewer) after the first cycle that comes 2 cycles after the end before it and 32 after the end two places before. XGS and GPON. A case fails its set-up unless Y3's strobe meets the start latency conditions as built (acceptances 64, 128 and 192 cycles apart, no other allocation waiting or active, 32 cycles after the end two places before), every allocation sends its frames and X stays below 0.6 decisions a cycle. Each of these checks was seen to fail once on a copy of the bench in the build folder. Y3, and every other strobe that meets the conditions, must start within 9 cycles. It fails on the RTL of release 1.3 behind three at 12, 11 and 10 cycles for delays 0 to 2, since Y3's first command comes at cycle 455 whatever the delay (9 cycles at delay 3), in both modes, with seeds 1 to 3 and at NUM_SLOTS = 2 and 10. Behind one and two, Y3 starts in 7 cycles
+     - Start latency (a load accepted behind a one-bank stream and the loads of two more allocations), Allocations
 
 Own checks
 ----------
@@ -187,8 +190,8 @@ These run outside the sign-off bench, through tests/own_checks.mk and tests/scan
      - tests/bound_checks_tb.sv wraps the testbench, binds the checks of tb/tm_bound_checks.sv into the scheduler and the linked list, and runs drr_single, list_timing, free_early, min_packets and stream_corners
      - list_timing on a copy of the linked list whose pop ignores the two-cycle wait after a pop of its bank, and on one whose push ignores it
    * - check-slots
-     - the testbench built with 10 context slots (``+define+BENCH_SLOTS=10``), which must report them, runs one_bank_held and one_bank_lines against the same bounds
-     - none in the check itself; the RTL of release 1.2 failed it (9,860.9 and 36,312.8 Mb/s in one_bank_lines)
+     - the testbench built with 10 context slots (``+define+BENCH_SLOTS=10``), which must report them, runs one_bank_held, one_bank_lines and load_behind_stream against the same bounds
+     - none in the check itself; the RTL of release 1.2 failed it (9,860.9 and 36,312.8 Mb/s in one_bank_lines), and the RTL of release 1.3 fails it in load_behind_stream (Y3 at 12 cycles)
    * - check-scan
      - tests/scan_shift_tb.sv shifts through all 16 chains of the placed netlist and compares every scan_out with its scan_in, delayed by exactly the chain length
      - chains 1 and 14 with the scan inputs of their last flip-flops swapped, and chain 5 with its last flip-flop bypassed
