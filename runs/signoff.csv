@@ -1,5 +1,5 @@
 name,figure,value
-chapala_tm,bench_cycles,15557
+chapala_tm,bench_cycles,15957
 chapala_tm,bench_decisions_per_cycle,1
 chapala_tm,bench_decisions_per_cycle_burst,0.876
 chapala_tm,bench_decisions_per_cycle_enqueue,0.706
@@ -73,8 +73,8 @@ chapala_tm,bench_start_latency_carried_cycles,7
 chapala_tm,bench_start_latency_chase_load_0_cycles,7
 chapala_tm,bench_start_latency_chase_load_1_cycles,6
 chapala_tm,bench_start_latency_chase_load_2_cycles,6
-chapala_tm,bench_start_latency_chase_load_3_cycles,6
-chapala_tm,bench_start_latency_chase_load_4_cycles,6
+chapala_tm,bench_start_latency_chase_load_3_cycles,7
+chapala_tm,bench_start_latency_chase_load_4_cycles,7
 chapala_tm,bench_start_latency_chase_load_5_cycles,6
 chapala_tm,bench_start_latency_cycles,7
 chapala_tm,bench_start_latency_late_copy_26_cycles,13
@@ -93,7 +93,7 @@ chapala_tm,bench_start_latency_successor_2_cycles,18
 chapala_tm,bench_start_latency_successor_3_cycles,17
 chapala_tm,bench_start_latency_successor_4_cycles,16
 chapala_tm,bench_start_latency_successor_cycles,6
-chapala_tm,bench_upstream_mbps,61177.4
+chapala_tm,bench_upstream_mbps,57573.2
 chapala_tm,bench_upstream_mbps_one_bank_64_bytes,36404.6
 chapala_tm,bench_upstream_mbps_one_bank_64_bytes_held,36558.8
 chapala_tm,bench_upstream_mbps_one_bank_min_frames,9896.64
