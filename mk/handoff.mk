@@ -11,12 +11,10 @@ HANDOFF_VIEWS := xgs_slow xgs_typ xgs_fast gpon_slow gpon_typ gpon_fast shift_sl
 HANDOFF_LIBERTIES := kit signoff
 # Read-back misses that stay open, as MODE_CORNER_LIBERTY_CHECK, each with its figure and cause in the README and the
 # integration notes; the check prints them as OPEN, and fails on every other miss
-# Open, both at the slow corner with the kit's Liberty (revision 0.1.4, whose cells are 3 to 7% slower than those
-# of the revision 0.1.3 that sign-off reads), on layout r55: setup in xgs mode, -0.045 ns from the linked list's
-# chase into the bank 3 descriptor SRAM address, and setup in gpon mode, -0.020 ns on scan_in[0] through its hold
-# delay cell into the first scan flip-flop of a register port chain, a scan path that the functional modes time
-# only with a nominal budget
-HANDOFF_LISTED_MISSES := xgs_slow_kit_setup gpon_slow_kit_setup
+# Open, at the slow corner with the kit's Liberty (revision 0.1.4, whose cells are 3 to 7% slower than those of the
+# revision 0.1.3 that sign-off reads), on layout r57: setup in xgs mode, -0.191 ns from the ingress FIFO's SRAM read
+# port into capture_q, which the SRAM's access time leaves to the lead of its clock over the capture registers
+HANDOFF_LISTED_MISSES := xgs_slow_kit_setup
 export HANDOFF_LISTED_MISSES
 HANDOFF_CHECKS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow fast,$(foreach lib,$(HANDOFF_LIBERTIES),$(mode)_$(corner)_$(lib))))
 HANDOFF_CONSTRAINTS := $(wildcard constraints/*.sdc constraints/*.tcl)
