@@ -98,16 +98,16 @@ chapala_tm,bench_upstream_mbps_one_bank_64_bytes,36404.6
 chapala_tm,bench_upstream_mbps_one_bank_64_bytes_held,36558.8
 chapala_tm,bench_upstream_mbps_one_bank_min_frames,9896.64
 chapala_tm,bench_upstream_mbps_one_bank_min_frames_held,9937.82
-chapala_tm,cell_area_um2,2.95492e+06
+chapala_tm,cell_area_um2,2.96556e+06
 chapala_tm,core_area_um2,6.44159e+06
 chapala_tm,die_area_um2,6.76e+06
-chapala_tm,excepted_endpoints,83568
+chapala_tm,excepted_endpoints,83576
 chapala_tm,exceptions,16
-chapala_tm,hold_slack_ns,0.104348
+chapala_tm,hold_slack_ns,0.106441
 chapala_tm,max_delays_ns,6.43
 chapala_tm,period_ns,6.43
-chapala_tm,power_mw,207.209
-chapala_tm,setup_slack_ns,0.21873
-chapala_tm,synth_cells,133282
-chapala_tm,timed_endpoints,251780
-chapala_tm,wire_length_um,1.15661e+07
+chapala_tm,power_mw,203.088
+chapala_tm,setup_slack_ns,0.084599
+chapala_tm,synth_cells,133553
+chapala_tm,timed_endpoints,251788
+chapala_tm,wire_length_um,1.09933e+07
