@@ -336,6 +336,176 @@ puts [format "final: mux phase, %s from %s to %s, shortest phase at %s %.4f to %
 
 set phase_root [[[$block findInst [dict get $clock_roots core]] findITerm Y] getNet]
 set phase_sinks [phase_tree $phase_root]
+# Core insertion. The routed clock report holds the latest sink at 3.0 ns at the slow corner, in gpon mode as well,
+# whose path through the mux is about 20 ps longer. On the routed layout of run r57 a group of about 400 registers in
+# the east arm came 0.25 ns after the bulk of the sinks, the latest at 3.014 ns (xgs) and 3.034 ns (gpon). Take the
+# inverters above the sinks later than the target, those above the most such sinks first, and give each the next
+# larger size where the latest arrival under its input net falls, no sink there moves earlier than the tree's
+# earliest, and the shortest phase there stays at the target (or where it stood) with slews within their limit.
+set insertion_target [expr {$clock_insertion_limit - 0.05}]
+set insertion_tries 60
+proc slow_arrival {name} { lindex [sink_phase $name phase_slow] 1 }
+proc latest_of {names} { tcl::mathfunc::max {*}[lmap name $names { slow_arrival $name }] }
+set insertion_before [latest_of $phase_sinks]
+set earliest_sink [lindex [arrival_spread $phase_sinks] 0]
+set insertion_cells [dict create]
+set late [lmap name $phase_sinks { expr {[slow_arrival $name] > $insertion_target ? $name : [continue]} }]
+set tried_cells [dict create]
+for {set try 0} {$try < $insertion_tries && [llength $late]} {incr try} {
+    set above [dict create]
+    foreach name $late {
+        set net [[$block findITerm $name] getNet]
+        for {set depth 0} {$depth < $phase_depth} {incr depth} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} break
+            set cell [$driver getInst]
+            if {![info exists phase_parent([$cell getName])]} break
+            if {[[$cell getMaster] getName] in $clock_phase_sizes && ![dict exists $tried_cells [$cell getName]]} {
+                dict incr above [$cell getName]
+            }
+            set net $phase_parent([$cell getName])
+        }
+    }
+    if {![dict size $above]} break
+    set cell_name [lindex [lsort -stride 2 -index 1 -integer -decreasing $above] 0]
+    dict set tried_cells $cell_name 1
+    set original [[[$block findInst $cell_name] getMaster] getName]
+    set larger [lindex $clock_phase_sizes [expr {[lsearch $clock_phase_sizes $original] + 1}]]
+    if {$larger eq ""} continue
+    set scope $phase_net_sinks([$phase_parent($cell_name) getName])
+    if {[llength $scope] > $phase_scope_limit} continue
+    set latest_before [latest_of $scope]
+    set phase_before [lindex [worst_phase $scope] 0]
+    set slew_limit [expr {max($clock_max_slew, [pin_slew $cell_name/A], [pin_slew $cell_name/Y])}]
+    replace_cell $cell_name $larger
+    set latest_after [latest_of $scope]
+    set phase_now [lindex [worst_phase $scope] 0]
+    set kept [expr {$latest_after < $latest_before - 0.001 && $phase_now >= min($phase_target, $phase_before)
+                    && [lindex [arrival_spread $scope] 0] >= $earliest_sink
+                    && [pin_slew $cell_name/A] <= $slew_limit && [pin_slew $cell_name/Y] <= $slew_limit}]
+    if {!$kept} {
+        replace_cell $cell_name $original
+        continue
+    }
+    dict set insertion_cells $cell_name $larger
+    puts [format "final: insertion, %s %s to %s, latest of its %d sinks %.4f to %.4f ns, shortest phase %.4f ns" \
+        $cell_name $original $larger [llength $scope] $latest_before $latest_after $phase_now]
+    set late [lmap name $late { expr {[slow_arrival $name] > $insertion_target ? $name : [continue]} }]
+}
+puts [format "final: insertion, %d inverters resized, latest sink %.4f to %.4f ns at the slow corner (target %.3f), %d sinks later than the target" \
+    [dict size $insertion_cells] $insertion_before [latest_of $phase_sinks] $insertion_target [llength $late]]
+
+# Balance pairs above the latest sinks. The tree stage balances its groups on estimated wires with pairs of
+# inverters of about 0.084 ns each; on the routed wires of run r57 the east group that carries three such pairs came
+# about 0.25 ns after the bulk of the sinks, over the insertion limit, which resizing could not recover. While sinks
+# stay later than the insertion target, take the last balance pair above the most of them and hang its loads on the
+# pair's input, where the latest arrival below falls, no sink there moves earlier than the tree's earliest, the
+# shortest phase there stays above the limit and the driver's slew within its own (the driver gets the next larger
+# size if it needs one). The phase passes below then restore the phase target. The pair's inverters are removed and
+# the changed net is routed again.
+proc sinks_below {net} {
+    set found {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[regexp {^sg13g2_(buf|inv|dlygate|slgcp|lgcp)} [[$inst getMaster] getName]]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+                }
+            } else {
+                lappend found "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    return $found
+}
+set bypassed 0
+set insertion_nets {}
+for {set try 0} {$try < 4} {incr try} {
+    set late [lmap name $phase_sinks { expr {[slow_arrival $name] > $insertion_target ? $name : [continue]} }]
+    if {![llength $late]} break
+    set above [dict create]
+    foreach name $late {
+        set net [[$block findITerm $name] getNet]
+        for {set depth 0} {$depth < $phase_depth} {incr depth} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} break
+            set cell [$driver getInst]
+            if {[$cell findITerm A] eq "NULL"} break
+            set input [[$cell findITerm A] getNet]
+            if {$input eq "NULL"} break
+            set feeder [$input getFirstOutput]
+            if {[string match *_balance_* [$cell getName]] && $feeder ne "NULL" &&
+                [string match *_balance_* [[$feeder getInst] getName]] && [llength [$input getITerms]] == 2} {
+                dict incr above [$cell getName]
+                break
+            }
+            set net $input
+        }
+    }
+    if {![dict size $above]} break
+    set last [$block findInst [lindex [lsort -stride 2 -index 1 -integer -decreasing $above] 0]]
+    set first [[[[$last findITerm A] getNet] getFirstOutput] getInst]
+    set pair_output [[$last findITerm Y] getNet]
+    set pair_middle [[$last findITerm A] getNet]
+    set pair_input [[$first findITerm A] getNet]
+    set input_driver [[$pair_input getFirstOutput] getInst]
+    set scope [lmap iterm [$pair_output getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    set judged [sinks_below $pair_output]
+    set latest_before [latest_of $judged]
+    set phase_before [lindex [worst_phase $judged] 0]
+    set driver_master [[$input_driver getMaster] getName]
+    foreach iterm $scope {
+        $iterm disconnect
+        $iterm connect $pair_input
+    }
+    [$first findITerm A] disconnect
+    set driver_size $driver_master
+    while {[pin_slew [$input_driver getName]/Y] > $clock_max_slew && $driver_size in $clock_phase_sizes} {
+        set larger [lindex $clock_phase_sizes [expr {[lsearch $clock_phase_sizes $driver_size] + 1}]]
+        if {$larger eq ""} break
+        set driver_size $larger
+        replace_cell [$input_driver getName] $driver_size
+    }
+    set latest_after [latest_of $judged]
+    set phase_now [lindex [worst_phase $judged] 0]
+    set kept [expr {$latest_after < $latest_before - 0.01 && $phase_now >= $clock_phase_limit
+                    && [tcl::mathfunc::min {*}[lmap name $judged { slow_arrival $name }]] >= $earliest_sink
+                    && [pin_slew [$input_driver getName]/Y] <= $clock_max_slew}]
+    if {!$kept} {
+        [$first findITerm A] connect $pair_input
+        foreach iterm $scope {
+            $iterm disconnect
+            $iterm connect $pair_output
+        }
+        replace_cell [$input_driver getName] $driver_master
+        puts [format "final: insertion, balance pair %s and %s kept, latest of %d sinks %.4f ns, %.4f ns without it, shortest phase %.4f ns" \
+            [$first getName] [$last getName] [llength $judged] $latest_before $latest_after $phase_now]
+        break
+    }
+    puts [format "final: insertion, balance pair %s and %s taken out, %d loads on %s (%s to %s), latest of %d sinks %.4f to %.4f ns, shortest phase %.4f ns" \
+        [$first getName] [$last getName] [llength $scope] [$pair_input getName] $driver_master $driver_size \
+        [llength $judged] $latest_before $latest_after $phase_now]
+    dict unset insertion_cells [$first getName]
+    dict unset insertion_cells [$last getName]
+    foreach cell [list $first $last] {
+        foreach iterm [$cell getITerms] { if {[$iterm getNet] ne "NULL"} { $iterm disconnect } }
+        odb::dbInst_destroy $cell
+    }
+    foreach net [list $pair_middle $pair_output] { odb::dbNet_destroy $net }
+    if {$driver_size ne $driver_master} { dict set insertion_cells [$input_driver getName] $driver_size }
+    lappend insertion_nets $pair_input
+    incr bypassed
+}
+set late [lmap name $phase_sinks { expr {[slow_arrival $name] > $insertion_target ? $name : [continue]} }]
+puts [format "final: insertion, %d balance pairs taken out, latest sink %.4f ns at the slow corner, %d sinks later than %.3f ns" \
+    $bypassed [latest_of $phase_sinks] [llength $late] $insertion_target]
+set phase_sinks [phase_tree $phase_root]
+
 set phase_before [worst_phase $phase_sinks]
 set spread_before [arrival_spread $phase_sinks]
 set phase_cells [dict create]
@@ -349,6 +519,8 @@ set phase_after [worst_phase $phase_sinks]
 puts [format "final: clock phase, %d inverters resized, shortest phase at the sinks %.4f to %.4f ns (%s)" \
     [dict size $phase_cells] [lindex $phase_before 0] [lindex $phase_after 0] [lindex $phase_after 1]]
 puts "final: clock phase, earliest and latest arrivals (slow, fast) $spread_before to [arrival_spread $phase_sinks]"
+set phase_cells [dict merge $insertion_cells $phase_cells]
+
 set resized [lmap name [dict keys [dict merge $mux_changed $phase_cells]] { $block findInst $name }]
 
 # SRAM clock pins against their capture registers. The routed clock report holds each SRAM's clock between 0 and
@@ -540,6 +712,8 @@ foreach move $macro_moves {
     $iterm connect $to
     lappend reroute_nets $from $to
 }
+lappend reroute_nets {*}$insertion_nets
+
 
 # In shift mode scan_clk drives every tree, and the register port's tree is much shorter than the core's, so its
 # port flip-flops fall far from the mean scan_clk arrival. Delay its root by a chain of buffers after the test mux,
