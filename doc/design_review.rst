@@ -229,6 +229,6 @@ The stream of the queue under service and the chase of its two lists were added 
    * - T7
      - Chase reads go ahead of slot prefetches, and a stream queue whose descriptors all lie in one bank keeps that bank busy at one decision a cycle, so a load can take longer than the 64 cycles that the interface allows.
      - minor
-     - Fixed in RTL. A slot prefetch of the allocation that starts next, passed over once, takes its bank in the next cycle after the chase, ahead of frees, pops and set refills, so it waits only for the writes and the chase reads of its bank. Prefetches of allocations further behind wait for the bank, so they take no cycle from a stream (bench runs one_bank_lines and one_bank_held). Before the fix, the chase reads and frees of a stream whose descriptors lie in one bank took that bank in every cycle, and a load with a prefetch there ended about 24 cycles after the stream's last command, so an allocation strobed 64 cycles after its acceptance started up to 30 cycles after its strobe. Now every case starts in 7 cycles.
-     - ``load_one_bank`` (its 32 cases with 16 prefetches, and one queue in the stream's bank strobed 2 cycles after the stream's last command; seeds 1 to 6, XGS and GPON), ``stream_corners``
+     - Fixed in RTL. A slot prefetch of the allocation that starts next, or of a load that began at its allocation's acceptance, passed over once, takes its bank in the next cycle after the chase, ahead of frees, pops and set refills, so it waits only for the writes and the chase reads of its bank. Prefetches of a load queued behind another wait for the bank unless its allocation starts next, so they cost a stream no decision.
+     - ``load_one_bank`` (its 32 cases with 16 prefetches, and one queue in the stream's bank strobed 2 cycles after the stream's last command; seeds 1 to 6, XGS and GPON), ``load_behind_stream`` (loads behind the stream that are not the next to start), ``stream_corners``
 

@@ -3,7 +3,7 @@ Integration notes
 
 Chapala-TM is delivered as one hard block, ``chapala_tm``, with an L-shaped outline in IHP SG13G2. Its north-east quarter is left free for the PHY's PCS and the MAC's transmit DMA, and the ports that they use face that notch. The switch port is on the west edge, and the register and scan ports are on the south edge. Signals inside the block use Metal1 to Metal5, its supplies come up to vertical TopMetal1 straps, and TopMetal2 over the block belongs to the chip. What each port does is specified in the interface specification. These notes give what you need to place, clock, power and test the block in the chip.
 
-These notes describe release 1.3, the layout of run r55: the RTL of release 1.2 with three repairs (the one-bank stream rates, the linked list's address paths and a class change during a run), laid out from synthesis with the flow of release 1.2. The sections Clock insertion, Hand-off views and Open items give r55's figures, the sections Outline and pins and Scan give those of the 1.0.1 layouts (runs r38 and r35) where a sentence names them, and the figures of the other sections (power grid and IR drop, port budgets, SRAMs) come from the release 1.0 layout (runs r31 and r32) and were not measured again, except where a sentence names a later run. The manifest in the hand-off folder names the commit and the run that its views were built from.
+These notes describe release 1.3. Its RTL is release 1.2's with four repairs, and its layout is run r57 with the final stage and timing ECO of run r61. That layout has no whole sign-off. The sections Clock insertion and Hand-off views give the figures of run r55, release 1.3's first layout, whose RTL lacks the last repair; the figures measured on r57 are in Open items at hand-off. The sections Outline and pins and Scan give those of the 1.0.1 layouts (runs r38 and r35) where a sentence names them, and the figures of the other sections (power grid and IR drop, port budgets, SRAMs) come from the release 1.0 layout (runs r31 and r32) and were not measured again, except where a sentence names a later run. The manifest in the hand-off folder names the commit and the run that its views were built from.
 
 Outline and pins
 ----------------
@@ -524,7 +524,7 @@ Release 1.0's hand-off parasitics came from the router's own extractor, which re
 Open items at hand-off
 ----------------------
 
-- Setup at the slow corner misses with the kit's cell Liberty, in XGS and in GPON mode. The kit's ``libs.ref`` holds revision 0.1.4 of the cell Liberty; the sign-off command reads revision 0.1.3, from the flow platform. Their delay tables differ: the cells on the binding paths are 3 to 7% slower in 0.1.4. With 0.1.3 the hand-off views meet setup in every mode (+0.223 ns worst read back), and the sign-off command passes. With 0.1.4 they read -0.045 ns at xgs slow, from ``u_linked_list.chase_bank_q[3]`` into the address of the bank 3 descriptor SRAM, that is a period of about 6.48 ns (154.4 MHz) at that corner. At gpon slow they read -0.020 ns from scan_in[0] through a hold delay cell into the scan input of ``u_registers.address_q[15]``, the first flip-flop of a register port chain. That path is read only in shift mode, and in service it keeps only a nominal budget of 1 ns on the core clock and then the 6.43 ns crossing limit, so it limits no functional clock. Every other mode and corner, and hold everywhere, meets with either revision. Time the block with the Liberty revision that your chip signs off with; if it is 0.1.4, the XGS path needs a change of the linked list's address logic.
-- The worst setup path of the sign-off command runs from ``u_linked_list.chase_bank_q[1]`` to the address of the bank 2 descriptor SRAM in xgs mode at the slow corner: +0.233 ns. In gpon mode the worst is +0.330 ns, from scan_in[5] to the scan input of ``u_registers.write_data_q[20]``, against the 6.43 ns crossing limit that the scan inputs keep in service with their nominal 1 ns budget.
-- The core clock insertion at the slow corner is 2.906 ns in GPON mode and 2.884 ns in XGS mode, 94 and 116 ps under the 3.0 ns that the plan allows. Balance your tree against the figures of the table in Clock insertion.
+- Release 1.3's layout has no whole sign-off: DRC, LVS, IR drop and the sign-off command's equivalence, clock and electrical checks have not judged it. Its setup, hold, routing, power and constraint checks passed on run r57.
+- Setup at the slow corner misses with the kit's cell Liberty in XGS mode. The kit's ``libs.ref`` holds revision 0.1.4 of the cell Liberty; the sign-off command reads revision 0.1.3, from the flow platform. Their delay tables differ: the cells on the binding paths are 3 to 7% slower in 0.1.4. With 0.1.3 the hand-off views of r57 meet setup in every mode (+0.073 ns at xgs slow), and the sign-off command's slack check passes (+0.085 ns). With 0.1.4 they read -0.191 ns at xgs slow, from the ingress FIFO's SRAM read port into ``u_ingress_fifo.capture_q``, that is a period of about 6.62 ns (151.0 MHz) at that corner. GPON slow reads +0.290 ns with 0.1.4, and every other mode and corner, and hold everywhere, meets with either revision. Time the block with the Liberty revision that your chip signs off with.
+- The core clock insertion at the slow corner was 3.014 ns (xgs) and 3.034 ns (gpon) on r57, over the 3.0 ns that the plan allows; on r61, after the final stage's insertion repair, 2.918 ns (xgs) and 2.938 ns (gpon), 82 and 62 ps under it. The hand-off views and the Clock insertion table were not made again on r61.
 - The SRAMs cannot be tested through their BIST ports (see SRAMs).

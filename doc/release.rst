@@ -1,6 +1,57 @@
 Releases
 ########
 
+Release 1.3 (not signed off)
+============================
+
+Release 1.3 holds the RTL of release 1.2 with four repairs, laid out from synthesis in run r57, whose final stage
+and timing ECO were run again in run r61 for the core clock insertion. It has no whole sign-off: neither
+``make signoff`` nor a release run was made on its layout. The last release with a whole sign-off is 1.2.
+
+What changed from 1.2, and why
+------------------------------
+
+Each RTL change is made for a bench case that fails on the RTL before it (runs r55 and r57):
+
+- A waiting slot prefetch took its bank ahead of the chase, frees and pops for every load, which slowed streams from
+  one-bank queues below the interface's line rates (one_bank_lines, check-slots). Only an urgent prefetch now goes
+  ahead, after the chase, and the chase grant is release 1.1's (commit 91bf676).
+- A QUEUE_CONFIG class change did not reach a queue that was picked in every cycle until its run ended
+  (class_change). The scheduler reloads the class in every cycle (commit eebbb0a).
+- Only a load whose allocation was the next to start could take turns from a one-bank stream, so a load further back
+  waited for the stream's end and an allocation loaded behind it started 12 cycles after its strobe
+  (load_behind_stream). The prefetches of a load that began at its allocation's acceptance are urgent too (commit
+  feda924).
+
+The interface specification names the beginning of another load, not only an acceptance, in the start latency
+condition at a hand-over of the same T-CONT (run r56), and states in Allocations that a load queued behind another
+can take longer than 64 cycles beside a one-bank stream. The final stage resizes the inverters above the latest
+clock sinks and can take out a balance pair above them (run r61).
+
+What was run and what was not
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - sign-off bench, ``--only lock,design,bench --record`` on commit 4d4c70d (r58)
+     - 3 passed, bench 19 of 19
+   * - sign-off layout checks, ``--only size,placement,routing,power,slack,constrained,exceptions --record`` on
+       commit b2930b1, layout r57 (r59)
+     - 7 passed: setup +0.085 ns, hold +0.106 ns, power 203.1 mW
+   * - ``make handoff HANDOFF_RUN=r57``
+     - 21 views, 16 read-backs, 15 pass, xgs slow with the kit's Liberty open at -0.191 ns
+   * - CI dry run r60, clean clone of commit eae9962 (layout r57)
+     - every step passed but the routed clock report (insertion 3.014 and 3.034 ns)
+   * - layout r61 and its routed clock report
+     - routed clock report PASS (insertion 2.918 and 2.938 ns, skew 0.359 ns), timing ECO -0.191 ns at xgs slow, flow gate PASS, make eq-final PASS; the hand-off views were not built again
+   * - own checks (``make checks`` without the scan check) and the protocol models
+     - passed
+   * - DRC, LVS, IR drop, rtl and equiv, mutants, coverage, gate-level simulation, the full rule deck
+     - not run on this layout
+
 Release 1.2
 ===========
 

@@ -99,7 +99,7 @@ The unit relies on these ordering rules:
 #. Frees wait in an 8-entry queue, in order. ``free_hold`` rises when 5 or more are waiting, and the scheduler stops committing until it falls. The scheduler sends the free of a decision picked in cycle t in t+2, the free queue can push it in t+3 at the earliest, and a pop can take it in t+4, one cycle before the decision's command is offered at the port. A free waits while its bank has a link write, a chase read or an urgent prefetch that waited in the same cycle or a pop in one of the two cycles before, and while older frees wait.
 #. The scheduler credits the chase with an entry only when the queue's count already includes it, so the link that points to the entry was written no later than the cycle the credit arrives, and a link write in that cycle takes the bank first. The next pointer read with an entry is used only if the entry was not the list's tail when it was credited.
 #. A chase read goes ahead of frees, pops and refills, and waits only behind link and descriptor writes. A free that loses its bank to the chase waits a cycle, and a pop takes another bank or waits.
-#. The slot array marks its prefetch reads urgent while the loading slot is the next allocation to start, with no allocation waiting in the standby set before it. An urgent prefetch read that is not served in its first cycle takes its bank in the next, after the writes and the chase, ahead of frees, pops and set refills. Without this, the chase reads and frees of a stream whose entries all lie in one bank hold that bank's next-pointer SRAM in every cycle until the stream ends, and a load with a prefetch in that bank ends after the stream. Such a stream runs with its free queue at the hold level, so each prefetch read that takes a free's turn costs it one decision. Prefetches of an allocation further behind are not urgent and wait for the bank, so they take no cycle from a stream. The stream holds at most four entries per list, so the chase stops once the scheduler stops committing.
+#. The slot array marks its prefetch reads urgent while the loading slot is the next allocation to start, with no allocation waiting in the standby set before it, and for a load that began in the cycle after its allocation's acceptance, with no other load under way or queued. An urgent prefetch read that is not served in its first cycle takes its bank in the next, after the writes and the chase, ahead of frees, pops and set refills. Without this, the chase reads and frees of a stream whose entries all lie in one bank hold that bank's next-pointer SRAM in every cycle until the stream ends, and a load with a prefetch in that bank ends after the stream. Such a stream runs with its free queue at the hold level, so each prefetch read that takes a free's turn costs it one decision. The second mark keeps every load of allocations spaced by the loading time within its 64 cycles, whatever its place. Prefetches of a load queued behind another are not urgent, unless its allocation is the next to start, and wait for the bank, so they take no cycle from a stream. The stream holds at most four entries per list, so the chase stops once the scheduler stops committing.
 
 The counters of the unit count the entries in use, so that they reset to 0. Each bank's ``used_count_q`` runs from 0 to 256, and the bank has a free entry while it is below 256. ``used_descriptors_q`` counts all four banks, and ``free_descriptors`` is 1,024 minus it. The unit clears the banks and threads the free lists for 256 cycles after reset, and ``init_done_q`` then rises and drives ``linked_list_init_done``.
 
